@@ -222,6 +222,10 @@ class Block:
         held = set()
         waiting = []
         for index, quad in self.parked:
+            # a quad without coverage has no results, so it neither waits for planes nor holds its destination
+            if not quad.coverage:
+                done.append((index, []))
+                continue
             if quad.destination in held or not self.slots[quad.slot].resident:
                 held.add(quad.destination)
                 waiting.append((index, quad))
