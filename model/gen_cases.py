@@ -142,7 +142,9 @@ def workload(rng):
         while views[0] or views[1]:
             pick = rng.choice([view for view in (0, 1) if views[view]])
             view, coverage, last = views[pick].pop(0)
-            traffic.quad(primitive, view, coverage, random_pixels(rng), destination, 16, last)
+            # the first quad comes after the scrub, so the figure measures sustained traffic only
+            idle = 300 if not quads else 0
+            traffic.quad(primitive, view, coverage, random_pixels(rng), destination, 16, last, idle)
             destination = (destination + 1) % 64
             covered = bin(coverage).count("1")
             full += covered == 4
