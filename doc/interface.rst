@@ -203,8 +203,8 @@ transfer, and the block relies on this. Ready can rise and fall in any cycle
 without a transfer.
 
 The result channels and the slot credits have no ready. A result is delivered
-at every rising ``clk`` edge at which its bit of ``res_valid`` is 1, and a slot
-is returned at every edge at which ``slot_credit_valid`` is 1.
+at each rising ``clk`` edge at which its bit of ``res_valid`` is 1, and a slot
+is returned at each edge at which ``slot_credit_valid`` is 1.
 
 
 Plane link
@@ -270,8 +270,8 @@ is written at v' = 0 and a plane with mask 10 at v' = 1. Consecutive
 components of one fragment therefore fall in consecutive banks, and fragments
 of different slots start in different banks.
 
-Every stored plane carries a tag with a valid bit, the slot's generation bit at
-the time of the write, the slot, the component and the view mask. Every row is
+Each stored plane carries a tag with a valid bit, the slot's generation bit at
+the time of the write, the slot, the component and the view mask. All rows are
 made invalid after a core reset. A read gives a good result when the row is
 valid, its generation bit equals the slot's current one, its slot and
 component match the request, and its view mask contains the fragment's view.
@@ -281,7 +281,7 @@ A plane that a primitive does not send is thus caught when its row is invalid
 or was last written by the previous primitive on the same slot. Note that the
 generation is a single bit. A row last written two (or any even number of)
 primitives earlier on the same slot matches again and its old plane is used,
-so setup must send every plane that the slot's quads read.
+so setup must send all planes that the slot's quads read.
 
 
 Slot return
@@ -336,7 +336,7 @@ one view.
    * - [272:267]
      - destination
      - Place in the shader register file that receives the results. It is
-       copied into every result tag.
+       copied into the tag of each result.
    * - [273]
      - last
      - Last quad of the primitive in this view.
@@ -356,7 +356,7 @@ slot is not returned without both.
 Quads may arrive before, during or after the planes of their slot. The block
 holds up to 128 accepted quads whose fragments have not all been issued, and
 issues a quad's fragments only once its slot is resident. Setup must be able to
-finish the planes of every slot whose quads are held without first waiting for
+finish the planes of each slot whose quads are held without first waiting for
 a slot credit that needs more quads to be accepted, to avoid a deadlock.
 
 
@@ -388,7 +388,7 @@ Lane l drives result channel l (``res_valid[l]``, ``res_data[44l+43:44l]``).
 Bits [43:32] form the tag {destination, pixel, component}.
 
 Each channel holds 8 credits after a core reset. A result costs one credit,
-and a channel raises ``res_valid[l]`` only while it holds at least one. Every
+and a channel raises ``res_valid[l]`` only while it holds at least one. Each
 cycle in which ``res_credit[l]`` is 1 returns one credit to channel l. A credit
 that would raise a channel above 8 is dropped and sets ERROR.CREDIT. Credits
 returned while the core is in reset are ignored.
@@ -404,7 +404,7 @@ Arithmetic
 ----------
 
 A lane computes base + i*d1 + j*d2 as one fused sum. The reference model
-(``model/mvi_fp.py``) defines every result bit for bit. The table gives the
+(``model/mvi_fp.py``) defines each result bit for bit. The table gives the
 rules that differ from IEEE 754 or that it leaves open. A term is base, i*d1
 or j*d2, and a zero product has the sign of the product of its operand signs.
 
@@ -450,13 +450,13 @@ resource.
      - Outcome
    * - Several lanes and the plane write ask for one bank in one cycle
      - The bank grants one access per cycle, in the cycle of the request.
-       Priority rotates among the plane write and the LANES lanes. Every lane
-       that asks for the same row as the winner is granted with it and gets
+       Priority rotates among the plane write and the LANES lanes. All lanes
+       that ask for the same row as the winner are granted with it and get
        the same data. A losing request is retried in the next cycle, and every
        request is granted within LANES + 1 cycles. Conflicts delay results but
-       never change a value.
+       do not change a value.
    * - Plane write against reads of the same bank
-     - The write waits in the same rotation as a lane. It never meets a read of
+     - The write waits in the same rotation as a lane. It cannot meet a read of
        the same row, because planes are written only to loading slots and
        fragments read only resident ones. ``plane_ready`` may fall while a
        write waits.
@@ -474,7 +474,7 @@ resource.
    * - ERROR bit set by an event in the cycle of a write of 1 to it
      - The bit stays set.
    * - ``res_credit`` while the core is in reset
-     - Ignored. Every channel holds 8 credits when the reset ends.
+     - Ignored. Each channel holds 8 credits when the reset ends.
    * - CTRL.ENABLE written to 0 while a quad is offered
      - ``quad_ready`` is low by the time the write completes on APB. A quad
        accepted before stays and is processed. Held quads keep issuing, and
@@ -585,8 +585,8 @@ a write to it is ignored with PSLVERR.
        the plane link keeps flowing, so a primitive whose planes are still
        arriving can finish.
    * - STATUS.IDLE
-     - 1 when no quad is held, no lane holds a fragment, every output queue
-       is empty and no pipeline holds work.
+     - 1 when no quad is held, no lane holds a fragment, the output queues
+       are empty and no pipeline holds work.
    * - STATUS.SLOTS
      - Slots in use, 0 to 64. A slot is in use from its first accepted plane
        until its slot credit.
@@ -653,7 +653,7 @@ or after an edge where its reset is low.
      - ``presetn`` low (APB reset)
    * - ``plane_ready``
      - 0 from the fall of ``rst_n``. After the core leaves reset it stays 0
-       while every row of every bank is made invalid (256 cycles), then rises.
+       while all rows of all banks are made invalid (256 cycles), then rises.
      - Unaffected.
    * - ``quad_ready``
      - 0 from the fall of ``rst_n``. May rise as soon as the core leaves
@@ -665,7 +665,7 @@ or after an edge where its reset is low.
        credit presented at an edge where ``rst_n`` is low does not count.
      - Unaffected. Results keep flowing.
    * - ``res_credit``
-     - Ignored. Every channel holds 8 credits when the reset ends.
+     - Ignored. Each channel holds 8 credits when the reset ends.
      - Unaffected.
    * - Registers
      - Take their reset values. Plane bank contents survive and are made
@@ -699,7 +699,7 @@ Test mode
 In functional operation ``scan_en`` and ``scan_mode`` are 0. For scan shift
 both are 1, and ``clk`` and ``pclk`` are driven in phase at 100 MHz. With
 ``scan_mode`` at 1 the reset synchronizers pass their reset pins straight
-through, and with ``scan_en`` at 1 every clock gate is on. The 16 chains run
+through, and with ``scan_en`` at 1 the clock gates are on. The 16 chains run
 from ``scan_in[k]`` to ``scan_out[k]``, and their lengths differ by at most
 one flop. Synchronizer flops are not on the chains.
 
@@ -719,5 +719,5 @@ cycles. The testbench reports the largest value over the ``latency`` case as
 With LANES = 4 the block sustains at least 3.2 results per cycle on the
 ``workload`` case, whose traffic mix is given in ``tests/cases/README.rst``.
 The figure is the number of results divided by the cycles from the first
-accepted quad to the last result, with every credit returned one cycle after
+accepted quad to the last result, with each credit returned one cycle after
 its result. The testbench reports it as ``FIGURE results_per_cycle``.

@@ -1,0 +1,705 @@
+Merrimack-MVI block specification
+=================================
+
+Merrimack-MVI interpolates vertex attributes for both eyes of a stereo GPU.
+One instance sits in each of the eight shader clusters, in a strip between
+the rasterizer and triangle setup to the north and the cluster's shader
+register file to the south. Setup writes barycentric planes into eight plane
+banks, the rasterizer parks 2x2 quads of barycentrics in two fragment buffers,
+and four lanes evaluate base + i*d1 + j*d2 per component in binary32. The
+block is one hardened level, module ``mvi``, of about 80,000 cells and ten
+SRAM macros on ASAP7, closed at 1.40 GHz. There is no partition below it, so
+its sign-off timing is flat.
+
+The ports, protocols and registers are specified in ``doc/interface.rst``.
+
+
+Function
+--------
+
+Setup sends one plane per cycle. A plane holds the base and the two deltas of
+one attribute component of one primitive, with the primitive's slot and a view
+mask. Plane coefficients do not depend on the projection, so a
+view-independent component is stored once for both views, and only
+view-dependent components are stored per view. The eight 256x128 banks hold
+2,048 tagged planes, which is 64 slots of 16 components in two view-selects.
+
+The rasterizer sends quads of perspective-corrected barycentrics, and the two
+256x64 fragment buffers park up to 512 fragments (128 quads). A scoreboard
+matches each view's fragments to their slot's planes, holds them until the
+planes have landed, and returns the slot to setup once both views have retired
+it. The issue stage hands covered fragments to the lanes. Each lane requests
+one component per cycle from the banks, forms base + i*d1 + j*d2 as a fused sum
+with a single rounding, and sends the 44-bit result (value and tag) on its own
+credit channel.
+
+The clock follows from the display. Two 2,560 x 2,560 eyes at 90 Hz with 1.9x
+overdraw need 2.24 Gfragments/s. Eight instances sustaining 0.2 sixteen-component
+fragments per cycle at 1.40 GHz give that rate, which is 3.2 results per
+cycle per instance. Four lanes give at most 4 results per cycle, so the
+sustained figure is 80% of peak.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Clock
+     - Frequency
+     - Drives
+   * - ``clk``
+     - 1.40 GHz (714 ps)
+     - The datapath registers, the ten macros and the register file.
+   * - ``pclk``
+     - 200 MHz (5 ns)
+     - The APB bridge, its acknowledge synchronizer and the reset
+       synchronizers on ``pclk``. Asynchronous to ``clk``.
+
+The only crossing between the two is the APB request and acknowledge, each
+through a two-flop synchronizer (``mvi_sync``), with the request fields held
+stable from the rise of the request until the acknowledge has fallen again.
+The core reset also reaches the bridge, through a reset synchronizer on
+``pclk`` fed by ``rst_n``.
+
+.. list-table:: Sign-off modes
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Mode
+     - Clocks
+     - Held inputs
+   * - ``func``
+     - ``clk`` 714 ps, ``pclk`` 5 ns, asynchronous
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+   * - ``shift``
+     - ``clk`` and ``pclk`` at 10 ns (100 MHz), in phase
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+
+The SDC names the clocks ``clk`` and ``pclk`` in both modes. The constraints
+of each mode are in ``constraints/``.
+
+
+Resets
+------
+
+ASAP7 scan flops have no asynchronous reset, so all registers reset
+synchronously from its own domain's synchronized reset. Only the synchronizer
+flops have none. ``mvi_reset_sync`` asserts its output asynchronously and
+releases it through two flops, and in ``scan_mode`` it passes the pin through.
+Because a synchronous reset acts only at the next edge, the ready outputs
+(``plane_ready``, ``quad_ready``, ``apb_pready``) are also gated by the reset
+pin of their domain, so no handshake completes at the edge after a reset
+falls. A clock gate's enable is forced on while its domain is in reset,
+so gated registers see the reset edge.
+
+Core reset alone
+  ``rst_n`` is the cluster reset, so setup, the rasterizer and the register
+  file are reset with it. All registers on ``clk`` reset. The bank contents
+  survive, so after release a scrub writes an invalid tag into all 256 rows of
+  all eight banks in parallel (256 cycles, 183 ns) with ``plane_ready`` low.
+  The APB bridge learns of the core reset through a reset synchronizer on
+  ``pclk`` fed by ``rst_n``. It then ends a pending transfer with PSLVERR,
+  drops its request, answers new transfers with PSLVERR, and raises no
+  request until the core is out of reset and its synchronized acknowledge
+  reads 0.
+
+APB reset alone
+  ``presetn`` resets only the bridge. The core keeps running, and a request
+  that it has already seen completes in the core.
+
+Both together
+  Each domain resets as above, and the two may be released in either order.
+  If the bridge leaves reset first it still sees the core in reset and answers
+  with PSLVERR. If the core leaves reset first it sees no request.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must last long enough to clear the registers, pipelines and
+handshakes that it owns. All registers take the synchronous reset, so the
+core's pipelines all clear at one edge and the handshake between the clocks
+sets the length. A reset synchronizer clears at once when its pin falls, so
+its domain takes the reset at the next edge.
+
+.. list-table:: ``rst_n``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time
+   * - Core registers take the reset. Clock-gated registers need one low
+       phase for the forced enable to pass the gate's latch (2 ``clk``).
+     - 1.4 ns
+   * - The bridge sees the core in reset and drops its request (1 ``pclk``).
+     - 5.0 ns
+   * - The low request passes the core's two synchronizer flops, so that no
+       stale request is served after release (2 ``clk``, plus 1 for its
+       phase).
+     - 2.1 ns
+   * - Total, with the first step alongside the others
+     - 7.1 ns
+
+.. list-table:: ``presetn``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time
+   * - The bridge's registers take the reset and its request falls
+       (1 ``pclk``).
+     - 5.0 ns
+   * - The core reads the request low and drops its acknowledge within
+       2.9 ns (2 ``clk`` of synchronizer, 1 for the acknowledge register, 1
+       for the phase), inside the next ``pclk`` cycle. The acknowledge then
+       passes the bridge's two synchronizer flops (2 ``pclk``).
+     - 10.0 ns
+   * - Total
+     - 15.0 ns
+
+Only the first step of ``presetn`` is needed for correct operation, because
+the bridge raises no request until it reads the acknowledge low. The rest
+lets the first transfer after release run with the normal wait states. With
+both resets together the core drops its acknowledge at its first edge, so
+15 ns still bounds both.
+
+Both resets are specified at 20 ns. That leaves 12.9 ns on ``rst_n`` and 5 ns,
+one ``pclk`` cycle, on ``presetn``, which also covers a reset that falls inside
+the recovery window of an edge and is taken one cycle later. Counted
+conservatively as two ``pclk`` cycles for the bridge and three ``clk`` cycles
+for the synchronizer, ``rst_n`` needs 12.1 ns, which 20 ns covers as well. The
+release adds two or three edges in each clock and is not counted. The scrub
+runs after release and does not lengthen the reset.
+
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Function
+   * - ``mvi``
+     - Top level. Reset synchronizers, clock gates and the units below.
+   * - ``mvi_plane_in``
+     - Plane skid buffer, protocol checks, one bank write request per plane.
+   * - ``mvi_plane_store``
+     - Eight banks, their address and write registers, the scrub.
+   * - ``mvi_quad_in``
+     - Quad skid buffer, quad table allocation, fragment buffer writes.
+   * - ``mvi_scoreboard``
+     - Per-slot state, fragment counts, view retirement, slot credit queue.
+   * - ``mvi_issue``
+     - Picks ready quads, dispatches covered fragments to lanes, reads their
+       barycentrics.
+   * - ``mvi_bank_arbiter``
+     - One per bank. One grant per cycle with same-row merge.
+   * - ``mvi_crossbar``
+     - Returns each bank's read data to the lanes it granted.
+   * - ``mvi_lane``
+     - Component sequencer, operand register, output queue and credit counter.
+       One per lane.
+   * - ``mvi_fma3``
+     - Fused three-term interpolator, ``FMA_LATENCY`` = 6 stages.
+   * - ``mvi_apb_bridge``
+     - APB3 slave on ``pclk``, four-phase request to the core.
+   * - ``mvi_regs``
+     - Register file, counters and error flags on ``clk``.
+   * - ``mvi_sync``, ``mvi_reset_sync``, ``mvi_clock_gate``
+     - Synchronizer, reset synchronizer and clock gate wrappers.
+   * - ``mvi_sram_256x128``, ``mvi_sram_256x64``
+     - Wrappers of the kit's ``fakeram_256x128`` and ``fakeram_256x64``.
+
+Shared sizes are in ``rtl/mvi_pkg.sv``. The macros are single-port, with one
+access per cycle. Read data appears after the clock edge, and a write does
+not return the written data. The kit's simulation model ORs a write into the
+old word, so the project simulates the memories with behavioural models that
+write the whole word.
+
+Plane storage
+~~~~~~~~~~~~~
+
+The bank and row of each component and the read rule v' = v AND dependence[c]
+are given in the interface specification. Each 128-bit bank word holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - [95:0]
+     - {d2, d1, base}
+   * - [96]
+     - Valid.
+   * - [97]
+     - Generation bit of the slot at the write.
+   * - [103:98]
+     - Slot.
+   * - [107:104]
+     - Component.
+   * - [109:108]
+     - View mask.
+   * - [127:110]
+     - Zero.
+
+The lane compares the tag with its request, so the 110 low bits are the only
+ones read. Adding the slot to the bank index spreads lanes that work on
+different primitives, and the components of one fragment fall in consecutive
+banks.
+
+Fragment buffers and quad table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The quad table has 128 entries, one per quad. Quad q keeps the i and j of
+pixels 0 and 1 in rows 2q and 2q+1 of buffer A, and those of pixels 2 and 3 in
+the same rows of buffer B, so a quad is written in two cycles. Slot, view,
+coverage, destination, count and the last flag stay in the quad table's
+registers.
+
+Scoreboard
+~~~~~~~~~~
+
+Each slot is free, loading or resident, and has a 16-bit dependence mask and a
+generation bit. A slot is loading from its first plane until the write of its
+last plane has been granted, and is then resident. Each slot and view has a
+last-quad marker and a count of covered fragments that have been accepted and
+have not yet had their last component read granted. The count rises by the
+quad's coverage in the cycle the quad enters the quad table, which is also the
+cycle its marker is recorded, and falls when a fragment's last read is
+granted. A view retires the slot when its marker is set and its count is zero.
+The slot is returned when it is resident and both views have retired it. The
+dependence mask, the resident state and both markers are then cleared, and
+the generation bit toggles.
+
+Issue and lanes
+~~~~~~~~~~~~~~~
+
+The lanes are fragment-parallel. The issue stage picks among quads whose slot
+is resident with a rotating priority, skipping a quad while an older quad with
+the same destination still has results to send. It hands each covered fragment
+to a lane with a free fragment register, one fragment per cycle. Each lane has
+two fragment registers, so the next fragment is picked and its barycentrics
+read while the current one runs, and the lane requests one component per cycle
+with no gap between fragments. The barycentrics travel down the pipeline with
+each request.
+
+A lane issues a request only while its output queue has room for every result
+already in its pipeline, and no result is dropped. The queue holds at
+least one entry more than the cycles from request to queue, so a lane with
+credits does not stall on it.
+
+Arbitration
+~~~~~~~~~~~
+
+Each bank arbiter sees the plane write and one read request from each lane,
+and grants one access per cycle in the cycle it sees the requests. All lanes
+that asked for the same row as the winner is granted with it, which serves
+the pixels of one quad with one bank access. A losing lane keeps its request
+and retries next cycle. Priority rotates over LANES + 1 requesters, so each
+request is granted within LANES + 1 cycles. The arbiters sit in the middle of
+the block beside the lane request registers, so the grant never leaves the
+middle. The granted address is registered there and reaches the bank pins in
+the next cycle. The bank's read data returns through the crossbar straight
+into the lane's operand register.
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+``mvi_fma3`` forms the exact sum of base and the two products and rounds once
+to nearest even, as if the exponent range were unbounded, before flushing a
+magnitude below 2^-126. The datapath must stay exact when the two larger
+terms cancel and the third lies far below them (1.0 + 1.0*(-1.0) + 2^-100*1.0
+gives 2^-100). ``model/mvi_fp.py`` computes the exact sum with integers and is
+the reference for all results. Data registers have no reset, and only the
+valid pipeline resets. The lane clocks ``mvi_fma3`` through a clock gate that
+is on while an operation is in flight.
+
+Register access
+~~~~~~~~~~~~~~~
+
+``mvi_apb_bridge`` passes each transfer to ``mvi_regs`` as a four-phase
+request. ``mvi_regs`` serves one request per rising edge of its synchronized
+request. Its read data and response registers have no reset and change only
+when a new request is served, so a core reset during a read hands the bridge
+either the served value or nothing, and the bridge then answers with PSLVERR.
+
+
+Latency
+-------
+
+The first result of a fragment whose planes are resident must leave within 18
+cycles of its quad's acceptance. The planned budget is 15 cycles, which leaves
+three for the implementation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycles
+     - Step
+   * - 1
+     - Input register and quad table write
+   * - 1
+     - Fragment buffer write of pixels 0 and 2, scoreboard lookup
+   * - 1
+     - Issue pick
+   * - 2
+     - Fragment buffer read of i and j, lane fragment register
+   * - 1
+     - Request and arbitration
+   * - 1
+     - Address register to bank pins
+   * - 1
+     - Bank read and crossbar to the lane operand register
+   * - 6
+     - ``mvi_fma3`` pipeline
+   * - 1
+     - Output queue and result register
+   * - 15
+     - Total
+
+Two of the three spare cycles cover ``FMA_LATENCY`` rising to 8 if the
+arithmetic needs it. The third covers a register next to the banks on the
+read data, should the bank read stage fail at placement.
+
+
+Throughput
+----------
+
+The sustained rate is bounded by each of the following. C is the number of
+covered pixels per quad, n the component count, F the covered fragments of a
+primitive in both views, and P its planes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Bound
+     - Results per cycle
+     - n = 16, full quads
+   * - Lanes
+     - LANES (LANES/n fragments per cycle)
+     - 4.0
+   * - Issue
+     - n (one fragment per cycle)
+     - 16
+   * - Fragment buffer ports
+     - 2Cn/(4+C). A quad takes two write cycles in both buffers and each
+       fragment one read.
+     - 16 (6.4 at C = 1)
+   * - Quad link
+     - Cn/2. Sustained acceptance is one quad per two cycles.
+     - 32 (8 at C = 1)
+   * - Plane link
+     - nF/P (16F/P for 16 components)
+     - 0.8F at 25% view-dependent
+
+A view-dependent share d makes P = n(1 + d), so the plane link bound is
+F/(1 + d). With 16 components and a quarter of them view-dependent (P = 20),
+3.2 results per cycle needs at least four covered fragments per primitive. The
+buffer and quad link bounds bind only for few components. The lanes are the
+bound for the workload, and the margin from 4.0 to 3.2 covers bank conflicts
+and plane writes. The workload case therefore states its primitive sizes,
+component counts, coverage mix and view-dependent share.
+
+
+Timing budgets
+--------------
+
+The period is 714 ps. Setup uncertainty is 21 ps and cells and nets are
+derated by 5%, so a register-to-register path has (714 - 21)/1.05 = 660 ps of
+nominal delay, including the flops. A DFFHQNx1 RVT flop at the SS corner
+(0.63 V, 100 C) costs about 95 ps from clock to output and 25 ps of setup at
+moderate slew and load, which leaves about 540 ps, or about 20 gate levels of
+25 to 30 ps. Each unit is pipelined to that depth with RVT and LVT cells.
+
+The fakeram macros have a typical view only, so they are derated by 10%, and
+the figures below that rest on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - Stage
+     - Budget
+     - Nominal logic and wire
+   * - Bank read to lane operand register
+     - 714 - 21 - 218 x 1.10 = 453 ps after the bank's clock to output, for
+       up to 280 um of wire from bank 0 to the farthest lane, the crossbar and
+       the setup.
+     - 431 ps
+   * - Address register to bank pins
+     - 714 - 21 - 50 x 1.10 = 638 ps for the register and up to about
+       280 um of wire to the bank.
+     - 608 ps
+   * - Plane and slot ports
+     - 714 - 357 - 21 = 336 ps inside the block
+     - 320 ps
+   * - Quad ports
+     - 714 - 286 - 21 = 407 ps
+     - 388 ps
+   * - Result ports
+     - 714 - 321 - 21 = 372 ps
+     - 354 ps
+   * - APB ports
+     - 5000 - 2000 - 21 = 2,979 ps
+     - 2,837 ps
+
+The estimate for the bank read stage leaves about 180 ps of slack, and trial
+placement must confirm it. The memories also need 50 ps of hold, which the
+address and write paths must meet at the fast corner with 8 ps of hold
+uncertainty. Port budgets
+apply to both directions of a handshake (``plane_ready`` has 357 ps outside,
+``quad_ready`` 286 ps and ``res_credit`` 321 ps), and each port has a
+register next to its pin. The multipliers and the crossbar are the paths that
+threshold-voltage recovery will press hardest.
+
+
+Floorplan
+---------
+
+The outline is a strip 4.5 times as wide as it is tall, long edges north and
+south, at 62% starting utilization counting the scan netlist's cells and the
+macros. It is fixed from the synthesized area at RTL freeze. The figures below
+are the trial estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Eight banks, 16.72 x 84 um
+     - 11,236 um2
+   * - Two fragment buffers, 16.72 x 42 um
+     - 1,404 um2
+   * - Macros
+     - 12,640 um2
+   * - Standard cells (trial estimate)
+     - about 9,000 um2
+   * - Core area, (9,000 + 12,640)/0.62
+     - 34,904 um2
+   * - Core height, sqrt(34,904/4.5)
+     - 88.1 um (326 rows of 0.27 um)
+   * - Core width, 4.5 x 88.1
+     - 396 um
+   * - Rows above the banks
+     - 14 (3.8 um)
+
+The die is the core plus the margin that the floorplan script leaves on each
+side for pins. Growth through repair comes on top of the starting figure.
+
+The banks need a core at least 84 um tall plus a band of rows. At 62% and
+4.5:1 that takes at least 0.62 x 4.5 x 84^2 - 12,640 = 7,046 um2 of cells,
+and a useful band takes about 9,000 um2. At the same area per cell, three
+lanes would give about 7,700 um2 and a core 85.3 um tall with a 1.3 um band. Two lanes would give about
+6,300 um2 and a core 82.5 um tall, shorter than a bank. LANES therefore stays
+at 4.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+All pins of a bank are on one 84 um edge, on M4, which is horizontal, so the
+banks stand upright in R0 or MY. In R0 the pins face west and in MY they face
+east. The banks line the south edge, flush with the south core edge, with the
+band of rows above them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Macros
+     - Orientation
+     - Place
+   * - Banks 0 to 3
+     - MY, R0, MY, R0
+     - West part, flush with the south edge
+   * - Banks 4 to 7
+     - MY, R0, MY, R0
+     - East part, flush with the south edge
+   * - Fragment buffers A and B
+     - MY, R0
+     - Middle, flush with the north edge
+
+Each group of four banks forms two facing pairs. The two banks of a pair face
+each other across one pin channel, and the backs of the two pairs abut. The
+channel takes the pins of both banks out to the rows above, and is made wide
+enough that its rows get tap cells. A group is 66.9 um of macros plus two channels.
+The fragment buffers form one facing pair in the middle of the north edge,
+with 46 um of rows below them.
+
+The middle holds the datapath. The plane and quad input registers, the
+fragment buffers, the quad table and the scoreboard lie along the north side
+under their pins. The arbiters, the crossbar and the lanes lie along the south
+side between the bank groups, above the result pins. A strip at the west edge
+holds the APB bridge, the reset synchronizers and the scan ports.
+
+Over a bank only M6 runs east-west for signals, since the macro blocks M1 to
+M4 and M8 carries power. That is 84/0.064 = 1,312 tracks, less the grid's M6
+straps. The inner bank of each group (3 and 4) carries the wires of all four
+banks of its group. With 110 read bits, 110 write bits and 10 address and
+control bits per bank, that is 920 wires (70%) with a write bus per bank, or
+590 (45%) with one write bus shared by the group. The global-route congestion
+map at trial placement checks this.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Ports
+   * - North
+     - ``plane_*``, ``quad_*``
+   * - South
+     - ``res_*``, ``slot_*``
+   * - West
+     - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``apb_*``, ``scan_*``
+   * - East
+     - None
+
+Pins along each edge follow the bit order of the units they feed. Signals
+route on M1 to M7, and M8 and M9 carry power only.
+
+
+Power grid
+----------
+
+The standard cell rows have M1 and M2 rails. M5 and M6 straps run over the
+macros where they reach the macros' M4 supply pins, and an M8 and M9 mesh
+carries the chip's supply across the block.
+
+The static drop on each rail must stay within 2% of the supply, which is 14 mV
+at the typical 0.70 V and 12.6 mV at 0.63 V. The 2% is this block's own share,
+counted from its feed points, because the drop in the chip's grid adds to it.
+The feed points are on the M9 straps at a 50 um pitch for each rail, the
+chip's assumed bump pitch, and not on each strap. On the trial outline that
+gives about 8 along the width by 2 along the height, 16 per rail.
+
+The memories are counted at 5 mW for each bank and 3 mW for each fragment
+buffer, 46 mW in all, or 66 mA at 0.70 V (7.1 mA per bank). The logic's power
+comes from the sustained workload on the final netlist.
+
+
+Clock structure
+---------------
+
+``clk`` enters at the west edge and reaches the registers of the core, the
+clock gates of the lanes and the ten macro clock pins, across the full 396 um.
+``pclk`` drives only the bridge and its synchronizers in the west strip.
+Each lane has one clock gate (``mvi_clock_gate``) in front of ``mvi_fma3``.
+Its enable is forced on in reset and its test enable (``scan_en``) forces it
+on in shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Target
+     - Value
+   * - ``clk`` skew
+     - Set at clock tree synthesis.
+   * - ``clk`` insertion delay
+     - Set at clock tree synthesis.
+   * - ``pclk`` skew and insertion delay
+     - Set at clock tree synthesis.
+   * - Registers on port paths
+     - Within the sign-off bar of the mean clock arrival (5% of the period or
+       30 ps), because port budgets count from the mean arrival.
+   * - Clock pin slew at the typical corner
+     - At most 60 ps.
+   * - Bank clock pins
+     - Late against the registers that drive the bank by less than the
+       shortest of those paths, less the 50 ps memory hold and 8 ps of hold
+       uncertainty.
+
+The 21 ps uncertainty stays in the constraints after the tree is built, so
+skew comes out of the 660 ps. The 5% derate applies early and late to the
+clock paths as well, so each 10 ps of clock path that launch and capture do
+not share costs 1 ps of setup margin. A tree that shares most of its
+insertion delay before it branches therefore helps the long paths from the
+banks to the lanes.
+
+
+Scan
+----
+
+The design has 16 scan chains, balanced within one flop, from ``scan_in[k]``
+to ``scan_out[k]``. Chains are stitched by location after a first global
+placement. Synchronizer flops (``mvi_sync`` and ``mvi_reset_sync``) stay off
+the chains. A chain that
+crosses between the ``clk`` and ``pclk`` trees gets a lockup latch (DLLx1),
+because the two trees have very different insertion delays while both clocks
+run in phase in ``shift``. The shift period is 10 ns, with 3 ns of input and
+output delay at the ports in each direction.
+
+
+Threshold voltage plan
+----------------------
+
+Trial synthesis and placement use RVT and LVT cells only, and SLVT is kept for
+closure. At hand-off at most 25% of the logic cells may be SLVT and at least
+35% must be RVT, because the GPU's leakage budget assumes that mix. The count
+covers every placed standard cell that has a logic function, and leaves out
+tap, fill and decap cells. At 80,000 cells that means at most 20,000 SLVT and
+at least 28,000 RVT.
+
+Once timing closes, cells with setup slack are swapped to higher threshold
+voltages, away from the multipliers and the crossbar first, with timing
+checked again after each pass. All timing targets must still hold on the
+recovered database, and the final mix by cell count is reported with the
+hand-off views.
+
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Cells, estimate
+   * - Four lanes with ``mvi_fma3``
+     - 46,000
+   * - Scoreboard, quad table, issue
+     - 15,000
+   * - Arbiters and crossbar
+     - 6,000
+   * - Plane and quad input paths
+     - 5,000
+   * - Output queues and credit counters
+     - 3,000
+   * - APB bridge, registers, synchronizers
+     - 2,500
+   * - Total
+     - 77,500
+
+The specification's size limit is 160,000 cells, twice this plan. The plan's
+figure is held by setting LANES at trial synthesis, and the count of each
+synthesis is recorded in ``runs/``. Sign-off of one level fits the build
+machine up to about 110,000 cells on ASAP7.
+
+
+Verification
+------------
+
+The specification and the reference model (``model/mvi_fp.py`` for the
+arithmetic, ``model/mvi_model.py`` for transactions) come before the RTL. Two
+Murphi models (``make model``) check the slot protocol between setup, the
+rasterizer and the block at two slots and two views, and the scoreboard,
+issue and arbitration pipeline cycle by cycle. The self-checking testbench
+reads stimulus and expected results generated from the model into
+``tests/cases/``. Its runs are smoke, workload, latency, conflicts, credits,
+fpcorner, reuse, destorder, apb, core_reset, apb_reset and both_reset. The
+project's own scripts check utilization, macro placement, pin sides, routing
+layers and scan chain balance on the placed design, and measure the threshold
+voltage mix. ``doc/design_review.rst`` lists the review findings and the run
+that covers each.
