@@ -1,0 +1,173 @@
+Merrimack-MVI design review
+===========================
+
+The plan was reviewed by working concrete cases through it, and every fault
+below comes with its failing case. Rows R1 to R14 are from the review of the
+first plan, and S1 and S2 from the review of the changes that followed. The
+fixes are part of the specification (``doc/plan.rst`` and
+``doc/interface.rst``). Testbench runs are named by their plusarg, and
+``make model`` runs the two protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Quads of slot s are parked while s is loading, and both last-quad
+       markers arrive. No read is outstanding, so both views retire and s is
+       returned as soon as its last plane lands. Setup reloads s, and the
+       parked quads read the new primitive's planes with matching tags.
+       Rotating priority that issues a view's last quad before an earlier one
+       does the same.
+     - high
+     - Covered fragments are counted per slot and view from the quad-table
+       write, in the same cycle as the marker, until their last read grant. A
+       view retires on its marker and a zero count, and the slot returns only
+       when resident. Both markers clear at return.
+     - ``+test=reuse`` (quads before planes, markers first),
+       ``+test=conflicts``, pipeline model with a waiting quad
+   * - R2
+     - One fragment register per lane leaves a refill gap of 3 to 5 cycles per
+       16-component fragment. That gives 4 x 16/20 = 3.20 results per cycle
+       with no margin, 3.17 once quad writes hold the buffer ports, and less
+       for fewer components. An 8-entry output queue caps a lane at 0.8.
+     - high
+     - Two fragment registers per lane with prefetch, barycentrics carried
+       with each request, fragments dispatched one at a time, and an output
+       queue one entry deeper than the request-to-queue latency.
+     - ``+test=workload`` (FIGURE results_per_cycle at least 3.2),
+       ``+test=credits``
+   * - R3
+     - An APB write raises its request, then ``rst_n`` falls before the core
+       samples it. Either PREADY waits through the whole reset, or PSLVERR is
+       returned with the request still high and the core performs the write
+       after reset, which can leave CTRL.ENABLE at 0 and the quad link closed.
+     - high
+     - The bridge ends the transfer with PSLVERR and drops its request when
+       it sees the core in reset, and raises no new request until its
+       synchronized acknowledge reads 0. ``rst_n`` lasts at least 20 ns,
+       which covers the bridge and the core's request synchronizer.
+     - ``+test=core_reset``, ``+test=apb_reset`` (``rst_n`` in each ``pclk``
+       cycle of a transfer), APB unit bench
+   * - R4
+     - At a true 62% starting utilization, 9,000 um2 of cells give a core of
+       396 x 88 um, 4 um taller than the 84 um banks. Fewer lanes give a core
+       shorter than a bank. The earlier outline of 410 x 91 um came from the
+       area after repair, which is 58% at the start.
+     - high
+     - Outline from the starting area, banks flush with the south edge with
+       rows in the band above, and LANES stays 4. Turning the banks is
+       rejected because their pins are on M4, a horizontal layer.
+     - Trial floorplan and placement, floorplan check in CI (utilization,
+       orientation, pin sides)
+   * - R5
+     - CTRL.ENABLE = 0 while a slot is half loaded and its quads are parked.
+       ``plane_ready`` falls, the slot never becomes resident, STATUS.IDLE
+       never rises, and a disable followed by polling hangs.
+     - medium
+     - ENABLE = 0 closes only ``quad_ready``, and planes keep flowing. IDLE
+       means no held quad, no fragment in a lane, empty output queues and
+       empty pipelines.
+     - ``+test=apb`` (disable in mid-traffic with parked quads, then poll
+       IDLE)
+   * - R6
+     - The second primitive on slot 5 omits planes 8 to 11 while its quads
+       ask for 12 components. The rows still hold the first primitive's
+       planes with matching tags, so stale values leave as good results. Bank
+       contents also survive ``rst_n``.
+     - medium
+     - A generation bit per slot in the tag, toggled at return, and a
+       256-cycle scrub of all tags after ``rst_n`` with ``plane_ready`` low.
+       The single bit catches a plane omitted after the previous primitive
+       on the slot. A plane left from two primitives earlier matches again,
+       and the interface states this.
+     - ``+test=reuse`` (missing planes on a reused slot and on the first use
+       after reset), ``+test=core_reset``
+   * - R7
+     - ``rst_n`` falls just after an edge with ``plane_valid`` and
+       ``plane_ready`` high. The synchronous reset acts only at the next edge,
+       where the handshake completes into logic in reset. A credit counter
+       behind a clock gate whose enable is low misses its reset.
+     - medium
+     - Ready outputs are gated by the reset pin of their domain, and clock
+       gate enables are forced on during reset.
+     - ``+test=core_reset`` (reset falling in each cycle of a plane, quad and
+       result handshake), ``+test=both_reset`` from a random start state
+   * - R8
+     - base = 2^-126, i = 2^-26, d1 = -2^-126. The exact sum
+       2^-126 - 2^-152 rounds to 2^-126, but flushing before rounding gives
+       0, and the plan allowed both.
+     - low
+     - Round as if the exponent range were unbounded, then flush a magnitude
+       below 2^-126.
+     - ``+test=fpcorner`` with this vector and its neighbours, unit test of
+       ``mvi_fma3``
+   * - R9
+     - A tag error sets an ERROR bit in the cycle in which a write of 1
+       clears it, and the outcome was unstated.
+     - low
+     - The set wins.
+     - ``+test=apb``
+   * - R10
+     - The size limit is 160,000 cells, twice the plan, so synthesis could
+       reach 240,000 cells without failing the size check.
+     - medium
+     - No change. The limit is a locked value that cannot be amended, and
+       synthesis settings alone move the count by half. The plan's 80,000 is
+       held by the plan and by setting LANES at trial synthesis.
+     - Trial synthesis cell count, recorded in ``runs/``
+   * - R11
+     - 3.2 results per cycle cannot be met at three or two lanes.
+     - medium
+     - No change. 3.2 results per cycle is the display's fragment rate and an
+       absolute requirement. LANES stays 4, and fewer lanes would stand as a
+       listed miss.
+     - ``+test=workload``
+   * - R12
+     - The bank read stage was budgeted for 200 um of wire, but bank 0 to the
+       farthest lane is about 280 um. About 180 ps of slack remains by
+       estimate.
+     - low
+     - Budget corrected to 280 um.
+     - Slow-corner timing of the bank read stage at trial placement, and
+       ``+test=latency`` if a register is added
+   * - R13
+     - Over a bank only M6 runs east-west (about 1,300 tracks), and the outer
+       banks' read data, the write data and the addresses share it. Not shown
+       to fail.
+     - low
+     - Recorded as a floorplan risk.
+     - Global-route congestion map at trial placement
+   * - R14
+     - The IR feed points were left to an unstated bump pitch, and feeding
+       every strap would hide the drop.
+     - low
+     - Feed points on M9 at a 50 um pitch for each rail.
+     - Sign-off IR check
+   * - S1
+     - A 6-bit destination names only 64 quads while 128 can be parked, so two
+       parked quads can share a destination, and their results leave mixed
+       under identical tags.
+     - high
+     - A quad is held from issue until every result of every older quad with
+       the same destination has left the block, so results of quads with one
+       destination leave in acceptance order.
+     - ``+test=destorder`` (128 quads in flight with repeated destinations),
+       pipeline model
+   * - S2
+     - A core reset during an APB read can clear the read data before the
+       bridge samples it, which gives 0 without PSLVERR, or torn data.
+     - medium
+     - Read data and response are held in ``clk`` registers without reset
+       that change only when a new request is served. The read returns the
+       served value or PSLVERR.
+     - ``+test=core_reset``, ``+test=apb_reset`` (``rst_n`` in each ``pclk``
+       cycle of a read), APB unit bench
+
+``+test=smoke`` runs a few primitives before the others and covers no single
+finding.
