@@ -46,6 +46,11 @@ module mvi_regs #(
   logic [31:0] conflicts;
   logic [31:0] read_data;
   logic        read_error;
+  logic        idle_q;
+  logic [6:0]  slots_in_use_q;
+  logic [2:0]  results_step;
+  logic [2:0]  fragments_step;
+  logic        conflicts_step;
 
   mvi_sync #(.WIDTH(1), .STAGES(2)) u_req_sync (
     .clk (clk),
@@ -68,7 +73,7 @@ module mvi_regs #(
     case (req_addr)
       ID_OFFSET:        read_data = ID_VALUE;
       CTRL_OFFSET:      read_data = {31'b0, enable};
-      STATUS_OFFSET:    read_data = {17'b0, status_slots_in_use, 7'b0, status_idle};
+      STATUS_OFFSET:    read_data = {17'b0, slots_in_use_q, 7'b0, idle_q};
       ERROR_OFFSET:     read_data = {28'b0, error};
       RESULTS_OFFSET:   read_data = results;
       FRAGMENTS_OFFSET: read_data = fragments;
@@ -103,6 +108,24 @@ module mvi_regs #(
     else     error <= (error & ~(write_error ? req_wdata[3:0] : 4'b0)) | error_set;
   end
 
+  // Status and event counts are registered on entry because they come from
+  // across the block. Counters and STATUS therefore lag the core by one cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_q         <= 1'b0;
+      slots_in_use_q <= '0;
+      results_step   <= '0;
+      fragments_step <= '0;
+      conflicts_step <= 1'b0;
+    end else begin
+      idle_q         <= status_idle;
+      slots_in_use_q <= status_slots_in_use;
+      results_step   <= count_results;
+      fragments_step <= count_fragments;
+      conflicts_step <= count_conflict;
+    end
+  end
+
   // event counters, wrapping
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -110,9 +133,9 @@ module mvi_regs #(
       fragments <= '0;
       conflicts <= '0;
     end else begin
-      results   <= results + 32'(count_results);
-      fragments <= fragments + 32'(count_fragments);
-      conflicts <= conflicts + 32'(count_conflict);
+      results   <= results + 32'(results_step);
+      fragments <= fragments + 32'(fragments_step);
+      conflicts <= conflicts + 32'(conflicts_step);
     end
   end
 
