@@ -1,0 +1,459 @@
+module mvi
+  import mvi_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                      clk,
+  input  logic                      pclk,
+  input  logic                      rst_n,
+  input  logic                      presetn,
+  input  logic                      scan_en,
+  input  logic                      scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]               scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [15:0]               scan_out,
+  input  logic                      plane_valid,
+  output logic                      plane_ready,
+  input  logic [109:0]              plane_data,
+  input  logic                      quad_valid,
+  output logic                      quad_ready,
+  input  logic [279:0]              quad_data,
+  output logic [LANES-1:0]          res_valid,
+  output logic [RESULT_WIDTH*LANES-1:0] res_data,
+  input  logic [LANES-1:0]          res_credit,
+  output logic                      slot_credit_valid,
+  output logic [SLOT_WIDTH-1:0]     slot_credit_id,
+  input  logic                      apb_psel,
+  input  logic                      apb_penable,
+  input  logic                      apb_pwrite,
+  input  logic [11:0]               apb_paddr,
+  input  logic [31:0]               apb_pwdata,
+  output logic [31:0]               apb_prdata,
+  output logic                      apb_pready,
+  output logic                      apb_pslverr
+);
+
+  logic                                    core_rst_n;
+  logic                                    rst;
+  logic                                    apb_rst_n;
+  logic                                    core_rst_n_pclk;
+
+  logic                                    register_request;
+  logic                                    register_write;
+  logic [11:2]                             register_address;
+  logic [31:0]                             register_write_data;
+  logic                                    register_ack;
+  logic [31:0]                             register_read_data;
+  logic                                    register_error;
+  logic                                    enable;
+
+  logic                                    plane_ready_q;
+  logic                                    quad_ready_q;
+  logic                                    scrubbing;
+
+  logic                                    plane_accept_valid;
+  logic [SLOT_WIDTH-1:0]                   plane_accept_slot;
+  logic [COMPONENT_WIDTH-1:0]              plane_accept_component;
+  logic                                    plane_accept_dependent;
+  logic                                    resident_valid;
+  logic [SLOT_WIDTH-1:0]                   resident_slot;
+  logic                                    plane_write_valid;
+  logic [BANKS-1:0]                        plane_write_bank;
+  logic [7:0]                              plane_write_row;
+  logic [BANK_WIDTH-1:0]                   plane_write_data;
+  logic                                    plane_write_grant;
+
+  logic [BANKS-1:0]                        bank_write_grant;
+  logic [BANKS-1:0][LANES-1:0]             bank_read_grant;
+  logic [BANKS-1:0]                        access_valid;
+  logic [BANKS-1:0]                        access_write;
+  logic [BANKS-1:0][7:0]                   access_row;
+  logic [BANKS-1:0][BANK_WIDTH-1:0]        bank_data;
+  logic [LANES-1:0][BANK_WIDTH-1:0]        lane_word;
+
+  logic [SLOTS-1:0]                        resident;
+  logic [SLOTS-1:0]                        generation;
+  logic [SLOTS-1:0][15:0]                  dependence;
+  logic                                    resident_event_valid;
+  logic [SLOT_WIDTH-1:0]                   resident_event_slot;
+  logic [6:0]                              slots_in_use;
+
+  logic                                    quad_event_valid;
+  logic [SLOT_WIDTH-1:0]                   quad_event_slot;
+  logic                                    quad_event_view;
+  logic [2:0]                              quad_event_fragments;
+  logic                                    quad_event_last;
+
+  logic [QUADS-1:0]                        candidate;
+  logic [QUADS-1:0][SLOT_WIDTH-1:0]        entry_slot;
+  logic [QUADS-1:0]                        entry_view;
+  logic [QUADS-1:0][3:0]                   entry_coverage;
+  logic [QUADS-1:0][DESTINATION_WIDTH-1:0] entry_destination;
+  logic [QUADS-1:0][3:0]                   entry_count;
+  logic                                    release_valid;
+  logic [QUAD_INDEX_WIDTH-1:0]             release_index;
+  logic                                    dispatch_valid;
+  logic [DESTINATION_WIDTH-1:0]            dispatch_destination;
+  logic [4:0]                              dispatch_components;
+  logic                                    buffer_busy;
+  logic                                    buffer_read_valid;
+  logic                                    buffer_read_select;
+  logic [7:0]                              buffer_read_row;
+  logic [FRAGMENT_WIDTH-1:0]               buffer_data_a;
+  logic [FRAGMENT_WIDTH-1:0]               buffer_data_b;
+
+  logic [LANES-1:0]                        fragment_valid;
+  logic [SLOT_WIDTH-1:0]                   fragment_slot;
+  logic                                    fragment_view;
+  logic                                    fragment_generation;
+  logic [DESTINATION_WIDTH-1:0]            fragment_destination;
+  logic [1:0]                              fragment_pixel;
+  logic [COMPONENT_WIDTH-1:0]              fragment_last_component;
+  logic [15:0]                             fragment_view_select;
+  logic [31:0]                             fragment_i;
+  logic [31:0]                             fragment_j;
+
+  logic [LANES-1:0][1:0]                   lane_occupancy;
+  logic [LANES-1:0]                        lane_request_valid;
+  logic [LANES-1:0][BANKS-1:0]             lane_request_bank;
+  logic [LANES-1:0][7:0]                   lane_request_row;
+  logic [LANES-1:0]                        lane_grant;
+  logic [LANES-1:0]                        lane_done_valid;
+  logic [LANES-1:0][SLOT_WIDTH-1:0]        lane_done_slot;
+  logic [LANES-1:0]                        lane_done_view;
+  logic [LANES-1:0][RESULT_WIDTH-1:0]      lane_result;
+  logic [LANES-1:0][DESTINATION_WIDTH-1:0] result_destination;
+  logic [LANES-1:0]                        lane_idle;
+  logic [LANES-1:0]                        lane_lost;
+  logic [LANES-1:0]                        lane_error_tag;
+  logic [LANES-1:0]                        lane_error_credit;
+
+  logic                                    plane_idle;
+  logic                                    quad_idle;
+  logic                                    issue_idle;
+  logic                                    status_idle;
+  logic                                    error_plane;
+  logic                                    error_quad;
+  logic [2:0]                              count_results;
+  logic [2:0]                              count_fragments;
+
+  // resets
+  mvi_reset_sync u_core_reset (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_sync  (core_rst_n)
+  );
+
+  assign rst = !core_rst_n;
+
+  mvi_reset_sync u_apb_reset (
+    .clk         (pclk),
+    .rst_n_async (presetn),
+    .scan_mode   (scan_mode),
+    .rst_n_sync  (apb_rst_n)
+  );
+
+  mvi_reset_sync u_core_reset_pclk (
+    .clk         (pclk),
+    .rst_n_async (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_sync  (core_rst_n_pclk)
+  );
+
+  // register access
+  mvi_apb_bridge u_apb_bridge (
+    .pclk          (pclk),
+    .rst_n         (apb_rst_n),
+    .rst_n_async   (presetn),
+    .core_in_reset (!core_rst_n_pclk),
+    .psel          (apb_psel),
+    .penable       (apb_penable),
+    .pwrite        (apb_pwrite),
+    .paddr         (apb_paddr),
+    .pwdata        (apb_pwdata),
+    .prdata        (apb_prdata),
+    .pready        (apb_pready),
+    .pslverr       (apb_pslverr),
+    .req           (register_request),
+    .req_write     (register_write),
+    .req_addr      (register_address),
+    .req_wdata     (register_write_data),
+    .ack           (register_ack),
+    .ack_rdata     (register_read_data),
+    .ack_error     (register_error)
+  );
+
+  mvi_regs #(
+    .LANES (LANES)
+  ) u_regs (
+    .clk                 (clk),
+    .rst                 (rst),
+    .req                 (register_request),
+    .req_write           (register_write),
+    .req_addr            (register_address),
+    .req_wdata           (register_write_data),
+    .ack                 (register_ack),
+    .ack_rdata           (register_read_data),
+    .ack_error           (register_error),
+    .enable              (enable),
+    .status_idle         (status_idle),
+    .status_slots_in_use (slots_in_use),
+    .error_tag           (|lane_error_tag),
+    .error_plane         (error_plane),
+    .error_quad          (error_quad),
+    .error_credit        (|lane_error_credit),
+    .count_results       (count_results),
+    .count_fragments     (count_fragments),
+    .count_conflict      (|lane_lost)
+  );
+
+  // plane link and plane store
+  mvi_plane_in u_plane_in (
+    .clk              (clk),
+    .rst              (rst),
+    .plane_valid      (plane_valid),
+    .plane_ready      (plane_ready_q),
+    .plane_data       (plane_data),
+    .scrubbing        (scrubbing),
+    .resident         (resident),
+    .generation       (generation),
+    .accept_valid     (plane_accept_valid),
+    .accept_slot      (plane_accept_slot),
+    .accept_component (plane_accept_component),
+    .accept_dependent (plane_accept_dependent),
+    .resident_valid   (resident_valid),
+    .resident_slot    (resident_slot),
+    .write_valid      (plane_write_valid),
+    .write_bank       (plane_write_bank),
+    .write_row        (plane_write_row),
+    .write_data       (plane_write_data),
+    .write_grant      (plane_write_grant),
+    .error_plane      (error_plane),
+    .idle             (plane_idle)
+  );
+
+  // the ready outputs drop with the reset pin, before the synchronous reset acts
+  assign plane_ready = plane_ready_q && rst_n;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : arbitration
+    logic [LANES-1:0] read_request;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : lane_request
+      assign read_request[lane] = lane_request_valid[lane] && lane_request_bank[lane][bank];
+    end
+
+    mvi_bank_arbiter #(
+      .LANES (LANES)
+    ) u_arbiter (
+      .clk           (clk),
+      .rst           (rst),
+      .write_request (plane_write_valid && plane_write_bank[bank]),
+      .write_row     (plane_write_row),
+      .read_request  (read_request),
+      .read_row      (lane_request_row),
+      .write_grant   (bank_write_grant[bank]),
+      .read_grant    (bank_read_grant[bank]),
+      .access_valid  (access_valid[bank]),
+      .access_write  (access_write[bank]),
+      .access_row    (access_row[bank])
+    );
+  end
+
+  assign plane_write_grant = |bank_write_grant;
+
+  always_comb begin
+    lane_grant = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      lane_grant |= bank_read_grant[bank];
+    end
+  end
+
+  mvi_plane_store u_plane_store (
+    .clk          (clk),
+    .rst          (rst),
+    .access_valid (access_valid),
+    .access_write (access_write),
+    .access_row   (access_row),
+    .write_data   (plane_write_data),
+    .read_data    (bank_data),
+    .scrubbing    (scrubbing)
+  );
+
+  mvi_crossbar #(
+    .LANES (LANES)
+  ) u_crossbar (
+    .clk        (clk),
+    .rst        (rst),
+    .read_grant (bank_read_grant),
+    .bank_data  (bank_data),
+    .lane_data  (lane_word)
+  );
+
+  mvi_scoreboard #(
+    .LANES (LANES)
+  ) u_scoreboard (
+    .clk                  (clk),
+    .rst                  (rst),
+    .plane_valid          (plane_accept_valid),
+    .plane_slot           (plane_accept_slot),
+    .plane_component      (plane_accept_component),
+    .plane_dependent      (plane_accept_dependent),
+    .resident_valid       (resident_valid),
+    .resident_slot        (resident_slot),
+    .quad_valid           (quad_event_valid),
+    .quad_slot            (quad_event_slot),
+    .quad_view            (quad_event_view),
+    .quad_fragments       (quad_event_fragments),
+    .quad_last            (quad_event_last),
+    .done_valid           (lane_done_valid),
+    .done_slot            (lane_done_slot),
+    .done_view            (lane_done_view),
+    .resident             (resident),
+    .generation           (generation),
+    .dependence           (dependence),
+    .resident_event_valid (resident_event_valid),
+    .resident_event_slot  (resident_event_slot),
+    .slot_credit_valid    (slot_credit_valid),
+    .slot_credit_id       (slot_credit_id),
+    .slots_in_use         (slots_in_use)
+  );
+
+  // quad link, quad table and issue
+  mvi_quad_in #(
+    .LANES (LANES)
+  ) u_quad_in (
+    .clk                  (clk),
+    .rst                  (rst),
+    .enable               (enable),
+    .quad_valid           (quad_valid),
+    .quad_ready           (quad_ready_q),
+    .quad_data            (quad_data),
+    .resident             (resident),
+    .resident_event_valid (resident_event_valid),
+    .resident_event_slot  (resident_event_slot),
+    .event_valid          (quad_event_valid),
+    .event_slot           (quad_event_slot),
+    .event_view           (quad_event_view),
+    .event_fragments      (quad_event_fragments),
+    .event_last           (quad_event_last),
+    .error_quad           (error_quad),
+    .candidate            (candidate),
+    .entry_slot           (entry_slot),
+    .entry_view           (entry_view),
+    .entry_coverage       (entry_coverage),
+    .entry_destination    (entry_destination),
+    .entry_count          (entry_count),
+    .release_valid        (release_valid),
+    .release_index        (release_index),
+    .dispatch_valid       (dispatch_valid),
+    .dispatch_destination (dispatch_destination),
+    .dispatch_components  (dispatch_components),
+    .result_valid         (res_valid),
+    .result_destination   (result_destination),
+    .read_valid           (buffer_read_valid),
+    .read_buffer          (buffer_read_select),
+    .read_row             (buffer_read_row),
+    .buffer_busy          (buffer_busy),
+    .read_data_a          (buffer_data_a),
+    .read_data_b          (buffer_data_b),
+    .idle                 (quad_idle)
+  );
+
+  assign quad_ready = quad_ready_q && rst_n;
+
+  mvi_issue #(
+    .LANES (LANES)
+  ) u_issue (
+    .clk                     (clk),
+    .rst                     (rst),
+    .candidate               (candidate),
+    .entry_slot              (entry_slot),
+    .entry_view              (entry_view),
+    .entry_coverage          (entry_coverage),
+    .entry_destination       (entry_destination),
+    .entry_count             (entry_count),
+    .release_valid           (release_valid),
+    .release_index           (release_index),
+    .dispatch_valid          (dispatch_valid),
+    .dispatch_destination    (dispatch_destination),
+    .dispatch_components     (dispatch_components),
+    .generation              (generation),
+    .dependence              (dependence),
+    .buffer_busy             (buffer_busy),
+    .read_valid              (buffer_read_valid),
+    .read_buffer             (buffer_read_select),
+    .read_row                (buffer_read_row),
+    .read_data_a             (buffer_data_a),
+    .read_data_b             (buffer_data_b),
+    .lane_occupancy          (lane_occupancy),
+    .fragment_valid          (fragment_valid),
+    .fragment_slot           (fragment_slot),
+    .fragment_view           (fragment_view),
+    .fragment_generation     (fragment_generation),
+    .fragment_destination    (fragment_destination),
+    .fragment_pixel          (fragment_pixel),
+    .fragment_last_component (fragment_last_component),
+    .fragment_view_select    (fragment_view_select),
+    .fragment_i              (fragment_i),
+    .fragment_j              (fragment_j),
+    .idle                    (issue_idle)
+  );
+
+  // lanes and result channels
+  for (genvar lane = 0; lane < LANES; lane++) begin : lane_slice
+    mvi_lane u_lane (
+      .clk                     (clk),
+      .rst                     (rst),
+      .test_enable             (scan_en),
+      .fragment_valid          (fragment_valid[lane]),
+      .fragment_slot           (fragment_slot),
+      .fragment_view           (fragment_view),
+      .fragment_generation     (fragment_generation),
+      .fragment_destination    (fragment_destination),
+      .fragment_pixel          (fragment_pixel),
+      .fragment_last_component (fragment_last_component),
+      .fragment_view_select    (fragment_view_select),
+      .fragment_i              (fragment_i),
+      .fragment_j              (fragment_j),
+      .fragment_occupancy      (lane_occupancy[lane]),
+      .request_valid           (lane_request_valid[lane]),
+      .request_bank            (lane_request_bank[lane]),
+      .request_row             (lane_request_row[lane]),
+      .request_grant           (lane_grant[lane]),
+      .done_valid              (lane_done_valid[lane]),
+      .done_slot               (lane_done_slot[lane]),
+      .done_view               (lane_done_view[lane]),
+      .bank_word               (lane_word[lane]),
+      .result_valid            (res_valid[lane]),
+      .result_data             (lane_result[lane]),
+      .result_credit           (res_credit[lane]),
+      .idle                    (lane_idle[lane]),
+      .lost                    (lane_lost[lane]),
+      .error_tag               (lane_error_tag[lane]),
+      .error_credit            (lane_error_credit[lane])
+    );
+
+    assign res_data[lane * RESULT_WIDTH +: RESULT_WIDTH] = lane_result[lane];
+    assign result_destination[lane] = lane_result[lane][RESULT_WIDTH-1 -: DESTINATION_WIDTH];
+  end
+
+  // status and event counts
+  always_comb begin
+    count_results = '0;
+    count_fragments = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      count_results += 3'(res_valid[lane]);
+      count_fragments += 3'(lane_done_valid[lane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) status_idle <= 1'b0;
+    else     status_idle <= plane_idle && quad_idle && issue_idle && &lane_idle;
+  end
+
+  assign scan_out = '0;
+
+endmodule

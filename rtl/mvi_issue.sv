@@ -1,0 +1,247 @@
+module mvi_issue
+  import mvi_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                                     clk,
+  input  logic                                     rst,
+
+  input  logic [QUADS-1:0]                         candidate,
+  input  logic [QUADS-1:0][SLOT_WIDTH-1:0]         entry_slot,
+  input  logic [QUADS-1:0]                         entry_view,
+  input  logic [QUADS-1:0][3:0]                    entry_coverage,
+  input  logic [QUADS-1:0][DESTINATION_WIDTH-1:0]  entry_destination,
+  input  logic [QUADS-1:0][3:0]                    entry_count,
+  output logic                                     release_valid,
+  output logic [QUAD_INDEX_WIDTH-1:0]              release_index,
+  output logic                                     dispatch_valid,
+  output logic [DESTINATION_WIDTH-1:0]             dispatch_destination,
+  output logic [4:0]                               dispatch_components,
+
+  input  logic [SLOTS-1:0]                         generation,
+  input  logic [SLOTS-1:0][15:0]                   dependence,
+
+  input  logic                                     buffer_busy,
+  output logic                                     read_valid,
+  output logic                                     read_buffer,
+  output logic [7:0]                               read_row,
+  input  logic [FRAGMENT_WIDTH-1:0]                read_data_a,
+  input  logic [FRAGMENT_WIDTH-1:0]                read_data_b,
+
+  input  logic [LANES-1:0][1:0]                    lane_occupancy,
+  output logic [LANES-1:0]                         fragment_valid,
+  output logic [SLOT_WIDTH-1:0]                    fragment_slot,
+  output logic                                     fragment_view,
+  output logic                                     fragment_generation,
+  output logic [DESTINATION_WIDTH-1:0]             fragment_destination,
+  output logic [1:0]                               fragment_pixel,
+  output logic [COMPONENT_WIDTH-1:0]               fragment_last_component,
+  output logic [15:0]                              fragment_view_select,
+  output logic [31:0]                              fragment_i,
+  output logic [31:0]                              fragment_j,
+
+  output logic                                     idle
+);
+
+  // the pick over the quad table runs in two stages: sixteen entries per group, then the groups
+  localparam int GROUP_SIZE = 16;
+  localparam int GROUPS = QUADS / GROUP_SIZE;
+  localparam int GROUP_INDEX_WIDTH = $clog2(GROUP_SIZE);
+  localparam int GROUP_WIDTH = $clog2(GROUPS);
+
+  logic [QUADS-1:0]                              picked;
+  logic [QUADS-1:0]                              eligible;
+
+  logic [GROUPS-1:0]                             group_valid;
+  logic [GROUPS-1:0][GROUP_INDEX_WIDTH-1:0]      group_index;
+  logic [GROUPS-1:0][GROUP_SIZE-1:0]             group_favoured;
+
+  logic [GROUPS-1:0]                             offered;
+  logic [GROUPS-1:0]                             offered_above;
+  logic [GROUPS-1:0]                             chosen_group;
+  logic [GROUPS-1:0]                             favoured_groups;
+  logic [GROUPS-1:0]                             taken_group;
+  logic [GROUP_WIDTH-1:0]                        chosen_group_index;
+  logic [QUAD_INDEX_WIDTH-1:0]                   chosen;
+  logic                                          take;
+
+  logic                                          current_valid;
+  logic [QUAD_INDEX_WIDTH-1:0]                   current_index;
+  logic [3:0]                                    current_remaining;
+  logic [SLOT_WIDTH-1:0]                         current_slot;
+  logic                                          current_view;
+  logic [DESTINATION_WIDTH-1:0]                  current_destination;
+  logic [3:0]                                    current_count;
+
+  logic [3:0]                                    pixel_onehot;
+  logic [1:0]                                    pixel;
+  logic [3:0]                                    remaining_after;
+  logic                                          dispatch;
+  logic                                          finishing;
+
+  logic [LANES-1:0][1:0]                         lane_load;
+  logic [LANES-1:0]                              lane_empty;
+  logic [LANES-1:0]                              lane_room;
+  logic [LANES-1:0]                              lane_offer;
+  logic [LANES-1:0]                              lane_offer_above;
+  logic [LANES-1:0]                              lane_chosen;
+  logic [LANES-1:0]                              lane_favoured;
+
+  logic                                          sent_valid;
+  logic [LANES-1:0]                              sent_lane;
+  logic                                          sent_buffer;
+
+  assign eligible = candidate & ~picked;
+
+  // first stage: one candidate per group, rotating within the group
+  for (genvar group = 0; group < GROUPS; group++) begin : group_pick
+    logic [GROUP_SIZE-1:0] members;
+    logic [GROUP_SIZE-1:0] above;
+    logic [GROUP_SIZE-1:0] lowest;
+    logic [GROUP_INDEX_WIDTH-1:0] lowest_index;
+
+    assign members = eligible[group * GROUP_SIZE +: GROUP_SIZE];
+    assign above = members & group_favoured[group];
+    assign lowest = |above ? above & (~above + 1'b1) : members & (~members + 1'b1);
+
+    always_comb begin
+      lowest_index = '0;
+      for (int member = 0; member < GROUP_SIZE; member++) begin
+        if (lowest[member]) lowest_index |= GROUP_INDEX_WIDTH'(member);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group_valid[group]    <= 1'b0;
+        group_index[group]    <= '0;
+        group_favoured[group] <= '1;
+      end else begin
+        group_valid[group] <= |members;
+        group_index[group] <= lowest_index;
+        if (take && chosen_group[group]) begin
+          group_favoured[group] <= ~((GROUP_SIZE'(1) << group_index[group] << 1) - 1'b1);
+        end
+      end
+    end
+  end
+
+  // second stage: rotating over the groups; the group taken last cycle may offer the same entry again
+  assign offered = group_valid & ~taken_group;
+  assign offered_above = offered & favoured_groups;
+  assign chosen_group = |offered_above ? offered_above & (~offered_above + 1'b1) : offered & (~offered + 1'b1);
+
+  always_comb begin
+    chosen_group_index = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (chosen_group[group]) chosen_group_index |= GROUP_WIDTH'(group);
+    end
+  end
+
+  assign chosen = {chosen_group_index, group_index[chosen_group_index]};
+  assign take = |offered && (!current_valid || finishing);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      favoured_groups <= '1;
+      taken_group     <= '0;
+      picked          <= '0;
+    end else begin
+      taken_group <= take ? chosen_group : '0;
+      if (take) favoured_groups <= ~(chosen_group | (chosen_group - 1'b1));
+      if (release_valid) picked[release_index] <= 1'b0;
+      if (take) picked[chosen] <= 1'b1;
+    end
+  end
+
+  // current quad, one covered pixel per dispatch
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_valid <= 1'b0;
+    end else if (take) begin
+      current_valid <= 1'b1;
+    end else if (finishing) begin
+      current_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      current_index       <= chosen;
+      current_remaining   <= entry_coverage[chosen];
+      current_slot        <= entry_slot[chosen];
+      current_view        <= entry_view[chosen];
+      current_destination <= entry_destination[chosen];
+      current_count       <= entry_count[chosen];
+    end else if (dispatch) begin
+      current_remaining   <= remaining_after;
+    end
+  end
+
+  assign pixel_onehot = current_remaining & (~current_remaining + 1'b1);
+  assign pixel = {pixel_onehot[3] || pixel_onehot[2], pixel_onehot[3] || pixel_onehot[1]};
+  assign remaining_after = current_remaining & ~pixel_onehot;
+
+  // lanes: an empty lane first, else one with a free fragment register, rotating among equals
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_load[lane] = lane_occupancy[lane] + 2'(sent_valid && sent_lane[lane]);
+      lane_empty[lane] = lane_load[lane] == 2'd0;
+      lane_room[lane] = lane_load[lane] < 2'd2;
+    end
+  end
+
+  assign lane_offer = |lane_empty ? lane_empty : lane_room;
+  assign lane_offer_above = lane_offer & lane_favoured;
+  assign lane_chosen = |lane_offer_above ? lane_offer_above & (~lane_offer_above + 1'b1)
+                                         : lane_offer & (~lane_offer + 1'b1);
+
+  assign dispatch = current_valid && |lane_room && !buffer_busy;
+  assign finishing = dispatch && remaining_after == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst)           lane_favoured <= '1;
+    else if (dispatch) lane_favoured <= ~(lane_chosen | (lane_chosen - 1'b1));
+  end
+
+  assign release_valid = finishing;
+  assign release_index = current_index;
+  assign dispatch_valid = dispatch;
+  assign dispatch_destination = current_destination;
+  assign dispatch_components = {current_count == '0, current_count};
+
+  assign read_valid = dispatch;
+  assign read_buffer = pixel[1];
+  assign read_row = {current_index, pixel[0]};
+
+  // fragment register beside the buffers; i and j arrive from the buffer in the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_valid <= 1'b0;
+      sent_lane  <= '0;
+    end else begin
+      sent_valid <= dispatch;
+      sent_lane  <= dispatch ? lane_chosen : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dispatch) begin
+      sent_buffer             <= pixel[1];
+      fragment_slot           <= current_slot;
+      fragment_view           <= current_view;
+      fragment_generation     <= generation[current_slot];
+      fragment_destination    <= current_destination;
+      fragment_pixel          <= pixel;
+      fragment_last_component <= current_count - 1'b1;
+      fragment_view_select    <= current_view ? dependence[current_slot] : '0;
+    end
+  end
+
+  assign fragment_valid = sent_lane;
+  assign fragment_i = sent_buffer ? read_data_b[31:0] : read_data_a[31:0];
+  assign fragment_j = sent_buffer ? read_data_b[63:32] : read_data_a[63:32];
+
+  assign idle = !current_valid && !sent_valid;
+
+endmodule

@@ -1,0 +1,332 @@
+module mvi_lane
+  import mvi_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         test_enable,
+
+  input  logic                         fragment_valid,
+  input  logic [SLOT_WIDTH-1:0]        fragment_slot,
+  input  logic                         fragment_view,
+  input  logic                         fragment_generation,
+  input  logic [DESTINATION_WIDTH-1:0] fragment_destination,
+  input  logic [1:0]                   fragment_pixel,
+  input  logic [COMPONENT_WIDTH-1:0]   fragment_last_component,
+  input  logic [15:0]                  fragment_view_select,
+  input  logic [31:0]                  fragment_i,
+  input  logic [31:0]                  fragment_j,
+  output logic [1:0]                   fragment_occupancy,
+
+  output logic                         request_valid,
+  output logic [BANKS-1:0]             request_bank,
+  output logic [7:0]                   request_row,
+  input  logic                         request_grant,
+
+  output logic                         done_valid,
+  output logic [SLOT_WIDTH-1:0]        done_slot,
+  output logic                         done_view,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [BANK_WIDTH-1:0]        bank_word,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic                         result_valid,
+  output logic [RESULT_WIDTH-1:0]      result_data,
+  input  logic                         result_credit,
+
+  output logic                         idle,
+  output logic                         lost,
+  output logic                         error_tag,
+  output logic                         error_credit
+);
+
+  // grant to queue write is FMA_LATENCY + 4 cycles, and one spare entry keeps a lane with credits streaming
+  localparam int QUEUE_DEPTH = FMA_LATENCY + 5;
+  localparam int QUEUE_INDEX_WIDTH = $clog2(QUEUE_DEPTH);
+  localparam int RESERVED_WIDTH = $clog2(QUEUE_DEPTH + 1);
+  localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
+
+  typedef struct packed {
+    logic [SLOT_WIDTH-1:0]        slot;
+    logic                         view;
+    logic                         generation;
+    logic [DESTINATION_WIDTH-1:0] destination;
+    logic [1:0]                   pixel;
+    logic [COMPONENT_WIDTH-1:0]   last_component;
+    logic [15:0]                  view_select;
+    logic [31:0]                  i;
+    logic [31:0]                  j;
+  } fragment_t;
+
+  typedef struct packed {
+    logic [COMPONENT_WIDTH-1:0]   component;
+    logic [SLOT_WIDTH-1:0]        slot;
+    logic                         view;
+    logic                         generation;
+    logic [DESTINATION_WIDTH-1:0] destination;
+    logic [1:0]                   pixel;
+    logic [31:0]                  i;
+    logic [31:0]                  j;
+  } access_t;
+
+  fragment_t                  incoming;
+  fragment_t                  current;
+  fragment_t                  upcoming;
+  fragment_t                  start;
+  logic                       upcoming_valid;
+
+  logic                       request_pending;
+  logic [COMPONENT_WIDTH-1:0] request_component;
+  logic                       request_last;
+  logic                       space;
+  logic                       granted;
+  logic                       advance;
+  logic                       finishing;
+  logic                       start_valid;
+
+  logic [COMPONENT_WIDTH-1:0] step_component;
+
+  access_t                    access;
+  logic                       address_valid;
+  access_t                    address_stage;
+  logic                       read_valid;
+  access_t                    read_stage;
+  logic                       operand_valid;
+  access_t                    operand;
+  logic [109:0]               operand_word;
+  logic                       tag_match;
+
+  logic                       fma_clock;
+  logic                       fma_busy;
+  logic                       fma_valid;
+  logic [31:0]                fma_result;
+  logic [TAG_WIDTH:0]         fma_tag;
+  logic [RESULT_WIDTH-1:0]    fma_word;
+
+  logic [RESULT_WIDTH-1:0]    queue [QUEUE_DEPTH];
+  logic [QUEUE_INDEX_WIDTH-1:0] queue_head;
+  logic [QUEUE_INDEX_WIDTH-1:0] queue_tail;
+  logic [RESERVED_WIDTH-1:0]  queue_count;
+  logic                       queue_empty;
+  logic [RESULT_WIDTH-1:0]    queue_word;
+  logic                       send;
+  logic                       push;
+  logic                       pop;
+  logic [RESERVED_WIDTH-1:0]  reserved;
+  logic [CREDIT_WIDTH-1:0]    credits;
+  logic                       credit_return;
+  logic                       credit_overflow;
+
+  assign incoming = '{
+    slot:           fragment_slot,
+    view:           fragment_view,
+    generation:     fragment_generation,
+    destination:    fragment_destination,
+    pixel:          fragment_pixel,
+    last_component: fragment_last_component,
+    view_select:    fragment_view_select,
+    i:              fragment_i,
+    j:              fragment_j
+  };
+
+  // request sequencer
+  assign space = reserved != RESERVED_WIDTH'(QUEUE_DEPTH);
+  assign request_valid = request_pending && space;
+  assign granted = request_valid && request_grant;
+  assign advance = !request_pending || granted;
+  assign finishing = !request_pending || request_last;
+
+  assign start = upcoming_valid ? upcoming : incoming;
+  assign start_valid = upcoming_valid || fragment_valid;
+  assign step_component = request_component + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_pending <= 1'b0;
+      upcoming_valid  <= 1'b0;
+    end else if (advance && finishing) begin
+      request_pending <= start_valid;
+      upcoming_valid  <= upcoming_valid && fragment_valid;
+    end else if (fragment_valid) begin
+      upcoming_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && finishing) begin
+      current           <= start;
+      request_component <= '0;
+      request_bank      <= BANKS'(1) << start.slot[2:0];
+      request_row       <= {start.slot, 1'b0, start.view_select[0]};
+      request_last      <= start.last_component == '0;
+    end else if (advance) begin
+      request_component <= step_component;
+      request_bank      <= {request_bank[BANKS-2:0], request_bank[BANKS-1]};
+      request_row       <= {current.slot, step_component[3], current.view_select[step_component]};
+      request_last      <= step_component == current.last_component;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fragment_valid && (upcoming_valid || !(advance && finishing))) upcoming <= incoming;
+  end
+
+  assign fragment_occupancy = {1'b0, request_pending} + {1'b0, upcoming_valid};
+
+  // completed fragments and lost requests
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_valid <= 1'b0;
+      lost       <= 1'b0;
+    end else begin
+      done_valid <= granted && request_last;
+      lost       <= request_valid && !request_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_slot <= current.slot;
+    done_view <= current.view;
+  end
+
+  // granted access to bank read
+  assign access = '{
+    component:   request_component,
+    slot:        current.slot,
+    view:        current.view,
+    generation:  current.generation,
+    destination: current.destination,
+    pixel:       current.pixel,
+    i:           current.i,
+    j:           current.j
+  };
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      address_valid <= 1'b0;
+      read_valid    <= 1'b0;
+      operand_valid <= 1'b0;
+    end else begin
+      address_valid <= granted;
+      read_valid    <= address_valid;
+      operand_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address_stage <= access;
+    read_stage    <= address_stage;
+    if (read_valid) begin
+      operand      <= read_stage;
+      operand_word <= bank_word[109:0];
+    end
+  end
+
+  // tag check
+  assign tag_match = operand_word[96]
+                  && operand_word[97] == operand.generation
+                  && operand_word[103:98] == operand.slot
+                  && operand_word[107:104] == operand.component
+                  && operand_word[108 + operand.view];
+
+  always_ff @(posedge clk) begin
+    if (rst) error_tag <= 1'b0;
+    else     error_tag <= operand_valid && !tag_match;
+  end
+
+  // interpolator
+  mvi_clock_gate u_fma_clock_gate (
+    .clk         (clk),
+    .enable      (operand_valid || fma_busy || rst),
+    .test_enable (test_enable),
+    .gclk        (fma_clock)
+  );
+
+  mvi_fma3 #(
+    .TAG_WIDTH (TAG_WIDTH + 1)
+  ) u_fma (
+    .clk       (fma_clock),
+    .rst       (rst),
+    .in_valid  (operand_valid),
+    .base      (operand_word[31:0]),
+    .d1        (operand_word[63:32]),
+    .d2        (operand_word[95:64]),
+    .i         (operand.i),
+    .j         (operand.j),
+    .in_tag    ({!tag_match, operand.destination, operand.pixel, operand.component}),
+    .out_valid (fma_valid),
+    .result    (fma_result),
+    .out_tag   (fma_tag),
+    .busy      (fma_busy)
+  );
+
+  assign fma_word = {fma_tag[TAG_WIDTH-1:0], fma_tag[TAG_WIDTH] ? CANONICAL_NAN : fma_result};
+
+  // output queue, bypassed when empty
+  assign queue_empty = queue_count == '0;
+  assign send = credits != '0 && (!queue_empty || fma_valid);
+  assign pop = send && !queue_empty;
+  assign push = fma_valid && !(send && queue_empty);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (pop)  queue_head <= queue_head == QUEUE_INDEX_WIDTH'(QUEUE_DEPTH - 1) ? '0 : queue_head + 1'b1;
+      if (push) queue_tail <= queue_tail == QUEUE_INDEX_WIDTH'(QUEUE_DEPTH - 1) ? '0 : queue_tail + 1'b1;
+      queue_count <= queue_count + RESERVED_WIDTH'(push) - RESERVED_WIDTH'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) queue[queue_tail] <= fma_word;
+  end
+
+  always_comb begin
+    queue_word = '0;
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      if (queue_head == QUEUE_INDEX_WIDTH'(index)) queue_word = queue[index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_valid <= 1'b0;
+      result_data  <= '0;
+    end else begin
+      result_valid <= send;
+      if (send) result_data <= queue_empty ? fma_word : queue_word;
+    end
+  end
+
+  // results granted and not yet sent
+  always_ff @(posedge clk) begin
+    if (rst) reserved <= '0;
+    else     reserved <= reserved + RESERVED_WIDTH'(granted) - RESERVED_WIDTH'(send);
+  end
+
+  // credits, with the returned pulse registered first
+  assign credit_overflow = credit_return && credits == CREDIT_WIDTH'(CREDITS) && !send;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_return <= 1'b0;
+      credits       <= CREDIT_WIDTH'(CREDITS);
+      error_credit  <= 1'b0;
+    end else begin
+      credit_return <= result_credit;
+      credits       <= credits - CREDIT_WIDTH'(send) + CREDIT_WIDTH'(credit_return && !credit_overflow);
+      error_credit  <= credit_overflow;
+    end
+  end
+
+  assign idle = !request_pending && !upcoming_valid && reserved == '0 && !result_valid;
+
+  // a fragment never arrives at a full lane
+  always_ff @(posedge clk) begin
+    if (!rst) assert (!(fragment_valid && upcoming_valid && !(advance && finishing)));
+  end
+
+endmodule

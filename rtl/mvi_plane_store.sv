@@ -1,0 +1,62 @@
+module mvi_plane_store
+  import mvi_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst,
+  input  logic [BANKS-1:0]                 access_valid,
+  input  logic [BANKS-1:0]                 access_write,
+  input  logic [BANKS-1:0][7:0]            access_row,
+  input  logic [BANK_WIDTH-1:0]            write_data,
+  output logic [BANKS-1:0][BANK_WIDTH-1:0] read_data,
+  output logic                             scrubbing
+);
+
+  logic [7:0] scrub_row;
+
+  // the rows keep their contents through a reset, so every tag is cleared before planes are taken
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scrubbing <= 1'b1;
+      scrub_row <= '0;
+    end else if (scrubbing) begin
+      scrubbing <= scrub_row != 8'(BANK_ROWS - 1);
+      scrub_row <= scrub_row + 8'd1;
+    end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : bank_slice
+    logic                  enable;
+    logic                  write;
+    logic [7:0]            row;
+    logic [BANK_WIDTH-1:0] data;
+
+    // address and write registers beside the bank
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        enable <= 1'b0;
+        write  <= 1'b0;
+      end else begin
+        enable <= scrubbing || access_valid[bank];
+        write  <= scrubbing || access_valid[bank] && access_write[bank];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      row <= scrubbing ? scrub_row : access_row[bank];
+      if (scrubbing)
+        data <= '0;
+      else if (access_valid[bank] && access_write[bank])
+        data <= write_data;
+    end
+
+    mvi_sram_256x128 u_bank (
+      .clk        (clk),
+      .enable     (enable),
+      .write      (write),
+      .address    (row),
+      .write_data (data),
+      .read_data  (read_data[bank])
+    );
+  end
+
+endmodule
