@@ -326,6 +326,7 @@ module apb_tb;
   bit          previous_ack_sync = 1'b0;
   bit          previous_core_in_reset = 1'b0;
   bit          previous_req_valid = 1'b0;
+  bit [2:0]    ack_history = '0;
   logic        previous_req_write;
   logic [11:2] previous_req_addr;
   logic [31:0] previous_req_wdata;
@@ -341,6 +342,13 @@ module apb_tb;
             req_wdata === previous_req_wdata, "request fields moved other than as req rose");
     end
     if (transfer_open && !core_rst_n_apb) transfer_core_reset = 1'b1;
+
+    // a served answer waits for ack through both synchronizer stages
+    if (pready && transfer_open && !transfer_core_reset) begin
+      check(ack_history[1] && ack_history[2], "PREADY before the acknowledge was synchronized");
+    end
+    ack_history = {ack_history[1:0], ack === 1'b1};
+
     previous_req_valid = 1'b1;
     previous_req = req;
     previous_ack_sync = u_bridge.ack_sync;
@@ -369,14 +377,19 @@ module apb_tb;
   end
 
   // latency record
-  int latency_min = 1000;
-  int latency_max = 0;
-  int latency_count = 0;
+  // latency record, apart for transfers that start while the previous
+  // handshake settles or the bridge leaves reset
+  int latency_min[2] = '{1000, 1000};
+  int latency_max[2] = '{0, 0};
+  int latency_count[2] = '{0, 0};
+  bit handshake_at_rest;
 
   task automatic note_latency(int cycles);
-    latency_count++;
-    if (cycles < latency_min) latency_min = cycles;
-    if (cycles > latency_max) latency_max = cycles;
+    int index;
+    index = handshake_at_rest ? 0 : 1;
+    latency_count[index]++;
+    if (cycles < latency_min[index]) latency_min[index] = cycles;
+    if (cycles > latency_max[index]) latency_max[index] = cycles;
   endtask
 
   // APB master. It drives DRIVE_DELAY after a rising edge of pclk and samples
@@ -385,6 +398,11 @@ module apb_tb;
   // or right at the edge that ends a reset). The cycle count runs from the
   // setup phase to the edge that completes the transfer.
   bit start_now = 1'b0;
+  bit presetn_fell = 1'b0;
+  bit core_in_reset_at_setup;
+
+  // presetn resets the master too, however short the pulse
+  always @(negedge presetn_pin) presetn_fell = 1'b1;
 
   task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit error, output int cycles,
@@ -408,6 +426,8 @@ module apb_tb;
     transfer_core_reset = !core_rst_n_apb || !rst_n_pin;
     serve_allowed = rst_n_pin;
 
+    presetn_fell = 1'b0;
+    handshake_at_rest = apb_rst_n && !req && !ack && !u_bridge.u_ack_sync.sync_stage[0].value && !u_bridge.ack_sync;
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -420,7 +440,8 @@ module apb_tb;
       bit pready_seen;
       @(negedge pclk);
       #(PCLK_PERIOD / 2 - DRIVE_DELAY);
-      presetn_seen = presetn_pin;
+      presetn_seen = presetn_pin && !presetn_fell;
+      if (cycles == 1) core_in_reset_at_setup = !core_rst_n_apb;
       pready_seen = pready;
       rdata = prdata;
       error = pslverr;
@@ -455,6 +476,7 @@ module apb_tb;
   int okay_count = 0;
   int error_count = 0;
   bit last_abandoned;
+  int answered_at_once = 0;
 
   task automatic transfer_checked(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                                   output logic [31:0] rdata, output bit error);
@@ -477,6 +499,10 @@ module apb_tb;
       if (!core_reset) note_latency(cycles);
     end else begin
       error_count++;
+      if (core_in_reset_at_setup) begin
+        check(cycles == 2, "PSLVERR for a core in reset came with wait states");
+        answered_at_once++;
+      end
       if (!core_reset) begin
         check(transfer_serves == 1 && served_error, $sformatf("PSLVERR for 0x%03x, a mapped offset", addr));
         if (!write) check(rdata === 32'h0, "unmapped read did not return 0");
@@ -520,13 +546,15 @@ module apb_tb;
     wait_pclk(2);
   endtask
 
-  // resets, each at least reset_length long
-  time reset_length = 20000;
+  // Resets last at least their minimum length. A shorter one can be tried with
+  // +rst_n_ps or +presetn_ps to see the margin.
+  time rst_n_length = 20000;
+  time presetn_length = 20000;
 
   task automatic reset_both();
     rst_n_pin = 1'b0;
     presetn_pin = 1'b0;
-    #(off_edges($time + reset_length + random_time(10000)) - $time);
+    #(off_edges($time + rst_n_length + random_time(10000)) - $time);
     rst_n_pin = 1'b1;
     #(off_edges($time + random_time(3000)) - $time);
     presetn_pin = 1'b1;
@@ -707,7 +735,7 @@ module apb_tb;
         wait_core_ready();
         read_model(RESULTS_ADDR);
         if (write) write_expect(CTRL_ADDR, 32'h1, 1'b0);
-        length = reset_length + (repeat_index == 0 ? 0 : random_time(30000));
+        length = rst_n_length + (repeat_index == 0 ? 0 : random_time(30000));
         @(posedge pclk);
         start_now = 1'b1;
         fork
@@ -736,7 +764,7 @@ module apb_tb;
         wait_core_ready();
         write_expect(CTRL_ADDR, 32'h1, 1'b0);
         serves_before = serves_total;
-        length = reset_length + (repeat_index == 0 ? 0 : random_time(30000));
+        length = presetn_length + (repeat_index == 0 ? 0 : random_time(30000));
         @(posedge pclk);
         start_now = 1'b1;
         fork
@@ -766,9 +794,10 @@ module apb_tb;
 
       // core reset: the first pclk cycle after the pin rises, then the cycle
       // in which the bridge sees the reset end
-      core_reset_at(random_time(PCLK_PERIOD), reset_length + random_time(10000));
+      core_reset_at(random_time(PCLK_PERIOD), rst_n_length + random_time(10000));
       transfer_checked(1'b0, CTRL_ADDR, '0, rdata, error);
       check(error || rdata === 32'h1, "first read after a core reset returned stale CTRL");
+      check(!core_in_reset_at_setup || error, "OKAY from a core in reset");
       if (!core_rst_n_apb) @(posedge core_rst_n_apb);
       start_now = 1'b1;
       transfer_checked(1'b0, CTRL_ADDR, '0, rdata, error);
@@ -776,10 +805,10 @@ module apb_tb;
 
       // presetn: the first pclk cycle after the pin rises, then the cycle in
       // which the bridge leaves reset
-      apb_reset_at(random_time(PCLK_PERIOD), reset_length + random_time(10000));
+      apb_reset_at(random_time(PCLK_PERIOD), presetn_length + random_time(10000));
       transfer_checked(1'b0, ID_ADDR, '0, rdata, error);
       check(!error && rdata === ID_VALUE, "first read after presetn failed");
-      apb_reset_at(random_time(PCLK_PERIOD), reset_length + random_time(10000));
+      apb_reset_at(random_time(PCLK_PERIOD), presetn_length + random_time(10000));
       if (!apb_rst_n) @(posedge apb_rst_n);
       start_now = 1'b1;
       transfer_checked(1'b1, CTRL_ADDR, 32'h0, rdata, error);
@@ -849,11 +878,13 @@ module apb_tb;
   initial begin
     automatic int unsigned seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("reset_ps=%d", reset_length));
+    void'($value$plusargs("rst_n_ps=%d", rst_n_length));
+    void'($value$plusargs("presetn_ps=%d", presetn_length));
     random_state ^= {seed, ~seed};
     repeat (4) void'(random32());
     clk_phase = 2 + random_time(CLK_PERIOD);
-    $display("seed %0d, clk phase %0t ps, reset length %0t ps", seed, clk_phase, reset_length);
+    $display("seed %0d, clk phase %0t ps, rst_n %0t ps, presetn %0t ps", seed, clk_phase, rst_n_length,
+             presetn_length);
 
     reset_both();
     wait_core_ready();
@@ -870,10 +901,15 @@ module apb_tb;
     test_clock_gate();
     test_scan_mode();
 
-    $display("transfers: %0d OKAY, %0d PSLVERR; latency %0d to %0d pclk cycles over %0d transfers",
-             okay_count, error_count, latency_min, latency_max, latency_count);
+    $display("transfers: %0d OKAY, %0d PSLVERR", okay_count, error_count);
+    $display("latency at rest: %0d to %0d pclk cycles over %0d transfers",
+             latency_min[0], latency_max[0], latency_count[0]);
+    $display("latency otherwise: %0d to %0d pclk cycles over %0d transfers",
+             latency_min[1], latency_max[1], latency_count[1]);
     $display("core reset sweep: %0d OKAY, %0d PSLVERR; presetn sweep: %0d abandoned, %0d completed",
              core_reset_okay, core_reset_error, apb_reset_abandoned, apb_reset_completed);
+    $display("PSLVERR without wait states while the core was in reset: %0d", answered_at_once);
+    check(answered_at_once > 0, "no transfer met a core in reset at its setup");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "apb_tb failed");
     $finish;
