@@ -1,0 +1,75 @@
+include tools/tools.mk
+include flow/config.mk
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all synth floorplan macros pins taps pdn scan place report picture check-floorplan model bench early lock ci clean
+all: place
+
+# a stamp holds the hashes of a stage's source files and is rewritten only when they change, so a stage
+# reruns on a change of content and not on a touch
+stamp = $(shell mkdir -p $(BUILD)/stamps; sha256sum $(2) > $(BUILD)/stamps/$(1).new; \
+  cmp -s $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1) || mv $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1); \
+  rm -f $(BUILD)/stamps/$(1).new)$(BUILD)/stamps/$(1)
+
+# synthesis, with the views in flow/cells in place of the RTL modules of the same name
+SYNTH_FILES = $(foreach file,$(RTL_FILES),$(firstword $(wildcard flow/cells/$(basename $(notdir $(file))).v) $(file)))
+NETLIST := $(BUILD)/synth/$(TOP).v
+$(NETLIST): $(call stamp,synth,$(SYNTH_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
+	mkdir -p $(BUILD)/synth
+	$(call SYNTH,$(TOP),$(SYNTH_FILES),$(SDC_FUNC),$(BUILD)/synth) || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	grep -h 'FLOW-040' $(BUILD)/synth/synth.log
+
+# layout stages, each from the database of the one before
+LAYOUT_ENV = LAYOUT_DIR=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC_FUNC)
+define stage
+$(BUILD)/$(1).odb: $(2) $$(call stamp,$(1),flow/setup.tcl $(3) $(SDC_FUNC) flow/config.mk tools/tools.mk)
+	$$(LAYOUT_ENV) $$(LAYOUT) $(firstword $(3)) > $(BUILD)/$(1).log 2>&1 || (tail -20 $(BUILD)/$(1).log; exit 1)
+endef
+$(eval $(call stage,1_floorplan,$(NETLIST),flow/floorplan.tcl))
+$(eval $(call stage,2_macros,$(BUILD)/1_floorplan.odb,flow/macros.tcl))
+$(eval $(call stage,3_pins,$(BUILD)/2_macros.odb,flow/pins.tcl))
+$(eval $(call stage,4_taps,$(BUILD)/3_pins.odb,flow/tapcell.tcl))
+$(eval $(call stage,5_pdn,$(BUILD)/4_taps.odb,flow/pdn.tcl))
+$(eval $(call stage,6_scan,$(BUILD)/5_pdn.odb,flow/scan.tcl))
+$(eval $(call stage,7_place,$(BUILD)/6_scan.odb,flow/place.tcl flow/scan_chains.tcl))
+$(eval $(call stage,8_global_route,$(BUILD)/7_place.odb,flow/report.tcl))
+
+synth: $(NETLIST)
+floorplan: $(BUILD)/1_floorplan.odb
+macros: $(BUILD)/2_macros.odb
+pins: $(BUILD)/3_pins.odb
+taps: $(BUILD)/4_taps.odb
+pdn: $(BUILD)/5_pdn.odb
+scan: $(BUILD)/6_scan.odb
+place: $(BUILD)/7_place.odb
+report: $(BUILD)/8_global_route.odb
+
+# layout picture
+picture: $(BUILD)/layout.png
+$(BUILD)/layout.png: $(BUILD)/7_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/7_place.def PICTURE_FILE=$@ PICTURE_LAYERS="" \
+	  PICTURE_RESOLUTION=0.25 PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# floorplan and scan targets held to the placed design
+check-floorplan: $(BUILD)/7_place.odb
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/1_floorplan.def --scan $(BUILD)/6_scan.def \
+	  --placed $(BUILD)/7_place.def --flow flow
+
+model:
+	$(MAKE) -C model/murphi
+
+bench:
+	$(SIGNOFF) run signoff/mvi.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+early: $(BUILD)/7_place.odb
+	$(SIGNOFF) run signoff/mvi.toml --early $(BUILD)/7_place.def --out $(SIGNOFF_OUT)/early
+
+lock:
+	$(SIGNOFF) run signoff/mvi.toml --only lock --out $(SIGNOFF_OUT)/lock
+
+ci: bench place early check-floorplan
+
+clean:
+	rm -rf $(BUILD)
