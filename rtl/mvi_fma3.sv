@@ -29,7 +29,7 @@ module mvi_fma3 #(
   localparam logic [1:0] INFINITY = 2'd2;
   localparam logic [1:0] NOT_A_NUMBER = 2'd3;
 
-  localparam int BOOTH_ROWS [6] = '{13, 9, 6, 4, 3, 2};
+  localparam int BOOTH_ROWS [4] = '{13, 9, 6, 4};
 
   // zero count tree
   function automatic logic [8:0] zero_count(input logic [255:0] bits, input logic from_top);
@@ -52,8 +52,8 @@ module mvi_fma3 #(
     return found[0] ? {1'b0, count[0]} : 9'd256;
   endfunction
 
-  if (LATENCY != 6) begin : latency_check
-    $error("mvi_fma3 is built for FMA_LATENCY = 6");
+  if (LATENCY != 7) begin : latency_check
+    $error("mvi_fma3 is built for FMA_LATENCY = 7");
   end
 
   // valid and tag pipelines
@@ -74,10 +74,36 @@ module mvi_fma3 #(
   assign out_tag = tag[LATENCY];
   assign busy = |valid;
 
-  // stage 1
+  // stage 1: inputs
   logic [4:0][31:0] operand_1;
 
   always_ff @(posedge clk) operand_1 <= {d2, j, d1, i, base};
+
+  // booth digits of the multipliers d1 and d2
+  // they are recoded ahead of the input registers, which leaves the partial product rows and the
+  // carry-save layers to the second stage alone.
+  logic [1:0][12:0] digit_negative, digit_one, digit_two;
+  logic [1:0][12:0] digit_negative_1, digit_one_1, digit_two_1;
+
+  always_comb begin
+    for (int product = 0; product < 2; product++) begin
+      logic [26:0] recoded;
+      recoded = {3'b001, product == 0 ? d1[22:0] : d2[22:0], 1'b0};
+      for (int r = 0; r < 13; r++) begin
+        logic [2:0] digit;
+        digit = recoded[2*r+:3];
+        digit_negative[product][r] = digit[2] & ~(digit[1] & digit[0]);
+        digit_one[product][r] = digit[1] ^ digit[0];
+        digit_two[product][r] = (digit[2] & ~digit[1] & ~digit[0]) | (~digit[2] & digit[1] & digit[0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    digit_negative_1 <= digit_negative;
+    digit_one_1 <= digit_one;
+    digit_two_1 <= digit_two;
+  end
 
   // unpack
   logic [4:0]       operand_sign, operand_normal, operand_zero, operand_infinite, operand_nan;
@@ -135,73 +161,57 @@ module mvi_fma3 #(
     end
   end
 
-  // exponent order and window placement
-  logic [8:0]      exponent_max;
-  logic [2:0][8:0] distance;
-  logic [2:0]      close, near, far;
-  logic            two_close;
+  // pairwise exponent differences
+  // every distance to the largest exponent is one of these, so the order and the shift amounts
+  // settle one stage later without a subtract after the compare.
+  logic [2:0][2:0]      ahead_of, middle_of, low_of;
+  logic [2:0][2:0][6:0] gap;
+  logic signed [9:0]    difference [3][3];
 
   always_comb begin
-    if (term_exponent[0] >= term_exponent[1] && term_exponent[0] >= term_exponent[2])
-      exponent_max = term_exponent[0];
-    else if (term_exponent[1] >= term_exponent[2])
-      exponent_max = term_exponent[1];
-    else
-      exponent_max = term_exponent[2];
-    for (int k = 0; k < 3; k++) begin
-      distance[k] = exponent_max - term_exponent[k];
-      close[k] = term_real[k] && distance[k] <= 9'(MIDDLE_REACH);
-    end
-    two_close = (close[0] & close[1]) | (close[0] & close[2]) | (close[1] & close[2]);
-    for (int k = 0; k < 3; k++) begin
-      near[k] = close[k] || (term_real[k] && two_close && distance[k] <= 9'(LOW_REACH));
-      far[k] = term_real[k] && !near[k];
+    for (int a = 0; a < 3; a++) begin
+      for (int b = 0; b < 3; b++) begin
+        difference[a][b] = $signed({1'b0, term_exponent[a]}) - $signed({1'b0, term_exponent[b]});
+        ahead_of[a][b] = difference[a][b] >= 10'sd0;
+        middle_of[a][b] = difference[a][b] <= $signed(10'(MIDDLE_REACH));
+        low_of[a][b] = difference[a][b] <= $signed(10'(LOW_REACH));
+        gap[a][b] = difference[a][b][6:0];
+      end
     end
   end
 
-  // of the two terms that can fall below the window, a is the base or i*d1 and b is i*d1 or j*d2.
-  logic              a_is_product, b_is_second;
-  logic              far_a, far_b, sign_a, sign_b;
-  logic signed [9:0] pair_difference;
-  logic [8:0]        lone_exponent;
+  // far pair flags for the pairs (0, 1), (0, 2) and (1, 2)
+  logic [2:0] pair_ahead, pair_behind, pair_raised, pair_lowered;
 
   always_comb begin
-    a_is_product = !far[0];
-    b_is_second = far[2];
-    far_a = a_is_product ? far[1] : far[0];
-    far_b = b_is_second ? far[2] : far[1];
-    sign_a = a_is_product ? term_sign[1] : term_sign[0];
-    sign_b = b_is_second ? term_sign[2] : term_sign[1];
-    pair_difference = $signed({1'b0, a_is_product ? term_exponent[1] : term_exponent[0]})
-                    - $signed({1'b0, b_is_second ? term_exponent[2] : term_exponent[1]});
-    lone_exponent = far[0] ? term_exponent[0] : far[1] ? term_exponent[1] : term_exponent[2];
+    for (int pair = 0; pair < 3; pair++) begin
+      automatic int a = pair == 2 ? 1 : 0;
+      automatic int b = pair == 0 ? 1 : 2;
+      pair_ahead[pair] = difference[a][b] >= 10'sd2;
+      pair_behind[pair] = difference[a][b] <= -10'sd2;
+      pair_raised[pair] = difference[a][b] == 10'sd1;
+      pair_lowered[pair] = difference[a][b] == -10'sd1;
+    end
   end
 
   // radix-4 booth multipliers
-  logic [1:0][47:0] product_sum, product_carry;
+  logic [1:0][3:0][47:0] product_rows;
 
   for (genvar product = 0; product < 2; product++) begin : multiplier
-    logic [23:0] multiplicand, multiplier_bits;
-    logic [26:0] recoded;
+    logic [23:0] multiplicand;
 
     assign multiplicand = operand_mantissa[2*product+1];
-    assign multiplier_bits = operand_mantissa[2*product+2];
-    assign recoded = {2'b00, multiplier_bits, 1'b0};
 
-    for (genvar layer = 0; layer < 6; layer++) begin : reduction
+    for (genvar layer = 0; layer < 4; layer++) begin : reduction
       logic [47:0] row [BOOTH_ROWS[layer]];
       if (layer == 0) begin : booth
         logic [12:0] negative;
         for (genvar r = 0; r < 13; r++) begin : digits
-          logic [2:0]  digit;
-          logic        one, two;
           logic [24:0] chosen, signed_bits;
           logic [49:0] placed;
-          assign digit = recoded[2*r+2:2*r];
-          assign negative[r] = digit[2] & ~(digit[1] & digit[0]);
-          assign one = digit[1] ^ digit[0];
-          assign two = (digit[2] & ~digit[1] & ~digit[0]) | (~digit[2] & digit[1] & digit[0]);
-          assign chosen = one ? {1'b0, multiplicand} : two ? {multiplicand, 1'b0} : '0;
+          assign negative[r] = digit_negative_1[product][r];
+          assign chosen = digit_one_1[product][r] ? {1'b0, multiplicand}
+                        : digit_two_1[product][r] ? {multiplicand, 1'b0} : '0;
           assign signed_bits = chosen ^ {25{negative[r]}};
           if (r == 0) begin : first
             assign placed = 50'({~negative[r], negative[r], negative[r], signed_bits});
@@ -226,57 +236,158 @@ module mvi_fma3 #(
         end
       end
     end
-    assign product_sum[product] = reduction[5].row[0];
-    assign product_carry[product] = reduction[5].row[1];
+    for (genvar r = 0; r < 4; r++) begin : rows
+      assign product_rows[product][r] = reduction[3].row[r];
+    end
   end
 
-  // stage 2
-  logic [1:0][47:0] product_sum_2, product_carry_2;
-  logic [23:0]      base_mantissa_2;
-  logic [2:0]       near_2, sign_2;
-  logic [2:0][6:0]  shift_2;
-  logic [8:0]       exponent_max_2, lone_exponent_2;
-  logic             a_is_product_2, b_is_second_2, far_a_2, far_b_2, sign_a_2, sign_b_2;
-  logic             a_ahead_2, b_ahead_2, a_raised_2, b_raised_2;
-  logic [1:0]       special_kind_2;
-  logic             special_sign_2;
+  // stage 2: partial product rows, exponent flags
+  logic [1:0][3:0][47:0] product_rows_2;
+  logic [23:0]           base_mantissa_2;
+  logic [2:0]            real_2, sign_2;
+  logic [2:0][8:0]       term_exponent_2;
+  logic [2:0][2:0]       ahead_of_2, middle_of_2, low_of_2;
+  logic [2:0][2:0][6:0]  gap_2;
+  logic [2:0]            pair_ahead_2, pair_behind_2, pair_raised_2, pair_lowered_2;
+  logic [1:0]            special_kind_2;
+  logic                  special_sign_2;
 
   always_ff @(posedge clk) begin
-    product_sum_2 <= product_sum;
-    product_carry_2 <= product_carry;
+    product_rows_2 <= product_rows;
     base_mantissa_2 <= operand_mantissa[0];
-    near_2 <= near;
+    real_2 <= term_real;
     sign_2 <= term_sign;
-    for (int k = 0; k < 3; k++) shift_2[k] <= distance[k][6:0];
-    exponent_max_2 <= exponent_max;
-    lone_exponent_2 <= lone_exponent;
-    a_is_product_2 <= a_is_product;
-    b_is_second_2 <= b_is_second;
-    far_a_2 <= far_a;
-    far_b_2 <= far_b;
-    sign_a_2 <= sign_a;
-    sign_b_2 <= sign_b;
-    a_ahead_2 <= pair_difference >= 2;
-    b_ahead_2 <= pair_difference <= -2;
-    a_raised_2 <= pair_difference == 1;
-    b_raised_2 <= pair_difference == -1;
+    term_exponent_2 <= term_exponent;
+    ahead_of_2 <= ahead_of;
+    middle_of_2 <= middle_of;
+    low_of_2 <= low_of;
+    gap_2 <= gap;
+    pair_ahead_2 <= pair_ahead;
+    pair_behind_2 <= pair_behind;
+    pair_raised_2 <= pair_raised;
+    pair_lowered_2 <= pair_lowered;
     special_kind_2 <= special_kind;
     special_sign_2 <= special_sign;
   end
 
-  // product add and alignment
+  // last carry-save layers and product add
+  logic [1:0][47:0] product, first_sum, first_carry, product_sum, product_carry;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      first_sum[k] = product_rows_2[k][0] ^ product_rows_2[k][1] ^ product_rows_2[k][2];
+      first_carry[k] = ((product_rows_2[k][0] & product_rows_2[k][1]) | (product_rows_2[k][0] & product_rows_2[k][2])
+                      | (product_rows_2[k][1] & product_rows_2[k][2])) << 1;
+      product_sum[k] = first_sum[k] ^ first_carry[k] ^ product_rows_2[k][3];
+      product_carry[k] = ((first_sum[k] & first_carry[k]) | (first_sum[k] & product_rows_2[k][3])
+                        | (first_carry[k] & product_rows_2[k][3])) << 1;
+      product[k] = product_sum[k] + product_carry[k];
+    end
+  end
+
+  // exponent order and window placement
+  logic [2:0]      largest;
+  logic [8:0]      exponent_max;
+  logic [2:0][6:0] shift;
+  logic [2:0]      close, near, far, within_middle, within_low;
+  logic            two_close;
+
+  always_comb begin
+    largest[0] = ahead_of_2[0][1] & ahead_of_2[0][2];
+    largest[1] = !largest[0] & ahead_of_2[1][2];
+    largest[2] = !largest[0] & !largest[1];
+    exponent_max = largest[0] ? term_exponent_2[0] : largest[1] ? term_exponent_2[1] : term_exponent_2[2];
+    for (int k = 0; k < 3; k++) begin
+      shift[k] = '0;
+      within_middle[k] = 1'b1;
+      within_low[k] = 1'b1;
+      for (int m = 0; m < 3; m++) begin
+        if (m != k && largest[m]) begin
+          shift[k] = gap_2[m][k];
+          within_middle[k] = middle_of_2[m][k];
+          within_low[k] = low_of_2[m][k];
+        end
+      end
+      close[k] = real_2[k] && within_middle[k];
+    end
+    two_close = (close[0] & close[1]) | (close[0] & close[2]) | (close[1] & close[2]);
+    for (int k = 0; k < 3; k++) begin
+      near[k] = close[k] || (real_2[k] && two_close && within_low[k]);
+      far[k] = real_2[k] && !near[k];
+    end
+  end
+
+  // of the two terms that can fall below the window, a is the base or i*d1 and b is i*d1 or j*d2
+  logic       a_is_product, b_is_second;
+  logic       far_a, far_b, sign_a, sign_b;
+  logic       a_ahead, b_ahead, a_raised, b_raised;
+  logic [8:0] lone_exponent;
+
+  always_comb begin
+    a_is_product = !far[0];
+    b_is_second = far[2];
+    far_a = a_is_product ? far[1] : far[0];
+    far_b = b_is_second ? far[2] : far[1];
+    sign_a = a_is_product ? sign_2[1] : sign_2[0];
+    sign_b = b_is_second ? sign_2[2] : sign_2[1];
+    case ({a_is_product, b_is_second})
+      2'b00: {a_ahead, b_ahead, a_raised, b_raised} = {pair_ahead_2[0], pair_behind_2[0], pair_raised_2[0], pair_lowered_2[0]};
+      2'b01: {a_ahead, b_ahead, a_raised, b_raised} = {pair_ahead_2[1], pair_behind_2[1], pair_raised_2[1], pair_lowered_2[1]};
+      2'b11: {a_ahead, b_ahead, a_raised, b_raised} = {pair_ahead_2[2], pair_behind_2[2], pair_raised_2[2], pair_lowered_2[2]};
+      default: {a_ahead, b_ahead, a_raised, b_raised} = '0;
+    endcase
+    lone_exponent = far[0] ? term_exponent_2[0] : far[1] ? term_exponent_2[1] : term_exponent_2[2];
+  end
+
+  // stage 3: products and shift amounts
+  logic [1:0][47:0] product_3;
+  logic [23:0]      base_mantissa_3;
+  logic [2:0]       near_3, sign_3;
+  logic [2:0][6:0]  shift_3;
+  logic [8:0]       exponent_max_3, lone_exponent_3;
+  logic             a_is_product_3, b_is_second_3, far_a_3, far_b_3, sign_a_3, sign_b_3;
+  logic             a_ahead_3, b_ahead_3, a_raised_3, b_raised_3;
+  logic [1:0]       special_kind_3;
+  logic             special_sign_3;
+
+  always_ff @(posedge clk) begin
+    product_3 <= product;
+    base_mantissa_3 <= base_mantissa_2;
+    near_3 <= near;
+    sign_3 <= sign_2;
+    shift_3 <= shift;
+    exponent_max_3 <= exponent_max;
+    lone_exponent_3 <= lone_exponent;
+    a_is_product_3 <= a_is_product;
+    b_is_second_3 <= b_is_second;
+    far_a_3 <= far_a;
+    far_b_3 <= far_b;
+    sign_a_3 <= sign_a;
+    sign_b_3 <= sign_b;
+    a_ahead_3 <= a_ahead;
+    b_ahead_3 <= b_ahead;
+    a_raised_3 <= a_raised;
+    b_raised_3 <= b_raised;
+    special_kind_3 <= special_kind_2;
+    special_sign_3 <= special_sign_2;
+  end
+
+  // alignment into the window
+  // a negative far term with no negative near term would need a correction of -1, which is a full
+  // row of ones in the add. Those cases add the complements of all three terms instead and invert
+  // the sum, so the correction always stays within three bits.
   logic [2:0][47:0]       magnitude;
   logic [2:0][WINDOW-1:0] term_vector;
   logic [2:0]             negative;
+  logic                   invert;
 
   always_comb begin
-    magnitude[0] = {base_mantissa_2, 24'b0};
-    magnitude[1] = product_sum_2[0] + product_carry_2[0];
-    magnitude[2] = product_sum_2[1] + product_carry_2[1];
+    magnitude = {product_3, base_mantissa_3, 24'b0};
+    negative = near_3 & sign_3;
+    invert = negative == '0 && ((far_a_3 && sign_a_3) || (far_b_3 && sign_b_3));
     for (int k = 0; k < 3; k++) begin
-      negative[k] = near_2[k] & sign_2[k];
-      term_vector[k] = near_2[k] ? {3'b0, magnitude[k], (LOW_REACH + 1)'(0)} >> shift_2[k] : '0;
-      term_vector[k] = term_vector[k] ^ {WINDOW{negative[k]}};
+      term_vector[k] = near_3[k] ? {3'b0, magnitude[k], (LOW_REACH + 1)'(0)} >> shift_3[k] : '0;
+      term_vector[k] = term_vector[k] ^ {WINDOW{negative[k] | invert}};
     end
   end
 
@@ -287,19 +398,31 @@ module mvi_fma3 #(
   logic        sticky, sticky_negative;
 
   always_comb begin
-    pair_a = a_is_product_2 ? magnitude[1] : magnitude[0];
-    pair_b = b_is_second_2 ? magnitude[2] : magnitude[1];
-    pair_a_aligned = a_raised_2 ? {pair_a, 1'b0} : {1'b0, pair_a};
-    pair_b_aligned = b_raised_2 ? {pair_b, 1'b0} : {1'b0, pair_b};
-    a_larger = a_ahead_2 || (!b_ahead_2 && pair_a_aligned > pair_b_aligned);
-    b_larger = b_ahead_2 || (!a_ahead_2 && pair_b_aligned > pair_a_aligned);
-    if (far_a_2 && far_b_2) begin
-      sticky = sign_a_2 == sign_b_2 || a_larger || b_larger;
-      sticky_negative = sign_a_2 == sign_b_2 || a_larger ? sign_a_2 : sign_b_2;
+    pair_a = a_is_product_3 ? magnitude[1] : magnitude[0];
+    pair_b = b_is_second_3 ? magnitude[2] : magnitude[1];
+    pair_a_aligned = a_raised_3 ? {pair_a, 1'b0} : {1'b0, pair_a};
+    pair_b_aligned = b_raised_3 ? {pair_b, 1'b0} : {1'b0, pair_b};
+    a_larger = a_ahead_3 || (!b_ahead_3 && pair_a_aligned > pair_b_aligned);
+    b_larger = b_ahead_3 || (!a_ahead_3 && pair_b_aligned > pair_a_aligned);
+    if (far_a_3 && far_b_3) begin
+      sticky = sign_a_3 == sign_b_3 || a_larger || b_larger;
+      sticky_negative = sign_a_3 == sign_b_3 || a_larger ? sign_a_3 : sign_b_3;
     end else begin
-      sticky = far_a_2 || far_b_2;
-      sticky_negative = far_a_2 ? sign_a_2 : sign_b_2;
+      sticky = far_a_3 || far_b_3;
+      sticky_negative = far_a_3 ? sign_a_3 : sign_b_3;
     end
+  end
+
+  // add-in at bit 0
+  // negative terms arrive as ones' complements, so each adds its missing one here, and the far
+  // terms add their sign. Under invert the complements of the three terms add 2 less the far sign.
+  logic signed [3:0] far_sign;
+  logic [2:0]        correction;
+
+  always_comb begin
+    far_sign = sticky ? (sticky_negative ? -4'sd1 : 4'sd1) : 4'sd0;
+    if (invert) correction = 3'(4'sd2 - far_sign);
+    else        correction = 3'(4'(negative[0]) + 4'(negative[1]) + 4'(negative[2]) + far_sign);
   end
 
   // a lone far term, for when the window sums to zero
@@ -309,8 +432,8 @@ module mvi_fma3 #(
   logic signed [11:0] lone_biased;
 
   always_comb begin
-    lone_magnitude = far_a_2 ? pair_a : pair_b;
-    lone_sign = far_a_2 ? sign_a_2 : sign_b_2;
+    lone_magnitude = far_a_3 ? pair_a : pair_b;
+    lone_sign = far_a_3 ? sign_a_3 : sign_b_3;
     if (lone_magnitude[47]) begin
       lone_kept = lone_magnitude[47:24];
       lone_guard = lone_magnitude[23];
@@ -320,113 +443,58 @@ module mvi_fma3 #(
       lone_guard = lone_magnitude[22];
       lone_sticky = |lone_magnitude[21:0];
     end
-    lone_biased = $signed({3'b0, lone_exponent_2}) - 12'sd127 + $signed({11'b0, lone_magnitude[47]});
+    lone_biased = $signed({3'b0, lone_exponent_3}) - 12'sd127 + $signed({11'b0, lone_magnitude[47]});
   end
 
-  // stage 3
-  logic [2:0][WINDOW-1:0] term_vector_3;
-  logic [2:0]             negative_3;
-  logic                   sticky_3, sticky_negative_3;
-  logic [8:0]             exponent_max_3;
-  logic [23:0]            lone_kept_3;
-  logic                   lone_guard_3, lone_sticky_3, lone_sign_3;
-  logic signed [11:0]     lone_biased_3;
-  logic [1:0]             special_kind_3;
-  logic                   special_sign_3;
+  // stage 4: aligned terms
+  logic [2:0][WINDOW-1:0] term_vector_4;
+  logic [2:0]             correction_4;
+  logic                   invert_4, sticky_4;
+  logic [8:0]             exponent_max_4;
+  logic [23:0]            lone_kept_4;
+  logic                   lone_guard_4, lone_sticky_4, lone_sign_4;
+  logic signed [11:0]     lone_biased_4;
+  logic [1:0]             special_kind_4;
+  logic                   special_sign_4;
 
   always_ff @(posedge clk) begin
-    term_vector_3 <= term_vector;
-    negative_3 <= negative;
-    sticky_3 <= sticky;
-    sticky_negative_3 <= sticky_negative;
-    exponent_max_3 <= exponent_max_2;
-    lone_kept_3 <= lone_kept;
-    lone_guard_3 <= lone_guard;
-    lone_sticky_3 <= lone_sticky;
-    lone_sign_3 <= lone_sign;
-    lone_biased_3 <= lone_biased;
-    special_kind_3 <= special_kind_2;
-    special_sign_3 <= special_sign_2;
-  end
-
-  // three-term add
-  // negative terms arrive as ones' complements. The correction adds their missing ones and the
-  // sign of the far terms at bit 0.
-  logic [3:0]        correction;
-  logic [WINDOW-1:0] partial_sum, partial_carry, correction_row, total_sum, total_carry, sum;
-
-  always_comb begin
-    correction = 4'(negative_3[0]) + 4'(negative_3[1]) + 4'(negative_3[2])
-               + (sticky_3 ? (sticky_negative_3 ? 4'hF : 4'h1) : 4'h0);
-    correction_row = WINDOW'($signed(correction));
-    partial_sum = term_vector_3[0] ^ term_vector_3[1] ^ term_vector_3[2];
-    partial_carry = ((term_vector_3[0] & term_vector_3[1]) | (term_vector_3[0] & term_vector_3[2])
-                   | (term_vector_3[1] & term_vector_3[2])) << 1;
-    total_sum = partial_sum ^ partial_carry ^ correction_row;
-    total_carry = ((partial_sum & partial_carry) | (partial_sum & correction_row)
-                 | (partial_carry & correction_row)) << 1;
-    sum = total_sum + total_carry;
-  end
-
-  // stage 4
-  logic [WINDOW-1:0] sum_4;
-  logic              sticky_4;
-  logic [8:0]        exponent_max_4;
-  logic [23:0]       lone_kept_4;
-  logic              lone_guard_4, lone_sticky_4, lone_sign_4;
-  logic signed [11:0] lone_biased_4;
-  logic [1:0]        special_kind_4;
-  logic              special_sign_4;
-
-  always_ff @(posedge clk) begin
-    sum_4 <= sum;
-    sticky_4 <= sticky_3;
+    term_vector_4 <= term_vector;
+    correction_4 <= correction;
+    invert_4 <= invert;
+    sticky_4 <= sticky;
     exponent_max_4 <= exponent_max_3;
-    lone_kept_4 <= lone_kept_3;
-    lone_guard_4 <= lone_guard_3;
-    lone_sticky_4 <= lone_sticky_3;
-    lone_sign_4 <= lone_sign_3;
-    lone_biased_4 <= lone_biased_3;
+    lone_kept_4 <= lone_kept;
+    lone_guard_4 <= lone_guard;
+    lone_sticky_4 <= lone_sticky;
+    lone_sign_4 <= lone_sign;
+    lone_biased_4 <= lone_biased;
     special_kind_4 <= special_kind_3;
     special_sign_4 <= special_sign_3;
   end
 
-  // leading sign change and coarse normalize
-  // a negative sum is normalized as its ones' complement, whose leading one is where the sum first
-  // differs from its sign bit. The missing one is added while rounding.
-  logic [MAGNITUDE-1:0]   sign_change;
-  logic [COUNT_WIDTH-1:0] leading_zeros, trailing_zeros;
-  logic [WINDOW-1:0]      coarse_shifted;
-  logic                   upper_flat, window_zero, window_empty;
+  // three-term add
+  logic [WINDOW-1:0] partial_sum, partial_carry, sum;
 
   always_comb begin
-    sign_change = sum_4[WINDOW-1:1] ^ sum_4[MAGNITUDE-1:0];
-    leading_zeros = COUNT_WIDTH'(zero_count({sign_change, 1'b1, (256 - MAGNITUDE - 1)'(0)}, 1'b1));
-    trailing_zeros = COUNT_WIDTH'(zero_count({(256 - WINDOW - 1)'(0), 1'b1, sum_4}, 1'b0));
-    coarse_shifted = sum_4 << {leading_zeros[COUNT_WIDTH-1:4], 4'b0};
-    upper_flat = sign_change[MAGNITUDE-1:1] == '0;
-    window_zero = upper_flat && !sum_4[WINDOW-1] && !sum_4[0];
-    window_empty = upper_flat && sticky_4;
+    partial_sum = term_vector_4[0] ^ term_vector_4[1] ^ term_vector_4[2];
+    partial_carry = ((term_vector_4[0] & term_vector_4[1]) | (term_vector_4[0] & term_vector_4[2])
+                   | (term_vector_4[1] & term_vector_4[2])) << 1;
+    sum = (partial_sum + partial_carry + WINDOW'(correction_4)) ^ {WINDOW{invert_4}};
   end
 
-  // stage 5
-  logic [COARSE-1:0]      coarse_5;
-  logic [COUNT_WIDTH-1:0] leading_zeros_5, trailing_zeros_5;
-  logic                   sum_negative_5, window_zero_5, window_empty_5;
-  logic [8:0]             exponent_max_5;
-  logic [23:0]            lone_kept_5;
-  logic                   lone_guard_5, lone_sticky_5, lone_sign_5;
-  logic signed [11:0]     lone_biased_5;
-  logic [1:0]             special_kind_5;
-  logic                   special_sign_5;
+  // stage 5: window sum
+  logic [WINDOW-1:0]  sum_5;
+  logic               sticky_5;
+  logic [8:0]         exponent_max_5;
+  logic [23:0]        lone_kept_5;
+  logic               lone_guard_5, lone_sticky_5, lone_sign_5;
+  logic signed [11:0] lone_biased_5;
+  logic [1:0]         special_kind_5;
+  logic               special_sign_5;
 
   always_ff @(posedge clk) begin
-    coarse_5 <= coarse_shifted[MAGNITUDE-1 -: COARSE];
-    leading_zeros_5 <= leading_zeros;
-    trailing_zeros_5 <= trailing_zeros;
-    sum_negative_5 <= sum_4[WINDOW-1];
-    window_zero_5 <= window_zero;
-    window_empty_5 <= window_empty;
+    sum_5 <= sum;
+    sticky_5 <= sticky_4;
     exponent_max_5 <= exponent_max_4;
     lone_kept_5 <= lone_kept_4;
     lone_guard_5 <= lone_guard_4;
@@ -437,46 +505,110 @@ module mvi_fma3 #(
     special_sign_5 <= special_sign_4;
   end
 
-  // fine normalize, round and pack
-  logic [COARSE-1:0]  fine_shifted;
-  logic [24:0]        top;
-  logic               below_nonzero, increment, sign;
-  logic [23:0]        kept;
-  logic signed [11:0] biased, rounded_biased;
-  logic [24:0]        rounded;
-  logic [31:0]        packed_result;
+  // leading sign change and coarse normalize
+  // a negative sum is normalized as its ones' complement, whose leading one is where the sum first
+  // differs from its sign bit. The missing one is added while rounding.
+  logic [MAGNITUDE-1:0]   sign_change;
+  logic [COUNT_WIDTH-1:0] leading_zeros, trailing_zeros;
+  logic [WINDOW-1:0]      coarse_shifted;
+  logic                   upper_flat, window_zero, window_empty, below_nonzero;
 
   always_comb begin
-    fine_shifted = coarse_5 << leading_zeros_5[3:0];
-    top = fine_shifted[COARSE-1 -: 25] ^ {25{sum_negative_5}};
-    below_nonzero = 9'(trailing_zeros_5) + 9'(leading_zeros_5) <= 9'(MAGNITUDE - 26);
-    if (window_empty_5) begin
-      kept = lone_kept_5;
-      increment = lone_guard_5 & (lone_sticky_5 | lone_kept_5[0]);
-      sign = lone_sign_5;
-      biased = lone_biased_5;
+    sign_change = sum_5[WINDOW-1:1] ^ sum_5[MAGNITUDE-1:0];
+    leading_zeros = COUNT_WIDTH'(zero_count({sign_change, 1'b1, (256 - MAGNITUDE - 1)'(0)}, 1'b1));
+    trailing_zeros = COUNT_WIDTH'(zero_count({(256 - WINDOW - 1)'(0), 1'b1, sum_5}, 1'b0));
+    coarse_shifted = sum_5 << {leading_zeros[COUNT_WIDTH-1:4], 4'b0};
+    upper_flat = sign_change[MAGNITUDE-1:1] == '0;
+    window_zero = upper_flat && !sum_5[WINDOW-1] && !sum_5[0];
+    window_empty = upper_flat && sticky_5;
+    below_nonzero = 9'(trailing_zeros) + 9'(leading_zeros) <= 9'(MAGNITUDE - 26);
+  end
+
+  // exponent before rounding, with its range flags
+  // the round can raise the exponent by one, so the checks at 255 and at 0 are split into a
+  // compare here and a look at the round carry in the last stage.
+  logic signed [11:0] biased;
+  logic               biased_over, biased_top, biased_under, biased_bottom;
+
+  always_comb begin
+    biased = window_empty ? lone_biased_5
+                          : $signed({3'b0, exponent_max_5}) - $signed({4'b0, leading_zeros}) - 12'sd124;
+    biased_over = biased >= 12'sd255;
+    biased_top = biased == 12'sd254;
+    biased_under = biased < 12'sd0;
+    biased_bottom = biased == 12'sd0;
+  end
+
+  // stage 6: normalize counts
+  logic [COARSE-1:0]  coarse_6;
+  logic [3:0]         fine_shift_6;
+  logic               sum_negative_6, window_zero_6, window_empty_6, below_nonzero_6;
+  logic [7:0]         biased_6;
+  logic               biased_over_6, biased_top_6, biased_under_6, biased_bottom_6;
+  logic [23:0]        lone_kept_6;
+  logic               lone_guard_6, lone_sticky_6, lone_sign_6;
+  logic [1:0]         special_kind_6;
+  logic               special_sign_6;
+
+  always_ff @(posedge clk) begin
+    coarse_6 <= coarse_shifted[MAGNITUDE-1 -: COARSE];
+    fine_shift_6 <= leading_zeros[3:0];
+    sum_negative_6 <= sum_5[WINDOW-1];
+    window_zero_6 <= window_zero;
+    window_empty_6 <= window_empty;
+    below_nonzero_6 <= below_nonzero;
+    biased_6 <= biased[7:0];
+    biased_over_6 <= biased_over;
+    biased_top_6 <= biased_top;
+    biased_under_6 <= biased_under;
+    biased_bottom_6 <= biased_bottom;
+    lone_kept_6 <= lone_kept_5;
+    lone_guard_6 <= lone_guard_5;
+    lone_sticky_6 <= lone_sticky_5;
+    lone_sign_6 <= lone_sign_5;
+    special_kind_6 <= special_kind_5;
+    special_sign_6 <= special_sign_5;
+  end
+
+  // fine normalize, round and pack
+  logic [COARSE-1:0] fine_shifted;
+  logic [24:0]       top;
+  logic              increment, sign, overflow, underflow;
+  logic [23:0]       kept;
+  logic [24:0]       rounded;
+  logic [7:0]        exponent_field;
+  logic [31:0]       packed_result;
+
+  always_comb begin
+    fine_shifted = coarse_6 << fine_shift_6;
+    top = fine_shifted[COARSE-1 -: 25] ^ {25{sum_negative_6}};
+    if (window_empty_6) begin
+      kept = lone_kept_6;
+      increment = lone_guard_6 & (lone_sticky_6 | lone_kept_6[0]);
+      sign = lone_sign_6;
     end else begin
       kept = top[24:1];
-      increment = sum_negative_5 ? top[0] | (!below_nonzero & top[1]) : top[0] & (below_nonzero | top[1]);
-      sign = sum_negative_5;
-      biased = $signed({3'b0, exponent_max_5}) - $signed({4'b0, leading_zeros_5}) - 12'sd124;
+      increment = sum_negative_6 ? top[0] | (!below_nonzero_6 & top[1]) : top[0] & (below_nonzero_6 | top[1]);
+      sign = sum_negative_6;
     end
     rounded = {1'b0, kept} + {24'b0, increment};
-    rounded_biased = biased + $signed({11'b0, rounded[24]});
-    case (special_kind_5)
+    overflow = biased_over_6 || (biased_top_6 && rounded[24]);
+    underflow = biased_under_6 || (biased_bottom_6 && !rounded[24]);
+    exponent_field = biased_6 + 8'(rounded[24]);
+    case (special_kind_6)
       NOT_A_NUMBER: packed_result = mvi_pkg::CANONICAL_NAN;
-      INFINITY:     packed_result = {special_sign_5, 8'hFF, 23'b0};
-      ZERO:         packed_result = {special_sign_5, 31'b0};
+      INFINITY:     packed_result = {special_sign_6, 8'hFF, 23'b0};
+      ZERO:         packed_result = {special_sign_6, 31'b0};
       default: begin
-        if (window_zero_5)                   packed_result = '0;
-        else if (rounded_biased >= 12'sd255) packed_result = {sign, 8'hFF, 23'b0};
-        else if (rounded_biased <= 12'sd0)   packed_result = {sign, 31'b0};
-        else                                 packed_result = {sign, rounded_biased[7:0], rounded[22:0]};
+        if (window_zero_6)  packed_result = '0;
+        else if (overflow)  packed_result = {sign, 8'hFF, 23'b0};
+        else if (underflow) packed_result = {sign, 31'b0};
+        else                packed_result = {sign, exponent_field, rounded[22:0]};
       end
     endcase
   end
 
-  // stage 6
+  // stage 7: result
   always_ff @(posedge clk) result <= packed_result;
 
 endmodule

@@ -1,7 +1,7 @@
 package mvi_pkg;
 
   // lane arithmetic
-  localparam int FMA_LATENCY = 6;
+  localparam int FMA_LATENCY = 7;
 
   // slots, components and tags
   localparam int SLOTS = 64;
