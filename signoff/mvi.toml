@@ -23,6 +23,14 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# the scan ports carry no data in the functional mode, but the chains stay timed there with half a period
+# outside the block
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.357]
+output_ns = [0.0, 0.357]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.req"]
