@@ -79,11 +79,13 @@ module mvi
   logic [SLOT_WIDTH-1:0]                   resident_event_slot;
   logic [6:0]                              slots_in_use;
 
-  logic                                    quad_event_valid;
-  logic [SLOT_WIDTH-1:0]                   quad_event_slot;
-  logic                                    quad_event_view;
-  logic [2:0]                              quad_event_fragments;
-  logic                                    quad_event_last;
+  logic                                    marker_valid;
+  logic [SLOT_WIDTH-1:0]                   marker_slot;
+  logic                                    marker_view;
+  logic [SLOT_WIDTH-1:0]                   check_slot;
+  logic                                    quad_check_hit;
+  logic                                    issue_check_hit;
+  logic [LANES-1:0]                        lane_check_hit;
 
   logic [QUADS-1:0]                        candidate;
   logic [QUADS-1:0][SLOT_WIDTH-1:0]        entry_slot;
@@ -93,10 +95,20 @@ module mvi
   logic [QUADS-1:0][3:0]                   entry_count;
   logic                                    release_valid;
   logic [QUAD_INDEX_WIDTH-1:0]             release_index;
+  logic [DESTINATION_WIDTH-1:0]            release_destination;
   logic                                    dispatch_valid;
   logic [DESTINATION_WIDTH-1:0]            dispatch_destination;
-  logic [4:0]                              dispatch_components;
   logic                                    buffer_busy;
+  logic                                    fresh_valid;
+  logic [QUAD_INDEX_WIDTH-1:0]             fresh_index;
+  logic [SLOT_WIDTH-1:0]                   fresh_slot;
+  logic                                    fresh_view;
+  logic [3:0]                              fresh_coverage;
+  logic [DESTINATION_WIDTH-1:0]            fresh_destination;
+  logic [3:0]                              fresh_count;
+  logic                                    bypass_valid;
+  logic [QUAD_INDEX_WIDTH-1:0]             bypass_index;
+  logic [4*FRAGMENT_WIDTH-1:0]             bypass_pixels;
   logic                                    buffer_read_valid;
   logic                                    buffer_read_select;
   logic [7:0]                              buffer_read_row;
@@ -120,10 +132,10 @@ module mvi
   logic [LANES-1:0][7:0]                   lane_request_row;
   logic [LANES-1:0]                        lane_grant;
   logic [LANES-1:0]                        lane_done_valid;
-  logic [LANES-1:0][SLOT_WIDTH-1:0]        lane_done_slot;
-  logic [LANES-1:0]                        lane_done_view;
   logic [LANES-1:0][RESULT_WIDTH-1:0]      lane_result;
-  logic [LANES-1:0][DESTINATION_WIDTH-1:0] result_destination;
+  logic [LANES-1:0]                        lane_sent;
+  logic [LANES-1:0]                        lane_left_valid;
+  logic [LANES-1:0][DESTINATION_WIDTH-1:0] lane_left_destination;
   logic [LANES-1:0]                        lane_idle;
   logic [LANES-1:0]                        lane_lost;
   logic [LANES-1:0]                        lane_error_tag;
@@ -291,25 +303,20 @@ module mvi
     .lane_data  (lane_word)
   );
 
-  mvi_scoreboard #(
-    .LANES (LANES)
-  ) u_scoreboard (
+  mvi_scoreboard u_scoreboard (
     .clk                  (clk),
     .rst                  (rst),
-    .plane_valid          (plane_accept_valid),
-    .plane_slot           (plane_accept_slot),
-    .plane_component      (plane_accept_component),
-    .plane_dependent      (plane_accept_dependent),
+    .plane_accept_valid     (plane_accept_valid),
+    .plane_accept_slot      (plane_accept_slot),
+    .plane_accept_component (plane_accept_component),
+    .plane_accept_dependent (plane_accept_dependent),
     .resident_valid       (resident_valid),
     .resident_slot        (resident_slot),
-    .quad_valid           (quad_event_valid),
-    .quad_slot            (quad_event_slot),
-    .quad_view            (quad_event_view),
-    .quad_fragments       (quad_event_fragments),
-    .quad_last            (quad_event_last),
-    .done_valid           (lane_done_valid),
-    .done_slot            (lane_done_slot),
-    .done_view            (lane_done_view),
+    .marker_valid           (marker_valid),
+    .marker_slot            (marker_slot),
+    .marker_view            (marker_view),
+    .check_slot             (check_slot),
+    .check_busy             (quad_check_hit || issue_check_hit || |lane_check_hit),
     .resident             (resident),
     .generation           (generation),
     .dependence           (dependence),
@@ -333,12 +340,12 @@ module mvi
     .resident             (resident),
     .resident_event_valid (resident_event_valid),
     .resident_event_slot  (resident_event_slot),
-    .event_valid          (quad_event_valid),
-    .event_slot           (quad_event_slot),
-    .event_view           (quad_event_view),
-    .event_fragments      (quad_event_fragments),
-    .event_last           (quad_event_last),
+    .marker_valid         (marker_valid),
+    .marker_slot          (marker_slot),
+    .marker_view          (marker_view),
     .error_quad           (error_quad),
+    .check_slot           (check_slot),
+    .check_hit            (quad_check_hit),
     .candidate            (candidate),
     .entry_slot           (entry_slot),
     .entry_view           (entry_view),
@@ -347,17 +354,27 @@ module mvi
     .entry_count          (entry_count),
     .release_valid        (release_valid),
     .release_index        (release_index),
+    .release_destination  (release_destination),
     .dispatch_valid       (dispatch_valid),
     .dispatch_destination (dispatch_destination),
-    .dispatch_components  (dispatch_components),
-    .result_valid         (res_valid),
-    .result_destination   (result_destination),
+    .left_valid           (lane_left_valid),
+    .left_destination     (lane_left_destination),
     .read_valid           (buffer_read_valid),
     .read_buffer          (buffer_read_select),
     .read_row             (buffer_read_row),
     .buffer_busy          (buffer_busy),
     .read_data_a          (buffer_data_a),
     .read_data_b          (buffer_data_b),
+    .fresh_valid          (fresh_valid),
+    .fresh_index          (fresh_index),
+    .fresh_slot           (fresh_slot),
+    .fresh_view           (fresh_view),
+    .fresh_coverage       (fresh_coverage),
+    .fresh_destination    (fresh_destination),
+    .fresh_count          (fresh_count),
+    .bypass_valid         (bypass_valid),
+    .bypass_index         (bypass_index),
+    .bypass_pixels        (bypass_pixels),
     .idle                 (quad_idle)
   );
 
@@ -376,11 +393,21 @@ module mvi
     .entry_count             (entry_count),
     .release_valid           (release_valid),
     .release_index           (release_index),
+    .release_destination     (release_destination),
     .dispatch_valid          (dispatch_valid),
     .dispatch_destination    (dispatch_destination),
-    .dispatch_components     (dispatch_components),
     .generation              (generation),
     .dependence              (dependence),
+    .fresh_valid             (fresh_valid),
+    .fresh_index             (fresh_index),
+    .fresh_slot              (fresh_slot),
+    .fresh_view              (fresh_view),
+    .fresh_coverage          (fresh_coverage),
+    .fresh_destination       (fresh_destination),
+    .fresh_count             (fresh_count),
+    .bypass_valid            (bypass_valid),
+    .bypass_index            (bypass_index),
+    .bypass_pixels           (bypass_pixels),
     .buffer_busy             (buffer_busy),
     .read_valid              (buffer_read_valid),
     .read_buffer             (buffer_read_select),
@@ -398,6 +425,8 @@ module mvi
     .fragment_view_select    (fragment_view_select),
     .fragment_i              (fragment_i),
     .fragment_j              (fragment_j),
+    .check_slot              (check_slot),
+    .check_hit               (issue_check_hit),
     .idle                    (issue_idle)
   );
 
@@ -423,12 +452,15 @@ module mvi
       .request_row             (lane_request_row[lane]),
       .request_grant           (lane_grant[lane]),
       .done_valid              (lane_done_valid[lane]),
-      .done_slot               (lane_done_slot[lane]),
-      .done_view               (lane_done_view[lane]),
+      .check_slot              (check_slot),
+      .check_hit               (lane_check_hit[lane]),
       .bank_word               (lane_word[lane]),
       .result_valid            (res_valid[lane]),
       .result_data             (lane_result[lane]),
       .result_credit           (res_credit[lane]),
+      .sent                    (lane_sent[lane]),
+      .left_valid              (lane_left_valid[lane]),
+      .left_destination        (lane_left_destination[lane]),
       .idle                    (lane_idle[lane]),
       .lost                    (lane_lost[lane]),
       .error_tag               (lane_error_tag[lane]),
@@ -436,7 +468,6 @@ module mvi
     );
 
     assign res_data[lane * RESULT_WIDTH +: RESULT_WIDTH] = lane_result[lane];
-    assign result_destination[lane] = lane_result[lane][RESULT_WIDTH-1 -: DESTINATION_WIDTH];
   end
 
   // status and event counts
@@ -444,7 +475,7 @@ module mvi
     count_results = '0;
     count_fragments = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      count_results += 3'(res_valid[lane]);
+      count_results += 3'(lane_sent[lane]);
       count_fragments += 3'(lane_done_valid[lane]);
     end
   end

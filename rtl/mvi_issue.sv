@@ -14,12 +14,23 @@ module mvi_issue
   input  logic [QUADS-1:0][3:0]                    entry_count,
   output logic                                     release_valid,
   output logic [QUAD_INDEX_WIDTH-1:0]              release_index,
+  output logic [DESTINATION_WIDTH-1:0]             release_destination,
   output logic                                     dispatch_valid,
   output logic [DESTINATION_WIDTH-1:0]             dispatch_destination,
-  output logic [4:0]                               dispatch_components,
 
   input  logic [SLOTS-1:0]                         generation,
   input  logic [SLOTS-1:0][15:0]                   dependence,
+
+  input  logic                                     fresh_valid,
+  input  logic [QUAD_INDEX_WIDTH-1:0]              fresh_index,
+  input  logic [SLOT_WIDTH-1:0]                    fresh_slot,
+  input  logic                                     fresh_view,
+  input  logic [3:0]                               fresh_coverage,
+  input  logic [DESTINATION_WIDTH-1:0]             fresh_destination,
+  input  logic [3:0]                               fresh_count,
+  input  logic                                     bypass_valid,
+  input  logic [QUAD_INDEX_WIDTH-1:0]              bypass_index,
+  input  logic [4*FRAGMENT_WIDTH-1:0]              bypass_pixels,
 
   input  logic                                     buffer_busy,
   output logic                                     read_valid,
@@ -40,6 +51,8 @@ module mvi_issue
   output logic [31:0]                              fragment_i,
   output logic [31:0]                              fragment_j,
 
+  input  logic [SLOT_WIDTH-1:0]                    check_slot,
+  output logic                                     check_hit,
   output logic                                     idle
 );
 
@@ -64,6 +77,10 @@ module mvi_issue
   logic [GROUP_WIDTH-1:0]                        chosen_group_index;
   logic [QUAD_INDEX_WIDTH-1:0]                   chosen;
   logic                                          take;
+  logic                                          take_fresh;
+  logic                                          bypass;
+  logic                                          sent_bypass;
+  logic [FRAGMENT_WIDTH-1:0]                     sent_pixel;
 
   logic                                          current_valid;
   logic [QUAD_INDEX_WIDTH-1:0]                   current_index;
@@ -140,6 +157,7 @@ module mvi_issue
 
   assign chosen = {chosen_group_index, group_index[chosen_group_index]};
   assign take = |offered && (!current_valid || finishing);
+  assign take_fresh = fresh_valid && !current_valid && !(|offered);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -151,6 +169,7 @@ module mvi_issue
       if (take) favoured_groups <= ~(chosen_group | (chosen_group - 1'b1));
       if (release_valid) picked[release_index] <= 1'b0;
       if (take) picked[chosen] <= 1'b1;
+      if (take_fresh) picked[fresh_index] <= 1'b1;
     end
   end
 
@@ -158,7 +177,7 @@ module mvi_issue
   always_ff @(posedge clk) begin
     if (rst) begin
       current_valid <= 1'b0;
-    end else if (take) begin
+    end else if (take || take_fresh) begin
       current_valid <= 1'b1;
     end else if (finishing) begin
       current_valid <= 1'b0;
@@ -173,6 +192,13 @@ module mvi_issue
       current_view        <= entry_view[chosen];
       current_destination <= entry_destination[chosen];
       current_count       <= entry_count[chosen];
+    end else if (take_fresh) begin
+      current_index       <= fresh_index;
+      current_remaining   <= fresh_coverage;
+      current_slot        <= fresh_slot;
+      current_view        <= fresh_view;
+      current_destination <= fresh_destination;
+      current_count       <= fresh_count;
     end else if (dispatch) begin
       current_remaining   <= remaining_after;
     end
@@ -196,7 +222,8 @@ module mvi_issue
   assign lane_chosen = |lane_offer_above ? lane_offer_above & (~lane_offer_above + 1'b1)
                                          : lane_offer & (~lane_offer + 1'b1);
 
-  assign dispatch = current_valid && |lane_room && !buffer_busy;
+  assign bypass = bypass_valid && bypass_index == current_index;
+  assign dispatch = current_valid && |lane_room && (!buffer_busy || bypass);
   assign finishing = dispatch && remaining_after == '0;
 
   always_ff @(posedge clk) begin
@@ -204,13 +231,21 @@ module mvi_issue
     else if (dispatch) lane_favoured <= ~(lane_chosen | (lane_chosen - 1'b1));
   end
 
-  assign release_valid = finishing;
-  assign release_index = current_index;
+  // the table lets go of a finished quad one cycle later, and only then is it no longer picked
+  always_ff @(posedge clk) begin
+    if (rst) release_valid <= 1'b0;
+    else     release_valid <= finishing;
+  end
+
+  always_ff @(posedge clk) begin
+    release_index       <= current_index;
+    release_destination <= current_destination;
+  end
+
   assign dispatch_valid = dispatch;
   assign dispatch_destination = current_destination;
-  assign dispatch_components = {current_count == '0, current_count};
 
-  assign read_valid = dispatch;
+  assign read_valid = dispatch && !bypass;
   assign read_buffer = pixel[1];
   assign read_row = {current_index, pixel[0]};
 
@@ -227,6 +262,8 @@ module mvi_issue
 
   always_ff @(posedge clk) begin
     if (dispatch) begin
+      sent_bypass             <= bypass;
+      sent_pixel              <= bypass_pixels[pixel * FRAGMENT_WIDTH +: FRAGMENT_WIDTH];
       sent_buffer             <= pixel[1];
       fragment_slot           <= current_slot;
       fragment_view           <= current_view;
@@ -239,9 +276,10 @@ module mvi_issue
   end
 
   assign fragment_valid = sent_lane;
-  assign fragment_i = sent_buffer ? read_data_b[31:0] : read_data_a[31:0];
-  assign fragment_j = sent_buffer ? read_data_b[63:32] : read_data_a[63:32];
+  assign fragment_i = sent_bypass ? sent_pixel[31:0] : sent_buffer ? read_data_b[31:0] : read_data_a[31:0];
+  assign fragment_j = sent_bypass ? sent_pixel[63:32] : sent_buffer ? read_data_b[63:32] : read_data_a[63:32];
 
+  assign check_hit = sent_valid && fragment_slot == check_slot;
   assign idle = !current_valid && !sent_valid;
 
 endmodule

@@ -23,8 +23,8 @@ module mvi_lane
   input  logic                         request_grant,
 
   output logic                         done_valid,
-  output logic [SLOT_WIDTH-1:0]        done_slot,
-  output logic                         done_view,
+  input  logic [SLOT_WIDTH-1:0]        check_slot,
+  output logic                         check_hit,
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [BANK_WIDTH-1:0]        bank_word,
@@ -33,6 +33,9 @@ module mvi_lane
   output logic                         result_valid,
   output logic [RESULT_WIDTH-1:0]      result_data,
   input  logic                         result_credit,
+  output logic                         sent,
+  output logic                         left_valid,
+  output logic [DESTINATION_WIDTH-1:0] left_destination,
 
   output logic                         idle,
   output logic                         lost,
@@ -59,6 +62,7 @@ module mvi_lane
   } fragment_t;
 
   typedef struct packed {
+    logic                         last;
     logic [COMPONENT_WIDTH-1:0]   component;
     logic [SLOT_WIDTH-1:0]        slot;
     logic                         view;
@@ -100,19 +104,21 @@ module mvi_lane
   logic                       fma_busy;
   logic                       fma_valid;
   logic [31:0]                fma_result;
-  logic [TAG_WIDTH:0]         fma_tag;
-  logic [RESULT_WIDTH-1:0]    fma_word;
+  logic [TAG_WIDTH+1:0]       fma_tag;
+  logic [RESULT_WIDTH:0]      fma_word;
 
-  logic [RESULT_WIDTH-1:0]    queue [QUEUE_DEPTH];
+  logic [RESULT_WIDTH:0]      queue [QUEUE_DEPTH];
   logic [QUEUE_INDEX_WIDTH-1:0] queue_head;
   logic [QUEUE_INDEX_WIDTH-1:0] queue_tail;
   logic [RESERVED_WIDTH-1:0]  queue_count;
   logic                       queue_empty;
-  logic [RESULT_WIDTH-1:0]    queue_word;
+  logic [RESULT_WIDTH:0]      queue_word;
+  logic [RESULT_WIDTH:0]      send_word;
   logic                       send;
   logic                       push;
   logic                       pop;
   logic [RESERVED_WIDTH-1:0]  reserved;
+  logic [RESERVED_WIDTH-1:0]  reserved_next;
   logic [CREDIT_WIDTH-1:0]    credits;
   logic                       credit_return;
   logic                       credit_overflow;
@@ -130,7 +136,6 @@ module mvi_lane
   };
 
   // request sequencer
-  assign space = reserved != RESERVED_WIDTH'(QUEUE_DEPTH);
   assign request_valid = request_pending && space;
   assign granted = request_valid && request_grant;
   assign advance = !request_pending || granted;
@@ -184,13 +189,12 @@ module mvi_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    done_slot <= current.slot;
-    done_view <= current.view;
-  end
+  // a fragment counts as outstanding until its last read is granted
+  assign check_hit = request_pending && current.slot == check_slot || upcoming_valid && upcoming.slot == check_slot;
 
   // granted access to bank read
   assign access = '{
+    last:        request_last,
     component:   request_component,
     slot:        current.slot,
     view:        current.view,
@@ -243,7 +247,7 @@ module mvi_lane
   );
 
   mvi_fma3 #(
-    .TAG_WIDTH (TAG_WIDTH + 1)
+    .TAG_WIDTH (TAG_WIDTH + 2)
   ) u_fma (
     .clk       (fma_clock),
     .rst       (rst),
@@ -253,14 +257,15 @@ module mvi_lane
     .d2        (operand_word[95:64]),
     .i         (operand.i),
     .j         (operand.j),
-    .in_tag    ({!tag_match, operand.destination, operand.pixel, operand.component}),
+    .in_tag    ({operand.last, !tag_match, operand.destination, operand.pixel, operand.component}),
     .out_valid (fma_valid),
     .result    (fma_result),
     .out_tag   (fma_tag),
     .busy      (fma_busy)
   );
 
-  assign fma_word = {fma_tag[TAG_WIDTH-1:0], fma_tag[TAG_WIDTH] ? CANONICAL_NAN : fma_result};
+  // queue words carry a flag on the last component of a fragment
+  assign fma_word = {fma_tag[TAG_WIDTH+1], fma_tag[TAG_WIDTH-1:0], fma_tag[TAG_WIDTH] ? CANONICAL_NAN : fma_result};
 
   // output queue, bypassed when empty
   assign queue_empty = queue_count == '0;
@@ -291,20 +296,44 @@ module mvi_lane
     end
   end
 
+  assign send_word = queue_empty ? fma_word : queue_word;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       result_valid <= 1'b0;
       result_data  <= '0;
     end else begin
       result_valid <= send;
-      if (send) result_data <= queue_empty ? fma_word : queue_word;
+      if (send) result_data <= send_word[RESULT_WIDTH-1:0];
     end
   end
 
-  // results granted and not yet sent
+  // copies of the result register for the counters and the destination order, so the port flops drive only the port
   always_ff @(posedge clk) begin
-    if (rst) reserved <= '0;
-    else     reserved <= reserved + RESERVED_WIDTH'(granted) - RESERVED_WIDTH'(send);
+    if (rst) begin
+      sent       <= 1'b0;
+      left_valid <= 1'b0;
+    end else begin
+      sent       <= send;
+      left_valid <= send && send_word[RESULT_WIDTH];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    left_destination <= send_word[RESULT_WIDTH-1 -: DESTINATION_WIDTH];
+  end
+
+  // results granted and not yet sent; room for one more is registered to keep it off the grant path
+  assign reserved_next = reserved + RESERVED_WIDTH'(granted) - RESERVED_WIDTH'(send);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved <= '0;
+      space    <= 1'b1;
+    end else begin
+      reserved <= reserved_next;
+      space    <= reserved_next != RESERVED_WIDTH'(QUEUE_DEPTH);
+    end
   end
 
   // credits, with the returned pulse registered first

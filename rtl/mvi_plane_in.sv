@@ -28,13 +28,13 @@ module mvi_plane_in
   output logic                       idle
 );
 
-  logic [109:0]               entry [2];
-  logic                       write_pointer;
-  logic                       read_pointer;
-  logic [1:0]                 count;
-  logic [1:0]                 count_next;
   logic                       take;
   logic                       pop;
+  logic                       head_valid;
+  logic                       head_free;
+  logic                       skid_valid;
+  logic                       skid_valid_next;
+  logic [109:0]               skid;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [109:0]               head;
@@ -52,31 +52,32 @@ module mvi_plane_in
   logic [SLOT_WIDTH-1:0]      request_slot;
   logic                       request_done;
 
-  // skid buffer
+  // skid buffer; the data registers load without looking at plane_valid, to keep the port off their enables
   assign take = plane_valid && plane_ready;
-  assign pop = count != '0 && (!request_valid || request_done);
-  assign count_next = count + 2'(take) - 2'(pop);
+  assign pop = head_valid && (!request_valid || request_done);
+  assign head_free = !head_valid || pop;
+  assign skid_valid_next = !head_free && (skid_valid || take);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
-      count         <= '0;
-      plane_ready   <= 1'b0;
+      head_valid  <= 1'b0;
+      skid_valid  <= 1'b0;
+      plane_ready <= 1'b0;
     end else begin
-      if (take) write_pointer <= !write_pointer;
-      if (pop)  read_pointer <= !read_pointer;
-      count       <= count_next;
-      plane_ready <= !scrubbing && count_next != 2'd2;
+      head_valid  <= !head_free || skid_valid || take;
+      skid_valid  <= skid_valid_next;
+      plane_ready <= !scrubbing && !skid_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) entry[write_pointer] <= plane_data;
+    if (head_free)
+      head <= skid_valid ? skid : plane_data;
+    if (!head_free && !skid_valid)
+      skid <= plane_data;
   end
 
   // protocol checks
-  assign head = entry[read_pointer];
   assign slot = head[101:96];
   assign component = head[105:102];
   assign mask = head[107:106];
@@ -123,6 +124,6 @@ module mvi_plane_in
   end
 
   assign write_valid = request_valid && request_write;
-  assign idle = count == '0 && !request_valid;
+  assign idle = !head_valid && !request_valid;
 
 endmodule

@@ -11,7 +11,12 @@ module mvi_plane_store
   output logic                             scrubbing
 );
 
-  logic [7:0] scrub_row;
+  // one write data register for each half of the banks
+  localparam int HALVES = 2;
+  localparam int HALF_BANKS = BANKS / HALVES;
+
+  logic [7:0]                             scrub_row;
+  logic [HALVES-1:0][BANK_WIDTH-1:0]      half_data;
 
   // the rows keep their contents through a reset, so every tag is cleared before planes are taken
   always_ff @(posedge clk) begin
@@ -24,13 +29,21 @@ module mvi_plane_store
     end
   end
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : bank_slice
-    logic                  enable;
-    logic                  write;
-    logic [7:0]            row;
-    logic [BANK_WIDTH-1:0] data;
+  for (genvar half = 0; half < HALVES; half++) begin : write_slice
+    always_ff @(posedge clk) begin
+      if (scrubbing)
+        half_data[half] <= '0;
+      else if (|(access_valid[half * HALF_BANKS +: HALF_BANKS] & access_write[half * HALF_BANKS +: HALF_BANKS]))
+        half_data[half] <= write_data;
+    end
+  end
 
-    // address and write registers beside the bank
+  for (genvar bank = 0; bank < BANKS; bank++) begin : bank_slice
+    logic       enable;
+    logic       write;
+    logic [7:0] row;
+
+    // address registers beside the bank
     always_ff @(posedge clk) begin
       if (rst) begin
         enable <= 1'b0;
@@ -43,10 +56,6 @@ module mvi_plane_store
 
     always_ff @(posedge clk) begin
       row <= scrubbing ? scrub_row : access_row[bank];
-      if (scrubbing)
-        data <= '0;
-      else if (access_valid[bank] && access_write[bank])
-        data <= write_data;
     end
 
     mvi_sram_256x128 u_bank (
@@ -54,7 +63,7 @@ module mvi_plane_store
       .enable     (enable),
       .write      (write),
       .address    (row),
-      .write_data (data),
+      .write_data (half_data[bank / HALF_BANKS]),
       .read_data  (read_data[bank])
     );
   end

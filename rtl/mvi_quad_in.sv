@@ -14,12 +14,12 @@ module mvi_quad_in
   input  logic [SLOTS-1:0]                         resident,
   input  logic                                     resident_event_valid,
   input  logic [SLOT_WIDTH-1:0]                    resident_event_slot,
-  output logic                                     event_valid,
-  output logic [SLOT_WIDTH-1:0]                    event_slot,
-  output logic                                     event_view,
-  output logic [2:0]                               event_fragments,
-  output logic                                     event_last,
+  output logic                                     marker_valid,
+  output logic [SLOT_WIDTH-1:0]                    marker_slot,
+  output logic                                     marker_view,
   output logic                                     error_quad,
+  input  logic [SLOT_WIDTH-1:0]                    check_slot,
+  output logic                                     check_hit,
 
   output logic [QUADS-1:0]                         candidate,
   output logic [QUADS-1:0][SLOT_WIDTH-1:0]         entry_slot,
@@ -29,11 +29,11 @@ module mvi_quad_in
   output logic [QUADS-1:0][3:0]                    entry_count,
   input  logic                                     release_valid,
   input  logic [QUAD_INDEX_WIDTH-1:0]              release_index,
+  input  logic [DESTINATION_WIDTH-1:0]             release_destination,
   input  logic                                     dispatch_valid,
   input  logic [DESTINATION_WIDTH-1:0]             dispatch_destination,
-  input  logic [4:0]                               dispatch_components,
-  input  logic [LANES-1:0]                         result_valid,
-  input  logic [LANES-1:0][DESTINATION_WIDTH-1:0]  result_destination,
+  input  logic [LANES-1:0]                         left_valid,
+  input  logic [LANES-1:0][DESTINATION_WIDTH-1:0]  left_destination,
 
   input  logic                                     read_valid,
   input  logic                                     read_buffer,
@@ -42,27 +42,39 @@ module mvi_quad_in
   output logic [FRAGMENT_WIDTH-1:0]                read_data_a,
   output logic [FRAGMENT_WIDTH-1:0]                read_data_b,
 
+  output logic                                     fresh_valid,
+  output logic [QUAD_INDEX_WIDTH-1:0]              fresh_index,
+  output logic [SLOT_WIDTH-1:0]                    fresh_slot,
+  output logic                                     fresh_view,
+  output logic [3:0]                               fresh_coverage,
+  output logic [DESTINATION_WIDTH-1:0]             fresh_destination,
+  output logic [3:0]                               fresh_count,
+  output logic                                     bypass_valid,
+  output logic [QUAD_INDEX_WIDTH-1:0]              bypass_index,
+  output logic [4*FRAGMENT_WIDTH-1:0]              bypass_pixels,
+
   output logic                                     idle
 );
 
   localparam int DESTINATIONS = 1 << DESTINATION_WIDTH;
-  localparam int FLIGHT_WIDTH = 7;
+  // only the fragments of one quad are in flight for a destination
+  localparam int FLIGHT_WIDTH = 3;
   localparam int LEAVING_WIDTH = $clog2(LANES + 1);
 
-  logic [279:0]                  entry [2];
-  logic                          write_pointer;
-  logic                          read_pointer;
-  logic [1:0]                    count;
-  logic [1:0]                    count_next;
   logic                          take;
   logic                          pop;
-
+  logic                          head_valid;
+  logic                          head_free;
+  logic                          skid_valid;
+  logic                          skid_valid_next;
+  logic [279:0]                  skid;
   logic [279:0]                  head;
   logic [3:0]                    coverage;
   logic [DESTINATION_WIDTH-1:0]  destination;
   logic                          second_half;
   logic [QUAD_INDEX_WIDTH-1:0]   write_index;
   logic                          allocate;
+  logic                          fresh_ready;
   logic                          skip;
   logic [QUAD_INDEX_WIDTH-1:0]   table_index;
   logic [$clog2(FRAGMENT_ROWS)-1:0] buffer_row;
@@ -75,6 +87,9 @@ module mvi_quad_in
   logic [QUAD_INDEX_WIDTH-1:0]   free_lowest_index;
 
   logic [QUADS-1:0]              entry_valid;
+  logic [QUADS-1:0]              holds;
+  logic [QUADS-1:0]              same_slot;
+  logic [SLOT_WIDTH-1:0]         compared_slot;
   logic [QUADS-1:0]              entry_ready;
   logic [QUADS-1:0]              entry_in_order;
   logic [QUADS-1:0]              entry_follower_valid;
@@ -85,6 +100,9 @@ module mvi_quad_in
   logic [DESTINATIONS-1:0]       waiting_valid;
   logic [DESTINATIONS-1:0][QUAD_INDEX_WIDTH-1:0] waiting_index;
   logic [DESTINATIONS-1:0][FLIGHT_WIDTH-1:0]     in_flight;
+  logic [DESTINATIONS-1:0][FLIGHT_WIDTH-1:0]     in_flight_next;
+  logic [DESTINATIONS-1:0]       last_valid_next;
+  logic [DESTINATIONS-1:0]       drained;
   logic [DESTINATIONS-1:0]       settle;
   logic [DESTINATIONS-1:0]       settling;
   logic [QUAD_INDEX_WIDTH-1:0]   settling_index;
@@ -92,39 +110,45 @@ module mvi_quad_in
   logic                          previous_valid;
   logic [QUAD_INDEX_WIDTH-1:0]   previous;
   logic                          previous_leaving;
-  logic                          link;
   logic                          wait_for_drain;
-  logic [DESTINATION_WIDTH-1:0]  release_destination;
+  logic [DESTINATION_WIDTH-1:0]  chain_destination;
+  logic [QUAD_INDEX_WIDTH-1:0]   chain_index;
+  logic [QUAD_INDEX_WIDTH-1:0]   chain_previous;
+  logic                          chain_link;
+  logic                          chain_wait;
+  logic                          chain_follow;
+  logic                          chain_drain;
 
-  // skid buffer
+  // skid buffer; the data registers load without looking at quad_valid, to keep the port off their enables
   assign take = quad_valid && quad_ready;
-  assign count_next = count + 2'(take) - 2'(pop);
+  assign head_free = !head_valid || pop;
+  assign skid_valid_next = !head_free && (skid_valid || take);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
-      count         <= '0;
-      quad_ready    <= 1'b0;
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      quad_ready <= 1'b0;
     end else begin
-      if (take) write_pointer <= !write_pointer;
-      if (pop)  read_pointer <= !read_pointer;
-      count      <= count_next;
-      quad_ready <= enable && count_next != 2'd2;
+      head_valid <= !head_free || skid_valid || take;
+      skid_valid <= skid_valid_next;
+      quad_ready <= enable && !skid_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) entry[write_pointer] <= quad_data;
+    if (head_free)
+      head <= skid_valid ? skid : quad_data;
+    if (!head_free && !skid_valid)
+      skid <= quad_data;
   end
 
   // table write, then the second buffer row in the next cycle
-  assign head = entry[read_pointer];
   assign coverage = head[266:263];
   assign destination = head[272:267];
 
-  assign allocate = count != '0 && !second_half && coverage != '0 && free_valid;
-  assign skip = count != '0 && !second_half && coverage == '0;
+  assign allocate = head_valid && !second_half && coverage != '0 && free_valid;
+  assign skip = head_valid && !second_half && coverage == '0;
   assign pop = skip || second_half;
   assign buffer_busy = allocate || second_half;
 
@@ -137,16 +161,29 @@ module mvi_quad_in
     if (allocate) write_index <= free_index;
   end
 
-  // scoreboard count and marker; a quad without coverage takes no entry
-  assign event_valid = allocate || skip;
-  assign event_slot = head[261:256];
-  assign event_view = head[262];
-  assign event_fragments = 3'(coverage[0]) + 3'(coverage[1]) + 3'(coverage[2]) + 3'(coverage[3]);
-  assign event_last = head[273];
+  // a quad that may issue at once is offered to an idle issue stage in the cycle of its table write,
+  // and its first fragment may then take i and j from here while the buffers take the second rows
+  assign fresh_ready = resident[head[261:256]];
+  assign fresh_valid = allocate && fresh_ready && !wait_for_drain;
+  assign fresh_index = free_index;
+  assign fresh_slot = head[261:256];
+  assign fresh_view = head[262];
+  assign fresh_coverage = coverage;
+  assign fresh_destination = destination;
+  assign fresh_count = head[277:274];
+
+  assign bypass_valid = second_half;
+  assign bypass_index = write_index;
+  assign bypass_pixels = head[255:0];
+
+  // last-quad marker, in the cycle of the table write; a quad without coverage takes no entry
+  assign marker_valid = (allocate || skip) && head[273];
+  assign marker_slot = head[261:256];
+  assign marker_view = head[262];
 
   always_ff @(posedge clk) begin
     if (rst) error_quad <= 1'b0;
-    else     error_quad <= event_valid && head[279:278] != 2'b00;
+    else     error_quad <= (allocate || skip) && head[279:278] != 2'b00;
   end
 
   // fragment buffers: pixels 0 and 1 in A, 2 and 3 in B, row {quad, pixel[0]}
@@ -203,9 +240,22 @@ module mvi_quad_in
   assign previous_valid = last_valid[destination];
   assign previous = last_index[destination];
   assign previous_leaving = release_valid && release_index == previous;
-  assign link = previous_valid && !previous_leaving;
-  assign wait_for_drain = previous_valid || in_flight[destination] != '0;
-  assign release_destination = entry_destination[release_index];
+  assign wait_for_drain = !drained[destination];
+
+  // The chain is written in the quad's second cycle from registers, because the lookup above leaves
+  // no time for it. A predecessor that leaves in that cycle hands the new quad to the drain wait.
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      chain_destination <= destination;
+      chain_index       <= free_index;
+      chain_previous    <= previous;
+      chain_link        <= previous_valid && !previous_leaving;
+      chain_wait        <= wait_for_drain;
+    end
+  end
+
+  assign chain_follow = second_half && chain_link && !(release_valid && release_index == chain_previous);
+  assign chain_drain = second_half && chain_wait && !chain_follow;
 
   // one waiting quad a cycle is put in order once its destination has drained
   for (genvar target = 0; target < DESTINATIONS; target++) begin : drain
@@ -214,18 +264,17 @@ module mvi_quad_in
     always_comb begin
       leaving = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        leaving += LEAVING_WIDTH'(result_valid[lane] && result_destination[lane] == DESTINATION_WIDTH'(target));
+        leaving += LEAVING_WIDTH'(left_valid[lane] && left_destination[lane] == DESTINATION_WIDTH'(target));
       end
     end
 
+    assign in_flight_next[target] = in_flight[target]
+                                  + FLIGHT_WIDTH'(dispatch_valid && dispatch_destination == DESTINATION_WIDTH'(target))
+                                  - FLIGHT_WIDTH'(leaving);
+
     always_ff @(posedge clk) begin
-      if (rst)
-        in_flight[target] <= '0;
-      else
-        in_flight[target] <= in_flight[target]
-                           + (dispatch_valid && dispatch_destination == DESTINATION_WIDTH'(target)
-                              ? FLIGHT_WIDTH'(dispatch_components) : '0)
-                           - FLIGHT_WIDTH'(leaving);
+      if (rst) in_flight[target] <= '0;
+      else     in_flight[target] <= in_flight_next[target];
     end
 
     assign settle[target] = waiting_valid[target] && in_flight[target] == '0;
@@ -240,24 +289,34 @@ module mvi_quad_in
     end
   end
 
+  always_comb begin
+    last_valid_next = last_valid;
+    if (release_valid && last_index[release_destination] == release_index) begin
+      last_valid_next[release_destination] = 1'b0;
+    end
+    if (second_half) last_valid_next[chain_destination] = 1'b1;
+  end
+
+  // a destination with no live quad and nothing in flight lets a new quad issue at once
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_valid    <= '0;
+      last_valid <= '0;
+      drained    <= '1;
+    end else begin
+      last_valid <= last_valid_next;
+      for (int target = 0; target < DESTINATIONS; target++) begin
+        drained[target] <= !last_valid_next[target] && in_flight_next[target] == '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       waiting_valid <= '0;
     end else begin
       waiting_valid <= waiting_valid & ~settling;
-      if (release_valid) begin
-        if (entry_follower_valid[release_index]) begin
-          waiting_valid[release_destination] <= 1'b1;
-        end
-        if (last_index[release_destination] == release_index) begin
-          last_valid[release_destination] <= 1'b0;
-        end
-      end
-      if (allocate) begin
-        last_valid[destination] <= 1'b1;
-        if (!link && wait_for_drain) waiting_valid[destination] <= 1'b1;
-      end
+      if (release_valid && entry_follower_valid[release_index]) waiting_valid[release_destination] <= 1'b1;
+      if (chain_drain) waiting_valid[chain_destination] <= 1'b1;
     end
   end
 
@@ -265,10 +324,8 @@ module mvi_quad_in
     if (release_valid && entry_follower_valid[release_index]) begin
       waiting_index[release_destination] <= entry_follower[release_index];
     end
-    if (allocate) begin
-      last_index[destination] <= free_index;
-      if (!link && wait_for_drain) waiting_index[destination] <= free_index;
-    end
+    if (second_half) last_index[chain_destination] <= chain_index;
+    if (chain_drain) waiting_index[chain_destination] <= chain_index;
   end
 
   // quad table
@@ -279,7 +336,7 @@ module mvi_quad_in
 
     assign here = allocate && free_index == QUAD_INDEX_WIDTH'(index);
     assign leaving = release_valid && release_index == QUAD_INDEX_WIDTH'(index);
-    assign followed = allocate && link && previous == QUAD_INDEX_WIDTH'(index);
+    assign followed = chain_follow && chain_previous == QUAD_INDEX_WIDTH'(index);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -289,12 +346,12 @@ module mvi_quad_in
         entry_follower_valid[index] <= 1'b0;
       end else if (here) begin
         entry_valid[index]          <= 1'b1;
-        entry_ready[index]          <= resident[head[261:256]];
+        entry_ready[index]          <= fresh_ready;
         entry_in_order[index]       <= !wait_for_drain;
         entry_follower_valid[index] <= 1'b0;
       end else begin
         if (leaving) entry_valid[index] <= 1'b0;
-        if (resident_event_valid && entry_slot[index] == resident_event_slot) entry_ready[index] <= 1'b1;
+        if (resident_event_valid && same_slot[index]) entry_ready[index] <= 1'b1;
         if (settling_index == QUAD_INDEX_WIDTH'(index) && |settling) entry_in_order[index] <= 1'b1;
         if (followed) entry_follower_valid[index] <= 1'b1;
       end
@@ -308,13 +365,20 @@ module mvi_quad_in
         entry_destination[index] <= destination;
         entry_count[index]       <= head[277:274];
       end
-      if (followed) entry_follower[index] <= free_index;
+      if (followed) entry_follower[index] <= chain_index;
     end
 
     assign candidate[index] = entry_valid[index] && entry_ready[index] && entry_in_order[index];
+    assign same_slot[index] = entry_slot[index] == compared_slot;
+    assign holds[index] = entry_valid[index] && same_slot[index];
   end
 
-  assign idle = count == '0 && entry_valid == '0;
+  // A residency broadcast borrows the slot comparators, and the return check then counts as a hit
+  // and is repeated later.
+  assign compared_slot = resident_event_valid ? resident_event_slot : check_slot;
+  assign check_hit = |holds || resident_event_valid;
+
+  assign idle = !head_valid && entry_valid == '0;
 
   // a destination never has two quads waiting to drain
   always_ff @(posedge clk) begin

@@ -1,96 +1,144 @@
 module mvi_scoreboard
   import mvi_pkg::*;
-#(
-  parameter int LANES = 4
-) (
-  input  logic                             clk,
-  input  logic                             rst,
+(
+  input  logic                       clk,
+  input  logic                       rst,
 
-  input  logic                             plane_valid,
-  input  logic [SLOT_WIDTH-1:0]            plane_slot,
-  input  logic [COMPONENT_WIDTH-1:0]       plane_component,
-  input  logic                             plane_dependent,
-  input  logic                             resident_valid,
-  input  logic [SLOT_WIDTH-1:0]            resident_slot,
+  input  logic                       plane_accept_valid,
+  input  logic [SLOT_WIDTH-1:0]      plane_accept_slot,
+  input  logic [COMPONENT_WIDTH-1:0] plane_accept_component,
+  input  logic                       plane_accept_dependent,
+  input  logic                       resident_valid,
+  input  logic [SLOT_WIDTH-1:0]      resident_slot,
 
-  input  logic                             quad_valid,
-  input  logic [SLOT_WIDTH-1:0]            quad_slot,
-  input  logic                             quad_view,
-  input  logic [2:0]                       quad_fragments,
-  input  logic                             quad_last,
+  input  logic                       marker_valid,
+  input  logic [SLOT_WIDTH-1:0]      marker_slot,
+  input  logic                       marker_view,
 
-  input  logic [LANES-1:0]                 done_valid,
-  input  logic [LANES-1:0][SLOT_WIDTH-1:0] done_slot,
-  input  logic [LANES-1:0]                 done_view,
+  output logic [SLOT_WIDTH-1:0]      check_slot,
+  input  logic                       check_busy,
 
-  output logic [SLOTS-1:0]                 resident,
-  output logic [SLOTS-1:0]                 generation,
-  output logic [SLOTS-1:0][15:0]           dependence,
-  output logic                             resident_event_valid,
-  output logic [SLOT_WIDTH-1:0]            resident_event_slot,
+  output logic [SLOTS-1:0]           resident,
+  output logic [SLOTS-1:0]           generation,
+  output logic [SLOTS-1:0][15:0]     dependence,
+  output logic                       resident_event_valid,
+  output logic [SLOT_WIDTH-1:0]      resident_event_slot,
 
-  output logic                             slot_credit_valid,
-  output logic [SLOT_WIDTH-1:0]            slot_credit_id,
-  output logic [6:0]                       slots_in_use
+  output logic                       slot_credit_valid,
+  output logic [SLOT_WIDTH-1:0]      slot_credit_id,
+  output logic [6:0]                 slots_in_use
 );
 
-  // fragments of one slot and view that can be outstanding: a full quad table of covered quads
-  localparam int COUNT_WIDTH = $clog2(4 * QUADS + 1);
-  localparam int DONE_WIDTH = $clog2(LANES + 1);
+  typedef enum logic [1:0] {
+    PICK,
+    CHECK,
+    DECIDE
+  } check_state_t;
 
-  logic [SLOTS-1:0]                        loading;
-  logic [SLOTS-1:0][1:0]                   marker;
-  logic [SLOTS-1:0][1:0][COUNT_WIDTH-1:0]  outstanding;
-  logic [SLOTS-1:0]                        returnable;
-  logic [SLOTS-1:0]                        returning;
-  logic [SLOTS-1:0]                        in_use;
-  logic [SLOT_WIDTH-1:0]                   returning_slot;
-  logic [6:0]                              in_use_count;
+  logic [SLOTS-1:0]                  loading;
+  logic [SLOTS-1:0][1:0]             marker;
+  logic [SLOTS-1:0]                  candidate;
+  logic [SLOTS-1:0]                  candidate_above;
+  logic [SLOTS-1:0]                  candidate_lowest;
+  logic [SLOTS-1:0]                  favoured;
+  logic [SLOT_WIDTH-1:0]             candidate_index;
+  check_state_t                      check_state;
+  logic                              busy;
+  logic                              returning;
+  logic [SLOTS-1:0]                  in_use;
+  logic [6:0]                        in_use_count;
 
-  // return one slot a cycle, lowest first
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : retire
-    assign returnable[slot] = resident[slot] && marker[slot] == 2'b11
-                           && outstanding[slot][0] == '0 && outstanding[slot][1] == '0;
-    assign in_use[slot] = loading[slot] || resident[slot];
-  end
+  logic                              plane_valid;
+  logic [SLOT_WIDTH-1:0]             plane_slot;
+  logic [COMPONENT_WIDTH-1:0]        plane_component;
+  logic                              plane_dependent;
+  logic                              quad_marker;
+  logic [SLOT_WIDTH-1:0]             quad_slot;
+  logic                              quad_view;
 
-  assign returning = returnable & (~returnable + 1'b1);
-
-  always_comb begin
-    returning_slot = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (returning[slot]) returning_slot |= SLOT_WIDTH'(slot);
+  // Plane and marker events are registered before they update a slot. Neither can meet a return of
+  // the same slot: its planes come after the credit, and its quads after both markers are in.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plane_valid <= 1'b0;
+      quad_marker <= 1'b0;
+    end else begin
+      plane_valid <= plane_accept_valid;
+      quad_marker <= marker_valid;
     end
   end
+
+  always_ff @(posedge clk) begin
+    plane_slot      <= plane_accept_slot;
+    plane_component <= plane_accept_component;
+    plane_dependent <= plane_accept_dependent;
+    quad_slot       <= marker_slot;
+    quad_view       <= marker_view;
+  end
+
+  // Return check. A slot that is resident with both markers is a candidate, and from then on its
+  // fragments only leave. One candidate at a time is looked up in the quad table, the issue stage and
+  // the lanes, and is returned when none of them holds a fragment of it.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : candidates
+    assign candidate[slot] = resident[slot] && marker[slot] == 2'b11;
+  end
+
+  assign candidate_above = candidate & favoured;
+  assign candidate_lowest = |candidate_above ? candidate_above & (~candidate_above + 1'b1)
+                                             : candidate & (~candidate + 1'b1);
+
+  always_comb begin
+    candidate_index = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (candidate_lowest[slot]) candidate_index |= SLOT_WIDTH'(slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_state <= PICK;
+      check_slot  <= '0;
+      busy        <= 1'b0;
+      favoured    <= '1;
+    end else begin
+      case (check_state)
+        PICK: begin
+          if (|candidate) begin
+            check_state <= CHECK;
+            check_slot  <= candidate_index;
+          end
+        end
+        CHECK: begin
+          check_state <= DECIDE;
+          busy        <= check_busy;
+        end
+        default: begin
+          check_state <= PICK;
+          favoured    <= ~((SLOTS'(1) << check_slot << 1) - 1'b1);
+        end
+      endcase
+    end
+  end
+
+  assign returning = check_state == DECIDE && !busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_credit_valid <= 1'b0;
       slot_credit_id    <= '0;
     end else begin
-      slot_credit_valid <= |returnable;
-      slot_credit_id    <= returning_slot;
+      slot_credit_valid <= returning;
+      slot_credit_id    <= check_slot;
     end
   end
 
   // per-slot state
   for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_state
-    logic                                   plane_here;
-    logic [1:0]                             quad_here;
-    logic [1:0][DONE_WIDTH-1:0]             finished;
+    logic plane_here;
+    logic leaving;
 
     assign plane_here = plane_valid && plane_slot == SLOT_WIDTH'(slot);
-
-    always_comb begin
-      for (int view = 0; view < 2; view++) begin
-        quad_here[view] = quad_valid && quad_slot == SLOT_WIDTH'(slot) && quad_view == view[0];
-        finished[view] = '0;
-        for (int lane = 0; lane < LANES; lane++) begin
-          finished[view] += DONE_WIDTH'(done_valid[lane] && done_slot[lane] == SLOT_WIDTH'(slot)
-                                        && done_view[lane] == view[0]);
-        end
-      end
-    end
+    assign leaving = returning && check_slot == SLOT_WIDTH'(slot);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -99,7 +147,7 @@ module mvi_scoreboard
         generation[slot] <= 1'b0;
         dependence[slot] <= '0;
         marker[slot]     <= '0;
-      end else if (returning[slot]) begin
+      end else if (leaving) begin
         loading[slot]    <= 1'b0;
         resident[slot]   <= 1'b0;
         generation[slot] <= !generation[slot];
@@ -113,22 +161,11 @@ module mvi_scoreboard
           loading[slot] <= 1'b1;
         end
         if (plane_here && plane_dependent) dependence[slot][plane_component] <= 1'b1;
-        for (int view = 0; view < 2; view++) begin
-          if (quad_here[view] && quad_last) marker[slot][view] <= 1'b1;
-        end
+        if (quad_marker && quad_slot == SLOT_WIDTH'(slot)) marker[slot][quad_view] <= 1'b1;
       end
     end
 
-    always_ff @(posedge clk) begin
-      for (int view = 0; view < 2; view++) begin
-        if (rst)
-          outstanding[slot][view] <= '0;
-        else
-          outstanding[slot][view] <= outstanding[slot][view]
-                                   + (quad_here[view] ? COUNT_WIDTH'(quad_fragments) : '0)
-                                   - COUNT_WIDTH'(finished[view]);
-      end
-    end
+    assign in_use[slot] = loading[slot] || resident[slot];
   end
 
   // quads parked before their planes learn of residency from this broadcast
