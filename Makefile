@@ -46,11 +46,14 @@ scan: $(BUILD)/6_scan.odb
 place: $(BUILD)/7_place.odb
 report: $(BUILD)/8_global_route.odb
 
-# layout picture
-picture: $(BUILD)/layout.png
+# layout picture and routing demand map of the placed design
+PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/7_place.def PICTURE_LAYERS="" PICTURE_RESOLUTION=0.25 \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) flow/picture.tcl
+picture: $(BUILD)/layout.png $(BUILD)/congestion.png
 $(BUILD)/layout.png: $(BUILD)/7_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/7_place.def PICTURE_FILE=$@ PICTURE_LAYERS="" \
-	  PICTURE_RESOLUTION=0.25 PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	PICTURE_FILE=$@ PICTURE_HEATMAP="" $(PICTURE) > $(BUILD)/layout.log 2>&1
+$(BUILD)/congestion.png: $(BUILD)/7_place.odb flow/picture.tcl
+	PICTURE_FILE=$@ PICTURE_HEATMAP="Estimated Congestion (RUDY)" $(PICTURE) > $(BUILD)/congestion.log 2>&1
 
 # floorplan and scan targets held to the placed design
 check-floorplan: $(BUILD)/7_place.odb

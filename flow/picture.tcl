@@ -15,4 +15,8 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
 lappend options -display_option {Misc/Instances/Names false}
+if {$::env(PICTURE_HEATMAP) ne ""} {
+  set_routing_layers -signal M2-M7
+  lappend options -display_option [list "Heat Maps/$::env(PICTURE_HEATMAP)" true]
+}
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_FILE)

@@ -27,6 +27,12 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 improve_placement
+
+# timing-driven placement leaves the long wires to the bank read stage and from the reset pin to the ready
+# outputs buffered for slew only, well above their best wire delay, so setup is repaired once more here.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 global_connect
 

@@ -15,9 +15,9 @@ proc stage_of {pin} {
   return $name
 }
 
-# worst late paths, grouped by the stage where they start and end
+# the 5000 worst late endpoints, grouped by the stages where their paths start and end
 set classes {}
-foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 20] {
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
   set key "[stage_of [get_property $path startpoint]] -> [stage_of [get_property $path endpoint]]"
   set slack [get_property $path slack]
   if {![dict exists $classes $key]} {
@@ -26,8 +26,8 @@ foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint
   lassign [dict get $classes $key] worst count
   dict set classes $key [list [expr {min($worst, $slack)}] [incr count]]
 }
-puts $report "late paths with under 20 ps of slack, by stage (worst slack ps, endpoints)"
-foreach {key value} [lsort -stride 2 -index {1 0} -real [dict get $classes]] {
+puts $report "worst late paths by stage (worst slack ps, endpoints among the 5000 worst)"
+foreach {key value} [lrange [lsort -stride 2 -index {1 0} -real $classes] 0 59] {
   puts $report [format "%9.1f %6d  %s" {*}$value $key]
 }
 
