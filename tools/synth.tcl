@@ -23,7 +23,7 @@ set_dont_use {*SLVT* DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 
-# registers keep the names and values of the RTL, so that sign-off can pair them.
+# registers keep the names and values of the RTL, so sign-off can pair them
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

@@ -1,4 +1,4 @@
-# tools of this team and how each step calls them. Nothing outside this folder names them.
+# the team's tools and how each step calls them
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS_SYNTH ?= 4
