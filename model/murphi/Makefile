@@ -5,8 +5,8 @@ THREADS ?= 4
 TIMEOUT ?= 300
 BUILD ?= ../../build/murphi
 
-RUNS = slots slots-r1 slots-generation slots-missing-component slots-missing-view \
-       pipeline pipeline-r1 pipeline-rotation pipeline-hold
+RUNS = slots slots-early-return slots-generation slots-missing-component slots-missing-view \
+       pipeline pipeline-early-return pipeline-rotation pipeline-hold
 
 all: $(RUNS:%=$(BUILD)/%.ok)
 
@@ -18,8 +18,8 @@ $(BUILD)/pipeline-entries3.ok: THREADS = 4
 $(BUILD)/pipeline-entries3.ok: TIMEOUT = 900
 
 # planted faults and setup errors, each expected to fail with its own message
-$(BUILD)/slots-r1.ok: SETTING = FAULT : 1
-$(BUILD)/slots-r1.ok: EXPECT = slot returned while a quad of its primitive can still read it
+$(BUILD)/slots-early-return.ok: SETTING = FAULT : 1
+$(BUILD)/slots-early-return.ok: EXPECT = slot returned while a quad of its primitive can still read it
 
 $(BUILD)/slots-generation.ok: SETTING = FAULT : 2
 $(BUILD)/slots-generation.ok: EXPECT = read returns the plane of another primitive
@@ -30,8 +30,8 @@ $(BUILD)/slots-missing-component.ok: EXPECT = read returns the plane of another 
 $(BUILD)/slots-missing-view.ok: SETTING = MISSING : 2
 $(BUILD)/slots-missing-view.ok: EXPECT = read returns the plane of another primitive
 
-$(BUILD)/pipeline-r1.ok: SETTING = FAULT : 1
-$(BUILD)/pipeline-r1.ok: EXPECT = slot returned with a read outstanding
+$(BUILD)/pipeline-early-return.ok: SETTING = FAULT : 1
+$(BUILD)/pipeline-early-return.ok: EXPECT = slot returned with a read outstanding
 
 $(BUILD)/pipeline-rotation.ok: SETTING = FAULT : 2
 $(BUILD)/pipeline-rotation.ok: EXPECT = plane write not granted within LANES+1 cycles
