@@ -74,10 +74,15 @@ module mvi_lane
   } access_t;
 
   fragment_t                  incoming;
+  fragment_t                  held [2];
+  logic [1:0]                 held_valid;
+  logic [1:0]                 held_valid_next;
+  logic                       active;
+  logic                       target;
   fragment_t                  current;
-  fragment_t                  upcoming;
+  /* verilator lint_off UNUSEDSIGNAL */
   fragment_t                  start;
-  logic                       upcoming_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic                       request_pending;
   logic [COMPONENT_WIDTH-1:0] request_component;
@@ -86,7 +91,6 @@ module mvi_lane
   logic                       granted;
   logic                       advance;
   logic                       finishing;
-  logic                       start_valid;
 
   logic [COMPONENT_WIDTH-1:0] step_component;
 
@@ -135,31 +139,41 @@ module mvi_lane
     j:              fragment_j
   };
 
-  // request sequencer
+  // Two fragment registers: the active one feeds the requests, and a new fragment is written into
+  // whichever is free now, so only the valid bits and the pointer wait for the grant.
+  assign current = held[active];
+  assign request_pending = held_valid[active];
+  assign target = held_valid[active] ? !active : active;
+  assign start = held_valid[!active] ? held[!active] : incoming;
   assign request_valid = request_pending && space;
   assign granted = request_valid && request_grant;
   assign advance = !request_pending || granted;
   assign finishing = !request_pending || request_last;
-
-  assign start = upcoming_valid ? upcoming : incoming;
-  assign start_valid = upcoming_valid || fragment_valid;
   assign step_component = request_component + 1'b1;
+
+  always_comb begin
+    held_valid_next = held_valid;
+    if (fragment_valid) held_valid_next[target] = 1'b1;
+    if (granted && request_last) held_valid_next[active] = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      request_pending <= 1'b0;
-      upcoming_valid  <= 1'b0;
-    end else if (advance && finishing) begin
-      request_pending <= start_valid;
-      upcoming_valid  <= upcoming_valid && fragment_valid;
-    end else if (fragment_valid) begin
-      upcoming_valid <= 1'b1;
+      held_valid <= '0;
+      active     <= 1'b0;
+    end else begin
+      held_valid <= held_valid_next;
+      if (granted && request_last) active <= !active;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (fragment_valid) held[target] <= incoming;
+  end
+
+  // request register
+  always_ff @(posedge clk) begin
     if (advance && finishing) begin
-      current           <= start;
       request_component <= '0;
       request_bank      <= BANKS'(1) << start.slot[2:0];
       request_row       <= {start.slot, 1'b0, start.view_select[0]};
@@ -172,11 +186,7 @@ module mvi_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fragment_valid && (upcoming_valid || !(advance && finishing))) upcoming <= incoming;
-  end
-
-  assign fragment_occupancy = {1'b0, request_pending} + {1'b0, upcoming_valid};
+  assign fragment_occupancy = {1'b0, held_valid[0]} + {1'b0, held_valid[1]};
 
   // completed fragments and lost requests
   always_ff @(posedge clk) begin
@@ -190,7 +200,7 @@ module mvi_lane
   end
 
   // a fragment counts as outstanding until its last read is granted
-  assign check_hit = request_pending && current.slot == check_slot || upcoming_valid && upcoming.slot == check_slot;
+  assign check_hit = held_valid[0] && held[0].slot == check_slot || held_valid[1] && held[1].slot == check_slot;
 
   // granted access to bank read
   assign access = '{
@@ -351,11 +361,11 @@ module mvi_lane
     end
   end
 
-  assign idle = !request_pending && !upcoming_valid && reserved == '0 && !result_valid;
+  assign idle = held_valid == '0 && reserved == '0 && !result_valid;
 
   // a fragment never arrives at a full lane
   always_ff @(posedge clk) begin
-    if (!rst) assert (!(fragment_valid && upcoming_valid && !(advance && finishing)));
+    if (!rst) assert (!(fragment_valid && held_valid == 2'b11));
   end
 
 endmodule
