@@ -907,7 +907,8 @@ module mvi_tb;
 
   task automatic wait_scrub();
     int waited;
-    wait_clk(SCRUB_CYCLES + 8);
+    @(negedge clk);
+    while (rst_n !== 1'b1 || edge_count - release_edge < SCRUB_CYCLES) @(negedge clk);
     waited = 0;
     while (plane_ready !== 1'b1 && waited < 4 * SCRUB_CYCLES) begin
       @(negedge clk);
@@ -1197,12 +1198,12 @@ module mvi_tb;
   endtask
 
   // rst_n falls when the named condition is seen in the middle of a clk cycle
-  task automatic reset_on(string what, int kind, int timeout);
+  task automatic reset_on(string what, int kind, logic check_apb);
     int waited;
     logic seen;
     waited = 0;
     seen = 1'b0;
-    while (!seen && waited < timeout) begin
+    while (!seen && waited < 4000) begin
       @(negedge clk);
       waited++;
       case (kind)
@@ -1217,20 +1218,22 @@ module mvi_tb;
     end
     if (!seen) begin
       fail({"core reset: never saw ", what});
+      dump_state();
       return;
     end
     #(period_ns * real'(next_random() % 40) / 100.0);
+    $display("core_reset: rst_n falls in %s at edge %0d", what, edge_count);
     core_reset(RESET_NS);
-    apb_after_core_reset(what);
+    if (check_apb) apb_after_core_reset(what);
   endtask
 
   // rst_n falls just after the clk edge that completed the named transfer
-  task automatic reset_after(string what, int kind, int timeout);
+  task automatic reset_after(string what, int kind, logic check_apb);
     int waited;
     logic seen;
     waited = 0;
     seen = 1'b0;
-    while (!seen && waited < timeout) begin
+    while (!seen && waited < 4000) begin
       @(negedge clk);
       waited++;
       case (kind)
@@ -1241,12 +1244,14 @@ module mvi_tb;
     end
     if (!seen) begin
       fail({"core reset: never saw ", what});
+      dump_state();
       return;
     end
     @(posedge clk);
     #(HOLD_NS);
+    $display("core_reset: rst_n falls just after %s at edge %0d", what, edge_count);
     core_reset(RESET_NS);
-    apb_after_core_reset(what);
+    if (check_apb) apb_after_core_reset(what);
   endtask
 
   task automatic test_core_reset(string name);
@@ -1255,18 +1260,19 @@ module mvi_tb;
     credit_mode = CREDIT_PROMPT;
     start_traffic();
 
-    reset_on("a plane transfer cycle", 0, 4000);
-    reset_on("a plane waiting on plane_ready", 1, 4000);
-    reset_after("a completed plane transfer", 0, 4000);
-    reset_on("a quad transfer cycle", 2, 4000);
-    reset_on("a quad waiting on quad_ready", 3, 4000);
-    reset_after("a completed quad transfer", 1, 4000);
+    // the quads of the replayed case are taken in the first cycles after a release, so these follow at once
+    reset_on("a plane transfer cycle", 0, 1'b0);
+    reset_on("a quad waiting on quad_ready", 3, 1'b0);
+    reset_on("a quad transfer cycle", 2, 1'b0);
+    reset_after("a completed quad transfer", 1, 1'b1);
+    reset_on("a plane waiting on plane_ready", 1, 1'b1);
+    reset_after("a completed plane transfer", 0, 1'b1);
     wait_scrub();
-    reset_on("a result cycle", 4, 4000);
+    reset_on("a result cycle", 4, 1'b1);
     wait_scrub();
-    reset_on("a credit return cycle", 5, 4000);
+    reset_on("a credit return cycle", 5, 1'b1);
     wait_scrub();
-    reset_after("a result edge", 2, 4000);
+    reset_after("a result edge", 2, 1'b1);
 
     // a long reset: the APB answers with PSLVERR, then works again
     wait_scrub();
@@ -1302,7 +1308,7 @@ module mvi_tb;
     load_case(name);
     credit_mode = CREDIT_PROMPT;
     start_traffic();
-    wait_clk(SCRUB_CYCLES + 40);
+    wait (results_seen > 0);
     shown = 0;
     for (int write = 0; write < 2; write++) begin
       for (int cycle = 0; cycle < reset_phases; cycle++) begin
@@ -1460,13 +1466,8 @@ module mvi_tb;
       end
     join_none
 
-    // both_reset starts from the state the simulator gives and asserts both resets together
+    // both_reset holds both resets for exactly the minimum length from the state the simulator starts in
     if (test_name == "both_reset") begin
-      rst_n = 1'b1;
-      presetn = 1'b1;
-      #(5.0 * period_ns + 0.2);
-      rst_n = 1'b0;
-      presetn = 1'b0;
       #(RESET_NS);
       rst_n = 1'b1;
       presetn = 1'b1;
@@ -1531,7 +1532,7 @@ module mvi_tb;
   initial begin
     wait (bench_ready === 1'b1);
     if (test_name == "apb_reset") begin
-      test_apb_reset(plusarg_case("smoke"));
+      test_apb_reset(plusarg_case("workload"));
       end_run();
     end
   end
