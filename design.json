@@ -55,9 +55,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=workload",
+      "+test=latency",
+      "+test=conflicts",
+      "+test=credits",
+      "+test=fpcorner",
+      "+test=reuse",
+      "+test=destorder",
+      "+test=apb",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/interface.rst",
