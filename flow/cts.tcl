@@ -1,0 +1,221 @@
+source flow/setup.tcl
+open_stage $out/7_place.odb
+set block [ord::get_db_block]
+
+# fast corner beside the slow one, the memories' single view in both
+set slow_libraries [get_libs *]
+set fast_libraries {}
+foreach library $slow_libraries {
+  set file [get_property $library filename]
+  if {[string match *_SS_* $file]} {
+    read_liberty [string map {_SS_ _FF_} $file]
+  } else {
+    lappend fast_libraries [get_name $library]
+  }
+}
+set slow_libraries [lmap library $slow_libraries {get_name $library}]
+foreach library [get_libs *] {
+  if {[get_name $library] ni $slow_libraries} {
+    lappend fast_libraries [get_name $library]
+  }
+}
+define_scene slow -mode default -liberty $slow_libraries
+define_scene fast -mode default -liberty $fast_libraries
+estimate_parasitics -placement
+
+set summary [open $out/8_cts_summary.txt w]
+puts $summary [format "placed     setup slow %7.1f fast %7.1f  hold slow %7.1f fast %7.1f" \
+  [worst_slack -max -scene slow] [worst_slack -max -scene fast] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+
+# Clock wires are priced on M5 (19 ohm/um), where the trunks run, and not at the platform's 51 ohm/um.
+set_wire_rc -clock -layer M5
+
+# The tree builder puts the memories on a tree of their own, clocked well ahead of the registers that feed
+# them. Their clock pins come off the net for the build and are hung on the register tree afterwards.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      lappend memory_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
+# Leaf buffers drive up to 24 flops within 30 um (about 11 fF of pins and 5 fF of wire), which keeps the
+# clock pins under the 60 ps slew limit even at SS. Trunk buffers stand at most 100 um apart on M5, where a
+# span adds about 16 ps. LVT keeps the insertion delay, and with it the derated share of it, short.
+# Skew is bounded at 30 ps, inside the 35 ps that holds every register within 5% of the period of the mean
+# arrival. The bound reaches the tree builder through the tool's hook, where the tool has that option.
+set clock_skew_limit 30
+set cts_options [list \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_buffer BUFx4_ASAP7_75t_L \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 30 \
+  -distance_between_buffers 100 \
+  -apply_ndr root_only]
+set hook $::env(LAYOUT_HOOKS)/cts.tcl
+if {[file exists $hook]} {
+  source $hook
+}
+clock_tree_synthesis {*}$cts_options
+
+# Each memory gets a BUFx12 of its own beside the leaf buffer nearest to its clock pin, on the net that
+# feeds that leaf. The memory then sees the edge a little before the registers around it, which helps hold
+# into it and leaves the read stage its time. On the leaf itself its 25 fF clock pin would slow the leaf and
+# its flops.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  dict set sinks [sta::sta_to_db_pin $pin] 1
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach pair $memory_pins {
+  lassign $pair iterm root
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      if {[dict exists $sinks $load]} {
+        lappend leaves $net
+      } elseif {[regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} {
+        set output [[$load getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  lassign [$iterm getAvgXY] -> x y
+  set best ""
+  foreach leaf [lsort -unique $leaves] {
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      lassign [$driver getAvgXY] -> driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $driver $distance]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of [$root getName] for [[$iterm getInst] getName]"
+  }
+  set leaf_driver [lindex $best 0]
+  set parent [[[$leaf_driver getInst] findITerm A] getNet]
+  $iterm connect $parent
+  set pin [get_pins -of_objects [sta::db_inst_to_sta [$iterm getInst]] -filter "name == [[$iterm getMTerm] getName]"]
+  lassign [$leaf_driver getAvgXY] -> x y
+  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pin -buffer_name memory_clock \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  puts [format "%s on %s through %s, %.1f um away" [[$iterm getInst] getName] [$parent getName] [get_name $buffer] \
+    [expr {double([lindex $best 1]) / $dbu}]]
+}
+
+# A discrete clock gate is a latch and an AND gate. The tree builder balances the latch with the flops,
+# which clocks it some 300 ps after the gate and breaks the gating check, so each such latch moves to the
+# net that clocks its gate.
+foreach inst [$block getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]]} continue
+  set nets [list [[$inst findITerm Q] getNet]]
+  set gate_clock ""
+  while {[llength $nets] && $gate_clock eq ""} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set cell [$load getInst]
+      if {[regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+        lappend nets [[$cell findITerm Y] getNet]
+        continue
+      }
+      set output [lsearch -inline -all -not [lmap pin [$cell getITerms] {expr {[$pin isOutputSignal] ? $pin : ""}}] ""]
+      if {[llength $output] != 1 || ![llength [get_property [sta::db_to_sta_pin $output] clocks]]} continue
+      foreach other [$cell getITerms] {
+        if {[$other isInputSignal] && $other ne $load && [llength [get_property [sta::db_to_sta_pin $other] clocks]]} {
+          set gate_clock [$other getNet]
+        }
+      }
+    }
+  }
+  if {$gate_clock eq ""} continue
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $gate_clock
+  puts "[$inst getName] clocked from [$gate_clock getName] with its gate"
+}
+
+# A clock that reaches only a few registers can be left with no tree, so a clock net that joins registers
+# straight to a port or a gate gets a buffer of its own.
+set small_clocks 0
+foreach net [lsort -unique [lmap iterm [dict keys $sinks] {$iterm getNet}]] {
+  if {$net eq "NULL"} continue
+  set direct [expr {[llength [$net getBTerms]] > 0}]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set direct 1
+      }
+    } elseif {![dict exists $sinks $iterm]} {
+      set direct 0
+      break
+    } else {
+      incr loads
+    }
+  }
+  if {!$direct || $loads == 0} continue
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clock_buffer_[incr small_clocks]
+  puts "[$net getName]: $loads registers behind clock_buffer_$small_clocks"
+}
+repair_clock_nets
+
+# port budgets follow the tree from here
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+puts $summary [format "tree       setup slow %7.1f fast %7.1f  hold slow %7.1f fast %7.1f" \
+  [worst_slack -max -scene slow] [worst_slack -max -scene fast] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+
+# Setup first. Hold is then padded to 10 ps past the SDC's 8 ps uncertainty, which covers the move from
+# placement estimates to extracted wires at the fast corner.
+set hold_margin 10
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+puts $summary [format "repaired   setup slow %7.1f fast %7.1f  hold slow %7.1f fast %7.1f" \
+  [worst_slack -max -scene slow] [worst_slack -max -scene fast] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+puts $summary [format "tns        setup slow %9.1f  hold fast %9.1f" [total_negative_slack -max -scene slow] [total_negative_slack -min -scene fast]]
+
+# scan enable tree, held low by case analysis and so passed over by repair
+set enable_loads {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SE]
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+    dict incr enable_loads [[$pin getNet] getName]
+  }
+}
+set largest [tcl::mathfunc::max {*}[dict values $enable_loads]]
+puts $summary "scan enable: [dict size $enable_loads] nets reach the scan flops, at most $largest each"
+if {[dict exists $enable_loads scan_en] || $largest > 64} {
+  error "scan_en reaches the scan flops without a buffer tree"
+}
+close $summary
+
+report_clock_skew -scenes slow > $out/8_cts_skew.txt
+report_clock_skew -scenes fast >> $out/8_cts_skew.txt
+report_clock_latency -scenes slow > $out/8_cts_latency.txt
+report_clock_latency -scenes fast >> $out/8_cts_latency.txt
+report_cts -out_file $out/8_cts_tree.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $out/8_cts_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $out/8_cts_hold.txt
+puts [read [open $out/8_cts_summary.txt]]
+
+save_stage 8_cts

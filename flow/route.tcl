@@ -1,0 +1,138 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+set step $::env(ROUTE_STEP)
+open_stage $out/[dict get {global 8_cts detail 9_global_route} $step].odb
+set block [ord::get_db_block]
+
+# fast corner beside the slow one, the memories' single view in both
+set slow_libraries [get_libs *]
+set fast_libraries {}
+foreach library $slow_libraries {
+  set file [get_property $library filename]
+  if {[string match *_SS_* $file]} {
+    read_liberty [string map {_SS_ _FF_} $file]
+  } else {
+    lappend fast_libraries [get_name $library]
+  }
+}
+set slow_libraries [lmap library $slow_libraries {get_name $library}]
+foreach library [get_libs *] {
+  if {[get_name $library] ni $slow_libraries} {
+    lappend fast_libraries [get_name $library]
+  }
+}
+define_scene slow -mode default -liberty $slow_libraries
+define_scene fast -mode default -liberty $fast_libraries
+
+# Capacity held back for the detailed router. A first global route after the tree used 17, 23, 33, 11, 34
+# and 12% of M2 to M7, and its tightest gcells, at 123% of what the detailed router can fill, lie in the
+# pin channels between banks, where M2 to M4 carry the pins. M5 and M7 have room to take the overflow,
+# and M6, the only east-west layer over the banks, keeps nearly all of its tracks.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5 0.1
+set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0.1
+
+proc timing_line {label} {
+  format "%-10s setup slow %7.1f fast %7.1f  hold slow %7.1f fast %7.1f  tns slow %9.1f" $label \
+    [worst_slack -max -scene slow] [worst_slack -max -scene fast] [worst_slack -min -scene slow] \
+    [worst_slack -min -scene fast] [total_negative_slack -max -scene slow]
+}
+
+if {$step eq "global"} {
+  set summary [open $out/9_global_route_summary.txt w]
+  file delete $out/9_congestion.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $out/9_congestion.rpt -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  puts $summary [timing_line routed]
+
+  # repair on global-route wires, each round rerouting what it moved
+  set hold_margin 10
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/9_congestion.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/9_congestion.rpt
+  check_placement
+  global_connect
+
+  # The kit's technology file carries no antenna rules, so this normally finds nothing.
+  set antennas [check_antennas -report_file $out/9_antennas.txt]
+  if {$antennas > 0} {
+    repair_antennas
+    check_placement
+    set antennas [check_antennas -report_file $out/9_antennas.txt]
+  }
+
+  estimate_parasitics -global_routing
+  puts $summary [timing_line repaired]
+  set overflow 0
+  if {[file exists $out/9_congestion.rpt]} {
+    set report [open $out/9_congestion.rpt]
+    set overflow [llength [regexp -all -inline {violation type} [read $report]]]
+    close $report
+  }
+  puts $summary "overflow: $overflow congested gcells"
+  puts $summary "antenna violations: $antennas"
+  close $summary
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $out/9_global_route_setup.txt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $out/9_global_route_hold.txt
+  puts [read [open $out/9_global_route_summary.txt]]
+  save_stage 9_global_route
+} else {
+
+# Detailed routing starts only from a global route with no overflow and timing within reach: the router
+# gains 20 to 45 ps of setup on ASAP7, so the slow corner may miss by up to 20 ps.
+set setup_floor $::env(ROUTE_SETUP_FLOOR)
+set hold_floor 0
+estimate_parasitics -global_routing
+set report [open $out/9_global_route_summary.txt]
+regexp {overflow: (\d+)} [read $report] -> overflow
+close $report
+if {$overflow > 0} {
+  error "global route left $overflow congested gcells"
+}
+if {[worst_slack -max -scene slow] < $setup_floor || [worst_slack -min -scene fast] < $hold_floor} {
+  error "timing at global route is out of reach: [timing_line global]"
+}
+
+set summary [open $out/10_detail_route_summary.txt w]
+puts $summary [timing_line global]
+detailed_route -output_drc $out/10_detail_route_drc.rpt -droute_end_iter 64 -bottom_routing_layer M2 \
+  -top_routing_layer M7 -verbose 1
+
+# Reroutes after antenna repair are bounded, since each one is a full pass of the router.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $out/10_detail_route_drc.rpt -droute_end_iter 64 -bottom_routing_layer M2 \
+    -top_routing_layer M7 -verbose 1
+}
+set antennas [check_antennas -report_file $out/10_antennas.txt]
+
+set violations 0
+if {[file exists $out/10_detail_route_drc.rpt]} {
+  set report [open $out/10_detail_route_drc.rpt]
+  set violations [llength [regexp -all -inline {violation type} [read $report]]]
+  close $report
+}
+puts $summary "router violations: $violations"
+puts $summary "antenna violations: $antennas"
+save_stage 10_detail_route
+
+# extracted timing, after the database is written because extraction drops the router's patches
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/10_detail_route.spef
+read_spef $out/10_detail_route.spef
+puts $summary [timing_line extracted]
+close $summary
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $out/10_detail_route_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $out/10_detail_route_hold.txt
+puts [read [open $out/10_detail_route_summary.txt]]
+}

@@ -1,0 +1,93 @@
+# Clock arrival of clk at the register clock pins, one corner a session, as sign-off times it.
+# Environment: PLATFORM_DIR, CLOCK_DEF, CLOCK_CORNER (SS or FF), SDC, CLOCK_REPORT, and CLOCK_SPEF
+# for extracted wires (placement estimates without it).
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CLOCK_CORNER)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram_256x64} {
+  read_lef $platform/lef/$macro.lef
+}
+foreach flavour {RVT LVT SLVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                 SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $corner]
+  }
+}
+foreach macro {fakeram_256x128 fakeram_256x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_def $::env(CLOCK_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Targets. Sign-off holds every register on a port path within 5% of the period (35.7 ps) of the mean
+# arrival at each corner, and a spread of 35 ps keeps all of them inside that. Early and late derates differ
+# by 10% on the part of the tree that launch and capture do not share. A bank read path shares only the
+# root stage (about 50 ps), and its clock derate is held to 45 ps, a quarter of the stage's estimated slack,
+# which allows 500 ps of insertion delay at SS.
+set skew_limit 35.0
+set insertion_limit 500.0
+
+# Latency is taken midway between the early and late arrival of the rising edge. Memories are reported
+# apart, and latches (clock gates and lockups) are left out.
+proc latency {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  set at [string first "(clk ^) r " $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+    error "no rising arrival of clk at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+set registers {}
+set memories {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend memories [list [get_full_name $pin] [latency $pin]]
+  } else {
+    lappend registers [list [get_full_name $pin] [latency $pin]]
+  }
+}
+if {[llength $registers] == 0} {
+  puts "no register clock pins on clk"
+  exit 1
+}
+set registers [lsort -real -index 1 $registers]
+set times [lmap register $registers {lindex $register 1}]
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set earliest [lindex $registers 0]
+set latest [lindex $registers end]
+set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+
+set report [open $::env(CLOCK_REPORT) w]
+puts $report "clk at $corner, rising edge, [llength $registers] register clock pins"
+puts $report [format "insertion mean  %7.1f ps" $mean]
+puts $report [format "earliest        %7.1f ps  %s" [lindex $earliest 1] [lindex $earliest 0]]
+puts $report [format "latest          %7.1f ps  %s" [lindex $latest 1] [lindex $latest 0]]
+puts $report [format "skew            %7.1f ps  (target %.1f)" $skew $skew_limit]
+puts $report [format "insertion       %7.1f ps  (target %.1f, latest pin)" [lindex $latest 1] $insertion_limit]
+puts $report "\nmemory clock pins against the register mean"
+foreach memory [lsort -index 0 $memories] {
+  puts $report [format "  %-44s %7.1f ps  %+6.1f" {*}$memory [expr {[lindex $memory 1] - $mean}]]
+}
+set missed {}
+if {$skew > $skew_limit} {
+  lappend missed skew
+}
+if {[lindex $latest 1] > $insertion_limit} {
+  lappend missed insertion
+}
+puts $report [expr {[llength $missed] ? "missed: [join $missed {, }]" : "both targets met"}]
+close $report
+puts [read [open $::env(CLOCK_REPORT)]]
+exit [expr {[llength $missed] > 0}]
