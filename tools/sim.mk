@@ -1,0 +1,28 @@
+# four-state runs of the testbench and the unknown-output check, outside sign-off
+# (make -f tools/sim.mk sim-bench sim-xcheck from the repository root)
+
+SIMULATE ?= poppy
+SIM_OUT ?= build/tb/sim
+SIM_SEED ?= 1
+SIM_PERIOD_NS ?= 0.714
+SIM_RUNS := smoke workload latency conflicts credits fpcorner reuse destorder apb core_reset apb_reset both_reset
+SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_FLAGS = --threads 1 --build-threads 1 --seed $(SIM_SEED)
+
+.PHONY: sim-bench sim-xcheck
+
+sim-bench: $(foreach run,$(SIM_RUNS),$(SIM_OUT)/$(run).log)
+
+# a run passes on exit 0 with BENCH PASS as its last line
+$(SIM_OUT)/%.log: design.json tools/sim/mvi_tb.f tb/mvi_tb.sv $(SIM_RTL)
+	mkdir -p $(SIM_OUT)
+	$(SIMULATE) sim $(SIM_FLAGS) $(SIM_RTL) -f tools/sim/mvi_tb.f --top mvi_tb +test=$* +period_ns=$(SIM_PERIOD_NS) \
+	  > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	tail -1 $@.part | grep -qx "BENCH PASS" || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
+sim-xcheck:
+	mkdir -p $(SIM_OUT)
+	$(SIMULATE) sim $(SIM_FLAGS) $(SIM_RTL) -f tools/sim/mvi_xcheck_tb.f --top mvi_xcheck_tb \
+	  > $(SIM_OUT)/xcheck.log 2>&1 || { tail -20 $(SIM_OUT)/xcheck.log; exit 1; }
+	tail -1 $(SIM_OUT)/xcheck.log | grep -qx "BENCH PASS" || { tail -20 $(SIM_OUT)/xcheck.log; exit 1; }
