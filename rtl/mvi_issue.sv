@@ -78,6 +78,7 @@ module mvi_issue
   logic [QUAD_INDEX_WIDTH-1:0]                   chosen;
   logic                                          take;
   logic                                          take_fresh;
+  logic                                          fresh_taken;
   logic                                          bypass;
   logic                                          sent_bypass;
   logic [FRAGMENT_WIDTH-1:0]                     sent_pixel;
@@ -159,6 +160,13 @@ module mvi_issue
   assign take = |offered && (!current_valid || finishing);
   assign take_fresh = fresh_valid && !current_valid && !(|offered);
 
+  // A quad taken at its table write enters the table's order and ready bits only in the next cycle,
+  // so marking it picked one cycle late is in time to keep it from being picked again.
+  always_ff @(posedge clk) begin
+    if (rst) fresh_taken <= 1'b0;
+    else     fresh_taken <= take_fresh;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       favoured_groups <= '1;
@@ -169,7 +177,7 @@ module mvi_issue
       if (take) favoured_groups <= ~(chosen_group | (chosen_group - 1'b1));
       if (release_valid) picked[release_index] <= 1'b0;
       if (take) picked[chosen] <= 1'b1;
-      if (take_fresh) picked[fresh_index] <= 1'b1;
+      if (fresh_taken) picked[current_index] <= 1'b1;
     end
   end
 
@@ -192,7 +200,7 @@ module mvi_issue
       current_view        <= entry_view[chosen];
       current_destination <= entry_destination[chosen];
       current_count       <= entry_count[chosen];
-    end else if (take_fresh) begin
+    end else if (!current_valid) begin
       current_index       <= fresh_index;
       current_remaining   <= fresh_coverage;
       current_slot        <= fresh_slot;

@@ -73,7 +73,7 @@ module mvi_plane_in
   always_ff @(posedge clk) begin
     if (head_free)
       head <= skid_valid ? skid : plane_data;
-    if (!head_free && !skid_valid)
+    if (!skid_valid)
       skid <= plane_data;
   end
 

@@ -116,6 +116,7 @@ module mvi_quad_in
   logic [QUAD_INDEX_WIDTH-1:0]   chain_previous;
   logic                          chain_link;
   logic                          chain_wait;
+  logic                          chain_ready;
   logic                          chain_follow;
   logic                          chain_drain;
 
@@ -139,7 +140,7 @@ module mvi_quad_in
   always_ff @(posedge clk) begin
     if (head_free)
       head <= skid_valid ? skid : quad_data;
-    if (!head_free && !skid_valid)
+    if (!skid_valid)
       skid <= quad_data;
   end
 
@@ -242,8 +243,9 @@ module mvi_quad_in
   assign previous_leaving = release_valid && release_index == previous;
   assign wait_for_drain = !drained[destination];
 
-  // The chain is written in the quad's second cycle from registers, because the lookup above leaves
-  // no time for it. A predecessor that leaves in that cycle hands the new quad to the drain wait.
+  // The chain, and the ready and order bits of the new entry, are written in the quad's second cycle
+  // from registers, because the lookups above leave no time for them. A predecessor that leaves in
+  // that cycle hands the new quad to the drain wait.
   always_ff @(posedge clk) begin
     if (allocate) begin
       chain_destination <= destination;
@@ -251,6 +253,7 @@ module mvi_quad_in
       chain_previous    <= previous;
       chain_link        <= previous_valid && !previous_leaving;
       chain_wait        <= wait_for_drain;
+      chain_ready       <= fresh_ready;
     end
   end
 
@@ -331,10 +334,12 @@ module mvi_quad_in
   // quad table
   for (genvar index = 0; index < QUADS; index++) begin : quad_entry
     logic here;
+    logic settled;
     logic leaving;
     logic followed;
 
     assign here = allocate && free_index == QUAD_INDEX_WIDTH'(index);
+    assign settled = second_half && chain_index == QUAD_INDEX_WIDTH'(index);
     assign leaving = release_valid && release_index == QUAD_INDEX_WIDTH'(index);
     assign followed = chain_follow && chain_previous == QUAD_INDEX_WIDTH'(index);
 
@@ -346,13 +351,13 @@ module mvi_quad_in
         entry_follower_valid[index] <= 1'b0;
       end else if (here) begin
         entry_valid[index]          <= 1'b1;
-        entry_ready[index]          <= fresh_ready;
-        entry_in_order[index]       <= !wait_for_drain;
+        entry_ready[index]          <= 1'b0;
+        entry_in_order[index]       <= 1'b0;
         entry_follower_valid[index] <= 1'b0;
       end else begin
         if (leaving) entry_valid[index] <= 1'b0;
-        if (resident_event_valid && same_slot[index]) entry_ready[index] <= 1'b1;
-        if (settling_index == QUAD_INDEX_WIDTH'(index) && |settling) entry_in_order[index] <= 1'b1;
+        if (resident_event_valid && same_slot[index] || settled && chain_ready) entry_ready[index] <= 1'b1;
+        if (settling_index == QUAD_INDEX_WIDTH'(index) && |settling || settled && !chain_wait) entry_in_order[index] <= 1'b1;
         if (followed) entry_follower_valid[index] <= 1'b1;
       end
     end
@@ -374,9 +379,14 @@ module mvi_quad_in
   end
 
   // A residency broadcast borrows the slot comparators, and the return check then counts as a hit
-  // and is repeated later.
+  // and is repeated later. The hit is registered here, before the lanes are looked at, which is safe
+  // because fragments only move from the table toward the lanes.
   assign compared_slot = resident_event_valid ? resident_event_slot : check_slot;
-  assign check_hit = |holds || resident_event_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) check_hit <= 1'b0;
+    else     check_hit <= |holds || resident_event_valid;
+  end
 
   assign idle = !head_valid && entry_valid == '0;
 

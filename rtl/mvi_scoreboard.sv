@@ -16,7 +16,8 @@ module mvi_scoreboard
   input  logic                       marker_view,
 
   output logic [SLOT_WIDTH-1:0]      check_slot,
-  input  logic                       check_busy,
+  input  logic                       check_table_busy,
+  input  logic                       check_lanes_busy,
 
   output logic [SLOTS-1:0]           resident,
   output logic [SLOTS-1:0]           generation,
@@ -31,7 +32,8 @@ module mvi_scoreboard
 
   typedef enum logic [1:0] {
     PICK,
-    CHECK,
+    CHECK_TABLE,
+    CHECK_LANES,
     DECIDE
   } check_state_t;
 
@@ -77,8 +79,8 @@ module mvi_scoreboard
   end
 
   // Return check. A slot that is resident with both markers is a candidate, and from then on its
-  // fragments only leave. One candidate at a time is looked up in the quad table, the issue stage and
-  // the lanes, and is returned when none of them holds a fragment of it.
+  // fragments only leave. One candidate at a time is looked up in the quad table, then in the issue
+  // stage and the lanes, and is returned when none of them holds a fragment of it.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : candidates
     assign candidate[slot] = resident[slot] && marker[slot] == 2'b11;
   end
@@ -104,13 +106,16 @@ module mvi_scoreboard
       case (check_state)
         PICK: begin
           if (|candidate) begin
-            check_state <= CHECK;
+            check_state <= CHECK_TABLE;
             check_slot  <= candidate_index;
           end
         end
-        CHECK: begin
+        CHECK_TABLE: begin
+          check_state <= CHECK_LANES;
+        end
+        CHECK_LANES: begin
           check_state <= DECIDE;
-          busy        <= check_busy;
+          busy        <= check_table_busy || check_lanes_busy;
         end
         default: begin
           check_state <= PICK;
