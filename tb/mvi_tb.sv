@@ -96,7 +96,6 @@ module mvi_tb;
 
   // run settings
   string test_name;
-  string case_name;
   string case_dir;
   real period_ns;
   real pclk_phase_ns;
@@ -170,6 +169,7 @@ module mvi_tb;
   int lane_credits [LANES];
   int lane_owed [LANES];
   int lane_results [LANES];
+  int lane_held [LANES];
   int lane_quiet [LANES];
   int lane_burst [LANES];
   int lane_wait [LANES];
@@ -195,10 +195,10 @@ module mvi_tb;
   int reset_phases = 6;
 
   // synthetic traffic values
-  int synth_base [SLOTS][16];
-  int synth_d1 [SLOTS][16];
-  int synth_d2 [SLOTS][16];
-  logic [15:0] synth_have [SLOTS];
+  int synth_base [SLOTS][16][2];
+  int synth_d1 [SLOTS][16][2];
+  int synth_d2 [SLOTS][16][2];
+  logic [15:0] synth_have [SLOTS][2];
 
   // helpers
 
@@ -368,12 +368,16 @@ module mvi_tb;
     entry[135:128] = slot_use[7:0];
     plane_mem[plane_total] = entry;
     plane_total++;
-    if (first) synth_have[slot] = '0;
-    if (mask != 2'b00) begin
-      synth_have[slot][component] = 1'b1;
-      synth_base[slot][component] = base;
-      synth_d1[slot][component] = d1;
-      synth_d2[slot][component] = d2;
+    if (first) begin
+      synth_have[slot][0] = '0;
+      synth_have[slot][1] = '0;
+    end
+    for (int view = 0; view < 2; view++) begin
+      if (!mask[view]) continue;
+      synth_have[slot][view][component] = 1'b1;
+      synth_base[slot][component][view] = base;
+      synth_d1[slot][component][view] = d1;
+      synth_d2[slot][component][view] = d2;
     end
   endtask
 
@@ -402,9 +406,9 @@ module mvi_tb;
     for (int pixel = 0; pixel < pixel_count; pixel++) begin
       if (!coverage[pixel]) continue;
       for (int component = 0; component < (components == 0 ? 16 : components); component++) begin
-        if (synth_have[slot][component]) begin
-          value = synth_base[slot][component] + (pixel + 1 + offset) * synth_d1[slot][component]
-                  + (2 * pixel + 1) * synth_d2[slot][component];
+        if (synth_have[slot][view][component]) begin
+          value = synth_base[slot][component][view] + (pixel + 1 + offset) * synth_d1[slot][component][view]
+                  + (2 * pixel + 1) * synth_d2[slot][component][view];
           expect_mem[expect_total] = {dest[5:0], pixel[1:0], component[3:0], int_to_float(value)};
         end else begin
           expect_mem[expect_total] = {dest[5:0], pixel[1:0], component[3:0], CANONICAL_NAN};
@@ -419,6 +423,14 @@ module mvi_tb;
     for (int component = 0; component < count; component++)
       add_plane(slot, component, 2'b11, component == 0, component == count - 1,
                 seed + 3 * component, component + 1, 2 - component, component == 0 ? idle : 0, slot_use);
+  endtask
+
+  // every component view-dependent: a plane per view, view 1 offset by 1000
+  task automatic add_split_primitive(int slot, int count, int seed, int slot_use);
+    for (int component = 0; component < count; component++) begin
+      add_plane(slot, component, 2'b01, component == 0, 1'b0, seed + 3 * component, component + 1, 2 - component, 0, slot_use);
+      add_plane(slot, component, 2'b10, 1'b0, component == count - 1, seed + 1000 - component, 3, component, 0, slot_use);
+    end
   endtask
 
   // core domain, one call per rising clk edge
@@ -1036,10 +1048,10 @@ module mvi_tb;
     // plain traffic, counters against the bench
     @(negedge clk);
     program_clear();
-    add_primitive(3, 4, 10, 0, 0);
-    add_quad(3, 0, 4'b1111, 1, 1'b0, 4, 0, 0, 0, 2'b00);
-    add_quad(3, 0, 4'b0110, 2, 1'b1, 4, 1, 0, 0, 2'b00);
-    add_quad(3, 1, 4'b1011, 1, 1'b0, 4, 2, 0, 0, 2'b00);
+    add_split_primitive(3, 16, 10, 0);
+    add_quad(3, 0, 4'b1111, 1, 1'b0, 0, 0, 0, 0, 2'b00);
+    add_quad(3, 0, 4'b0110, 2, 1'b1, 0, 1, 0, 0, 2'b00);
+    add_quad(3, 1, 4'b1011, 1, 1'b0, 0, 2, 0, 0, 2'b00);
     add_quad(3, 1, 4'b0000, 3, 1'b1, 4, 0, 0, 0, 2'b00);
     credit_mode = CREDIT_PROMPT;
     start_traffic();
@@ -1050,15 +1062,15 @@ module mvi_tb;
     // ENABLE = 0 while quads wait for planes still arriving
     @(negedge clk);
     program_clear();
-    add_primitive(6, 2, 40, 0, 0);
+    add_primitive(13, 2, 40, 0, 0);
     for (int component = 0; component < 2 * pixel_count; component++)
-      add_plane(5, component, 2'b11, component == 0, component == 7, 100 + component, 1, 1,
+      add_plane(45, component, 2'b11, component == 0, component == 7, 100 + component, 1, 1,
                 component == 0 ? 400 : 25, 0);
-    add_quad(5, 0, 4'b1111, 4, 1'b0, 8, 0, 0, 0, 2'b00);
-    add_quad(5, 1, 4'b1111, 5, 1'b1, 8, 1, 0, 0, 2'b00);
-    add_quad(5, 0, 4'b0011, 6, 1'b1, 8, 2, 0, 0, 2'b00);
-    add_quad(6, 0, 4'b1111, 7, 1'b1, 2, 0, 300, 0, 2'b00);
-    add_quad(6, 1, 4'b0001, 7, 1'b1, 2, 0, 0, 0, 2'b00);
+    add_quad(45, 0, 4'b1111, 4, 1'b0, 8, 0, 0, 0, 2'b00);
+    add_quad(45, 1, 4'b1111, 5, 1'b1, 8, 1, 0, 0, 2'b00);
+    add_quad(45, 0, 4'b0011, 6, 1'b1, 8, 2, 0, 0, 2'b00);
+    add_quad(13, 0, 4'b1111, 7, 1'b1, 2, 0, 300, 0, 2'b00);
+    add_quad(13, 1, 4'b0001, 7, 1'b1, 2, 0, 0, 0, 2'b00);
     start_traffic();
     wait (quad_next >= 3);
     write_expect(ADDR_CTRL, 32'h0, 1'b0, "CTRL disable in traffic");
@@ -1073,7 +1085,7 @@ module mvi_tb;
     quads_closed = 1'b0;
     write_expect(ADDR_CTRL, 32'h1, 1'b0, "CTRL enable");
     wait_traffic("apb enable");
-    if (program_credits[5] != 1 || program_credits[6] != 1) fail("apb enable: slots 5 and 6 were not returned");
+    if (program_credits[45] != 1 || program_credits[13] != 1) fail("apb enable: slots 45 and 13 were not returned");
     check_counters("apb enable");
 
     // protocol errors and their clear
@@ -1082,7 +1094,8 @@ module mvi_tb;
     add_plane(9, 0, 2'b11, 1'b1, 1'b0, 7, 1, 1, 0, 0);
     add_plane(9, 1, 2'b00, 1'b0, 1'b1, 9, 1, 1, 0, 0);
     add_plane(9, 2, 2'b11, 1'b1, 1'b1, 11, 1, 1, 0, 0);
-    synth_have[9] = 16'h0001;
+    synth_have[9][0] = 16'h0001;
+    synth_have[9][1] = 16'h0001;
     add_quad(9, 0, 4'b0001, 8, 1'b1, 3, 0, 60, 0, 2'b00);
     add_quad(9, 1, 4'b1000, 9, 1'b1, 3, 0, 0, 0, 2'b00);
     start_traffic();
@@ -1120,11 +1133,13 @@ module mvi_tb;
     write_expect(ADDR_ERROR, {28'b0, ERROR_CREDIT}, 1'b0, "clear ERROR.CREDIT");
     error_expected = 4'b0;
     read_expect(ADDR_ERROR, 32'h0, '1, "ERROR after clearing CREDIT");
+    // all four quads on one destination, so the lanes drain it in the same cycles once credits return
     @(negedge clk);
     program_clear();
     add_primitive(11, 16, 50, 0, 0);
-    for (int quad = 0; quad < pixel_count; quad++) add_quad(11, quad % 2, 4'b1111, 20 + quad, quad >= 2, 0, quad, 0, 0, 2'b00);
+    for (int quad = 0; quad < pixel_count; quad++) add_quad(11, quad % 2, 4'b1111, 20, quad >= 2, 0, quad, 0, 0, 2'b00);
     credit_mode = CREDIT_HOLD;
+    for (int lane = 0; lane < LANES; lane++) lane_held[lane] = lane_results[lane];
     start_traffic();
     count_before = 0;
     while (count_before < 200) begin
@@ -1132,7 +1147,8 @@ module mvi_tb;
       count_before = (res_valid !== '0) ? 0 : count_before + 1;
     end
     $display("apb: results per lane with no credit returned: %0d %0d %0d %0d",
-             lane_results[0], lane_results[1], lane_results[2], lane_results[3]);
+             lane_results[0] - lane_held[0], lane_results[1] - lane_held[1],
+             lane_results[2] - lane_held[2], lane_results[3] - lane_held[3]);
     if (program_results < CREDITS) fail("credit hold: fewer results than one channel's credits");
     credit_mode = CREDIT_PROMPT;
     wait_traffic("credit hold");
@@ -1142,7 +1158,8 @@ module mvi_tb;
     @(negedge clk);
     program_clear();
     add_plane(12, 0, 2'b11, 1'b1, 1'b1, 30, 1, 1, 0, 0);
-    synth_have[12] = 16'h0001;
+    synth_have[12][0] = 16'h0001;
+    synth_have[12][1] = 16'h0001;
     if (slot_written[12][1]) fail("slot 12 component 1 already holds a plane, the TAG sweep would not fail");
     for (int step = 0; step < sweep_steps; step++) add_quad(12, 0, 4'b0001, 30 + step % 8, 1'b0, 2, step % 5, 0, 0, 2'b00);
     add_quad(12, 0, 4'b0000, 40, 1'b1, 2, 0, 0, 0, 2'b00);
@@ -1187,6 +1204,17 @@ module mvi_tb;
     read_expect(ADDR_ERROR, 32'h0, '1, "ERROR at the end");
     apb_read(ADDR_CONFLICTS);
     $display("apb: CONFLICTS reads %0d", apb_data);
+
+    // scan_mode takes the synchronized resets from their pins
+    @(negedge clk);
+    scan_mode = 1'b1;
+    read_expect(ADDR_ID, ID_VALUE, '1, "ID with scan_mode high");
+    small_program(33, 4);
+    start_traffic();
+    wait_traffic("scan_mode traffic");
+    check_counters("scan_mode traffic");
+    @(negedge clk);
+    scan_mode = 1'b0;
   endtask
 
   task automatic small_program(int slot, int seed);
@@ -1297,6 +1325,32 @@ module mvi_tb;
     wait_traffic(name);
     check_case(name);
     check_counters(name);
+
+    // rows written before a core reset read as missing after it, in every bank and both view rows
+    replay_after_reset = 1'b0;
+    @(negedge clk);
+    program_clear();
+    add_primitive(50, 16, 60, 0, 0);
+    add_split_primitive(51, 16, 70, 0);
+    start_traffic();
+    while (plane_next < plane_total) @(negedge clk);
+    wait_clk(20);
+    core_reset(RESET_NS);
+    wait_scrub();
+    @(negedge clk);
+    program_clear();
+    add_plane(50, 0, 2'b11, 1'b1, 1'b1, 80, 1, 1, 0, 0);
+    for (int component = 0; component < 16; component++)
+      add_plane(51, component, 2'b01, component == 0, component == 15, 90 + component, 2, 1, 0, 0);
+    add_quad(50, 0, 4'b1111, 50, 1'b1, 0, 0, 0, 0, 2'b00);
+    add_quad(50, 1, 4'b1001, 51, 1'b1, 0, 1, 0, 0, 2'b00);
+    add_quad(51, 0, 4'b1111, 52, 1'b1, 0, 2, 0, 0, 2'b00);
+    add_quad(51, 1, 4'b0110, 53, 1'b1, 0, 3, 0, 0, 2'b00);
+    start_traffic();
+    wait_traffic("planes left from before rst_n");
+    error_expected = ERROR_TAG;
+    if (program_credits[50] != 1 || program_credits[51] != 1) fail("slots 50 and 51 were not returned after rst_n");
+    check_counters("planes left from before rst_n");
   endtask
 
   task automatic test_apb_reset(string name);
@@ -1443,7 +1497,10 @@ module mvi_tb;
     outstanding = 0;
     program_clear();
     clear_core_state();
-    for (int slot = 0; slot < slot_count; slot++) synth_have[slot] = '0;
+    for (int slot = 0; slot < slot_count; slot++) begin
+      synth_have[slot][0] = '0;
+      synth_have[slot][1] = '0;
+    end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.714;
