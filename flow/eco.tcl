@@ -1,0 +1,116 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+open_stage $out/11_finish.odb
+set block [ord::get_db_block]
+
+# fast corner beside the slow one, the memories' single view in both
+set slow_libraries [get_libs *]
+set fast_libraries {}
+foreach library $slow_libraries {
+  set file [get_property $library filename]
+  if {[string match *_SS_* $file]} {
+    read_liberty [string map {_SS_ _FF_} $file]
+  } else {
+    lappend fast_libraries [get_name $library]
+  }
+}
+set slow_libraries [lmap library $slow_libraries {get_name $library}]
+foreach library [get_libs *] {
+  if {[get_name $library] ni $slow_libraries} {
+    lappend fast_libraries [get_name $library]
+  }
+}
+define_scene slow -mode default -liberty $slow_libraries
+define_scene fast -mode default -liberty $fast_libraries
+
+# Parasitics from sign-off's extraction when given (ECO_SPEF), else from this layout.
+set spef $::env(ECO_SPEF)
+if {$spef eq ""} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $out/11_eco_before.spef
+  write_spef $spef
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+set summary [open $out/11_eco_summary.txt w]
+puts $summary [format "before  setup slow %7.1f  hold fast %7.1f" [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+
+# state of every cell ahead of the edits
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# The edits are a Tcl file of netlist commands (ECO_EDITS). Without one, timing is repaired in place, with
+# no hold margin beyond the SDC's uncertainty because the wires are extracted by now.
+global_route -start_incremental
+if {$::env(ECO_EDITS) ne ""} {
+  source $::env(ECO_EDITS)
+} else {
+  repair_timing -setup
+  repair_timing -hold
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized, so nothing else moves.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a new, resized or moved cell are taken up and routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $summary "nets rerouted: [dict size $touched]"
+global_route -end_incremental
+detailed_route -output_drc $out/11_eco_drc.rpt -droute_end_iter 64 -bottom_routing_layer M2 \
+  -top_routing_layer M7 -verbose 1
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $out/11_eco_drc.rpt -droute_end_iter 64 -bottom_routing_layer M2 \
+    -top_routing_layer M7 -verbose 1
+}
+
+filler_placement [concat {*}[lmap flavour $flavours {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
+global_connect
+check_placement
+set violations 0
+if {[file exists $out/11_eco_drc.rpt]} {
+  set report [open $out/11_eco_drc.rpt]
+  set violations [llength [regexp -all -inline {violation type} [read $report]]]
+  close $report
+}
+puts $summary "router violations: $violations"
+save_stage 11_eco
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/11_eco.spef
+read_spef -corner slow $out/11_eco.spef
+read_spef -corner fast $out/11_eco.spef
+puts $summary [format "after   setup slow %7.1f  hold fast %7.1f" [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+close $summary
+puts [read [open $out/11_eco_summary.txt]]
