@@ -62,11 +62,20 @@ module mvi_issue
   localparam int GROUP_INDEX_WIDTH = $clog2(GROUP_SIZE);
   localparam int GROUP_WIDTH = $clog2(GROUPS);
 
+  typedef struct packed {
+    logic [GROUP_INDEX_WIDTH-1:0]  index;
+    logic [SLOT_WIDTH-1:0]         slot;
+    logic                          view;
+    logic [3:0]                    coverage;
+    logic [DESTINATION_WIDTH-1:0]  destination;
+    logic [3:0]                    count;
+  } offer_t;
+
+  offer_t [GROUPS-1:0]                           group_offer;
   logic [QUADS-1:0]                              picked;
   logic [QUADS-1:0]                              eligible;
 
   logic [GROUPS-1:0]                             group_valid;
-  logic [GROUPS-1:0][GROUP_INDEX_WIDTH-1:0]      group_index;
   logic [GROUPS-1:0][GROUP_SIZE-1:0]             group_favoured;
 
   logic [GROUPS-1:0]                             offered;
@@ -76,8 +85,11 @@ module mvi_issue
   logic [GROUPS-1:0]                             taken_group;
   logic [GROUP_WIDTH-1:0]                        chosen_group_index;
   logic [QUAD_INDEX_WIDTH-1:0]                   chosen;
+  offer_t                                        chosen_offer;
   logic                                          take;
   logic                                          take_fresh;
+  logic                                          released_valid;
+  logic [QUAD_INDEX_WIDTH-1:0]                   released_index;
   logic                                          fresh_taken;
   logic                                          bypass;
   logic                                          sent_bypass;
@@ -111,12 +123,13 @@ module mvi_issue
 
   assign eligible = candidate & ~picked;
 
-  // first stage: one candidate per group, rotating within the group
+  // first stage: one candidate per group, rotating within the group, registered with its fields
   for (genvar group = 0; group < GROUPS; group++) begin : group_pick
     logic [GROUP_SIZE-1:0] members;
     logic [GROUP_SIZE-1:0] above;
     logic [GROUP_SIZE-1:0] lowest;
     logic [GROUP_INDEX_WIDTH-1:0] lowest_index;
+    logic [QUAD_INDEX_WIDTH-1:0]  lowest_entry;
 
     assign members = eligible[group * GROUP_SIZE +: GROUP_SIZE];
     assign above = members & group_favoured[group];
@@ -129,18 +142,29 @@ module mvi_issue
       end
     end
 
+    assign lowest_entry = QUAD_INDEX_WIDTH'(group * GROUP_SIZE) | QUAD_INDEX_WIDTH'(lowest_index);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         group_valid[group]    <= 1'b0;
-        group_index[group]    <= '0;
         group_favoured[group] <= '1;
       end else begin
         group_valid[group] <= |members;
-        group_index[group] <= lowest_index;
         if (take && chosen_group[group]) begin
-          group_favoured[group] <= ~((GROUP_SIZE'(1) << group_index[group] << 1) - 1'b1);
+          group_favoured[group] <= ~((GROUP_SIZE'(1) << group_offer[group].index << 1) - 1'b1);
         end
       end
+    end
+
+    always_ff @(posedge clk) begin
+      group_offer[group] <= '{
+        index:       lowest_index,
+        slot:        entry_slot[lowest_entry],
+        view:        entry_view[lowest_entry],
+        coverage:    entry_coverage[lowest_entry],
+        destination: entry_destination[lowest_entry],
+        count:       entry_count[lowest_entry]
+      };
     end
   end
 
@@ -156,7 +180,8 @@ module mvi_issue
     end
   end
 
-  assign chosen = {chosen_group_index, group_index[chosen_group_index]};
+  assign chosen_offer = group_offer[chosen_group_index];
+  assign chosen = {chosen_group_index, chosen_offer.index};
   assign take = |offered && (!current_valid || finishing);
   assign take_fresh = fresh_valid && !current_valid && !(|offered);
 
@@ -175,7 +200,7 @@ module mvi_issue
     end else begin
       taken_group <= take ? chosen_group : '0;
       if (take) favoured_groups <= ~(chosen_group | (chosen_group - 1'b1));
-      if (release_valid) picked[release_index] <= 1'b0;
+      if (released_valid) picked[released_index] <= 1'b0;
       if (take) picked[chosen] <= 1'b1;
       if (fresh_taken) picked[current_index] <= 1'b1;
     end
@@ -195,11 +220,11 @@ module mvi_issue
   always_ff @(posedge clk) begin
     if (take) begin
       current_index       <= chosen;
-      current_remaining   <= entry_coverage[chosen];
-      current_slot        <= entry_slot[chosen];
-      current_view        <= entry_view[chosen];
-      current_destination <= entry_destination[chosen];
-      current_count       <= entry_count[chosen];
+      current_remaining   <= chosen_offer.coverage;
+      current_slot        <= chosen_offer.slot;
+      current_view        <= chosen_offer.view;
+      current_destination <= chosen_offer.destination;
+      current_count       <= chosen_offer.count;
     end else if (!current_valid) begin
       current_index       <= fresh_index;
       current_remaining   <= fresh_coverage;
@@ -239,15 +264,18 @@ module mvi_issue
     else if (dispatch) lane_favoured <= ~(lane_chosen | (lane_chosen - 1'b1));
   end
 
-  // the table lets go of a finished quad one cycle later, and only then is it no longer picked
+  assign release_valid = finishing;
+  assign release_index = current_index;
+  assign release_destination = current_destination;
+
+  // the table lets go of a finished quad at the second edge, and the picked mark goes with it
   always_ff @(posedge clk) begin
-    if (rst) release_valid <= 1'b0;
-    else     release_valid <= finishing;
+    if (rst) released_valid <= 1'b0;
+    else     released_valid <= finishing;
   end
 
   always_ff @(posedge clk) begin
-    release_index       <= current_index;
-    release_destination <= current_destination;
+    released_index <= current_index;
   end
 
   assign dispatch_valid = dispatch;

@@ -69,6 +69,8 @@ module mvi_quad_in
   logic                          skid_valid_next;
   logic [279:0]                  skid;
   logic [279:0]                  head;
+  logic [SLOT_WIDTH-1:0]         lookup_slot;
+  logic [DESTINATION_WIDTH-1:0]  lookup_destination;
   logic [3:0]                    coverage;
   logic [DESTINATION_WIDTH-1:0]  destination;
   logic                          second_half;
@@ -110,6 +112,11 @@ module mvi_quad_in
   logic                          previous_valid;
   logic [QUAD_INDEX_WIDTH-1:0]   previous;
   logic                          previous_leaving;
+  logic                          leaving_valid;
+  logic [QUAD_INDEX_WIDTH-1:0]   leaving_index;
+  logic [DESTINATION_WIDTH-1:0]  leaving_destination;
+  logic                          leaving_followed;
+  logic [QUAD_INDEX_WIDTH-1:0]   leaving_follower;
   logic                          wait_for_drain;
   logic [DESTINATION_WIDTH-1:0]  chain_destination;
   logic [QUAD_INDEX_WIDTH-1:0]   chain_index;
@@ -137,9 +144,14 @@ module mvi_quad_in
     end
   end
 
+  // The slot and destination are kept twice: one copy drives the table's data inputs, the other
+  // only the lookups, whose results are needed in the same cycle.
   always_ff @(posedge clk) begin
-    if (head_free)
-      head <= skid_valid ? skid : quad_data;
+    if (head_free) begin
+      head               <= skid_valid ? skid : quad_data;
+      lookup_slot        <= skid_valid ? skid[261:256] : quad_data[261:256];
+      lookup_destination <= skid_valid ? skid[272:267] : quad_data[272:267];
+    end
     if (!skid_valid)
       skid <= quad_data;
   end
@@ -164,7 +176,7 @@ module mvi_quad_in
 
   // a quad that may issue at once is offered to an idle issue stage in the cycle of its table write,
   // and its first fragment may then take i and j from here while the buffers take the second rows
-  assign fresh_ready = resident[head[261:256]];
+  assign fresh_ready = resident[lookup_slot];
   assign fresh_valid = allocate && fresh_ready && !wait_for_drain;
   assign fresh_index = free_index;
   assign fresh_slot = head[261:256];
@@ -231,17 +243,30 @@ module mvi_quad_in
       free_index <= '0;
     end else begin
       free <= free_after;
-      if (release_valid) free[release_index] <= 1'b1;
+      if (leaving_valid) free[leaving_index] <= 1'b1;
       free_valid <= |free_after;
       free_index <= free_lowest_index;
     end
   end
 
+  // A finished quad leaves the table in two steps: its follower is looked up, then the entry goes.
+  always_ff @(posedge clk) begin
+    if (rst) leaving_valid <= 1'b0;
+    else     leaving_valid <= release_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    leaving_index       <= release_index;
+    leaving_destination <= release_destination;
+    leaving_followed    <= entry_follower_valid[release_index];
+    leaving_follower    <= entry_follower[release_index];
+  end
+
   // destination order: the new quad follows the last live quad with its destination
-  assign previous_valid = last_valid[destination];
-  assign previous = last_index[destination];
-  assign previous_leaving = release_valid && release_index == previous;
-  assign wait_for_drain = !drained[destination];
+  assign previous_valid = last_valid[lookup_destination];
+  assign previous = last_index[lookup_destination];
+  assign previous_leaving = release_valid && release_index == previous || leaving_valid && leaving_index == previous;
+  assign wait_for_drain = !drained[lookup_destination];
 
   // The chain, and the ready and order bits of the new entry, are written in the quad's second cycle
   // from registers, because the lookups above leave no time for them. A predecessor that leaves in
@@ -257,7 +282,8 @@ module mvi_quad_in
     end
   end
 
-  assign chain_follow = second_half && chain_link && !(release_valid && release_index == chain_previous);
+  assign chain_follow = second_half && chain_link && !(release_valid && release_index == chain_previous)
+                     && !(leaving_valid && leaving_index == chain_previous);
   assign chain_drain = second_half && chain_wait && !chain_follow;
 
   // one waiting quad a cycle is put in order once its destination has drained
@@ -294,9 +320,8 @@ module mvi_quad_in
 
   always_comb begin
     last_valid_next = last_valid;
-    if (release_valid && last_index[release_destination] == release_index) begin
-      last_valid_next[release_destination] = 1'b0;
-    end
+    // a leaving quad without a follower is the last of its destination
+    if (leaving_valid && !leaving_followed) last_valid_next[leaving_destination] = 1'b0;
     if (second_half) last_valid_next[chain_destination] = 1'b1;
   end
 
@@ -318,15 +343,13 @@ module mvi_quad_in
       waiting_valid <= '0;
     end else begin
       waiting_valid <= waiting_valid & ~settling;
-      if (release_valid && entry_follower_valid[release_index]) waiting_valid[release_destination] <= 1'b1;
+      if (leaving_valid && leaving_followed) waiting_valid[leaving_destination] <= 1'b1;
       if (chain_drain) waiting_valid[chain_destination] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (release_valid && entry_follower_valid[release_index]) begin
-      waiting_index[release_destination] <= entry_follower[release_index];
-    end
+    if (leaving_valid && leaving_followed) waiting_index[leaving_destination] <= leaving_follower;
     if (second_half) last_index[chain_destination] <= chain_index;
     if (chain_drain) waiting_index[chain_destination] <= chain_index;
   end
@@ -340,7 +363,7 @@ module mvi_quad_in
 
     assign here = allocate && free_index == QUAD_INDEX_WIDTH'(index);
     assign settled = second_half && chain_index == QUAD_INDEX_WIDTH'(index);
-    assign leaving = release_valid && release_index == QUAD_INDEX_WIDTH'(index);
+    assign leaving = leaving_valid && leaving_index == QUAD_INDEX_WIDTH'(index);
     assign followed = chain_follow && chain_previous == QUAD_INDEX_WIDTH'(index);
 
     always_ff @(posedge clk) begin
@@ -392,7 +415,7 @@ module mvi_quad_in
 
   // a destination never has two quads waiting to drain
   always_ff @(posedge clk) begin
-    if (!rst) assert (!(release_valid && entry_follower_valid[release_index] && waiting_valid[release_destination]));
+    if (!rst) assert (!(leaving_valid && leaving_followed && waiting_valid[leaving_destination]));
   end
 
 endmodule
