@@ -56,7 +56,7 @@ module mvi_issue
   output logic                                     idle
 );
 
-  // the pick over the quad table runs in two stages: sixteen entries per group, then the groups
+  // the pick over the quad table runs in two stages, sixteen entries per group and then the groups
   localparam int GROUP_SIZE = 16;
   localparam int GROUPS = QUADS / GROUP_SIZE;
   localparam int GROUP_INDEX_WIDTH = $clog2(GROUP_SIZE);
@@ -123,7 +123,8 @@ module mvi_issue
 
   assign eligible = candidate & ~picked;
 
-  // first stage: one candidate per group, rotating within the group, registered with its fields
+  // first stage
+  // one candidate per group, rotating within the group, registered with its fields
   for (genvar group = 0; group < GROUPS; group++) begin : group_pick
     logic [GROUP_SIZE-1:0] members;
     logic [GROUP_SIZE-1:0] above;
@@ -168,7 +169,8 @@ module mvi_issue
     end
   end
 
-  // second stage: rotating over the groups; the group taken last cycle may offer the same entry again
+  // second stage
+  // the group taken in the last cycle is passed over, because it may offer the same entry again
   assign offered = group_valid & ~taken_group;
   assign offered_above = offered & favoured_groups;
   assign chosen_group = |offered_above ? offered_above & (~offered_above + 1'b1) : offered & (~offered + 1'b1);
@@ -185,8 +187,8 @@ module mvi_issue
   assign take = |offered && (!current_valid || finishing);
   assign take_fresh = fresh_valid && !current_valid && !(|offered);
 
-  // A quad taken at its table write enters the table's order and ready bits only in the next cycle,
-  // so marking it picked one cycle late is in time to keep it from being picked again.
+  // a quad taken at its table write gets its ready and order bits only in the next cycle, so it is
+  // marked picked one cycle late
   always_ff @(posedge clk) begin
     if (rst) fresh_taken <= 1'b0;
     else     fresh_taken <= take_fresh;
@@ -241,7 +243,8 @@ module mvi_issue
   assign pixel = {pixel_onehot[3] || pixel_onehot[2], pixel_onehot[3] || pixel_onehot[1]};
   assign remaining_after = current_remaining & ~pixel_onehot;
 
-  // lanes: an empty lane first, else one with a free fragment register, rotating among equals
+  // lane choice
+  // an empty lane goes first, then one with a free fragment register, rotating among equals
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_load[lane] = lane_occupancy[lane] + 2'(sent_valid && sent_lane[lane]);
@@ -268,7 +271,7 @@ module mvi_issue
   assign release_index = current_index;
   assign release_destination = current_destination;
 
-  // the table lets go of a finished quad at the second edge, and the picked mark goes with it
+  // the table frees a finished quad at the second edge, and the picked mark is cleared with it
   always_ff @(posedge clk) begin
     if (rst) released_valid <= 1'b0;
     else     released_valid <= finishing;
@@ -285,7 +288,8 @@ module mvi_issue
   assign read_buffer = pixel[1];
   assign read_row = {current_index, pixel[0]};
 
-  // fragment register beside the buffers; i and j arrive from the buffer in the next cycle
+  // fragment register beside the buffers
+  // i and j arrive from a buffer in the next cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       sent_valid <= 1'b0;

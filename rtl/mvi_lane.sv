@@ -43,7 +43,8 @@ module mvi_lane
   output logic                         error_credit
 );
 
-  // grant to queue write is FMA_LATENCY + 4 cycles, and one spare entry keeps a lane with credits streaming
+  // a grant reaches the queue FMA_LATENCY + 4 cycles later, and one more entry keeps a lane with
+  // credits from ever waiting on the queue
   localparam int QUEUE_DEPTH = FMA_LATENCY + 5;
   localparam int QUEUE_INDEX_WIDTH = $clog2(QUEUE_DEPTH);
   localparam int RESERVED_WIDTH = $clog2(QUEUE_DEPTH + 1);
@@ -139,8 +140,9 @@ module mvi_lane
     j:              fragment_j
   };
 
-  // Two fragment registers: the active one feeds the requests, and a new fragment is written into
-  // whichever is free now, so only the valid bits and the pointer wait for the grant.
+  // fragment registers
+  // the active one feeds the requests, and a new fragment is written into whichever is free now,
+  // so only the valid bits and the pointer wait for the grant
   assign current = held[active];
   assign request_pending = held_valid[active];
   assign target = held_valid[active] ? !active : active;
@@ -318,7 +320,8 @@ module mvi_lane
     end
   end
 
-  // copies of the result register for the counters and the destination order, so the port flops drive only the port
+  // copies of the result register for the counters and the destination order, so that the port
+  // flops drive only the port
   always_ff @(posedge clk) begin
     if (rst) begin
       sent       <= 1'b0;
@@ -333,7 +336,8 @@ module mvi_lane
     left_destination <= send_word[RESULT_WIDTH-1 -: DESTINATION_WIDTH];
   end
 
-  // results granted and not yet sent; room for one more is registered to keep it off the grant path
+  // results granted and not yet sent
+  // room for one more is registered to keep the count off the grant path
   assign reserved_next = reserved + RESERVED_WIDTH'(granted) - RESERVED_WIDTH'(send);
 
   always_ff @(posedge clk) begin
@@ -363,9 +367,10 @@ module mvi_lane
 
   assign idle = held_valid == '0 && reserved == '0 && !result_valid;
 
-  // a fragment never arrives at a full lane
+  // a fragment never arrives at a full lane, and the queue never overflows
   always_ff @(posedge clk) begin
     if (!rst) assert (!(fragment_valid && held_valid == 2'b11));
+    if (!rst) assert (!(push && !pop && queue_count == RESERVED_WIDTH'(QUEUE_DEPTH)));
   end
 
 endmodule

@@ -52,7 +52,8 @@ module mvi_plane_in
   logic [SLOT_WIDTH-1:0]      request_slot;
   logic                       request_done;
 
-  // skid buffer; the data registers load without looking at plane_valid, to keep the port off their enables
+  // skid buffer
+  // the data registers load whenever they are free, so plane_valid stays off their enables
   assign take = plane_valid && plane_ready;
   assign pop = head_valid && (!request_valid || request_done);
   assign head_free = !head_valid || pop;
@@ -101,7 +102,8 @@ module mvi_plane_in
     else     error_plane <= pop && (mask == 2'b00 || resident_now);
   end
 
-  // write request; a dropped last plane with an empty mask still passes to make the slot resident
+  // write request
+  // a dropped last plane with an empty mask still passes, without a write, to make its slot resident
   always_ff @(posedge clk) begin
     if (rst) begin
       request_valid <= 1'b0;

@@ -127,7 +127,8 @@ module mvi_quad_in
   logic                          chain_follow;
   logic                          chain_drain;
 
-  // skid buffer; the data registers load without looking at quad_valid, to keep the port off their enables
+  // skid buffer
+  // the data registers load whenever they are free, so quad_valid stays off their enables
   assign take = quad_valid && quad_ready;
   assign head_free = !head_valid || pop;
   assign skid_valid_next = !head_free && (skid_valid || take);
@@ -144,8 +145,8 @@ module mvi_quad_in
     end
   end
 
-  // The slot and destination are kept twice: one copy drives the table's data inputs, the other
-  // only the lookups, whose results are needed in the same cycle.
+  // the slot and destination are kept twice, one copy for the table's data inputs and one for the
+  // lookups, whose results are needed in the same cycle
   always_ff @(posedge clk) begin
     if (head_free) begin
       head               <= skid_valid ? skid : quad_data;
@@ -174,8 +175,9 @@ module mvi_quad_in
     if (allocate) write_index <= free_index;
   end
 
-  // a quad that may issue at once is offered to an idle issue stage in the cycle of its table write,
-  // and its first fragment may then take i and j from here while the buffers take the second rows
+  // fast path to an idle issue stage
+  // a quad that may issue at once is offered in the cycle of its table write, and its first fragment
+  // takes i and j from the head while the buffers write the second rows
   assign fresh_ready = resident[lookup_slot];
   assign fresh_valid = allocate && fresh_ready && !wait_for_drain;
   assign fresh_index = free_index;
@@ -189,7 +191,8 @@ module mvi_quad_in
   assign bypass_index = write_index;
   assign bypass_pixels = head[255:0];
 
-  // last-quad marker, in the cycle of the table write; a quad without coverage takes no entry
+  // last-quad marker
+  // a quad without coverage takes no entry and only leaves its marker
   assign marker_valid = (allocate || skip) && head[273];
   assign marker_slot = head[261:256];
   assign marker_view = head[262];
@@ -199,7 +202,8 @@ module mvi_quad_in
     else     error_quad <= (allocate || skip) && head[279:278] != 2'b00;
   end
 
-  // fragment buffers: pixels 0 and 1 in A, 2 and 3 in B, row {quad, pixel[0]}
+  // fragment buffers
+  // pixels 0 and 1 are in A and pixels 2 and 3 in B, at row {quad, pixel[0]}
   assign table_index = second_half ? write_index : free_index;
   assign buffer_row = buffer_busy ? {table_index, second_half} : read_row;
 
@@ -221,7 +225,7 @@ module mvi_quad_in
     .read_data  (read_data_b)
   );
 
-  // free entries; a release shows in the next allocation but one
+  // free entries
   always_comb begin
     free_after = free;
     if (allocate) free_after[free_index] = 1'b0;
@@ -249,7 +253,7 @@ module mvi_quad_in
     end
   end
 
-  // A finished quad leaves the table in two steps: its follower is looked up, then the entry goes.
+  // a finished quad leaves in two steps, its follower looked up first and the entry freed next
   always_ff @(posedge clk) begin
     if (rst) leaving_valid <= 1'b0;
     else     leaving_valid <= release_valid;
@@ -262,15 +266,16 @@ module mvi_quad_in
     leaving_follower    <= entry_follower[release_index];
   end
 
-  // destination order: the new quad follows the last live quad with its destination
+  // destination order
+  // a new quad follows the last live quad with its destination
   assign previous_valid = last_valid[lookup_destination];
   assign previous = last_index[lookup_destination];
   assign previous_leaving = release_valid && release_index == previous || leaving_valid && leaving_index == previous;
   assign wait_for_drain = !drained[lookup_destination];
 
-  // The chain, and the ready and order bits of the new entry, are written in the quad's second cycle
-  // from registers, because the lookups above leave no time for them. A predecessor that leaves in
-  // that cycle hands the new quad to the drain wait.
+  // the chain and the new entry's ready and order bits are written in the quad's second cycle from
+  // registers, because the lookups leave no time for them in the first
+  // a predecessor that leaves meanwhile hands the new quad to the drain wait
   always_ff @(posedge clk) begin
     if (allocate) begin
       chain_destination <= destination;
@@ -401,9 +406,11 @@ module mvi_quad_in
     assign holds[index] = entry_valid[index] && same_slot[index];
   end
 
-  // A residency broadcast borrows the slot comparators, and the return check then counts as a hit
-  // and is repeated later. The hit is registered here, before the lanes are looked at, which is safe
-  // because fragments only move from the table toward the lanes.
+  // slot lookup for the return check
+  // a residency broadcast borrows the comparators, and the check then counts as a hit and is
+  // repeated later
+  // the hit is registered before the lanes are looked at, which is safe because fragments only move
+  // from the table toward the lanes
   assign compared_slot = resident_event_valid ? resident_event_slot : check_slot;
 
   always_ff @(posedge clk) begin

@@ -58,8 +58,9 @@ module mvi_scoreboard
   logic [SLOT_WIDTH-1:0]             quad_slot;
   logic                              quad_view;
 
-  // Plane and marker events are registered before they update a slot. Neither can meet a return of
-  // the same slot: its planes come after the credit, and its quads after both markers are in.
+  // plane and marker events are registered before they update a slot
+  // neither can meet a return of that slot, because its planes come after the credit and no quad
+  // follows both markers
   always_ff @(posedge clk) begin
     if (rst) begin
       plane_valid <= 1'b0;
@@ -78,9 +79,10 @@ module mvi_scoreboard
     quad_view       <= marker_view;
   end
 
-  // Return check. A slot that is resident with both markers is a candidate, and from then on its
-  // fragments only leave. One candidate at a time is looked up in the quad table, then in the issue
-  // stage and the lanes, and is returned when none of them holds a fragment of it.
+  // return check
+  // a resident slot with both markers is a candidate, and from then on its fragments only leave
+  // one candidate at a time is looked up in the quad table, then in the issue stage and the lanes,
+  // and is returned when none of them holds a fragment of it
   for (genvar slot = 0; slot < SLOTS; slot++) begin : candidates
     assign candidate[slot] = resident[slot] && marker[slot] == 2'b11;
   end
