@@ -2,6 +2,14 @@ source flow/setup.tcl
 open_stage $out/7_place.odb
 set block [ord::get_db_block]
 
+# A net that shares its name with an instance makes the written netlist illegal Verilog, so it is renamed.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "net [$net getName] renamed [$net getName]_net"
+    $net rename [$net getName]_net
+  }
+}
+
 # fast corner beside the slow one, the memories' single view in both
 set slow_libraries [get_libs *]
 set fast_libraries {}

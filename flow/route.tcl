@@ -25,9 +25,10 @@ define_scene slow -mode default -liberty $slow_libraries
 define_scene fast -mode default -liberty $fast_libraries
 
 # Capacity held back for the detailed router. A first global route after the tree used 17, 23, 33, 11, 34
-# and 12% of M2 to M7, and its tightest gcells, at 123% of what the detailed router can fill, lie in the
-# pin channels between banks, where M2 to M4 carry the pins. M5 and M7 have room to take the overflow,
-# and M6, the only east-west layer over the banks, keeps nearly all of its tracks.
+# and 12% of M2 to M7, with its tightest gcells (123% of what the detailed router can fill) along the
+# banks' pin edges. M2 to M4 give up capacity for pin access, M5 and M7 have room to take the difference,
+# and M6 keeps every track because it is the only east-west layer over the banks. Trials with 0.5 or 0.35
+# on M2, 0.3 on M4 and 0.1 or 0.05 on M6 left 59 and 5 edges over capacity.
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4 0.2
