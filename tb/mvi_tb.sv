@@ -34,6 +34,7 @@ module mvi_tb;
   localparam int CREDIT_PROMPT = 0;
   localparam int CREDIT_UNEVEN = 1;
   localparam int CREDIT_HOLD = 2;
+  localparam int CREDIT_LOCKSTEP = 3;
 
   // ports
   logic clk;
@@ -176,6 +177,7 @@ module mvi_tb;
   logic [31:0] lane_delay [LANES];
   int credit_mode;
   logic [LANES-1:0] credit_extra;
+  logic lockstep_burst;
 
   // apb domain
   int apb_low_edges;
@@ -497,6 +499,7 @@ module mvi_tb;
       lane_delay[lane] = '0;
     end
     credit_extra = '0;
+    lockstep_burst = 1'b0;
     outstanding = 0;
     planes_accepted = 0;
     quads_accepted = 0;
@@ -638,7 +641,20 @@ module mvi_tb;
 
   task automatic return_credits();
     logic [LANES-1:0] give;
+    logic spent;
     give = '0;
+
+    // lockstep: no channel gets credits back until every busy channel has spent all of its own
+    if (credit_mode == CREDIT_LOCKSTEP && !lockstep_burst) begin
+      spent = 1'b0;
+      lockstep_burst = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_owed[lane] > 0) spent = 1'b1;
+        if (lane_owed[lane] < CREDITS && lane_quiet[lane] <= 24) lockstep_burst = 1'b0;
+      end
+      lockstep_burst = lockstep_burst && spent;
+    end
+
     for (int lane = 0; lane < LANES; lane++) begin
       if (credit_extra[lane]) begin
         give[lane] = 1'b1;
@@ -650,9 +666,14 @@ module mvi_tb;
       case (credit_mode)
         CREDIT_PROMPT: give[lane] = 1'b1;
         CREDIT_HOLD: give[lane] = 1'b0;
+        CREDIT_LOCKSTEP: give[lane] = lockstep_burst;
         default: give[lane] = uneven_credit(lane);
       endcase
       if (give[lane]) lane_owed[lane]--;
+    end
+    if (lockstep_burst) begin
+      lockstep_burst = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) if (lane_owed[lane] > 0) lockstep_burst = 1'b1;
     end
     res_credit <= give;
   endtask
@@ -1217,6 +1238,35 @@ module mvi_tb;
     scan_mode = 1'b0;
   endtask
 
+  // every row of the plane store holds a plane, and every destination drains through lanes in step
+  task automatic test_credits(string name);
+    int busy;
+    run_case(name, CREDIT_UNEVEN);
+
+    @(negedge clk);
+    program_clear();
+    for (int slot = 0; slot < slot_count; slot++) add_split_primitive(slot, 16, 20 * slot + 5, 0);
+    for (int slot = 0; slot < slot_count; slot++) begin
+      add_quad(slot, 0, 4'b1111, slot, 1'b1, 0, slot % 3, 0, 0, 2'b00);
+      add_quad(slot, 1, 4'b1111, slot, 1'b1, 0, slot % 5, 0, 0, 2'b00);
+    end
+    quad_release = 0;
+    credit_mode = CREDIT_LOCKSTEP;
+    start_traffic();
+    while (plane_next < plane_total) @(negedge clk);
+    wait_clk(8);
+    busy = 0;
+    for (int slot = 0; slot < slot_count; slot++) busy += int'(slot_resident[slot]);
+    if (busy != SLOTS) fail($sformatf("%0d of 64 slots resident after the full store was sent", busy));
+    read_expect(ADDR_STATUS, {17'b0, 7'd64, 7'b0, 1'b1}, 32'h0000_7F01, "STATUS with every slot in use");
+    @(negedge clk);
+    quad_release = MAX_QUADS;
+    wait_traffic("full plane store");
+    for (int slot = 0; slot < slot_count; slot++)
+      if (program_credits[slot] != 1) fail($sformatf("full plane store: slot %0d returned %0d times", slot, program_credits[slot]));
+    check_counters("full plane store");
+  endtask
+
   task automatic small_program(int slot, int seed);
     @(negedge clk);
     program_clear();
@@ -1565,7 +1615,7 @@ module mvi_tb;
   initial begin
     wait (bench_ready === 1'b1);
     if (test_name == "credits") begin
-      run_case(plusarg_case("workload"), CREDIT_UNEVEN);
+      test_credits(plusarg_case("workload"));
       end_run();
     end
   end
