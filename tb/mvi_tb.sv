@@ -985,6 +985,7 @@ module mvi_tb;
     check_counters(name);
   endtask
 
+  // a result seen at edge E was driven by the edge before, so the latency counts to E - 1
   task automatic report_latency(int limit);
     int worst;
     int quad;
@@ -1020,8 +1021,6 @@ module mvi_tb;
     wait_pclk(4);
     read_expect(ADDR_ID, ID_VALUE, '1, {what, ", ID after rst_n"});
   endtask
-
-  // test bodies are in the tasks below, one per run
 
   task automatic test_apb();
     logic [11:0] unmapped [9];
