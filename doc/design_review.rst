@@ -3,7 +3,8 @@ Merrimack-MVI design review
 
 The plan was reviewed by working concrete cases through it, and every fault
 below comes with its failing case. Rows R1 to R14 are from the review of the
-first plan, and S1 and S2 from the review of the changes that followed. The
+first plan, S1 and S2 from the review of the changes that followed, and M1
+to M4 from the protocol models and the trial runs. The
 fixes are part of the specification (``doc/plan.rst`` and
 ``doc/interface.rst``). Testbench runs are named by their plusarg, and
 ``make model`` runs the two protocol models.
@@ -168,6 +169,47 @@ fixes are part of the specification (``doc/plan.rst`` and
        served value or PSLVERR.
      - ``+test=core_reset``, ``+test=apb_reset`` (``rst_n`` in each ``pclk``
        cycle of a read), APB unit bench
+
+   * - M1
+     - Slot s carries primitives A, B and C. A sends component 1, B and C
+       leave it out, and a quad of C reads it. The row still holds A's plane,
+       whose generation bit equals C's, so the stale value leaves as a good
+       result with no ERROR.TAG. Found by the slot protocol model.
+     - medium
+     - None yet. The interface states the rule (the tag catches a plane
+       omitted after the previous primitive only). A per-slot mask of the
+       rows written since the slot was taken, cleared at return, would force
+       the tag error and is the proposed fix. Listed as open.
+     - Slot protocol model (missing-plane runs), ``+test=reuse`` checks the
+       stated outcome
+   * - M2
+     - A sends component 1 as a view-dependent pair, B leaves it out, and C
+       sends only its mask 01 plane. A view 1 quad of C reads row v' = 1,
+       which still holds A's plane with a matching generation bit. Found by
+       the slot protocol model.
+     - medium
+     - Same cause and proposed fix as M1. Listed as open.
+     - Slot protocol model
+   * - M3
+     - An ERROR bit set by the core in the cycle in which an APB write of 1
+       clears it. The outcome (set wins) is fixed in the register file, but
+       the core's error pulse cannot be placed on that cycle from the pins,
+       so a register file in which the clear wins passes the top-level
+       testbench.
+     - low
+     - No design change. The rule is tested at the register file's ports.
+     - APB unit bench (``tests/apb``), ``+test=apb`` provokes it at every
+       ``clk`` offset without deciding it
+   * - M4
+     - The trial synthesis gives about 103,000 cells and 14,600 um2 of logic,
+       against the plan's 80,000 cells and 9,000 um2, mostly the quad table
+       (128 entries of 32 bits and their pointers) and the four arithmetic
+       units of 11,000 cells each. The outline grows to about 466 x 102 um.
+     - medium
+     - LANES stays 4 because 3.2 results per cycle needs four lanes. The
+       outline follows the synthesized area at 62%. The count stays within
+       the size check (1.5 times 160,000) and this machine's sign-off range.
+     - Trial synthesis and placement runs in ``runs/``
 
 ``+test=smoke`` runs a few primitives before the others and covers no single
 finding.
