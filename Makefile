@@ -4,7 +4,7 @@ include flow/config.mk
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all synth floorplan macros pins taps pdn scan place report picture check-floorplan model bench early lock ci clean
+.PHONY: all synth floorplan macros pins taps pdn scan place report picture check-floorplan model bench verify early lock ci clean
 all: place
 
 # a stamp holds the hashes of a stage's source files and is rewritten only when they change, so a stage
@@ -66,13 +66,19 @@ model:
 bench:
 	$(SIGNOFF) run signoff/mvi.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
+# the testbench with coverage and mutants
+verify:
+	$(SIGNOFF) run signoff/mvi.toml -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/verify
+
 early: $(BUILD)/7_place.odb
 	$(SIGNOFF) run signoff/mvi.toml --early $(BUILD)/7_place.def --out $(SIGNOFF_OUT)/early
 
 lock:
 	$(SIGNOFF) run signoff/mvi.toml --only lock --out $(SIGNOFF_OUT)/lock
 
-ci: bench place early check-floorplan
+ci: verify sim-xcheck place early check-floorplan
 
 clean:
 	rm -rf $(BUILD)
+
+include tools/sim.mk
