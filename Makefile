@@ -82,3 +82,4 @@ clean:
 	rm -rf $(BUILD)
 
 include tools/sim.mk
+include tools/equiv.mk
