@@ -10,30 +10,11 @@ foreach net [$block getNets] {
   }
 }
 
-# fast corner beside the slow one, the memories' single view in both
-set slow_libraries [get_libs *]
-set fast_libraries {}
-foreach library $slow_libraries {
-  set file [get_property $library filename]
-  if {[string match *_SS_* $file]} {
-    read_liberty [string map {_SS_ _FF_} $file]
-  } else {
-    lappend fast_libraries [get_name $library]
-  }
-}
-set slow_libraries [lmap library $slow_libraries {get_name $library}]
-foreach library [get_libs *] {
-  if {[get_name $library] ni $slow_libraries} {
-    lappend fast_libraries [get_name $library]
-  }
-}
-define_scene slow -mode default -liberty $slow_libraries
-define_scene fast -mode default -liberty $fast_libraries
+source flow/scenes.tcl
 estimate_parasitics -placement
 
 set summary [open $out/8_cts_summary.txt w]
-puts $summary [format "placed     setup slow %7.1f fast %7.1f  hold slow %7.1f fast %7.1f" \
-  [worst_slack -max -scene slow] [worst_slack -max -scene fast] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+puts $summary [timing_line placed]
 
 # Clock wires are priced on M5 (19 ohm/um), where the trunks run, and not at the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
@@ -183,13 +164,12 @@ repair_clock_nets
 
 # port budgets follow the tree from here
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc -mode func $::env(SDC)
 estimate_parasitics -placement
-puts $summary [format "tree       setup slow %7.1f fast %7.1f  hold slow %7.1f fast %7.1f" \
-  [worst_slack -max -scene slow] [worst_slack -max -scene fast] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+puts $summary [timing_line tree]
 
-# Setup first. Hold is then padded to 10 ps past the SDC's 8 ps uncertainty, which covers the move from
-# placement estimates to extracted wires at the fast corner.
+# Setup first. Hold is then padded to 10 ps past the SDC's 8 ps uncertainty at both corners, which covers
+# the move from placement estimates to extracted wires.
 set hold_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
@@ -198,9 +178,7 @@ check_placement
 global_connect
 
 estimate_parasitics -placement
-puts $summary [format "repaired   setup slow %7.1f fast %7.1f  hold slow %7.1f fast %7.1f" \
-  [worst_slack -max -scene slow] [worst_slack -max -scene fast] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
-puts $summary [format "tns        setup slow %9.1f  hold fast %9.1f" [total_negative_slack -max -scene slow] [total_negative_slack -min -scene fast]]
+puts $summary [timing_line repaired]
 
 # scan enable tree, held low by case analysis and so passed over by repair
 set enable_loads {}
@@ -223,7 +201,7 @@ report_clock_latency -scenes slow > $out/8_cts_latency.txt
 report_clock_latency -scenes fast >> $out/8_cts_latency.txt
 report_cts -out_file $out/8_cts_tree.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $out/8_cts_setup.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $out/8_cts_hold.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/8_cts_hold.txt
 puts [read [open $out/8_cts_summary.txt]]
 
 save_stage 8_cts

@@ -3,25 +3,7 @@ set ::clock_tree_built 1
 open_stage $out/11_finish.odb
 set block [ord::get_db_block]
 
-# fast corner beside the slow one, the memories' single view in both
-set slow_libraries [get_libs *]
-set fast_libraries {}
-foreach library $slow_libraries {
-  set file [get_property $library filename]
-  if {[string match *_SS_* $file]} {
-    read_liberty [string map {_SS_ _FF_} $file]
-  } else {
-    lappend fast_libraries [get_name $library]
-  }
-}
-set slow_libraries [lmap library $slow_libraries {get_name $library}]
-foreach library [get_libs *] {
-  if {[get_name $library] ni $slow_libraries} {
-    lappend fast_libraries [get_name $library]
-  }
-}
-define_scene slow -mode default -liberty $slow_libraries
-define_scene fast -mode default -liberty $fast_libraries
+source flow/scenes.tcl
 
 # Parasitics from sign-off's extraction when given (ECO_SPEF), else from this layout.
 set spef $::env(ECO_SPEF)
@@ -30,10 +12,11 @@ if {$spef eq ""} {
   set spef $out/11_eco_before.spef
   write_spef $spef
 }
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+foreach scene {slow fast} {
+  read_spef -corner $scene $spef
+}
 set summary [open $out/11_eco_summary.txt w]
-puts $summary [format "before  setup slow %7.1f  hold fast %7.1f" [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+puts $summary [timing_line before]
 
 # state of every cell ahead of the edits
 remove_fillers
@@ -109,8 +92,9 @@ save_stage 11_eco
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/11_eco.spef
-read_spef -corner slow $out/11_eco.spef
-read_spef -corner fast $out/11_eco.spef
-puts $summary [format "after   setup slow %7.1f  hold fast %7.1f" [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+foreach scene {slow fast} {
+  read_spef -corner $scene $out/11_eco.spef
+}
+puts $summary [timing_line after]
 close $summary
 puts [read [open $out/11_eco_summary.txt]]

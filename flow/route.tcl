@@ -4,43 +4,20 @@ set step $::env(ROUTE_STEP)
 open_stage $out/[dict get {global 8_cts detail 9_global_route} $step].odb
 set block [ord::get_db_block]
 
-# fast corner beside the slow one, the memories' single view in both
-set slow_libraries [get_libs *]
-set fast_libraries {}
-foreach library $slow_libraries {
-  set file [get_property $library filename]
-  if {[string match *_SS_* $file]} {
-    read_liberty [string map {_SS_ _FF_} $file]
-  } else {
-    lappend fast_libraries [get_name $library]
-  }
-}
-set slow_libraries [lmap library $slow_libraries {get_name $library}]
-foreach library [get_libs *] {
-  if {[get_name $library] ni $slow_libraries} {
-    lappend fast_libraries [get_name $library]
-  }
-}
-define_scene slow -mode default -liberty $slow_libraries
-define_scene fast -mode default -liberty $fast_libraries
+source flow/scenes.tcl
 
 # Capacity held back for the detailed router. A first global route after the tree used 17, 23, 33, 11, 34
 # and 12% of M2 to M7, with its tightest gcells (123% of what the detailed router can fill) along the
 # banks' pin edges. M2 to M4 give up capacity for pin access, M5 and M7 have room to take the difference,
 # and M6 keeps every track because it is the only east-west layer over the banks. Trials with 0.5 or 0.35
-# on M2, 0.3 on M4 and 0.1 or 0.05 on M6 left 59 and 5 edges over capacity.
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4 0.2
+# on M2, 0.3 on M4 and 0.1 or 0.05 on M6 left 59 and 5 edges over capacity, and 0.3, 0.3 and 0.2 on M2 to
+# M4 left 3 after the repairs.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.1
 set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0.1
-
-proc timing_line {label} {
-  format "%-10s setup slow %7.1f fast %7.1f  hold slow %7.1f fast %7.1f  tns slow %9.1f" $label \
-    [worst_slack -max -scene slow] [worst_slack -max -scene fast] [worst_slack -min -scene slow] \
-    [worst_slack -min -scene fast] [total_negative_slack -max -scene slow]
-}
 
 if {$step eq "global"} {
   set summary [open $out/9_global_route_summary.txt w]
@@ -49,20 +26,33 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   puts $summary [timing_line routed]
 
-  # repair on global-route wires, each round rerouting what it moved
-  set hold_margin 10
+  # The scan enable is held constant by case analysis, so repair passes over its buffer tree. The constant
+  # comes off for the repair of slew and load, and the constraints are read again after it.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design
+  read_sdc -mode func $::env(SDC)
+
+  # repair on global-route wires
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/9_congestion.rpt
   estimate_parasitics -global_routing
+  set hold_margin 10
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $out/9_congestion.rpt
   check_placement
   global_connect
+
+  # Incremental routes after repair can leave a few edges one track over, so the final guides come from a
+  # full route of the repaired netlist. Markers of earlier routes are cleared first, since the congestion
+  # report lists every marker that the database holds.
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  file delete $out/9_congestion.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $out/9_congestion.rpt -allow_congestion -verbose
 
   # The kit's technology file carries no antenna rules, so this normally finds nothing.
   set antennas [check_antennas -report_file $out/9_antennas.txt]
@@ -84,7 +74,7 @@ if {$step eq "global"} {
   puts $summary "antenna violations: $antennas"
   close $summary
   report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $out/9_global_route_setup.txt
-  report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $out/9_global_route_hold.txt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/9_global_route_hold.txt
   puts [read [open $out/9_global_route_summary.txt]]
   save_stage 9_global_route
 } else {
@@ -100,7 +90,7 @@ close $report
 if {$overflow > 0} {
   error "global route left $overflow congested gcells"
 }
-if {[worst_slack -max -scene slow] < $setup_floor || [worst_slack -min -scene fast] < $hold_floor} {
+if {[worst_slack -max -scene slow] < $setup_floor || [worst_slack -min] < $hold_floor} {
   error "timing at global route is out of reach: [timing_line global]"
 }
 
@@ -134,6 +124,6 @@ read_spef $out/10_detail_route.spef
 puts $summary [timing_line extracted]
 close $summary
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $out/10_detail_route_setup.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $out/10_detail_route_hold.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/10_detail_route_hold.txt
 puts [read [open $out/10_detail_route_summary.txt]]
 }
