@@ -55,6 +55,10 @@ $(BUILD)/layout.png: $(BUILD)/7_place.odb flow/picture.tcl
 $(BUILD)/congestion.png: $(BUILD)/7_place.odb flow/picture.tcl
 	PICTURE_FILE=$@ PICTURE_HEATMAP="Estimated Congestion (RUDY)" $(PICTURE) > $(BUILD)/congestion.log 2>&1
 
+# the README's picture, reduced from the placed layout (ImageMagick)
+doc-picture: $(BUILD)/layout.png
+	convert $< -resize 960x -colors 16 doc/layout.png
+
 # floorplan and scan targets held to the placed design
 check-floorplan: $(BUILD)/7_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/1_floorplan.def --scan $(BUILD)/6_scan.def \
