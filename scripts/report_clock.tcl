@@ -1,6 +1,3 @@
-# Clock arrival of clk at the register clock pins, one corner a session, as sign-off times it.
-# Environment: PLATFORM_DIR, CLOCK_DEF, CLOCK_CORNER (SS or FF), SDC, CLOCK_REPORT, and CLOCK_SPEF
-# for extracted wires (placement estimates without it).
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CLOCK_CORNER)
 
@@ -24,6 +21,8 @@ read_def $::env(CLOCK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+
+# extracted wires where a SPEF is given, placement estimates otherwise
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
 } else {
@@ -51,11 +50,15 @@ proc latency {pin} {
 
 set registers {}
 set memories {}
+set slew {0 ""}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     lappend memories [list [get_full_name $pin] [latency $pin]]
   } else {
     lappend registers [list [get_full_name $pin] [latency $pin]]
+    if {[get_property $pin slew_max] > [lindex $slew 0]} {
+      set slew [list [get_property $pin slew_max] [get_full_name $pin]]
+    }
   }
 }
 if {[llength $registers] == 0} {
@@ -76,6 +79,7 @@ puts $report [format "earliest        %7.1f ps  %s" [lindex $earliest 1] [lindex
 puts $report [format "latest          %7.1f ps  %s" [lindex $latest 1] [lindex $latest 0]]
 puts $report [format "skew            %7.1f ps  (target %.1f)" $skew $skew_limit]
 puts $report [format "insertion       %7.1f ps  (target %.1f, latest pin)" [lindex $latest 1] $insertion_limit]
+puts $report [format "largest slew    %7.1f ps  %s" {*}$slew]
 puts $report "\nmemory clock pins against the register mean"
 foreach memory [lsort -index 0 $memories] {
   puts $report [format "  %-44s %7.1f ps  %+6.1f" {*}$memory [expr {[lindex $memory 1] - $mean}]]
