@@ -7,7 +7,7 @@ the rasterizer and triangle setup to the north and the cluster's shader
 register file to the south. Setup writes barycentric planes into eight plane
 banks, the rasterizer parks 2x2 quads of barycentrics in two fragment buffers,
 and four lanes evaluate base + i*d1 + j*d2 per component in binary32. The
-block is one hardened level, module ``mvi``, of about 80,000 cells and ten
+block is one hardened level, module ``mvi``, of about 103,000 cells (80,000 planned) and ten
 SRAM macros on ASAP7, closed at 1.40 GHz. There is no partition below it, so
 its sign-off timing is flat.
 
@@ -480,16 +480,21 @@ are the trial estimate.
      - 1,404 um2
    * - Macros
      - 12,640 um2
-   * - Standard cells (trial estimate)
-     - about 9,000 um2
-   * - Core area, (9,000 + 12,640)/0.62
-     - 34,904 um2
-   * - Core height, sqrt(34,904/4.5)
-     - 88.1 um (326 rows of 0.27 um)
-   * - Core width, 4.5 x 88.1
-     - 396 um
+   * - Standard cells, scan netlist of the trial synthesis
+     - 16,409 um2
+   * - Core area, (16,409 + 12,640)/0.62
+     - 46,853 um2
+   * - Core height, sqrt(46,853/4.5), in whole steps of 2.16 um
+     - 101.5 um (376 rows of 0.27 um)
+   * - Core width, 46,853/101.5
+     - 461.5 um (4.55:1)
    * - Rows above the banks
-     - 14 (3.8 um)
+     - 64 (17.5 um)
+
+The plan's first estimate was about 9,000 um2 of cells, which would give a core near 396 x 88 um. The trial
+synthesis (about 103,000 cells) gives the figures above, measured in placement 4. The core height is held to
+whole 2.16 um steps so that the memories' pins land on routing tracks, which makes the ratio 4.55 rather than
+4.5.
 
 The die is the core plus the margin that the floorplan script leaves on each
 side for pins. Growth through repair comes on top of the starting figure.
