@@ -16,25 +16,21 @@ EQUIV_REF = gatesyn ref --top $(TOP) $(foreach macro,$(MACROS),--lib $(EQUIV_LIB
 # build folder with every input one folder below
 EQUIV_REAL = $(realpath $(dir $(EQUIV_DIR)))/$(notdir $(EQUIV_DIR))
 
-# references: the full port list for synthesis, without the scan outputs for the layout
-$(EQUIV_DIR)/in/ref_full.v: $(RTL_FILES) tools/equiv.mk
+# reference
+$(EQUIV_DIR)/in/ref.v: $(RTL_FILES) tools/equiv.mk
 	mkdir -p $(@D)
-	$(EQUIV_REF) --findings $@.findings -o $@ $(RTL_FILES) > $(EQUIV_DIR)/ref_full.log 2>&1 \
-	  || (cat $(EQUIV_DIR)/ref_full.log; exit 1)
-$(EQUIV_DIR)/in/ref_scan.v: $(RTL_FILES) tools/equiv.mk
-	mkdir -p $(@D)
-	$(EQUIV_REF) --remove-port scan_out --findings $@.findings -o $@ $(RTL_FILES) > $(EQUIV_DIR)/ref_scan.log 2>&1 \
-	  || (cat $(EQUIV_DIR)/ref_scan.log; exit 1)
+	$(EQUIV_REF) --findings $@.findings -o $@ $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || (cat $(EQUIV_DIR)/ref.log; exit 1)
 
 # The flow's synthesis is run again with its stages written out, which guide the search. The run must give
 # the flow's netlist byte for byte, or the stages would describe another netlist.
 $(EQUIV_DIR)/in/stages/hints.lec: $(NETLIST) tools/equiv/synth_stages.tcl
-	rm -rf $(EQUIV_DIR)/in/stages $(EQUIV_DIR)/synth
-	mkdir -p $(EQUIV_DIR)/synth
+	rm -rf $(EQUIV_DIR)/in/stages $(EQUIV_DIR)/resynth
+	mkdir -p $(EQUIV_DIR)/resynth
 	EQUIV_STAGES=$(EQUIV_DIR)/in/stages \
-	  $(subst tools/synth.tcl,tools/equiv/synth_stages.tcl,$(call SYNTH,$(TOP),$(SYNTH_FILES),$(SDC_FUNC),$(EQUIV_DIR)/synth)) \
-	  || (tail -20 $(EQUIV_DIR)/synth/synth.log; exit 1)
-	cmp $(NETLIST) $(EQUIV_DIR)/synth/$(TOP).v
+	  $(subst tools/synth.tcl,tools/equiv/synth_stages.tcl,$(call SYNTH,$(TOP),$(SYNTH_FILES),$(SDC_FUNC),$(EQUIV_DIR)/resynth)) \
+	  || (tail -20 $(EQUIV_DIR)/resynth/synth.log; exit 1)
+	cmp $(NETLIST) $(EQUIV_DIR)/resynth/$(TOP).v
 
 $(EQUIV_DIR)/in/synth.v: $(NETLIST)
 	mkdir -p $(@D)
@@ -47,7 +43,7 @@ $(EQUIV_DIR)/in/$(EQUIV_STAGE).v: $(EQUIV_ODB) tools/equiv/write_netlist.tcl
 	  $(LAYOUT) tools/equiv/write_netlist.tcl > $(EQUIV_DIR)/layout.log 2>&1 || (tail -20 $(EQUIV_DIR)/layout.log; exit 1)
 
 # job file from the template, then the check; any exit but 0 fails, including 2 (no answer)
-equiv_job = mkdir -p $(EQUIV_DIR)/$(1) && sed -e 's|@GOLDEN@|$(2)|g; s|@NETLIST@|$(3)|g; s|@NAME@|$(1)|g' \
+equiv_job = mkdir -p $(EQUIV_DIR)/$(1) && sed -e "s|@GOLDEN@|$(2)|; s|@CANDIDATE@|$(3)|; s|@NAME@|$(1)|g" \
   -e 's|@TOP@|$(TOP)|g; s|@THREADS@|$(EQUIV_THREADS)|; s|@WALL@|$(EQUIV_WALL)|' \
   -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))|" \
   tools/equiv/job.yaml.in > $(EQUIV_DIR)/$(1)/job.yaml
@@ -58,18 +54,27 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
+# the RTL as golden is read in word cells, with the synthesis stages as hints
+EQUIV_RTL_KEYS = printf "coarse_cells: true\nhints: ['in/stages']\n" >> $(EQUIV_DIR)/$(1)/job.yaml
+
 .PHONY: equiv-synth equiv equiv-fault
-equiv-synth: $(EQUIV_DIR)/in/ref_full.v $(EQUIV_DIR)/in/synth.v $(EQUIV_DIR)/in/stages/hints.lec tools/equiv/job.yaml.in
-	$(call equiv_job,synth,ref_full.v,synth.v)
+equiv-synth: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/synth.v $(EQUIV_DIR)/in/stages/hints.lec tools/equiv/job.yaml.in
+	$(call equiv_job,synth,['in/ref.v'$(comma) 'in/ref.v.boxes'],['in/synth.v'$(comma) 'in/ref.v.boxes'])
+	$(call EQUIV_RTL_KEYS,synth)
 	$(call equiv_run,synth)
 
-equiv: $(EQUIV_DIR)/in/ref_scan.v $(EQUIV_DIR)/in/$(EQUIV_STAGE).v $(EQUIV_DIR)/in/stages/hints.lec tools/equiv/job.yaml.in
-	$(call equiv_job,$(EQUIV_STAGE),ref_scan.v,$(EQUIV_STAGE).v)
+# The layout is proved against the synthesized netlist, which equiv-synth proves against the RTL. The
+# direct check of the RTL against the layout found no register pairing within 20 minutes.
+$(EQUIV_DIR)/in/synth_scan.v: $(EQUIV_DIR)/in/synth.v tools/equiv/remove_output.py
+	$(PYTHON) tools/equiv/remove_output.py --port scan_out $< $@
+
+equiv: equiv-synth $(EQUIV_DIR)/in/synth_scan.v $(EQUIV_DIR)/in/$(EQUIV_STAGE).v
+	$(call equiv_job,$(EQUIV_STAGE),'in/synth_scan.v','in/$(EQUIV_STAGE).v')
 	$(call equiv_run,$(EQUIV_STAGE))
 
-# the check must fail on a synthesized netlist with the inputs of one gate swapped, and fail with a
-# difference (exit 1), not with no answer
-equiv-fault: $(EQUIV_DIR)/in/ref_full.v $(EQUIV_DIR)/in/synth.v $(EQUIV_DIR)/in/stages/hints.lec tools/equiv/job.yaml.in
-	$(PYTHON) tools/equiv/swap_pins.py $(EQUIV_DIR)/in/synth.v $(EQUIV_DIR)/in/synth_swapped.v
-	$(call equiv_job,fault,ref_full.v,synth_swapped.v)
+# the check must fail on a layout netlist with the inputs of one gate swapped, and fail with a difference
+# (exit 1), not with no answer
+equiv-fault: $(EQUIV_DIR)/in/synth_scan.v $(EQUIV_DIR)/in/$(EQUIV_STAGE).v tools/equiv/swap_pins.py
+	$(PYTHON) tools/equiv/swap_pins.py $(EQUIV_DIR)/in/$(EQUIV_STAGE).v $(EQUIV_DIR)/in/fault.v
+	$(call equiv_job,fault,'in/synth_scan.v','in/fault.v')
 	$(call equiv_run,fault); test $$? -eq 1
