@@ -86,4 +86,5 @@ clean:
 	rm -rf $(BUILD)
 
 include tools/sim.mk
+include flow/back.mk
 include tools/equiv.mk

@@ -1,0 +1,76 @@
+# stages after placement, each from the database of the one before
+
+LAYOUT_HOOKS ?= tools/hooks
+FINAL ?= 11_finish
+BACK_ENV = LAYOUT_DIR=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+BACK_SOURCES = flow/setup.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT) flow/config.mk tools/tools.mk $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+
+# Detailed routing starts only if global routing leaves the slow corner within this many ps of setup.
+ROUTE_SETUP_FLOOR ?= -20
+
+define back_stage
+$(BUILD)/$(1).odb: $(2) $$(call stamp,$(1),$(3) $(BACK_SOURCES))
+	$$(BACK_ENV) $(4) $$(LAYOUT) $(firstword $(3)) > $(BUILD)/$(1).log 2>&1 || (tail -20 $(BUILD)/$(1).log; exit 1)
+endef
+$(eval $(call back_stage,8_cts,$(BUILD)/7_place.odb,flow/cts.tcl,))
+$(eval $(call back_stage,9_global_route,$(BUILD)/8_cts.odb,flow/route.tcl,ROUTE_STEP=global))
+$(eval $(call back_stage,10_detail_route,$(BUILD)/9_global_route.odb,flow/route.tcl,\
+  ROUTE_STEP=detail ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR)))
+$(eval $(call back_stage,11_finish,$(BUILD)/10_detail_route.odb,flow/finish.tcl,))
+$(eval $(call back_stage,11_eco,$(BUILD)/11_finish.odb,flow/eco.tcl $(ECO_EDITS) $(ECO_SPEF),\
+  ECO_EDITS=$(ECO_EDITS) ECO_SPEF=$(ECO_SPEF)))
+
+# the router's own thread count, so that its result does not move with the machine
+$(BUILD)/10_detail_route.odb: THREADS_LAYOUT = 8
+
+# GDS with the cells' own layouts as instances; the memories stay black boxes
+GDS := $(BUILD)/$(FINAL).gds
+$(GDS): $(BUILD)/$(FINAL).odb flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --def $(BUILD)/$(FINAL).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --gds $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --top $(TOP) --out $@ > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
+
+# the final layout under the names that sign-off reads
+$(BUILD)/final.def: $(BUILD)/$(FINAL).odb
+	cp $(BUILD)/$(FINAL).def $@
+$(BUILD)/final.gds: $(GDS)
+	cp $< $@
+
+# hand-off views, one corner a session
+VIEWS := $(BUILD)/12_views
+$(VIEWS)/mvi_%.lib: $(BUILD)/$(FINAL).odb $(call stamp,12_views,flow/views.tcl $(BACK_SOURCES))
+	$(BACK_ENV) VIEW_CORNER=$* FINAL_STAGE=$(FINAL) $(LAYOUT) flow/views.tcl > $(BUILD)/12_views_$*.log 2>&1 \
+	  || (tail -20 $(BUILD)/12_views_$*.log; exit 1)
+# the corner-free views come from the slow session
+$(VIEWS)/mvi_FF.lib: $(VIEWS)/mvi_SS.lib
+
+# clock arrival at the registers, Vt mix and scan shift, on the final layout
+$(BUILD)/clock_%.txt: $(VIEWS)/mvi_%.lib scripts/report_clock.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DEF=$(BUILD)/$(FINAL).def CLOCK_SPEF=$(VIEWS)/mvi_$*.spef CLOCK_CORNER=$* \
+	  SDC=$(SDC_FUNC) CLOCK_REPORT=$@ $(OPENROAD) scripts/report_clock.tcl > $(BUILD)/clock_$*.log 2>&1 \
+	  || (tail -20 $(BUILD)/clock_$*.log; exit 1)
+$(BUILD)/vt.txt: $(BUILD)/$(FINAL).odb scripts/report_vt.py
+	$(PYTHON) scripts/report_vt.py --def $(BUILD)/$(FINAL).def --lef-dir $(PLATFORM_DIR)/lef > $@.new \
+	  || (cat $@.new; exit 1)
+	mv $@.new $@
+	cat $@
+$(BUILD)/scan_shift/passed: $(VIEWS)/mvi_SS.lib $(wildcard scripts/scan_shift/*)
+	$(MAKE) -f scripts/scan_shift/Makefile NETLIST=$(VIEWS)/mvi.v OUT=$(BUILD)/scan_shift \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON)
+
+.PHONY: cts global-route detail-route finish gds final views eco clock-report vt scan-shift back
+cts: $(BUILD)/8_cts.odb
+global-route: $(BUILD)/9_global_route.odb
+detail-route: $(BUILD)/10_detail_route.odb
+finish: $(BUILD)/11_finish.odb
+gds: $(GDS)
+final: $(BUILD)/final.def $(BUILD)/final.gds
+views: $(VIEWS)/mvi_SS.lib $(VIEWS)/mvi_FF.lib
+eco: $(BUILD)/11_eco.odb
+clock-report: $(BUILD)/clock_SS.txt $(BUILD)/clock_FF.txt
+vt: $(BUILD)/vt.txt
+scan-shift: $(BUILD)/scan_shift/passed
+back: final views clock-report vt scan-shift
