@@ -374,7 +374,106 @@ def fpcorner(rng):
 
 # protocol counterexamples, each a function (traffic, rng) that appends its traffic to the reuse case;
 # traffic.primitive() counts the uses of every slot, so a counterexample may reuse any slot
-COUNTEREXAMPLES = []
+
+SHARED = [(0, 0b11), (1, 0b11)]
+SPLIT = [(0, 0b11), (1, 0b01), (1, 0b10)]
+SHORT = [(0, 0b11)]
+HALF = [(0, 0b11), (1, 0b01)]
+
+
+def listed_planes(rng, layout):
+    return [random_plane(rng, component, mask) for component, mask in layout]
+
+
+def generation_bit(traffic, rng):
+    first = traffic.primitive(52, listed_planes(rng, SHARED))
+    second = traffic.primitive(52, listed_planes(rng, SHORT))
+    traffic.setup(first)
+    traffic.setup(second)
+    traffic.quad(first, 0, 0, random_pixels(rng), 51, 2, last=True)
+    traffic.quad(first, 1, 0, random_pixels(rng), 51, 2, last=True)
+    traffic.quad(second, 0, 0b0100, random_pixels(rng), 51, 2, last=True)
+    traffic.quad(second, 1, 0, random_pixels(rng), 51, 2, last=True)
+
+
+def early_return_messages(traffic, rng):
+    first = traffic.primitive(50, listed_planes(rng, SHORT))
+    second = traffic.primitive(50, listed_planes(rng, SHORT))
+    traffic.setup(first)
+    traffic.setup(second)
+
+    # the idle cycles let the plane of slot 50 land first, since both links leave the slot 52 credit together
+    traffic.quad(first, 0, 0, random_pixels(rng), 49, 1, last=True, idle=40)
+    traffic.quad(first, 1, 0b0010, random_pixels(rng), 49, 1, last=True)
+    traffic.quad(second, 0, 0b1111, random_pixels(rng), 49, 1, last=True)
+    traffic.quad(second, 1, 0b0010, random_pixels(rng), 49, 1, last=True)
+
+
+def early_return_pipeline(traffic, rng):
+    first = traffic.primitive(51, listed_planes(rng, SPLIT))
+    second = traffic.primitive(51, listed_planes(rng, SPLIT))
+    traffic.quad(first, 0, 0, random_pixels(rng), 50, 2, last=True)
+    traffic.quad(first, 1, 0b0011, random_pixels(rng), 50, 2, last=True)
+    traffic.setup(first, idle=40)
+    traffic.setup(second)
+    traffic.quad(second, 0, 0b1100, random_pixels(rng), 50, 2, last=True)
+    traffic.quad(second, 1, 0b0011, random_pixels(rng), 50, 2, last=True)
+
+
+def destination_hold(traffic, rng):
+    near = traffic.primitive(56, listed_planes(rng, SPLIT))
+    far = traffic.primitive(57, listed_planes(rng, SPLIT))
+    traffic.setup(near)
+    traffic.setup(far, idle=200)
+    traffic.quad(near, 0, 0, random_pixels(rng), 55, 2, last=True)
+    traffic.quad(far, 0, 0, random_pixels(rng), 55, 2, last=True)
+    traffic.quad(far, 1, 0b0101, random_pixels(rng), 55, 2, last=True)
+    traffic.quad(near, 1, 0b0101, random_pixels(rng), 55, 2, last=True)
+
+
+def plane_write_starved(traffic, rng):
+    # component 0 of slot 48 and component 1 of slot 47 share bank 0. The slot 47 planes come 10 cycles after
+    # those of slot 48, while the parked quads of slot 48 read bank 0 in every cycle.
+    reads = traffic.primitive(48, listed_planes(rng, [(0, 0b01), (0, 0b10), (1, 0b11)]))
+    writes = traffic.primitive(47, listed_planes(rng, SPLIT))
+    steps = 12
+    for step in range(steps):
+        for view in (0, 1):
+            traffic.quad(reads, view, 0b1111, random_pixels(rng), 56 + (2 * step + view) % 4, 1,
+                         last=step == steps - 1)
+    traffic.setup(reads, idle=100)
+    traffic.setup(writes, idle=10)
+    traffic.quad(writes, 0, 0b1111, random_pixels(rng), 56, 2, last=True)
+    traffic.quad(writes, 1, 0b1111, random_pixels(rng), 57, 2, last=True)
+
+
+def missing_component(traffic, rng):
+    primitives = [traffic.primitive(53, listed_planes(rng, layout)) for layout in (SHARED, SHORT, SHORT)]
+    for primitive in primitives:
+        traffic.setup(primitive)
+        traffic.quad(primitive, 0, 0b1001, random_pixels(rng), 52, 2, last=True)
+        traffic.quad(primitive, 1, 0, random_pixels(rng), 52, 2, last=True)
+
+
+def missing_view(traffic, rng):
+    # slot 55 is the variant whose second primitive sends component 1 with mask 11
+    for slot, destination, middle in ((54, 53, SHORT), (55, 54, SHARED)):
+        for layout in (SPLIT, middle, HALF):
+            primitive = traffic.primitive(slot, listed_planes(rng, layout))
+            traffic.setup(primitive)
+            traffic.quad(primitive, 0, 0b0110, random_pixels(rng), destination, 2, last=True)
+            traffic.quad(primitive, 1, 0b1010, random_pixels(rng), destination, 2, last=True)
+
+
+COUNTEREXAMPLES = [
+    generation_bit,
+    early_return_messages,
+    early_return_pipeline,
+    destination_hold,
+    plane_write_starved,
+    missing_component,
+    missing_view,
+]
 
 
 def reuse(rng):
