@@ -24,7 +24,7 @@ $(EQUIV_DIR)/in/ref.v: $(RTL_FILES) tools/equiv.mk
 
 # The flow's synthesis is run again with its stages written out, which guide the search. The run must give
 # the flow's netlist byte for byte, or the stages would describe another netlist.
-$(EQUIV_DIR)/in/stages/hints.lec: $(NETLIST) tools/equiv/synth_stages.tcl
+$(EQUIV_DIR)/in/stages/hints.lec: $(EQUIV_DIR)/in/synth.v tools/equiv/synth_stages.tcl
 	rm -rf $(EQUIV_DIR)/in/stages $(EQUIV_DIR)/resynth
 	mkdir -p $(EQUIV_DIR)/resynth
 	EQUIV_STAGES=$(EQUIV_DIR)/in/stages \
@@ -32,12 +32,14 @@ $(EQUIV_DIR)/in/stages/hints.lec: $(NETLIST) tools/equiv/synth_stages.tcl
 	  || (tail -20 $(EQUIV_DIR)/resynth/synth.log; exit 1)
 	cmp $(NETLIST) $(EQUIV_DIR)/resynth/$(TOP).v
 
-$(EQUIV_DIR)/in/synth.v: $(NETLIST)
+# The copies are refreshed on every call, since BUILD or EQUIV_ODB can name an older file than the last
+# copy. The synthesized one keeps its time stamp when its content is unchanged.
+$(EQUIV_DIR)/in/synth.v: $(NETLIST) equiv-refresh
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 # layout netlist without fill, taps and decaps, and a copy without the scan outputs
-$(EQUIV_DIR)/in/$(EQUIV_STAGE).v: $(EQUIV_ODB) tools/equiv/write_netlist.tcl
+$(EQUIV_DIR)/in/$(EQUIV_STAGE).v: $(EQUIV_ODB) tools/equiv/write_netlist.tcl equiv-refresh
 	mkdir -p $(@D)
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_ODB=$< EQUIV_NETLIST=$(EQUIV_DIR)/$(EQUIV_STAGE).v EQUIV_CHECKED=$@ \
 	  $(LAYOUT) tools/equiv/write_netlist.tcl > $(EQUIV_DIR)/layout.log 2>&1 || (tail -20 $(EQUIV_DIR)/layout.log; exit 1)
@@ -57,7 +59,9 @@ comma := ,
 # the RTL as golden is read in word cells, with the synthesis stages as hints
 EQUIV_RTL_KEYS = printf "coarse_cells: true\nhints: ['in/stages']\n" >> $(EQUIV_DIR)/$(1)/job.yaml
 
-.PHONY: equiv-synth equiv equiv-fault
+.PHONY: equiv-synth equiv equiv-fault equiv-refresh
+equiv-refresh:
+
 equiv-synth: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/synth.v $(EQUIV_DIR)/in/stages/hints.lec tools/equiv/job.yaml.in
 	$(call equiv_job,synth,['in/ref.v'$(comma) 'in/ref.v.boxes'],['in/synth.v'$(comma) 'in/ref.v.boxes'])
 	$(call EQUIV_RTL_KEYS,synth)
