@@ -4,7 +4,7 @@ include flow/config.mk
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all synth floorplan macros pins taps pdn scan place report picture check-floorplan model bench verify early lock ci clean
+.PHONY: all synth floorplan macros pins taps pdn scan place report picture check-floorplan model bench verify early lock equiv-placed ci clean
 all: place
 
 # a stamp holds the hashes of a stage's source files and is rewritten only when they change, so a stage
@@ -80,7 +80,11 @@ early: $(BUILD)/7_place.odb
 lock:
 	$(SIGNOFF) run signoff/mvi.toml --only lock --out $(SIGNOFF_OUT)/lock
 
-ci: verify sim-xcheck place early check-floorplan
+# equivalence of the placed netlist to the RTL, the last netlist that CI builds
+equiv-placed: place
+	$(MAKE) equiv EQUIV_STAGE=7_place
+
+ci: verify sim-xcheck place early check-floorplan equiv-placed
 
 clean:
 	rm -rf $(BUILD)
