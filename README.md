@@ -26,16 +26,17 @@ timing met at placement; see the table and the open items below.
 | port budgets | planes 357 ps, quads 286 ps, results 321 ps, slot credits 357 ps, APB 2.0 ns | set from the mean clock arrival; `--early` passes; routed timing not yet on the current RTL | CI |
 | hold at FF | no violation | +19.1 ps at placement with ideal clocks; not yet measured with a tree on the current RTL | `placement_4` |
 | modes | `func`, and `shift` at 100 MHz on 16 balanced chains | 16 chains of 1,349 to 1,350 flops, 3 lockup latches | `placement_4`, floorplan check |
-| sustained throughput | at least 3.2 results per cycle at four lanes | 3.74 (`FIGURE results_per_cycle`) | bench `+test=workload`, CI dry run of 7ddf9c9 |
-| first-result latency | at most 18 cycles | 14 (`FIGURE first_result_cycles`) | bench `+test=latency`, CI dry run of 7ddf9c9 |
+| sustained throughput | at least 3.2 results per cycle at four lanes | 3.74 (`FIGURE results_per_cycle`) | bench `+test=workload`, CI dry run of d499ce5 |
+| first-result latency | at most 18 cycles | 14 (`FIGURE first_result_cycles`) | bench `+test=latency`, CI dry run of d499ce5 |
 | Vt mix | SLVT at most 25%, RVT at least 35% of logic cells | 61% RVT, 39% LVT, 0% SLVT on a routed trial layout (RTL 260816e); not yet on the current RTL | back-end trial run |
 | outline | 4.5:1, long edges north and south, 62% starting utilization | core 461.5 x 101.5 um (4.55:1, height in whole 2.16 um steps), die 465.9 x 105.8 um, 62.0% | `placement_4` |
 | pins | planes and quads north; results and credits south; clocks, resets, APB and scan west; nothing east | 704 pins, none east | floorplan check, CI |
 | routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7; global route of the current RTL with no overflow | `placement_4` |
 | static IR drop | within 2% per rail | not yet run | |
 | size | about 80,000 cells, ten SRAM macros | 102,992 cells (21,597 registers), 27,219 um2 with 12,640 um2 of macros | synthesis of `placement_4` |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.7% branches; mutants 26 of 30 and 17 of 20 caught | CI dry run of 7ddf9c9 (`make verify`) |
-| sign-off | SIGNOFF PASS | not run as a whole; CI gives SIGNOFF PARTIAL with every check it runs passing | CI dry run of 7ddf9c9 |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.7% branches; mutants 26 of 30 and 17 of 20 caught | CI dry run of d499ce5 (`make verify`) |
+| equivalence | the last netlist of the flow proved equal to the RTL | placed netlist proved through the synthesized one (both exit 0, with `scan_en` held at 0) | CI dry run of d499ce5 (`make equiv-placed`) |
+| sign-off | SIGNOFF PASS | not run as a whole; CI gives SIGNOFF PARTIAL with every check it runs passing | CI dry run of d499ce5 |
 
 ## Open items
 
@@ -81,5 +82,7 @@ Python 3, KLayout, the machine's `signoff` command (the project's sign-off) and 
 | `make model` | the two Murphi protocol models (needs the `rumur` package; not part of CI) |
 | `make ci` | the test command: what `.ci/run` calls |
 
-The test command is `make ci`. It runs the testbench with coverage and mutants through sign-off, the flow at full
-size through placement, `signoff run --early` on the placed DEF, and the floorplan and scan check.
+The test command is `make ci`. It runs the testbench with coverage and mutants through sign-off, the four-state
+check of the control outputs, the flow at full size through placement, `signoff run --early` on the placed DEF,
+the floorplan and scan check, and the equivalence of the placed netlist to the RTL. A clean run took 10 minutes on
+this machine.
