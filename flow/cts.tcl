@@ -52,10 +52,11 @@ if {[file exists $hook]} {
 }
 clock_tree_synthesis {*}$cts_options
 
-# Each memory gets a BUFx12 of its own beside the leaf buffer nearest to its clock pin, on the net that
-# feeds that leaf. The memory then sees the edge a little before the registers around it, which helps hold
-# into it and leaves the read stage its time. On the leaf itself its 25 fF clock pin would slow the leaf and
-# its flops.
+# Each memory gets a BUFx12 of its own, two levels above the leaf buffer nearest to its clock pin, beside
+# the buffer that feeds that leaf. The memory then sees the edge about one buffer (40 to 50 ps at SS) ahead
+# of the registers around it, which the bank read stage needs, while the address and write paths into it
+# have some 150 ps to spare. On a leaf its 25 fF clock pin would slow the leaf and its flops, and hung on
+# the net right above the leaf it came out up to 20 ps after the registers' mean.
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   dict set sinks [sta::sta_to_db_pin $pin] 1
@@ -94,11 +95,17 @@ foreach pair $memory_pins {
   if {$best eq ""} {
     error "no leaf of [$root getName] for [[$iterm getInst] getName]"
   }
-  set leaf_driver [lindex $best 0]
-  set parent [[[$leaf_driver getInst] findITerm A] getNet]
+  set feeder [lindex $best 0]
+  set parent [[[$feeder getInst] findITerm A] getNet]
+  foreach driver [$parent getITerms] {
+    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set feeder $driver
+      set parent [[[$driver getInst] findITerm A] getNet]
+    }
+  }
   $iterm connect $parent
   set pin [get_pins -of_objects [sta::db_inst_to_sta [$iterm getInst]] -filter "name == [[$iterm getMTerm] getName]"]
-  lassign [$leaf_driver getAvgXY] -> x y
+  lassign [$feeder getAvgXY] -> x y
   set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pin -buffer_name memory_clock \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
   puts [format "%s on %s through %s, %.1f um away" [[$iterm getInst] getName] [$parent getName] [get_name $buffer] \

@@ -8,13 +8,13 @@ source flow/scenes.tcl
 
 # Capacity held back for the detailed router. A first global route after the tree used 17, 23, 33, 11, 34
 # and 12% of M2 to M7, with its tightest gcells (123% of what the detailed router can fill) along the
-# banks' pin edges. M2 to M4 give up capacity for pin access, M5 and M7 have room to take the difference,
-# and M6 keeps every track because it is the only east-west layer over the banks. Trials with 0.5 or 0.35
-# on M2, 0.3 on M4 and 0.1 or 0.05 on M6 left 59 and 5 edges over capacity, and 0.3, 0.3 and 0.2 on M2 to
-# M4 left 3 after the repairs.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.15
+# banks' pin edges. M2 to M4 give up a little capacity for pin access, M5 and M7 have room to take the
+# difference, and M6 keeps every track because it is the only east-west layer over the banks. Larger
+# adjustments (0.25 to 0.5 on M2, 0.15 to 0.3 on M4, any on M6) left 1 to 59 edges over capacity once the
+# repairs had added their buffers.
+set_global_routing_layer_adjustment M2 0.2
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4 0.1
 set_global_routing_layer_adjustment M5 0.1
 set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0.1
