@@ -3,4 +3,4 @@ placement_1,2cd7282,global_route,-147.5,-294008,18.4,0,not routed,29876,first fu
 placement_2,260816e,global_route,-48.0,-1895,23.0,0,not routed,30200,seven-stage lanes; no setup repair after legalization
 placement_3,260816e,global_route,23.6,0,23.0,0,not routed,30264,setup repair after legalization
 placement_4,69441b7,global_route,17.5,0,19.1,0,not routed,29921,current RTL; stages of placement 3 unchanged
-route_trial_1,260816e,finish,9.0,0,9.8,0,0,30264,back-end stages on placement 3; slack fails on four constraint paths only
+route_trial_1,260816e,finish,9.0,0,9.8,0,0,30927,back-end stages on placement 3; slack fails on four constraint paths only
