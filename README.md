@@ -28,10 +28,11 @@ timing met at placement; see the table and the open items below.
 | modes | `func`, and `shift` at 100 MHz on 16 balanced chains | 16 chains of 1,349 to 1,350 flops, 3 lockup latches | `placement_4`, floorplan check |
 | sustained throughput | at least 3.2 results per cycle at four lanes | 3.74 (`FIGURE results_per_cycle`) | bench `+test=workload`, CI dry run of d499ce5 |
 | first-result latency | at most 18 cycles | 14 (`FIGURE first_result_cycles`) | bench `+test=latency`, CI dry run of d499ce5 |
-| Vt mix | SLVT at most 25%, RVT at least 35% of logic cells | 61% RVT, 39% LVT, 0% SLVT on a routed trial layout (RTL 260816e); not yet on the current RTL | back-end trial run |
+| Vt mix | SLVT at most 25%, RVT at least 35% of logic cells | 61% RVT, 39% LVT, 0% SLVT on a routed trial layout (RTL 260816e); not yet on the current RTL | `route_trial_1` |
 | outline | 4.5:1, long edges north and south, 62% starting utilization | core 461.5 x 101.5 um (4.55:1, height in whole 2.16 um steps), die 465.9 x 105.8 um, 62.0% | `placement_4` |
 | pins | planes and quads north; results and credits south; clocks, resets, APB and scan west; nothing east | 704 pins, none east | floorplan check, CI |
 | routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7; global route of the current RTL with no overflow | `placement_4` |
+| routing | no router violation or unrouted net | 0 router and 0 antenna violations, no overflow, on a routed trial of RTL 260816e | `route_trial_1` |
 | static IR drop | within 2% per rail | not yet run | |
 | size | about 80,000 cells, ten SRAM macros | 102,992 cells (21,597 registers), 27,219 um2 with 12,640 um2 of macros | synthesis of `placement_4` |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.7% branches; mutants 26 of 30 and 17 of 20 caught | CI dry run of d499ce5 (`make verify`) |
@@ -43,8 +44,10 @@ timing met at placement; see the table and the open items below.
 - The whole sign-off has not been run on a routed layout of the current RTL. Every check that needs it is
   listed in `signoff/pending`. A routed trial layout of an earlier RTL (260816e) went through the timing checks and
   missed on four paths and one slew limit, also listed there.
-- Detailed routing of the current RTL stops at its gate: global routing left 7 congested cells over bank 4's pin
-  channel, and the router is not started with overflow.
+- Detailed routing of the current RTL stopped at its gate on the first try: global routing left 7 congested cells
+  over bank 4's pin channel. The routing adjustments have since been lightened; the rerun has not been made.
+- Four constraint paths fail sign-off's slack on the routed trial (`runs/route_trial_1.rst`): the reset to the
+  ready outputs, a scan input in the functional mode, and the clock crossings and `presetn` removal in shift mode.
 - The size is about 29% over the planned 80,000 cells (design review M4). It stays inside the size check.
 - A plane omitted on two primitives in a row on one slot is read as a good value (design review M1 and M2),
   because the generation tag is one bit.
