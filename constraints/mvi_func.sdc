@@ -67,9 +67,11 @@ set_output_delay {*}$apb -max 2000 [get_ports {apb_prdata[*] apb_pready apb_pslv
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # the resets assert asynchronously, are released through synchronizers and also gate the ready outputs,
-# so each is timed from its own clock at the pin, bounded by one period of it and has no hold check
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# so each is timed from its own clock at the pin, bounded by one period of it and has no hold check. They
+# have no budget against the registers' mean arrival: the bound below leaves out the capture side's tree, so
+# the launch counts from the clock's edge at the port, without the tree's latency either
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]

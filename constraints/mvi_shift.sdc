@@ -47,3 +47,15 @@ set_input_delay {*}$apb -max 3000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 3000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+
+# the resets stay asynchronous here: the tester changes them only while the clocks are stopped, so each is
+# bounded by one shift period from its pin and has no removal or hold check
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# scan enable selects the scan input of every scan flop, and the synchronizers' first stages are off the
+# chains, so what the APB flops send into core-clock registers here is never shifted out. Those paths keep
+# their setup check but have no hold check. The chains' own crossings start at the lockup latches, which are
+# no edge-triggered registers, and keep theirs
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk] \
+  -through [get_pins -of_objects [all_registers -clock pclk -edge_triggered] -filter "direction == output"]

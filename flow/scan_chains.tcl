@@ -23,7 +23,8 @@ foreach inst [$block getInsts] {
 
 # chain k takes the k-th band of flops from the south, balanced to within one flop. it runs east along the
 # lower half of its band and back west along the upper half, which brings both ends to the scan pins on the
-# west edge, and the APB flops of a band go first, so a chain changes clock at most once
+# west edge, and the APB flops of a band go last, so a chain changes clock at most once and every chain
+# starts on a core-clock flop, which is the clock that the functional mode times the scan inputs against
 set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
 set total [llength $flops]
 set start 0
@@ -35,7 +36,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set half [expr {$size / 2}]
   set path [concat [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
                    [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
-  lappend chains [concat [lsearch -all -inline -index 3 $path pclk] [lsearch -all -inline -index 3 $path clk]]
+  lappend chains [concat [lsearch -all -inline -index 3 $path clk] [lsearch -all -inline -index 3 $path pclk]]
 }
 
 proc net_of {inst pin} {
@@ -66,7 +67,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
       set lockup [odb::dbInst_create $block $latch $name]
       [$lockup findITerm D] connect $previous
       [$lockup findITerm CLK] connect $previous_clock
-      set previous [odb::dbNet_create $block $name]
+      # the output net is named apart from the latch, since a net and an instance of one name make
+      # the written netlist illegal Verilog
+      set previous [odb::dbNet_create $block "${name}_q"]
       [$lockup findITerm Q] connect $previous
       $lockup setLocation $x $y
       $lockup setPlacementStatus PLACED
