@@ -5,8 +5,30 @@ open_stage $out/6_scan.odb
 # spreading the datapath over the whole strip
 set density 0.62
 
+# The pin channel of each facing pair of banks carries the wires of both banks out to the rows above. Left
+# free, the placer filled it with lane and quad-table logic, whose nets then crossed under and over the
+# banks (a 25 fF net across bank 4, 150 ps, and 6 congested gcells in the margin below it at global
+# route). A partial blockage holds each channel below the banks' tops to a low density through global
+# placement. It goes before detailed placement, which counts the channels' tap cells as under it.
+set channel_density 30
+set channel_blockages {}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set banks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend banks [list [[$inst getBBox] xMin] $inst]
+  }
+}
+foreach {west east} [lsort -integer -index 0 $banks] {
+  set west [[lindex $west 1] getBBox]
+  set east [[lindex $east 1] getBBox]
+  lappend channel_blockages [create_blockage -max_density $channel_density -region [list \
+    [expr {double([$west xMax]) / $dbu}] [expr {double([$west yMin]) / $dbu}] \
+    [expr {double([$east xMin]) / $dbu}] [expr {double([$west yMax]) / $dbu}]]]
+}
+
 # first placement by wire length, then the chains by location
-global_placement -density $density
+global_placement -routability_driven -density $density
 source flow/scan_chains.tcl
 
 # every port that switches gets a buffer. buffer_ports passes over the scan enable and test mode, which are
@@ -22,7 +44,10 @@ estimate_parasitics -placement
 repair_design -case_ports
 
 # timing-driven placement from there
-global_placement -timing_driven -incremental -density $density
+global_placement -timing_driven -routability_driven -incremental -density $density
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
