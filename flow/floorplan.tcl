@@ -21,16 +21,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the core starts at 62% and is 4.5 times as wide as tall. the pin margin and the core height are whole
-# multiples of 2.16 um, where the row grid meets the M4 track grid, so macro pins land on tracks at both edges
-set utilization 0.62
-set aspect 4.5
+# The outline is fixed at RTL freeze. It was derived from the freeze netlist: 16,409.3 um2 of cells in the
+# scan netlist and 12,640.3 um2 of macros at 62% give a core of 46,854 um2, 4.5 times as wide as tall, with
+# the height in whole 2.16 um steps (where the row grid meets the M4 track grid, so that macro pins land on
+# tracks) and the width in whole sites. The pin margin is one such step on each side. The utilization that
+# the current netlist gives in it is reported below.
+set core_width 461.538
+set core_height 101.520
 set margin 2.16
-set step 2.16
-set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $step) * $step}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
