@@ -23,8 +23,9 @@ foreach inst [$block getInsts] {
 
 # chain k takes the k-th band of flops from the south, balanced to within one flop. it runs east along the
 # lower half of its band and back west along the upper half, which brings both ends to the scan pins on the
-# west edge, and the APB flops of a band go last, so a chain changes clock at most once and every chain
-# starts on a core-clock flop, which is the clock that the functional mode times the scan inputs against
+# west edge. The APB flops of a band, which lie at the west edge, go just ahead of the last core-clock flop
+# of the path, so that every chain starts and ends on a core-clock flop: the ports are timed against that
+# clock, and a chain that ended on an APB flop would reach its scan output across clocks
 set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
 set total [llength $flops]
 set start 0
@@ -36,7 +37,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set half [expr {$size / 2}]
   set path [concat [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
                    [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
-  lappend chains [concat [lsearch -all -inline -index 3 $path clk] [lsearch -all -inline -index 3 $path pclk]]
+  set core [lsearch -all -inline -index 3 $path clk]
+  set apb [lsearch -all -inline -index 3 $path pclk]
+  lappend chains [concat [lrange $core 0 end-1] $apb [lrange $core end end]]
 }
 
 proc net_of {inst pin} {
