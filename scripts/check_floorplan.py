@@ -221,7 +221,7 @@ def check_chains(check, placed, masters):
         return placed.components[instance]["master"]
 
     def next_steps(net, depth=0):
-        """Chain elements reached from a net through buffers and inverters, which repair may put on a chain:
+        """Chain elements reached from a net through buffers and inverters (CKINVDC among them), which repair may put on a chain:
         scan flops, lockup latches or a scan output."""
         found = []
         for instance, pin in loads.get(net, []):
@@ -234,7 +234,7 @@ def check_chains(check, placed, masters):
                 found.append(("flop", instance))
             elif master.startswith("DLL") and pin == "D" and "lockup" in instance:
                 found.append(("lockup", instance))
-            elif master.startswith(("BUF", "INV")) and pin == "A" and depth < 8:
+            elif master.startswith(("BUF", "INV", "CKINVDC")) and pin == "A" and depth < 8:
                 found.extend(next_steps(pin_net.get((instance, "Y")), depth + 1))
         return found
 

@@ -12,7 +12,7 @@ import re
 import sys
 
 MODEL_FILES = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
-PASS_THROUGH = {"BUF": False, "HB": False, "INV": True}  # cell prefix: inverts
+PASS_THROUGH = {"BUF": False, "HB": False, "INV": True, "CKINVDC": True}  # cell prefix: inverts; repair uses CKINVDC too
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 
