@@ -319,6 +319,15 @@ def wide_value(rng, low=0, high=255):
     return (rng.getrandbits(1) << 31) | (rng.randint(low, high) << 23) | rng.getrandbits(23)
 
 
+def opposite(value):
+    return value ^ 0x80000000
+
+
+def complement_pair(rng):
+    step = rng.randint(1, (1 << 23) - 1)
+    return f32(step / (1 << 23)), f32(1 - step / (1 << 23))
+
+
 def fpcorner(rng):
     traffic = Traffic()
     vectors = list(CORNER_VECTORS)
@@ -359,6 +368,16 @@ def fpcorner(rng):
                 pixel_rows.append([(wide_value(rng, 1, 254), wide_value(rng, 1, 254)) for _ in range(4)])
         view_rows = [[(wide_value(rng), wide_value(rng)) for _ in range(4)] for _ in range(2)]
         groups.append((traffic.primitive(4 * flavour + 40, planes), pixel_rows, view_rows))
+
+    # exact cancellation of large terms: d1 = d2 = -base and i + j = 1, so every result is +0 while the
+    # exponents stay far above the flush range
+    planes = []
+    for component in range(16):
+        base = wide_value(rng, 150, 250)
+        planes.append((component, 0b11, base, opposite(base), opposite(base)))
+    pixel_rows = [[complement_pair(rng) for _ in range(4)] for _ in range(4)]
+    view_rows = [[complement_pair(rng) for _ in range(4)]]
+    groups.append((traffic.primitive(52, planes), pixel_rows, view_rows))
 
     for primitive, _, _ in groups:
         traffic.setup(primitive)
