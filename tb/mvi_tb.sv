@@ -1264,7 +1264,65 @@ module mvi_tb;
     for (int slot = 0; slot < slot_count; slot++)
       if (program_credits[slot] != 1) fail($sformatf("full plane store: slot %0d returned %0d times", slot, program_credits[slot]));
     check_counters("full plane store");
+
+    // every destination leaves all four lanes in the same cycle
+    // Each quad fills the lanes with credits held, and the credits return to all channels at once,
+    // so the last results of its four fragments are sent together.
+    @(negedge clk);
+    program_clear();
+    add_primitive(60, 16, 15, 0, 0);
+    for (int dest = 0; dest < DESTINATIONS; dest++)
+      add_quad(60, dest % 2, 4'b1111, dest, dest >= DESTINATIONS - 2, 16, dest % 3, 0, 0, 2'b00);
+    quad_release = 0;
+    start_traffic();
+    for (int dest = 0; dest < DESTINATIONS; dest++) begin
+      credit_mode = CREDIT_HOLD;
+      quad_release = dest + 1;
+      wait_spent(dest);
+      wait_clk(24);
+      credit_mode = CREDIT_PROMPT;
+      wait (outstanding == 0 && lane_owed[0] == 0 && lane_owed[1] == 0 && lane_owed[2] == 0 && lane_owed[3] == 0);
+    end
+    wait_traffic("lanes in step on every destination");
+    check_counters("lanes in step on every destination");
+
+    // every slot again without component 0, whose row still holds the last use's plane
+    // The quads also follow the lockstep drain on every destination, which hangs if a drain was miscounted.
+    @(negedge clk);
+    program_clear();
+    for (int slot = 0; slot < slot_count; slot++) begin
+      add_plane(slot, 1, 2'b11, 1'b1, 1'b1, 3 * slot, 2, 1, 0, 0);
+      add_quad(slot, 0, 4'b0001 << (slot % 4), slot, 1'b1, 2, slot % 7, 0, 0, 2'b00);
+      add_quad(slot, 1, 4'b0000, slot, 1'b1, 2, 0, 0, 0, 2'b00);
+    end
+    credit_mode = CREDIT_PROMPT;
+    start_traffic();
+    wait_traffic("stale rows of every slot");
+    for (int waited = 0; waited < 8 * SLOTS && !all_returned(); waited++) @(negedge clk);
+    for (int slot = 0; slot < slot_count; slot++)
+      if (program_credits[slot] != 1) fail($sformatf("stale rows: slot %0d returned %0d times", slot, program_credits[slot]));
+    error_expected = ERROR_TAG;
+    check_counters("stale rows of every slot");
   endtask
+
+  task automatic wait_spent(int dest);
+    int waited;
+    logic spent;
+    waited = 0;
+    spent = 1'b0;
+    while (!spent && waited < 400) begin
+      @(negedge clk);
+      waited++;
+      spent = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) if (lane_owed[lane] != CREDITS) spent = 1'b0;
+    end
+    if (!spent) fail($sformatf("destination %0d: not every channel spent its credits", dest));
+  endtask
+
+  function automatic logic all_returned();
+    for (int slot = 0; slot < slot_count; slot++) if (program_credits[slot] == 0) return 1'b0;
+    return 1'b1;
+  endfunction
 
   task automatic small_program(int slot, int seed);
     @(negedge clk);
