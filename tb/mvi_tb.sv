@@ -185,6 +185,9 @@ module mvi_tb;
   logic [31:0] apb_data;
   logic apb_error;
   logic apb_done;
+  realtime apb_done_time;
+  realtime core_reset_fall;
+  realtime ready_after_fall;
   logic apb_request;
   logic apb_request_write;
   logic [11:0] apb_request_address;
@@ -845,6 +848,10 @@ module mvi_tb;
           apb_data = apb_prdata;
           apb_error = apb_pslverr;
           apb_done = 1'b1;
+          apb_done_time = $realtime;
+          if ((apb_pslverr === 1'b1 || write) && apb_prdata !== 32'h0)
+            fail($sformatf("%s of 0x%03h ended with PSLVERR %b and read data 0x%08h, not 0",
+                           write ? "write" : "read", address, apb_pslverr, apb_prdata));
           break;
         end
         waited++;
@@ -927,6 +934,8 @@ module mvi_tb;
   endtask
 
   task automatic core_reset(real length_ns);
+    core_reset_fall = $realtime;
+    ready_after_fall = -1.0;
     rst_n = 1'b0;
     #(length_ns);
     rst_n = 1'b1;
@@ -1460,6 +1469,18 @@ module mvi_tb;
     check_counters("planes left from before rst_n");
   endtask
 
+  // The first rise of apb_pready after the fall of rst_n is timed from the pin rather than from the
+  // driver's samples, which the simulator may take on either side of the bridge's edge.
+  always @(posedge apb_pready) if (ready_after_fall < 0.0 && rst_n === 1'b0) ready_after_fall = $realtime;
+
+  // a transfer still waiting when rst_n falls gets apb_pready at the next pclk edge
+  task automatic check_reset_response(string what);
+    realtime late;
+    late = ready_after_fall - core_reset_fall;
+    if (apb_done && apb_done_time > core_reset_fall && ready_after_fall >= 0.0 && late > 2.0 * PCLK_HALF_NS)
+      fail($sformatf("%s: apb_pready rose %0.2f ns after rst_n fell, later than the next pclk edge", what, late));
+  endtask
+
   task automatic test_apb_reset(string name);
     int count_before;
     int shown;
@@ -1516,6 +1537,7 @@ module mvi_tb;
       else if (!apb_error && apb_data !== held)
         fail($sformatf("rst_n in pclk cycle %0d of a read: RESULTS read 0x%08h without PSLVERR, served value 0x%08h",
                        cycle, apb_data, held));
+      check_reset_response($sformatf("rst_n in pclk cycle %0d of a read", cycle));
       wait (rst_n === 1'b1);
       apb_after_core_reset("rst_n in a read");
       wait_scrub();
@@ -1532,6 +1554,7 @@ module mvi_tb;
           core_reset(RESET_NS);
         end
       join
+      check_reset_response($sformatf("rst_n in pclk cycle %0d of a write", cycle));
       wait (rst_n === 1'b1);
       apb_after_core_reset("rst_n in a write");
       read_expect(ADDR_CTRL, 32'h1, '1, $sformatf("CTRL after rst_n in pclk cycle %0d of a write", cycle));
