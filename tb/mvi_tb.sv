@@ -825,6 +825,8 @@ module mvi_tb;
   end
 
   // returns with apb_done low when presetn cut the transfer short
+  // The drives wait HOLD_NS after the edge. The simulator runs nonblocking assignments of this
+  // process as blocking ones, so a drive at the edge itself could reach the bridge at that edge.
   task automatic apb_access(logic write, logic [11:0] address, logic [31:0] wdata);
     int waited;
     apb_done = 1'b0;
@@ -832,6 +834,7 @@ module mvi_tb;
     apb_data = '0;
     @(posedge pclk);
     if (!presetn) return;
+    #(HOLD_NS);
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
@@ -839,6 +842,7 @@ module mvi_tb;
     apb_pwdata <= wdata;
     @(posedge pclk);
     if (presetn) begin
+      #(HOLD_NS);
       apb_penable <= 1'b1;
       waited = 0;
       forever begin
@@ -858,6 +862,7 @@ module mvi_tb;
         if (waited > APB_WAIT_LIMIT) abort_run($sformatf("APB transfer to 0x%03h without apb_pready", address));
       end
     end
+    #(HOLD_NS);
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
     apb_pwrite <= 1'b0;
@@ -1469,8 +1474,7 @@ module mvi_tb;
     check_counters("planes left from before rst_n");
   endtask
 
-  // The first rise of apb_pready after the fall of rst_n is timed from the pin rather than from the
-  // driver's samples, which the simulator may take on either side of the bridge's edge.
+  // the first rise of apb_pready after rst_n falls, timed at the pin rather than at the driver's samples
   always @(posedge apb_pready) if (ready_after_fall < 0.0 && rst_n === 1'b0) ready_after_fall = $realtime;
 
   // a transfer still waiting when rst_n falls gets apb_pready at the next pclk edge
