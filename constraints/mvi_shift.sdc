@@ -54,8 +54,10 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # scan enable selects the scan input of every scan flop, and the synchronizers' first stages are off the
-# chains, so what the APB flops send into core-clock registers here is never shifted out. Those paths keep
-# their setup check but have no hold check. The chains' own crossings start at the lockup latches, which are
-# no edge-triggered registers, and keep theirs
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk] \
-  -through [get_pins -of_objects [all_registers -clock pclk -edge_triggered] -filter "direction == output"]
+# chains, so what the APB flops send into core-clock registers here is never shifted out. Those paths are
+# treated as the crossings that they are in the functional mode: bounded by one shift period, with no hold
+# check. The chains' own crossings start at the lockup latches, which are no edge-triggered registers, and
+# keep both checks
+set apb_register_outputs [get_pins -of_objects [all_registers -clock pclk -edge_triggered] -filter "direction == output"]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] -through $apb_register_outputs
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk] -through $apb_register_outputs
