@@ -4,7 +4,7 @@ include flow/config.mk
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all synth floorplan macros pins taps pdn scan place report picture check-floorplan model bench verify early lock equiv-placed ci clean
+.PHONY: all synth floorplan macros pins taps pdn scan place report picture check-floorplan model bench verify early lock equiv-placed signoff ci clean
 all: place
 
 # a stamp holds the hashes of a stage's source files and is rewritten only when they change, so a stage
@@ -84,7 +84,15 @@ lock:
 equiv-placed: place
 	$(MAKE) equiv EQUIV_STAGE=7_place
 
-ci: verify sim-xcheck place early check-floorplan equiv-placed
+# the whole sign-off of the final layout, in both modes at every corner; it fails on any miss that
+# signoff/pending does not list. Four cores keep it within the machine's memory.
+signoff: final
+	$(SIGNOFF) run signoff/mvi.toml -j 4 --out $(SIGNOFF_OUT)/mvi
+
+# the flow at full size to GDS, the whole sign-off (which runs the testbench, coverage and mutants too), the
+# four-state check, the early constraint check on the placed layout, the floorplan and scan check and the
+# equivalence of the final netlist to the RTL
+ci: back signoff sim-xcheck early check-floorplan equiv
 
 clean:
 	rm -rf $(BUILD)
