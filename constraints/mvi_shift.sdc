@@ -58,6 +58,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # treated as the crossings that they are in the functional mode: bounded by one shift period, with no hold
 # check. The chains' own crossings start at the lockup latches, which are no edge-triggered registers, and
 # keep both checks
-set apb_register_outputs [get_pins -of_objects [all_registers -clock pclk -edge_triggered] -filter "direction == output"]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] -through $apb_register_outputs
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk] -through $apb_register_outputs
+set apb_registers [all_registers -clock pclk -edge_triggered]
+set core_registers [all_registers -clock clk]
+set_max_delay 10000 -ignore_clock_latency -from $apb_registers -to $core_registers
+set_false_path -hold -from $apb_registers -to $core_registers
