@@ -465,8 +465,8 @@ Floorplan
 
 The outline is a strip 4.5 times as wide as it is tall, long edges north and
 south, at 62% starting utilization counting the scan netlist's cells and the
-macros. It is fixed from the synthesized area at RTL freeze. The figures below
-are the trial estimate.
+macros. It was fixed from the synthesized area of the freeze netlist at RTL
+freeze, with the figures below, and the floorplan script now holds them.
 
 .. list-table::
    :header-rows: 1
@@ -491,10 +491,28 @@ are the trial estimate.
    * - Rows above the banks
      - 64 (17.5 um)
 
-The plan's first estimate was about 9,000 um2 of cells, which would give a core near 396 x 88 um. The trial
-synthesis (about 103,000 cells) gives the figures above, measured in placement 4. The core height is held to
-whole 2.16 um steps so that the memories' pins land on routing tracks, which makes the ratio 4.55 rather than
-4.5.
+The plan's first estimate was about 9,000 um2 of cells, which would give a core near 396 x 88 um. The
+synthesis of the freeze RTL (about 103,000 cells) gives the figures above. The core height is held to whole
+2.16 um steps so that the memories' pins land on routing tracks, which makes the ratio 4.55 rather than 4.5.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Core, width x height
+     - 461.538 x 101.520 um (46,855 um2)
+   * - Pin margin on each side
+     - 2.16 um
+   * - Die, width x height
+     - 465.858 x 105.840 um
+   * - Die area
+     - 49,306 um2
+   * - Starting utilization
+     - 62.0%
+
+The die area of 49,306 um2 is the goal that the outline sets for ``die_area_um2``.
 
 The die is the core plus the margin that the floorplan script leaves on each
 side for pins. Growth through repair comes on top of the starting figure.
@@ -537,6 +555,11 @@ channel takes the pins of both banks out to the rows above, and is made wide
 enough that its rows get tap cells. A group is 66.9 um of macros plus two channels.
 The fragment buffers form one facing pair in the middle of the north edge,
 with 46 um of rows below them.
+
+Each facing pair's pin channel is held to 30% cell density during global
+placement, so that lane and quad-table logic stays out of it and its tracks
+serve the banks' pins; placement is routability-driven, which spreads the
+many-pin gates of the band above the banks.
 
 The middle holds the datapath. The plane and quad input registers, the
 fragment buffers, the quad table and the scoreboard lie along the north side
@@ -585,8 +608,13 @@ The static drop on each rail must stay within 2% of the supply, which is 14 mV
 at the typical 0.70 V and 12.6 mV at 0.63 V. The 2% is this block's own share,
 counted from its feed points, because the drop in the chip's grid adds to it.
 The feed points are on the M9 straps at a 50 um pitch for each rail, the
-chip's assumed bump pitch, and not on each strap. On the trial outline that
-gives about 8 along the width by 2 along the height, 16 per rail.
+chip's assumed bump pitch, and not on each strap. The bumps stand in two rows
+50 um apart, each centred on the die. The two rails alternate about 25 um
+apart along a row and swap places from one row to the other. Each bump sits
+where a strap of its rail on M9 crosses one on M8, and its 16 um pad lands on
+the M9 strap of its rail under it, which gives seven feed points along the
+strap. On the frozen outline that is 19 bumps for each rail
+(``scripts/feed_points.py`` writes the table in ``signoff/mvi.toml``).
 
 The memories are counted at 5 mW for each bank and 3 mW for each fragment
 buffer, 46 mW in all, or 66 mA at 0.70 V (7.1 mA per bank). The logic's power
@@ -639,10 +667,15 @@ Scan
 The design has 16 scan chains, balanced within one flop, from ``scan_in[k]``
 to ``scan_out[k]``. Chains are stitched by location after a first global
 placement. Synchronizer flops (``mvi_sync`` and ``mvi_reset_sync``) stay off
-the chains. A chain that
-crosses between the ``clk`` and ``pclk`` trees gets a lockup latch (DLLx1),
-because the two trees have very different insertion delays while both clocks
-run in phase in ``shift``. The shift period is 10 ns, with 3 ns of input and
+the chains. A chain that holds APB flops takes them just ahead of its last
+core-clock flop, so every chain starts and ends on a ``clk`` flop and its
+ports are timed against ``clk``. Each change between the ``clk`` and ``pclk``
+trees gets a lockup latch (DLLx1) on the launching clock, open while that
+clock is low, because the two trees have very different insertion delays
+while both clocks run in phase in ``shift``. In ``shift`` the paths from APB
+flops into functional inputs of core-clock registers have no hold check,
+since scan enable selects every scan flop's scan input and the synchronizers
+are off the chains; the resets are held by the tester while clocks run. The shift period is 10 ns, with 3 ns of input and
 output delay at the ports in each direction.
 
 
@@ -708,3 +741,14 @@ project's own scripts check utilization, macro placement, pin sides, routing
 layers and scan chain balance on the placed design, and measure the threshold
 voltage mix. ``doc/design_review.rst`` lists the review findings and the run
 that covers each.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 69441b7, the RTL of routes 1 to 4, which met
+timing at every corner after routing (``runs/route_4.rst``). The outline in
+`Floorplan`_ was fixed from its synthesis: a die of 465.858 x 105.840 um,
+49,306 um2. After freeze, a change to ``rtl/`` needs a reason from a report, a
+review or a failing test, and that reason is named in its commit and in
+``runs/``.
