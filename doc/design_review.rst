@@ -65,7 +65,7 @@ fixes are part of the specification (``doc/plan.rst`` and
        rows in the band above, and LANES stays 4. Turning the banks is
        rejected because their pins are on M4, a horizontal layer.
      - Trial floorplan and placement, floorplan check in CI (utilization,
-       orientation, pin sides)
+       orientation, pin sides), outline frozen at RTL freeze
    * - R5
      - CTRL.ENABLE = 0 while a slot is half loaded and its quads are parked.
        ``plane_ready`` falls, the slot never becomes resident, STATUS.IDLE
@@ -135,21 +135,23 @@ fixes are part of the specification (``doc/plan.rst`` and
        estimate.
      - low
      - Budget corrected to 280 um.
-     - Slow-corner timing of the bank read stage at trial placement, and
-       ``+test=latency`` if a register is added
+     - Slow-corner timing of the bank read stage at trial placement, the
+       routed timing of route 4 and the sign-off slack check of it
    * - R13
      - Over a bank only M6 runs east-west (about 1,300 tracks), and the outer
        banks' read data, the write data and the addresses share it. Not shown
        to fail.
      - low
      - Recorded as a floorplan risk.
-     - Global-route congestion map at trial placement
+     - Global-route congestion map at trial placement, and global routes 1
+       to 4 (``runs/route_4.rst``), the last with no overflow
    * - R14
      - The IR feed points were left to an unstated bump pitch, and feeding
        every strap would hide the drop.
      - low
-     - Feed points on M9 at a 50 um pitch for each rail.
-     - Sign-off IR check
+     - Feed points on M9 at a 50 um pitch for each rail, from a bump map
+       written by ``scripts/feed_points.py``.
+     - Sign-off IR check of route 4
    * - S1
      - A 6-bit destination names only 64 quads while 128 can be parked, so two
        parked quads can share a destination, and their results leave mixed
