@@ -4,3 +4,7 @@ placement_2,260816e,global_route,-48.0,-1895,23.0,0,not routed,30200,seven-stage
 placement_3,260816e,global_route,23.6,0,23.0,0,not routed,30264,setup repair after legalization
 placement_4,69441b7,global_route,17.5,0,19.1,0,not routed,29921,current RTL; stages of placement 3 unchanged
 route_trial_1,260816e,finish,9.0,0,9.8,0,0,30927,back-end stages on placement 3; slack fails on four constraint paths only
+route_1,69441b7,global_route,-67.7,-652,9.8,6,not routed,,constraint fixes of route trial 1; lane logic in bank 4's pin channel
+route_2,69441b7,global_route,-29.8,-183,10.0,1,not routed,,pin channels held to 30% in global placement; one full M2 gcell above bank 3
+route_3,69441b7,finish,10.8,0,9.0,0,0,30467,routability-driven placement; whole sign-off run 1: crossings at scan outputs of APB-ended chains
+route_4,69441b7,finish,5.1,0,6.0,0,0,30445,chains start and end on core-clock flops; whole sign-off run 2
