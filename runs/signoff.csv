@@ -5,7 +5,7 @@ mvi,bench_results_per_cycle,3.74
 mvi,cell_area_um2,17614.5
 mvi,core_area_um2,46855.3
 mvi,die_area_um2,49306.4
-mvi,excepted_endpoints,7126
+mvi,excepted_endpoints,7204
 mvi,exceptions,16
 mvi,hold_slack_ns,0.005192
 mvi,max_delays_ns,15.714
