@@ -10,50 +10,61 @@ of the block.
 
 ![placed layout of mvi](doc/layout.png)
 
-The placed trial layout (`make picture`, run `placement_4`): banks along the south edge in facing pairs, the
-fragment buffers against the north edge, lanes and crossbar in the middle.
+The placed layout of route 4 (`make doc-picture`): banks along the south edge in facing pairs, the fragment buffers
+against the north edge, lanes and crossbar in the middle, the APB bridge and scan ports in the west strip.
 
-**Status: not signed off.** The design is through synthesis, scan insertion and placement at full size, with
-timing met at placement; see the table and the open items below.
+**Status: every sign-off check passed on the final layout; SIGNOFF PASS not yet printed.** The CI dry run of b05d1fc ran the whole sign-off on a layout rebuilt from scratch (identical final DEF) and failed only the record check, on excepted endpoints (7204 against the 7126 recorded before the shift-mode exceptions took their present form). The record now holds 7204 (2e39f48); a run of main that prints SIGNOFF PASS is still to be seen. The RTL is frozen (commit 69441b7), and the outline with it: a die of 465.858 x 105.840 um,
+49,306 um2, derived in `doc/plan.rst` from 62% starting utilization at 4.5:1. Route 4 of that RTL went to GDS and
+through the whole sign-off in both modes at every corner (`runs/route_4.rst`).
 
 ## Targets and measured results
 
-| target | specification | measured | run, commit |
+Figures are from route 4 (layout of RTL 69441b7 built by commit d374cff, identical when rebuilt at 9b4eb1a) and
+its whole sign-off run, sign-off run 2 (`signoff run signoff/mvi.toml --record`, recorded in `runs/signoff.csv`),
+unless named otherwise.
+
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` | 1.40 GHz (714 ps) at SS, 0.63 V, 100 C | placed setup worst +17.5 ps, total 0, ideal clocks, RVT and LVT only | `placement_4`, RTL 69441b7 |
-| APB clock `pclk` | 200 MHz, asynchronous | constrained; crossings bounded; `--early` passes | `placement_4`, CI |
-| uncertainty | 21 ps setup, 8 ps hold | in both SDCs; `--early` sdc check passes | CI |
-| port budgets | planes 357 ps, quads 286 ps, results 321 ps, slot credits 357 ps, APB 2.0 ns | set from the mean clock arrival; `--early` passes; routed timing not yet on the current RTL | CI |
-| hold at FF | no violation | +19.1 ps at placement with ideal clocks; not yet measured with a tree on the current RTL | `placement_4` |
-| modes | `func`, and `shift` at 100 MHz on 16 balanced chains | 16 chains of 1,349 to 1,350 flops, 3 lockup latches | `placement_4`, floorplan check |
-| sustained throughput | at least 3.2 results per cycle at four lanes | 3.74 (`FIGURE results_per_cycle`) | bench `+test=workload`, CI dry run of d499ce5 |
-| first-result latency | at most 18 cycles | 14 (`FIGURE first_result_cycles`) | bench `+test=latency`, CI dry run of d499ce5 |
-| Vt mix | SLVT at most 25%, RVT at least 35% of logic cells | 61% RVT, 39% LVT, 0% SLVT on a routed trial layout (RTL 260816e); not yet on the current RTL | `route_trial_1` |
-| outline | 4.5:1, long edges north and south, 62% starting utilization | core 461.5 x 101.5 um (4.55:1, height in whole 2.16 um steps), die 465.9 x 105.8 um, 62.0% | `placement_4` |
+| core clock `clk` | 1.40 GHz (714 ps) at SS, 0.63 V, 100 C | setup worst +15.0 (func at SS; +132 at TT, +176 at FF; shift +3,223 at SS) ps over both modes and all corners, sign-off extraction | sign-off run 2 |
+| APB clock `pclk` | 200 MHz, asynchronous | crossings bounded by one core period, listed and checked by the crossing check | sign-off run 2 |
+| uncertainty | 21 ps setup, 8 ps hold | in both SDCs; sdc check passes | sign-off run 2 |
+| port budgets | planes 357 ps, quads 286 ps, results 321 ps, slot credits 357 ps, APB 2.0 ns | set from the mean clock arrival; slack and clocks checks pass | sign-off run 2 |
+| hold | no violation at any corner | worst +5.2 (func and shift at FF; +9.8 at TT, +15.0 at SS) ps | sign-off run 2 |
+| modes | `func`, and `shift` at 100 MHz on 16 balanced chains | 16 chains of 1,349 to 1,350 flops, 12 lockup latches; both modes pass slack; all 16 chains shift through the routed netlist | route 4, `make scan-shift` |
+| clock tree | skew and insertion targets of `doc/plan.rst` (35 ps, 500 ps) | skew 33.3 ps, insertion 443.8 ps at SS; 17.0 ps and 252.8 ps at FF (`make clock-report`) | route 4 |
+| sustained throughput | at least 3.2 results per cycle at four lanes | 3.74 (`FIGURE results_per_cycle`) | bench `+test=workload`, sign-off run 2 |
+| first-result latency | at most 18 cycles | 14 (`FIGURE first_result_cycles`) | bench `+test=latency`, sign-off run 2 |
+| Vt mix | SLVT at most 25%, RVT at least 35% of logic cells | 66.1% RVT, 33.9% LVT, 0% SLVT of 115,674 logic cells (`make vt`) | route 4 |
+| outline | 4.5:1, long edges north and south, 62% starting utilization | core 461.538 x 101.520 um (4.55:1, height in whole 2.16 um steps), die 465.858 x 105.840 um, 62.0% at the start, 65% after routing | route 4 |
 | pins | planes and quads north; results and credits south; clocks, resets, APB and scan west; nothing east | 704 pins, none east | floorplan check, CI |
-| routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7; global route of the current RTL with no overflow | `placement_4` |
-| routing | no router violation or unrouted net | 0 router and 0 antenna violations, no overflow, on a routed trial of RTL 260816e | `route_trial_1` |
-| static IR drop | within 2% per rail | not yet run | |
-| size | about 80,000 cells, ten SRAM macros | 102,992 cells (21,597 registers), 27,219 um2 with 12,640 um2 of macros | synthesis of `placement_4` |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.7% branches; mutants 26 of 30 and 17 of 20 caught | CI dry run of d499ce5 (`make verify`) |
-| equivalence | the last netlist of the flow proved equal to the RTL | placed netlist proved through the synthesized one (both exit 0, with `scan_en` held at 0) | CI dry run of d499ce5 (`make equiv-placed`) |
-| sign-off | SIGNOFF PASS | not run as a whole; CI gives SIGNOFF PARTIAL with every check it runs passing | CI dry run of d499ce5 |
+| routing | signals on M1 to M7, M8 and M9 for power; no router violation or unrouted net | signals on M2 to M7; 0 router violations; routing, placement, macros and grid checks pass | route 4, sign-off run 2 |
+| static IR drop | within 2% per rail | worst 1.80% of 0.70 V (12.6 mV); VDD and VSS both pass, fed at 19 bumps a rail | sign-off run 2 |
+| DRC and LVS | clean | DRC 0 violations (112,954 markers in the 17 rules that stock blocks break too, not judged; the deck ran on 104 of 517 windows); LVS passes (metal and vias traced to the cells' pins, as the kit has no LVS deck) | sign-off run 2 |
+| power | reported | 157.4 (85.5 of it the memories at the specification's figures, 13.6 clock, 1.3 leakage) mW at TT on the workload | sign-off run 2 |
+| size | about 80,000 cells, ten SRAM macros | 102,980 synthesized cells (21,597 registers); 30,445 um2 placed with 12,640 um2 of macros | sign-off run 2, route 4 |
+| coverage and mutants | 90% lines and branches; mutants above the sign-off bars | 100% lines, 99.7% branches; mutants 29 of 30 (96.7%) and 19 of 20 control (95%) caught | sign-off run 2 |
+| equivalence | the last netlist of the flow proved equal to the RTL | sign-off's equivalence and RTL checks pass; `make equiv` proves the finished netlist through the synthesized one (both exit 0, with `scan_en` held at 0 and the scan outputs removed) | sign-off run 2, `make equiv` on route 4 |
+| sign-off | SIGNOFF PASS | sign-off run 2: SIGNOFF FAIL on the exception check alone (fixed in 49df49f, exception and slack checks then pass); CI dry run of b05d1fc: 27 checks pass, SIGNOFF FAIL on the record alone (corrected in 2e39f48); PASS not yet printed | sign-off run 2, CI dry run |
+
+`mvi` is one flat level with no partition below it, so its sign-off timing is the flat timing of the block.
 
 ## Open items
 
-- The whole sign-off has not been run on a routed layout of the current RTL. Every check that needs it is
-  listed in `signoff/pending`. A routed trial layout of an earlier RTL (260816e) went through the timing checks and
-  missed on four paths and one slew limit, also listed there.
-- Detailed routing of the current RTL stopped at its gate on the first try: global routing left 7 congested cells
-  over bank 4's pin channel. The routing adjustments have since been lightened; the rerun has not been made.
-- Four constraint paths fail sign-off's slack on the routed trial (`runs/route_trial_1.rst`): the reset to the
-  ready outputs, a scan input in the functional mode, and the clock crossings and `presetn` removal in shift mode.
+- Sign-off run 2 (the recorded run) failed only the exception check on two shift-mode lines; their form was
+  changed (49df49f), the exception and slack checks were run again on route 4 and pass, and the CI dry run below
+  ran the whole sign-off again on the rebuilt, identical layout.
 - The size is about 29% over the planned 80,000 cells (design review M4). It stays inside the size check.
 - A plane omitted on two primitives in a row on one slot is read as a good value (design review M1 and M2),
   because the generation tag is one bit.
-- The outline is the trial outline. It is fixed at RTL freeze, which has not been declared.
-- Figures that involve the memories rest on their typical-only timing views with a 10% derate, so they are
-  estimates.
+- Two mutants survive the testbench. The top bit of the FRAGMENTS counter cannot be reached in a run of 30 s
+  (it needs 5.4 x 10^8 cycles and has no preload), and a stuck-at on the issue stage's favoured-group update
+  only changes the order of quads of different destinations, which the interface leaves free.
+- The `conflicts` run reaches a CONFLICTS count of only 1 on the current RTL, so its check that the count is
+  nonzero rests on one cycle.
+- Figures that involve the memories rest on their typical-only timing views with a 10% derate, and their power
+  on the specification's figures, so they are estimates. Power comes from a simulation without cell delays.
+- The IR drop depends on the assumed bump map (`scripts/feed_points.py`, `doc/plan.rst`), which the chip's real
+  bump map replaces.
 
 ## Layout of the repository
 
@@ -80,12 +91,15 @@ Python 3, KLayout, the machine's `signoff` command (the project's sign-off) and 
 |---|---|
 | `make` | synthesis, floorplan, macros, pins, taps, power grid, scan swap, placement with chains stitched |
 | `make report picture` | global route, worst paths by stage, congestion map and layout pictures |
-| `make back` | clock tree, routing, fill, GDS, hand-off views, clock, Vt and scan-shift reports |
+| `make back` | clock tree, routing, fill, GDS, hand-off views (LEF, Liberty at SS and FF each from a session of its own, netlist, SPEF, SDC), clock, Vt and scan-shift reports |
+| `make signoff` | the whole sign-off of the final layout |
+| `make equiv` | equivalence of the finished netlist to the RTL |
 | `make bench` | the testbench runs through sign-off (`lock`, `design`, `bench`) |
 | `make model` | the two Murphi protocol models (needs the `rumur` package; not part of CI) |
 | `make ci` | the test command: what `.ci/run` calls |
 
-The test command is `make ci`. It runs the testbench with coverage and mutants through sign-off, the four-state
-check of the control outputs, the flow at full size through placement, `signoff run --early` on the placed DEF,
-the floorplan and scan check, and the equivalence of the placed netlist to the RTL. A clean run took 10 minutes on
-this machine.
+The test command is `make ci`. It builds the flow at full size from synthesis to GDS and the hand-off views,
+with the clock, Vt and scan-shift reports, and runs the whole sign-off (`make signoff`), which also runs the
+testbench with coverage and mutants and fails on any miss that `signoff/pending` does not list. Then it runs the
+four-state check of the control outputs, `signoff run --early` on the placed DEF, the floorplan and scan check,
+and the equivalence of the finished netlist to the RTL. The CI dry run of b05d1fc in a clean clone with an empty HOME took 63 minutes to the end of the sign-off. Make stopped there, so the steps after it (four-state check, early check, floorplan and scan check, equivalence) were run by hand in that clone with `make sim-xcheck early check-floorplan equiv`: all pass, in 4.6 minutes.
