@@ -3,6 +3,7 @@ include flow/config.mk
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_OUT := build/signoff
+SHELL := /bin/bash
 
 .PHONY: all synth floorplan macros pins taps pdn scan place report picture check-floorplan model bench verify early lock equiv-placed signoff ci clean
 all: place
@@ -86,8 +87,14 @@ equiv-placed: place
 
 # the whole sign-off of the final layout, in both modes at every corner; it fails on any miss that
 # signoff/pending does not list. Four cores keep it within the machine's memory.
+# The output is kept in build/signoff/mvi.log; on a failure, the failed checks' own lines are printed again
+# at the end, where a shortened log still shows them.
 signoff: final
-	$(SIGNOFF) run signoff/mvi.toml -j 4 --out $(SIGNOFF_OUT)/mvi
+	@mkdir -p $(SIGNOFF_OUT)
+	@set -o pipefail; $(SIGNOFF) run signoff/mvi.toml -j 4 --out $(SIGNOFF_OUT)/mvi 2>&1 | tee $(SIGNOFF_OUT)/mvi.log || \
+	  { echo "== failed checks of the whole sign-off, as printed above =="; \
+	    awk '/^(FAIL|ERROR)/{p=1} /^(PASS|N\/A|OPEN)/{p=0} p' $(SIGNOFF_OUT)/mvi.log | head -60; \
+	    grep '^SIGNOFF' $(SIGNOFF_OUT)/mvi.log; exit 1; }
 
 # the flow at full size to GDS, the whole sign-off (which runs the testbench, coverage and mutants too), the
 # four-state check, the early constraint check on the placed layout, the floorplan and scan check and the
