@@ -47,6 +47,36 @@ $(VIEWS)/mvi_%.lib: $(BUILD)/$(FINAL).odb $(call stamp,12_views,flow/views.tcl $
 # the corner-free views come from the slow session
 $(VIEWS)/mvi_FF.lib: $(VIEWS)/mvi_SS.lib
 
+# The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an
+# unconnected supply, an unrouted net, a router violation or negative slack, unless signoff/pending lists it.
+GATE = $(BUILD)/gate
+flow-gate: $(GATE)/passed
+$(GATE)/passed: $(BUILD)/$(FINAL).odb flow/gate.tcl signoff/pending $(BACK_SOURCES)
+	rm -f $@
+	$(BACK_ENV) GATE_DB=$(BUILD)/$(FINAL).odb GATE_SPEF=$(BUILD)/$(FINAL).spef GATE_DRC=$(BUILD)/$(FINAL)_drc.rpt \
+	  GATE_OUT=$(GATE) $(LAYOUT) flow/gate.tcl > $(BUILD)/gate.log 2>&1 || (cat $(GATE)/gate.txt || tail -20 $(BUILD)/gate.log; exit 1)
+	cat $(GATE)/gate.txt
+	touch $@
+
+# the gate on a copy of the finished layout with one planted fault of each kind, once with the project's
+# pending list and once with slack listed as pending
+GATE_FAULTS = $(BUILD)/gate_faults
+gate_fault_run = ! $(BACK_ENV) GATE_DB=$(GATE_FAULTS)/faulted.odb GATE_EXTRA_SDC=$(GATE_FAULTS)/faulted.sdc \
+  GATE_DRC=$(GATE_FAULTS)/drc.rpt GATE_SPEF=$(BUILD)/11_finish.spef GATE_PENDING=$(2) GATE_OUT=$(GATE_FAULTS)/$(1) \
+  $(LAYOUT) flow/gate.tcl > $(GATE_FAULTS)/$(1).log 2>&1 || { tail -5 $(GATE_FAULTS)/$(1).log; exit 1; }; \
+  cat $(GATE_FAULTS)/$(1)/gate.txt
+gate-faults: $(BUILD)/11_finish.odb flow/gate.tcl flow/gate_faults.tcl
+	$(BACK_ENV) GATE_OUT=$(GATE_FAULTS) $(LAYOUT) flow/gate_faults.tcl > $(GATE_FAULTS).log 2>&1 \
+	  || (tail -20 $(GATE_FAULTS).log; exit 1)
+	$(call gate_fault_run,project,signoff/pending)
+	$(call gate_fault_run,planted,$(GATE_FAULTS)/pending)
+	cd $(GATE_FAULTS) && for row in "fail +sdc" "fail +constrained" "fail +macros" "fail +placement" "fail +grid" \
+	  "fail +routing +nets" "fail +routing +drc" "fail +slack +slow:setup" "fail +slack +slow:hold" \
+	  "pending +slack +slow:setup"; do \
+	  grep -Eq "^$$row" project/gate.txt planted/gate.txt || { echo "gate missed: $$row"; exit 1; }; \
+	done
+	@echo "gate faults: every planted fault failed its check"
+
 # clock arrival at the registers, Vt mix and scan shift, on the final layout
 $(BUILD)/clock_%.txt: $(VIEWS)/mvi_%.lib scripts/report_clock.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DEF=$(BUILD)/$(FINAL).def CLOCK_SPEF=$(VIEWS)/mvi_$*.spef CLOCK_CORNER=$* \
@@ -61,7 +91,7 @@ $(BUILD)/scan_shift/passed: $(VIEWS)/mvi_SS.lib $(wildcard scripts/scan_shift/*)
 	$(MAKE) -f scripts/scan_shift/Makefile NETLIST=$(VIEWS)/mvi.v OUT=$(BUILD)/scan_shift \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON)
 
-.PHONY: cts global-route detail-route finish gds final views eco clock-report vt scan-shift back
+.PHONY: cts global-route detail-route finish gds final views eco clock-report vt scan-shift back flow-gate gate-faults
 cts: $(BUILD)/8_cts.odb
 global-route: $(BUILD)/9_global_route.odb
 detail-route: $(BUILD)/10_detail_route.odb
