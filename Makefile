@@ -4,6 +4,7 @@ include flow/config.mk
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_OUT := build/signoff
 SHELL := /bin/bash
+comma := ,
 
 .PHONY: all synth floorplan macros pins taps pdn scan place report picture check-floorplan model bench verify early lock equiv-placed signoff ci clean
 all: place
@@ -68,38 +69,41 @@ check-floorplan: $(BUILD)/7_place.odb
 model:
 	$(MAKE) -C model/murphi
 
+# A sign-off run keeps its output in build/signoff/NAME.log. On a failure the failed checks' own lines are
+# printed again at the end, where a shortened log still shows them.
+run_signoff = @mkdir -p $(SIGNOFF_OUT); set -o pipefail; \
+  $(SIGNOFF) run signoff/mvi.toml $(2) --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log || \
+  { echo "== failed checks, as printed above =="; \
+    awk '/^(FAIL|ERROR)/{p=1} /^(PASS|N\/A|OPEN)/{p=0} p' $(SIGNOFF_OUT)/$(1).log | head -60; \
+    grep '^SIGNOFF' $(SIGNOFF_OUT)/$(1).log; exit 1; }
+
 bench:
-	$(SIGNOFF) run signoff/mvi.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	$(call run_signoff,bench,--only lock$(comma)design$(comma)bench)
 
 # the testbench with coverage and mutants
 verify:
-	$(SIGNOFF) run signoff/mvi.toml -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/verify
+	$(call run_signoff,verify,-j 8 --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 
 early: $(BUILD)/7_place.odb
-	$(SIGNOFF) run signoff/mvi.toml --early $(BUILD)/7_place.def --out $(SIGNOFF_OUT)/early
+	$(call run_signoff,early,--early $(BUILD)/7_place.def)
 
 lock:
-	$(SIGNOFF) run signoff/mvi.toml --only lock --out $(SIGNOFF_OUT)/lock
+	$(call run_signoff,lock,--only lock)
 
-# equivalence of the placed netlist to the RTL, the last netlist that CI builds
+# equivalence of the placed netlist to the RTL
 equiv-placed: place
 	$(MAKE) equiv EQUIV_STAGE=7_place
 
-# the whole sign-off of the final layout, in both modes at every corner; it fails on any miss that
+# The whole sign-off of the final layout, in both modes at every corner, after the project's own checks of
+# the layout (scan shift, Vt mix, clock arrival) and the four-state simulation. It fails on any miss that
 # signoff/pending does not list. Four cores keep it within the machine's memory.
-# The output is kept in build/signoff/mvi.log; on a failure, the failed checks' own lines are printed again
-# at the end, where a shortened log still shows them.
-signoff: final
-	@mkdir -p $(SIGNOFF_OUT)
-	@set -o pipefail; $(SIGNOFF) run signoff/mvi.toml -j 4 --out $(SIGNOFF_OUT)/mvi 2>&1 | tee $(SIGNOFF_OUT)/mvi.log || \
-	  { echo "== failed checks of the whole sign-off, as printed above =="; \
-	    awk '/^(FAIL|ERROR)/{p=1} /^(PASS|N\/A|OPEN)/{p=0} p' $(SIGNOFF_OUT)/mvi.log | head -60; \
-	    grep '^SIGNOFF' $(SIGNOFF_OUT)/mvi.log; exit 1; }
+signoff: back sim-xcheck
+	$(call run_signoff,mvi,-j 4)
 
-# the flow at full size to GDS, the whole sign-off (which runs the testbench, coverage and mutants too), the
-# four-state check, the early constraint check on the placed layout, the floorplan and scan check and the
-# equivalence of the final netlist to the RTL
-ci: back signoff sim-xcheck early check-floorplan equiv
+# the testbench with coverage and mutants, the flow at full size to GDS with its gate, the early constraint
+# check on the placed layout, the floorplan and scan check, the equivalence of the final netlist to the RTL
+# and the four-state simulation
+ci: verify back flow-gate early check-floorplan equiv sim-xcheck
 
 clean:
 	rm -rf $(BUILD)
