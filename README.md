@@ -92,14 +92,22 @@ Python 3, KLayout, the machine's `signoff` command (the project's sign-off) and 
 | `make` | synthesis, floorplan, macros, pins, taps, power grid, scan swap, placement with chains stitched |
 | `make report picture` | global route, worst paths by stage, congestion map and layout pictures |
 | `make back` | clock tree, routing, fill, GDS, hand-off views (LEF, Liberty at SS and FF each from a session of its own, netlist, SPEF, SDC), clock, Vt and scan-shift reports |
-| `make signoff` | the whole sign-off of the final layout |
+| `make flow-gate` | the flow's own gate on the finished layout (endpoints, constraints, macros, supplies, routing, slack) |
+| `make gate-faults` | the gate on a copy of the layout with one planted fault of each kind; every check must fail |
+| `make signoff` | the layout, the project's own checks and then the whole sign-off |
 | `make equiv` | equivalence of the finished netlist to the RTL |
 | `make bench` | the testbench runs through sign-off (`lock`, `design`, `bench`) |
+| `make verify` | the testbench with coverage and mutants through sign-off |
 | `make model` | the two Murphi protocol models (needs the `rumur` package; not part of CI) |
 | `make ci` | the test command: what `.ci/run` calls |
 
-The test command is `make ci`. It builds the flow at full size from synthesis to GDS and the hand-off views,
-with the clock, Vt and scan-shift reports, and runs the whole sign-off (`make signoff`), which also runs the
-testbench with coverage and mutants and fails on any miss that `signoff/pending` does not list. Then it runs the
-four-state check of the control outputs, `signoff run --early` on the placed DEF, the floorplan and scan check,
-and the equivalence of the finished netlist to the RTL. The CI dry run of b05d1fc in a clean clone with an empty HOME took 63 minutes to the end of the sign-off. Make stopped there, so the steps after it (four-state check, early check, floorplan and scan check, equivalence) were run by hand in that clone with `make sim-xcheck early check-floorplan equiv`: all pass, in 4.6 minutes.
+The test command is `make ci`. It runs the testbench through sign-off with coverage and mutants (`make verify`),
+builds the flow at full size from synthesis to GDS and the hand-off views with the clock, Vt and scan-shift
+reports, and holds the finished layout to the flow gate (`flow/gate.tcl`). The gate fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router
+violation or negative slack at the flow's extraction in either mode, unless `signoff/pending` lists the sign-off
+check that judges it. Then come `signoff run --early` on the placed DEF, the floorplan and scan check, the
+equivalence of the finished netlist to the RTL and the four-state check of the control outputs.
+
+The whole sign-off runs outside CI. `make signoff` builds the layout and the project's own checks first and
+then runs every check of the command in both modes at every corner, in about 50 minutes at four cores.
