@@ -8,3 +8,4 @@ route_1,69441b7,global_route,-67.7,-652,9.8,6,not routed,,constraint fixes of ro
 route_2,69441b7,global_route,-29.8,-183,10.0,1,not routed,,pin channels held to 30% in global placement; one full M2 gcell above bank 3
 route_3,69441b7,finish,10.8,0,9.0,0,0,30467,routability-driven placement; whole sign-off run 1: crossings at scan outputs of APB-ended chains
 route_4,69441b7,finish,5.1,0,6.0,0,0,30445,chains start and end on core-clock flops; whole sign-off run 2
+route_4_rebuilt,69441b7,finish,5.1,0,6.0,0,0,30445,route 4 rebuilt from a clean clone of c1976e1 (identical final DEF); whole sign-off run 3: SIGNOFF PASS

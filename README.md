@@ -13,15 +13,18 @@ of the block.
 The placed layout of route 4 (`make doc-picture`): banks along the south edge in facing pairs, the fragment buffers
 against the north edge, lanes and crossbar in the middle, the APB bridge and scan ports in the west strip.
 
-**Status: every sign-off check passed on the final layout; SIGNOFF PASS not yet printed.** The CI dry run of b05d1fc ran the whole sign-off on a layout rebuilt from scratch (identical final DEF) and failed only the record check, on excepted endpoints (7204 against the 7126 recorded before the shift-mode exceptions took their present form). The record now holds 7204 (2e39f48); a run of main that prints SIGNOFF PASS is still to be seen. The RTL is frozen (commit 69441b7), and the outline with it: a die of 465.858 x 105.840 um,
-49,306 um2, derived in `doc/plan.rst` from 62% starting utilization at 4.5:1. Route 4 of that RTL went to GDS and
-through the whole sign-off in both modes at every corner (`runs/route_4.rst`).
+**Status: signed off.** Sign-off run 3 (`make ci` of c1976e1, which then held the whole sign-off, on a clean
+clone with an empty HOME) rebuilt route 4 from scratch, with an identical final DEF, and gave SIGNOFF PASS: 28
+checks pass, and the lock check had no locked copy to compare in that clone (`runs/signoff_3.rst`). The RTL is
+frozen (commit 69441b7), and the outline with it: a die of 465.858 x 105.840 um, 49,306 um2, derived in
+`doc/plan.rst` from 62% starting utilization at 4.5:1. Route 4 of that RTL went to GDS and through the whole
+sign-off in both modes at every corner (`runs/route_4.rst`).
 
 ## Targets and measured results
 
-Figures are from route 4 (layout of RTL 69441b7 built by commit d374cff, identical when rebuilt at 9b4eb1a) and
-its whole sign-off run, sign-off run 2 (`signoff run signoff/mvi.toml --record`, recorded in `runs/signoff.csv`),
-unless named otherwise.
+Figures are from route 4 (layout of RTL 69441b7 built by commit d374cff, identical when rebuilt at 9b4eb1a and
+at c1976e1) and its whole sign-off runs, unless named otherwise. Sign-off run 2 (`signoff run signoff/mvi.toml
+--record`) wrote `runs/signoff.csv`, and sign-off run 3 gave the same figures and SIGNOFF PASS.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,15 +47,12 @@ unless named otherwise.
 | size | about 80,000 cells, ten SRAM macros | 102,980 synthesized cells (21,597 registers); 30,445 um2 placed with 12,640 um2 of macros | sign-off run 2, route 4 |
 | coverage and mutants | 90% lines and branches; mutants above the sign-off bars | 100% lines, 99.7% branches; mutants 29 of 30 (96.7%) and 19 of 20 control (95%) caught | sign-off run 2 |
 | equivalence | the last netlist of the flow proved equal to the RTL | sign-off's equivalence and RTL checks pass; `make equiv` proves the finished netlist through the synthesized one (both exit 0, with `scan_en` held at 0 and the scan outputs removed) | sign-off run 2, `make equiv` on route 4 |
-| sign-off | SIGNOFF PASS | sign-off run 2: SIGNOFF FAIL on the exception check alone (fixed in 49df49f, exception and slack checks then pass); CI dry run of b05d1fc: 27 checks pass, SIGNOFF FAIL on the record alone (corrected in 2e39f48); PASS not yet printed | sign-off run 2, CI dry run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (lock not applicable in the clone); run 2 had failed the exception check alone, fixed in 49df49f | sign-off run 3 (c1976e1) |
 
 `mvi` is one flat level with no partition below it, so its sign-off timing is the flat timing of the block.
 
 ## Open items
 
-- Sign-off run 2 (the recorded run) failed only the exception check on two shift-mode lines; their form was
-  changed (49df49f), the exception and slack checks were run again on route 4 and pass, and the CI dry run below
-  ran the whole sign-off again on the rebuilt, identical layout.
 - The size is about 29% over the planned 80,000 cells (design review M4). It stays inside the size check.
 - A plane omitted on two primitives in a row on one slot is read as a good value (design review M1 and M2),
   because the generation tag is one bit.
@@ -107,7 +107,8 @@ reports, and holds the finished layout to the flow gate (`flow/gate.tcl`). The g
 endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router
 violation or negative slack at the flow's extraction in either mode, unless `signoff/pending` lists the sign-off
 check that judges it. Then come `signoff run --early` on the placed DEF, the floorplan and scan check, the
-equivalence of the finished netlist to the RTL and the four-state check of the control outputs.
+equivalence of the finished netlist to the RTL and the four-state check of the control outputs. The CI dry run of
+30a44ee, in a clean clone with an empty HOME, passed in 20.0 minutes.
 
 The whole sign-off runs outside CI. `make signoff` builds the layout and the project's own checks first and
 then runs every check of the command in both modes at every corner, in about 50 minutes at four cores.
