@@ -70,7 +70,7 @@ at c1976e1) and its whole sign-off runs, unless named otherwise. Sign-off run 2 
 
 | folder | content |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`) |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), integration notes (`integration.rst`), design review (`design_review.rst`) |
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `model/` | Python reference model, case generators, Murphi protocol models (`model/murphi/`) |
 | `tb/`, `tests/` | top-level testbench, memory models, generated cases, unit benches of the arithmetic and the APB side |
