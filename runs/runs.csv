@@ -9,3 +9,4 @@ route_2,69441b7,global_route,-29.8,-183,10.0,1,not routed,,pin channels held to 
 route_3,69441b7,finish,10.8,0,9.0,0,0,30467,routability-driven placement; whole sign-off run 1: crossings at scan outputs of APB-ended chains
 route_4,69441b7,finish,5.1,0,6.0,0,0,30445,chains start and end on core-clock flops; whole sign-off run 2
 route_4_rebuilt,69441b7,finish,5.1,0,6.0,0,0,30445,route 4 rebuilt from a clean clone of c1976e1 (identical final DEF); whole sign-off run 3: SIGNOFF PASS
+route_4_signoff,69441b7,finish,5.1,0,6.0,0,0,30445,make signoff on a clean clone of 1818e6b with the lock (identical final DEF); whole sign-off run 4: SIGNOFF PASS with lock

@@ -1,5 +1,5 @@
-Sign-off run 3: SIGNOFF PASS on route 4, and CI without the whole sign-off
-==========================================================================
+Sign-off runs 3 and 4: SIGNOFF PASS on route 4, and CI without the whole sign-off
+=================================================================================
 
 CI of 4527cb9 built route 4 from a clean checkout and ran the whole sign-off inside ``make ci``. After 4,200 s it
 ended with every check passing except the RTL comparison::
@@ -52,3 +52,26 @@ violation or negative slack in either mode, unless ``signoff/pending`` lists the
 macro at the die origin, a new output port with no delay, a constraint on a missing pin, output delays that
 break setup and hold, a router report with one short). Every check then fails, and with slack listed as pending
 the slack rows read ``pending`` while the rest still fail.
+
+Sign-off run 4: ``make signoff`` from a clean checkout
+-----------------------------------------------------
+
+Sign-off run 4 is ``make signoff`` on a clean clone of 1818e6b that has the locked limits beside it, with an
+empty HOME. It rebuilt route 4 from synthesis (final DEF md5 869bb06727b1 again), ran the project's own checks
+(scan shift through all 16 chains, Vt mix 66.1% RVT, 33.9% LVT, 0% SLVT, clock arrival, the four-state
+simulation) and then the whole sign-off. Everything passed in 57.0 minutes, with at most 23.1 GB in use::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rtl          7 of 7 items passed, 718 s
+    PASS  slack        42 of 42 items passed, 779 s
+    PASS  ir           2 of 2 items passed, 1290 s
+    PASS  gatesim      24 of 24 items passed, 1906 s
+    PASS  drc          3 of 3 items passed, 2517 s
+    PASS  mutants      2 of 2 items passed, 2674 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mvi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not applicable: ``frozen`` and ``rebuilt`` (no ECO and no rebuilt view), ``antenna`` (the kit has no antenna
+rules), ``levels`` (no hardened block below ``mvi``) and ``faults`` (no planted fault is listed). The figures
+equal those of runs 2 and 3.

@@ -13,9 +13,9 @@ of the block.
 The placed layout of route 4 (`make doc-picture`): banks along the south edge in facing pairs, the fragment buffers
 against the north edge, lanes and crossbar in the middle, the APB bridge and scan ports in the west strip.
 
-**Status: signed off.** Sign-off run 3 (`make ci` of c1976e1, which then held the whole sign-off, on a clean
-clone with an empty HOME) rebuilt route 4 from scratch, with an identical final DEF, and gave SIGNOFF PASS: 28
-checks pass, and the lock check had no locked copy to compare in that clone (`runs/signoff_3.rst`). The RTL is
+**Status: signed off.** Sign-off run 4, `make signoff` on a clean checkout of 1818e6b with the locked limits
+beside it, rebuilt route 4 from synthesis (identical final DEF), passed the project's own checks and gave
+SIGNOFF PASS with all 29 applicable checks passing (`runs/signoff_3.rst`). The RTL is
 frozen (commit 69441b7), and the outline with it: a die of 465.858 x 105.840 um, 49,306 um2, derived in
 `doc/plan.rst` from 62% starting utilization at 4.5:1. Route 4 of that RTL went to GDS and through the whole
 sign-off in both modes at every corner (`runs/route_4.rst`).
@@ -24,7 +24,7 @@ sign-off in both modes at every corner (`runs/route_4.rst`).
 
 Figures are from route 4 (layout of RTL 69441b7 built by commit d374cff, identical when rebuilt at 9b4eb1a and
 at c1976e1) and its whole sign-off runs, unless named otherwise. Sign-off run 2 (`signoff run signoff/mvi.toml
---record`) wrote `runs/signoff.csv`, and sign-off run 3 gave the same figures and SIGNOFF PASS.
+--record`) wrote `runs/signoff.csv`, and sign-off runs 3 and 4 gave the same figures and SIGNOFF PASS.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -47,7 +47,7 @@ at c1976e1) and its whole sign-off runs, unless named otherwise. Sign-off run 2 
 | size | about 80,000 cells, ten SRAM macros | 102,980 synthesized cells (21,597 registers); 30,445 um2 placed with 12,640 um2 of macros | sign-off run 2, route 4 |
 | coverage and mutants | 90% lines and branches; mutants above the sign-off bars | 100% lines, 99.7% branches; mutants 29 of 30 (96.7%) and 19 of 20 control (95%) caught | sign-off run 2 |
 | equivalence | the last netlist of the flow proved equal to the RTL | sign-off's equivalence and RTL checks pass; `make equiv` proves the finished netlist through the synthesized one (both exit 0, with `scan_en` held at 0 and the scan outputs removed) | sign-off run 2, `make equiv` on route 4 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (lock not applicable in the clone); run 2 had failed the exception check alone, fixed in 49df49f | sign-off run 3 (c1976e1) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, lock included; frozen, antenna, rebuilt, levels and faults not applicable | sign-off run 4 (`make signoff`, 1818e6b) |
 
 `mvi` is one flat level with no partition below it, so its sign-off timing is the flat timing of the block.
 
@@ -111,4 +111,5 @@ equivalence of the finished netlist to the RTL and the four-state check of the c
 30a44ee, in a clean clone with an empty HOME, passed in 20.0 minutes.
 
 The whole sign-off runs outside CI. `make signoff` builds the layout and the project's own checks first and
-then runs every check of the command in both modes at every corner, in about 50 minutes at four cores.
+then runs every check of the command in both modes at every corner. From a clean checkout that took 57.0
+minutes at four cores (sign-off run 4).
