@@ -21,6 +21,11 @@ foreach macro $::env(SYNTH_MACROS) {
 # fractional drive strengths have poor pin access in the router
 set_dont_use {*SLVT* DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# for the size report by unit, modules stay as groups of cells, with logic optimized across their borders
+if {[info exists ::env(SYNTH_BY_UNIT)]} {
+  set_keep_hierarchy -all -across
+}
+
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 
 # registers keep the names and values of the RTL, so sign-off can pair them
