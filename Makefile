@@ -6,7 +6,7 @@ SIGNOFF_OUT := build/signoff
 SHELL := /bin/bash
 comma := ,
 
-.PHONY: all synth floorplan macros pins taps pdn scan place report picture check-floorplan model bench verify early lock equiv-placed signoff ci clean
+.PHONY: all synth size-report floorplan macros pins taps pdn scan place report picture check-floorplan model bench verify early lock equiv-placed signoff ci clean
 all: place
 
 # a stamp holds the hashes of a stage's source files and is rewritten only when they change, so a stage
@@ -22,6 +22,16 @@ $(NETLIST): $(call stamp,synth,$(SYNTH_FILES) $(SDC_FUNC) tools/synth.tcl tools/
 	mkdir -p $(BUILD)/synth
 	$(call SYNTH,$(TOP),$(SYNTH_FILES),$(SDC_FUNC),$(BUILD)/synth) || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	grep -h 'FLOW-040' $(BUILD)/synth/synth.log
+
+# cells, registers and area of each unit, from a synthesis that keeps the modules as groups of cells
+SIZE := $(BUILD)/size
+size-report: $(SIZE)/size.txt
+$(SIZE)/size.txt: $(call stamp,size,$(SYNTH_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk) scripts/report_size.py
+	mkdir -p $(SIZE)
+	SYNTH_BY_UNIT=1 $(call SYNTH,$(TOP),$(SYNTH_FILES),$(SDC_FUNC),$(SIZE)) || (tail -20 $(SIZE)/synth.log; exit 1)
+	$(PYTHON) scripts/report_size.py --netlist $(SIZE)/$(TOP).v --lef-dir $(PLATFORM_DIR)/lef > $@.new || (cat $@.new; exit 1)
+	mv $@.new $@
+	cat $@
 
 # layout stages, each from the database of the one before
 LAYOUT_ENV = LAYOUT_DIR=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC_FUNC)
