@@ -96,3 +96,9 @@ min = 3.2
 [[goal]]
 figure = "bench_first_result_cycles"
 max = 18
+
+# outline at RTL freeze: the core that 62% starting utilization gives to the freeze netlist and its macros,
+# with the die's pin margins; the ceiling above 49,306.4 um2 allows only for rounding
+[[goal]]
+figure = "die_area_um2"
+max = 49307
