@@ -7,7 +7,7 @@ the rasterizer and triangle setup to the north and the cluster's shader
 register file to the south. Setup writes barycentric planes into eight plane
 banks, the rasterizer parks 2x2 quads of barycentrics in two fragment buffers,
 and four lanes evaluate base + i*d1 + j*d2 per component in binary32. The
-block is one hardened level, module ``mvi``, of about 103,000 cells (80,000 planned) and ten
+block is one hardened level, module ``mvi``, of about 103,000 cells and ten
 SRAM macros on ASAP7, closed at 1.40 GHz. There is no partition below it, so
 its sign-off timing is flat.
 
@@ -493,29 +493,39 @@ freeze, with the figures below, and the floorplan script now holds them.
 
 The plan's first estimate was about 9,000 um2 of cells, which would give a core near 396 x 88 um. The
 synthesis of the freeze RTL (about 103,000 cells) gives the figures above. The core height is held to whole
-2.16 um steps so that the memories' pins land on routing tracks, which makes the ratio 4.55 rather than 4.5.
+2.16 um steps so that the memories' pins land on routing tracks, which makes the core's ratio 4.55 rather
+than 4.5. The die is brought to 4.5:1 by its margins, as the table below gives.
 
-.. list-table:: Outline at RTL freeze
+.. list-table:: Outline
    :header-rows: 1
    :widths: 50 50
 
    * - Quantity
      - Value
    * - Core, width x height
-     - 461.538 x 101.520 um (46,855 um2)
-   * - Pin margin on each side
+     - 461.538 x 101.520 um (46,855 um2, 4.55:1)
+   * - Margin south and west
      - 2.16 um
+   * - Margin north
+     - 0.864 um
+   * - Margin east
+     - 6.750 um
    * - Die, width x height
-     - 465.858 x 105.840 um
+     - 470.448 x 104.544 um (4.500:1)
    * - Die area
-     - 49,306 um2
+     - 49,183 um2
    * - Starting utilization
      - 62.0%
 
-The die area of 49,306 um2 is the goal that the outline sets for ``die_area_um2``.
-
-The die is the core plus the margin that the floorplan script leaves on each
-side for pins. Growth through repair comes on top of the starting figure.
+The core's origin stays on the 2.16 um grid one step in from the south and west
+edges, so rows, M4 tracks and the memories' pins keep their alignment. The
+north margin only keeps the north pins, which reach 84 nm into the die, clear
+of the top row's rails and their vias. With the core's own ratio at 4.55:1, the
+die reaches 4.5:1 by a wider east margin, which costs nothing because no pin
+or neighbour needs that edge. The die area is within the goal of 49,307 um2
+that the outline of the freeze RTL set (465.858 x 105.840 um with equal
+margins of 2.16 um, 4.40:1, which missed the ratio). Growth through repair
+comes on top of the starting utilization.
 
 The banks need a core at least 84 um tall plus a band of rows. At 62% and
 4.5:1 that takes at least 0.62 x 4.5 x 84^2 - 12,640 = 7,046 um2 of cells,
@@ -699,31 +709,90 @@ hand-off views.
 Size
 ----
 
+The planned size is the synthesis of the freeze RTL at LANES = 4, which the
+specification's 3.2 results per cycle needs. The table gives each unit's cells,
+registers and cell area (from the cells' LEF sizes, before scan) as
+``make size-report`` measures them: the RTL is synthesized with the production
+settings, except that each module is kept as a group of cells while logic is
+optimized across the borders. That netlist has 103,333 cells against the
+102,992 of the flat synthesis that the layout starts from.
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 15 15 15 15
 
-   * - Part
-     - Cells, estimate
-   * - Four lanes with ``mvi_fma3``
-     - 46,000
-   * - Scoreboard, quad table, issue
-     - 15,000
-   * - Arbiters and crossbar
+   * - Unit
+     - Cells
+     - Registers
+     - Area (um2)
+     - First estimate
+   * - Four lanes with ``mvi_fma3``, output queues and credit counters
+     - 61,276
+     - 12,336
+     - 8,850
+     - 49,000
+   * - Quad input and quad table
+     - 24,128
+     - 6,142
+     - 3,460
+     - 
+   * - Scoreboard
+     - 5,612
+     - 1,458
+     - 780
+     - 15,000 with the issue stage and quad table
+   * - Issue
+     - 5,461
+     - 629
+     - 738
+     - 
+   * - Arbiters, crossbar and top-level glue
+     - 3,729
+     - 105
+     - 420
      - 6,000
-   * - Plane and quad input paths
-     - 5,000
-   * - Output queues and credit counters
-     - 3,000
-   * - APB bridge, registers, synchronizers
+   * - Plane input and plane store registers
+     - 2,309
+     - 720
+     - 355
+     - 5,000 with the quad input path
+   * - APB bridge, registers, synchronizers, clock gates
+     - 818
+     - 211
+     - 118
      - 2,500
    * - Total
+     - 103,333
+     - 21,601
+     - 14,721
      - 77,500
 
-The specification's size limit is 160,000 cells, twice this plan. The plan's
-figure is held by setting LANES at trial synthesis, and the count of each
-synthesis is recorded in ``runs/``. Sign-off of one level fits the build
-machine up to about 110,000 cells on ASAP7.
+The first estimate, made before the RTL, was 77,500 cells. Three units account
+for the growth.
+
+The lanes grew by a quarter. Each ``mvi_fma3`` takes 11,193 cells and 1,872
+registers, because the exact three-term sum keeps a 152-bit aligned window through
+the cancellation case and is cut into seven stages to meet 714 ps. The rest of
+each lane (4,126 cells) holds the two fragment registers with their
+barycentrics, which the throughput review called for, and a 12-entry output
+queue of 45-bit results.
+
+The quad input and quad table are the largest growth. The 128-entry table is
+held in registers (slot, view, coverage, destination, count, markers, and the
+link to the next quad of the same destination that keeps destination order),
+with a lowest-free search for allocation and per-destination drain counters.
+The 280-bit skid buffer adds 560 registers. Together with the scoreboard's
+64 slot records and the two-stage rotating pick of the issue stage, these
+units take 35,201 cells where 15,000 were estimated.
+
+With logic optimized across module borders, the crossbar's read multiplexers
+are grouped with the top level, so the arbiters, crossbar and the glue around
+them are given as one row. They, the input paths and the APB side came out
+smaller than estimated.
+
+The specification's size limit is 160,000 cells. Sign-off of one level fits the
+build machine up to about 110,000 cells on ASAP7, and the count of each
+synthesis is recorded in ``runs/``.
 
 
 Verification
@@ -748,7 +817,7 @@ RTL freeze
 
 The RTL is frozen at commit 69441b7, the RTL of routes 1 to 4, which met
 timing at every corner after routing (``runs/route_4.rst``). The outline in
-`Floorplan`_ was fixed from its synthesis: a die of 465.858 x 105.840 um,
-49,306 um2. After freeze, a change to ``rtl/`` needs a reason from a report, a
+`Floorplan`_ was fixed from its synthesis: a core of 461.538 x 101.520 um at
+62%, within a die of at most 49,307 um2. After freeze, a change to ``rtl/`` needs a reason from a report, a
 review or a failing test, and that reason is named in its commit and in
 ``runs/``.

@@ -3,9 +3,12 @@ open_stage $out/2_macros.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set width [expr {double([$die xMax]) / $dbu}]
-set height [expr {double([$die yMax]) / $dbu}]
+set core [$block getCoreArea]
+
+# Groups are spaced over the core and a margin as wide as the south and west ones on every side, so that
+# the north margin and the widened east margin of the outline do not move them.
+set width [expr {double([$core dx] + 2 * [$core xMin]) / $dbu}]
+set height [expr {double([$core dy] + 2 * [$core yMin]) / $dbu}]
 
 # the bits of a bus in ascending order
 proc bits {bus} {

@@ -54,6 +54,17 @@ if {$step eq "global"} {
   file delete $out/9_congestion.rpt
   global_route -congestion_iterations 50 -congestion_report_file $out/9_congestion.rpt -allow_congestion -verbose
 
+  # The full route detours some nets of the lanes' multiplier stages around congested gcells. On the 4.5:1
+  # outline that cost 55 ps at the slow corner, so timing is repaired once more on its guides, with the
+  # repaired nets routed incrementally.
+  estimate_parasitics -global_routing
+  puts $summary [timing_line rerouted]
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/9_congestion.rpt
+
   # The kit's technology file carries no antenna rules, so this normally finds nothing.
   set antennas [check_antennas -report_file $out/9_antennas.txt]
   if {$antennas > 0} {
@@ -64,13 +75,29 @@ if {$step eq "global"} {
 
   estimate_parasitics -global_routing
   puts $summary [timing_line repaired]
+  # A gcell edge overflows when its usage in the report reaches its capacity. The report also lists edges
+  # that still have a free track, which are counted apart and do not stop detailed routing.
   set overflow 0
+  set reserve 0
   if {[file exists $out/9_congestion.rpt]} {
     set report [open $out/9_congestion.rpt]
-    set overflow [llength [regexp -all -inline {violation type} [read $report]]]
+    set text [read $report]
+    set entries [regexp -all {violation type} $text]
+    set figures [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text]
+    if {[llength $figures] != 3 * $entries} {
+      error "congestion report lists $entries edges but gives figures for [expr {[llength $figures] / 3}]"
+    }
+    foreach {-> capacity usage} $figures {
+      if {$usage >= $capacity} {
+        incr overflow
+      } else {
+        incr reserve
+      }
+    }
     close $report
   }
   puts $summary "overflow: $overflow congested gcells"
+  puts $summary "crowded with a free track: $reserve gcells"
   puts $summary "antenna violations: $antennas"
   close $summary
   report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $out/9_global_route_setup.txt

@@ -10,6 +10,8 @@ import tomllib
 
 UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 1.0
+RATIO = 4.5
+RATIO_TOLERANCE = 0.005
 CHAINS = 16
 BANK = "fakeram_256x128"
 BUFFER = "fakeram_256x64"
@@ -126,6 +128,16 @@ def check_utilization(check, floorplan, scan, masters):
                  f"{utilization:.1f}% of the core (scan netlist and macros), target {UTILIZATION}% "
                  f"+/- {UTILIZATION_TOLERANCE}")
     return core
+
+
+def check_outline(check, placed):
+    x0, y0, x1, y1 = placed.die
+    width = (x1 - x0) / placed.units
+    height = (y1 - y0) / placed.units
+    ratio = width / height
+    check.result("outline", abs(ratio / RATIO - 1) <= RATIO_TOLERANCE,
+                 f"die {width:.3f} x {height:.3f} um, {ratio:.3f}:1 with the long edges north and south, "
+                 f"target {RATIO}:1 within {100 * RATIO_TOLERANCE:.1f}%")
 
 
 def masters_row_height(masters):
@@ -317,12 +329,13 @@ def main():
         print(f"FAIL  cells without LEF: {sorted(unknown)[:5]}")
         return 1
     core = check_utilization(check, floorplan, scan, masters)
+    check_outline(check, placed)
     macros = check_macros(check, placed, masters, core)
     check_halos(check, placed, masters, macros)
     check_pins(check, placed)
     check_chains(check, placed, masters)
     check_layers(check, args.flow, args.limits)
-    print(f"{6 - check.failed} passed, {check.failed} failed")
+    print(f"{7 - check.failed} passed, {check.failed} failed")
     return 1 if check.failed else 0
 
 
