@@ -7,6 +7,7 @@ over its limit, the RVT share under its floor, or any component or LEF macro can
 """
 
 import argparse
+import os
 import collections
 import pathlib
 import re
@@ -48,7 +49,8 @@ def components(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef-dir", required=True, help="folder with the cell and macro LEFs")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"),
+                        help="folder with the cell and macro LEFs")
     parser.add_argument("--slvt-max", type=float, default=25.0, help="percent")
     parser.add_argument("--rvt-min", type=float, default=35.0, help="percent")
     args = parser.parse_args()

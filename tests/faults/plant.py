@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+"""Plants one deliberate fault in a built file, in place, for the sign-off's planted-fault check."""
+
+import argparse
+import re
+import sys
+
+
+def tie_scan_enable(path):
+    # the first scan flop captures its D input during shift
+    text = open(path).read()
+    flop = re.search(r"SDFHx\d_ASAP7_75t_\w+\s+\S+\s*\((.*?)\);", text, re.S)
+    if not flop:
+        sys.exit(f"no scan flop in {path}")
+    pins = flop.group(1)
+    tied = re.sub(r"\.SE\(\s*[^()]*?\s*\)", ".SE(1'b0)", pins, count=1)
+    if tied == pins:
+        sys.exit(f"no SE pin on the first scan flop in {path}")
+    text = text[:flop.start(1)] + tied + text[flop.end(1):]
+    open(path, "w").write(text)
+
+
+def outline(path, width, height):
+    # the die of an earlier floorplan, 4.40:1
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    new = f"DIEAREA ( 0 0 ) ( {round(width * units)} {round(height * units)} ) ;"
+    text, count = re.subn(r"DIEAREA \( 0 0 \) \( \d+ \d+ \) ;", new, text, count=1)
+    if count != 1:
+        sys.exit(f"no DIEAREA in {path}")
+    open(path, "w").write(text)
+
+
+def slvt(path):
+    # every RVT cell becomes its SLVT twin
+    text = open(path).read()
+    text, count = re.subn(r"(\S+_ASAP7_75t_)R\b", r"\1SL", text)
+    if count == 0:
+        sys.exit(f"no RVT cell in {path}")
+    open(path, "w").write(text)
+
+
+def router_violation(path):
+    # one short that the router left
+    with open(path, "a") as report:
+        report.write("violation type: Short\n\tsrcs: net:clk net:VSS\n"
+                     "\tbbox = (10.0000, 10.0000) - (10.0200, 10.0200) on Layer M3\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("fault", choices=["scan-enable", "outline", "slvt", "router-violation"])
+    parser.add_argument("file")
+    args = parser.parse_args()
+    if args.fault == "scan-enable":
+        tie_scan_enable(args.file)
+    elif args.fault == "outline":
+        outline(args.file, 465.858, 105.840)
+    elif args.fault == "slvt":
+        slvt(args.file)
+    else:
+        router_violation(args.file)
+    print(f"planted {args.fault} in {args.file}")
+
+
+if __name__ == "__main__":
+    main()
