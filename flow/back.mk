@@ -47,6 +47,18 @@ $(VIEWS)/mvi_%.lib: $(BUILD)/$(FINAL).odb $(call stamp,12_views,flow/views.tcl $
 # the corner-free views come from the slow session
 $(VIEWS)/mvi_FF.lib: $(VIEWS)/mvi_SS.lib
 
+# Hand-off views as they are committed in handoff/, each with a first line that names its generator. The
+# netlist, GDS and SPEF stay in the build.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := mvi.lef mvi_SS.lib mvi_FF.lib mvi_func.sdc mvi_shift.sdc
+$(HANDOFF)/%: $(VIEWS)/mvi_SS.lib $(VIEWS)/mvi_FF.lib scripts/handoff_view.py
+	mkdir -p $(HANDOFF)
+	$(PYTHON) scripts/handoff_view.py $(VIEWS)/$* $@
+
+# the committed views, renewed from the build
+handoff-update: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+	cp $^ handoff/
+
 # The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an
 # unconnected supply, an unrouted net, a router violation or negative slack, unless signoff/pending lists it.
 GATE = $(BUILD)/gate
@@ -91,7 +103,7 @@ $(BUILD)/scan_shift/passed: $(VIEWS)/mvi_SS.lib $(wildcard scripts/scan_shift/*)
 	$(MAKE) -f scripts/scan_shift/Makefile NETLIST=$(VIEWS)/mvi.v OUT=$(BUILD)/scan_shift \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON)
 
-.PHONY: cts global-route detail-route finish gds final views eco clock-report vt scan-shift back flow-gate gate-faults
+.PHONY: cts global-route detail-route finish gds final views handoff handoff-update eco clock-report vt scan-shift back flow-gate gate-faults
 cts: $(BUILD)/8_cts.odb
 global-route: $(BUILD)/9_global_route.odb
 detail-route: $(BUILD)/10_detail_route.odb
@@ -99,8 +111,9 @@ finish: $(BUILD)/11_finish.odb
 gds: $(GDS)
 final: $(BUILD)/final.def $(BUILD)/final.gds
 views: $(VIEWS)/mvi_SS.lib $(VIEWS)/mvi_FF.lib
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 eco: $(BUILD)/11_eco.odb
 clock-report: $(BUILD)/clock_SS.txt $(BUILD)/clock_FF.txt
 vt: $(BUILD)/vt.txt
 scan-shift: $(BUILD)/scan_shift/passed
-back: final views clock-report vt scan-shift
+back: final views handoff clock-report vt scan-shift

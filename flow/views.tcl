@@ -48,5 +48,9 @@ write_timing_model -library_name mvi_$corner $views/mvi_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/mvi.lef
   write_verilog -remove_cells {FILLER* TAPCELL*} $views/mvi.v
-  write_sdc $views/mvi.sdc
+  write_sdc $views/mvi_func.sdc
+
+  # the shift mode's constraints, written the same way
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  write_sdc -mode shift $views/mvi_shift.sdc
 }

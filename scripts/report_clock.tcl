@@ -39,11 +39,12 @@ set insertion_limit 500.0
 
 # Latency is taken midway between the early and late arrival of the rising edge. Memories are reported
 # apart, and latches (clock gates and lockups) are left out.
-proc latency {pin} {
+proc latency {pin {clock clk}} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
-  set at [string first "(clk ^) r " $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
-    error "no rising arrival of clk at [get_full_name $pin]"
+  set key "($clock ^) r "
+  set at [string first $key $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $key]}] end] %f:%f early late] != 2} {
+    error "no rising arrival of $clock at [get_full_name $pin]"
   }
   expr {($early + $late) / 2}
 }
@@ -92,6 +93,37 @@ if {[lindex $latest 1] > $insertion_limit} {
   lappend missed insertion
 }
 puts $report [expr {[llength $missed] ? "missed: [join $missed {, }]" : "both targets met"}]
+
+# Hold at the ports. The minimum input and output delays count from the mean register arrival above, as
+# the constraints set them, and each interface's worst hold path is given with its slack.
+set interfaces {
+  plane  {plane_valid plane_data[*]}        {plane_ready}
+  quad   {quad_valid quad_data[*]}          {quad_ready}
+  result {res_credit[*]}                    {res_valid[*] res_data[*]}
+  slot   {}                                 {slot_credit_valid slot_credit_id[*]}
+  apb    {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]} {apb_prdata[*] apb_pready apb_pslverr}
+}
+set apb_times [lmap pin [all_registers -clock pclk -edge_triggered -clock_pins] {latency $pin pclk}]
+if {[llength $apb_times] == 0} {
+  error "no register clock pins on pclk"
+}
+puts $report "\nhold at the ports, minimum delays from the register mean"
+puts $report [format "  pclk insertion mean %.1f ps over %d register clock pins (apb ports)" \
+  [expr {[tcl::mathop::+ {*}$apb_times] / [llength $apb_times]}] [llength $apb_times]]
+foreach {name inputs outputs} $interfaces {
+  foreach {direction ports} [list in $inputs out $outputs] {
+    if {$ports eq ""} {
+      continue
+    }
+    set option [expr {$direction eq "in" ? "-from" : "-to"}]
+    set path [lindex [find_timing_paths -path_delay min $option [get_ports $ports] -group_path_count 1] 0]
+    if {$path eq ""} {
+      error "no hold path $option $name ports"
+    }
+    puts $report [format "  %-6s %-3s slack %6.1f ps  %s -> %s" $name $direction [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
 close $report
 puts [read [open $::env(CLOCK_REPORT)]]
 exit [expr {[llength $missed] > 0}]
