@@ -359,6 +359,21 @@ issues a quad's fragments only once its slot is resident. Setup must be able to
 finish the planes of each slot whose quads are held without first waiting for
 a slot credit that needs more quads to be accepted, to avoid a deadlock.
 
+A held quad can issue once its slot is resident and every older quad with
+its destination has left the block (see `Results`_). Quads that can issue are
+picked one at a time in a rotating order over the 128 entries of the quad
+table, so once a quad can issue, at most 127 other quads are picked before
+it. The fragments of a quad are dispatched before those of any quad picked
+after it. A quad picked later can still give its first result earlier, while
+the lane that took the first fragment of the waiting quad finishes its
+current fragment and has the first request of the waiting one granted. That
+takes at most 17 requests of up to LANES + 1 cycles, and at most one quad is
+dispatched per cycle.
+As long as every channel returns each credit within four cycles of its
+result, at most 127 + 17 x (LANES + 1) = 212 quads accepted after a quad can
+issue give a result before its own first result. Without credits the wait in
+cycles is not bounded by the block.
+
 
 Results
 -------

@@ -188,29 +188,59 @@ def latency(rng):
 
 def conflicts(rng):
     traffic = Traffic()
-    dependent = {0, 5, 10, 15}
+    components = 8
+    dependent = {0, 5}
+    rounds = 6
+    length = 500
+    count = 6
 
-    # every slot is 0 mod 8, so a component of each primitive sits in the same bank
-    first_group = [traffic.primitive(slot, planes_for(rng, 16, dependent)) for slot in (0, 8, 16, 24)]
-    second_group = [traffic.primitive(slot, planes_for(rng, 16, dependent)) for slot in (32, 40, 48, 56)]
-    third_group = [traffic.primitive(slot, planes_for(rng, 16, dependent)) for slot in (0, 8, 1, 9)]
+    # the even and the odd slots below 16, each group read while the other is set up
+    groups = [range(parity, 16, 2) for parity in (0, 1)]
+    uses = []
+    for round_index in range(rounds):
+        parity = round_index % 2
+        uses.append({slot: traffic.primitive(slot, planes_for(rng, components, dependent))
+                     for slot in groups[parity]})
 
-    for primitive in first_group:
-        traffic.setup(primitive)
-    for primitive in second_group + third_group:
-        traffic.setup(primitive, idle=120)
+    for round_index, primitives in enumerate(uses):
+        setup_by_bank(traffic, primitives, idle=200 if round_index == 1 else 0)
 
+    # One pixel a quad, two cycles apart on the quad link, and the slot two banks further each time, so
+    # every fragment starts on the bank that the fragments before it are reading. With six components a
+    # lane is free again before its next fragment comes, so a lane that lost keeps no lasting offset.
     destination = 0
-    for group, length in ((first_group, 4), (second_group, 4), (third_group, 3)):
+    for round_index, primitives in enumerate(uses):
+        parity = round_index % 2
+        steps = []
         for step in range(length):
-            for view in (0, 1):
-                for primitive in group:
-                    coverage = 0b1111 if step % 2 == 0 else partial_coverage(rng)
-                    count = 16 if (step + view) % 2 == 0 else 8
-                    traffic.quad(primitive, view, coverage, random_pixels(rng), destination, count,
-                                 last=step == length - 1)
-                    destination = (destination + 1) % 64
+            residue = (2 * step + parity) % 8
+            slot = residue + 8 * ((step // 4) % 2)
+            view = (step // 8) % 2
+            steps.append((slot, view, 1 << (step % 4)))
+        final = {(slot, view): index for index, (slot, view, _) in enumerate(steps)}
+        for index, (slot, view, coverage) in enumerate(steps):
+            idle = 120 if round_index == 0 and index == 0 else 0
+            traffic.quad(primitives[slot], view, coverage, random_pixels(rng), destination, count,
+                         last=final[(slot, view)] == index, idle=idle)
+            destination = (destination + 1) % 64
     return traffic
+
+
+def setup_by_bank(traffic, primitives, idle=0):
+    """Sends the planes of several primitives interleaved, so that consecutive writes go to one bank."""
+    sent = {}
+    for slot, primitive in primitives.items():
+        primitive.planes.sort(key=lambda plane: ((plane[0] + slot) % 8, plane[0]))
+        start = len(traffic.planes)
+        traffic.setup(primitive)
+        sent[slot] = traffic.planes[start:]
+        del traffic.planes[start:]
+    merged = []
+    for bank in range(8):
+        for slot in primitives:
+            merged.extend(entry for entry in sent[slot] if (entry.item.component + slot) % 8 == bank)
+    merged[0].idle = idle
+    traffic.planes.extend(merged)
 
 
 ONE = 0x3F800000
@@ -625,7 +655,44 @@ def destorder(rng):
     if on_five < 40 or len(traffic.quads) < 128:
         raise SystemExit(f"destorder: {on_five} quads on destination 5, {len(traffic.quads)} in all")
     traffic.notes = {"quads on destination 5": on_five}
+    issue_rotation(traffic, rng)
     return traffic
+
+
+def issue_rotation(traffic, rng):
+    """Sixteen quads wait for their planes in the lowest entries of the quad table, and a stream of quads
+    that can issue at once fills the entries above them. From then on every entry that is freed is refilled
+    by a quad that can issue, so a quad high in a group of entries waits for the rotation in its group."""
+    parked_slot = 0
+    stream_slots = (1, 3, 4, 5)
+    parked_count = 16
+    stream_length = 600
+
+    # the credit of a one-plane primitive on the parked slot releases the parked quads and, 60 cycles
+    # later, their planes
+    gate = traffic.primitive(parked_slot, listed_planes(rng, SHORT))
+    parked = traffic.primitive(parked_slot, planes_for(rng, 2, {1}))
+    streams = [traffic.primitive(slot, planes_for(rng, 2, {1})) for slot in stream_slots]
+    traffic.setup(gate)
+    for primitive in streams:
+        traffic.setup(primitive)
+    traffic.setup(parked, idle=60)
+
+    # the idle cycles let the table drain from the traffic above
+    traffic.quad(gate, 0, 0, random_pixels(rng), 0, 1, last=True, idle=600)
+    traffic.quad(gate, 1, 0, random_pixels(rng), 0, 1, last=True)
+    for index in range(parked_count):
+        traffic.quad(parked, index % 2, 0b1111, random_pixels(rng), 48 + index, 2,
+                     last=index >= parked_count - 2)
+
+    # two pixels a quad, so the issue stage takes them as fast as the quad link brings them
+    steps = []
+    for step in range(stream_length):
+        steps.append((step % len(streams), (step // len(streams)) % 2, 0b0011 << 2 * (step % 2)))
+    final = {(primitive, view): index for index, (primitive, view, _) in enumerate(steps)}
+    for index, (primitive, view, coverage) in enumerate(steps):
+        traffic.quad(streams[primitive], view, coverage, random_pixels(rng), 8 + index % 40, 2,
+                     last=final[(primitive, view)] == index)
 
 
 CASES = {

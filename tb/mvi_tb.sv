@@ -12,6 +12,9 @@ module mvi_tb;
   localparam int MAX_RESULTS = 262144;
   localparam int STALL_LIMIT = 8000;
   localparam int APB_WAIT_LIMIT = 400;
+  localparam int CONFLICTS_MINIMUM = 4000;
+  localparam int OVERTAKE_BOUND = 127 + 17 * (LANES + 1);
+  localparam int ISSUE_ALLOWANCE = 64;
   localparam real PCLK_HALF_NS = 2.5;
   localparam real RESET_NS = 20.0;
   localparam real HOLD_NS = 0.05;
@@ -166,6 +169,17 @@ module mvi_tb;
   int first_accept_edge;
   int last_result_edge;
 
+  // issue fairness
+  int older_same [MAX_QUADS];
+  int final_result_edge [MAX_QUADS];
+  int plane_edge [MAX_QUADS];
+  int plane_waiting_next [MAX_QUADS];
+  int slot_plane_edge [SLOTS];
+  int slot_plane_waiting [SLOTS];
+  int credit_late_edge;
+  int fairness_checked;
+  int fairness_worst;
+
   // result channels
   int lane_credits [LANES];
   int lane_owed [LANES];
@@ -308,7 +322,10 @@ module mvi_tb;
     program_results = 0;
     first_accept_edge = -1;
     last_result_edge = -1;
-    for (int slot = 0; slot < slot_count; slot++) program_credits[slot] = 0;
+    for (int slot = 0; slot < slot_count; slot++) begin
+      program_credits[slot] = 0;
+      slot_plane_waiting[slot] = -1;
+    end
   endtask
 
   task automatic load_case(string name);
@@ -611,12 +628,16 @@ module mvi_tb;
                        lane, quad, pixel, component, word[31:0], expect_mem[index][31:0]));
     end
     received[quad][16*pixel+component] = 1'b1;
-    if (first_result_edge[quad] < 0) first_result_edge[quad] = edge_count;
+    if (first_result_edge[quad] < 0) begin
+      first_result_edge[quad] = edge_count;
+      check_fairness(quad);
+    end
     last_result_edge = edge_count;
     program_results++;
     outstanding--;
     remaining[quad]--;
     if (remaining[quad] == 0) begin
+      final_result_edge[quad] = edge_count;
       dest_head[dest] = next_same[quad];
       if (dest_head[dest] < 0) dest_tail[dest] = -1;
     end
@@ -642,10 +663,44 @@ module mvi_tb;
     return -1;
   endfunction
 
+  // quads accepted after this one could issue that gave a result before its first
+  // The quad is taken to be able to issue ISSUE_ALLOWANCE cycles after the latest of its acceptance, its
+  // slot's last plane and the last result of the older quad with its destination, to give the block time
+  // to see these events. The allowance exceeds the 18-cycle first-result latency of an idle block plus the
+  // bank waits of the last plane's write and of the planes still queued ahead of it.
+  task automatic check_fairness(int quad);
+    int ready;
+    int overtaken;
+    int older;
+
+    // the bound holds only while credits come back at once
+    if (credit_late_edge >= accept_edge[quad]) return;
+
+    ready = accept_edge[quad];
+    if (plane_edge[quad] < 0) ready = edge_count;
+    else if (plane_edge[quad] > ready) ready = plane_edge[quad];
+    older = older_same[quad];
+    if (older >= 0) begin
+      if (final_result_edge[older] < 0) ready = edge_count;
+      else if (final_result_edge[older] > ready) ready = final_result_edge[older];
+    end
+    ready += ISSUE_ALLOWANCE;
+
+    overtaken = 0;
+    for (int later = quad_next - 1; later > quad && accept_edge[later] > ready; later--)
+      if (first_result_edge[later] >= 0 && first_result_edge[later] < edge_count) overtaken++;
+    fairness_checked++;
+    if (overtaken > fairness_worst) fairness_worst = overtaken;
+    if (overtaken > OVERTAKE_BOUND)
+      fail($sformatf("quad %0d (accepted at edge %0d) gave its first result after %0d quads accepted after edge %0d, above %0d",
+                     quad, accept_edge[quad], overtaken, ready, OVERTAKE_BOUND));
+  endtask
+
   task automatic return_credits();
     logic [LANES-1:0] give;
     logic spent;
     give = '0;
+    if (credit_mode != CREDIT_PROMPT) credit_late_edge = edge_count;
 
     // lockstep: no channel gets credits back until every busy channel has spent all of its own
     if (credit_mode == CREDIT_LOCKSTEP && !lockstep_burst) begin
@@ -748,7 +803,11 @@ module mvi_tb;
     if (slot_resident[slot]) return;
     slot_busy[slot] = 1'b1;
     if (entry[107:106] != 2'b00) slot_written[slot][component] = 1'b1;
-    if (entry[109]) slot_resident[slot] = 1'b1;
+    if (!entry[109]) return;
+    slot_resident[slot] = 1'b1;
+    slot_plane_edge[slot] = edge_count;
+    for (int quad = slot_plane_waiting[slot]; quad >= 0; quad = plane_waiting_next[quad]) plane_edge[quad] = edge_count;
+    slot_plane_waiting[slot] = -1;
   endtask
 
   task automatic drive_quads();
@@ -779,8 +838,10 @@ module mvi_tb;
   task automatic accept_quad(int quad);
     logic [303:0] entry;
     int dest;
+    int slot;
     entry = quad_mem[quad];
     dest = entry[272:267];
+    slot = entry[261:256];
     stall_edges = 0;
     quads_accepted++;
     fragments_accepted += popcount4(entry[266:263]);
@@ -793,6 +854,15 @@ module mvi_tb;
     if (entry[273]) slot_marker[entry[261:256]][entry[262]] = 1'b1;
     if (remaining[quad] == 0) return;
     outstanding += remaining[quad];
+    older_same[quad] = dest_tail[dest];
+    final_result_edge[quad] = -1;
+    if (slot_resident[slot]) begin
+      plane_edge[quad] = slot_plane_edge[slot];
+    end else begin
+      plane_edge[quad] = -1;
+      plane_waiting_next[quad] = slot_plane_waiting[slot];
+      slot_plane_waiting[slot] = quad;
+    end
     if (dest_tail[dest] >= 0) next_same[dest_tail[dest]] = quad;
     else dest_head[dest] = quad;
     dest_tail[dest] = quad;
@@ -1629,6 +1699,9 @@ module mvi_tb;
     count_mem[4] = '0;
     program_from_case = 1'b0;
     outstanding = 0;
+    credit_late_edge = -1;
+    fairness_checked = 0;
+    fairness_worst = 0;
     program_clear();
     clear_core_state();
     for (int slot = 0; slot < slot_count; slot++) begin
@@ -1690,7 +1763,8 @@ module mvi_tb;
       if (test_name == "conflicts") begin
         apb_read(ADDR_CONFLICTS);
         $display("conflicts: CONFLICTS reads %0d", apb_data);
-        if (apb_data == 0) fail("the conflicts case left CONFLICTS at 0");
+        if (apb_data < CONFLICTS_MINIMUM)
+          fail($sformatf("the conflicts case left CONFLICTS at %0d, below %0d", apb_data, CONFLICTS_MINIMUM));
       end
       end_run();
     end
@@ -1737,6 +1811,11 @@ module mvi_tb;
   end
 
   task automatic end_run();
+    if (fairness_checked == 0)
+      $display("fairness: no quad checked, since credits were not returned at once");
+    else
+      $display("fairness: %0d quads checked, at most %0d accepted after one could issue gave a result first (bound %0d)",
+               fairness_checked, fairness_worst, OVERTAKE_BOUND);
     $display("FIGURE cycles %0d", edge_count);
     if (fail_count != 0) begin
       $display("BENCH FAIL %0d checks failed", fail_count);
