@@ -3,8 +3,9 @@ Merrimack-MVI design review
 
 The plan was reviewed by working concrete cases through it, and every fault
 below comes with its failing case. Rows R1 to R14 are from the review of the
-first plan, S1 and S2 from the review of the changes that followed, and M1
-to M4 from the protocol models and the trial runs. The
+first plan, S1 and S2 from the review of the changes that followed, M1
+to M4 from the protocol models and the trial runs, and C1 to C5 from a
+reading of the signed-off project against the specification. The
 fixes are part of the specification (``doc/plan.rst`` and
 ``doc/interface.rst``). Testbench runs are named by their plusarg, and
 ``make model`` runs the two protocol models.
@@ -212,6 +213,61 @@ fixes are part of the specification (``doc/plan.rst`` and
        outline follows the synthesized area at 62%. The count stays within
        the size check (1.5 times 160,000) and this machine's sign-off range.
      - Trial synthesis and placement runs in ``runs/``
+   * - C1
+     - The die that the chip places is 465.858 x 105.840 um, 4.40:1. Only
+       the core is 4.55:1, while the specification's outline is 4.5:1 with
+       the long edges north and south.
+     - medium
+     - The core and its origin stay (62% at the start, rows and M4 tracks
+       aligned). The north margin shrinks to 0.864 um and the east margin
+       widens to 6.75 um, which gives a die of 470.448 x 104.544 um, 4.500:1,
+       49,183 um2. The floorplan check now holds the die to 4.5:1 within
+       0.5%.
+     - Floorplan check in CI (outline row), route 5
+   * - C2
+     - The size plan still gave the first estimate of 77,500 cells, while
+       3.2 results per cycle needs LANES = 4 and the freeze synthesis gives
+       103,000 cells.
+     - low
+     - The plan's size table gives the measured cells, registers and area of
+       each unit (``make size-report``) and says which units grew and why.
+       The measured size is the planned size.
+     - ``make size-report``
+   * - C3
+     - The conflicts run reaches a CONFLICTS count of 1, so one-cycle bank
+       arbitration, a losing lane's retry and the LANES + 1 grant bound are
+       barely exercised at the top.
+     - medium
+     - The conflicts run sends one-pixel quads that keep the lanes on one bank
+       with different rows, while other slots' planes are written, and fails
+       below a CONFLICTS count of 4,000 (4,445 reached). Each bank arbiter
+       asserts the LANES + 1 grant bound on every request.
+     - ``+test=conflicts``; the arbiter's grant-bound assertion, seen to
+       fail on a fixed-priority arbiter (planted fault ``arbiter_fixed_priority``)
+   * - C4
+     - A stuck favoured-group update in the issue stage survives the
+       testbench. Issue order across destinations is free, but forward
+       progress of a quad that can issue was never stated.
+     - medium
+     - ``doc/interface.rst`` states the bound: at most 127 quads are picked
+       ahead of a quad that can issue, and at most 212 quads accepted after
+       it give a result first while credits return within four cycles. The
+       testbench checks it on every quad of every run that returns credits
+       at once (worst 66). The mutant that survives (the favoured-group
+       update made unconditional) changes the pick order but has not broken
+       the bound in any run, so it stays listed.
+     - Every testbench run; ``+test=destorder`` holds the table full of
+       quads that can issue; planted fault ``issue_group_not_rotating``
+   * - C5
+     - The integration notes said that flat timing at the chip "can read a
+       few ps worse" than the block, which no run supported, and gave no hold
+       figures at the ports.
+     - low
+     - The notes give the minimum input and output delays of each interface,
+       the clock arrival they count from, the worst hold path at each
+       interface at FF and what the chip must guarantee, from
+       ``make clock-report`` on the final layout.
+     - ``make clock-report``
 
 ``+test=smoke`` runs a few primitives before the others and covers no single
 finding.

@@ -805,8 +805,22 @@ rasterizer and the block at two slots and two views, and the scoreboard,
 issue and arbitration pipeline cycle by cycle. The self-checking testbench
 reads stimulus and expected results generated from the model into
 ``tests/cases/``. Its runs are smoke, workload, latency, conflicts, credits,
-fpcorner, reuse, destorder, apb, core_reset, apb_reset and both_reset. The
-project's own scripts check utilization, macro placement, pin sides, routing
+fpcorner, reuse, destorder, apb, core_reset, apb_reset and both_reset.
+
+The conflicts run sends 3,000 one-pixel quads of six components over the
+sixteen lowest slots, two cycles apart on the quad link and two banks further
+each time, so every fragment starts on the bank that the fragments before it
+are reading. The other parity's eight slots are set up bank by bank meanwhile,
+so plane writes meet the reads. The run fails unless CONFLICTS reaches 4,000
+(the freeze RTL reaches 4,445). Every bank arbiter asserts that each request
+is granted within LANES + 1 cycles. The issue fairness bound of the interface
+(at most 212 quads accepted after a quad can issue give a result before it) is
+checked in every run that returns credits at once. The destorder run ends with
+sixteen quads parked in the lowest table entries and a stream of 600 quads
+that can issue at once in the entries above them, so that a quad high in a
+group of entries depends on the rotation within its group.
+
+The project's own scripts check utilization, macro placement, pin sides, routing
 layers and scan chain balance on the placed design, and measure the threshold
 voltage mix. ``doc/design_review.rst`` lists the review findings and the run
 that covers each.

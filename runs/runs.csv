@@ -10,3 +10,5 @@ route_3,69441b7,finish,10.8,0,9.0,0,0,30467,routability-driven placement; whole 
 route_4,69441b7,finish,5.1,0,6.0,0,0,30445,chains start and end on core-clock flops; whole sign-off run 2
 route_4_rebuilt,69441b7,finish,5.1,0,6.0,0,0,30445,route 4 rebuilt from a clean clone of c1976e1 (identical final DEF); whole sign-off run 3: SIGNOFF PASS
 route_4_signoff,69441b7,finish,5.1,0,6.0,0,0,30445,make signoff on a clean clone of 1818e6b with the lock (identical final DEF); whole sign-off run 4: SIGNOFF PASS with lock
+route_5_trial,69441b7,global_route,-45.6,-1119,25.3,2,not routed,30458,4.5:1 die (0.864 um north margin; pins where route 4 had them); full reroute after repair loses 55 ps on lane multiplier nets
+route_5,69441b7,finish,11.1,0,8.7,0,0,30458,second timing repair on the final global-route guides; signoff --only slack: setup +18.95 ps and hold +8.81 ps
