@@ -16,12 +16,14 @@ $(eval $(call back_stage,8_cts,$(BUILD)/7_place.odb,flow/cts.tcl,))
 $(eval $(call back_stage,9_global_route,$(BUILD)/8_cts.odb,flow/route.tcl,ROUTE_STEP=global))
 $(eval $(call back_stage,10_detail_route,$(BUILD)/9_global_route.odb,flow/route.tcl,\
   ROUTE_STEP=detail ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR)))
-$(eval $(call back_stage,11_finish,$(BUILD)/10_detail_route.odb,flow/finish.tcl,))
+$(eval $(call back_stage,10_recover,$(BUILD)/10_detail_route.odb,flow/recover.tcl,))
+$(eval $(call back_stage,11_finish,$(BUILD)/10_recover.odb,flow/finish.tcl,))
 $(eval $(call back_stage,11_eco,$(BUILD)/11_finish.odb,flow/eco.tcl $(ECO_EDITS) $(ECO_SPEF),\
   ECO_EDITS=$(ECO_EDITS) ECO_SPEF=$(ECO_SPEF)))
 
-# the router's own thread count, so that its result does not move with the machine
+# the router's and the recovery's own thread counts, so that their results do not move with the machine
 $(BUILD)/10_detail_route.odb: THREADS_LAYOUT = 8
+$(BUILD)/10_recover.odb: THREADS_LAYOUT = 4
 
 # GDS with the cells' own layouts as instances; the memories stay black boxes
 GDS := $(BUILD)/$(FINAL).gds
@@ -103,10 +105,11 @@ $(BUILD)/scan_shift/passed: $(VIEWS)/mvi_SS.lib $(wildcard scripts/scan_shift/*)
 	$(MAKE) -f scripts/scan_shift/Makefile NETLIST=$(VIEWS)/mvi.v OUT=$(BUILD)/scan_shift \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON)
 
-.PHONY: cts global-route detail-route finish gds final views handoff handoff-update eco clock-report vt scan-shift back flow-gate gate-faults
+.PHONY: cts global-route detail-route recover finish gds final views handoff handoff-update eco clock-report vt scan-shift back flow-gate gate-faults
 cts: $(BUILD)/8_cts.odb
 global-route: $(BUILD)/9_global_route.odb
 detail-route: $(BUILD)/10_detail_route.odb
+recover: $(BUILD)/10_recover.odb
 finish: $(BUILD)/11_finish.odb
 gds: $(GDS)
 final: $(BUILD)/final.def $(BUILD)/final.gds

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage $out/10_detail_route.odb
+open_stage $out/10_recover.odb
 
 source flow/scenes.tcl
 
