@@ -106,9 +106,11 @@ equiv-placed: place
 
 # The whole sign-off of the final layout, in both modes at every corner, after the project's own checks of
 # the layout (scan shift, Vt mix, clock arrival) and the four-state simulation. It fails on any miss that
-# signoff/pending does not list. Four cores keep it within the machine's memory.
+# signoff/pending does not list. Four cores keep it within the machine's memory. SIGNOFF_FLAGS passes more
+# options, such as --release --record for a release run.
+SIGNOFF_FLAGS ?=
 signoff: back sim-xcheck
-	$(call run_signoff,mvi,-j 4)
+	$(call run_signoff,mvi,-j 4 $(SIGNOFF_FLAGS))
 
 # the testbench with coverage and mutants, the flow at full size to GDS with its gate, the early constraint
 # check on the placed layout, the floorplan and scan check, the equivalence of the final netlist to the RTL
