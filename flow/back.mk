@@ -97,7 +97,8 @@ $(BUILD)/clock_%.txt: $(VIEWS)/mvi_%.lib scripts/report_clock.tcl
 	  SDC=$(SDC_FUNC) CLOCK_REPORT=$@ $(OPENROAD) scripts/report_clock.tcl > $(BUILD)/clock_$*.log 2>&1 \
 	  || (tail -20 $(BUILD)/clock_$*.log; exit 1)
 $(BUILD)/vt.txt: $(BUILD)/$(FINAL).odb scripts/report_vt.py
-	$(PYTHON) scripts/report_vt.py --def $(BUILD)/$(FINAL).def --lef-dir $(PLATFORM_DIR)/lef > $@.new \
+	$(PYTHON) scripts/report_vt.py --def $(BUILD)/$(FINAL).def --lef-dir $(PLATFORM_DIR)/lef \
+	  --lib-dir $(PLATFORM_DIR)/lib/NLDM > $@.new \
 	  || (cat $@.new; exit 1)
 	mv $@.new $@
 	cat $@

@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
-"""Threshold-voltage mix of a placed DEF by cell count.
+"""Threshold-voltage mix of a placed DEF by cell count, with the cells' leakage by Vt.
 
 Every placed standard cell with a logic function counts. Tap, fill and decap cells (LEF classes
-CORE WELLTAP and CORE SPACER) and macros (CLASS BLOCK) are left out. Exits 1 when the SLVT share is
-over its limit, the RVT share under its floor, or any component or LEF macro cannot be read.
+CORE WELLTAP and CORE SPACER) and macros (CLASS BLOCK) are left out. The leakage of a cell is the
+state-independent leakage_power of its supply pin in the NLDM Liberty of each corner, summed over the
+cells of each Vt; it is the cells' own figure, without the memories and independent of activity.
+Exits 1 when the SLVT share is over its limit, the RVT share under its floor, or any component, LEF
+macro or cell's leakage cannot be read.
 """
 
 import argparse
+import gzip
 import os
 import collections
 import pathlib
@@ -33,6 +37,33 @@ def lef_classes(folder):
     return classes
 
 
+def liberty_leakage(path):
+    """State-independent leakage in pW of each cell's VDD pin, from one Liberty file."""
+    opener = gzip.open if path.suffix == ".gz" else open
+    leakage = {}
+    cell = None
+    group = None
+    with opener(path, "rt") as lines:
+        for line in lines:
+            text = line.strip()
+            if group is not None:
+                if text.startswith("value"):
+                    group["value"] = float(text.split(":")[1].strip(" ;\""))
+                elif text.startswith("when"):
+                    group["when"] = True
+                elif text.startswith("related_pg_pin"):
+                    group["pin"] = text.split(":")[1].strip(" ;\"")
+                elif text.startswith("}"):
+                    if not group.get("when") and group.get("pin") == "VDD" and "value" in group:
+                        leakage[cell] = group["value"]
+                    group = None
+            elif text.startswith("leakage_power") and text.rstrip().endswith("{"):
+                group = {}
+            elif text.startswith("cell ("):
+                cell = text.split("(")[1].split(")")[0].strip(" \"")
+    return leakage
+
+
 def components(path):
     text = pathlib.Path(path).read_text()
     match = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
@@ -51,12 +82,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"),
                         help="folder with the cell and macro LEFs")
+    parser.add_argument("--lib-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lib/NLDM"),
+                        help="folder with the cells' NLDM Liberty of each corner")
     parser.add_argument("--slvt-max", type=float, default=25.0, help="percent")
     parser.add_argument("--rvt-min", type=float, default=35.0, help="percent")
     args = parser.parse_args()
 
     classes = lef_classes(args.lef_dir)
     counts = collections.Counter()
+    masters = collections.Counter()
     skipped = collections.Counter()
     errors = []
     try:
@@ -86,14 +120,34 @@ def main():
             errors.append(f"{name}: no threshold voltage in the name {master}")
             continue
         counts[FLAVOURS[flavour.group(1)]] += 1
+        masters[master] += 1
+
+    corners = ("SS", "TT", "FF")
+    leakage = {corner: collections.Counter() for corner in corners}
+    for corner in corners:
+        figures = {}
+        for flavour in ("R", "L", "SL"):
+            for path in sorted(pathlib.Path(args.lib_dir).glob(f"asap7sc7p5t_*_{flavour}VT_{corner}_nldm_*.lib*")):
+                if "FAKE" not in path.name:
+                    figures.update(liberty_leakage(path))
+        for master, count in masters.items():
+            if master not in figures:
+                errors.append(f"{master}: no leakage at {corner} in {args.lib_dir}")
+                continue
+            flavour = FLAVOURS[re.search(r"_ASAP7_75t_(R|L|SL|SRAM)$", master).group(1)]
+            leakage[corner][flavour] += count * figures[master] * 1e-6
 
     total = sum(counts.values())
     print(f"{args.def_file}: {total} logic cells; left out: "
           + ", ".join(f"{count} {kind}" for kind, count in sorted(skipped.items())))
-    print(f"{'Vt':6} {'cells':>8} {'share':>7}")
+    print("leakage of the cells' Liberty at each corner in uW, the memories left out")
+    print(f"{'Vt':6} {'cells':>8} {'share':>7}" + "".join(f" {'leak ' + corner:>9}" for corner in corners))
     for flavour in FLAVOURS.values():
         share = 100.0 * counts[flavour] / total if total else 0.0
-        print(f"{flavour:6} {counts[flavour]:8d} {share:6.1f}%")
+        print(f"{flavour:6} {counts[flavour]:8d} {share:6.1f}%"
+              + "".join(f" {leakage[corner][flavour]:9.1f}" for corner in corners))
+    print(f"{'all':6} {total:8d} {100.0 if total else 0.0:6.1f}%"
+          + "".join(f" {sum(leakage[corner].values()):9.1f}" for corner in corners))
     for error in errors[:20]:
         print(f"error: {error}")
     if len(errors) > 20:
