@@ -700,10 +700,61 @@ tap, fill and decap cells. At 80,000 cells that means at most 20,000 SLVT and
 at least 28,000 RVT.
 
 Once timing closes, cells with setup slack are swapped to higher threshold
-voltages, away from the multipliers and the crossbar first, with timing
-checked again after each pass. All timing targets must still hold on the
-recovered database, and the final mix by cell count is reported with the
-hand-off views.
+voltages. The recovery is a stage of its own (``make recover``,
+``flow/recover.tcl``) on the routed database, after the last timing repair
+and before fill and GDS:
+
+- Only LVT cells are candidates, each for its RVT twin; no swap goes toward a
+  lower threshold voltage, and no cell moves and no wire changes, so the
+  routing stays as the router left it.
+- Clock tree cells keep their cells, because skew and insertion were closed on
+  them, and so do the registers next to the ports, whose clock-to-output and
+  setup the port budgets and the interface's hold figures rest on.
+- Candidates are taken in batches by the setup slack through them (150 ps
+  and more first, then 110, 80, 60, 45, 35, 28 and 22 ps), and within a batch
+  by the slow-corner leakage that each saves. After each batch the stage times
+  setup at SS and hold at FF in both modes, on its own extraction with the
+  platform's via resistances, and takes back the batch's swaps behind every
+  endpoint under its floor, those that save least first, until none is. The
+  back-off rule is the stage's own, and the stage stops with an error if a
+  floor, a slew, capacitance or fanout limit, a place or a wire is not as it
+  was.
+- The stage runs at four threads, and two runs gave the same database.
+
+The floors cover the difference between the flow's timing and sign-off's
+per endpoint. On the routed layout of route 5 after a first recovery with
+floors of 22 and 5 ps, each endpoint's slack in the flow (the stage's
+extraction with the functional SDC) was compared with sign-off's own for that
+endpoint (``scripts/slack_gap.tcl`` on a sign-off run of the slack, clocks,
+electrical and power checks; ``runs/route_6.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check, endpoints compared
+     - Sign-off less than the flow, at most
+     - Mean of sign-off minus the flow
+     - Floor
+   * - Setup at SS, 18,302 endpoints under 200 ps
+     - 15.6 ps
+     - +9.1 ps
+     - 22 ps
+   * - Hold at FF, 41,519 endpoints under 100 ps
+     - 11.2 ps
+     - -0.8 ps
+     - 16 ps
+
+Sign-off reads most setup paths better than the flow, but the paths over the
+long nets from the banks to the lanes' operand registers up to 15.6 ps worse,
+because its extraction gives those nets more delay. In hold it reads the
+memories' write and address pins up to 11.2 ps worse, and every endpoint with
+less than 40 ps of hold at sign-off at most 5.3 ps worse. Each floor is the largest shortfall and about 40% more, rounded up
+to a whole ps, for endpoints that a swap brings down from outside the compared
+set. An endpoint that was already under its floor before the stage may lose at
+most 0.5 ps, since swaps off its paths still move it slightly. All timing
+targets must still hold on the recovered database, which the sign-off judges,
+and the final mix by cell count is reported with the hand-off views.
 
 
 Size

@@ -39,7 +39,7 @@ set scenes {slow fast shift_slow shift_fast typical}
 # a little, because the timer carries the slowest slew through a gate and an RVT register has a smaller
 # clock pin.
 set setup_floor 22
-set hold_floor 5
+set hold_floor 16
 if {[info exists ::env(RECOVER_SETUP_FLOOR)]} {
   set setup_floor $::env(RECOVER_SETUP_FLOOR)
 }
