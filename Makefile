@@ -107,7 +107,8 @@ equiv-placed: place
 # The whole sign-off of the final layout, in both modes at every corner, after the project's own checks of
 # the layout (scan shift, Vt mix, clock arrival) and the four-state simulation. It fails on any miss that
 # signoff/pending does not list. Four cores keep it within the machine's memory. SIGNOFF_FLAGS passes more
-# options, such as --release --record for a release run.
+# options: --record writes the run's figures to runs/signoff.csv, and --release applies the release bars and
+# compares the figures with that record, so the two go in runs of their own.
 SIGNOFF_FLAGS ?=
 signoff: back sim-xcheck
 	$(call run_signoff,mvi,-j 4 $(SIGNOFF_FLAGS))
