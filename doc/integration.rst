@@ -1,108 +1,337 @@
 Merrimack-MVI integration notes
 ===============================
 
-``mvi`` is delivered as one hardened block with no partition below it. Its
-views are built from the frozen RTL by ``make back`` and lie in
-``build/mvi/12_views`` and ``build/mvi``. The figures below come from route 4
-and its sign-off runs (``runs/route_4.rst``, ``runs/signoff_3.rst``).
+``mvi`` is delivered as one hardened block with no partition below it. Every
+figure here is of the final database, the route 5 layout after
+threshold-voltage recovery (``runs/route_6.rst``), as ``make back`` builds it
+and as sign-off run 5 signed it off.
 
 Views
 -----
 
+``make handoff`` writes the views below from the final database, and
+``make handoff-update`` copies them into ``handoff/``, where they are committed
+as generated files, each with a first line that names its generator. The
+sign-off's ``rebuilt`` check compares each committed view with the one just
+built. The netlist, GDS and SPEF are build products only: the project commits
+no netlist, GDS or SPEF.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 14 58
 
-   * - File
-     - Content
-   * - ``final.gds``
-     - Layout with the standard cells' own layouts. The ten memories are
-       black boxes by their LEF and must be merged from the memory views of
-       the chip.
-   * - ``12_views/mvi.lef``
-     - Abstract. M1 to M9 are blocked over the whole outline. The pins of
-       ``VDD`` and ``VSS`` are the M9 straps.
-   * - ``12_views/mvi_SS.lib``, ``12_views/mvi_FF.lib``
-     - Timing models at SS (0.63 V, 100 C) and FF. Each was written in a
-       session that had only its own corner loaded, from the functional SDC
-       without ``set_driving_cell``, so that no port driver is counted into
-       the arcs.
-   * - ``12_views/mvi.v``
-     - Netlist of the finished layout, without fill and tap cells.
-   * - ``12_views/mvi_SS.spef``, ``12_views/mvi_FF.spef``
-     - Parasitics of the finished layout, one extraction for both corners.
-   * - ``12_views/mvi.sdc``, ``constraints/``
-     - Functional constraints as timed in the layout, and the constraints of
-       both modes as written.
+   * - View
+     - Corner
+     - How it is made
+   * - ``handoff/mvi.lef``
+     - none
+     - Abstract of the final database (``flow/views.tcl``, in the SS session):
+       outline, pins with their shapes and layers, the ``VDD`` and ``VSS``
+       straps on M9 as pins, and obstructions on M1 to M9 over the whole
+       outline.
+   * - ``handoff/mvi_SS.lib``
+     - SS, 0.63 V, 100 C
+     - Timing model of the final database with the sign-off extraction,
+       written in a session that has only the SS libraries loaded, from the
+       functional SDC without ``set_driving_cell``, so that no port driver is
+       counted into the arcs.
+   * - ``handoff/mvi_FF.lib``
+     - FF
+     - As the SS model, in a session of its own with only the FF libraries.
+   * - ``handoff/mvi_func.sdc``, ``handoff/mvi_shift.sdc``
+     - as read
+     - The constraints of each mode as the timer holds them on the final
+       database (``write_sdc``), with register lists written out. The source
+       constraints are ``constraints/mvi_func.sdc`` and
+       ``constraints/mvi_shift.sdc``.
+   * - ``build/mvi/12_views/mvi.v``
+     - none
+     - Netlist of the final database without fill and tap cells. Built, not
+       committed.
+   * - ``build/mvi/final.gds``
+     - none
+     - Layout with the standard cells' own layouts merged. The ten memories
+       are black boxes by their LEF and must be merged from the memory views
+       of the chip. Built, not committed.
+   * - ``build/mvi/12_views/mvi_SS.spef``, ``mvi_FF.spef``
+     - SS, FF
+     - Parasitics of the final database. ASAP7 has one set of extraction
+       rules, so both hold the same values. Built, not committed.
 
 Outline and pins
 ----------------
 
-The die is 465.858 x 105.840 um with the long edges north and south. Plane
-and quad links leave on the north edge, results and slot credits on the south
-edge, and clocks, resets, APB and scan on the west edge. The east edge has no
-pins, so the block can abut a neighbour there. Block signals use M2 to M7. M8
-and M9 carry the block's power mesh, and no chip signal may cross the block on
-any layer.
+The die is 470.448 x 104.544 um (4.500:1, 49,183 um2) with the long edges north
+and south. Pin positions below are the centres of the pin shapes, in um from
+the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 8 10 38
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Span
+   * - ``plane_valid``, ``plane_ready``, ``plane_data[109:0]``
+     - north
+     - M5
+     - 112
+     - x 183.564 to 194.220
+   * - ``quad_valid``, ``quad_ready``, ``quad_data[279:0]``
+     - north
+     - M5
+     - 282
+     - x 235.020 to 261.996
+   * - ``res_valid[3:0]``, ``res_data[175:0]``, ``res_credit[3:0]``
+     - south
+     - M5
+     - 184
+     - x 168.780 to 297.036, a group of 46 for each lane
+   * - ``slot_credit_valid``, ``slot_credit_id[5:0]``
+     - south
+     - M5
+     - 7
+     - x 353.388 to 353.964
+   * - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - west
+     - M4
+     - 34
+     - y 33.900 to 37.068
+   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``
+     - west
+     - M4
+     - 4
+     - y 54.732 to 55.020
+   * - ``apb_*`` (``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``,
+       ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``, ``pslverr``)
+     - west
+     - M4
+     - 81
+     - y 86.892 to 94.572
+
+The east edge has no pins, so the block can abut a neighbour there. The
+tables of ``handoff/mvi.lef`` give every pin's shape.
+
+Blockages
+---------
+
+The abstract obstructs M1 to M9 over the whole outline: block signals use M2
+to M7, and M8 and M9 carry the block's power mesh, so no chip signal may cross
+the block on any layer. The chip reaches the block's signal pins on M4 (west)
+and M5 (north and south) at the die edge, and its supplies on the M9 straps.
 
 Power
 -----
 
 ``VDD`` and ``VSS`` are 1.6 um straps on M9 at a 10 um pitch for each rail,
-joined to M8 below. The static drop of 1.80% of 0.70 V was measured with
-feed points at an assumed bump map: two rows of bumps at 50 um, 19 for each
-rail, each with a 16 um pad on an M9 strap of its rail (``doc/plan.rst``,
-Power grid). The chip's real bumps must be at least as dense for that figure
-to hold, and the drop in the chip's own grid adds to it. Power is 157.4 mW at
-TT on the sustained workload, of which 85.5 mW is the memories at assumed
-figures, so the total is an estimate.
+joined to M8 below. Sign-off run 5 measured 157.09 mW at TT on the sustained
+workload (85.49 mW of it the memories at the specification's
+figures, 13.41 mW the clock network and 1.33 mW leakage); the
+memories' part rests on assumed figures, so the total is an estimate. The
+static drop was 1.79% of 0.70 V, with feed points at an assumed bump map:
+two rows of bumps at 50 um, each with a 16 um pad on an M9 strap of its rail
+(``doc/plan.rst``, Power grid). The chip's real bumps must be at least as
+dense for that figure to hold, and the drop in the chip's own grid adds to it.
+
+Threshold-voltage mix
+---------------------
+
+The final database holds RVT and LVT cells only. ``make vt`` counts every
+placed standard cell with a logic function (tap, fill and decap cells and the
+memories left out) and sums each Vt's Liberty leakage, without state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 18 18 18
+
+   * - Vt
+     - Cells
+     - Share
+     - Leakage SS (uW)
+     - Leakage TT (uW)
+     - Leakage FF (uW)
+   * - RVT
+     - 95,074
+     - 81.8%
+     - 205.4
+     - 15.0
+     - 9.9
+   * - LVT
+     - 21,163
+     - 18.2%
+     - 352.7
+     - 36.3
+     - 19.7
+   * - SLVT
+     - 0
+     - 0%
+     - 0
+     - 0
+     - 0
+   * - All
+     - 116,237
+     - 100%
+     - 558.1
+     - 51.2
+     - 29.6
+
+The specification allows at most 25% SLVT and asks for at least 35% RVT. The
+recovery stage swapped 20,688 LVT cells to RVT; before it the mix was 64.0%
+RVT and 36.0% LVT (``runs/route_6.rst``).
 
 Clocks
 ------
 
-``clk`` enters on the west edge. At SS its tree reaches the 21,540 register
-clock pins between 410.5 and 443.8 ps after the port (mean 423.1 ps), and at
-FF between 235.8 and 252.8 ps (mean 243.0 ps). The memory clock pins are
-placed 25 to 51 ps ahead of the register mean at SS. The timing models carry
+``clk`` enters on the west edge. Its tree reaches the 21,540 register clock
+pins, from the port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - SS
+     - 391.8
+     - 409.5
+     - 425.7
+     - 33.9
+   * - FF
+     - 220.7
+     - 230.2
+     - 243.0
+     - 22.3
+
+The memory clock pins are placed 15.7 to 57.8 ps ahead of the register mean
+at SS, and from 29.7 ps ahead to 9.5 ps after it at FF.
+``pclk`` drives only the APB bridge and its synchronizers in the west strip
+and is asynchronous to ``clk``; its mean arrival at the 57 registers of the
+APB ports is 93.3 ps at SS and 53.6 ps at FF. The timing models carry
 these latencies in their arcs, so the chip balances its own registers on the
-interface against the models, not against the port. ``pclk`` drives only the
-APB bridge and its synchronizers in the west strip and is asynchronous to
-``clk``.
+interface against the models, not against the ports.
 
 Interface timing
 ----------------
 
 Each port has a register next to its pin. The block was closed with the
-following time outside it, counted from the mean clock arrival, with a
-BUFx4 driver and 5 fF of load on every port.
+following time outside it, counted from the mean clock arrival at the block's
+registers of the port's clock (``clk``, or ``pclk`` for ``apb_*``), with a
+BUFx4 driver and 5 fF of load on every port. The minimum input and output
+delay of every interface is 0 ps from that same mean arrival.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 22 15 15 16 32
 
    * - Ports
-     - Input (ps)
-     - Output (ps)
+     - Input, max (ps)
+     - Output, max (ps)
+     - Input and output, min (ps)
+     - Clock arrival counted from
    * - ``plane_*``
      - 357
      - 357
+     - 0
+     - mean of ``clk`` at the registers
    * - ``quad_*``
      - 286
      - 286
+     - 0
+     - mean of ``clk`` at the registers
    * - ``res_*``
      - 321
      - 321
+     - 0
+     - mean of ``clk`` at the registers
    * - ``slot_*``
      -
      - 357
+     - 0
+     - mean of ``clk`` at the registers
    * - ``apb_*``
      - 2,000
      - 2,000
+     - 0
+     - mean of ``pclk`` at the registers
 
-The worst hold slack inside the block is +5.2 ps at FF in both modes. Flat
-timing at the chip level can read a few ps worse than the block alone, so
-hold on paths into the block's input registers must be closed at the chip
-with the FF model, by delay outside the block where needed.
+The worst hold path at each interface, at FF in the functional mode with the
+final extraction (``make clock-report``, ``build/mvi/clock_FF.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 30 34 12
+
+   * - Interface
+     - Side
+     - Start
+     - End
+     - Slack (ps)
+   * - plane
+     - in
+     - ``plane_data[4]``
+     - ``u_plane_in.skid[4]`` D
+     - 24.0
+   * - plane
+     - out
+     - ``u_plane_in.plane_ready`` QN
+     - ``plane_ready``
+     - 63.6
+   * - quad
+     - in
+     - ``quad_data[213]``
+     - ``u_quad_in.skid[213]`` D
+     - 19.9
+   * - quad
+     - out
+     - ``u_quad_in.quad_ready`` QN
+     - ``quad_ready``
+     - 84.8
+   * - result
+     - in
+     - ``res_credit[2]``
+     - ``lane_slice[2].u_lane.credit_return`` D
+     - 23.4
+   * - result
+     - out
+     - ``lane_slice[0].u_lane.result_data[0]`` QN
+     - ``res_data[0]``
+     - 56.1
+   * - slot
+     - out
+     - ``u_scoreboard.slot_credit_valid`` QN
+     - ``slot_credit_valid``
+     - 57.9
+   * - apb
+     - in
+     - ``apb_pwdata[3]``
+     - ``u_apb_bridge.req_wdata[3]`` D
+     - 14.2
+   * - apb
+     - out
+     - ``u_apb_bridge.prdata[0]`` QN
+     - ``apb_prdata[0]``
+     - 67.1
+
+What the chip must guarantee at the ports, at FF:
+
+- An input may change no earlier than the block's mean register clock arrival
+  of its clock; that is the 0 ps minimum input delay that the block was closed
+  with. The input slack above is what is left beyond that: an input that
+  changes earlier by more than it misses hold inside the block.
+- An output changes no earlier than its slack above after the block's mean
+  register clock arrival. The chip's capturing register must meet its own
+  hold within that time, counted from the same edge.
+- ``rst_n`` and ``presetn`` have no hold check: each is released through the
+  block's reset synchronizers.
+
+Hold inside the block is at least 8.73 ps at FF in both modes
+(sign-off). No flat timing of a chip with the block has been run; the models
+carry the figures above in their hold arcs.
 
 Resets
 ------
@@ -122,8 +351,8 @@ at the changes between the trees. The scan flops have only an inverting
 output, so a chain of odd length inverts from ``scan_in[k]`` to
 ``scan_out[k]``. ``make scan-shift`` writes the length and inversion of every
 chain, traced through the routed netlist, to ``build/mvi/scan_shift/chains.txt``
-(on route 4 chains 0 to 2 have 1,350 flops and do not invert, chains 3 to 15
-have 1,349 and invert). The tester has 3 ns of input and output delay at the
-scan ports in each direction.
+(chains 0 to 2 have 1,350 flops and do not invert, chains 3 to 15 have 1,349
+and invert). The tester has 3 ns of input and output delay at the scan ports
+in each direction.
 
 No ATPG patterns, dynamic IR drop or crosstalk analysis come with the block.

@@ -12,3 +12,5 @@ route_4_rebuilt,69441b7,finish,5.1,0,6.0,0,0,30445,route 4 rebuilt from a clean 
 route_4_signoff,69441b7,finish,5.1,0,6.0,0,0,30445,make signoff on a clean clone of 1818e6b with the lock (identical final DEF); whole sign-off run 4: SIGNOFF PASS with lock
 route_5_trial,69441b7,global_route,-45.6,-1119,25.3,2,not routed,30458,4.5:1 die (0.864 um north margin; pins where route 4 had them); full reroute after repair loses 55 ps on lane multiplier nets
 route_5,69441b7,finish,11.1,0,8.7,0,0,30458,second timing repair on the final global-route guides; signoff --only slack: setup +18.95 ps and hold +8.81 ps
+route_6_trial,69441b7,recover,10.9,0,8.5,0,0,30458,route 5 with leakage recovery at floors of 22 ps setup and 5 ps hold: 20414 swaps and 81.6% RVT; sign-off per endpoint reads hold up to 11.2 ps worse than the flow so the hold floor rose
+route_6,69441b7,finish,11.3,0,8.6,0,0,30458,route 5 with leakage recovery at floors of 22 ps setup and 16 ps hold: 20688 swaps and 81.8% RVT; release 1.0 run
