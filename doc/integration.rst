@@ -4,7 +4,8 @@ Merrimack-MVI integration notes
 ``mvi`` is delivered as one hardened block with no partition below it. Every
 figure here is of the final database, the route 5 layout after
 threshold-voltage recovery (``runs/route_6.rst``), as ``make back`` builds it
-and as sign-off run 5 signed it off.
+and as the release run signed it off
+(``doc/release.rst``).
 
 Views
 -----
@@ -126,7 +127,7 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are 1.6 um straps on M9 at a 10 um pitch for each rail,
-joined to M8 below. Sign-off run 5 measured 157.09 mW at TT on the sustained
+joined to M8 below. Sign-off run 5 and the release run measured 157.09 mW at TT on the sustained
 workload (85.49 mW of it the memories at the specification's
 figures, 13.41 mW the clock network and 1.33 mW leakage); the
 memories' part rests on assumed figures, so the total is an estimate. The

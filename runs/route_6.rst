@@ -164,5 +164,13 @@ compare points and leaves the six bits of the slot count to random cycles, as be
 Release run
 -----------
 
-The release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 6231203) had not finished
-when this record was written.
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 6231203 (tag ``v1.0``) with
+the locked limits beside it and an empty HOME. It rebuilt the final DEF identically (md5 5322ba85dc65), passed
+the project's own checks and gave SIGNOFF PASS under the release bars in 106.9 minutes; its record check found all
+18 figures within 2% of sign-off run 5 (they are equal)::
+
+    PASS  faults       7 of 7 items passed, 1106 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mvi: 31 passed; not applicable: frozen, antenna, levels
+
+``doc/release.rst`` gives the excerpt and the figures.

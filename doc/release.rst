@@ -1,0 +1,91 @@
+Merrimack-MVI release 1.0
+=========================
+
+Release 1.0 of ``mvi`` is commit 6231203, tagged ``v1.0``. It holds the
+frozen RTL (69441b7), the constraints of both modes, the flow from synthesis
+through leakage recovery to GDS, the sign-off configuration with the locked
+limits, and the hand-off views of the final database.
+
+Contents
+--------
+
+- ``handoff/``: LEF, Liberty at SS and at FF, and the SDC of each mode, written
+  from the final database and committed as generated files. The sign-off's
+  ``rebuilt`` check found each equal to the view built in the release run.
+- Build products of ``make back``, not committed: the GDS with the cells'
+  layouts merged (``build/mvi/final.gds``), the netlist
+  (``build/mvi/12_views/mvi.v``) and the SPEF at SS and FF. The project's
+  scope excludes committed netlists, so the netlist is a build product only.
+- ``doc/integration.rst``: views, pin map, blockages, clock latencies, hold at
+  the ports, power and the Vt mix of the final database.
+
+The final database is the routed layout of route 5 (die 470.448 x 104.544 um,
+4.500:1) after the leakage recovery stage, which swapped 20,688 LVT cells to
+RVT (``runs/route_6.rst``).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+6231203 with the locked limits beside it and an empty HOME. It rebuilt the
+layout from synthesis (final DEF md5 5322ba85dc65, the same as the working
+build), ran the project's own checks and then the whole sign-off under the
+release bars, in 106.9 minutes at four cores, layout included. The Vt check and the scan shift
+through all 16 chains head the excerpt::
+
+    PASS: SLVT 0.0% (at most 25%), RVT 81.8% (at least 35%)
+    16 passed, 0 failed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  rtl          7 of 7 items passed, 895 s
+    PASS  slack        42 of 42 items passed, 1329 s
+    PASS  ir           2 of 2 items passed, 1840 s
+    PASS  gatesim      24 of 24 items passed, 1906 s
+    PASS  drc          3 of 3 items passed, 3548 s
+    PASS  mutants      2 of 2 items passed, 3781 s
+    PASS  clocks       16 of 16 items passed, 3932 s
+    PASS  faults       7 of 7 items passed, 1106 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mvi: 31 passed; not applicable: frozen, antenna, levels
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Release run
+   * - Setup, worst over both modes and all corners
+     - +11.25 ps (func at SS)
+   * - Hold, worst
+     - +8.73 ps (func and shift at FF)
+   * - Vt mix of 116,237 logic cells
+     - 81.8% RVT, 18.2% LVT, 0% SLVT
+   * - Power at TT on the workload
+     - 157.09 mW (85.49 memories, 13.41 clock, 1.33 leakage)
+   * - Static IR drop
+     - 1.79% of 0.70 V
+   * - Die
+     - 470.448 x 104.544 um, 4.500:1, 49,183 um2
+   * - Synthesized cells, placed cells
+     - 102,982; 116,237 logic cells placed
+   * - Throughput, first-result latency
+     - 3.74 results per cycle, 14 cycles
+   * - Coverage, mutants
+     - 100% lines, 99.7% branches; 29 of 30 and 19 of 20 caught
+   * - DRC, LVS
+     - 0 violations; LVS passes
+   * - Record
+     - 18 of 18 figures within 2% of sign-off run 5 (``runs/signoff.csv``)
+
+What was not run
+----------------
+
+- No ATPG patterns were generated; the scan chains are shifted through the
+  routed netlist (``make scan-shift``) but no fault coverage is measured.
+- No dynamic IR drop, electromigration or crosstalk analysis.
+- No flat timing of a chip with the block; ``doc/integration.rst`` gives what
+  the ports need.
+- The memories have typical-only timing views and assumed power figures, so
+  every figure that involves them is an estimate.
+- The Murphi protocol models (``make model``) are not part of the release run.
+- The flow's own ``make lvs`` is not used; sign-off's LVS check stands.

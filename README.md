@@ -14,41 +14,42 @@ The placed layout of release 1.0 (route 5, `make doc-picture`): the eight plane 
 facing pairs, four at each end, the two fragment buffers against the north edge in the middle, lanes, crossbar,
 scoreboard and issue logic between them, and the APB bridge and scan ports in the west strip.
 
-**Status: signed off; release 1.0 pending its release run.** Sign-off run 5 (`signoff run --record`) on the
-final database, route 5's routed layout after the leakage recovery stage (final DEF md5 5322ba85dc65, the same
-when rebuilt from a clean checkout), gave SIGNOFF PASS with 30 checks passing, the planted faults included, so the
-Vt targets are met on the database that sign-off passed (`runs/route_6.rst`). The release run
-(`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 6231203) has not finished. The RTL is frozen at
-69441b7.
+**Status: release 1.0, signed off.** The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
+of 6231203 (tag `v1.0`) with the locked limits beside it and an empty HOME, rebuilt the layout from synthesis
+through leakage recovery to GDS (final DEF md5 5322ba85dc65), passed the project's own checks (Vt mix, clock
+arrival, scan shift through all 16 chains, four-state simulation) and gave SIGNOFF PASS under the release bars
+with 31 checks passing, lock, rebuilt views, planted faults and the record among them (`doc/release.rst`,
+`runs/route_6.rst`). The final database is route 5's routed layout after the leakage recovery stage, so the Vt
+targets are met on the database that sign-off passed. The RTL is frozen at 69441b7.
 
 ## Targets and measured results
 
-Figures are from sign-off run 5 on the final database (the whole sign-off, `runs/signoff.csv`) and from the
-project's own reports of the same build, unless named otherwise.
+Figures are from the release run of 6231203 and equal those of sign-off run 5 on the same database, which
+`runs/signoff.csv` records; the rest come from the project's own reports of the same build.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` | 1.40 GHz (714 ps) at SS, 0.63 V, 100 C | setup worst +11.25 (func at SS; +128.8 at TT, +182.1 at FF; shift +3,209 at SS) ps over both modes and all corners, sign-off extraction | sign-off run 5 |
-| APB clock `pclk` | 200 MHz, asynchronous | crossings bounded by one core period, listed and checked by the crossing check | sign-off run 5 |
-| uncertainty | 21 ps setup, 8 ps hold | in both SDCs; sdc check passes | sign-off run 5 |
-| port budgets | planes 357 ps, quads 286 ps, results 321 ps, slot credits 357 ps, APB 2.0 ns | set from the mean clock arrival; slack and clocks checks pass | sign-off run 5 |
-| hold | no violation at any corner | worst +8.73 (func and shift at FF; +14.3 at TT, +21.0 at SS) ps; at the ports at FF at least 14.2 ps (APB input) and 19.9 ps (quad input) | sign-off run 5, `make clock-report` |
-| modes | `func`, and `shift` at 100 MHz on 16 balanced chains | 16 chains of 1,349 to 1,350 flops, 12 lockup latches; both modes pass slack; all 16 chains shift through the routed netlist | sign-off run 5 |
+| core clock `clk` | 1.40 GHz (714 ps) at SS, 0.63 V, 100 C | setup worst +11.25 (func at SS; +128.8 at TT, +182.1 at FF; shift +3,209 at SS) ps over both modes and all corners, sign-off extraction | release run |
+| APB clock `pclk` | 200 MHz, asynchronous | crossings bounded by one core period, listed and checked by the crossing check | release run |
+| uncertainty | 21 ps setup, 8 ps hold | in both SDCs; sdc check passes | release run |
+| port budgets | planes 357 ps, quads 286 ps, results 321 ps, slot credits 357 ps, APB 2.0 ns | set from the mean clock arrival; slack and clocks checks pass | release run |
+| hold | no violation at any corner | worst +8.73 (func and shift at FF; +14.3 at TT, +21.0 at SS) ps; at the ports at FF at least 14.2 ps (APB input) and 19.9 ps (quad input) | release run, `make clock-report` |
+| modes | `func`, and `shift` at 100 MHz on 16 balanced chains | 16 chains of 1,349 to 1,350 flops, 12 lockup latches; both modes pass slack; all 16 chains shift through the routed netlist | release run |
 | clock tree | skew and insertion targets of `doc/plan.rst` (35 ps, 500 ps) | skew 33.9 ps, insertion 425.7 ps at SS; 22.3 ps and 243.0 ps at FF (`make clock-report`) | `make back` of 6231203 |
-| sustained throughput | at least 3.2 results per cycle at four lanes | 3.74 (`FIGURE results_per_cycle`) | bench `+test=workload`, sign-off run 5 |
-| first-result latency | at most 18 cycles | 14 (`FIGURE first_result_cycles`) | bench `+test=latency`, sign-off run 5 |
+| sustained throughput | at least 3.2 results per cycle at four lanes | 3.74 (`FIGURE results_per_cycle`) | bench `+test=workload`, release run |
+| first-result latency | at most 18 cycles | 14 (`FIGURE first_result_cycles`) | bench `+test=latency`, release run |
 | Vt mix | SLVT at most 25%, RVT at least 35% of logic cells, after leakage recovery | 81.8% RVT (95,074), 18.2% LVT (21,163), 0% SLVT of 116,237 logic cells; cell leakage at SS 205.4 uW RVT and 352.7 uW LVT (`make vt`); 64.0% RVT before the recovery stage | `make back` of 6231203 |
-| outline | 4.5:1, long edges north and south, 62% starting utilization, die at most 49,307 um2 | die 470.448 x 104.544 um (4.500:1, 49,183 um2); core 461.538 x 101.520 um (4.546:1); 62.0% at the start | floorplan check, sign-off run 5 |
+| outline | 4.5:1, long edges north and south, 62% starting utilization, die at most 49,307 um2 | die 470.448 x 104.544 um (4.500:1, 49,183 um2); core 461.538 x 101.520 um (4.546:1); 62.0% at the start | floorplan check, release run |
 | pins | planes and quads north; results and credits south; clocks, resets, APB and scan west; nothing east | 704 pins, none east | floorplan check |
-| routing | signals on M1 to M7, M8 and M9 for power; no router violation or unrouted net | signals on M2 to M7; 0 router violations; routing, placement, macros and grid checks pass | sign-off run 5 |
-| static IR drop | within 2% per rail | worst 1.79% of 0.70 V (12.56 mV); VDD and VSS both pass, fed at the assumed bump map | sign-off run 5 |
-| DRC and LVS | clean | DRC 0 violations (116,012 markers in the 15 rules that stock blocks break too, not judged; the deck ran on 106 of 528 windows); LVS passes (metal and vias traced to the cells' pins, as the kit has no LVS deck) | sign-off run 5 |
-| power | reported | 157.09 mW at TT on the workload (85.49 of it the memories at the specification's figures, 13.41 clock, 1.33 leakage) | sign-off run 5 |
-| size | the planned size: the freeze synthesis at LANES = 4 (`doc/plan.rst`, Size) | 102,982 synthesized cells; 103,333 by unit (`make size-report`) | sign-off run 5 |
-| coverage and mutants | 90% lines and branches; mutants above the sign-off bars | 100% lines, 99.7% branches; mutants 29 of 30 (96.7%) and 19 of 20 control (95%) caught | sign-off run 5 |
-| equivalence | the last netlist of the flow proved equal to the RTL | sign-off's equivalence and RTL checks pass | sign-off run 5 |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | LEF, Liberty and SDC committed in `handoff/`; the rebuilt check finds them equal to the views built in sign-off run 5; GDS, netlist and SPEF built by `make back` | sign-off run 5 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, lock, rebuilt and faults (7 of 7) included; frozen, antenna and levels not applicable | sign-off run 5 |
+| routing | signals on M1 to M7, M8 and M9 for power; no router violation or unrouted net | signals on M2 to M7; 0 router violations; routing, placement, macros and grid checks pass | release run |
+| static IR drop | within 2% per rail | worst 1.79% of 0.70 V (12.56 mV); VDD and VSS both pass, fed at the assumed bump map | release run |
+| DRC and LVS | clean | DRC 0 violations (116,012 markers in the 15 rules that stock blocks break too, not judged; the deck ran on 106 of 528 windows); LVS passes (metal and vias traced to the cells' pins, as the kit has no LVS deck) | release run |
+| power | reported | 157.09 mW at TT on the workload (85.49 of it the memories at the specification's figures, 13.41 clock, 1.33 leakage) | release run |
+| size | the planned size: the freeze synthesis at LANES = 4 (`doc/plan.rst`, Size) | 102,982 synthesized cells; 103,333 by unit (`make size-report`) | release run |
+| coverage and mutants | 90% lines and branches; mutants above the sign-off bars | 100% lines, 99.7% branches; mutants 29 of 30 (96.7%) and 19 of 20 control (95%) caught | release run |
+| equivalence | the last netlist of the flow proved equal to the RTL | sign-off's equivalence and RTL checks pass | release run |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | LEF, Liberty and SDC committed in `handoff/`; the rebuilt check finds them equal to the views built in the release run; GDS, netlist and SPEF built by `make back` | release run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 31 checks pass, lock, rebuilt, faults (7 of 7) and record (18 of 18) included; frozen, antenna and levels not applicable | release run |
 
 ## Open items
 
@@ -112,5 +113,5 @@ the equivalence of the finished netlist to the RTL and the four-state check of t
 in 28.4 minutes while a whole sign-off ran beside it on the same machine.
 
 The whole sign-off runs outside CI. `make signoff` builds the layout and the project's own checks first and
-then runs every check of the command in both modes at every corner. Sign-off run 5 took 74.1 minutes at four cores on
-the built layout, and the layout takes about 18 minutes from a clean checkout.
+then runs every check of the command in both modes at every corner. The release run took 106.9 minutes at four cores
+from a clean checkout, layout included.
