@@ -260,7 +260,7 @@ can its quads be issued.
 A component that is the same in both views is sent once with view mask 11. A
 view-dependent component is sent as two planes, one with mask 01 and one with
 mask 10. The block keeps a 16-bit dependence mask per slot, in which bit c is
-set when component c arrives with mask 01 or 10. A fragment of view v reads
+set when component c arrives with mask 10. A fragment of view v reads
 component c at view-select v' = v AND dependence[c], so a view-independent
 component is stored once and serves both views.
 
@@ -271,17 +271,59 @@ components of one fragment therefore fall in consecutive banks, and fragments
 of different slots start in different banks.
 
 Each stored plane carries a tag with a valid bit, the slot's generation bit at
-the time of the write, the slot, the component and the view mask. All rows are
-made invalid after a core reset. A read gives a good result when the row is
-valid, its generation bit equals the slot's current one, its slot and
-component match the request, and its view mask contains the fragment's view.
-Otherwise the result value is 0x7FC00000 and ERROR.TAG is set.
+the time of the write, the slot, the component and the view mask. The block
+also keeps a second 16-bit mask per slot, the written mask, in which bit c is
+set when component c arrives with mask 11 or 01. The written mask thus marks
+the rows at v' = 0 and the dependence mask the rows at v' = 1 that the slot's
+current primitive has written. All rows are made invalid and both masks are
+cleared after a core reset.
 
-A plane that a primitive does not send is thus caught when its row is invalid
-or was last written by the previous primitive on the same slot. Note that the
-generation is a single bit. A row last written two (or any even number of)
-primitives earlier on the same slot matches again and its old plane is used,
-so setup must send all planes that the slot's quads read.
+A read of component c at view-select v' gives a good result when all of these
+hold:
+
+* the row was written by the slot's current primitive, that is bit c of the
+  written mask is set for v' = 0, or bit c of the dependence mask for v' = 1,
+* the row's slot and component match the request,
+* the row's view mask contains the fragment's view.
+
+Otherwise the result value is 0x7FC00000 and ERROR.TAG is set. A plane that
+the current primitive does not send is therefore always caught, however many
+primitives ago its row was last written.
+
+.. list-table:: Reads of component c by the primitive on a slot
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Planes of c sent by the current primitive
+     - dependence[c]
+     - View 0 fragment
+     - View 1 fragment
+   * - 11
+     - 0
+     - good
+     - good
+   * - 01 and 10
+     - 1
+     - good (row at v' = 0)
+     - good (row at v' = 1)
+   * - 01 only
+     - 0
+     - good
+     - NaN (row at v' = 0 has mask 01)
+   * - 10 only
+     - 1
+     - NaN (row at v' = 0 not written)
+     - good
+   * - none
+     - 0
+     - NaN
+     - NaN
+
+Release 1.0 set the dependence bit for mask 01 as well as 10, kept no written
+mask, and accepted a row whose valid bit was set and whose generation bit
+equalled the slot's current one. Since the generation is a single bit, a row
+last written two (or any even number of) primitives earlier on the same slot
+matched again and its old plane was used as a good value.
 
 
 Slot return
@@ -297,7 +339,7 @@ The block returns slot s by raising ``slot_credit_valid`` for one cycle with
 
 The results of those fragments may still be in the lanes, so a slot credit
 can come before the last results of its primitive. At the return the
-dependence mask and both last-quad markers are cleared and the slot's
+dependence and written masks and both last-quad markers are cleared and the slot's
 generation bit toggles. Setup and the rasterizer must not send a plane or a
 quad of the slot's next primitive before they have seen its credit.
 

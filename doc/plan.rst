@@ -886,3 +886,140 @@ timing at every corner after routing (``runs/route_4.rst``). The outline in
 62%, within a die of at most 49,307 um2. After freeze, a change to ``rtl/`` needs a reason from a report, a
 review or a failing test, and that reason is named in its commit and in
 ``runs/``.
+
+
+Functional ECO 1: rows written by the current primitive
+--------------------------------------------------------
+
+Release 1.0 accepts a read when the row's generation bit equals the slot's.
+The bit is one wide, so a row that the current primitive left out but a
+primitive two (or any even number of) uses earlier wrote is read as a good
+value (design review M1 and M2). Release 1.1 makes the rule exact: a read
+gives a good result only when its row was written by the slot's current
+primitive, that is since the slot's last return or since the core reset, its
+slot and component match, and its view mask contains the fragment's view.
+Every other read gives 0x7FC00000 and sets ERROR.TAG. The change is made as a
+functional ECO on the signed-off database of release 1.0, whose RTL, scripts
+and database stay as they are.
+
+State
+~~~~~
+
+A slot owns 32 rows, one for each component and view-select. Any primitive
+can write any subset of them, so an exact rule needs one bit per row and
+slot, 32 bits per slot. A counter of any finite width wraps and only makes a
+stale match less likely.
+
+The dependence mask already holds 16 of those bits. Release 1.0 sets bit c
+when component c arrives with mask 01 or 10. Release 1.1 sets it only for
+mask 10, the plane that writes the view-select 1 row, so that the mask marks
+exactly the view-select 1 rows written since the slot was taken. The read rule
+v' = v AND dependence[c] is unchanged, and for the legal pairs (11, or 01 with
+10) it selects the same row as before. A new 16-bit written mask per slot
+marks the view-select 0 rows, set by a plane with mask 11 or 01. Both masks
+are cleared at the slot's return and at a core reset.
+
+For a fragment of view v the issue stage forms one written bit per component,
+written[c] OR (v AND dependence[c]). Note that a view 1 fragment reads the
+view-select 0 row when dependence[c] is 0, so only the written mask can vouch
+for it there. The lanes carry the bit of each request to the tag check, which
+adds it to the valid, generation, slot, component and view tests of release
+1.0. The generation bit stays in the tag. It now always matches on a row that
+the masks mark as written, and it is kept because removing it would change
+the signed-off cells for no gain.
+
+The added state, and where it is placed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Registers
+     - Flops
+     - Placed
+   * - Written mask, 64 slots of 16 bits (``u_scoreboard``)
+     - 1,024
+     - Beside the dependence mask, in the scoreboard's region at x 161 to
+       185 um
+   * - Written bits of the dispatched fragment (``u_issue``)
+     - 16
+     - Beside the issue stage's fragment register
+   * - Written bits of each lane's two fragment registers
+     - 4 x 32
+     - In each lane, beside the fragment registers
+   * - Written bit of the request, address, read and operand stages
+     - 4 x 4
+     - In each lane, beside those stages
+   * - Total
+     - 1,184
+     -
+
+The estimate before synthesis is about 4,300 cells: the 1,184 flops, two
+gates per written bit for its set and clear, a 64-to-1 selection of 16 bits
+in the issue stage (about 700 cells) and a 16-to-1 selection and the enables
+in each lane. At 0.36 um2 a scan flop and about 0.09 um2 a gate, that is
+about 710 um2, 1.5% of the core. The ECO also adds the cells that timing and
+hold repair and the clock hook-up need. The measured figures of the patched
+synthesis and of the ECO stage are in ``runs/eco_1.rst``.
+
+Timing
+~~~~~~
+
+Every path through the new state runs beside an existing one of the same
+depth, and none of them touches the banks-to-operand paths that bound
+release 1.0 (11.25 ps at sign-off). The flow's slack at SS of the existing
+twins on the database of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - New path
+     - Existing twin, worst setup slack in the flow
+   * - Plane event to the written mask
+     - Plane event to the dependence mask, 67.7 ps
+   * - Written and dependence masks of the current slot to the issue stage's
+       fragment register
+     - The same selection of the dependence mask, 42.1 ps
+   * - A lane's fragment register to its request register
+     - The request row, 36.9 ps
+   * - The operand stage's written bit to ERROR.TAG and the result's NaN
+       select
+     - The tag compare, 147.9 ps
+
+Clocking, scan and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new flops hang on the existing clock tree. Each takes the leaf net of the
+nearest leaf buffer of the tree that still has room, and no leaf gets more
+than a set number of added sinks, so that a leaf's load and its clock slew
+stay close to what the tree was closed on. No clock buffer is added or
+changed. Skew and insertion of the result are measured at sign-off against
+the release's figures (``runs/eco_1.rst``).
+
+The new flops are scan flops like the rest and are stitched into the chain
+that passes nearest, so the sixteen chains stay within the balance of the
+plan. The new cells follow the threshold voltage plan: they are placed as RVT
+and become LVT only where a path needs it, and no cell is SLVT.
+
+ECO stage
+~~~~~~~~~
+
+The patch of the RTL, the reference model, the protocol model and the
+testbench is kept in ``eco/`` and applied by ``make`` to a copy in the build.
+The stage (``make eco``) starts from the final database of release 1.0:
+
+1. The patched copy is synthesized with the release's settings. Its netlist is
+   the ECO's synthesis netlist.
+2. Registers that are new, or whose fan-in cone differs from release 1.0's
+   synthesis, get their cones copied from the new netlist into the database.
+   Cone inputs join the database's nets by register, port and memory pin
+   names, and gates that no longer drive anything are removed.
+3. Every cell of the release is locked, and the new cells are placed and
+   legalized around them.
+4. The new flops are hooked to the clock tree and stitched into the scan
+   chains, then setup and hold are repaired on the new cells.
+5. The router routes the new and changed nets incrementally. Fill, GDS and the
+   hand-off views follow as in the release's flow.
+
+The stage runs at four threads, so that it repeats exactly.
