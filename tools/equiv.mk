@@ -1,6 +1,6 @@
 # equivalence of the netlists to the RTL
 
-EQUIV_DIR := $(abspath build/equiv)
+EQUIV_DIR ?= $(abspath build/equiv)
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 1200
 EQUIV_STAGE ?= $(or $(FINAL),11_finish)
