@@ -4,8 +4,9 @@ Merrimack-MVI design review
 The plan was reviewed by working concrete cases through it, and every fault
 below comes with its failing case. Rows R1 to R14 are from the review of the
 first plan, S1 and S2 from the review of the changes that followed, M1
-to M4 from the protocol models and the trial runs, and C1 to C5 from a
-reading of the signed-off project against the specification. The
+to M4 from the protocol models and the trial runs, C1 to C5 from a
+reading of the signed-off project against the specification, and E1 to E8
+from the review of the plan of functional ECO 1 (release 1.1). The
 fixes are part of the specification (``doc/plan.rst`` and
 ``doc/interface.rst``). Testbench runs are named by their plusarg, and
 ``make model`` runs the two protocol models.
@@ -179,20 +180,24 @@ fixes are part of the specification (``doc/plan.rst`` and
        whose generation bit equals C's, so the stale value leaves as a good
        result with no ERROR.TAG. Found by the slot protocol model.
      - medium
-     - None yet. The interface states the rule (the tag catches a plane
-       omitted after the previous primitive only). A per-slot mask of the
-       rows written since the slot was taken, cleared at return, would force
-       the tag error and is the proposed fix. Listed as open.
-     - Slot protocol model (missing-plane runs), ``+test=reuse`` checks the
-       stated outcome
+     - Fixed in release 1.1 (functional ECO 1): each slot keeps a written
+       mask of its view-select 0 rows, and the dependence mask marks its
+       view-select 1 rows. A read is good only when its row was written by
+       the slot's current primitive. Release 1.0 leaves it open.
+     - Slot protocol model (missing-plane runs find no stale good read),
+       ``+test=reuse`` with the ECO's cases ``missing``, ``viewmasks`` and
+       ``quickreuse``, each seen to fail on release 1.0
    * - M2
      - A sends component 1 as a view-dependent pair, B leaves it out, and C
        sends only its mask 01 plane. A view 1 quad of C reads row v' = 1,
        which still holds A's plane with a matching generation bit. Found by
        the slot protocol model.
      - medium
-     - Same cause and proposed fix as M1. Listed as open.
-     - Slot protocol model
+     - Fixed in release 1.1 as M1. The dependence bit is set only by a mask
+       10 plane, so C's view 1 quad reads the view-select 0 row, whose view
+       mask 01 does not contain view 1.
+     - Slot protocol model, ``+test=reuse`` with the ECO's cases
+       ``halfpair`` and ``viewmasks``
    * - M3
      - An ERROR bit set by the core in the cycle in which an APB write of 1
        clears it. The outcome (set wins) is fixed in the register file, but
@@ -268,6 +273,88 @@ fixes are part of the specification (``doc/plan.rst`` and
        interface at FF and what the chip must guarantee, from
        ``make clock-report`` on the final layout.
      - ``make clock-report``
+   * - E1
+     - A new register hung on a leaf of the clock tree behind a clock gate
+       whose enable does not cover its own set and clear keeps a stale
+       written bit when its slot returns, which is the release 1.0 fault
+       again.
+     - high
+     - The new registers' synthesis has no clock gate, and the ECO stage
+       takes only tree nets reached from the clock port through buffers and
+       inverters. The only clock gates in the block are the lanes' gates in
+       front of ``mvi_fma3``, and no new register lies behind them.
+     - Equivalence of the ECO's netlist to the patched synthesis (sign-off
+       equiv), ``+test=reuse`` on the patched RTL
+   * - E2
+     - The 1,024 new scoreboard flops sit among the dependence flops. Hung on
+       the release's leaves, they add at least 15% to those leaves' loads and
+       move the clock arrival of locked release flops on the 42 ps and 68 ps
+       paths.
+     - medium
+     - The new registers get leaf buffers of their own, copies of the
+       nearest release leaf buffer, hung on the same tree net and each
+       driving at most 30 new registers, so the release's leaves keep their
+       loads. Each tree net takes at most four of them.
+     - Sign-off setup and hold in both modes at SS and FF; skew and insertion
+       against release 1.0 in ``runs/eco_1.rst``
+   * - E3
+     - The issue stage's new bit, written[c] OR (v AND dependence[c]), is the
+       twin path plus a gate, and its selection loads the dependence flops,
+       whose nets drive the 42 ps path.
+     - medium
+     - The issue stage stores written[current_slot] unchanged, and each lane
+       carries the request's written bit and its view-select to the tag
+       check, which accepts a view-select 1 row on the dependence bit. Each
+       release net that the new logic reads drives one added buffer, which
+       feeds all of the new loads.
+     - Sign-off timing; the slack of the new paths and their twins before and
+       after in ``runs/eco_1.rst``
+   * - E4
+     - Stitching the new flops into the chain that passes nearest puts most
+       of them on the few chains through the scoreboard and breaks the
+       balance of 16 chains.
+     - medium
+     - Each chain takes its share of the new flops, balanced to one flop,
+       from bands of the new flops ordered from the south.
+     - Scan shift simulation through all 16 chains of the ECO's netlist
+   * - E5
+     - The final database of release 1.0 is filled, so with every release
+       cell locked no site is free for the new cells.
+     - medium
+     - The stage removes the fill first and fills again after routing, as
+       the release's finish does.
+     - The ECO stage's report (largest move of a new cell), frozen placement
+       check
+   * - E6
+     - A core reset while slot 5 is loading, with quads waiting. If setup or
+       the rasterizer is not reset with the core, old quads can read the
+       next primitive's planes as good values.
+     - medium
+     - No design change. The interface requires that the core reset is
+       applied with setup's and the rasterizer's (section Resets), and the
+       block drops every plane and quad that it holds.
+     - ``+test=core_reset``, ``+test=reuse`` with the ECO's reset case
+   * - E7
+     - A plane with mask 00, and two planes of one component to one row
+       (11 then 01, or 01 then 11), have no stated outcome.
+     - low
+     - The interface gives both: a plane with mask 00 is dropped with
+       ERROR.PLANE and sets no mask bit, and the later of two planes to one
+       row is kept while the masks are only ever set.
+     - Reference model's hand cases
+   * - E8
+     - The plan does not say whether cones are compared by structure or by
+       function, so a full synthesis that maps unchanged logic differently
+       would copy timing-closed release logic. The plan gave the ECO no
+       proof and no sign-off configuration.
+     - low
+     - Cones are compared by value on 4,096 random patterns, and every input
+       whose logic reads a new register counts as changed. The changed
+       inputs came out as the nine expected: ``plane_dependent``, each lane's
+       ``error_tag`` and tag bit of ``mvi_fma3``. The ECO has its own
+       sign-off configuration, whose equiv check proves the final netlist
+       equal to the patched synthesis.
+     - ``signoff/mvi_eco1.toml`` (equiv, rtl, frozen)
 
 ``+test=smoke`` runs a few primitives before the others and covers no single
 finding.

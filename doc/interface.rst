@@ -288,7 +288,10 @@ hold:
 
 Otherwise the result value is 0x7FC00000 and ERROR.TAG is set. A plane that
 the current primitive does not send is therefore always caught, however many
-primitives ago its row was last written.
+primitives ago its row was last written. Planes of a slot are written in the
+order of acceptance, so of two planes that one primitive sends to one row the
+later is kept, while mask bits are only ever set until the slot's return. A
+plane with view mask 00 is dropped (see `Protocol errors`_) and sets no mask bit.
 
 .. list-table:: Reads of component c by the primitive on a slot
    :header-rows: 1
@@ -700,6 +703,12 @@ after ``presetn`` rises.
 No port takes a transfer while the logic behind it is in reset. The ready
 outputs are forced low by the reset pin itself, so no handshake completes at
 or after an edge where its reset is low.
+
+A core reset drops every plane, quad and result that the block holds and
+frees all 64 slots without a credit. Setup and the rasterizer must be reset
+with the core and start again from free slots, because a quad of an old
+primitive that reaches the block after the reset would read the next
+primitive's planes on its slot as good values.
 
 .. list-table:: Ports during and after each reset
    :header-rows: 1
