@@ -1,12 +1,13 @@
 include tools/tools.mk
 include flow/config.mk
 
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SIGNOFF_OUT := build/signoff
 SHELL := /bin/bash
 comma := ,
 
-.PHONY: all synth size-report floorplan macros pins taps pdn scan place report picture check-floorplan model bench verify early lock equiv-placed signoff ci clean
+.PHONY: all synth size-report floorplan macros pins taps pdn scan place report picture check-floorplan model bench verify early lock equiv-placed signoff signoff-release ci clean
 all: place
 
 # a stamp holds the hashes of a stage's source files and is rewritten only when they change, so a stage
@@ -80,9 +81,10 @@ model:
 	$(MAKE) -C model/murphi
 
 # A sign-off run keeps its output in build/signoff/NAME.log. On a failure the failed checks' own lines are
-# printed again at the end, where a shortened log still shows them.
+# printed again at the end, where a shortened log still shows them. A third argument names the
+# configuration of an ECO.
 run_signoff = @mkdir -p $(SIGNOFF_OUT); set -o pipefail; \
-  $(SIGNOFF) run signoff/mvi.toml $(2) --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log || \
+  $(SIGNOFF) run signoff/mvi$(if $(3),_$(3)).toml $(2) --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log || \
   { echo "== failed checks, as printed above =="; \
     awk '/^(FAIL|ERROR)/{p=1} /^(PASS|N\/A|OPEN)/{p=0} p' $(SIGNOFF_OUT)/$(1).log | head -60; \
     grep '^SIGNOFF' $(SIGNOFF_OUT)/$(1).log; exit 1; }
@@ -104,19 +106,23 @@ lock:
 equiv-placed: place
 	$(MAKE) equiv EQUIV_STAGE=7_place
 
-# The whole sign-off of the final layout, in both modes at every corner, after the project's own checks of
-# the layout (scan shift, Vt mix, clock arrival) and the four-state simulation. It fails on any miss that
-# signoff/pending does not list. Four cores keep it within the machine's memory. SIGNOFF_FLAGS passes more
-# options: --record writes the run's figures to runs/signoff.csv, and --release applies the release bars and
-# compares the figures with that record, so the two go in runs of their own.
+# The whole sign-off of the final layout of release 1.0 and of the ECO's, each in both modes at every
+# corner, after the project's own checks of the layout (scan shift, Vt mix, clock arrival) and the
+# four-state simulation. It fails on any miss that signoff/pending does not list. Four cores a run keep the
+# two within the machine's memory. SIGNOFF_FLAGS passes more options: --record writes the run's figures to
+# runs/signoff.csv, and --release applies the release bars and compares the figures with that record, so the
+# two go in runs of their own.
 SIGNOFF_FLAGS ?=
-signoff: back sim-xcheck
+signoff: signoff-release eco-signoff
+
+signoff-release: back sim-xcheck
 	$(call run_signoff,mvi,-j 4 $(SIGNOFF_FLAGS))
 
 # the testbench with coverage and mutants, the flow at full size to GDS with its gate, the early constraint
 # check on the placed layout, the floorplan and scan check, the equivalence of the final netlist to the RTL
-# and the four-state simulation
-ci: verify back flow-gate early check-floorplan equiv sim-xcheck
+# and the four-state simulation; then the ECO's testbench on the patched RTL. The ECO's layout (about 17
+# minutes) would take CI past its 30, so it runs under make signoff only.
+ci: verify back flow-gate early check-floorplan equiv sim-xcheck eco-bench
 
 clean:
 	rm -rf $(BUILD)
@@ -124,3 +130,4 @@ clean:
 include tools/sim.mk
 include flow/back.mk
 include tools/equiv.mk
+include flow/eco.mk

@@ -919,12 +919,17 @@ v' = v AND dependence[c] is unchanged, and for the legal pairs (11, or 01 with
 marks the view-select 0 rows, set by a plane with mask 11 or 01. Both masks
 are cleared at the slot's return and at a core reset.
 
-For a fragment of view v the issue stage forms one written bit per component,
-written[c] OR (v AND dependence[c]). Note that a view 1 fragment reads the
-view-select 0 row when dependence[c] is 0, so only the written mask can vouch
-for it there. The lanes carry the bit of each request to the tag check, which
-adds it to the valid, generation, slot, component and view tests of release
-1.0. The generation bit stays in the tag. It now always matches on a row that
+The issue stage takes the written mask of the fragment's slot with the
+fragment, beside the view-select bits that it already takes. Each lane carries
+the written bit of each request's component and the request's view-select to
+the tag check, which accepts the row when its view-select is 1 (the
+dependence bit that chose it marks the row as written) or its written bit is
+set, in addition to the valid, generation, slot, component and view tests of
+release 1.0. Note that a view 1 fragment reads the view-select 0 row when
+dependence[c] is 0, so only the written mask can vouch for it there. The first
+plan formed written[c] OR (v AND dependence[c]) in the issue stage, which put
+a gate after the selection and loaded the dependence flops (design review
+E3). The generation bit stays in the tag. It now always matches on a row that
 the masks mark as written, and it is kept because removing it would change
 the signed-off cells for no gain.
 
@@ -950,11 +955,14 @@ The added state, and where it is placed:
    * - Written bit of the request, address, read and operand stages
      - 4 x 4
      - In each lane, beside those stages
+   * - View-select of the address, read and operand stages
+     - 4 x 3
+     - In each lane, beside those stages
    * - Total
-     - 1,184
+     - 1,196
      -
 
-The estimate before synthesis is about 4,300 cells: the 1,184 flops, two
+The estimate before synthesis was about 4,300 cells: the 1,184 flops, two
 gates per written bit for its set and clear, a 64-to-1 selection of 16 bits
 in the issue stage (about 700 cells) and a 16-to-1 selection and the enables
 in each lane. At 0.36 um2 a scan flop and about 0.09 um2 a gate, that is
@@ -978,48 +986,80 @@ twins on the database of release 1.0:
      - Existing twin, worst setup slack in the flow
    * - Plane event to the written mask
      - Plane event to the dependence mask, 67.7 ps
-   * - Written and dependence masks of the current slot to the issue stage's
-       fragment register
+   * - Written mask of the current slot to the issue stage's fragment
+       register
      - The same selection of the dependence mask, 42.1 ps
    * - A lane's fragment register to its request register
      - The request row, 36.9 ps
-   * - The operand stage's written bit to ERROR.TAG and the result's NaN
-       select
+   * - The operand stage's written bit and view-select to ERROR.TAG and the
+       result's NaN select
      - The tag compare, 147.9 ps
 
 Clocking, scan and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The new flops hang on the existing clock tree. Each takes the leaf net of the
-nearest leaf buffer of the tree that still has room, and no leaf gets more
-than a set number of added sinks, so that a leaf's load and its clock slew
-stay close to what the tree was closed on. No clock buffer is added or
-changed. Skew and insertion of the result are measured at sign-off against
-the release's figures (``runs/eco_1.rst``).
+The new flops are clocked from the release's tree without changing its
+cells or the loads of its nets below the fourth level (design review E2).
+A new register joins the leaf of a release register of its own unit within
+15 um, the one whose name shares most with its own, while that leaf has taken
+fewer than two new registers. The others are gathered by unit into groups of
+at most 30 that share a 10 um square. Each group gets a copy of the leaf
+buffer that clocks the nearest release register of its unit, and each copy
+hangs on a copy of that leaf's parent buffer, which drives at most five new
+leaves and is fed from the net that feeds the release parent through a BUFx2
+placed beside the release parent. The BUFx2 stands in for the delay of the
+release parent's longer and more loaded net, and the release's net gains one
+pin and almost no wire. On the extracted wires each copy is then sized, one
+drive step a round, until its registers' clock arrives within 8 ps of its
+sibling's where the sizes allow. Only tree nets reached from the clock port
+through buffers and inverters are used, so no new flop lies behind a clock
+gate (design review E1).
 
-The new flops are scan flops like the rest and are stitched into the chain
-that passes nearest, so the sixteen chains stay within the balance of the
-plan. The new cells follow the threshold voltage plan: they are placed as RVT
-and become LVT only where a path needs it, and no cell is SLVT.
+The new flops are scan flops like the rest. They are cut into 16 bands from
+the south, balanced to one flop, and chain k takes band k between two of its
+core-clock scan flops next to the band, so the chains stay balanced within
+one flop (design review E4). The scan enable reaches them through buffers of
+their own, at most 16 flops each, hung on the enable net of the nearest
+release flop, because repair passes over nets that case analysis holds.
+
+The new cells are placed as RVT. Where a path misses the setup floor on the
+extracted wires, RVT cells on it become LVT, release cells included, since
+the ECO's wires and loads slowed some release paths. A swap that takes an
+endpoint's hold under its floor is taken back. No cell is SLVT.
 
 ECO stage
 ~~~~~~~~~
 
 The patch of the RTL, the reference model, the protocol model and the
 testbench is kept in ``eco/`` and applied by ``make`` to a copy in the build.
-The stage (``make eco``) starts from the final database of release 1.0:
+The stage (``make eco``, ``flow/eco_functional.tcl``) starts from the final
+database of release 1.0 and runs at four threads:
 
 1. The patched copy is synthesized with the release's settings. Its netlist is
    the ECO's synthesis netlist.
-2. Registers that are new, or whose fan-in cone differs from release 1.0's
-   synthesis, get their cones copied from the new netlist into the database.
-   Cone inputs join the database's nets by register, port and memory pin
-   names, and gates that no longer drive anything are removed.
-3. Every cell of the release is locked, and the new cells are placed and
-   legalized around them.
-4. The new flops are hooked to the clock tree and stitched into the scan
-   chains, then setup and hold are repaired on the new cells.
-5. The router routes the new and changed nets incrementally. Fill, GDS and the
-   hand-off views follow as in the release's flow.
+2. ``scripts/eco_cones.py`` compares the logic in front of every register,
+   memory and clock gate input and every output port of the two syntheses by
+   value, on 4,096 random patterns, and counts every input whose logic reads a
+   new register as changed (design review E8). The cones of the changed
+   inputs are copied into the database, joined to its nets by register, port
+   and memory pin names, and the gates of the replaced logic that no longer
+   drive anything are removed.
+3. Each release net that the new logic reads drives one added buffer, which
+   feeds all of its new loads, so that the release's paths see one added pin
+   (design review E3).
+4. The fill is removed and every release cell locked (design review E5). The
+   new cells are placed globally from the mean of their neighbours and
+   legalized around the release.
+5. The clock and scan hook-up above, then repair of setup and hold of the new
+   logic with the release's cells and nets untouched, and routing of every
+   net whose pins changed.
+6. Two rounds on the extracted wires, each with the release held: repair of
+   the new logic (setup and hold in the first, hold in the second), routing of
+   what it changed, a second hold repair that may pad release endpoints under
+   a smaller margin, and the threshold-voltage swaps.
+7. Fill, as the release's finish, and the GDS and hand-off views as in the
+   release's flow.
 
-The stage runs at four threads, so that it repeats exactly.
+The stage checks after each repair that every release cell stands where it
+stood with its cell, and puts back any that repair shifted. Its report
+(``build/eco1/12_eco_summary.txt``) gives the counts and timing of each step.

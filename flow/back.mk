@@ -93,7 +93,7 @@ gate-faults: $(BUILD)/11_finish.odb flow/gate.tcl flow/gate_faults.tcl
 
 # clock arrival at the registers, Vt mix and scan shift, on the final layout
 $(BUILD)/clock_%.txt: $(VIEWS)/mvi_%.lib scripts/report_clock.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DEF=$(BUILD)/$(FINAL).def CLOCK_SPEF=$(VIEWS)/mvi_$*.spef CLOCK_CORNER=$* \
+	PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DEF=$(BUILD)/$(FINAL).def CLOCK_SPEF=$(VIEWS)/mvi_$*.spef CLOCK_CORNER=$* CLOCK_PENDING=$(CLOCK_PENDING) \
 	  SDC=$(SDC_FUNC) CLOCK_REPORT=$@ $(OPENROAD) scripts/report_clock.tcl > $(BUILD)/clock_$*.log 2>&1 \
 	  || (tail -20 $(BUILD)/clock_$*.log; exit 1)
 $(BUILD)/vt.txt: $(BUILD)/$(FINAL).odb scripts/report_vt.py

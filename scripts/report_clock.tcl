@@ -126,4 +126,15 @@ foreach {name inputs outputs} $interfaces {
 }
 close $report
 puts [read [open $::env(CLOCK_REPORT)]]
+# A layout may carry a known miss that signoff/pending lists under the key given in CLOCK_PENDING, with its
+# figure and cause; it is then printed as pending and does not fail the report.
+if {[llength $missed] && [info exists ::env(CLOCK_PENDING)] && $::env(CLOCK_PENDING) ne ""} {
+  set file [open signoff/pending]
+  set listed [regexp -line "^$::env(CLOCK_PENDING)\\s" [read $file]]
+  close $file
+  if {$listed} {
+    puts "missed [join $missed {, }], listed in signoff/pending as $::env(CLOCK_PENDING)"
+    exit 0
+  }
+}
 exit [expr {[llength $missed] > 0}]

@@ -1,0 +1,299 @@
+include = "signoff/mvi.limits.toml"
+design = "build/eco1/design.json"
+
+# Functional ECO 1 (release 1.1) on the final layout of release 1.0, which signoff/mvi.toml signs off. The
+# design description, with the patched RTL, testbench and cases, is written by make eco-source.
+# every tool's time-out doubled: at 103,000 cells the RTL comparison leans on 64 random runs of 20,000 cycles for
+# the six bits of the slot count (a 64-input population count that the proof leaves undecided), and in a whole
+# run at four cores it took about 14 minutes against 7 alone; the CI run of 4527cb9 failed that check, and the
+# line that gave its cause lay outside the part of the output that was kept
+patience = 2
+
+[files]
+synth = "build/eco1/synth/mvi.v"
+def = "build/eco1/final.def"
+gds = "build/eco1/final.gds"
+
+# The ECO starts from the release's final layout. Only the cells and wires of the new logic may differ: the
+# new registers with their cones, the buffers that join them to the release's nets, their leaf buffers on
+# the clock tree and what repair added, and the gates of the replaced logic that the ECO removes.
+[frozen]
+start = "build/mvi/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "eco1_clock_*", "u_scoreboard.written*", "u_issue.fragment_written*", "lane_slice*u_lane.request_written*",
+  "lane_slice*u_lane.held*100*", "lane_slice*u_lane.held*101*", "lane_slice*u_lane.held*102*",
+  "lane_slice*u_lane.held*103*", "lane_slice*u_lane.held*104*", "lane_slice*u_lane.held*105*",
+  "lane_slice*u_lane.held*106*", "lane_slice*u_lane.held*107*", "lane_slice*u_lane.held*108*",
+  "lane_slice*u_lane.held*109*", "lane_slice*u_lane.held*110*", "lane_slice*u_lane.held*111*",
+  "lane_slice*u_lane.held*112*", "lane_slice*u_lane.held*113*", "lane_slice*u_lane.held*114*",
+  "lane_slice*u_lane.held*115*", "lane_slice*u_lane.address_stage*85*",
+  "lane_slice*u_lane.address_stage*86*", "lane_slice*u_lane.read_stage*85*",
+  "lane_slice*u_lane.read_stage*86*", "lane_slice*u_lane.operand*85*", "lane_slice*u_lane.operand*86*",
+  "_125794_", "_125795_", "_125796_", "_125797_", "_125798_", "_125799_", "_125800_", "_125801_", "_125802_",
+  "_125803_", "_125804_", "_125805_", "_125806_", "_125807_", "_125808_", "_125809_", "_125878_", "_125879_",
+  "_125880_", "_125881_", "_125882_", "_125883_", "_125884_", "_125885_", "_125886_", "_125887_", "_125888_",
+  "_125889_", "_125890_", "_125891_", "_125892_", "_125961_", "_125962_", "_125963_", "_125964_", "_125965_",
+  "_125966_", "_125967_", "_125968_", "_125969_", "_125970_", "_125971_", "_125972_", "_125973_", "_125974_",
+  "_125975_", "_125976_", "_126045_", "_126046_", "_126047_", "_126048_", "_126049_", "_126050_", "_126051_",
+  "_126052_", "_126053_", "_126054_", "_126055_", "_126056_", "_126057_", "_126058_", "_126059_", "_155235_",
+  "_178261_", "_178262_", "_178263_", "_178264_"
+]
+reason = "the ECO adds clock buffers (eco1_clock_*) and the 1,196 new registers of the written mask as sinks of the tree, and removes the 67 gates of the nine changed registers' old cones (build/eco1/12_eco_removed.txt)"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 7500
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mvi_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mvi_shift.sdc"]
+
+# hand-off views of the ECO, committed in handoff/eco1/ and built again by make eco
+[[rebuilt]]
+committed = "handoff/eco1/mvi.lef"
+built = "build/eco1/handoff/mvi.lef"
+
+[[rebuilt]]
+committed = "handoff/eco1/mvi_SS.lib"
+built = "build/eco1/handoff/mvi_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/eco1/mvi_FF.lib"
+built = "build/eco1/handoff/mvi_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/eco1/mvi_func.sdc"
+built = "build/eco1/handoff/mvi_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/eco1/mvi_shift.sdc"
+built = "build/eco1/handoff/mvi_shift.sdc"
+
+# the kit's memory models OR their writes, so the testbench's own models stand in
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# the scan ports carry no data in the functional mode, but the chains stay timed there with half a period
+# outside the block
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.357]
+output_ns = [0.0, 0.357]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req"]
+reason = "register request flag from the APB clock, taken by the two-flop synchronizer of the register file"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack"]
+reason = "register acknowledge from the core clock, taken by the two-flop synchronizer of the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.req_write", "u_apb_bridge.req_addr", "u_apb_bridge.req_wdata"]
+reason = "request fields load only as the request rises and hold until the acknowledge falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_error"]
+reason = "answer registers change only when a request is served and hold while the acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a two-flop reset synchronizer in every clock it reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in test mode the tester drives the resets straight to the registers, which shift with them held off"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the flops for scan flops and stitches the chains after the first placement"
+
+# lockup latches that the scan stitching puts where a chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1), one at each change between the clk and pclk trees on a chain, open while the launching clock is low, so that the shift holds across the two trees"
+
+# APB inputs that the register map does not need
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the two low address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge starts its request in the setup phase on PSEL and holds PREADY low until the answer, so the access phase needs no PENABLE"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]",
+  "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]",
+  "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+  "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the only writable fields are CTRL.ENABLE (bit 0) and the four ERROR bits (bits 3 to 0), so write data bits 31 to 4 are read by no register"
+
+[[allow]]
+what = "unread_input"
+names = ["plane_data[108]"]
+reason = "a slot is loading from its first accepted plane, so the plane's first flag is carried for the interface's sake and read by no logic; the interface lists a plane without first on a free slot among the violations that are not detected"
+
+# feed points: the chip's bumps at a 50 um pitch for each rail, each bump's 16 um pad on the M9 strap of its
+# rail, in two rows with the rails alternating along each row and swapping places from one row to the
+# other; the table below is generated by scripts/feed_points.py
+[power]
+sources.VDD = [
+  ["M9", 7.36, 20.16], ["M9", 7.36, 22.56], ["M9", 7.36, 24.96], ["M9", 7.36, 27.36],
+  ["M9", 7.36, 29.76], ["M9", 7.36, 32.16], ["M9", 7.36, 34.56], ["M9", 27.36, 70.16],
+  ["M9", 27.36, 72.56], ["M9", 27.36, 74.96], ["M9", 27.36, 77.36], ["M9", 27.36, 79.76],
+  ["M9", 27.36, 82.16], ["M9", 27.36, 84.56], ["M9", 57.36, 20.16], ["M9", 57.36, 22.56],
+  ["M9", 57.36, 24.96], ["M9", 57.36, 27.36], ["M9", 57.36, 29.76], ["M9", 57.36, 32.16],
+  ["M9", 57.36, 34.56], ["M9", 77.36, 70.16], ["M9", 77.36, 72.56], ["M9", 77.36, 74.96],
+  ["M9", 77.36, 77.36], ["M9", 77.36, 79.76], ["M9", 77.36, 82.16], ["M9", 77.36, 84.56],
+  ["M9", 107.36, 20.16], ["M9", 107.36, 22.56], ["M9", 107.36, 24.96], ["M9", 107.36, 27.36],
+  ["M9", 107.36, 29.76], ["M9", 107.36, 32.16], ["M9", 107.36, 34.56], ["M9", 127.36, 70.16],
+  ["M9", 127.36, 72.56], ["M9", 127.36, 74.96], ["M9", 127.36, 77.36], ["M9", 127.36, 79.76],
+  ["M9", 127.36, 82.16], ["M9", 127.36, 84.56], ["M9", 157.36, 20.16], ["M9", 157.36, 22.56],
+  ["M9", 157.36, 24.96], ["M9", 157.36, 27.36], ["M9", 157.36, 29.76], ["M9", 157.36, 32.16],
+  ["M9", 157.36, 34.56], ["M9", 177.36, 70.16], ["M9", 177.36, 72.56], ["M9", 177.36, 74.96],
+  ["M9", 177.36, 77.36], ["M9", 177.36, 79.76], ["M9", 177.36, 82.16], ["M9", 177.36, 84.56],
+  ["M9", 207.36, 20.16], ["M9", 207.36, 22.56], ["M9", 207.36, 24.96], ["M9", 207.36, 27.36],
+  ["M9", 207.36, 29.76], ["M9", 207.36, 32.16], ["M9", 207.36, 34.56], ["M9", 227.36, 70.16],
+  ["M9", 227.36, 72.56], ["M9", 227.36, 74.96], ["M9", 227.36, 77.36], ["M9", 227.36, 79.76],
+  ["M9", 227.36, 82.16], ["M9", 227.36, 84.56], ["M9", 257.36, 20.16], ["M9", 257.36, 22.56],
+  ["M9", 257.36, 24.96], ["M9", 257.36, 27.36], ["M9", 257.36, 29.76], ["M9", 257.36, 32.16],
+  ["M9", 257.36, 34.56], ["M9", 277.36, 70.16], ["M9", 277.36, 72.56], ["M9", 277.36, 74.96],
+  ["M9", 277.36, 77.36], ["M9", 277.36, 79.76], ["M9", 277.36, 82.16], ["M9", 277.36, 84.56],
+  ["M9", 307.36, 20.16], ["M9", 307.36, 22.56], ["M9", 307.36, 24.96], ["M9", 307.36, 27.36],
+  ["M9", 307.36, 29.76], ["M9", 307.36, 32.16], ["M9", 307.36, 34.56], ["M9", 327.36, 70.16],
+  ["M9", 327.36, 72.56], ["M9", 327.36, 74.96], ["M9", 327.36, 77.36], ["M9", 327.36, 79.76],
+  ["M9", 327.36, 82.16], ["M9", 327.36, 84.56], ["M9", 357.36, 20.16], ["M9", 357.36, 22.56],
+  ["M9", 357.36, 24.96], ["M9", 357.36, 27.36], ["M9", 357.36, 29.76], ["M9", 357.36, 32.16],
+  ["M9", 357.36, 34.56], ["M9", 377.36, 70.16], ["M9", 377.36, 72.56], ["M9", 377.36, 74.96],
+  ["M9", 377.36, 77.36], ["M9", 377.36, 79.76], ["M9", 377.36, 82.16], ["M9", 377.36, 84.56],
+  ["M9", 407.36, 20.16], ["M9", 407.36, 22.56], ["M9", 407.36, 24.96], ["M9", 407.36, 27.36],
+  ["M9", 407.36, 29.76], ["M9", 407.36, 32.16], ["M9", 407.36, 34.56], ["M9", 427.36, 70.16],
+  ["M9", 427.36, 72.56], ["M9", 427.36, 74.96], ["M9", 427.36, 77.36], ["M9", 427.36, 79.76],
+  ["M9", 427.36, 82.16], ["M9", 427.36, 84.56], ["M9", 457.36, 20.16], ["M9", 457.36, 22.56],
+  ["M9", 457.36, 24.96], ["M9", 457.36, 27.36], ["M9", 457.36, 29.76], ["M9", 457.36, 32.16],
+  ["M9", 457.36, 34.56]]
+sources.VSS = [
+  ["M9", 4.16, 66.96], ["M9", 4.16, 69.36], ["M9", 4.16, 71.76], ["M9", 4.16, 74.16],
+  ["M9", 4.16, 76.56], ["M9", 4.16, 78.96], ["M9", 4.16, 81.36], ["M9", 34.16, 16.96],
+  ["M9", 34.16, 19.36], ["M9", 34.16, 21.76], ["M9", 34.16, 24.16], ["M9", 34.16, 26.56],
+  ["M9", 34.16, 28.96], ["M9", 34.16, 31.36], ["M9", 54.16, 66.96], ["M9", 54.16, 69.36],
+  ["M9", 54.16, 71.76], ["M9", 54.16, 74.16], ["M9", 54.16, 76.56], ["M9", 54.16, 78.96],
+  ["M9", 54.16, 81.36], ["M9", 84.16, 16.96], ["M9", 84.16, 19.36], ["M9", 84.16, 21.76],
+  ["M9", 84.16, 24.16], ["M9", 84.16, 26.56], ["M9", 84.16, 28.96], ["M9", 84.16, 31.36],
+  ["M9", 104.16, 66.96], ["M9", 104.16, 69.36], ["M9", 104.16, 71.76], ["M9", 104.16, 74.16],
+  ["M9", 104.16, 76.56], ["M9", 104.16, 78.96], ["M9", 104.16, 81.36], ["M9", 134.16, 16.96],
+  ["M9", 134.16, 19.36], ["M9", 134.16, 21.76], ["M9", 134.16, 24.16], ["M9", 134.16, 26.56],
+  ["M9", 134.16, 28.96], ["M9", 134.16, 31.36], ["M9", 154.16, 66.96], ["M9", 154.16, 69.36],
+  ["M9", 154.16, 71.76], ["M9", 154.16, 74.16], ["M9", 154.16, 76.56], ["M9", 154.16, 78.96],
+  ["M9", 154.16, 81.36], ["M9", 184.16, 16.96], ["M9", 184.16, 19.36], ["M9", 184.16, 21.76],
+  ["M9", 184.16, 24.16], ["M9", 184.16, 26.56], ["M9", 184.16, 28.96], ["M9", 184.16, 31.36],
+  ["M9", 204.16, 66.96], ["M9", 204.16, 69.36], ["M9", 204.16, 71.76], ["M9", 204.16, 74.16],
+  ["M9", 204.16, 76.56], ["M9", 204.16, 78.96], ["M9", 204.16, 81.36], ["M9", 234.16, 16.96],
+  ["M9", 234.16, 19.36], ["M9", 234.16, 21.76], ["M9", 234.16, 24.16], ["M9", 234.16, 26.56],
+  ["M9", 234.16, 28.96], ["M9", 234.16, 31.36], ["M9", 254.16, 66.96], ["M9", 254.16, 69.36],
+  ["M9", 254.16, 71.76], ["M9", 254.16, 74.16], ["M9", 254.16, 76.56], ["M9", 254.16, 78.96],
+  ["M9", 254.16, 81.36], ["M9", 284.16, 16.96], ["M9", 284.16, 19.36], ["M9", 284.16, 21.76],
+  ["M9", 284.16, 24.16], ["M9", 284.16, 26.56], ["M9", 284.16, 28.96], ["M9", 284.16, 31.36],
+  ["M9", 304.16, 66.96], ["M9", 304.16, 69.36], ["M9", 304.16, 71.76], ["M9", 304.16, 74.16],
+  ["M9", 304.16, 76.56], ["M9", 304.16, 78.96], ["M9", 304.16, 81.36], ["M9", 334.16, 16.96],
+  ["M9", 334.16, 19.36], ["M9", 334.16, 21.76], ["M9", 334.16, 24.16], ["M9", 334.16, 26.56],
+  ["M9", 334.16, 28.96], ["M9", 334.16, 31.36], ["M9", 354.16, 66.96], ["M9", 354.16, 69.36],
+  ["M9", 354.16, 71.76], ["M9", 354.16, 74.16], ["M9", 354.16, 76.56], ["M9", 354.16, 78.96],
+  ["M9", 354.16, 81.36], ["M9", 384.16, 16.96], ["M9", 384.16, 19.36], ["M9", 384.16, 21.76],
+  ["M9", 384.16, 24.16], ["M9", 384.16, 26.56], ["M9", 384.16, 28.96], ["M9", 384.16, 31.36],
+  ["M9", 404.16, 66.96], ["M9", 404.16, 69.36], ["M9", 404.16, 71.76], ["M9", 404.16, 74.16],
+  ["M9", 404.16, 76.56], ["M9", 404.16, 78.96], ["M9", 404.16, 81.36], ["M9", 434.16, 16.96],
+  ["M9", 434.16, 19.36], ["M9", 434.16, 21.76], ["M9", 434.16, 24.16], ["M9", 434.16, 26.56],
+  ["M9", 434.16, 28.96], ["M9", 434.16, 31.36], ["M9", 454.16, 66.96], ["M9", 454.16, 69.36],
+  ["M9", 454.16, 71.76], ["M9", 454.16, 74.16], ["M9", 454.16, 76.56], ["M9", 454.16, 78.96],
+  ["M9", 454.16, 81.36]]
+
+# Planted faults, one for each of the project's own checks. Each plants a bad input in a copy of the
+# project and its build, and the check must fail on it where it passes on a clean copy. The builds that
+# the checks read are named under needs, so that they are copied. The gate's make target gets -o on the
+# finished layout and -B, so that the gate itself runs and nothing before it.
+
+# scan shift: one scan flop of the routed netlist has its shift enable tied low, so it captures its
+# functional input while the chain shifts
+[[fault]]
+name = "scan_flop_without_shift_enable"
+build = "python3 tests/faults/plant.py scan-enable build/eco1/12_views/mvi.v"
+command = "make -f scripts/scan_shift/Makefile NETLIST=build/eco1/12_views/mvi.v OUT=build/faults/scan_shift"
+says = "15 passed, 1 failed"
+needs = ["build/eco1/12_views/mvi.v"]
+
+# threshold-voltage mix: every RVT cell of the final layout becomes its SLVT twin
+[[fault]]
+name = "slvt_over_limit"
+build = "python3 tests/faults/plant.py slvt build/eco1/12_eco.def"
+command = "python3 scripts/report_vt.py --def build/eco1/12_eco.def"
+says = "FAIL: SLVT"
+needs = ["build/eco1/12_eco.def"]
+
+# floorplan and scan check: the placed layout gets the die of the first freeze outline, 4.40:1
+[[fault]]
+name = "outline_off_ratio"
+build = "python3 tests/faults/plant.py outline build/mvi/7_place.def"
+command = "python3 scripts/check_floorplan.py --floorplan build/mvi/1_floorplan.def --scan build/mvi/6_scan.def --placed build/mvi/7_place.def --flow flow"
+says = "FAIL  outline"
+needs = ["build/mvi/1_floorplan.def", "build/mvi/6_scan.def", "build/mvi/7_place.def"]
+
+# four-state simulation: the slot credit flag is left out of the reset
+[[fault]]
+name = "credit_flag_without_reset"
+patch = "tests/faults/credit_flag_unreset.patch"
+build = "make eco-source"
+command = "make -f tools/sim.mk sim-xcheck DESIGN_JSON=build/eco1/design.json SIM_OUT=build/faults/xcheck"
+says = "unknown control output"
+
+# flow gate: the router's report of the finished layout gains one short
+[[fault]]
+name = "router_short"
+build = "python3 tests/faults/plant.py router-violation build/eco1/12_eco_drc.rpt"
+command = "make BUILD=build/eco1 DESIGN_JSON=build/eco1/design.json FINAL=12_eco -B -o build/eco1/12_eco.odb flow-gate"
+says = "1 router violations"
+needs = ["build/eco1/12_eco.odb", "build/eco1/12_eco.spef", "build/eco1/12_eco_drc.rpt"]
+
+# the arbiter's grant bound and the testbench's issue fairness bound, each against an arbiter or an issue
+# stage that stops rotating
+[[fault]]
+name = "arbiter_fixed_priority"
+patch = "tests/faults/arbiter_fixed_priority.patch"
+build = "make eco-source"
+fails = "bench"
+
+[[fault]]
+name = "issue_group_not_rotating"
+patch = "tests/faults/issue_group_not_rotating.patch"
+build = "make eco-source"
+fails = "bench"
