@@ -108,12 +108,15 @@ equiv-placed: place
 
 # The whole sign-off of the final layout of release 1.0 and of the ECO's, each in both modes at every
 # corner, after the project's own checks of the layout (scan shift, Vt mix, clock arrival) and the
-# four-state simulation. It fails on any miss that signoff/pending does not list. Four cores a run keep the
-# two within the machine's memory. SIGNOFF_FLAGS passes more options: --record writes the run's figures to
+# four-state simulation. It fails on any miss that signoff/pending does not list. The ECO's layout is built
+# while release 1.0 is signed off, and the two sign-offs, four cores each, run one after the other to stay
+# within the machine's memory. SIGNOFF_FLAGS passes more options: --record writes the run's figures to
 # runs/signoff.csv, and --release applies the release bars and compares the figures with that record, so the
 # two go in runs of their own.
 SIGNOFF_FLAGS ?=
-signoff: signoff-release eco-signoff
+signoff:
+	$(MAKE) -j 2 signoff-release eco eco-xcheck
+	$(MAKE) eco-signoff
 
 signoff-release: back sim-xcheck
 	$(call run_signoff,mvi,-j 4 $(SIGNOFF_FLAGS))

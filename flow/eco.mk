@@ -48,7 +48,7 @@ $(ECO_BUILD)/12_eco.odb: $(RELEASE_BUILD)/11_finish.odb $(ECO_BUILD)/12_eco_edit
 	  $(LAYOUT) flow/eco_functional.tcl > $(ECO_BUILD)/12_eco.log 2>&1 || (tail -20 $(ECO_BUILD)/12_eco.log; exit 1)
 $(ECO_BUILD)/12_eco.odb: THREADS_LAYOUT = 4
 
-.PHONY: eco-source eco-synth eco-stage eco eco-bench eco-verify eco-gate eco-equiv eco-xcheck eco-handoff-update eco-signoff
+.PHONY: eco-source eco-synth eco-stage eco eco-bench eco-verify eco-gate eco-equiv eco-xcheck eco-handoff-update eco-signoff eco-picture
 
 eco-source: $(ECO_SOURCE)/applied
 
@@ -84,3 +84,8 @@ eco-verify: eco-source
 
 eco-signoff: eco eco-xcheck
 	$(call run_signoff,$(ECO),-j 4 $(SIGNOFF_FLAGS),$(ECO))
+
+# the README's picture of the ECO layout, with the cells that the ECO added in red
+eco-picture: $(ECO_BUILD)/final.def scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --start $(RELEASE_BUILD)/final.def --final $(ECO_BUILD)/final.def \
+	  --lef $(ECO_LEF) --scale 2 --out doc/eco_1.png
