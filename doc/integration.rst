@@ -357,3 +357,50 @@ and invert). The tester has 3 ns of input and output delay at the scan ports
 in each direction.
 
 No ATPG patterns, dynamic IR drop or crosstalk analysis come with the block.
+
+
+Release 1.1 (functional ECO 1)
+------------------------------
+
+Release 1.1 is release 1.0's database with functional ECO 1 (``make eco``,
+``build/eco1``). Its only change at the ports is the read rule of the plane
+link (``doc/interface.rst``, Slots): a component that the slot's current
+primitive did not send now reads as 0x7FC00000 with ERROR.TAG, where release
+1.0 could return a plane left from two primitives earlier. Ports, pin shapes,
+pin order and outline are those of release 1.0, as the sign-off's frozen check
+confirms, and the LEF is the same but for its first line.
+
+The views of the ECO's database are committed in ``handoff/eco1/`` (LEF,
+Liberty at SS and FF, one corner a session, and the SDC of each mode), made
+as those of release 1.0 and named under ``[[rebuilt]]`` of
+``signoff/mvi_eco1.toml``. The netlist, GDS and SPEF are build products of
+``make eco`` (``build/eco1/12_views/mvi.v``, ``build/eco1/final.gds``).
+
+.. list-table:: What moved against release 1.0 (``make eco``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - ``clk`` mean register arrival at SS / FF
+     - 409.5 / 230.2 ps
+     - 418.2 / 234.9 ps
+   * - ``clk`` spread at SS / FF
+     - 33.9 / 22.3 ps
+     - 60.6 / 33.0 ps
+   * - Hold at the ports at FF, least (interface)
+     - 14.2 ps (APB input)
+     - 14.2 ps (APB input); plane input 19.2, quad input 21.0, result
+       input 21.2 ps
+   * - Logic cells, RVT / LVT / SLVT
+     - 116,237: 81.8% / 18.2% / 0%
+     - 123,287: 76.3% / 23.7% / 0%
+   * - Scan chains
+     - 1,349 to 1,350 flops
+     - 1,423 to 1,425 flops
+
+The minimum delays at the ports still count from the mean register arrival,
+which the constraints measure on the layout they time, so a chip that took
+release 1.0's clock latencies takes 8.7 ps more at SS and 4.7 ps more at FF
+for release 1.1.

@@ -967,8 +967,14 @@ gates per written bit for its set and clear, a 64-to-1 selection of 16 bits
 in the issue stage (about 700 cells) and a 16-to-1 selection and the enables
 in each lane. At 0.36 um2 a scan flop and about 0.09 um2 a gate, that is
 about 710 um2, 1.5% of the core. The ECO also adds the cells that timing and
-hold repair and the clock hook-up need. The measured figures of the patched
-synthesis and of the ECO stage are in ``runs/eco_1.rst``.
+hold repair and the clock hook-up need. The patched synthesis gave 110,164 cells
+against the release's 102,982, and the cones of the changed inputs hold 4,220
+cells beside the 1,196 new registers, so the first estimate was 26% low. The
+ECO added 7,117 cells in all, the joins to the release, the clock and scan
+enable buffers and repair included, and removed 67. Its own goal in
+``signoff/mvi_eco1.toml`` is at most 7,500 added cells and no cell of the
+release moved; the bound was set from the stage's trial runs, as
+``runs/eco_1.rst`` records.
 
 Timing
 ~~~~~~

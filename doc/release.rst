@@ -89,3 +89,45 @@ What was not run
   every figure that involves them is an estimate.
 - The Murphi protocol models (``make model``) are not part of the release run.
 - The flow's own ``make lvs`` is not used; sign-off's LVS check stands.
+
+
+Merrimack-MVI release 1.1
+=========================
+
+Release 1.1 of ``mvi`` is commit REL11_COMMIT, tagged ``v1.1``. It is release
+1.0 with functional ECO 1: a plane read gives a good result only when its row
+was written by the slot's current primitive (``doc/interface.rst``, Slots),
+which closes design review M1 and M2. Release 1.0's RTL, constraints, flow
+scripts and final database are unchanged, and ``signoff/mvi.toml`` still signs
+them off.
+
+Contents
+--------
+
+- ``eco/eco1.patch``: the RTL, reference model, protocol model, testbench and
+  case changes, which make applies to a copy in ``build/eco1/source``.
+- ``flow/eco_functional.tcl`` and ``scripts/eco_cones.py``: the ECO stage on
+  release 1.0's final database (``make eco``); ``runs/eco_1.rst`` records it.
+- ``handoff/eco1/``: LEF, Liberty at SS and FF and the SDC of each mode of the
+  ECO's database, committed as generated files and checked as rebuilt by
+  ``signoff/mvi_eco1.toml``. GDS, netlist and SPEF are build products of
+  ``make eco``.
+- ``doc/integration.rst``, section Release 1.1: what moved for the chip.
+
+Sign-off
+--------
+
+RECORD_LINE
+
+RELEASE_RUN
+
+Open
+----
+
+- The clock spread at SS is 60.6 ps against the plan's 35 ps
+  (``signoff/pending``, ``eco1_clock_skew``); sign-off's slack and clock
+  checks pass on the layout.
+- The scan chains hold 1,423 to 1,425 flops, so they are balanced within two
+  flops where the plan asks for one: the ECO gave the extra flop of its own
+  bands to the chains that already held the release's extra one.
+- The items of release 1.0 under What was not run above stand for 1.1 too.

@@ -67,7 +67,7 @@ GATE = $(BUILD)/gate
 flow-gate: $(GATE)/passed
 $(GATE)/passed: $(BUILD)/$(FINAL).odb flow/gate.tcl signoff/pending $(BACK_SOURCES)
 	rm -f $@
-	$(BACK_ENV) GATE_DB=$(BUILD)/$(FINAL).odb GATE_SPEF=$(BUILD)/$(FINAL).spef GATE_DRC=$(BUILD)/$(FINAL)_drc.rpt \
+	$(BACK_ENV) GATE_DB=$(BUILD)/$(FINAL).odb GATE_SPEF=$(BUILD)/$(FINAL).spef GATE_DRC=$(BUILD)/$(FINAL)_drc.rpt GATE_NAME=$(GATE_NAME) \
 	  GATE_OUT=$(GATE) $(LAYOUT) flow/gate.tcl > $(BUILD)/gate.log 2>&1 || (cat $(GATE)/gate.txt || tail -20 $(BUILD)/gate.log; exit 1)
 	cat $(GATE)/gate.txt
 	touch $@

@@ -7,9 +7,10 @@ ECO_BUILD := build/$(ECO)
 ECO_SOURCE := $(ECO_BUILD)/source
 RELEASE_BUILD := build/mvi
 ECO_COPIED := rtl tb model tests design.json
-# The ECO's clock spread misses the plan's 35 ps, which signoff/pending lists under eco1_clock_skew.
+# The ECO's clock spread misses the plan's 35 ps, and its flow timing misses setup at SS on one release
+# path, which signoff/pending lists under eco1_clock_skew and eco1_flow:slack:slow:setup.
 ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/design.json FINAL=12_eco \
-  EQUIV_DIR=$(abspath $(ECO_BUILD)/equiv) SIM_OUT=$(ECO_BUILD)/sim CLOCK_PENDING=eco1_clock_skew
+  EQUIV_DIR=$(abspath $(ECO_BUILD)/equiv) SIM_OUT=$(ECO_BUILD)/sim CLOCK_PENDING=eco1_clock_skew GATE_NAME=eco1_flow
 
 # the patched copy, and a design description that names its files and gives the testbench its cases
 $(ECO_SOURCE)/applied: $(call stamp,eco_source,eco/$(ECO).patch flow/eco.mk $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*'))

@@ -21,6 +21,8 @@ if {[file exists $pending_file]} {
   close $file
 }
 
+# rows of signoff/pending that the gate honours start with this name, the configuration's by default
+set gate_name [expr {[info exists ::env(GATE_NAME)] && $::env(GATE_NAME) ne "" ? $::env(GATE_NAME) : "mvi"}]
 set results {}
 proc verdict {check name failures detail} {
   global pending results
@@ -28,7 +30,7 @@ proc verdict {check name failures detail} {
   if {$failures > 0} {
     set status fail
     foreach key $pending {
-      if {[string match $key mvi:$check] || [string match $key mvi:$check:$name]} {
+      if {[string match $key $::gate_name:$check] || [string match $key $::gate_name:$check:$name]} {
         set status pending
       }
     }

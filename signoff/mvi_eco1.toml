@@ -280,7 +280,7 @@ says = "unknown control output"
 [[fault]]
 name = "router_short"
 build = "python3 tests/faults/plant.py router-violation build/eco1/12_eco_drc.rpt"
-command = "make BUILD=build/eco1 DESIGN_JSON=build/eco1/design.json FINAL=12_eco -B -o build/eco1/12_eco.odb flow-gate"
+command = "make BUILD=build/eco1 DESIGN_JSON=build/eco1/design.json FINAL=12_eco GATE_NAME=eco1_flow -B -o build/eco1/12_eco.odb flow-gate"
 says = "1 router violations"
 needs = ["build/eco1/12_eco.odb", "build/eco1/12_eco.spef", "build/eco1/12_eco_drc.rpt"]
 

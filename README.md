@@ -14,13 +14,25 @@ The placed layout of release 1.0 (route 5, `make doc-picture`): the eight plane 
 facing pairs, four at each end, the two fragment buffers against the north edge in the middle, lanes, crossbar,
 scoreboard and issue logic between them, and the APB bridge and scan ports in the west strip.
 
-**Status: release 1.0, signed off.** The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
-of 6231203 (tag `v1.0`) with the locked limits beside it and an empty HOME, rebuilt the layout from synthesis
-through leakage recovery to GDS (final DEF md5 5322ba85dc65), passed the project's own checks (Vt mix, clock
-arrival, scan shift through all 16 chains, four-state simulation) and gave SIGNOFF PASS under the release bars
-with 31 checks passing, lock, rebuilt views, planted faults and the record among them (`doc/release.rst`,
-`runs/route_6.rst`). The final database is route 5's routed layout after the leakage recovery stage, so the Vt
-targets are met on the database that sign-off passed. The RTL is frozen at 69441b7.
+**Status: release 1.1 (functional ECO 1), RELEASE_STATUS.** Release 1.1 makes the plane tag check exact:
+a read gives a good result only when its row was written by the slot's current primitive (`doc/interface.rst`,
+Slots), where release 1.0 could return a plane left from two primitives earlier (design review M1 and M2). The
+change is a functional ECO on the signed-off database of release 1.0: the RTL, model and testbench changes form
+the patch `eco/eco1.patch`, which make applies to a copy, and the ECO stage (`make eco`,
+`flow/eco_functional.tcl`) copies the changed logic into release 1.0's final database, places and routes it
+around the locked release cells and writes its own GDS and hand-off views. `signoff/mvi_eco1.toml` signs it off
+with the same locked limits, a frozen table against release 1.0's layout and its own goals (`runs/eco_1.rst`,
+`doc/release.rst`).
+
+![ECO 1 layout](doc/eco_1.png)
+
+The ECO's layout, cells of release 1.0 in grey, memories dark, the 7,117 cells that the ECO added in red
+(`make eco-picture`): most sit in the scoreboard's written mask and the issue stage's selection of it.
+
+Release 1.0 stays as it was signed off: `make` rebuilds its final database identically (final DEF md5
+5322ba85dc65) and `signoff/mvi.toml` signs it off. Its status: the release run, `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of 6231203 (tag `v1.0`), gave SIGNOFF PASS with 31 checks
+(`doc/release.rst`, `runs/route_6.rst`).
 
 ## Targets and measured results
 
@@ -53,16 +65,31 @@ Figures are from the release run of 6231203 and equal those of sign-off run 5 on
 
 ## Open items
 
-- A plane omitted on two primitives in a row on one slot is read as a good value (design review M1 and M2),
-  because the generation tag is one bit.
-- Two mutants survive the testbench. The top bit of the FRAGMENTS counter cannot be reached in a short run (it needs 5.4 x 10^8 cycles and has no preload). A stuck-at on the issue stage's favoured-group update (`u_issue.take` stuck at 1 in `group_favoured`) keeps the issue fairness bound of `doc/interface.rst` in every run that asserts it, so it is listed as equivalent for what the interface promises, not proved equivalent.
-- The hand-off netlist is built (`build/mvi/12_views/mvi.v`) but not committed, because the project's scope
-  excludes committed netlists; the LEF, Liberty and SDC views are committed and checked as rebuilt.
+- The ECO's clock spread at SS is 60.6 ps against the plan's 35 ps (release 1.0: 33.9 ps). The new scoreboard
+  flops on copied leaf buffers far from their parent copy arrive up to 30 ps after the release's latest register.
+  It stands in `signoff/pending` as `eco1_clock_skew`; sign-off's slack and clock checks pass on the layout.
+- The ECO's scan chains hold 1,423 to 1,425 flops, balanced within two flops where the plan asks for one: the
+  ECO gave the extra flop of its bands to the chains that already held the release's extra one.
+- The ECO's flow timing ends 10.7 ps short of setup at SS on one release path (`u_quad_in.drained[17]`), which
+  sign-off reads as met.
+- The cell estimate made before the ECO's RTL (about 4,300 cells of new logic) was low: the patched synthesis gives
+  5,416, and the ECO adds 7,117 cells in all; the goal of at most 7,500 was set from the stage's trial runs.
+- Surviving mutants: the top bit of the FRAGMENTS counter cannot be reached in a short run (it needs 5.4 x 10^8
+  cycles and has no preload). A stuck-at on the issue stage's favoured-group update (`u_issue.take` stuck at 1 in
+  `group_favoured`) keeps the issue fairness bound of `doc/interface.rst` in every run that asserts it, so it is
+  listed as equivalent for what the interface promises, not proved equivalent. On the patched RTL, a stuck reset
+  of the generation bit survives, since the written masks make that bit redundant.
 - Figures that involve the memories rest on their typical-only timing views with a 10% derate, and their power
   on the specification's figures, so they are estimates. Power comes from a simulation without cell delays.
 - The IR drop depends on the assumed bump map (`scripts/feed_points.py`, `doc/plan.rst`), which the chip's real
   bump map replaces.
 - No flat timing of a chip with the block has been run; `doc/integration.rst` gives what the ports need.
+
+Closed in release 1.1: a plane omitted on two primitives in a row on one slot (design review M1 and M2) now reads
+as 0x7FC00000 with ERROR.TAG; the cases `missing`, `halfpair`, `viewmasks`, `quickreuse`, `scenarios` and
+`allslots` of `+test=reuse +stale` pass on the ECO's RTL and each fails on release 1.0's (`runs/eco_1.rst`).
+The hand-off netlist is a build product (`build/mvi/12_views/mvi.v`, `build/eco1/12_views/mvi.v`), since the
+project's scope rules out committed netlists.
 
 ## Layout of the repository
 
@@ -74,7 +101,8 @@ Figures are from the release run of 6231203 and equal those of sign-off run 5 on
 | `tb/`, `tests/` | top-level testbench, memory models, generated cases, unit benches of the arithmetic and the APB side, planted faults |
 | `constraints/` | SDC of the functional and the scan-shift mode |
 | `flow/` | layout stages in OpenROAD Tcl, from floorplan through leakage recovery to hand-off views |
-| `handoff/` | hand-off views of the final database (generated by `make handoff`, committed) |
+| `handoff/` | hand-off views of release 1.0's final database, and of the ECO's in `handoff/eco1/` (generated by `make handoff` and `make eco`, committed) |
+| `eco/` | the patch of functional ECO 1 (RTL, models, testbench, cases), applied by make to a copy in the build |
 | `scripts/` | the project's own checks (floorplan and scan, Vt mix, clock arrival, scan shift) and reports |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -95,7 +123,9 @@ Python 3, KLayout, the machine's `signoff` command (the project's sign-off) and 
 | `make handoff-update` | copies the hand-off views just built into `handoff/` |
 | `make flow-gate` | the flow's own gate on the finished layout (endpoints, constraints, macros, supplies, routing, slack) |
 | `make gate-faults` | the gate on a copy of the layout with one planted fault of each kind; every check must fail |
-| `make signoff` | the layout, the project's own checks and then the whole sign-off (`SIGNOFF_FLAGS=--release` for a release run) |
+| `make eco` | functional ECO 1: the patched copy, its synthesis, the ECO stage on release 1.0's final database, GDS, hand-off views, clock, Vt and scan-shift reports in `build/eco1` |
+| `make eco-verify` | the ECO's testbench on the patched RTL with coverage and mutants through sign-off |
+| `make signoff` | both layouts, the project's own checks and both sign-offs, release 1.0's and the ECO's (`SIGNOFF_FLAGS=--release` for a release run) |
 | `make size-report` | cells, registers and area of each unit |
 | `make equiv` | equivalence of the finished netlist to the RTL |
 | `make bench` | the testbench runs through sign-off (`lock`, `design`, `bench`) |
@@ -109,9 +139,11 @@ Vt and scan-shift reports, and holds the finished layout to the flow gate (`flow
 unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted
 net, a router violation or negative slack at the flow's extraction in either mode, unless `signoff/pending` lists
 the sign-off check that judges it. Then come `signoff run --early` on the placed DEF, the floorplan and scan check,
-the equivalence of the finished netlist to the RTL and the four-state check of the control outputs. The CI dry run of e114b27, in a clean clone with an empty HOME, passed
-in 28.4 minutes while a whole sign-off ran beside it on the same machine.
+the equivalence of the finished netlist to the RTL and the four-state check of the control outputs, and last the
+ECO's testbench on the patched RTL (`signoff run signoff/mvi_eco1.toml --only lock,design,bench`). The ECO's
+layout takes about 17 minutes more, which would take CI past its 30, so it runs under `make signoff` only. The CI
+dry run of cfcffae, in a clean clone with an empty HOME, passed in 26.1 minutes while the ECO's sign-off ran beside
+it on the same machine.
 
-The whole sign-off runs outside CI. `make signoff` builds the layout and the project's own checks first and
-then runs every check of the command in both modes at every corner. The release run took 106.9 minutes at four cores
-from a clean checkout, layout included.
+The whole sign-off runs outside CI. `make signoff` builds release 1.0's layout and the ECO's, with the project's
+own checks, and runs every check of the command in both modes at every corner on each.
