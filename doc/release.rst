@@ -94,7 +94,7 @@ What was not run
 Merrimack-MVI release 1.1
 =========================
 
-Release 1.1 of ``mvi`` is commit REL11_COMMIT, tagged ``v1.1``. It is release
+Release 1.1 of ``mvi`` is commit 4482e03, tagged ``v1.1``. It is release
 1.0 with functional ECO 1: a plane read gives a good result only when its row
 was written by the slot's current primitive (``doc/interface.rst``, Slots),
 which closes design review M1 and M2. Release 1.0's RTL, constraints, flow
@@ -117,9 +117,38 @@ Contents
 Sign-off
 --------
 
-RECORD_LINE
+Sign-off run eco1-1 (``make eco-signoff SIGNOFF_FLAGS=--record``) wrote the
+record of ``signoff/mvi_eco1.toml`` (``runs/signoff.csv``, rows ``mvi_eco1``):
+setup +4.69 ps at SS, hold +9.86 ps at FF, 160.77 mW at TT on the workload,
+IR drop 1.81%, DRC 0, frozen 7 of 7 against release 1.0's layout, with 7,117
+cells added and none moved (``runs/eco_1.rst``).
 
-RELEASE_RUN
+Release run: a clean clone of 4482e03 with the locked limits beside it
+and an empty HOME, whose build folder was copied from a clean clone of
+89fa583 (same sources but for documents, the record and the pending rows
+of the ECO gate), ran ``make eco-signoff SIGNOFF_FLAGS=--release``. It redid
+the ECO stage (final DEF md5 920e4d8a6028, as in the record run), the
+views, the Vt, clock and scan-shift reports and the four-state simulation,
+and gave X, in 93.6 minutes.
+In the same session release 1.0 was signed off again:
+``make signoff-release SIGNOFF_FLAGS=--release`` in a clean clone of 89fa583
+rebuilt its final DEF identically (5322ba85dc65) and gave SIGNOFF PASS with
+31 checks, faults 7 of 7 and record 18 of 18, in 69.5 minutes. The two ran
+side by side, so the run differs from ``make signoff``, which runs the two
+sign-offs one after the other.
+
+Release run excerpt (``make eco-signoff SIGNOFF_FLAGS=--release``, clean clone
+of 4482e03)::
+
+    PASS  rebuilt      5 of 5 items passed, 2 s
+    PASS  frozen       7 of 7 items passed, 403 s
+    PASS  equiv        6 of 6 items passed, 463 s
+    PASS  slack        42 of 42 items passed, 1018 s
+    PASS  clocks       16 of 16 items passed, 3091 s
+    PASS  drc          3 of 3 items passed, 3213 s
+    PASS  faults       7 of 7 items passed, 1157 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mvi_eco1: 32 passed; not applicable: antenna, levels
 
 Open
 ----

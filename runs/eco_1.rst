@@ -231,6 +231,19 @@ below repeats the whole sign-off. Excerpt::
        9,551 nets rerouted
 
 
+Release run excerpt (``make eco-signoff SIGNOFF_FLAGS=--release``, clean clone
+of 4482e03)::
+
+    PASS  rebuilt      5 of 5 items passed, 2 s
+    PASS  frozen       7 of 7 items passed, 403 s
+    PASS  equiv        6 of 6 items passed, 463 s
+    PASS  slack        42 of 42 items passed, 1018 s
+    PASS  clocks       16 of 16 items passed, 3091 s
+    PASS  drc          3 of 3 items passed, 3213 s
+    PASS  faults       7 of 7 items passed, 1157 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mvi_eco1: 32 passed; not applicable: antenna, levels
+
 Threshold voltage, power and IR drop
 ------------------------------------
 

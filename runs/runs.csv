@@ -14,4 +14,4 @@ route_5_trial,69441b7,global_route,-45.6,-1119,25.3,2,not routed,30458,4.5:1 die
 route_5,69441b7,finish,11.1,0,8.7,0,0,30458,second timing repair on the final global-route guides; signoff --only slack: setup +18.95 ps and hold +8.81 ps
 route_6_trial,69441b7,recover,10.9,0,8.5,0,0,30458,route 5 with leakage recovery at floors of 22 ps setup and 5 ps hold: 20414 swaps and 81.6% RVT; sign-off per endpoint reads hold up to 11.2 ps worse than the flow so the hold floor rose
 route_6,69441b7,finish,11.3,0,8.6,0,0,30458,route 5 with leakage recovery at floors of 22 ps setup and 16 ps hold: 20688 swaps and 81.8% RVT; release 1.0 run
-eco_1,f86ab88 + eco/eco1.patch,finish,-10.7,-22.8,10.8,0,0,,functional ECO 1 on route 6 (release 1.0): 1196 new registers and 4220 cone cells; 7117 cells added 0 moved; flow ends 10.7 ps short at SS on a release path; sign-off run eco1-1 passes slack; clock spread 60.6 ps at SS misses the plan
+eco_1,f86ab88 + eco/eco1.patch,finish,-10.7,-22.8,10.8,0,0,,functional ECO 1 on route 6 (release 1.0): 1196 new registers and 4220 cone cells; 7117 cells added 0 moved; flow ends 10.7 ps short at SS on a release path; sign-off run eco1-1 passes slack and the release run of 4482e03 gives SIGNOFF PASS; clock spread 60.6 ps at SS misses the plan

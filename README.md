@@ -14,7 +14,7 @@ The placed layout of release 1.0 (route 5, `make doc-picture`): the eight plane 
 facing pairs, four at each end, the two fragment buffers against the north edge in the middle, lanes, crossbar,
 scoreboard and issue logic between them, and the APB bridge and scan ports in the west strip.
 
-**Status: release 1.1 (functional ECO 1), RELEASE_STATUS.** Release 1.1 makes the plane tag check exact:
+**Status: release 1.1 (functional ECO 1), signed off.** Release 1.1 makes the plane tag check exact:
 a read gives a good result only when its row was written by the slot's current primitive (`doc/interface.rst`,
 Slots), where release 1.0 could return a plane left from two primitives earlier (design review M1 and M2). The
 change is a functional ECO on the signed-off database of release 1.0: the RTL, model and testbench changes form
@@ -28,6 +28,8 @@ with the same locked limits, a frozen table against release 1.0's layout and its
 
 The ECO's layout, cells of release 1.0 in grey, memories dark, the 7,117 cells that the ECO added in red
 (`make eco-picture`): most sit in the scoreboard's written mask and the issue stage's selection of it.
+
+The release run of release 1.1: a clean clone of 4482e03 with the locked limits beside it and an empty HOME, whose build folder came from a clean clone of 89fa583 (the same sources apart from documents, the record and the gate's pending rows), ran `make eco-signoff SIGNOFF_FLAGS=--release`: it redid the ECO stage (final DEF md5 920e4d8a6028 again), the views and the project's own checks, and gave SIGNOFF PASS with 32 checks (faults 7 of 7, record 18 of 18) in 93.6 minutes. Release 1.0 was signed off again in the same session: `make signoff-release SIGNOFF_FLAGS=--release` in a clean clone of 89fa583 rebuilt its final DEF identically (5322ba85dc65) and gave SIGNOFF PASS with 31 checks (faults 7 of 7, record 18 of 18) in 69.5 minutes.
 
 Release 1.0 stays as it was signed off: `make` rebuilds its final database identically (final DEF md5
 5322ba85dc65) and `signoff/mvi.toml` signs it off. Its status: the release run, `make signoff
@@ -62,6 +64,28 @@ Figures are from the release run of 6231203 and equal those of sign-off run 5 on
 | equivalence | the last netlist of the flow proved equal to the RTL | sign-off's equivalence and RTL checks pass | release run |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | LEF, Liberty and SDC committed in `handoff/`; the rebuilt check finds them equal to the views built in the release run; GDS, netlist and SPEF built by `make back` | release run |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 31 checks pass, lock, rebuilt, faults (7 of 7) and record (18 of 18) included; frozen, antenna and levels not applicable | release run |
+
+### Release 1.1 (functional ECO 1) beside release 1.0
+
+Figures of the ECO are from sign-off run eco1-1 (`make eco-signoff SIGNOFF_FLAGS=--record` at cfcffae, record in
+`runs/signoff.csv`, rows `mvi_eco1`) and the project's own reports of `make eco` on the same database (final DEF
+md5 920e4d8a6028, the same in a clean clone); release 1.0's are from its release run (table above).
+
+| target | release 1.0 | release 1.1 (ECO 1) |
+|---|---|---|
+| read rule | a plane from two primitives earlier can read as good (M1, M2) | a row not written by the current primitive reads 0x7FC00000 with ERROR.TAG; every new case fails on release 1.0 |
+| setup, worst | +11.25 ps (func at SS) | +4.69 ps (func at SS, `current_slot` to `fragment_written[8]`); +125.0 at TT, +177.2 at FF |
+| hold, worst | +8.73 ps (FF) | +9.86 ps (FF); +18.4 at TT, +29.8 at SS |
+| clock tree at SS (plan: skew 35 ps, insertion 500 ps) | skew 33.9 ps, insertion 425.7 ps | skew 60.6 ps (missed, pending), insertion 455.4 ps; port register skew 17.5 ps against sign-off's 35.7 |
+| Vt mix (SLVT at most 25%, RVT at least 35%) | 81.8% RVT, 18.2% LVT, 0% SLVT of 116,237 | 76.3% RVT, 23.7% LVT, 0% SLVT of 123,287 (`make vt`) |
+| power at TT on the workload | 157.09 mW | 160.77 mW |
+| static IR drop (2% per rail) | 1.79% | 1.81% (12.64 mV) |
+| DRC, LVS | 0 violations; LVS passes | 0 violations; LVS passes |
+| frozen against release 1.0 (goals: 0 moved, at most 7,500 added) | | ports, pins, pin order, outline, placement and clock tree pass with the listed exceptions; 7,117 added, 67 removed, 0 moved |
+| equivalence | final netlist to the RTL | final netlist to the patched synthesis (equiv) and to the patched RTL (rtl) |
+| testbench, coverage, mutants | 12 runs; 100% lines, 99.7% branches; 29 of 30, 19 of 20 | 12 runs with the new cases; 100% lines, 99.75% branches; 27 of 30, 19 of 20 |
+| scan | 16 chains of 1,349 to 1,350 | 16 chains of 1,423 to 1,425 (within two flops, pending in the open items); all shift |
+| sign-off | SIGNOFF PASS under `--release` (6231203) | SIGNOFF PASS under `--release` (4482e03), 32 checks, faults 7 of 7, record 18 of 18 |
 
 ## Open items
 
