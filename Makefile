@@ -1,13 +1,13 @@
 include tools/tools.mk
 include flow/config.mk
 
-DESIGN_JSON ?= design.json
+
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SIGNOFF_OUT := build/signoff
 SHELL := /bin/bash
 comma := ,
 
-.PHONY: all synth size-report floorplan macros pins taps pdn scan place report picture check-floorplan model bench verify early lock equiv-placed signoff signoff-release ci clean
+.PHONY: all synth size-report floorplan macros pins taps pdn scan place report rank picture check-floorplan model bench bench-1400 verify early lock equiv-placed signoff ci clean
 all: place
 
 # a stamp holds the hashes of a stage's source files and is rewritten only when they change, so a stage
@@ -49,6 +49,12 @@ $(eval $(call stage,6_scan,$(BUILD)/5_pdn.odb,flow/scan.tcl))
 $(eval $(call stage,7_place,$(BUILD)/6_scan.odb,flow/place.tcl flow/scan_chains.tcl))
 $(eval $(call stage,8_global_route,$(BUILD)/7_place.odb,flow/report.tcl))
 
+# misses at the grade's period by unit, on the placed design before the clock tree, with every logic cell
+# RVT, the placement's own mix, all LVT and all SLVT
+rank: $(BUILD)/8_rank.txt
+$(BUILD)/8_rank.txt: $(BUILD)/7_place.odb flow/rank.tcl
+	RANK_DB=$< RANK_OUT=$@ $(LAYOUT_ENV) $(LAYOUT) flow/rank.tcl > $(BUILD)/8_rank.log 2>&1 || (tail -20 $(BUILD)/8_rank.log; exit 1)
+
 synth: $(NETLIST)
 floorplan: $(BUILD)/1_floorplan.odb
 macros: $(BUILD)/2_macros.odb
@@ -72,25 +78,30 @@ $(BUILD)/congestion.png: $(BUILD)/7_place.odb flow/picture.tcl
 doc-picture: $(BUILD)/layout.png
 	convert $< -resize 960x -colors 16 doc/layout.png
 
-# floorplan and scan targets held to the placed design
+# floorplan and scan targets held to the placed design: the die and pins of release 1.1's view, the chains
+# and the routing layers
 check-floorplan: $(BUILD)/7_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/1_floorplan.def --scan $(BUILD)/6_scan.def \
-	  --placed $(BUILD)/7_place.def --flow flow
+	  --placed $(BUILD)/7_place.def --flow flow --same-as handoff/eco1/mvi.lef --limits signoff/$(GRADE).limits.toml
 
 model:
 	$(MAKE) -C model/murphi
 
 # A sign-off run keeps its output in build/signoff/NAME.log. On a failure the failed checks' own lines are
 # printed again at the end, where a shortened log still shows them. A third argument names the
-# configuration of an ECO.
+# configuration other than the grade's.
 run_signoff = @mkdir -p $(SIGNOFF_OUT); set -o pipefail; \
-  $(SIGNOFF) run signoff/mvi$(if $(3),_$(3)).toml $(2) --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log || \
+  $(SIGNOFF) run signoff/$(or $(3),$(GRADE)).toml $(2) --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log || \
   { echo "== failed checks, as printed above =="; \
     awk '/^(FAIL|ERROR)/{p=1} /^(PASS|N\/A|OPEN)/{p=0} p' $(SIGNOFF_OUT)/$(1).log | head -60; \
     grep '^SIGNOFF' $(SIGNOFF_OUT)/$(1).log; exit 1; }
 
 bench:
 	$(call run_signoff,bench,--only lock$(comma)design$(comma)bench)
+
+# the same testbench at release 1.x's limits and 714 ps
+bench-1400:
+	$(call run_signoff,bench_1400,--only lock$(comma)design$(comma)bench,mvi)
 
 # the testbench with coverage and mutants
 verify:
@@ -106,26 +117,18 @@ lock:
 equiv-placed: place
 	$(MAKE) equiv EQUIV_STAGE=7_place
 
-# The whole sign-off of the final layout of release 1.0 and of the ECO's, each in both modes at every
-# corner, after the project's own checks of the layout (scan shift, Vt mix, clock arrival) and the
-# four-state simulation. It fails on any miss that signoff/pending does not list. The ECO's layout is built
-# while release 1.0 is signed off, and the two sign-offs, four cores each, run one after the other to stay
-# within the machine's memory. SIGNOFF_FLAGS passes more options: --record writes the run's figures to
+# The whole sign-off of the grade's final layout, in both modes at every corner, after the project's own
+# checks of the layout (scan shift, Vt mix, clock arrival) and the four-state simulation. It fails on any miss
+# that signoff/pending does not list. SIGNOFF_FLAGS passes more options: --record writes the run's figures to
 # runs/signoff.csv, and --release applies the release bars and compares the figures with that record, so the
-# two go in runs of their own.
+# two go in runs of their own. Releases 1.0 and 1.1 have targets of their own (flow/releases.mk).
 SIGNOFF_FLAGS ?=
-signoff:
-	$(MAKE) -j 2 signoff-release eco eco-xcheck
-	$(MAKE) eco-signoff
+signoff: back sim-xcheck
+	$(call run_signoff,$(GRADE),-j 4 $(SIGNOFF_FLAGS))
 
-signoff-release: back sim-xcheck
-	$(call run_signoff,mvi,-j 4 $(SIGNOFF_FLAGS))
-
-# the testbench with coverage and mutants, the flow at full size to GDS with its gate, the early constraint
-# check on the placed layout, the floorplan and scan check, the equivalence of the final netlist to the RTL
-# and the four-state simulation; then the ECO's testbench on the patched RTL. The ECO's layout (about 17
-# minutes) would take CI past its 30, so it runs under make signoff only.
-ci: verify back flow-gate early check-floorplan equiv sim-xcheck eco-bench
+# the testbench with coverage and mutants and the same testbench at release 1.x's limits, the four-state
+# simulation, and release 1.0 rebuilt from its release commit and held to its final DEF's md5
+ci: verify bench-1400 sim-xcheck release-1.0
 
 clean:
 	rm -rf $(BUILD)
@@ -133,4 +136,4 @@ clean:
 include tools/sim.mk
 include flow/back.mk
 include tools/equiv.mk
-include flow/eco.mk
+include flow/releases.mk

@@ -63,7 +63,7 @@
       "+test=conflicts",
       "+test=credits",
       "+test=fpcorner",
-      "+test=reuse",
+      "+test=reuse +stale",
       "+test=destorder",
       "+test=apb",
       "+test=core_reset",

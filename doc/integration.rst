@@ -362,8 +362,9 @@ No ATPG patterns, dynamic IR drop or crosstalk analysis come with the block.
 Release 1.1 (functional ECO 1)
 ------------------------------
 
-Release 1.1 is release 1.0's database with functional ECO 1 (``make eco``,
-``build/eco1``). Its only change at the ports is the read rule of the plane
+Release 1.1 is release 1.0's database with functional ECO 1, built by
+``make eco`` of its release commit (``make release-1.1`` extracts and builds it
+in ``build/releases/1.1``). Its only change at the ports is the read rule of the plane
 link (``doc/interface.rst``, Slots): a component that the slot's current
 primitive did not send now reads as 0x7FC00000 with ERROR.TAG, where release
 1.0 could return a plane left from two primitives earlier. Ports, pin shapes,

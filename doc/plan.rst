@@ -1037,8 +1037,10 @@ ECO stage
 ~~~~~~~~~
 
 The patch of the RTL, the reference model, the protocol model and the
-testbench is kept in ``eco/`` and applied by ``make`` to a copy in the build.
-The stage (``make eco``, ``flow/eco_functional.tcl``) starts from the final
+testbench was kept in ``eco/`` and applied by ``make`` to a copy in the build.
+After release 1.1 the patch was folded into the sources of record, and the
+stage, its scripts and its configuration are rebuilt from release commit
+4482e03 (``make release-1.1``). The stage (``make eco``, ``flow/eco_functional.tcl``) starts from the final
 database of release 1.0 and runs at four threads:
 
 1. The patched copy is synthesized with the release's settings. Its netlist is

@@ -695,6 +695,224 @@ def issue_rotation(traffic, rng):
                      last=final[(primitive, view)] == index)
 
 
+# stale rows: every case below leaves out planes that an earlier primitive on the same slot wrote, mostly
+# two uses back, where a one-bit generation would still match
+
+def read_views(traffic, rng, primitive, count, destination, steps=2):
+    """One full quad and then partial ones in each view, the views alternating, the last of each view marked."""
+    for step in range(steps):
+        for view in (0, 1):
+            coverage = 0b1111 if step == 0 else partial_coverage(rng)
+            traffic.quad(primitive, view, coverage, random_pixels(rng), destination + view, count,
+                         last=step == steps - 1)
+
+
+def chain(traffic, rng, slot, layouts, count, destination):
+    """Primitives on one slot one after another, each read in both views."""
+    for layout in layouts:
+        primitive = traffic.primitive(slot, listed_planes(rng, layout))
+        traffic.setup(primitive)
+        read_views(traffic, rng, primitive, count, destination)
+
+
+def missing(rng):
+    traffic = Traffic()
+    full = [(0, 0b11), (1, 0b11), (2, 0b01), (2, 0b10), (3, 0b11)]
+    without = [plane for plane in full if plane[0] != 1]
+
+    # component 1 is written by the first of five primitives only, so the third and fifth find it two and
+    # four uses old
+    for slot, destination in ((33, 0), (6, 8)):
+        chain(traffic, rng, slot, [full] + [without] * 4, 4, destination)
+    return traffic
+
+
+def halfpair(rng):
+    traffic = Traffic()
+    pair = [(0, 0b11), (1, 0b01), (1, 0b10)]
+    half = [(0, 0b11), (1, 0b01)]
+    for slot, destination in ((34, 0), (61, 8)):
+        chain(traffic, rng, slot, [pair, SHORT, half, SHORT, half], 2, destination)
+    return traffic
+
+
+# planes of one component for each row of the slot table: 11, 01 and 10, 01 only, 10 only, none
+MASK_PATTERNS = [(0b11,), (0b01, 0b10), (0b01,), (0b10,), ()]
+
+
+def pattern_layout(rotation):
+    layout = [(0, 0b11)]
+    for group in range(len(MASK_PATTERNS)):
+        masks = MASK_PATTERNS[(group + rotation) % len(MASK_PATTERNS)]
+        for component in (2 * group + 1, 2 * group + 2):
+            layout.extend((component, mask) for mask in masks)
+    return layout
+
+
+def viewmasks(rng):
+    traffic = Traffic()
+
+    # The first primitive sends every other component as a pair and the rest with mask 11, the other way
+    # round on slot 42, so stale planes sit in both rows of some components and in the view-select 0 row
+    # of the others. The second sends component 0 alone, and the last three send the five patterns on two
+    # components each, rotated by one pattern each time.
+    for slot, destination, split in ((17, 0, 1), (42, 8, 0)):
+        history = [(0, 0b11)]
+        for component in range(1, 11):
+            history += [(component, 0b01), (component, 0b10)] if component % 2 == split else [(component, 0b11)]
+        layouts = [history, SHORT] + [pattern_layout(rotation) for rotation in range(3)]
+        chain(traffic, rng, slot, layouts, 11, destination)
+    return traffic
+
+
+def quickreuse(rng):
+    traffic = Traffic()
+    layouts = [
+        [(0, 0b11), (1, 0b01), (1, 0b10), (2, 0b11), (3, 0b11)],
+        [(1, 0b10), (0, 0b11), (3, 0b01)],
+        [(0, 0b11), (1, 0b01)],
+        [(3, 0b10)],
+        [(0, 0b11), (1, 0b11), (2, 0b11), (3, 0b11)],
+    ]
+
+    # Slots 25 and 57 share their banks. Each use waits in both files for the credit of the one before, so
+    # its first plane and its quads follow that credit within a few cycles.
+    chains = {slot: [traffic.primitive(slot, listed_planes(rng, layout)) for layout in layouts] for slot in (25, 57)}
+    for use in range(len(layouts)):
+        for slot in (25, 57):
+            traffic.setup(chains[slot][use])
+        for slot, destination in ((25, 0), (57, 8)):
+            read_views(traffic, rng, chains[slot][use], 4, destination, steps=1)
+    return traffic
+
+
+def writeconflict(rng):
+    traffic = Traffic()
+    rounds = 4
+    readers = {slot: [traffic.primitive(slot, planes_for(rng, 4, {0, 2})) for _ in range(rounds)] for slot in (0, 8)}
+    shared = [(component, 0b11) for component in range(8)]
+    layouts = [
+        [(0, 0b11), (1, 0b01), (1, 0b10), (2, 0b11), (3, 0b11), (4, 0b01), (4, 0b10), (5, 0b11), (6, 0b11),
+         (7, 0b11)],
+        [plane for plane in shared if plane[0] not in (2, 6)],
+        [(0, 0b11), (1, 0b10), (3, 0b11), (4, 0b10), (5, 0b11), (7, 0b11)],
+        shared,
+    ]
+    writer = [traffic.primitive(16, listed_planes(rng, layout)) for layout in layouts]
+
+    # Slots 0, 8 and 16 put component c in bank c. In each round the one-pixel quads of slots 0 and 8 park
+    # during the idle cycles of their planes, so they are read in a burst on banks 0 to 3 from the moment
+    # the slots become resident, and the planes of slot 16 are written right behind theirs.
+    steps = 32
+    for round_index in range(rounds):
+        for slot in (0, 8):
+            traffic.setup(readers[slot][round_index], idle=70 if slot == 0 else 0)
+        traffic.setup(writer[round_index])
+        for step in range(steps):
+            view = (step // 2) % 2
+            traffic.quad(readers[8 * (step % 2)][round_index], view, 1 << (step % 4), random_pixels(rng),
+                         step, 4, last=step >= steps - 4 and (step % 4) // 2 == view)
+        read_views(traffic, rng, writer[round_index], 8, 48 + 2 * (round_index % 2), steps=1)
+    return traffic
+
+
+# Counterexamples of the slot protocol model, one slot each. Every primitive sends component 0 with mask 11 first,
+# each read covers one pixel and asks for components 0 and 1, and a slot is returned by two uncovered last quads.
+# The fourth counterexample is the generation-bit group of the reuse case.
+
+# number, slot, component 1 masks of each primitive, views read by the last one
+SCENARIOS = [
+    (1, 1, [(0b11,), (), ()], [0]),
+    (2, 2, [(0b01, 0b10), (), (0b01,)], [1, 0]),
+    (3, 3, [(0b11,), (), (0b10,)], [0, 1]),
+    (5, 4, [(0b01, 0b10), (0b11,)], [1]),
+    (6, 7, [(0b01,)], [1, 0]),
+    (7, 10, [(0b10,)], [1, 0]),
+]
+
+
+def scenarios(rng):
+    traffic = Traffic()
+    for number, slot, history, reads in SCENARIOS:
+        for index, masks in enumerate(history):
+            primitive = traffic.primitive(slot, listed_planes(rng, [(0, 0b11)] + [(1, mask) for mask in masks]))
+            traffic.setup(primitive)
+            views = reads if index == len(history) - 1 else []
+            for view in views:
+                traffic.quad(primitive, view, 1 << number % 4, random_pixels(rng), number, 2, last=True)
+            for view in (0, 1):
+                if view not in views:
+                    traffic.quad(primitive, view, 0, random_pixels(rng), number, 2, last=True)
+
+    # return on both markers
+    # The idle cycles let the plane land first. The second use goes out on the credit with other values, so a
+    # return before the parked view 1 read would change its results.
+    first = traffic.primitive(11, listed_planes(rng, SHORT))
+    second = traffic.primitive(11, listed_planes(rng, SHARED))
+    traffic.setup(first)
+    traffic.setup(second)
+    traffic.quad(first, 0, 0, random_pixels(rng), 8, 2, last=True, idle=40)
+    traffic.quad(first, 1, 0b0001, random_pixels(rng), 8, 2, last=True)
+    for view in (0, 1):
+        traffic.quad(second, view, 0, random_pixels(rng), 8, 2, last=True)
+    return traffic
+
+
+# Every slot goes through three uses. The first sends components 0 to 2, the second component 0 alone, and
+# the third leaves component 1 out (or sends it with mask 10 only on every fourth slot), so its reads meet
+# rows of the same generation. Other slots send component 1 with mask 11 between the first and the last
+# plane of the third use, so a written bit set by another slot's plane shows as a good read.
+
+def allslots(rng):
+    traffic = Traffic()
+    full = [(0, 0b11), (1, 0b11), (2, 0b11)]
+    left_out = [(0, 0b11), (2, 0b11)]
+    dependent = [(0, 0b11), (1, 0b10), (2, 0b11)]
+    lower_half = range(0, SLOTS // 2)
+    upper_half = range(SLOTS // 2, SLOTS)
+
+    def returned(primitive):
+        for view in (0, 1):
+            traffic.quad(primitive, view, 0, random_pixels(rng), primitive.slot, 3, last=True)
+
+    def read(primitive):
+        for view in (0, 1):
+            coverage = 1 << (primitive.slot + view) % 4
+            traffic.quad(primitive, view, coverage, random_pixels(rng), primitive.slot, 3, last=True)
+
+    def stale_use(slot, other):
+        layout = dependent if slot % 4 == 3 else left_out
+        primitive = traffic.primitive(slot, listed_planes(rng, layout))
+        filler = traffic.primitive(other, listed_planes(rng, full))
+        start = len(traffic.planes)
+        traffic.setup(primitive)
+        rest = traffic.planes[start + 1:]
+        del traffic.planes[start + 1:]
+        traffic.setup(filler)
+        traffic.planes.extend(rest)
+        returned(filler)
+        read(primitive)
+
+    def plain_use(slot, layout):
+        primitive = traffic.primitive(slot, listed_planes(rng, layout))
+        traffic.setup(primitive)
+        returned(primitive)
+
+    # lower half, with the first uses of the upper half as the other slots
+    for layout in (full, SHORT):
+        for slot in lower_half:
+            plain_use(slot, layout)
+    for slot in lower_half:
+        stale_use(slot, slot + SLOTS // 2)
+
+    # upper half, with a fourth use of the lower half as the other slots
+    for slot in upper_half:
+        plain_use(slot, SHORT)
+    for slot in upper_half:
+        stale_use(slot, slot - SLOTS // 2)
+    return traffic
+
+
 CASES = {
     "smoke": smoke,
     "workload": workload,
@@ -703,6 +921,13 @@ CASES = {
     "fpcorner": fpcorner,
     "reuse": reuse,
     "destorder": destorder,
+    "missing": missing,
+    "halfpair": halfpair,
+    "viewmasks": viewmasks,
+    "quickreuse": quickreuse,
+    "writeconflict": writeconflict,
+    "scenarios": scenarios,
+    "allslots": allslots,
 }
 
 

@@ -108,6 +108,7 @@ class Result:
 @dataclass
 class SlotState:
     dependence: int = 0
+    written: int = 0
     generation: int = 0
     loading: bool = False
     resident: bool = False
@@ -162,8 +163,10 @@ class Block:
 
         state.loading = True
         view_select = 1 if plane.mask == 0b10 else 0
-        if plane.mask != 0b11:
+        if view_select:
             state.dependence |= 1 << plane.component
+        else:
+            state.written |= 1 << plane.component
         tag = make_tag(state.generation, plane.slot, plane.component, plane.mask)
         word = plane.base | (plane.d1 << 32) | (plane.d2 << 64) | (tag << 96)
         self.banks[bank_of(plane.slot, plane.component)][row_of(plane.slot, plane.component, view_select)] = word
@@ -193,11 +196,11 @@ class Block:
     def read(self, slot, component, view):
         state = self.slots[slot]
         view_select = view & (state.dependence >> component) & 1
+        current = (state.dependence if view_select else state.written) >> component & 1
         word = self.banks[bank_of(slot, component)][row_of(slot, component, view_select)]
         tag = word >> 96
-        expected = make_tag(state.generation, slot, component, 0)
         mask = bits(tag, 12, 2)
-        if (tag & 0xFFF) != expected or not (mask >> view) & 1:
+        if not current or bits(tag, 2, 6) != slot or bits(tag, 8, 4) != component or not (mask >> view) & 1:
             self.errors |= ERROR_TAG
             return None
         return bits(word, 0, 32), bits(word, 32, 32), bits(word, 64, 32)
@@ -246,6 +249,7 @@ class Block:
         state.resident = False
         state.loading = False
         state.dependence = 0
+        state.written = 0
         state.marker = [False, False]
         state.generation ^= 1
         self.credits.append(slot)

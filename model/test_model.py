@@ -4,7 +4,8 @@
 import sys
 
 from mvi_fp import CANONICAL_NAN, fma3, float_to_bits
-from mvi_model import (ERROR_PLANE, ERROR_QUAD, ERROR_TAG, Block, Entry, Plane, Quad, bank_of, row_of, run)
+from mvi_model import (ERROR_PLANE, ERROR_QUAD, ERROR_TAG, Block, Entry, Plane, Quad, bank_of, bits, make_tag, row_of,
+                       run)
 
 ONE = float_to_bits(1.0)
 HALF = float_to_bits(0.5)
@@ -147,17 +148,132 @@ def check_address_map(block_class):
     assert Quad.decode(sample.encode()) == sample and sample.components == 16
 
 
+def send(block, slot, planes):
+    for index, (component, mask, base) in enumerate(planes):
+        block.accept_plane(Plane(slot, component, mask, value(base), ONE, ONE,
+                                 first=index == 0, last=index == len(planes) - 1))
+
+
+def retire(block, slot):
+    block.accept_quad(quad(slot, 0, 1, coverage=0))
+    block.accept_quad(quad(slot, 1, 1, coverage=0))
+    block.issue()
+
+
+def read_both(block, slot, count):
+    block.accept_quad(quad(slot, 0, count))
+    block.accept_quad(quad(slot, 1, count))
+    return values(block.issue())
+
+
+# planes of components 1 and 2 sent by the current primitive, and the base each view must read (None for NaN)
+VIEW_MASKS = {
+    "11": ([(0b11, 30)], (30, 30)),
+    "01 and 10": ([(0b01, 10), (0b10, 20)], (10, 20)),
+    "01 only": ([(0b01, 10)], (10, None)),
+    "10 only": ([(0b10, 20)], (None, 20)),
+    "none": ([], (None, None)),
+}
+
+
+def check_view_masks(block_class):
+    for name, (masks, bases) in VIEW_MASKS.items():
+        block = block_class()
+
+        # two uses back, component 1 as a pair and component 2 shared, so both rows of 1 and row 0 of 2 are stale
+        send(block, 14, [(0, 0b11, 100), (1, 0b01, 101), (1, 0b10, 201), (2, 0b11, 102)])
+        retire(block, 14)
+        send(block, 14, [(0, 0b11, 110)])
+        retire(block, 14)
+
+        planes = [(0, 0b11, 120)] + [(component, mask, base + component)
+                                      for component in (1, 2) for mask, base in masks]
+        send(block, 14, planes)
+        want = []
+        for view in (0, 1):
+            want += expected(120)
+            for component in (1, 2):
+                want += [CANONICAL_NAN] if bases[view] is None else expected(bases[view] + component)
+        assert read_both(block, 14, 3) == want, f"planes {name}"
+        assert block.errors == (ERROR_TAG if None in bases else 0), f"ERROR after planes {name}"
+
+
+def check_m1(block_class):
+    block = block_class()
+    send(block, 33, [(0, 0b11, 1), (1, 0b11, 2), (2, 0b11, 3)])
+    retire(block, 33)
+    send(block, 33, [(0, 0b11, 11), (2, 0b11, 13)])
+    retire(block, 33)
+    send(block, 33, [(0, 0b11, 21), (2, 0b11, 23)])
+    assert read_both(block, 33, 3) == (expected(21) + [CANONICAL_NAN] + expected(23)) * 2
+    assert block.errors == ERROR_TAG
+
+
+def check_m2(block_class):
+    block = block_class()
+    send(block, 34, [(0, 0b11, 1), (1, 0b01, 2), (1, 0b10, 3)])
+    retire(block, 34)
+    send(block, 34, [(0, 0b11, 11)])
+    retire(block, 34)
+    send(block, 34, [(0, 0b11, 21), (1, 0b01, 22)])
+    assert read_both(block, 34, 2) == expected(21, 22, 21) + [CANONICAL_NAN]
+    assert block.errors == ERROR_TAG
+
+
+def check_reset_mid_primitive(block_class):
+    block = block_class()
+    for component, mask, base in [(0, 0b11, 1), (1, 0b01, 2), (1, 0b10, 3), (2, 0b10, 4)]:
+        block.accept_plane(Plane(9, component, mask, value(base), ONE, ONE, first=component == 0))
+    block.reset()
+
+    # the next primitive leaves out 0 and 1 and sends 2 with mask 11, so view 1 reads it at view-select 0
+    send(block, 9, [(2, 0b11, 12), (3, 0b11, 13)])
+    assert read_both(block, 9, 4) == ([CANONICAL_NAN] * 2 + expected(12, 13)) * 2
+    assert block.errors == ERROR_TAG
+
+
 CHECKS = [check_generation, check_scrub, check_return_waits_for_planes, check_view_select,
-          check_marker_only_view, check_plane_errors, check_destination_order, check_address_map]
+          check_marker_only_view, check_plane_errors, check_destination_order, check_address_map,
+          check_view_masks, check_m1, check_m2, check_reset_mid_primitive]
 
 
 # blocks with one rule broken, each must be caught by the check named with it
 
-class NoGenerationToggle(Block):
+class DependenceOnEitherHalf(Block):
+    def accept_plane(self, plane):
+        state = self.slots[plane.slot]
+        dropped = plane.mask == 0 or state.resident
+        super().accept_plane(plane)
+        if not dropped and plane.mask == 0b01:
+            state.dependence |= 1 << plane.component
+
+
+# the rule of release 1.0: generation bit only, with the dependence bit set by either half of a pair
+class Release10(DependenceOnEitherHalf):
+    def read(self, slot, component, view):
+        state = self.slots[slot]
+        view_select = view & (state.dependence >> component) & 1
+        word = self.banks[bank_of(slot, component)][row_of(slot, component, view_select)]
+        tag = word >> 96
+        if (tag & 0xFFF) != make_tag(state.generation, slot, component, 0) or not (tag >> (12 + view)) & 1:
+            self.errors |= ERROR_TAG
+            return None
+        return bits(word, 0, 32), bits(word, 32, 32), bits(word, 64, 32)
+
+
+class WrittenKeptAtReturn(Block):
     def try_return(self, slot):
-        generation = self.slots[slot].generation
+        written = self.slots[slot].written
         super().try_return(slot)
-        self.slots[slot].generation = generation
+        self.slots[slot].written = written
+
+
+class DependenceKeptAtReset(Block):
+    def reset(self):
+        kept = [state.dependence for state in getattr(self, "slots", [])]
+        super().reset()
+        for state, dependence in zip(self.slots, kept):
+            state.dependence = dependence
 
 
 class CountOnlyReads(Block):
@@ -173,13 +289,6 @@ class NoDependenceMask(Block):
     def accept_plane(self, plane):
         super().accept_plane(plane)
         self.slots[plane.slot].dependence = 0
-
-
-class NoScrub(Block):
-    def reset(self):
-        data = [list(bank) for bank in self.banks]
-        super().reset()
-        self.banks = data
 
 
 class ParkEmptyQuads(Block):
@@ -200,10 +309,16 @@ class ParkEmptyQuads(Block):
 
 
 BROKEN = [
-    (NoGenerationToggle, check_generation),
+    (Release10, check_view_masks),
+    (Release10, check_m1),
+    (Release10, check_m2),
+    (DependenceOnEitherHalf, check_view_masks),
+    (DependenceOnEitherHalf, check_m2),
+    (WrittenKeptAtReturn, check_generation),
+    (WrittenKeptAtReturn, check_m1),
+    (DependenceKeptAtReset, check_reset_mid_primitive),
     (CountOnlyReads, check_return_waits_for_planes),
     (NoDependenceMask, check_view_select),
-    (NoScrub, check_scrub),
     (ParkEmptyQuads, check_marker_only_view),
 ]
 

@@ -75,6 +75,7 @@ module mvi
   logic [SLOTS-1:0]                        resident;
   logic [SLOTS-1:0]                        generation;
   logic [SLOTS-1:0][15:0]                  dependence;
+  logic [SLOTS-1:0][15:0]                  written;
   logic                                    resident_event_valid;
   logic [SLOT_WIDTH-1:0]                   resident_event_slot;
   logic [6:0]                              slots_in_use;
@@ -123,6 +124,7 @@ module mvi
   logic [1:0]                              fragment_pixel;
   logic [COMPONENT_WIDTH-1:0]              fragment_last_component;
   logic [15:0]                             fragment_view_select;
+  logic [15:0]                             fragment_written;
   logic [31:0]                             fragment_i;
   logic [31:0]                             fragment_j;
 
@@ -321,6 +323,7 @@ module mvi
     .resident             (resident),
     .generation           (generation),
     .dependence           (dependence),
+    .written              (written),
     .resident_event_valid (resident_event_valid),
     .resident_event_slot  (resident_event_slot),
     .slot_credit_valid    (slot_credit_valid),
@@ -399,6 +402,7 @@ module mvi
     .dispatch_destination    (dispatch_destination),
     .generation              (generation),
     .dependence              (dependence),
+    .written                 (written),
     .fresh_valid             (fresh_valid),
     .fresh_index             (fresh_index),
     .fresh_slot              (fresh_slot),
@@ -424,6 +428,7 @@ module mvi
     .fragment_pixel          (fragment_pixel),
     .fragment_last_component (fragment_last_component),
     .fragment_view_select    (fragment_view_select),
+    .fragment_written        (fragment_written),
     .fragment_i              (fragment_i),
     .fragment_j              (fragment_j),
     .check_slot              (check_slot),
@@ -445,6 +450,7 @@ module mvi
       .fragment_pixel          (fragment_pixel),
       .fragment_last_component (fragment_last_component),
       .fragment_view_select    (fragment_view_select),
+      .fragment_written        (fragment_written),
       .fragment_i              (fragment_i),
       .fragment_j              (fragment_j),
       .fragment_occupancy      (lane_occupancy[lane]),

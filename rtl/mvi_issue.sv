@@ -20,6 +20,7 @@ module mvi_issue
 
   input  logic [SLOTS-1:0]                         generation,
   input  logic [SLOTS-1:0][15:0]                   dependence,
+  input  logic [SLOTS-1:0][15:0]                   written,
 
   input  logic                                     fresh_valid,
   input  logic [QUAD_INDEX_WIDTH-1:0]              fresh_index,
@@ -48,6 +49,7 @@ module mvi_issue
   output logic [1:0]                               fragment_pixel,
   output logic [COMPONENT_WIDTH-1:0]               fragment_last_component,
   output logic [15:0]                              fragment_view_select,
+  output logic [15:0]                              fragment_written,
   output logic [31:0]                              fragment_i,
   output logic [31:0]                              fragment_j,
 
@@ -312,6 +314,7 @@ module mvi_issue
       fragment_pixel          <= pixel;
       fragment_last_component <= current_count - 1'b1;
       fragment_view_select    <= current_view ? dependence[current_slot] : '0;
+      fragment_written        <= written[current_slot];
     end
   end
 

@@ -13,6 +13,7 @@ module mvi_lane
   input  logic [1:0]                   fragment_pixel,
   input  logic [COMPONENT_WIDTH-1:0]   fragment_last_component,
   input  logic [15:0]                  fragment_view_select,
+  input  logic [15:0]                  fragment_written,
   input  logic [31:0]                  fragment_i,
   input  logic [31:0]                  fragment_j,
   output logic [1:0]                   fragment_occupancy,
@@ -51,6 +52,7 @@ module mvi_lane
   localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
 
   typedef struct packed {
+    logic [15:0]                  written;
     logic [SLOT_WIDTH-1:0]        slot;
     logic                         view;
     logic                         generation;
@@ -63,6 +65,8 @@ module mvi_lane
   } fragment_t;
 
   typedef struct packed {
+    logic                         view_select;
+    logic                         written;
     logic                         last;
     logic [COMPONENT_WIDTH-1:0]   component;
     logic [SLOT_WIDTH-1:0]        slot;
@@ -88,6 +92,7 @@ module mvi_lane
   logic                       request_pending;
   logic [COMPONENT_WIDTH-1:0] request_component;
   logic                       request_last;
+  logic                       request_written;
   logic                       space;
   logic                       granted;
   logic                       advance;
@@ -129,6 +134,7 @@ module mvi_lane
   logic                       credit_overflow;
 
   assign incoming = '{
+    written:        fragment_written,
     slot:           fragment_slot,
     view:           fragment_view,
     generation:     fragment_generation,
@@ -179,11 +185,13 @@ module mvi_lane
       request_component <= '0;
       request_bank      <= BANKS'(1) << start.slot[2:0];
       request_row       <= {start.slot, 1'b0, start.view_select[0]};
+      request_written   <= start.written[0];
       request_last      <= start.last_component == '0;
     end else if (advance) begin
       request_component <= step_component;
       request_bank      <= {request_bank[BANKS-2:0], request_bank[BANKS-1]};
       request_row       <= {current.slot, step_component[3], current.view_select[step_component]};
+      request_written   <= current.written[step_component];
       request_last      <= step_component == current.last_component;
     end
   end
@@ -206,6 +214,8 @@ module mvi_lane
 
   // granted access to bank read
   assign access = '{
+    view_select: request_row[0],
+    written:     request_written,
     last:        request_last,
     component:   request_component,
     slot:        current.slot,
@@ -243,7 +253,8 @@ module mvi_lane
                   && operand_word[97] == operand.generation
                   && operand_word[103:98] == operand.slot
                   && operand_word[107:104] == operand.component
-                  && operand_word[108 + operand.view];
+                  && operand_word[108 + operand.view]
+                  && (operand.written || operand.view_select);
 
   always_ff @(posedge clk) begin
     if (rst) error_tag <= 1'b0;

@@ -92,7 +92,7 @@ module mvi_plane_in
   assign accept_valid = pop && mask != 2'b00 && !resident_now;
   assign accept_slot = slot;
   assign accept_component = component;
-  assign accept_dependent = mask != 2'b11;
+  assign accept_dependent = mask == 2'b10;
 
   assign resident_valid = request_done && request_last;
   assign resident_slot = request_slot;

@@ -22,6 +22,7 @@ module mvi_scoreboard
   output logic [SLOTS-1:0]           resident,
   output logic [SLOTS-1:0]           generation,
   output logic [SLOTS-1:0][15:0]     dependence,
+  output logic [SLOTS-1:0][15:0]     written,
   output logic                       resident_event_valid,
   output logic [SLOT_WIDTH-1:0]      resident_event_slot,
 
@@ -153,12 +154,14 @@ module mvi_scoreboard
         resident[slot]   <= 1'b0;
         generation[slot] <= 1'b0;
         dependence[slot] <= '0;
+        written[slot]    <= '0;
         marker[slot]     <= '0;
       end else if (leaving) begin
         loading[slot]    <= 1'b0;
         resident[slot]   <= 1'b0;
         generation[slot] <= !generation[slot];
         dependence[slot] <= '0;
+        written[slot]    <= '0;
         marker[slot]     <= '0;
       end else begin
         if (resident_valid && resident_slot == SLOT_WIDTH'(slot)) begin
@@ -168,6 +171,7 @@ module mvi_scoreboard
           loading[slot] <= 1'b1;
         end
         if (plane_here && plane_dependent) dependence[slot][plane_component] <= 1'b1;
+        if (plane_here && !plane_dependent) written[slot][plane_component] <= 1'b1;
         if (quad_marker && quad_slot == SLOT_WIDTH'(slot)) marker[slot][quad_view] <= 1'b1;
       end
     end

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the floorplan, pins, scan chains and routing layers of the block to its targets."""
+"""Holds the floorplan, pins, scan chains and routing layers of the block to its targets. With --same-as, the
+die and the pins are held to an earlier release's LEF view in place of the starting utilization."""
 
 import argparse
 import glob
@@ -50,10 +51,16 @@ class Def:
                 "halo": tuple(int(v) for v in halo.groups()) if halo else None,
             }
         self.pins = {}
+        self.pin_shapes = {}
         for entry in self.section(text, "PINS").split(";"):
             match = re.search(r"-\s+(\S+)\s.*?\+ PLACED \( (-?\d+) (-?\d+) \)", entry, re.S)
             if match:
                 self.pins[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+                layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+                if layer:
+                    x, y = self.pins[match.group(1)]
+                    x0, y0, x1, y1 = (int(v) for v in layer.groups()[1:])
+                    self.pin_shapes[match.group(1)] = (layer.group(1), x + x0, y + y0, x + x1, y + y1)
         self.nets = {}
         for entry in self.section(text, "\nNETS").split(";"):
             match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
@@ -113,7 +120,54 @@ def side_of(point, die):
     return min(distances, key=distances.get)
 
 
-def check_utilization(check, floorplan, scan, masters):
+def read_block_lef(path):
+    """Die size and pin shapes (layer and rectangle in um) of a block's LEF view."""
+    size = None
+    pins = {}
+    name = None
+    layer = None
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["SIZE"] and size is None:
+            size = (float(words[1]), float(words[3]))
+        elif words[:1] == ["PIN"]:
+            name = words[1]
+        elif words[:1] == ["LAYER"] and name:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and name and name not in pins:
+            pins[name] = (layer, *(float(v) for v in words[1:5]))
+        elif words[:1] == ["END"] and len(words) > 1 and words[1] == name:
+            name = None
+    if size is None or not pins:
+        raise ValueError(f"no SIZE or no pins in {path}")
+    return size, pins
+
+
+def check_same_as(check, placed, lef):
+    """The die and every pin's layer and shape equal those of an earlier release's LEF view."""
+    (width, height), pins = read_block_lef(lef)
+    units = placed.units
+    die = ((placed.die[2] - placed.die[0]) / units, (placed.die[3] - placed.die[1]) / units)
+    check.result("die", abs(die[0] - width) < 1e-3 and abs(die[1] - height) < 1e-3,
+                 f"die {die[0]:.3f} x {die[1]:.3f} um, release view {width:.3f} x {height:.3f} um ({lef})")
+    problems = []
+    for name, (layer, *rect) in sorted(pins.items(), key=lambda item: natural(item[0])):
+        shape = placed.pin_shapes.get(name)
+        if shape is None:
+            problems.append(f"{name} missing")
+            continue
+        placed_rect = [v / units for v in shape[1:]]
+        if shape[0] != layer or any(abs(a - b) > 1e-3 for a, b in zip(placed_rect, rect)):
+            problems.append(f"{name} on {shape[0]} at ({placed_rect[0]:.3f}, {placed_rect[1]:.3f}), "
+                            f"release view {layer} at ({rect[0]:.3f}, {rect[1]:.3f})")
+    extra = sorted(set(placed.pin_shapes) - set(pins))
+    if extra:
+        problems.append(f"{len(extra)} pins not in the release view: {', '.join(extra[:4])}")
+    check.result("pins", not problems, "; ".join(problems[:8]) or
+                 f"{len(pins)} pins on the layers and at the places of the release view")
+
+
+def check_utilization(check, floorplan, scan, masters, held=True):
     core = floorplan.core()
     units = floorplan.units
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
@@ -124,9 +178,13 @@ def check_utilization(check, floorplan, scan, masters):
             continue
         area += master["size"][0] * master["size"][1]
     utilization = 100 * area / core_area
-    check.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.1f}% of the core (scan netlist and macros), target {UTILIZATION}% "
-                 f"+/- {UTILIZATION_TOLERANCE}")
+    if held:
+        check.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"{utilization:.1f}% of the core (scan netlist and macros), target {UTILIZATION}% "
+                     f"+/- {UTILIZATION_TOLERANCE}")
+    else:
+        print(f"NOTE  utilization: {utilization:.1f}% of the core (scan netlist and macros), not held: the "
+              f"outline is the earlier release's")
     return core
 
 
@@ -311,6 +369,8 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
     parser.add_argument("--limits", default="signoff/mvi.limits.toml")
+    parser.add_argument("--same-as", help="LEF view of an earlier release: the die and pins must equal it, "
+                        "and the utilization is reported, not held")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     args = parser.parse_args()
 
@@ -328,14 +388,17 @@ def main():
     if unknown:
         print(f"FAIL  cells without LEF: {sorted(unknown)[:5]}")
         return 1
-    core = check_utilization(check, floorplan, scan, masters)
+    core = check_utilization(check, floorplan, scan, masters, held=not args.same_as)
     check_outline(check, placed)
+    if args.same_as:
+        check_same_as(check, placed, args.same_as)
     macros = check_macros(check, placed, masters, core)
     check_halos(check, placed, masters, macros)
     check_pins(check, placed)
     check_chains(check, placed, masters)
     check_layers(check, args.flow, args.limits)
-    print(f"{7 - check.failed} passed, {check.failed} failed")
+    total = 8 if args.same_as else 7
+    print(f"{total - check.failed} passed, {check.failed} failed")
     return 1 if check.failed else 0
 
 

@@ -106,6 +106,7 @@ module mvi_tb;
   real limit_us;
   int unsigned random_state;
   int fail_count;
+  int fail_shown;
   string abort_reason;
   event abort_event;
 
@@ -207,6 +208,12 @@ module mvi_tb;
   logic [11:0] apb_request_address;
   logic [31:0] apb_request_data;
 
+  // stale-row cases, alone or after a case run
+  logic stale_after;
+  logic case_finished;
+  logic count_plane_waits;
+  int plane_waits;
+
   // loop bounds held in variables, so the simulator does not unroll these loops at every call
   int slot_count = SLOTS;
   int pixel_count = 4;
@@ -264,7 +271,7 @@ module mvi_tb;
 
   task automatic fail(string what);
     fail_count++;
-    if (fail_count <= 40) $display("FAIL [%0t] %s", $realtime, what);
+    if (fail_count <= fail_shown) $display("FAIL [%0t] %s", $realtime, what);
   endtask
 
   task automatic dump_state();
@@ -771,6 +778,7 @@ module mvi_tb;
   task automatic drive_planes();
     logic [135:0] entry;
     int slot;
+    if (count_plane_waits && plane_presenting && plane_ready !== 1'b1) plane_waits++;
     if (plane_presenting && plane_ready === 1'b1) begin
       accept_plane(plane_mem[plane_next]);
       plane_next++;
@@ -1049,8 +1057,18 @@ module mvi_tb;
       fail($sformatf("%s: %0d results of %0d arrived", what, program_results, expect_total));
   endtask
 
+  function automatic logic credits_settled();
+    for (int slot = 0; slot < slot_count; slot++) if (program_credits[slot] != int'(slot_mem[slot])) return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic check_case(string what);
     int credits;
+
+    // The return check takes one slot every four cycles, so a case that ends with many slots waiting for
+    // their return can still owe credits after the last result.
+    for (int waited = 0; waited < 8 * SLOTS && !credits_settled(); waited++) @(negedge clk);
+
     credits = 0;
     for (int slot = 0; slot < slot_count; slot++) begin
       credits += program_credits[slot];
@@ -1656,6 +1674,83 @@ module mvi_tb;
     check_counters(name);
   endtask
 
+  // stale rows: reads of rows that the slot's current primitive did not write
+
+  task automatic run_stale_case(string name);
+    int failed_before;
+    int start_edge;
+    failed_before = fail_count;
+    fail_shown = fail_count + 12;
+    write_expect(ADDR_ERROR, 32'hF, 1'b0, {name, ": clear ERROR"});
+    read_expect(ADDR_ERROR, 32'h0, '1, {name, ": ERROR before the case"});
+    start_edge = edge_count;
+    run_case(name, CREDIT_PROMPT);
+    $display("stale: case %s, %0d checks failed, %0d cycles", name, fail_count - failed_before,
+             edge_count - start_edge);
+  endtask
+
+  task automatic test_stale();
+    int failed_before;
+    int conflicts_before;
+
+    run_stale_case("missing");
+    run_stale_case("halfpair");
+    run_stale_case("viewmasks");
+    run_stale_case("quickreuse");
+    apb_read(ADDR_CONFLICTS);
+    conflicts_before = apb_data;
+    plane_waits = 0;
+    count_plane_waits = 1'b1;
+    run_stale_case("writeconflict");
+    count_plane_waits = 1'b0;
+    apb_read(ADDR_CONFLICTS);
+    $display("stale: writeconflict added %0d to CONFLICTS, a plane waited on plane_ready in %0d cycles",
+             apb_data - conflicts_before, plane_waits);
+    run_stale_case("scenarios");
+    run_stale_case("allslots");
+
+    // rst_n in the middle of the planes of slot 37
+    // The plane after the fourth waits 400 cycles, so the reset falls while the slot is loading.
+    failed_before = fail_count;
+    fail_shown = fail_count + 12;
+    @(negedge clk);
+    program_clear();
+    add_plane(37, 0, 2'b11, 1'b1, 1'b0, 11, 1, 2, 0, 0);
+    add_plane(37, 1, 2'b01, 1'b0, 1'b0, 12, 2, 1, 0, 0);
+    add_plane(37, 1, 2'b10, 1'b0, 1'b0, 13, 1, 3, 0, 0);
+    add_plane(37, 2, 2'b10, 1'b0, 1'b0, 14, 3, 1, 0, 0);
+    add_plane(37, 3, 2'b11, 1'b0, 1'b1, 15, 1, 1, 400, 0);
+    start_traffic();
+    while (plane_next < 4) @(negedge clk);
+    wait_clk(12);
+    if (slot_resident[37] || plane_presenting) fail("stale reset: slot 37 is not loading when rst_n falls");
+    core_reset(RESET_NS);
+    wait_scrub();
+
+    // the next primitive leaves out 0 and 1 and sends 2 with mask 11, which view 1 must read at view-select 0
+    @(negedge clk);
+    program_clear();
+    add_plane(37, 2, 2'b11, 1'b1, 1'b0, 22, 2, 2, 0, 0);
+    add_plane(37, 3, 2'b11, 1'b0, 1'b1, 23, 1, 4, 0, 0);
+    add_quad(37, 0, 4'b1111, 20, 1'b1, 4, 0, 0, 0, 2'b00);
+    add_quad(37, 1, 4'b0110, 21, 1'b1, 4, 1, 0, 0, 2'b00);
+
+    // two more uses leave out 2 and 3, so the third reads rows of the first after the reset
+    add_plane(37, 0, 2'b11, 1'b1, 1'b1, 31, 1, 1, 0, 1);
+    add_quad(37, 0, 4'b0011, 22, 1'b1, 4, 2, 0, 1, 2'b00);
+    add_quad(37, 1, 4'b1100, 23, 1'b1, 4, 3, 0, 1, 2'b00);
+    add_plane(37, 0, 2'b11, 1'b1, 1'b0, 41, 2, 1, 0, 2);
+    add_plane(37, 1, 2'b10, 1'b0, 1'b1, 42, 1, 2, 0, 2);
+    add_quad(37, 0, 4'b1001, 24, 1'b1, 4, 4, 0, 2, 2'b00);
+    add_quad(37, 1, 4'b0101, 25, 1'b1, 4, 5, 0, 2, 2'b00);
+    start_traffic();
+    wait_traffic("stale reset");
+    if (program_credits[37] != 3) fail($sformatf("stale reset: slot 37 returned %0d times, expected 3", program_credits[37]));
+    error_expected = ERROR_TAG;
+    check_counters("stale reset");
+    $display("stale: reset in the middle of a primitive, %0d checks failed", fail_count - failed_before);
+  endtask
+
   // run
 
   initial begin
@@ -1680,6 +1775,7 @@ module mvi_tb;
     apb_error = 1'b0;
     apb_done = 1'b0;
     fail_count = 0;
+    fail_shown = 40;
     edge_count = 0;
     reset_low_edges = 0;
     release_edge = 0;
@@ -1710,6 +1806,9 @@ module mvi_tb;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    stale_after = $test$plusargs("stale");
+    case_finished = 1'b0;
+    count_plane_waits = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.714;
     if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
     if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 400.0;
@@ -1746,7 +1845,7 @@ module mvi_tb;
 
     bench_ready = 1'b1;
     if (!(test_name inside {"smoke", "workload", "latency", "conflicts", "fpcorner", "reuse", "destorder", "credits",
-                            "apb", "core_reset", "apb_reset", "both_reset"})) begin
+                            "apb", "core_reset", "apb_reset", "both_reset", "stale"})) begin
       fail({"unknown test ", test_name});
       end_run();
     end
@@ -1766,6 +1865,18 @@ module mvi_tb;
         if (apb_data < CONFLICTS_MINIMUM)
           fail($sformatf("the conflicts case left CONFLICTS at %0d, below %0d", apb_data, CONFLICTS_MINIMUM));
       end
+      if (stale_after) case_finished = 1'b1;
+      else end_run();
+    end
+  end
+
+  // Sign-off takes at most twelve runs, so the stale-row cases also follow a case run given +stale.
+  initial begin
+    wait (bench_ready === 1'b1);
+    if (test_name == "stale" || (stale_after && test_name inside {"smoke", "workload", "latency", "conflicts",
+                                                                  "fpcorner", "reuse", "destorder"})) begin
+      if (test_name != "stale") wait (case_finished === 1'b1);
+      test_stale();
       end_run();
     end
   end

@@ -5,7 +5,8 @@ THREADS ?= 4
 TIMEOUT ?= 300
 BUILD ?= ../../build/murphi
 
-RUNS = slots slots-early-return slots-generation slots-missing-component slots-missing-view \
+RUNS = slots slots-early-return slots-keep-masks slots-generation-only \
+       slots-missing-component slots-missing-view \
        pipeline pipeline-early-return pipeline-rotation pipeline-hold
 
 all: $(RUNS:%=$(BUILD)/%.ok)
@@ -17,18 +18,20 @@ $(BUILD)/pipeline-entries3.ok: SETTING = ENTRIES : 3
 $(BUILD)/pipeline-entries3.ok: THREADS = 4
 $(BUILD)/pipeline-entries3.ok: TIMEOUT = 900
 
-# planted faults and setup errors, each expected to fail with its own message
+# Rows belong to one slot, so the setup errors are checked on a single slot.
+# At two slots the missing-component run takes about twelve minutes.
+$(BUILD)/slots-missing-component.ok: SETTING = MISSING : 1, SLOTS : 1
+$(BUILD)/slots-missing-view.ok: SETTING = MISSING : 2, SLOTS : 1
+
+# planted faults, each expected to fail with its own message
 $(BUILD)/slots-early-return.ok: SETTING = FAULT : 1
 $(BUILD)/slots-early-return.ok: EXPECT = slot returned while a quad of its primitive can still read it
 
-$(BUILD)/slots-generation.ok: SETTING = FAULT : 2
-$(BUILD)/slots-generation.ok: EXPECT = read returns the plane of another primitive
+$(BUILD)/slots-keep-masks.ok: SETTING = FAULT : 2
+$(BUILD)/slots-keep-masks.ok: EXPECT = tag error on a plane that setup sent
 
-$(BUILD)/slots-missing-component.ok: SETTING = MISSING : 1
-$(BUILD)/slots-missing-component.ok: EXPECT = read returns the plane of another primitive
-
-$(BUILD)/slots-missing-view.ok: SETTING = MISSING : 2
-$(BUILD)/slots-missing-view.ok: EXPECT = read returns the plane of another primitive
+$(BUILD)/slots-generation-only.ok: SETTING = FAULT : 3, MISSING : 1, SLOTS : 1
+$(BUILD)/slots-generation-only.ok: EXPECT = read returns the plane of another primitive
 
 $(BUILD)/pipeline-early-return.ok: SETTING = FAULT : 1
 $(BUILD)/pipeline-early-return.ok: EXPECT = slot returned with a read outstanding
@@ -40,7 +43,9 @@ $(BUILD)/pipeline-hold.ok: SETTING = FAULT : 3
 $(BUILD)/pipeline-hold.ok: EXPECT = result leaves ahead of an older quad with the same destination
 
 # one thread gives the shortest counterexample, the same on every run
-$(BUILD)/slots-%.ok $(BUILD)/pipeline-%.ok: THREADS = 1
+FAULT_RUNS = slots-early-return slots-keep-masks slots-generation-only \
+             pipeline-early-return pipeline-rotation pipeline-hold
+$(FAULT_RUNS:%=$(BUILD)/%.ok): THREADS = 1
 
 # The message model has a final state, so a state with no rule enabled is a
 # deadlock. The pipeline model always has a cycle to take and checks
@@ -54,11 +59,11 @@ $(BUILD)/%.ok: $$(firstword $$(subst -, ,$$*)).m Makefile
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found (apt package rumur)"; exit 1; }
 	@mkdir -p $(BUILD)
 	cp $(MODEL).m $(BUILD)/$*.m
-	@if [ -n "$(SETTING)" ]; then \
-	  name="$$(echo '$(SETTING)' | cut -d' ' -f1)"; \
-	  sed -i "s/^  $$name : [^;]*;/  $(SETTING);/" $(BUILD)/$*.m; \
-	  grep -qx '  $(SETTING);' $(BUILD)/$*.m || { echo "$*: setting $(SETTING) not applied"; exit 1; }; \
-	fi
+	@echo '$(SETTING)' | tr ',' '\n' | while read -r name colon value; do \
+	  test -n "$$name" || continue; \
+	  sed -i "s/^  $$name : [^;]*;/  $$name : $$value;/" $(BUILD)/$*.m; \
+	  grep -qx "  $$name : $$value;" $(BUILD)/$*.m || { echo "$*: setting $$name : $$value not applied"; exit 1; }; \
+	done
 	$(RUMUR) --quiet --threads $(THREADS) --colour off --deadlock-detection $(DEADLOCK) \
 	  --output $(BUILD)/$*.c $(BUILD)/$*.m
 	$(CC) $(CFLAGS) -o $(BUILD)/$* $(BUILD)/$*.c -lpthread

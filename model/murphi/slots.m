@@ -8,11 +8,13 @@ const
   QUADS : 2;
   ENTRIES : 2;
 
-  -- 0 correct, 1 return on both markers without the count, 2 generation never toggles
+  -- 0 correct, 1 return on both markers without the count, 2 masks kept at
+  -- return, 3 release 1.0 rule (generation bit only, dependence set by 01 or 10)
   FAULT : 0;
 
   -- planes setup may leave out: 0 only rows that the slot's previous primitive
-  -- wrote, 1 also a whole component, 2 also one plane of a view-dependent pair
+  -- wrote, 1 also a whole component, 2 also either plane of a view-dependent
+  -- pair (the mask 10 plane alone is sent only from 2 on)
   MISSING : 0;
 
 type
@@ -24,11 +26,12 @@ type
   entry_t : 0..ENTRIES-1;
 
   -- planes of one primitive, component 0 always with mask 11 and first:
-  --   SHARED  component 1 with mask 11 and last
-  --   SPLIT   component 1 with mask 01, then with mask 10 and last
-  --   SHORT   component 1 left out (component 0 carries last)
-  --   HALF    component 1 with mask 01 and last, the mask 10 plane left out
-  shape_t : enum { SHARED, SPLIT, SHORT, HALF };
+  --   SHARED      component 1 with mask 11 and last
+  --   SPLIT       component 1 with mask 01, then with mask 10 and last
+  --   SHORT       component 1 left out (component 0 carries last)
+  --   HALF        component 1 with mask 01 and last, the mask 10 plane left out
+  --   OTHER_HALF  component 1 with mask 10 and last, the mask 01 plane left out
+  shape_t : enum { SHARED, SPLIT, SHORT, HALF, OTHER_HALF };
 
   plane_t : record
     comp : comp_t;
@@ -55,6 +58,8 @@ type
   row_t : record
     valid : boolean;
     gen : boolean;
+    slot : slot_t;
+    comp : comp_t;
     mask : mask_t;
     use : use_t;
   end;
@@ -66,6 +71,7 @@ type
     gen : boolean;
     use : use_t;
     dep : array [comp_t] of boolean;
+    written : array [comp_t] of boolean;
     count : array [view_t] of 0..QUADS;
     marker : array [view_t] of boolean;
   end;
@@ -91,6 +97,7 @@ begin
     case SPLIT: return 3;
     case SHORT: return 1;
     case HALF: return 2;
+    case OTHER_HALF: return 2;
   end;
 end;
 
@@ -103,7 +110,12 @@ begin
   plane.last := index = plane_total(shape) - 1;
   if index = 1 then
     plane.comp := 1;
-    if shape = SHARED then plane.mask := 3; else plane.mask := 1; end;
+    switch shape
+      case SHARED: plane.mask := 3;
+      case OTHER_HALF: plane.mask := 2;
+    else
+      plane.mask := 1;
+    end;
   elsif index = 2 then
     plane.comp := 1;
     plane.mask := 2;
@@ -117,7 +129,7 @@ begin
   if select = 0 then
     return shape = SHARED | shape = SPLIT | shape = HALF;
   else
-    return shape = SPLIT;
+    return shape = SPLIT | shape = OTHER_HALF;
   end;
 end;
 
@@ -130,7 +142,24 @@ begin
     case SPLIT: return true;
     case SHORT: return false;
     case HALF: return view = 0;
+    case OTHER_HALF: return view = 1;
   end;
+end;
+
+function holds(mask : mask_t; view : view_t) : boolean;
+begin
+  return mask = 3 | mask = view + 1;
+end;
+
+-- row that the read selects holds an older primitive's plane with the
+-- slot's current generation
+function stale(s : slot_t; c : comp_t; v : view_t; use : use_t) : boolean;
+var select : view_t;
+begin
+  if score[s].dep[c] then select := v; else select := 0; end;
+  alias row : bank[s][c][select] do
+  return row.valid & row.use != use & row.gen = score[s].gen;
+  endalias;
 end;
 
 function retired(s : slot_t; v : view_t) : boolean;
@@ -188,11 +217,22 @@ begin
   end;
 
   if plane.mask = 2 then select := 1; else select := 0; end;
-  if plane.mask != 3 then sc.dep[plane.comp] := true; end;
-  bank[s][plane.comp][select].valid := true;
-  bank[s][plane.comp][select].gen := sc.gen;
-  bank[s][plane.comp][select].mask := plane.mask;
-  bank[s][plane.comp][select].use := use;
+  if FAULT = 3 then
+    if plane.mask != 3 then sc.dep[plane.comp] := true; end;
+  elsif plane.mask = 2 then
+    sc.dep[plane.comp] := true;
+  else
+    sc.written[plane.comp] := true;
+  end;
+
+  alias row : bank[s][plane.comp][select] do
+  row.valid := true;
+  row.gen := sc.gen;
+  row.slot := s;
+  row.comp := plane.comp;
+  row.mask := plane.mask;
+  row.use := use;
+  endalias;
 
   if plane.last then
     sc.state := RESIDENT;
@@ -248,10 +288,13 @@ begin
     undefine score[s].use;
     for c : comp_t do
       score[s].dep[c] := false;
+      score[s].written[c] := false;
       for v : view_t do
         -- rows scrubbed after reset
         bank[s][c][v].valid := false;
         undefine bank[s][c][v].gen;
+        undefine bank[s][c][v].slot;
+        undefine bank[s][c][v].comp;
         undefine bank[s][c][v].mask;
         undefine bank[s][c][v].use;
       end;
@@ -273,6 +316,7 @@ end;
 ruleset s : slot_t; shape : shape_t do
   rule "setup starts a primitive"
     !setup[s].busy & setup[s].uses < USES
+    & (shape != OTHER_HALF | MISSING = 2)
     & (isundefined(setup[s].previous)
        | (shape != SHORT | MISSING = 1 | writes_row(setup[s].previous, 0))
        & (shape != HALF | MISSING = 2 | writes_row(setup[s].previous, 1)))
@@ -320,20 +364,30 @@ ruleset e : entry_t do
     table[e].valid & score[table[e].slot].state = RESIDENT
   ==>
   var select : view_t;
+      good : boolean;
   begin
     alias entry : table[e]; sc : score[table[e].slot] do
 
-    -- data: a read gets its own primitive's plane or the tag error
+    -- tag check
     for c : comp_t do
       if sc.dep[c] then select := entry.view; else select := 0; end;
       alias row : bank[entry.slot][c][select] do
-      if row.valid & row.gen = sc.gen & (row.mask = 3 | row.mask = entry.view + 1) then
-        assert row.use = entry.use "read returns the plane of another primitive";
-      else
-        assert entry.use = setup[entry.slot].uses & setup[entry.slot].busy
-          & !sends_comp(setup[entry.slot].shape, c, entry.view)
-          "tag error on a plane that setup sent";
+      good := row.valid & row.gen = sc.gen & row.slot = entry.slot & row.comp = c
+        & holds(row.mask, entry.view);
+      if FAULT != 3 then
+        if select = 0 then
+          good := good & sc.written[c];
+        else
+          good := good & sc.dep[c];
+        end;
       end;
+
+      assert !good | row.use = entry.use "read returns the plane of another primitive";
+      assert good | !sends_comp(setup[entry.slot].shape, c, entry.view)
+        "tag error on a plane that setup sent";
+      assert good = (row.valid & row.use = entry.use & row.slot = entry.slot & row.comp = c
+                     & holds(row.mask, entry.view))
+        "read is good iff its row was written by the slot's current primitive, slot and component match and the view mask holds the view";
       endalias;
     end;
 
@@ -364,12 +418,17 @@ ruleset s : slot_t do
     alias sc : score[s] do
     sc.state := FREE;
     undefine sc.use;
-    for c : comp_t do sc.dep[c] := false; end;
+    if FAULT != 2 then
+      for c : comp_t do
+        sc.dep[c] := false;
+        sc.written[c] := false;
+      end;
+    end;
     for v : view_t do
       sc.marker[v] := false;
       sc.count[v] := 0;
     end;
-    if FAULT != 2 then sc.gen := !sc.gen; end;
+    sc.gen := !sc.gen;
     endalias;
   end;
 end;
@@ -398,5 +457,13 @@ cover "third primitive on a slot"
   exists s : slot_t do setup[s].busy & setup[s].uses = USES - 1 end;
 cover "quad parked on a primitive with a plane left out"
   exists e : entry_t do table[e].valid & setup[table[e].slot].busy
-    & (setup[table[e].slot].shape = SHORT | setup[table[e].slot].shape = HALF) end;
+    & setup[table[e].slot].shape != SHARED & setup[table[e].slot].shape != SPLIT end;
 cover "both slots loading" forall s : slot_t do score[s].state = LOADING end;
+
+-- Release 1.0 traffic never reaches this, so it is asked only where setup
+-- leaves planes out freely.
+cover "read meets an older primitive's row with the current generation"
+  MISSING = 0 | exists e : entry_t do exists c : comp_t do
+    table[e].valid & score[table[e].slot].state = RESIDENT
+    & stale(table[e].slot, c, table[e].view, table[e].use)
+  end end;

@@ -47,9 +47,28 @@ def router_violation(path):
                      "\tbbox = (10.0000, 10.0000) - (10.0200, 10.0200) on Layer M3\n")
 
 
+def pin_move(path):
+    # the first pin moves 2.16 um along its edge
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    pins = re.search(r"^PINS \d+ ;", text, re.M)
+    placed = re.compile(r"\+ PLACED \( (-?\d+) (-?\d+) \)").search(text, pins.end()) if pins else None
+    if not placed:
+        sys.exit(f"no placed pin in {path}")
+    x, y = int(placed.group(1)), int(placed.group(2))
+    die = [int(v) for v in re.search(r"DIEAREA \( \S+ \S+ \) \( (\d+) (\d+) \)", text).groups()]
+    step = round(2.16 * units)
+    if x in (0, die[0]) or x < step or x > die[0] - step:
+        y += step if y + step < die[1] else -step
+    else:
+        x += step if x + step < die[0] else -step
+    text = text[:placed.start()] + f"+ PLACED ( {x} {y} )" + text[placed.end():]
+    open(path, "w").write(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["scan-enable", "outline", "slvt", "router-violation"])
+    parser.add_argument("fault", choices=["scan-enable", "outline", "slvt", "router-violation", "pin-move"])
     parser.add_argument("file")
     args = parser.parse_args()
     if args.fault == "scan-enable":
@@ -58,6 +77,8 @@ def main():
         outline(args.file, 465.858, 105.840)
     elif args.fault == "slvt":
         slvt(args.file)
+    elif args.fault == "pin-move":
+        pin_move(args.file)
     else:
         router_violation(args.file)
     print(f"planted {args.fault} in {args.file}")

@@ -1,8 +1,8 @@
-include = "signoff/mvi.limits.toml"
-design = "build/eco1/design.json"
+# The 1.60 GHz grade (release 2.0): release 1.1's function built from RTL at 625 ps in release 1.x's outline
+# and pins.
+include = "signoff/mvi_1600.limits.toml"
+design = "design_1600.json"
 
-# Functional ECO 1 (release 1.1) on the final layout of release 1.0, which signoff/mvi.toml signs off. The
-# design description, with the patched RTL, testbench and cases, is written by make eco-source.
 # every tool's time-out doubled: at 103,000 cells the RTL comparison leans on 64 random runs of 20,000 cycles for
 # the six bits of the slot count (a 64-input population count that the proof leaves undecided), and in a whole
 # run at four cores it took about 14 minutes against 7 alone; the CI run of 4527cb9 failed that check, and the
@@ -10,73 +10,38 @@ design = "build/eco1/design.json"
 patience = 2
 
 [files]
-synth = "build/eco1/synth/mvi.v"
-def = "build/eco1/final.def"
-gds = "build/eco1/final.gds"
-
-# The ECO starts from the release's final layout. Only the cells and wires of the new logic may differ: the
-# new registers with their cones, the buffers that join them to the release's nets, their leaf buffers on
-# the clock tree and what repair added, and the gates of the replaced logic that the ECO removes.
-[frozen]
-start = "build/mvi/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "eco1_clock_*", "u_scoreboard.written*", "u_issue.fragment_written*", "lane_slice*u_lane.request_written*",
-  "lane_slice*u_lane.held*100*", "lane_slice*u_lane.held*101*", "lane_slice*u_lane.held*102*",
-  "lane_slice*u_lane.held*103*", "lane_slice*u_lane.held*104*", "lane_slice*u_lane.held*105*",
-  "lane_slice*u_lane.held*106*", "lane_slice*u_lane.held*107*", "lane_slice*u_lane.held*108*",
-  "lane_slice*u_lane.held*109*", "lane_slice*u_lane.held*110*", "lane_slice*u_lane.held*111*",
-  "lane_slice*u_lane.held*112*", "lane_slice*u_lane.held*113*", "lane_slice*u_lane.held*114*",
-  "lane_slice*u_lane.held*115*", "lane_slice*u_lane.address_stage*85*",
-  "lane_slice*u_lane.address_stage*86*", "lane_slice*u_lane.read_stage*85*",
-  "lane_slice*u_lane.read_stage*86*", "lane_slice*u_lane.operand*85*", "lane_slice*u_lane.operand*86*",
-  "_125794_", "_125795_", "_125796_", "_125797_", "_125798_", "_125799_", "_125800_", "_125801_", "_125802_",
-  "_125803_", "_125804_", "_125805_", "_125806_", "_125807_", "_125808_", "_125809_", "_125878_", "_125879_",
-  "_125880_", "_125881_", "_125882_", "_125883_", "_125884_", "_125885_", "_125886_", "_125887_", "_125888_",
-  "_125889_", "_125890_", "_125891_", "_125892_", "_125961_", "_125962_", "_125963_", "_125964_", "_125965_",
-  "_125966_", "_125967_", "_125968_", "_125969_", "_125970_", "_125971_", "_125972_", "_125973_", "_125974_",
-  "_125975_", "_125976_", "_126045_", "_126046_", "_126047_", "_126048_", "_126049_", "_126050_", "_126051_",
-  "_126052_", "_126053_", "_126054_", "_126055_", "_126056_", "_126057_", "_126058_", "_126059_", "_155235_",
-  "_178261_", "_178262_", "_178263_", "_178264_"
-]
-reason = "the ECO adds clock buffers (eco1_clock_*) and the 1,196 new registers of the written mask as sinks of the tree, and removes the 67 gates of the nine changed registers' old cones (build/eco1/12_eco_removed.txt)"
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 7500
+synth = "build/mvi_1600/synth/mvi.v"
+def = "build/mvi_1600/final.def"
+gds = "build/mvi_1600/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mvi_func.sdc"]
+sdc = ["constraints/mvi_1600_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mvi_shift.sdc"]
+sdc = ["constraints/mvi_1600_shift.sdc"]
 
-# hand-off views of the ECO, committed in handoff/eco1/ and built again by make eco
+# hand-off views, committed in handoff/ and built again by make handoff
 [[rebuilt]]
-committed = "handoff/eco1/mvi.lef"
-built = "build/eco1/handoff/mvi.lef"
-
-[[rebuilt]]
-committed = "handoff/eco1/mvi_SS.lib"
-built = "build/eco1/handoff/mvi_SS.lib"
+committed = "handoff/mvi_1600/mvi.lef"
+built = "build/mvi_1600/handoff/mvi.lef"
 
 [[rebuilt]]
-committed = "handoff/eco1/mvi_FF.lib"
-built = "build/eco1/handoff/mvi_FF.lib"
+committed = "handoff/mvi_1600/mvi_SS.lib"
+built = "build/mvi_1600/handoff/mvi_SS.lib"
 
 [[rebuilt]]
-committed = "handoff/eco1/mvi_func.sdc"
-built = "build/eco1/handoff/mvi_func.sdc"
+committed = "handoff/mvi_1600/mvi_FF.lib"
+built = "build/mvi_1600/handoff/mvi_FF.lib"
 
 [[rebuilt]]
-committed = "handoff/eco1/mvi_shift.sdc"
-built = "build/eco1/handoff/mvi_shift.sdc"
+committed = "handoff/mvi_1600/mvi_func.sdc"
+built = "build/mvi_1600/handoff/mvi_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/mvi_1600/mvi_shift.sdc"
+built = "build/mvi_1600/handoff/mvi_shift.sdc"
 
 # the kit's memory models OR their writes, so the testbench's own models stand in
 [[macro]]
@@ -92,8 +57,8 @@ model = ["tb/models/fakeram_256x64.v"]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.357]
-output_ns = [0.0, 0.357]
+input_ns = [0.0, 0.3125]
+output_ns = [0.0, 0.3125]
 
 [[crossing]]
 scheme = "synchroniser"
@@ -247,53 +212,50 @@ sources.VSS = [
 # functional input while the chain shifts
 [[fault]]
 name = "scan_flop_without_shift_enable"
-build = "python3 tests/faults/plant.py scan-enable build/eco1/12_views/mvi.v"
-command = "make -f scripts/scan_shift/Makefile NETLIST=build/eco1/12_views/mvi.v OUT=build/faults/scan_shift"
+build = "python3 tests/faults/plant.py scan-enable build/mvi_1600/12_views/mvi.v"
+command = "make -f scripts/scan_shift/Makefile NETLIST=build/mvi_1600/12_views/mvi.v OUT=build/faults/scan_shift"
 says = "15 passed, 1 failed"
-needs = ["build/eco1/12_views/mvi.v"]
+needs = ["build/mvi_1600/12_views/mvi.v"]
 
 # threshold-voltage mix: every RVT cell of the final layout becomes its SLVT twin
 [[fault]]
 name = "slvt_over_limit"
-build = "python3 tests/faults/plant.py slvt build/eco1/12_eco.def"
-command = "python3 scripts/report_vt.py --def build/eco1/12_eco.def"
+build = "python3 tests/faults/plant.py slvt build/mvi_1600/11_finish.def"
+command = "python3 scripts/report_vt.py --def build/mvi_1600/11_finish.def"
 says = "FAIL: SLVT"
-needs = ["build/eco1/12_eco.def"]
+needs = ["build/mvi_1600/11_finish.def"]
 
-# floorplan and scan check: the placed layout gets the die of the first freeze outline, 4.40:1
+# floorplan and scan check: one pin of the placed layout moves 2.16 um along its edge, off release 1.x's place
 [[fault]]
-name = "outline_off_ratio"
-build = "python3 tests/faults/plant.py outline build/mvi/7_place.def"
-command = "python3 scripts/check_floorplan.py --floorplan build/mvi/1_floorplan.def --scan build/mvi/6_scan.def --placed build/mvi/7_place.def --flow flow"
-says = "FAIL  outline"
-needs = ["build/mvi/1_floorplan.def", "build/mvi/6_scan.def", "build/mvi/7_place.def"]
+name = "pin_moved"
+build = "python3 tests/faults/plant.py pin-move build/mvi_1600/7_place.def"
+command = "python3 scripts/check_floorplan.py --floorplan build/mvi_1600/1_floorplan.def --scan build/mvi_1600/6_scan.def --placed build/mvi_1600/7_place.def --flow flow --same-as handoff/eco1/mvi.lef --limits signoff/mvi_1600.limits.toml"
+says = "FAIL  pins"
+needs = ["build/mvi_1600/1_floorplan.def", "build/mvi_1600/6_scan.def", "build/mvi_1600/7_place.def"]
 
 # four-state simulation: the slot credit flag is left out of the reset
 [[fault]]
 name = "credit_flag_without_reset"
 patch = "tests/faults/credit_flag_unreset.patch"
-build = "make eco-source"
-command = "make -f tools/sim.mk sim-xcheck DESIGN_JSON=build/eco1/design.json SIM_OUT=build/faults/xcheck"
+command = "make -f tools/sim.mk sim-xcheck SIM_OUT=build/faults/xcheck"
 says = "unknown control output"
 
 # flow gate: the router's report of the finished layout gains one short
 [[fault]]
 name = "router_short"
-build = "python3 tests/faults/plant.py router-violation build/eco1/12_eco_drc.rpt"
-command = "make BUILD=build/eco1 DESIGN_JSON=build/eco1/design.json FINAL=12_eco GATE_NAME=eco1_flow -B -o build/eco1/12_eco.odb flow-gate"
+build = "python3 tests/faults/plant.py router-violation build/mvi_1600/11_finish_drc.rpt"
+command = "make -B -o build/mvi_1600/11_finish.odb flow-gate"
 says = "1 router violations"
-needs = ["build/eco1/12_eco.odb", "build/eco1/12_eco.spef", "build/eco1/12_eco_drc.rpt"]
+needs = ["build/mvi_1600/11_finish.odb", "build/mvi_1600/11_finish.spef", "build/mvi_1600/11_finish_drc.rpt"]
 
 # the arbiter's grant bound and the testbench's issue fairness bound, each against an arbiter or an issue
 # stage that stops rotating
 [[fault]]
 name = "arbiter_fixed_priority"
 patch = "tests/faults/arbiter_fixed_priority.patch"
-build = "make eco-source"
 fails = "bench"
 
 [[fault]]
 name = "issue_group_not_rotating"
 patch = "tests/faults/issue_group_not_rotating.patch"
-build = "make eco-source"
 fails = "bench"

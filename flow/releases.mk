@@ -1,0 +1,45 @@
+# Releases 1.0 and 1.1 as they were signed off. Each release commit is extracted from the repository's
+# history into a folder of its own under build/releases and built there by its own make targets; the md5 of
+# its final DEF is then compared with the one that its sign-off record gives. Release 1.0 is built through
+# leakage recovery, fill, GDS and views (its `make back`), release 1.1 is release 1.0's final database with
+# functional ECO 1 on it (its `make eco`, which builds release 1.0's first). Their sign-offs run in the same
+# folders with their own configurations (`make release-1.0-signoff`, `make release-1.1-signoff`).
+
+RELEASES := build/releases
+RELEASE_COMMIT_1.0 := 623120395ecb4b7050ed3649f778bea77651a712
+RELEASE_COMMIT_1.1 := 4482e03577dc58d5d95f8287aa5bbf84b76feb84
+RELEASE_TARGET_1.0 := back
+RELEASE_TARGET_1.1 := eco
+RELEASE_DEF_1.0 := build/mvi/final.def
+RELEASE_DEF_1.1 := build/eco1/final.def
+RELEASE_MD5_1.0 := 5322ba85dc65
+RELEASE_MD5_1.1 := 920e4d8a6028
+RELEASE_SIGNOFF_1.0 := signoff-release
+RELEASE_SIGNOFF_1.1 := eco-signoff
+
+# a release's make runs on its own, with none of this make's variables
+release_make = cd $(RELEASES)/$(1) && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS -u BUILD $(MAKE) $(2)
+
+.PHONY: release-1.0 release-1.1 release-1.0-signoff release-1.1-signoff
+
+# the release commit's files, extracted once; a clone without the commit fails here
+$(RELEASES)/%/extracted:
+	git cat-file -e $(RELEASE_COMMIT_$*)^{commit} || { echo "FAIL: release $* commit $(RELEASE_COMMIT_$*) is not in this clone"; exit 1; }
+	rm -rf $(RELEASES)/$*
+	mkdir -p $(RELEASES)/$*
+	git archive $(RELEASE_COMMIT_$*) | tar -x -C $(RELEASES)/$*
+	echo $(RELEASE_COMMIT_$*) > $@
+
+# the release's final database, built and compared with its record
+release-1.0 release-1.1: release-%: $(RELEASES)/%/extracted
+	$(call release_make,$*,$(RELEASE_TARGET_$*))
+	@md5=$$(md5sum $(RELEASES)/$*/$(RELEASE_DEF_$*) | cut -c1-12); \
+	  echo "release $*: final DEF md5 $$md5, sign-off record $(RELEASE_MD5_$*)"; \
+	  test "$$md5" = "$(RELEASE_MD5_$*)" || { echo "FAIL: release $* did not rebuild identically"; exit 1; }
+
+# the release's whole sign-off with its own configuration (SIGNOFF_FLAGS passes --release or --record). The
+# sign-off's lock check compares the release's folder with the lock beside it, build/releases/shared/lock,
+# which holds the release's own locked files (release 1.0's and 1.1's limits file signoff/mvi.limits.toml)
+# and is not made here: without it the lock check fails.
+release-1.0-signoff release-1.1-signoff: release-%-signoff: release-%
+	$(call release_make,$*,$(RELEASE_SIGNOFF_$*) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)")

@@ -14,27 +14,33 @@ The placed layout of release 1.0 (route 5, `make doc-picture`): the eight plane 
 facing pairs, four at each end, the two fragment buffers against the north edge in the middle, lanes, crossbar,
 scoreboard and issue logic between them, and the APB bridge and scan ports in the west strip.
 
-**Status: release 1.1 (functional ECO 1), signed off.** Release 1.1 makes the plane tag check exact:
-a read gives a good result only when its row was written by the slot's current primitive (`doc/interface.rst`,
-Slots), where release 1.0 could return a plane left from two primitives earlier (design review M1 and M2). The
-change is a functional ECO on the signed-off database of release 1.0: the RTL, model and testbench changes form
-the patch `eco/eco1.patch`, which make applies to a copy, and the ECO stage (`make eco`,
-`flow/eco_functional.tcl`) copies the changed logic into release 1.0's final database, places and routes it
-around the locked release cells and writes its own GDS and hand-off views. `signoff/mvi_eco1.toml` signs it off
-with the same locked limits, a frozen table against release 1.0's layout and its own goals (`runs/eco_1.rst`,
-`doc/release.rst`).
+**Status: release 1.1 signed off; release 2.0, a 1.60 GHz grade of the same block, in progress.** Release 1.1
+(functional ECO 1) makes the plane tag check exact: a read gives a good result only when its row was written by
+the slot's current primitive (`doc/interface.rst`, Slots), where release 1.0 could return a plane left from two
+primitives earlier (design review M1 and M2). It was built as a functional ECO on release 1.0's signed-off
+database (`runs/eco_1.rst`, `doc/release.rst`).
+
+The RTL, models, testbench and cases on main carry release 1.1's function, and the flow on main builds the
+1.60 GHz grade (`signoff/mvi_1600.toml`, 625 ps, the same outline and pins) from that RTL in `build/mvi_1600`.
 
 ![ECO 1 layout](doc/eco_1.png)
 
-The ECO's layout, cells of release 1.0 in grey, memories dark, the 7,117 cells that the ECO added in red
-(`make eco-picture`): most sit in the scoreboard's written mask and the issue stage's selection of it.
+The ECO's layout, cells of release 1.0 in grey, memories dark, the 7,117 cells that the ECO added in red: most
+sit in the scoreboard's written mask and the issue stage's selection of it.
 
-The release run of release 1.1: a clean clone of 4482e03 with the locked limits beside it and an empty HOME, whose build folder came from a clean clone of 89fa583 (the same sources apart from documents, the record and the gate's pending rows), ran `make eco-signoff SIGNOFF_FLAGS=--release`: it redid the ECO stage (final DEF md5 920e4d8a6028 again), the views and the project's own checks, and gave SIGNOFF PASS with 32 checks (faults 7 of 7, record 18 of 18) in 93.6 minutes. Release 1.0 was signed off again in the same session: `make signoff-release SIGNOFF_FLAGS=--release` in a clean clone of 89fa583 rebuilt its final DEF identically (5322ba85dc65) and gave SIGNOFF PASS with 31 checks (faults 7 of 7, record 18 of 18) in 69.5 minutes.
+### Releases 1.0 and 1.1
 
-Release 1.0 stays as it was signed off: `make` rebuilds its final database identically (final DEF md5
-5322ba85dc65) and `signoff/mvi.toml` signs it off. Its status: the release run, `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of 6231203 (tag `v1.0`), gave SIGNOFF PASS with 31 checks
-(`doc/release.rst`, `runs/route_6.rst`).
+Both releases are rebuilt from their release commits, which make extracts from the repository's history into
+`build/releases/1.0` and `build/releases/1.1` and builds there with the release's own scripts
+(`flow/releases.mk`). The target fails unless the final DEF's md5 equals the one of the release's sign-off.
+
+| release | release commit | rebuild | final DEF md5 | sign-off |
+|---|---|---|---|---|
+| 1.0 | 6231203 (tag `v1.0`) | `make release-1.0` (its `make back`) | 5322ba85dc65 | `make release-1.0-signoff`: SIGNOFF PASS, 31 checks (release run of 6231203) |
+| 1.1 | 4482e03 (tag `v1.1`) | `make release-1.1` (its `make eco`, release 1.0 first) | 920e4d8a6028 | `make release-1.1-signoff`: SIGNOFF PASS, 32 checks (release run of 4482e03) |
+
+A release's sign-off compares its folder with the lock beside it, `build/releases/shared/lock`, which must
+then hold that release's locked limits file (`signoff/mvi.limits.toml`); make does not create it.
 
 ## Targets and measured results
 
@@ -89,6 +95,8 @@ md5 920e4d8a6028, the same in a clean clone); release 1.0's are from its release
 
 ## Open items
 
+Of release 1.1:
+
 - The ECO's clock spread at SS is 60.6 ps against the plan's 35 ps (release 1.0: 33.9 ps). The new scoreboard
   flops on copied leaf buffers far from their parent copy arrive up to 30 ps after the release's latest register.
   It stands in `signoff/pending` as `eco1_clock_skew`; sign-off's slack and clock checks pass on the layout.
@@ -125,10 +133,9 @@ project's scope rules out committed netlists.
 | `tb/`, `tests/` | top-level testbench, memory models, generated cases, unit benches of the arithmetic and the APB side, planted faults |
 | `constraints/` | SDC of the functional and the scan-shift mode |
 | `flow/` | layout stages in OpenROAD Tcl, from floorplan through leakage recovery to hand-off views |
-| `handoff/` | hand-off views of release 1.0's final database, and of the ECO's in `handoff/eco1/` (generated by `make handoff` and `make eco`, committed) |
-| `eco/` | the patch of functional ECO 1 (RTL, models, testbench, cases), applied by make to a copy in the build |
+| `handoff/` | hand-off views of release 1.0 (`handoff/`), release 1.1 (`handoff/eco1/`) and the grade (`handoff/mvi_1600/`), generated by the flow and committed |
 | `scripts/` | the project's own checks (floorplan and scan, Vt mix, clock arrival, scan shift) and reports |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations (`mvi_1600.toml` for the grade, `mvi.toml` for the testbench at release 1.x's limits) and the locked limits |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | every command of the synthesis, layout, simulation and equivalence tools, with versions (`tools/README.rst`) |
 
@@ -140,34 +147,26 @@ Python 3, KLayout, the machine's `signoff` command (the project's sign-off) and 
 
 | command | result |
 |---|---|
-| `make` | synthesis, floorplan, macros, pins, taps, power grid, scan swap, placement with chains stitched |
+| `make` | the grade's synthesis, floorplan, macros, pins, taps, power grid, scan swap, placement with chains stitched (`build/mvi_1600`) |
+| `make rank` | misses at 625 ps by unit on the placed design, with every logic cell RVT, the placement's mix, all LVT and all SLVT |
 | `make report picture` | global route, worst paths by stage, congestion map and layout pictures |
-| `make recover` | clock tree, routing and the leakage recovery stage (`build/mvi/10_recover_report.txt`) |
+| `make recover` | clock tree, routing and the leakage recovery stage |
 | `make back` | everything up to fill, GDS, hand-off views (LEF, Liberty at SS and FF each from a session of its own, netlist, SPEF, SDC), clock, Vt and scan-shift reports |
-| `make handoff-update` | copies the hand-off views just built into `handoff/` |
+| `make handoff-update` | copies the hand-off views just built into `handoff/mvi_1600/` |
 | `make flow-gate` | the flow's own gate on the finished layout (endpoints, constraints, macros, supplies, routing, slack) |
 | `make gate-faults` | the gate on a copy of the layout with one planted fault of each kind; every check must fail |
-| `make eco` | functional ECO 1: the patched copy, its synthesis, the ECO stage on release 1.0's final database, GDS, hand-off views, clock, Vt and scan-shift reports in `build/eco1` |
-| `make eco-verify` | the ECO's testbench on the patched RTL with coverage and mutants through sign-off |
-| `make signoff` | both layouts, the project's own checks and both sign-offs, release 1.0's and the ECO's (`SIGNOFF_FLAGS=--release` for a release run) |
+| `make signoff` | the grade's layout, the project's own checks and its whole sign-off (`SIGNOFF_FLAGS=--release` for a release run) |
+| `make release-1.0`, `make release-1.1` | the releases' final databases, rebuilt from their release commits and held to their md5 |
+| `make release-1.0-signoff`, `make release-1.1-signoff` | the releases' sign-offs in their own folders |
 | `make size-report` | cells, registers and area of each unit |
 | `make equiv` | equivalence of the finished netlist to the RTL |
-| `make bench` | the testbench runs through sign-off (`lock`, `design`, `bench`) |
+| `make bench` | the testbench runs through sign-off at the grade's limits (`lock`, `design`, `bench`) |
+| `make bench-1400` | the same at release 1.x's limits (`signoff/mvi.toml`) |
 | `make verify` | the testbench with coverage and mutants through sign-off |
 | `make model` | the two Murphi protocol models (needs the `rumur` package; not part of CI) |
 | `make ci` | the test command: what `.ci/run` calls |
 
-The test command is `make ci`. It runs the testbench through sign-off with coverage and mutants (`make verify`),
-builds the flow at full size from synthesis through leakage recovery to GDS and the hand-off views with the clock,
-Vt and scan-shift reports, and holds the finished layout to the flow gate (`flow/gate.tcl`). The gate fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted
-net, a router violation or negative slack at the flow's extraction in either mode, unless `signoff/pending` lists
-the sign-off check that judges it. Then come `signoff run --early` on the placed DEF, the floorplan and scan check,
-the equivalence of the finished netlist to the RTL and the four-state check of the control outputs, and last the
-ECO's testbench on the patched RTL (`signoff run signoff/mvi_eco1.toml --only lock,design,bench`). The ECO's
-layout takes about 17 minutes more, which would take CI past its 30, so it runs under `make signoff` only. The CI
-dry run of cfcffae, in a clean clone with an empty HOME, passed in 26.1 minutes while the ECO's sign-off ran beside
-it on the same machine.
+The test command is `make ci`. It runs the testbench through sign-off with coverage and mutants at the grade's
+limits (`make verify`) and at release 1.x's (`make bench-1400`), the four-state check of the control outputs,
+and release 1.0's rebuild from its release commit, held to its final DEF's md5.
 
-The whole sign-off runs outside CI. `make signoff` builds release 1.0's layout and the ECO's, with the project's
-own checks, and runs every check of the command in both modes at every corner on each.
