@@ -6,7 +6,7 @@ EQUIV_WALL ?= 1200
 EQUIV_STAGE ?= $(or $(FINAL),11_finish)
 EQUIV_ODB ?= $(BUILD)/$(EQUIV_STAGE).odb
 EQUIV_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-EQUIV_LIBS = $(foreach vt,RVT LVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
   $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group))) $(foreach macro,$(MACROS),$(EQUIV_LIB_DIR)/$(macro).lib)
 EQUIV_REF = gatesyn ref --top $(TOP) $(foreach macro,$(MACROS),--lib $(EQUIV_LIB_DIR)/$(macro).lib) \

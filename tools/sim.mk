@@ -4,7 +4,7 @@
 SIMULATE ?= poppy
 SIM_OUT ?= build/tb/sim
 SIM_SEED ?= 1
-SIM_PERIOD_NS ?= 0.714
+SIM_PERIOD_NS ?= 0.625
 SIM_RUNS := smoke workload latency conflicts credits fpcorner reuse destorder apb core_reset apb_reset both_reset
 SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(or $(DESIGN_JSON),design.json)"))["files"]))')
 SIM_FLAGS = --threads 1 --build-threads 1 --seed $(SIM_SEED)
