@@ -1,4 +1,5 @@
 source flow/setup.tcl
+set allow_slvt 1
 set ::clock_tree_built 1
 open_stage $out/11_finish.odb
 set block [ord::get_db_block]

@@ -1,9 +1,10 @@
 source flow/setup.tcl
 open_stage $out/6_scan.odb
 
-# cells fill 48% of the free core, and a target a little above that leaves room for repair without
-# spreading the datapath over the whole strip
-set density 0.62
+# Cells fill 61% of the free core. A target density at that figure left routability-driven placement no
+# room to inflate the cells of congested gcells (one edge over capacity after the tree's repairs), so the
+# target stands some points above it.
+set density 0.68
 
 # The pin channel of each facing pair of banks carries the wires of both banks out to the rows above. Left
 # free, the placer filled it with lane and quad-table logic, whose nets then crossed under and over the

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+set allow_slvt 1
 set ::clock_tree_built 1
 set step $::env(ROUTE_STEP)
 open_stage $out/[dict get {global 8_cts detail 9_global_route} $step].odb

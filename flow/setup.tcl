@@ -3,7 +3,7 @@ set out $::env(LAYOUT_DIR)
 set_thread_count $::env(LAYOUT_THREADS)
 
 # technology, cells and memories
-set flavours {R L}
+set flavours {R L SL}
 set macros {fakeram_256x128 fakeram_256x64}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour $flavours {
@@ -48,7 +48,12 @@ proc open_stage {db} {
   }
   read_sdc $::env(SDC)
   source $platform/setRC.tcl
-  set_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+  # SLVT serves only the repairs from the clock tree on, where the tree's derated share of the period is known
+  set dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+  if {![info exists ::allow_slvt] || !$::allow_slvt} {
+    lappend dont_use *_ASAP7_75t_SL
+  }
+  set_dont_use $dont_use
   if {[llength [[ord::get_db_block] getRows]]} {
     set_routing_layers -signal M2-M7 -clock M4-M7
   }

@@ -8,13 +8,13 @@ file mkdir $views
 # One corner a session. With both loaded, the fast view takes the slow clock-to-output and hides hold
 # misses at the next level up.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L} {
+foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 foreach macro {fakeram_256x128 fakeram_256x64} {
   read_lef $platform/lef/$macro.lef
 }
-foreach flavour {RVT LVT} {
+foreach flavour {RVT LVT SLVT} {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                  SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $corner]
