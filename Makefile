@@ -42,7 +42,7 @@ $(BUILD)/$(1).odb: $(2) $$(call stamp,$(1),flow/setup.tcl $(3) $(SDC_FUNC) flow/
 endef
 $(eval $(call stage,1_floorplan,$(NETLIST),flow/floorplan.tcl))
 $(eval $(call stage,2_macros,$(BUILD)/1_floorplan.odb,flow/macros.tcl))
-$(eval $(call stage,3_pins,$(BUILD)/2_macros.odb,flow/pins.tcl))
+$(eval $(call stage,3_pins,$(BUILD)/2_macros.odb,flow/pins.tcl handoff/eco1/mvi.lef))
 $(eval $(call stage,4_taps,$(BUILD)/3_pins.odb,flow/tapcell.tcl))
 $(eval $(call stage,5_pdn,$(BUILD)/4_taps.odb,flow/pdn.tcl))
 $(eval $(call stage,6_scan,$(BUILD)/5_pdn.odb,flow/scan.tcl))
@@ -127,8 +127,9 @@ signoff: back sim-xcheck
 	$(call run_signoff,$(GRADE),-j 4 $(SIGNOFF_FLAGS))
 
 # the testbench with coverage and mutants and the same testbench at release 1.x's limits, the four-state
-# simulation, and release 1.0 rebuilt from its release commit and held to its final DEF's md5
-ci: verify bench-1400 sim-xcheck release-1.0
+# simulation, the grade's flow through placement with the early constraint check and the floorplan and scan
+# check, and release 1.0 rebuilt from its release commit and held to its final DEF's md5
+ci: verify bench-1400 sim-xcheck place early check-floorplan release-1.0
 
 clean:
 	rm -rf $(BUILD)

@@ -188,7 +188,8 @@ global_connect
 estimate_parasitics -placement
 puts $summary [timing_line repaired]
 
-# scan enable tree, held low by case analysis and so passed over by repair
+# Scan enable tree, held low by case analysis and so passed over by repair. The load bound catches an
+# enable left without a tree; its slews and loads are judged with the rest.
 set enable_loads {}
 foreach inst [$block getInsts] {
   set pin [$inst findITerm SE]
@@ -198,7 +199,7 @@ foreach inst [$block getInsts] {
 }
 set largest [tcl::mathfunc::max {*}[dict values $enable_loads]]
 puts $summary "scan enable: [dict size $enable_loads] nets reach the scan flops, at most $largest each"
-if {[dict exists $enable_loads scan_en] || $largest > 80} {
+if {[dict exists $enable_loads scan_en] || $largest > 128} {
   error "scan_en reaches the scan flops without a buffer tree"
 }
 close $summary

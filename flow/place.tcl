@@ -9,8 +9,11 @@ set density 0.68
 # The pin channel of each facing pair of banks carries the wires of both banks out to the rows above. Left
 # free, the placer filled it with lane and quad-table logic, whose nets then crossed under and over the
 # banks (a 25 fF net across bank 4, 150 ps, and 6 congested gcells in the margin below it at global
-# route). A partial blockage holds each channel below the banks' tops to a low density through global
-# placement. It goes before detailed placement, which counts the channels' tap cells as under it.
+# route). A partial blockage holds each channel to a low density through global placement, up to the
+# core's top edge: at the grade's 64.7% start the band above a channel, where its wires turn east and
+# west, was left as full as the rest, and three gcell edges above the channel of banks 2 and 3 were a
+# track over after the tree's repairs. It goes before detailed placement, which counts the channels' tap
+# cells as under it.
 set channel_density 30
 set channel_blockages {}
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -20,12 +23,25 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend banks [list [[$inst getBBox] xMin] $inst]
   }
 }
+set core_top [expr {double([[[ord::get_db_block] getCoreArea] yMax]) / $dbu}]
 foreach {west east} [lsort -integer -index 0 $banks] {
   set west [[lindex $west 1] getBBox]
   set east [[lindex $east 1] getBBox]
   lappend channel_blockages [create_blockage -max_density $channel_density -region [list \
     [expr {double([$west xMax]) / $dbu}] [expr {double([$west yMin]) / $dbu}] \
-    [expr {double([$east xMin]) / $dbu}] [expr {double([$west yMax]) / $dbu}]]]
+    [expr {double([$east xMin]) / $dbu}] $core_top]]
+}
+
+# The band above the two inner banks carries the wires between each bank group and the middle, and the
+# gcells there were the last to reach capacity once the channels were held, so it too is held to a lower
+# density through global placement.
+set band_density 50
+set sorted [lsort -integer -index 0 $banks]
+foreach inner [list [lindex $sorted 3 1] [lindex $sorted 4 1]] {
+  set box [$inner getBBox]
+  lappend channel_blockages [create_blockage -max_density $band_density -region [list \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] $core_top]]
 }
 
 # first placement by wire length, then the chains by location

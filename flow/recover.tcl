@@ -1,4 +1,5 @@
-# Threshold-voltage recovery on the routed database, before fill and GDS. LVT cells become their RVT twins
+# Threshold-voltage recovery on the routed database, before fill and GDS. LVT cells become their RVT twins,
+# and SLVT cells their LVT twins,
 # where setup at SS and hold at FF, in both modes and on an extraction with the platform's via resistances, stay above the floors that
 # the specification's Threshold voltage plan derives; no cell moves and no wire changes. Clock tree cells
 # and the registers at the ports keep their cells, because the tree's skew and the port budgets were closed
@@ -159,11 +160,11 @@ proc liberty_leakage {file} {
   return $leakage
 }
 
-# slow-corner leakage of RVT and LVT
+# slow-corner leakage of RVT, LVT and SLVT
 set leakage {}
 foreach library $slow_libraries {
   set file [get_property [get_libs $library] filename]
-  if {[regexp {_[LR]VT_} $file]} {
+  if {[regexp {_S?[LR]VT_} $file]} {
     set leakage [dict merge $leakage [liberty_leakage $file]]
   }
 }
@@ -318,10 +319,10 @@ set candidates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} continue
   if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
   if {[dict exists $clock_cells $name] || [dict exists $port_registers $name] || [$inst isDoNotTouch]} continue
-  set twin ${base}_ASAP7_75t_R
+  set twin ${base}_ASAP7_75t_[dict get {L R SL L} $flavour]
   if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
   foreach cell [list $master $twin] {
     if {![dict exists $leakage $cell]} {
@@ -334,7 +335,7 @@ foreach inst [$block getInsts] {
   }
 }
 set candidates [lsort -real -decreasing -index 1 [lsort -index 0 $candidates]]
-puts "candidates: [llength $candidates] of [dict get $vt_before LVT] LVT cells;\
+puts "candidates: [llength $candidates] of [dict get $vt_before LVT] LVT and [dict get $vt_before SLVT] SLVT cells;\
   [dict size $clock_cells] clock cells and [dict size $port_registers] port registers left out"
 
 # setup slack through a cell

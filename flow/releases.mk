@@ -1,17 +1,18 @@
 # Releases 1.0 and 1.1 as they were signed off. Each release commit is extracted from the repository's
 # history into a folder of its own under build/releases and built there by its own make targets; the md5 of
 # its final DEF is then compared with the one that its sign-off record gives. Release 1.0 is built through
-# leakage recovery, fill, GDS and views (its `make back`), release 1.1 is release 1.0's final database with
-# functional ECO 1 on it (its `make eco`, which builds release 1.0's first). Their sign-offs run in the same
+# leakage recovery, fill and GDS (its `make final`), release 1.1 is release 1.0's final database with
+# functional ECO 1 on it (its `make eco-stage`, which builds release 1.0's first; final.def is a copy of the
+# stage's DEF). The views and reports come with the sign-off targets. Their sign-offs run in the same
 # folders with their own configurations (`make release-1.0-signoff`, `make release-1.1-signoff`).
 
 RELEASES := build/releases
 RELEASE_COMMIT_1.0 := 623120395ecb4b7050ed3649f778bea77651a712
 RELEASE_COMMIT_1.1 := 4482e03577dc58d5d95f8287aa5bbf84b76feb84
-RELEASE_TARGET_1.0 := back
-RELEASE_TARGET_1.1 := eco
+RELEASE_TARGET_1.0 := final
+RELEASE_TARGET_1.1 := eco-stage
 RELEASE_DEF_1.0 := build/mvi/final.def
-RELEASE_DEF_1.1 := build/eco1/final.def
+RELEASE_DEF_1.1 := build/eco1/12_eco.def
 RELEASE_MD5_1.0 := 5322ba85dc65
 RELEASE_MD5_1.1 := 920e4d8a6028
 RELEASE_SIGNOFF_1.0 := signoff-release

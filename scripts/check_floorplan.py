@@ -121,7 +121,7 @@ def side_of(point, die):
 
 
 def read_block_lef(path):
-    """Die size and pin shapes (layer and rectangle in um) of a block's LEF view."""
+    """Die size and signal pin shapes (layer and rectangle in um) of a block's LEF view."""
     size = None
     pins = {}
     name = None
@@ -132,6 +132,8 @@ def read_block_lef(path):
             size = (float(words[1]), float(words[3]))
         elif words[:1] == ["PIN"]:
             name = words[1]
+        elif words[:1] == ["USE"] and name and words[1] != "SIGNAL":
+            name = None
         elif words[:1] == ["LAYER"] and name:
             layer = words[1]
         elif words[:1] == ["RECT"] and name and name not in pins:
@@ -164,7 +166,7 @@ def check_same_as(check, placed, lef):
     if extra:
         problems.append(f"{len(extra)} pins not in the release view: {', '.join(extra[:4])}")
     check.result("pins", not problems, "; ".join(problems[:8]) or
-                 f"{len(pins)} pins on the layers and at the places of the release view")
+                 f"{len(pins)} signal pins on the layers and at the places of the release view")
 
 
 def check_utilization(check, floorplan, scan, masters, held=True):

@@ -29,13 +29,12 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# Targets. Sign-off holds every register on a port path within 5% of the period (35.7 ps) of the mean
-# arrival at each corner, and a spread of 35 ps keeps all of them inside that. Early and late derates differ
-# by 10% on the part of the tree that launch and capture do not share. A bank read path shares only the
-# root stage (about 50 ps), and its clock derate is held to 45 ps, a quarter of the stage's estimated slack,
-# which allows 500 ps of insertion delay at SS.
-set skew_limit 35.0
-set insertion_limit 500.0
+# Targets of the 1.60 GHz grade. Sign-off holds every register on a port path within 5% of the period
+# (31.25 ps) of the mean arrival at each corner, and a spread of 30 ps keeps all of them inside that. Early
+# and late derates differ by 10% on the part of the tree that launch and capture do not share, so the grade
+# holds the insertion delay at SS to 360 ps, 58% of the period, where release 1.0 had 426 ps, 60% of 714 ps.
+set skew_limit 30.0
+set insertion_limit 360.0
 
 # Latency is taken midway between the early and late arrival of the rising edge. Memories are reported
 # apart, and latches (clock gates and lockups) are left out.
