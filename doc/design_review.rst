@@ -5,8 +5,11 @@ The plan was reviewed by working concrete cases through it, and every fault
 below comes with its failing case. Rows R1 to R14 are from the review of the
 first plan, S1 and S2 from the review of the changes that followed, M1
 to M4 from the protocol models and the trial runs, C1 to C5 from a
-reading of the signed-off project against the specification, and E1 to E8
-from the review of the plan of functional ECO 1 (release 1.1). The
+reading of the signed-off project against the specification, E1 to E8
+from the review of the plan of functional ECO 1 (release 1.1), and G1 to
+G14 from the review of the 1.60 GHz grade (G1 to G5 on the architecture's
+section for the grade, G6 to G14 by a reviewer given only the
+requirements, the interface and the grade's plan). The
 fixes are part of the specification (``doc/plan.rst`` and
 ``doc/interface.rst``). Testbench runs are named by their plusarg, and
 ``make model`` runs the two protocol models.
@@ -355,6 +358,134 @@ fixes are part of the specification (``doc/plan.rst`` and
        sign-off configuration, whose equiv check proves the final netlist
        equal to the patched synthesis.
      - ``signoff/mvi_eco1.toml`` (equiv, rtl, frozen)
+
+Review of the 1.60 GHz grade
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The grade keeps release 1.x's core of 46,855 um2. Release 1.1's RTL
+       with scan and macros starts at 64.7% of it, not 62%, and the
+       floorplan check's 62% rule fails. M6 over bank 4 already carried 812 of
+       1,312 tracks at 62%.
+     - high
+     - The outline is the chip's, so the grade starts at what its netlist
+       gives (64.7%) and its floorplan check holds release 1.1's die and pin
+       shapes instead. The denser start was seen to route before any RTL
+       change: global route with no overflow, M6 over the banks at most 806
+       of 1,312 tracks (bank 3).
+     - Trial placement and global route of the grade (``make place report
+       rank``); ``make check-floorplan`` and the fault ``pin_moved``
+   * - G2
+     - Release 1.1 synthesizes to about 110,000 cells, at what one level
+       signs off on the build machine, and each added stage adds registers.
+     - high
+     - No stage is added (see G6). The grade synthesizes to 112,668 cells
+       with 22,793 registers, none added.
+     - Trial synthesis at 625 ps; sign-off run time in
+       ``runs/grade_1600.rst``
+   * - G3
+     - 14 cycles today, plus a bank register, an ``mvi_fma3`` stage and an
+       issue stage, reach 17 to 19 cycles against 18.
+     - medium
+     - No stage is added, and the written mask's selection and the issue
+       pick stay in the issue stage, so the first result stays at 14 cycles.
+     - ``+test=latency`` (FIGURE first_result_cycles 14); placed timing of
+       the issue paths at 625 ps (``make rank``)
+   * - G4
+     - A register in the band above the banks adds about 85 um up and back
+       to the crossbar and misses by 10 to 30 ps.
+     - medium
+     - No bank-output register is needed: the bank read stage closes with
+       LVT and SLVT on its paths, the memories clocked ahead of the register
+       mean. Should one be needed, it goes at the bank pins in the pair's pin
+       channel, as the plan states.
+     - Placed timing of the read stage (``make report``: +20.9 ps); sign-off
+       slack of the routed grade
+   * - G5
+     - Misses ranked on release 1.1's final database would read its ECO
+       clock's 60.6 ps of skew and its recovery's 76% RVT as logic.
+     - low
+     - The ranking is made on a placement of release 1.1's RTL with the
+       grade's constraints, before the clock tree and recovery.
+     - The ranking table in ``doc/plan.rst`` (``make rank``)
+   * - G6
+     - Vt closure is not shown. With every cell LVT the worst units keep 2 to
+       24 ps, less than the 30 ps skew bound, and the all-SLVT column is four
+       times the SLVT cap. ``mvi_fma3`` is about 40% of the cells.
+     - high
+     - The routed trial closes with the cap kept: after the clock tree's
+       repair +9.6 ps at SS, +11.4 ps on extracted wires after detailed
+       routing with 19.1% SLVT, and after recovery 72.7% RVT and 6.6% SLVT.
+     - Routed trial of the grade and its sign-off slack check
+       (``runs/grade_1600.rst``); ``make vt`` on the final database
+   * - G7
+     - Output ports are at +23 ps with ideal clocks, and a port register
+       31 ps late against the mean arrival would miss.
+     - medium
+     - No design change. The tree keeps the spread at 21.7 ps, and the port
+       budgets are judged on the routed layout.
+     - ``make clock-report``; sign-off slack and clocks checks
+   * - G8
+     - The bank read stage closes by LVT alone at +20.9 ps, and no target
+       bounds the memories' clock lead.
+     - medium
+     - The memories stay hung two levels above their nearest leaf, which
+       clocks them 6 to 46 ps ahead of the register mean at SS, and repair
+       may use SLVT on the read paths. The clock report gives each memory's
+       lead.
+     - ``make clock-report`` (memory clock pins); sign-off slack of the
+       bank read endpoints
+   * - G9
+     - The 62% start cannot be met in the locked outline: it needs 1,288 um2
+       fewer cells or a die of about 51,300 um2.
+     - medium
+     - Recorded as the grade's departure from release 1.x's start. The
+       grade's limits hold the outline (at most 49,307 um2), and the
+       floorplan check holds its die and pins.
+     - ``make check-floorplan``; the goal ``die_area_um2``
+   * - G10
+     - The IR drop scales to 2.07% on release 1.x's grid and bump map, and
+       the plan names no change.
+     - medium
+     - A routed trial read 2.07% on VDD at fragment buffer B, between two
+       VDD bumps. The grid is made stronger as ``doc/plan.rst`` states.
+     - Sign-off ir check of the routed grade
+   * - G11
+     - The latency table sums to 15 and ``mvi_fma3`` has seven stages, so
+       the grade's 14 cycles looks misstated.
+     - low
+     - The plan states ``FMA_LATENCY`` = 7 and the measured 14 cycles, and
+       that each added stage on the path adds one.
+     - ``+test=latency``
+   * - G12
+     - A fallback stage in ``mvi_fma3`` costs 267 to 312 registers a lane,
+       not about 160, and lengthens the queue's need.
+     - low
+     - Costs corrected in the plan. The queue depth follows
+       ``FMA_LATENCY`` in ``mvi_pkg.sv``.
+     - None needed: no stage is added
+   * - G13
+     - The evidence for the 0.68 density was a global route before the
+       tree, where the overflow at 0.62 appeared after the tree's repairs.
+     - low
+     - The flow's own global route after the tree and its repairs shows no
+       overflow at 0.68, and detailed routing leaves no violation.
+     - The routed trial's global route summary (``runs/grade_1600.rst``)
+   * - G14
+     - 426 ps is 60% of 714 ps, not 68%, and a 400 ps target would be a
+       larger share of the period than release 1.0's.
+     - low
+     - The insertion target is 360 ps at SS, 58% of 625 ps.
+     - ``make clock-report``
 
 ``+test=smoke`` runs a few primitives before the others and covers no single
 finding.

@@ -1071,3 +1071,270 @@ database of release 1.0 and runs at four threads:
 The stage checks after each repair that every release cell stands where it
 stood with its cell, and puts back any that repair shifted. Its report
 (``build/eco1/12_eco_summary.txt``) gives the counts and timing of each step.
+
+
+The 1.60 GHz grade
+------------------
+
+The grade is ``mvi`` closed at 1.60 GHz (625 ps) for 100 Hz panels, with
+release 1.1's function, in release 1.x's outline and pins, so that it drops
+into the same place in the chip. Two 2,560 x 2,560 eyes at 100 Hz with 1.9x
+overdraw need 2.49 Gfragments/s, which eight instances at a fifth of a
+fragment per cycle reach at 1.56 GHz. It is a new implementation from the RTL
+of record (release 1.1's), built by the same flow scripts with the grade's
+settings in ``build/mvi_1600`` and signed off by ``signoff/mvi_1600.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Grade
+   * - ``clk``
+     - 625 ps at SS, 21 ps setup and 8 ps hold uncertainty
+   * - Port budgets outside the block
+     - planes and slot credits 312.5 ps, quads 251 ps, results 281 ps, APB
+       2.0 ns; scan shift as release 1.x
+   * - Memory supply current
+     - 5.72 mW for each bank and 3.43 mW for each fragment buffer
+   * - Outline and pins
+     - release 1.x's die (470.448 x 104.544 um) and pins, unchanged
+   * - Unchanged
+     - 3.2 results per cycle, first result within 18 cycles, SLVT at most 25%
+       and RVT at least 35% of logic cells, IR drop within 2% per rail at the
+       same bump map, signals on M1 to M7
+
+Misses at 625 ps
+~~~~~~~~~~~~~~~~
+
+Release 1.1's RTL was placed with the grade's constraints in the grade's
+outline, with scan flops, clock gates, the 5% derate and the uncertainty in,
+before any clock tree and before leakage recovery. The placement's own
+repair leaves every logic cell RVT or LVT. ``make rank`` (``flow/rank.tcl``)
+then times that placement four times at SS: with every logic cell RVT, with
+the placement's own mix, with every cell LVT and with every cell SLVT, the
+sizes and buffers kept. The failing endpoints by unit, and the worst slack in
+ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Unit
+     - All RVT
+     - Placement's mix
+     - All LVT
+     - All SLVT
+   * - ``mvi_fma3`` (four lanes)
+     - 3,994, -229.1
+     - 9, -10.0
+     - 5, -10.3
+     - 0, over +100
+   * - Scoreboard
+     - 1,116, -223.8
+     - 4, -5.8
+     - 3, -6.0
+     - 0, over +100
+   * - Issue
+     - 581, -206.9
+     - 4, -3.9
+     - 0, +5.3
+     - 0, over +100
+   * - Quad input and quad table
+     - 3,376, -210.5
+     - 0, +1.8
+     - 0, +2.1
+     - 0, over +100
+   * - Lane operand, queue and sequencer
+     - 1,733, -176.9
+     - 0, +5.3
+     - 0, +22.3
+     - 0, +71.9
+   * - Plane input
+     - 266, -159.0
+     - 0, +10.1
+     - 0, +38.6
+     - 0, over +100
+   * - Register file (APB side)
+     - 74, -150.6
+     - 0, +34.5
+     - 0, +42.4
+     - 0, over +100
+   * - Plane store
+     - 331, -108.3
+     - 0, +26.5
+     - 0, +82.1
+     - 0, over +100
+   * - Top-level glue
+     - 7, -82.9
+     - 0, +45.6
+     - 0, +98.0
+     - 0, over +100
+   * - Output ports
+     - 12, -65.7
+     - 0, +19.7
+     - 0, +19.6
+     - 0, +64.8
+   * - Crossbar
+     - 7, -28.3
+     - 0, over +100
+     - 0, over +100
+     - 0, over +100
+
+The worst classes with every cell RVT are the normalization and the
+multiplier rows of ``mvi_fma3`` (sum_5 to biased_bottom_6, -229.1 ps;
+product_rows_2 to product_3, -221.2 ps), the scoreboard's slot count
+(loading to slots_in_use, -223.8 ps), the quad table's offer (waiting_valid
+to entry_in_order, -210.5 ps) and the issue pick (entry_in_order to
+group_offer, -206.9 ps). Every unit closes with a threshold-voltage change:
+all LVT leaves ``mvi_fma3`` and the scoreboard 6 to 10 ps short, and SLVT on
+those paths alone gives every unit over 60 ps. No path needs a
+restructuring or a register stage, so none is added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Path
+     - Closed by
+     - Cost
+   * - ``mvi_fma3`` stages, scoreboard slot count
+     - LVT at placement, SLVT on the failing paths after the clock tree
+     - no cell, no cycle; part of the SLVT share
+   * - Issue pick, quad table offer
+     - LVT at placement, SLVT where the tree's skew takes the margin
+     - no cell, no cycle
+   * - Bank read to the lane operand register
+     - LVT; the read stage is +18.0 ps at placement
+     - no cell, no cycle
+   * - Plane store, ports, APB side
+     - LVT and RVT as placed
+     - none
+
+Whether the placement's margins survive the clock tree, routing and the
+extraction within the SLVT cap is shown by the routed trial (design review
+G6): after the tree's repair the slow corner is at +9.6 ps, after detailed
+routing at +11.4 ps on extracted wires with 19.1% SLVT, and the recovery
+leaves 72.7% RVT and 6.6% SLVT (``runs/grade_1600.rst``).
+
+A register stage stays available if a later layout shows a path that SLVT
+cannot close, in the places that the architecture names. In ``mvi_fma3`` it
+would cost a stage boundary, 267 to 312 registers a lane on average over the
+seven boundaries of its 1,872 registers, 1,068 or more in all (about 0.8
+points of utilization), and a cycle. The output queue follows, since its
+depth is ``FMA_LATENCY + 5`` in ``mvi_pkg.sv``. At the bank outputs it would
+cost eight times 110 registers and a cycle, placed at the bank pins in each
+pair's pin channel, with the next cycle budgeted for 400 um of wire and the
+crossbar, and the queue depth would need one entry more.
+
+Density and routing
+~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.x's core of 461.538 x 101.520 um. The scan netlist
+of release 1.1's RTL (17,697.7 um2 of cells) and the macros (12,640.3 um2)
+start at 64.7% of it, and the placement's repair ends at 67.3%. Holding the
+start at 62% would need 1,288 um2 fewer cells or a die of about 51,300 um2,
+over the 49,307 um2 that the chip allows, so the grade departs from the 62%
+start of release 1.x. Its own limits hold the outline instead. The pins stage
+places every signal pin on the layer, at the place and with the shape of
+release 1.1's LEF view (``handoff/eco1/mvi.lef``), since the pin placer puts
+the same edge groups elsewhere for another netlist. The floorplan check
+(``make check-floorplan``) holds the grade to that view's die and pins in
+place of the 62% start, and fails on a pin moved by 2.16 um.
+
+Cells fill 61% of the free core at placement, where release 1.0's filled
+48%, so the denser start needed room for routing in three places:
+
+- The placer's target density stands at 0.68 and not 0.62, the figure at
+  which cells fill the free core, so that routability-driven placement can
+  inflate the cells of congested gcells.
+- The partial blockage that holds each facing pair's pin channel to 30% of
+  cells now reaches the core's top edge, and the band above the two inner
+  banks is held to 50%. The channels' wires turn east and west in that band,
+  and the quad table's logic spread into it above bank 3.
+- Global routing holds back 0.15 of M2 and 0.05 of M4 for the detailed
+  router, where release 1.x held back 0.2 and 0.1. With the release's figures
+  one or two gcell edges above bank 3 were a track short after the tree's
+  repairs.
+
+The placed design then routes globally with no overflow before the tree and
+after it, and detailed routing leaves no violation. The M6 use over the
+banks, the only east-west layer there, is at most 772 of 1,312 tracks (59%,
+bank 3) at placement, against 812 at release 1.0's placement.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+No stage is added, so the pipeline keeps release 1.1's depth
+(``FMA_LATENCY`` = 7, one stage more than the table above, which predates the
+RTL). The latency run (``+test=latency``) measures the first result at 14
+cycles after its quad's acceptance, within the 18 allowed, and each added
+stage on that path would add one. The written mask's selection stays in the
+issue stage as in release 1.1, where it costs no cycle (current_slot to
+fragment_written, +3.3 ps worst for the issue unit at placement). The output
+queues keep their depth, which is one entry more than the cycles from request
+to queue, and the workload stays at 3.74 results per cycle, the release 1.1
+figure, against 3.2.
+
+Size
+~~~~
+
+The trial synthesis at 625 ps gives 112,668 cells, 22,793 of them registers
+(release 1.1 at 714 ps: 110,164). The grade adds no register. The sign-off run
+time at this size is recorded in ``runs/grade_1600.rst``.
+
+Clock tree
+~~~~~~~~~~
+
+The grade's tree has the structure of release 1.x's (``flow/cts.tcl``): a
+trunk priced on M5, leaf buffers of at most 24 flops within 30 um, the
+memories hung two levels above their nearest leaf, one clock gate for each
+lane's ``mvi_fma3`` and a skew bound of 30 ps. Its buffers are SLVT, which
+cut the insertion delay from 444 ps (LVT buffers, through a lane's clock gate)
+to about 350 ps in a trial, and with it the derated clock path that launch and
+capture do not share: 10% of the unshared part, at most 36 ps on a path whose
+ends share only the root. The memories stay hung two levels above their
+nearest leaf, which clocks them ahead of the register mean and gives the bank
+read stage that lead. The clock report gives each memory's lead, and sign-off
+times the bank read paths on the extracted layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target at SS
+     - Grade
+   * - ``clk`` skew at the registers
+     - at most 30 ps (5% of 625 ps is 31 ps)
+   * - ``clk`` insertion delay
+     - at most 360 ps (58% of the period; release 1.0: 426 ps, 60% of
+       714 ps)
+   * - Registers on port paths
+     - within the sign-off bar of the mean arrival (31 ps)
+   * - Scan chains
+     - 16, balanced within one flop
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power rises with the clock: release 1.1's 160.8 mW at 714 ps gives about
+184 mW at 625 ps, of which the memories are counted at 8 x 5.72 + 2 x 3.43 =
+52.6 mW. Release 1.1's drop of 1.81% becomes about 2.07%. The grid is made
+stronger where the drop is worst, with the same assumed bump map, so that the
+grade stays within 2%.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Placement keeps SLVT as dont-use. From the clock tree on, repair may use it,
+and the recovery stage takes SLVT cells to LVT as well as LVT cells to RVT,
+under floors derived again at 625 ps from a comparison of the flow's slack with
+sign-off's per endpoint, as for release 1.0. The grade's mix after recovery
+must have at most 25% SLVT and at least 35% RVT. The placement's own mix is
+57% RVT and 43% LVT.
+
+Models
+~~~~~~
+
+No stage is added between a read of the scoreboard's state and its write, so
+the Murphi pipeline model stands as for release 1.1.
