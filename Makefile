@@ -74,9 +74,13 @@ $(BUILD)/layout.png: $(BUILD)/7_place.odb flow/picture.tcl
 $(BUILD)/congestion.png: $(BUILD)/7_place.odb flow/picture.tcl
 	PICTURE_FILE=$@ PICTURE_HEATMAP="Estimated Congestion (RUDY)" $(PICTURE) > $(BUILD)/congestion.log 2>&1
 
-# the README's picture, reduced from the placed layout (ImageMagick)
-doc-picture: $(BUILD)/layout.png
-	convert $< -resize 960x -colors 16 doc/layout.png
+# the README's picture of the grade's final layout, with the lane operand registers that take the bank read
+# data in red
+PICTURE_LEF = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+doc-picture: $(BUILD)/final.def scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --def $(BUILD)/final.def --lef $(PICTURE_LEF) \
+	  --mark 'u_lane\.operand_word' --scale 2 --out doc/layout_1600.png
 
 # floorplan and scan targets held to the placed design: the die and pins of release 1.1's view, the chains
 # and the routing layers

@@ -16,13 +16,14 @@ $(eval $(call back_stage,8_cts,$(BUILD)/7_place.odb,flow/cts.tcl,))
 $(eval $(call back_stage,9_global_route,$(BUILD)/8_cts.odb,flow/route.tcl,ROUTE_STEP=global))
 $(eval $(call back_stage,10_detail_route,$(BUILD)/9_global_route.odb,flow/route.tcl,\
   ROUTE_STEP=detail ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR)))
-$(eval $(call back_stage,10_recover,$(BUILD)/10_detail_route.odb,flow/recover.tcl,))
-$(eval $(call back_stage,11_finish,$(BUILD)/10_recover.odb,flow/finish.tcl,))
-$(eval $(call back_stage,11_eco,$(BUILD)/11_finish.odb,flow/eco.tcl $(ECO_EDITS) $(ECO_SPEF),\
+$(eval $(call back_stage,10_eco,$(BUILD)/10_detail_route.odb,flow/eco.tcl $(ECO_EDITS) $(ECO_SPEF),\
   ECO_EDITS=$(ECO_EDITS) ECO_SPEF=$(ECO_SPEF)))
+$(eval $(call back_stage,10_recover,$(BUILD)/10_eco.odb,flow/recover.tcl,))
+$(eval $(call back_stage,11_finish,$(BUILD)/10_recover.odb,flow/finish.tcl,))
 
 # the router's and the recovery's own thread counts, so that their results do not move with the machine
 $(BUILD)/10_detail_route.odb: THREADS_LAYOUT = 8
+$(BUILD)/10_eco.odb: THREADS_LAYOUT = 8
 $(BUILD)/10_recover.odb: THREADS_LAYOUT = 4
 
 # GDS with the cells' own layouts as instances; the memories stay black boxes
@@ -59,7 +60,15 @@ $(HANDOFF)/%: $(VIEWS)/mvi_SS.lib $(VIEWS)/mvi_FF.lib scripts/handoff_view.py
 
 # the committed views, renewed from the build
 handoff-update: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
-	cp $^ handoff/
+	mkdir -p handoff/$(GRADE)
+	cp $^ handoff/$(GRADE)/
+
+# the grade's LEF against release 1.1's: the same size and the same pins
+LEF_RELEASE := handoff/eco1/mvi.lef
+$(BUILD)/lef_compare.txt: $(HANDOFF)/mvi.lef $(LEF_RELEASE) scripts/compare_lef.py
+	$(PYTHON) scripts/compare_lef.py $(LEF_RELEASE) $(HANDOFF)/mvi.lef > $@.new || (cat $@.new; exit 1)
+	mv $@.new $@
+	cat $@
 
 # The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an
 # unconnected supply, an unrouted net, a router violation or negative slack, unless signoff/pending lists it.
@@ -106,7 +115,7 @@ $(BUILD)/scan_shift/passed: $(VIEWS)/mvi_SS.lib $(wildcard scripts/scan_shift/*)
 	$(MAKE) -f scripts/scan_shift/Makefile NETLIST=$(VIEWS)/mvi.v OUT=$(BUILD)/scan_shift \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON)
 
-.PHONY: cts global-route detail-route recover finish gds final views handoff handoff-update eco clock-report vt scan-shift back flow-gate gate-faults
+.PHONY: cts global-route detail-route recover finish gds final views handoff handoff-update eco clock-report vt scan-shift lef-compare back flow-gate gate-faults
 cts: $(BUILD)/8_cts.odb
 global-route: $(BUILD)/9_global_route.odb
 detail-route: $(BUILD)/10_detail_route.odb
@@ -116,8 +125,9 @@ gds: $(GDS)
 final: $(BUILD)/final.def $(BUILD)/final.gds
 views: $(VIEWS)/mvi_SS.lib $(VIEWS)/mvi_FF.lib
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
-eco: $(BUILD)/11_eco.odb
+eco: $(BUILD)/10_eco.odb
 clock-report: $(BUILD)/clock_SS.txt $(BUILD)/clock_FF.txt
 vt: $(BUILD)/vt.txt
 scan-shift: $(BUILD)/scan_shift/passed
-back: final views handoff clock-report vt scan-shift
+lef-compare: $(BUILD)/lef_compare.txt
+back: final views handoff clock-report vt scan-shift lef-compare

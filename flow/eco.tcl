@@ -1,26 +1,26 @@
 source flow/setup.tcl
 set allow_slvt 1
 set ::clock_tree_built 1
-open_stage $out/11_finish.odb
+open_stage $out/10_detail_route.odb
 set block [ord::get_db_block]
 
 source flow/scenes.tcl
 
-# Parasitics from sign-off's extraction when given (ECO_SPEF), else from this layout.
+# ECO repair on the routed database, ahead of the leakage recovery. Parasitics from sign-off's extraction
+# when given (ECO_SPEF), else from this layout.
 set spef $::env(ECO_SPEF)
 if {$spef eq ""} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef $out/11_eco_before.spef
+  set spef $out/10_eco_before.spef
   write_spef $spef
 }
 foreach scene {slow fast} {
   read_spef -corner $scene $spef
 }
-set summary [open $out/11_eco_summary.txt w]
+set summary [open $out/10_eco_summary.txt w]
 puts $summary [timing_line before]
 
 # state of every cell ahead of the edits
-remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -71,31 +71,30 @@ foreach net [dict values $touched] {
 }
 puts $summary "nets rerouted: [dict size $touched]"
 global_route -end_incremental
-detailed_route -output_drc $out/11_eco_drc.rpt -droute_end_iter 64 -bottom_routing_layer M2 \
+detailed_route -output_drc $out/10_eco_drc.rpt -droute_end_iter 64 -bottom_routing_layer M2 \
   -top_routing_layer M7 -verbose 1
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas
-  detailed_route -output_drc $out/11_eco_drc.rpt -droute_end_iter 64 -bottom_routing_layer M2 \
+  detailed_route -output_drc $out/10_eco_drc.rpt -droute_end_iter 64 -bottom_routing_layer M2 \
     -top_routing_layer M7 -verbose 1
 }
 
-filler_placement [concat {*}[lmap flavour $flavours {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
 global_connect
 check_placement
 set violations 0
-if {[file exists $out/11_eco_drc.rpt]} {
-  set report [open $out/11_eco_drc.rpt]
+if {[file exists $out/10_eco_drc.rpt]} {
+  set report [open $out/10_eco_drc.rpt]
   set violations [llength [regexp -all -inline {violation type} [read $report]]]
   close $report
 }
 puts $summary "router violations: $violations"
-save_stage 11_eco
+save_stage 10_eco
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/11_eco.spef
+write_spef $out/10_eco.spef
 foreach scene {slow fast} {
-  read_spef -corner $scene $out/11_eco.spef
+  read_spef -corner $scene $out/10_eco.spef
 }
 puts $summary [timing_line after]
 close $summary
-puts [read [open $out/11_eco_summary.txt]]
+puts [read [open $out/10_eco_summary.txt]]

@@ -10,7 +10,7 @@
 # after.
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage $out/10_detail_route.odb
+open_stage $out/10_eco.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -35,12 +35,12 @@ define_scene typical -mode func -liberty $typical_libraries
 set_scene slow
 set scenes {slow fast shift_slow shift_fast typical}
 
-# floors in ps
-# An endpoint under its floor before the stage may lose at most 0.5 ps. Swaps off its paths still move it
+# Floors in ps, derived at 625 ps from the flow's slack against sign-off's per endpoint (the specification's
+# threshold voltage plan for the grade). An endpoint under its floor before the stage may lose at most 0.5 ps. Swaps off its paths still move it
 # a little, because the timer carries the slowest slew through a gate and an RVT register has a smaller
 # clock pin.
-set setup_floor 22
-set hold_floor 16
+set setup_floor 16
+set hold_floor 17
 if {[info exists ::env(RECOVER_SETUP_FLOOR)]} {
   set setup_floor $::env(RECOVER_SETUP_FLOOR)
 }
@@ -566,7 +566,7 @@ foreach scene {slow typical fast} {
 set saving [tcl::mathop::+ 0 {*}[lmap {name swap} $swaps {lindex $swap 0}]]
 set possible [tcl::mathop::+ 0 {*}[lmap candidate $candidates {lindex $candidate 1}]]
 set report [open $out/10_recover_report.txt w]
-puts $report "Threshold-voltage recovery of 10_detail_route\n"
+puts $report "Threshold-voltage recovery of 10_eco\n"
 
 # timing
 puts $report "Timing on the stage's extraction, constraints read after it (ps)"

@@ -233,6 +233,14 @@ command = "python3 scripts/check_floorplan.py --floorplan build/mvi_1600/1_floor
 says = "FAIL  pins"
 needs = ["build/mvi_1600/1_floorplan.def", "build/mvi_1600/6_scan.def", "build/mvi_1600/7_place.def"]
 
+# LEF comparison with release 1.1: one signal pin of the grade's view moves 2.16 um
+[[fault]]
+name = "lef_pin_moved"
+build = "python3 tests/faults/plant.py lef-pin-move build/mvi_1600/handoff/mvi.lef"
+command = "python3 scripts/compare_lef.py handoff/eco1/mvi.lef build/mvi_1600/handoff/mvi.lef"
+says = "has other shapes"
+needs = ["build/mvi_1600/handoff/mvi.lef"]
+
 # four-state simulation: the slot credit flag is left out of the reset
 [[fault]]
 name = "credit_flag_without_reset"

@@ -66,9 +66,22 @@ def pin_move(path):
     open(path, "w").write(text)
 
 
+def lef_pin_move(path):
+    # the first signal pin's shape moves 2.16 um along the west edge
+    text = open(path).read()
+    pin = re.search(r"PIN \S+\s+DIRECTION \S+ ;\s+USE SIGNAL ;.*?RECT\s+(\S+) (\S+) (\S+) (\S+) ;", text, re.S)
+    if not pin:
+        sys.exit(f"no signal pin in {path}")
+    x0, y0, x1, y1 = (float(v) for v in pin.groups())
+    moved = f"RECT  {x0:g} {y0 + 2.16:.3f} {x1:g} {y1 + 2.16:.3f} ;"
+    start = text.rfind("RECT", pin.start(), pin.end())
+    text = text[:start] + moved + text[pin.end():]
+    open(path, "w").write(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["scan-enable", "outline", "slvt", "router-violation", "pin-move"])
+    parser.add_argument("fault", choices=["scan-enable", "outline", "slvt", "router-violation", "pin-move", "lef-pin-move"])
     parser.add_argument("file")
     args = parser.parse_args()
     if args.fault == "scan-enable":
@@ -79,6 +92,8 @@ def main():
         slvt(args.file)
     elif args.fault == "pin-move":
         pin_move(args.file)
+    elif args.fault == "lef-pin-move":
+        lef_pin_move(args.file)
     else:
         router_violation(args.file)
     print(f"planted {args.fault} in {args.file}")
