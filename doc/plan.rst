@@ -1319,9 +1319,14 @@ Power and IR drop
 
 Power rises with the clock: release 1.1's 160.8 mW at 714 ps gives about
 184 mW at 625 ps, of which the memories are counted at 8 x 5.72 + 2 x 3.43 =
-52.6 mW. Release 1.1's drop of 1.81% becomes about 2.07%. The grid is made
-stronger where the drop is worst, with the same assumed bump map, so that the
-grade stays within 2%.
+52.6 mW. Release 1.1's drop of 1.81% becomes about 2.07%, and a routed trial
+on release 1.x's grid read 2.07% on VDD at fragment buffer B, which lies
+between two VDD bumps of the north row, 25 um from each. The M8 straps carry
+only power, so they are widened from 1.6 to 2.0 um, the widest that the
+technology allows, on the same centres. The M9 straps, which are the block's
+supply pins, and the assumed bump map stay as they were. The lower layers
+stay as they were too, because M6 and M7 carry signals over the banks and a
+denser M7 left the global route over capacity.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
@@ -1329,9 +1334,14 @@ Threshold voltage
 Placement keeps SLVT as dont-use. From the clock tree on, repair may use it,
 and the recovery stage takes SLVT cells to LVT as well as LVT cells to RVT,
 under floors derived again at 625 ps from a comparison of the flow's slack with
-sign-off's per endpoint, as for release 1.0. The grade's mix after recovery
-must have at most 25% SLVT and at least 35% RVT. The placement's own mix is
-57% RVT and 43% LVT.
+sign-off's per endpoint, as for release 1.0. On a routed trial, sign-off read
+setup at SS at most 11.25 ps worse than the flow (20,282 endpoints under
+200 ps, mean 7.54 ps better) and hold at FF at most 12.14 ps worse (45,042
+endpoints under 100 ps), so the grade's floors are 16 ps for setup and 17 ps
+for hold. The grade's mix after recovery must have at most 25% SLVT and at
+least 35% RVT. Ahead of the recovery, an ECO repair stage on the routed
+database (``flow/eco.tcl``) repairs setup and hold on the extracted wires and
+routes again only the nets that it changed.
 
 Models
 ~~~~~~

@@ -15,3 +15,7 @@ route_5,69441b7,finish,11.1,0,8.7,0,0,30458,second timing repair on the final gl
 route_6_trial,69441b7,recover,10.9,0,8.5,0,0,30458,route 5 with leakage recovery at floors of 22 ps setup and 5 ps hold: 20414 swaps and 81.6% RVT; sign-off per endpoint reads hold up to 11.2 ps worse than the flow so the hold floor rose
 route_6,69441b7,finish,11.3,0,8.6,0,0,30458,route 5 with leakage recovery at floors of 22 ps setup and 16 ps hold: 20688 swaps and 81.8% RVT; release 1.0 run
 eco_1,f86ab88 + eco/eco1.patch,finish,-10.7,-22.8,10.8,0,0,,functional ECO 1 on route 6 (release 1.0): 1196 new registers and 4220 cone cells; 7117 cells added 0 moved; flow ends 10.7 ps short at SS on a release path; sign-off run eco1-1 passes slack and the release run of 4482e03 gives SIGNOFF PASS; clock spread 60.6 ps at SS misses the plan
+grade_1600_place,54cfeee,global_route,-5.7,-13.2,24.7,0,not routed,31590,1.60 GHz grade: release 1.1 RTL at 625 ps in release 1.x's outline; placement density 0.68; pins still from the pin placer
+grade_1600_back3,54cfeee,finish,7.5,0,8.9,0,0,,SLVT clock buffers and repair after the tree; 74.4% RVT and 16.0% SLVT after recovery; sign-off slack passes and IR fails at 2.07% on VDD at fragment buffer B
+grade_1600_back6,b2e8de5,finish,11.4,0,7.7,0,0,,pins from release 1.1's LEF; channel and band blockages; M2 and M4 adjustments 0.15 and 0.05; M8 straps 2.0 um; sign-off IR 1.87% and slack passes
+grade_1600_back7,b2e8de5 + ECO stage and floors 16/17,finish,11.3,0,8.8,0,0,,ECO repair stage after routing (20 nets rerouted); recovery floors 16 ps setup and 17 ps hold derived at 625 ps; 73.5% RVT 20.3% LVT 6.2% SLVT

@@ -1,0 +1,242 @@
+The 1.60 GHz grade
+==================
+
+The grade is release 1.1's RTL built at 625 ps in release 1.x's outline and
+pins (``doc/plan.rst``, The 1.60 GHz grade). Figures below come from the
+flow's own reports in ``build/mvi_1600`` and from sign-off runs of
+``signoff/mvi_1600.toml``, each named with its commit. ``runs/runs.csv``
+lists the layout runs.
+
+Trial synthesis and placement
+-----------------------------
+
+Synthesis of release 1.1's RTL with the grade's SDC::
+
+    Note: [FLOW-040] 112668 cells, 22793 of them registers, area 28420.3; the clock of 625 ps is
+    missed by 85 ps, at clk, pclk by 37 ps, by an estimate of the layout (wires, clock tree, buffers at the ports)
+
+Release 1.1 synthesized to 110,164 cells at 714 ps. The grade adds no
+register. The scan netlist and the macros fill 64.7% of release 1.x's core,
+and the placement's repair ends at 67.3%.
+
+``make rank`` timed the placement (commit b2e8de5) with every logic cell RVT,
+with the placement's own mix, all LVT and all SLVT. With every cell RVT, 11,397
+endpoints fail, the worst by 229.1 ps in ``mvi_fma3``. The placement's own
+mix leaves 17 endpoints short by at most 10.0 ps, in ``mvi_fma3``, the
+scoreboard and the issue stage, and all SLVT gives every unit over 60 ps. The
+table by unit is in ``doc/plan.rst``. No path needed a restructuring or a
+register stage, so the RTL stays release 1.1's and none of the planned stages
+was added.
+
+.. list-table:: Worst path classes with every cell RVT (``build/mvi_1600/8_rank.txt``)
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Slack (ps)
+     - Endpoints
+     - Class
+   * - -229.1
+     - 4
+     - ``u_fma.sum_5`` to ``u_fma.biased_bottom_6`` (normalization)
+   * - -223.8
+     - 7
+     - ``u_scoreboard.loading`` to ``u_scoreboard.slots_in_use``
+   * - -221.2
+     - 344
+     - ``u_fma.product_rows_2`` to ``u_fma.product_3`` (multiplier rows)
+   * - -218.4
+     - 579
+     - ``u_fma.term_vector_4`` to ``u_fma.sum_5`` (aligned sum)
+   * - -210.5
+     - 47
+     - ``u_quad_in.waiting_valid`` to ``u_quad_in.entry_in_order`` (quad table offer)
+   * - -206.9
+     - 67
+     - ``u_quad_in.entry_in_order`` to ``u_issue.group_offer`` (issue pick)
+
+Congestion
+----------
+
+Cells fill 61% of the free core at placement against 48% in release 1.0, and
+four runs each found one more place where the denser start ran out of
+routing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - Change
+     - Global route after the tree's repairs
+   * - back2
+     - release 1.x's settings (density 0.62)
+     - one gcell edge one track over, in the datapath above bank 1
+   * - back3
+     - placement density 0.68
+     - no overflow
+   * - back4
+     - pins from release 1.1's LEF (the grade's correct pins)
+     - three edges over above the pin channel of banks 2 and 3
+   * - gr5, gr6
+     - pin channels held to 30% up to the core's top, band above the inner
+       banks to 50%
+     - one, then two edges over at the top-left of bank 3, where the quad
+       table's logic spread into the band
+   * - gr7 (back6)
+     - M2 and M4 adjustments 0.15 and 0.05
+     - no overflow; detailed routing 0 violations
+
+The router's report of the full route before the last repair read a track
+over on one M2 and one M4 edge above bank 3 (x 93.5 um, y 90 to 93 um), where
+capacity is 14 to 23 tracks against about 30 elsewhere. M6 over the banks at
+placement: at most 772 of 1,312 tracks (bank 3), against 812 at release 1.0's
+placement.
+
+Clock tree
+----------
+
+The tree is release 1.x's structure with SLVT buffers. With LVT buffers a
+first trial had 444 ps of insertion through a lane's clock gate and lost
+40 ps of setup on the multiplier paths to the derate on the unshared clock
+path; with SLVT buffers the insertion fell to about 350 ps. On the final
+database (``make clock-report``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``clk``
+     - SS
+     - FF
+     - Target at SS
+   * - Spread at the registers
+     - 24.9 ps
+     - 21.8 ps
+     - 30 ps
+   * - Insertion, latest register
+     - 323.8 ps
+     - 212.7 ps
+     - 360 ps
+   * - Insertion, mean
+     - 311.2 ps
+     - 198.8 ps
+     -
+   * - Memory clock pins ahead of the register mean
+     - 1.9 to 36.9 ps
+     -
+     -
+
+``pclk`` reaches its 57 APB port registers at 55.1 ps on average at SS. The
+16 scan chains hold 1,423 to 1,424 flops.
+
+Repair and recovery
+-------------------
+
+Timing at SS and FF in the functional mode at each step of run back7 (``ps``;
+setup at SS, hold at SS and FF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Step
+     - Setup SS
+     - Hold SS
+     - Hold FF
+   * - Placement, ideal clocks
+     - -10.0
+     - 16.9
+     - 1.2
+   * - Clock tree, before repair
+     - -81.1
+     - -40.2
+     - -30.7
+   * - Clock tree, repaired (SLVT allowed from here)
+     - +9.6
+     - 20.8
+     - 10.0
+   * - Global route, repaired
+     - +8.1
+     - 21.8
+     - 10.0
+   * - Detailed route, extracted
+     - +11.4
+     - 19.2
+     - 7.7
+   * - ECO repair stage (20 nets rerouted, 0 violations)
+     - +11.4
+     - 19.2
+     - 7.7
+   * - Leakage recovery, on its own extraction
+     - +11.3
+     - 23.3
+     - 8.8
+
+The recovery floors were derived again at 625 ps. On run back6, each
+endpoint's slack in the flow (the recovery stage's extraction) was compared
+with sign-off's (run try2, ``scripts/slack_gap.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Check, endpoints compared
+     - Sign-off less than the flow, at most
+     - Mean of sign-off minus the flow
+     - Floor
+   * - Setup at SS, 20,282 endpoints under 200 ps
+     - 11.25 ps
+     - +7.54 ps
+     - 16 ps
+   * - Hold at FF, 45,042 endpoints under 100 ps
+     - 12.14 ps
+     - -0.85 ps
+     - 17 ps
+
+As for release 1.0, sign-off reads the long nets from the banks to the lanes'
+operand registers worse than the flow in setup, and the memories' write data
+pins worse in hold. Each floor is the largest shortfall and about 40% more.
+
+.. list-table:: Threshold-voltage mix of the logic cells (``make vt``, 125,588 cells)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Vt
+     - Before recovery
+     - After recovery
+     - Leakage at SS after
+   * - RVT
+     - 76,246 (60.7%)
+     - 92,342 (73.5%)
+     - 196.9 uW
+   * - LVT
+     - 25,313 (20.2%)
+     - 25,486 (20.3%)
+     - 394.6 uW
+   * - SLVT
+     - 24,029 (19.1%)
+     - 7,760 (6.2%)
+     - 870.4 uW
+
+The recovery saved 1.01 mW of the cells' leakage at SS (2.08 to 1.07 mW),
+with the memories' 1.29 mW on top.
+
+Power and IR drop
+-----------------
+
+Run try1 (the back3 database, release 1.x's grid) read 184.94 mW and a
+static drop of 2.07% on VDD (14.5 mV), at fragment buffer B
+(253.7, 82.8 um), which lies between two VDD bumps of the north row, 25 um
+from each. The drop map by 20 x 10 um tiles put every other tile at 9 mV or
+less. Making the M7 straps twice as dense left 16 gcell edges over capacity,
+since M7 carries signals; a trial with the fragment buffers' M6 straps twice as
+wide was not judged, since that database had not yet the congestion fixes and
+overflowed as the unchanged grid did. The M8 straps, which carry only power,
+were widened from 1.6 to 2.0 um (the widest that the technology allows) on the same centres, so
+the M9 pins and the bump map stay as they were. Run try2 (back6) then read
+13.06 mV (1.87%) on VDD at the same place and 12.38 mV (1.77%) on VSS.
+
+Open
+----
+
+Sign-off of the final database and the release run follow below when run.
