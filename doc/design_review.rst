@@ -380,8 +380,9 @@ Review of the 1.60 GHz grade
      - The outline is the chip's, so the grade starts at what its netlist
        gives (64.7%) and its floorplan check holds release 1.1's die and pin
        shapes instead. The denser start was seen to route before any RTL
-       change: global route with no overflow, M6 over the banks at most 806
-       of 1,312 tracks (bank 3).
+       change: global route with no overflow, M6 over the banks at most 772
+       of 1,312 tracks (bank 3, ``make report`` on the final flow's
+       placement).
      - Trial placement and global route of the grade (``make place report
        rank``); ``make check-floorplan`` and the fault ``pin_moved``
    * - G2
@@ -424,7 +425,8 @@ Review of the 1.60 GHz grade
      - high
      - The routed trial closes with the cap kept: after the clock tree's
        repair +9.6 ps at SS, +11.4 ps on extracted wires after detailed
-       routing with 19.1% SLVT, and after recovery 72.7% RVT and 6.6% SLVT.
+       routing with 19.1% SLVT, and after recovery 73.5% RVT and 6.2% SLVT
+       (run back7, the final database).
      - Routed trial of the grade and its sign-off slack check
        (``runs/grade_1600.rst``); ``make vt`` on the final database
    * - G7

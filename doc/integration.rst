@@ -1,8 +1,10 @@
 Merrimack-MVI integration notes
 ===============================
 
-``mvi`` is delivered as one hardened block with no partition below it. Every
-figure here is of the final database, the route 5 layout after
+``mvi`` is delivered as one hardened block with no partition below it.
+Release 2.0, the 1.60 GHz grade, is described in its own section at the end,
+The 1.60 GHz grade (release 2.0), with what differs from release 1.x. Every
+other figure here is of release 1.0's final database, the route 5 layout after
 threshold-voltage recovery (``runs/route_6.rst``), as ``make back`` builds it
 and as the release run signed it off
 (``doc/release.rst``).
@@ -405,3 +407,184 @@ The minimum delays at the ports still count from the mean register arrival,
 which the constraints measure on the layout they time, so a chip that took
 release 1.0's clock latencies takes 8.7 ps more at SS and 4.7 ps more at FF
 for release 1.1.
+
+The 1.60 GHz grade (release 2.0)
+--------------------------------
+
+Release 2.0 is ``mvi`` built from release 1.1's RTL at 625 ps
+(``signoff/mvi_1600.toml``, ``doc/plan.rst``, The 1.60 GHz grade). Its
+function at the ports is release 1.1's, and it drops into the same place in
+the chip: the die (470.448 x 104.544 um), the 704 signal pins with their
+shapes, layers and order, and the ``VDD`` and ``VSS`` straps on M9 are release
+1.1's. ``make lef-compare`` compares the grade's LEF with release 1.1's
+(``build/mvi_1600/lef_compare.txt``)::
+
+    reference handoff/eco1/mvi.lef: 470.448 x 104.544 um, 706 pins (704 signal)
+    view      build/mvi_1600/handoff/mvi.lef: 470.448 x 104.544 um, 706 pins
+    PASS: the same size and the same pins
+
+Its views are committed in ``handoff/mvi_1600/`` (LEF, Liberty at SS and FF,
+one corner a session, from an SDC without ``set_driving_cell``, and the SDC of
+each mode), named under ``[[rebuilt]]`` of ``signoff/mvi_1600.toml``. The
+netlist, GDS and SPEF are build products of ``make back``
+(``build/mvi_1600/12_views/mvi.v``, ``build/mvi_1600/final.gds``).
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade adds no register stage (``doc/plan.rst``, The 1.60 GHz grade), so
+every latency in cycles is release 1.1's: a first result 14 cycles after the
+quad that asks for it (``FIGURE first_result_cycles``, at most 18), and 3.74
+results a cycle on the sustained workload (``FIGURE results_per_cycle``, at
+least 3.2), both from the locked testbench on the grade's RTL. In time, a
+first result comes 8.75 ns after its quad at 1.60 GHz, against 10.0 ns at
+1.40 GHz. Credits, queue depths and the APB register map are unchanged.
+
+Port budgets
+~~~~~~~~~~~~
+
+The grade was closed with the following time outside the block, counted as
+for release 1.x from the mean clock arrival at the block's registers of the
+port's clock, with a BUFx4 driver and 5 fF of load on every port
+(``constraints/mvi_1600_func.sdc``). The minimum input and output delay of
+every interface is 0 ps from that mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 18 24
+
+   * - Ports
+     - Input, max (ps)
+     - Output, max (ps)
+     - Release 1.x, max (ps)
+     - Clock
+   * - ``plane_*``
+     - 312.5
+     - 312.5
+     - 357
+     - ``clk``, 625 ps
+   * - ``quad_*``
+     - 251
+     - 251
+     - 286
+     - ``clk``, 625 ps
+   * - ``res_*``
+     - 281
+     - 281
+     - 321
+     - ``clk``, 625 ps
+   * - ``slot_*``
+     -
+     - 312.5
+     - 357
+     - ``clk``, 625 ps
+   * - ``apb_*``
+     - 2,000
+     - 2,000
+     - 2,000
+     - ``pclk``, 5 ns
+
+The scan mode is release 1.x's: shift at 100 MHz (``constraints/mvi_1600_shift.sdc``),
+16 chains of 1,423 or 1,424 flops, each starting and ending on a ``clk`` flop.
+
+Clock latencies
+~~~~~~~~~~~~~~~
+
+The grade's tree is built with SLVT buffers and has less insertion than
+release 1.x's (``make clock-report`` on the final database,
+``build/mvi_1600/clock_SS.txt`` and ``clock_FF.txt``):
+
+.. list-table:: ``clk`` at the 22,736 register clock pins, from the port
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+     - Release 1.1 mean (ps)
+   * - SS
+     - 298.9
+     - 311.2
+     - 323.8
+     - 24.9
+     - 418.2
+   * - FF
+     - 190.9
+     - 198.8
+     - 212.7
+     - 21.8
+     - 234.9
+
+The memory clock pins are 1.9 to 36.9 ps ahead of the register mean at SS,
+and from 23.0 ps ahead to 16.5 ps after it at FF. ``pclk``'s mean arrival at
+the 57 registers of the APB ports is 55.1 ps at SS and 34.2 ps at FF. A chip
+that balanced its interface registers to release 1.1's latencies takes
+107.0 ps less at SS and 36.1 ps less at FF for the grade; the Liberty views
+carry the grade's latencies in their arcs.
+
+Worst hold at each interface, at FF in the functional mode with the final
+extraction (``build/mvi_1600/clock_FF.txt``): plane input 24.4 ps
+(``plane_data[17]``), quad input 21.6 ps (``quad_data[198]``), result credit
+input 26.2 ps (``res_credit[2]``), APB input 12.6 ps (``apb_paddr[8]``);
+plane, quad, result, slot and APB outputs 65.8, 94.2, 54.9, 79.5 and 64.6 ps.
+What the chip must guarantee at the ports is as for release 1.x (Interface
+timing above). No flat timing of a chip with the grade has been run.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The grade's M8 straps are 2.0 um wide on release 1.x's centres, where release
+1.x's are 1.6 um; M9, which carries the supply pins, is unchanged, so the
+chip's connection is the same. @@POWER@@ The memories' part rests on the
+specification's figures (5.72 mW and 3.43 mW for a bank and a buffer at
+1.60 GHz), so the total is an estimate. @@IR@@ The drop rests on the same
+assumed bump map as release 1.x's (two rows of bumps at 50 um, each with a
+16 um pad on an M9 strap of its rail); the chip's real bumps must be at least
+as dense.
+
+Threshold-voltage mix
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade uses SLVT cells, which release 1.x did not. After leakage recovery
+(``make vt`` on the final database, ``build/mvi_1600/vt.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 18 18 18
+
+   * - Vt
+     - Cells
+     - Share
+     - Leakage SS (uW)
+     - Leakage TT (uW)
+     - Leakage FF (uW)
+   * - RVT
+     - 92,342
+     - 73.5%
+     - 196.9
+     - 14.3
+     - 9.4
+   * - LVT
+     - 25,486
+     - 20.3%
+     - 394.6
+     - 40.7
+     - 22.1
+   * - SLVT
+     - 7,760
+     - 6.2%
+     - 870.4
+     - 142.5
+     - 91.2
+   * - All
+     - 125,588
+     - 100%
+     - 1,462.0
+     - 197.5
+     - 122.8
+
+The specification allows at most 25% SLVT and asks for at least 35% RVT. The
+cells' leakage at SS is 2.6 times release 1.0's (558.1 uW); 870.4 uW of it is
+in the 7,760 SLVT cells.
