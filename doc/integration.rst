@@ -537,9 +537,14 @@ Power and IR drop
 
 The grade's M8 straps are 2.0 um wide on release 1.x's centres, where release
 1.x's are 1.6 um; M9, which carries the supply pins, is unchanged, so the
-chip's connection is the same. @@POWER@@ The memories' part rests on the
+chip's connection is the same. The record sign-off run (``make signoff SIGNOFF_FLAGS=--record`` at e793255)
+measured 184.46 mW at TT on the sustained workload at 1.60 GHz, 97.40 mW of
+it the memories, 16.61 mW the clock network and 1.44 mW leakage, against
+160.77 mW for release 1.1 at 1.40 GHz. The memories' part rests on the
 specification's figures (5.72 mW and 3.43 mW for a bank and a buffer at
-1.60 GHz), so the total is an estimate. @@IR@@ The drop rests on the same
+1.60 GHz), so the total is an estimate. The static drop in the same run was 1.87% of 0.70 V on ``VDD``
+(13.1 mV, at fragment buffer B, 253.7 / 82.8 um) and 1.77% on ``VSS``
+(12.4 mV), within the 2% limit. The drop rests on the same
 assumed bump map as release 1.x's (two rows of bumps at 50 um, each with a
 16 um pad on an M9 strap of its rail); the chip's real bumps must be at least
 as dense.
