@@ -236,7 +236,130 @@ were widened from 1.6 to 2.0 um (the widest that the technology allows) on the s
 the M9 pins and the bump map stay as they were. Run try2 (back6) then read
 13.06 mV (1.87%) on VDD at the same place and 12.38 mV (1.77%) on VSS.
 
-Open
-----
+Worst paths at sign-off
+-----------------------
 
-Sign-off of the final database and the release run follow below when run.
+Sign-off's slack check on the final database (record run, commit e793255;
+``build/signoff/mvi_1600/timing/MODE/CORNER``), worst register path of each
+kind, ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 10 72
+
+   * - Mode
+     - Corner
+     - Slack
+     - Path
+   * - func
+     - SS setup
+     - +6.1
+     - bank 0 ``rd_out[25]`` to ``lane_slice[1].u_lane.operand_word[25]``
+   * - func
+     - FF setup
+     - +143.6
+     - bank 3 ``rd_out[6]`` to ``lane_slice[3].u_lane.operand_word[6]``
+   * - func
+     - SS hold
+     - +23.4
+     - ``u_scoreboard.loading[24]`` to ``u_scoreboard.loading[20]`` (scan input)
+   * - func
+     - FF hold
+     - +8.7
+     - ``u_scoreboard.loading[24]`` to ``u_scoreboard.loading[20]`` (scan input)
+   * - shift
+     - SS setup
+     - +4,594
+     - ``scan_lockup_5`` to ``u_apb_bridge.prdata[12]`` (scan input); to a port
+       +3,328 (``rst_n`` to ``quad_ready``)
+   * - shift
+     - FF setup
+     - +4,754
+     - ``scan_lockup_7`` to ``u_apb_bridge.prdata[1]`` (scan input)
+   * - shift
+     - SS hold
+     - +23.4
+     - as func
+   * - shift
+     - FF hold
+     - +8.7
+     - as func
+
+At TT: setup +99.7 (the same bank read path), hold +14.0 ps
+(``u_fma.digit_two_1[11]`` to ``[12]``, scan input). The worst setup path at
+SS, in short::
+
+    u_plane_store.bank_slice[0].u_bank.u_macro/clk   0.2927 (memory clock 36 ps ahead of the register mean)
+    .../rd_out[25] (fakeram_256x128)         0.2398   0.5325
+    rebuffer30695/Y (BUFx3_ASAP7_75t_SL)     0.0414   0.5739
+    rebuffer30696/Y (BUFx3_ASAP7_75t_L)      0.0978   0.6717
+    _139246_/Y (AO332x1_ASAP7_75t_R)         0.1059   0.7776
+    _139247_/Y (OR3x1_ASAP7_75t_L)           0.0517   0.8293
+    _139248_/Y (AO32x1_ASAP7_75t_R)          0.0582   0.8875  operand_word[25]/D
+    capture clock at the register            0.9207, less 21.0 ps uncertainty
+
+The flow read the same path class at +11.3 ps; sign-off's longer wire
+delays on the bank's output net take 5.2 ps, within the 16 ps setup floor of
+the recovery.
+
+Sign-off runs
+-------------
+
+Record run: ``make signoff SIGNOFF_FLAGS=--record`` at e793255, in the
+working tree (build through the symbolic link ``build``), 94 minutes from
+synthesis with releases 1.0 and 1.1 rebuilding at lower priority beside it;
+the sign-off itself took 73 minutes at ``-j 4`` (the mutants, 54 minutes,
+and the planted faults, 19, are the longest). It wrote the 16 figures of
+``runs/signoff.csv`` (rows ``mvi_1600``, committed in 5a3d80b)::
+
+    PASS: SLVT 6.2% (at most 25%), RVT 73.5% (at least 35%)
+    PASS: the same size and the same pins
+    PASS  rebuilt      5 of 5 items passed, 2 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 99 s
+    PASS  equiv        6 of 6 items passed, 609 s
+    PASS  lvs          7 of 7 items passed, 750 s
+    PASS  rtl          7 of 7 items passed, 964 s
+            note: not a full proof: 6 of 69864 compare points rest on 20000 random cycles
+            (u_scoreboard.slots_in_use[0], u_scoreboard.slots_in_use[1], u_scoreboard.slots_in_use[2] and 3 more)
+    PASS  power        4 of 4 items passed, 1063 s
+    PASS  slack        42 of 42 items passed, 1132 s
+    PASS  ir           2 of 2 items passed, 1409 s
+    PASS  routing      6 of 6 items passed, 2001 s
+    PASS  gatesim      24 of 24 items passed, 2307 s
+    PASS  drc          3 of 3 items passed, 2990 s
+    PASS  clocks       16 of 16 items passed, 3190 s
+    PASS  mutants      2 of 2 items passed, 3253 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 1152 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mvi_1600: 30 passed; not applicable: frozen, antenna, levels, record
+
+An earlier record run of e793255, on another machine of the same kind,
+ended with the rtl check in error: the RTL reader crashed with a heap error
+("malloc(): unaligned tcache chunk detected"). The same reading, run again on
+its own, passed twice, and the check passed in the run above. It is listed
+here as a seen tool fault, not a result of the design.
+
+The six registers that the rtl check leaves to random runs are the
+scoreboard's count of slots in use. The project's own equivalence run
+(``make equiv`` on the same build, ``tools/README.rst``) proved the RTL equal
+to the synthesized netlist with the registers free (not paired one to one),
+in 74 s, and the final netlist equal to the synthesized one, in 9 s, both with
+``scan_en`` held at 0.
+
+Release run: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+c0575b8 with an empty HOME; its result is not yet recorded here.
+
+Releases 1.0 and 1.1 rebuilt
+----------------------------
+
+``make release-1.0 release-1.1`` at e793255, on this machine, beside the
+record run::
+
+    release 1.0: final DEF md5 5322ba85dc65, sign-off record 5322ba85dc65
+    release 1.1: final DEF md5 920e4d8a6028, sign-off record 920e4d8a6028
+
+Each extracted its release commit (6231203, 4482e03) into
+``build/releases`` and built it with that commit's own scripts; both final
+DEFs equal those of the releases' sign-offs.

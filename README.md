@@ -4,124 +4,108 @@ Merrimack-MVI is the multiview attribute interpolator of a stereo GPU's shader c
 planes into eight plane banks, the rasterizer parks 2x2 quads of perspective-corrected barycentrics in two fragment
 buffers, and four lanes evaluate base + i\*d1 + j\*d2 per attribute component in binary32, as a fused sum with one
 round to nearest even. Results leave on four credit channels to the shader register file. The block is one hardened
-level, `mvi`, on ASAP7 at 1.40 GHz, with ten SRAM macros (eight 256x128 banks and two 256x64 buffers) and an APB3
-register port on its own 200 MHz clock. There is no partition below it, so its sign-off timing is the flat timing
-of the block.
+level, `mvi`, on ASAP7, with ten SRAM macros (eight 256x128 banks and two 256x64 buffers) and an APB3 register port
+on its own 200 MHz clock. There is no partition below it, so its sign-off timing is the flat timing of the block.
 
-![placed layout of mvi](doc/layout.png)
+Release 2.0 is the block's 1.60 GHz grade (625 ps): release 1.1's function and RTL, built anew from RTL in release
+1.x's outline and pins, so that it drops into the same place in the chip (`signoff/mvi_1600.toml`,
+`doc/plan.rst`, The 1.60 GHz grade). Releases 1.0 and 1.1 are the same block at 1.40 GHz.
 
-The placed layout of release 1.0 (route 5, `make doc-picture`): the eight plane banks flush with the south edge in
-facing pairs, four at each end, the two fragment buffers against the north edge in the middle, lanes, crossbar,
-scoreboard and issue logic between them, and the APB bridge and scan ports in the west strip.
+![final layout of the 1.60 GHz grade](doc/layout_1600.png)
 
-**Status: release 1.1 signed off; release 2.0, a 1.60 GHz grade of the same block, in progress.** Release 1.1
-(functional ECO 1) makes the plane tag check exact: a read gives a good result only when its row was written by
-the slot's current primitive (`doc/interface.rst`, Slots), where release 1.0 could return a plane left from two
-primitives earlier (design review M1 and M2). It was built as a functional ECO on release 1.0's signed-off
-database (`runs/eco_1.rst`, `doc/release.rst`).
+The grade's final database (run back7, `make doc-picture`): the eight plane banks flush with the south edge in
+facing pairs, four at each end, the two fragment buffers against the north edge in the middle, and the lanes,
+crossbar, scoreboard and issue logic between them. No bank-output register stage was needed at 625 ps (design
+review G4), so the registers marked in red are the 440 lane operand registers that take the banks' read data
+(`u_lane.operand_word`), the registers that such a stage would have fed.
 
-The RTL, models, testbench and cases on main carry release 1.1's function, and the flow on main builds the
-1.60 GHz grade (`signoff/mvi_1600.toml`, 625 ps, the same outline and pins) from that RTL in `build/mvi_1600`.
+**Status: the 1.60 GHz grade gives SIGNOFF PASS in its record run (`--record` at e793255), with the Vt targets
+met on the same database; its release run under `--release` on a clean checkout of c0575b8 is not yet recorded
+here, so release 2.0 is not yet released.** Releases 1.0 and 1.1 remain signed off at
+1.40 GHz and rebuild identically. The grade needed no RTL change: every path that missed 625 ps on a placement of
+release 1.1's RTL closed by a threshold-voltage change, so no register stage was added and a first result still
+takes 14 cycles (`doc/plan.rst`, The 1.60 GHz grade; design review G1 to G14 in `doc/design_review.rst`).
+`runs/grade_1600.rst` records the grade's runs, and `doc/integration.rst` and `doc/release.rst` give what a chip
+needs to take it.**
 
-![ECO 1 layout](doc/eco_1.png)
+## Releases
 
-The ECO's layout, cells of release 1.0 in grey, memories dark, the 7,117 cells that the ECO added in red: most
-sit in the scoreboard's written mask and the issue stage's selection of it.
-
-### Releases 1.0 and 1.1
-
-Both releases are rebuilt from their release commits, which make extracts from the repository's history into
-`build/releases/1.0` and `build/releases/1.1` and builds there with the release's own scripts
+Releases 1.0 and 1.1 are rebuilt from their release commits, which make extracts from the repository's history
+into `build/releases/1.0` and `build/releases/1.1` and builds there with the release's own scripts
 (`flow/releases.mk`). The target fails unless the final DEF's md5 equals the one of the release's sign-off.
+Release 2.0 is built on main by `make back`.
 
-| release | release commit | rebuild | final DEF md5 | sign-off |
+| release | what | release commit | rebuild | final DEF md5 | sign-off |
+|---|---|---|---|---|---|
+| 2.0 | 1.60 GHz grade, release 1.1's function | to be c0575b8 | `make back` (in `build/mvi_1600`) | f0dd9097cf2c | `make signoff`: SIGNOFF PASS in the record run (e793255), 30 checks; release run pending |
+| 1.1 | functional ECO 1 on release 1.0 | 4482e03 (tag `v1.1`) | `make release-1.1` (its `make eco`, release 1.0 first) | 920e4d8a6028 | `make release-1.1-signoff`: SIGNOFF PASS, 32 checks (release run of 4482e03) |
+| 1.0 | 1.40 GHz | 6231203 (tag `v1.0`) | `make release-1.0` (its `make back`) | 5322ba85dc65 | `make release-1.0-signoff`: SIGNOFF PASS, 31 checks (release run of 6231203) |
+
+Both rebuilds were run again on this machine at e793255 (`make release-1.0 release-1.1`, `runs/grade_1600.rst`):
+each final DEF matched its md5. A release's sign-off compares its folder with the lock beside it,
+`build/releases/shared/lock`, which must then hold that release's locked limits file (`signoff/mvi.limits.toml`);
+make does not create it.
+
+## Targets and measured results of release 2.0
+
+The grade's figures are from the record run (`make signoff SIGNOFF_FLAGS=--record` at
+e793255, rows `mvi_1600` of `runs/signoff.csv`); the rest come from the project's own reports
+of `make back` of that build (final DEF md5 f0dd9097cf2c). Release 1.1's are from its sign-off run eco1-1
+and release run (`doc/release.rst`). Setup and hold are worst over both modes and all corners with sign-off's
+extraction.
+
+| target | specification | release 2.0 (1.60 GHz) | release 1.1 (1.40 GHz) | run of the 2.0 figure |
 |---|---|---|---|---|
-| 1.0 | 6231203 (tag `v1.0`) | `make release-1.0` (its `make back`) | 5322ba85dc65 | `make release-1.0-signoff`: SIGNOFF PASS, 31 checks (release run of 6231203) |
-| 1.1 | 4482e03 (tag `v1.1`) | `make release-1.1` (its `make eco`, release 1.0 first) | 920e4d8a6028 | `make release-1.1-signoff`: SIGNOFF PASS, 32 checks (release run of 4482e03) |
-
-A release's sign-off compares its folder with the lock beside it, `build/releases/shared/lock`, which must
-then hold that release's locked limits file (`signoff/mvi.limits.toml`); make does not create it.
-
-## Targets and measured results
-
-Figures are from the release run of 6231203 and equal those of sign-off run 5 on the same database, which
-`runs/signoff.csv` records; the rest come from the project's own reports of the same build.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock `clk` | 1.40 GHz (714 ps) at SS, 0.63 V, 100 C | setup worst +11.25 (func at SS; +128.8 at TT, +182.1 at FF; shift +3,209 at SS) ps over both modes and all corners, sign-off extraction | release run |
-| APB clock `pclk` | 200 MHz, asynchronous | crossings bounded by one core period, listed and checked by the crossing check | release run |
-| uncertainty | 21 ps setup, 8 ps hold | in both SDCs; sdc check passes | release run |
-| port budgets | planes 357 ps, quads 286 ps, results 321 ps, slot credits 357 ps, APB 2.0 ns | set from the mean clock arrival; slack and clocks checks pass | release run |
-| hold | no violation at any corner | worst +8.73 (func and shift at FF; +14.3 at TT, +21.0 at SS) ps; at the ports at FF at least 14.2 ps (APB input) and 19.9 ps (quad input) | release run, `make clock-report` |
-| modes | `func`, and `shift` at 100 MHz on 16 balanced chains | 16 chains of 1,349 to 1,350 flops, 12 lockup latches; both modes pass slack; all 16 chains shift through the routed netlist | release run |
-| clock tree | skew and insertion targets of `doc/plan.rst` (35 ps, 500 ps) | skew 33.9 ps, insertion 425.7 ps at SS; 22.3 ps and 243.0 ps at FF (`make clock-report`) | `make back` of 6231203 |
-| sustained throughput | at least 3.2 results per cycle at four lanes | 3.74 (`FIGURE results_per_cycle`) | bench `+test=workload`, release run |
-| first-result latency | at most 18 cycles | 14 (`FIGURE first_result_cycles`) | bench `+test=latency`, release run |
-| Vt mix | SLVT at most 25%, RVT at least 35% of logic cells, after leakage recovery | 81.8% RVT (95,074), 18.2% LVT (21,163), 0% SLVT of 116,237 logic cells; cell leakage at SS 205.4 uW RVT and 352.7 uW LVT (`make vt`); 64.0% RVT before the recovery stage | `make back` of 6231203 |
-| outline | 4.5:1, long edges north and south, 62% starting utilization, die at most 49,307 um2 | die 470.448 x 104.544 um (4.500:1, 49,183 um2); core 461.538 x 101.520 um (4.546:1); 62.0% at the start | floorplan check, release run |
-| pins | planes and quads north; results and credits south; clocks, resets, APB and scan west; nothing east | 704 pins, none east | floorplan check |
-| routing | signals on M1 to M7, M8 and M9 for power; no router violation or unrouted net | signals on M2 to M7; 0 router violations; routing, placement, macros and grid checks pass | release run |
-| static IR drop | within 2% per rail | worst 1.79% of 0.70 V (12.56 mV); VDD and VSS both pass, fed at the assumed bump map | release run |
-| DRC and LVS | clean | DRC 0 violations (116,012 markers in the 15 rules that stock blocks break too, not judged; the deck ran on 106 of 528 windows); LVS passes (metal and vias traced to the cells' pins, as the kit has no LVS deck) | release run |
-| power | reported | 157.09 mW at TT on the workload (85.49 of it the memories at the specification's figures, 13.41 clock, 1.33 leakage) | release run |
-| size | the planned size: the freeze synthesis at LANES = 4 (`doc/plan.rst`, Size) | 102,982 synthesized cells; 103,333 by unit (`make size-report`) | release run |
-| coverage and mutants | 90% lines and branches; mutants above the sign-off bars | 100% lines, 99.7% branches; mutants 29 of 30 (96.7%) and 19 of 20 control (95%) caught | release run |
-| equivalence | the last netlist of the flow proved equal to the RTL | sign-off's equivalence and RTL checks pass | release run |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | LEF, Liberty and SDC committed in `handoff/`; the rebuilt check finds them equal to the views built in the release run; GDS, netlist and SPEF built by `make back` | release run |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 31 checks pass, lock, rebuilt, faults (7 of 7) and record (18 of 18) included; frozen, antenna and levels not applicable | release run |
-
-### Release 1.1 (functional ECO 1) beside release 1.0
-
-Figures of the ECO are from sign-off run eco1-1 (`make eco-signoff SIGNOFF_FLAGS=--record` at cfcffae, record in
-`runs/signoff.csv`, rows `mvi_eco1`) and the project's own reports of `make eco` on the same database (final DEF
-md5 920e4d8a6028, the same in a clean clone); release 1.0's are from its release run (table above).
-
-| target | release 1.0 | release 1.1 (ECO 1) |
-|---|---|---|
-| read rule | a plane from two primitives earlier can read as good (M1, M2) | a row not written by the current primitive reads 0x7FC00000 with ERROR.TAG; every new case fails on release 1.0 |
-| setup, worst | +11.25 ps (func at SS) | +4.69 ps (func at SS, `current_slot` to `fragment_written[8]`); +125.0 at TT, +177.2 at FF |
-| hold, worst | +8.73 ps (FF) | +9.86 ps (FF); +18.4 at TT, +29.8 at SS |
-| clock tree at SS (plan: skew 35 ps, insertion 500 ps) | skew 33.9 ps, insertion 425.7 ps | skew 60.6 ps (missed, pending), insertion 455.4 ps; port register skew 17.5 ps against sign-off's 35.7 |
-| Vt mix (SLVT at most 25%, RVT at least 35%) | 81.8% RVT, 18.2% LVT, 0% SLVT of 116,237 | 76.3% RVT, 23.7% LVT, 0% SLVT of 123,287 (`make vt`) |
-| power at TT on the workload | 157.09 mW | 160.77 mW |
-| static IR drop (2% per rail) | 1.79% | 1.81% (12.64 mV) |
-| DRC, LVS | 0 violations; LVS passes | 0 violations; LVS passes |
-| frozen against release 1.0 (goals: 0 moved, at most 7,500 added) | | ports, pins, pin order, outline, placement and clock tree pass with the listed exceptions; 7,117 added, 67 removed, 0 moved |
-| equivalence | final netlist to the RTL | final netlist to the patched synthesis (equiv) and to the patched RTL (rtl) |
-| testbench, coverage, mutants | 12 runs; 100% lines, 99.7% branches; 29 of 30, 19 of 20 | 12 runs with the new cases; 100% lines, 99.75% branches; 27 of 30, 19 of 20 |
-| scan | 16 chains of 1,349 to 1,350 | 16 chains of 1,423 to 1,425 (within two flops, pending in the open items); all shift |
-| sign-off | SIGNOFF PASS under `--release` (6231203) | SIGNOFF PASS under `--release` (4482e03), 32 checks, faults 7 of 7, record 18 of 18 |
+| core clock `clk` | 1.60 GHz (625 ps) at SS, 0.63 V, 100 C; 1.40 GHz (714 ps) for release 1.x | setup worst +6.09 ps (func at SS, bank 0 read data to lane 1's operand register); +99.7 at TT, +143.6 at FF; shift +3,328 at SS | +4.69 ps (func at SS) at 714 ps | record run |
+| APB clock `pclk` | 200 MHz, asynchronous | crossings listed and checked by the crossing check (8 of 8) | the same | record run |
+| uncertainty | 21 ps setup, 8 ps hold | in both SDCs; sdc check passes | the same | record run |
+| port budgets | planes 312.5 ps, quads 251, results 281, slot credits 312.5, APB 2.0 ns (release 1.x: 357, 286, 321, 357) | set from the mean clock arrival; slack and clocks checks pass; port register skew at most 11.2 ps (limit 31.25) | met at release 1.x's budgets | record run |
+| hold | no violation at any corner | worst +8.72 ps (func and shift at FF, `u_scoreboard.loading`); +14.0 at TT, +23.4 at SS; at the ports at FF at least 12.6 ps (APB input) and 21.6 ps (quad input) | +9.86 ps (FF) | record run, `make clock-report` |
+| modes | `func`, and `shift` at 100 MHz on 16 balanced chains | 16 chains of 1,423 to 1,424 flops (within one flop); both modes pass slack; all 16 chains shift through the routed netlist (`make scan-shift`) | 1,423 to 1,425 (within two, listed) | record run |
+| clock tree | skew 30 ps and insertion 360 ps at SS (`doc/plan.rst`, The 1.60 GHz grade) | skew 24.9 ps, insertion 323.8 ps (mean 311.2) at SS; 21.8 ps and 212.7 ps at FF | 60.6 ps (missed, listed) and 455.4 ps against 35 and 500 | `make clock-report` in the record run's build |
+| sustained throughput | at least 3.2 results per cycle at four lanes | 3.74 (`FIGURE results_per_cycle`), 5.98 Gresults/s | 3.74 | bench `+test=workload`, record run |
+| first-result latency | at most 18 cycles | 14 cycles (`FIGURE first_result_cycles`), 8.75 ns | 14 cycles, 10.0 ns | bench `+test=latency`, record run |
+| Vt mix | SLVT at most 25%, RVT at least 35% of logic cells, after leakage recovery | 73.5% RVT (92,342), 20.3% LVT (25,486), 6.2% SLVT (7,760) of 125,588; cell leakage at SS 196.9, 394.6 and 870.4 uW (`make vt`); 60.7% RVT and 19.1% SLVT before recovery | 76.3% RVT, 23.7% LVT, 0% SLVT of 123,287 | `make vt` in the record run's build |
+| outline and pins | release 1.x's die and pins; die at most 49,307 um2 | die 470.448 x 104.544 um (49,183 um2); the LEF has release 1.1's size and 706 pins (`make lef-compare`: PASS); 64.7% utilization at the start, where release 1.x started at 62% (design review G9) | the same die and pins; 62.0% at the start | floorplan check and `make lef-compare`, record run |
+| routing | signals on M1 to M7, M8 and M9 for power; no router violation or unrouted net | signals on M2 to M7; global route with no overflow; 0 router violations; routing, placement, macros and grid checks pass; M6 over the banks at most 772 of 1,312 tracks at placement | 0 violations | record run; `make report` |
+| static IR drop | within 2% per rail | 1.87% on VDD (13.1 mV, at fragment buffer B), 1.77% on VSS, with M8 straps of 2.0 um; 2.07% with release 1.x's grid | 1.81% | record run |
+| DRC and LVS | clean | DRC 0 violations (121,813 markers in the 15 rules that stock blocks break too, not judged; the deck ran on 106 of 528 windows); LVS passes (metal and vias traced to the cells' pins, as the kit has no LVS deck) | 0 violations; LVS passes | record run |
+| power | reported | 184.46 mW at TT on the workload at 1.60 GHz (97.40 of it the memories at the specification's 5.72 and 3.43 mW, 16.61 clock, 1.44 leakage) | 160.77 mW at 1.40 GHz | record run |
+| size | the planned size: release 1.1's RTL, no stage added | 112,658 synthesized cells, 22,793 registers (none added) | 110,154 | record run |
+| coverage and mutants | 90% lines and branches; mutants above the sign-off bars | 100% lines, 99.75% branches; mutants 27 of 30 (90%) and 19 of 20 control (95%) caught | 100%, 99.75%; 27 of 30, 19 of 20 | record run |
+| equivalence | the last netlist of the flow proved equal to the RTL | equiv: the final netlist equal to synthesis (22,793 registers, 223 outputs); rtl: synthesis equal to the RTL at every output and macro pin, with 6 of 22,793 registers' next states resting on 64 random runs of 20,000 cycles; the equivalence checker's proof of both steps (`make equiv`) passes | equiv and rtl pass | record run; `make equiv` at c0575b8 |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | LEF, Liberty (one corner a session) and SDC committed in `handoff/mvi_1600/`; the rebuilt check finds them equal to the views built in the record run; GDS, netlist and SPEF built by `make back` | `handoff/eco1/` | record run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--record` at e793255: 30 checks pass, faults 8 of 8, 16 figures recorded; frozen, antenna and levels not applicable; the release run is pending | SIGNOFF PASS under `--release` (4482e03), 32 checks | record run |
 
 ## Open items
 
-Of release 1.1:
+Of release 2.0:
 
-- The ECO's clock spread at SS is 60.6 ps against the plan's 35 ps (release 1.0: 33.9 ps). The new scoreboard
-  flops on copied leaf buffers far from their parent copy arrive up to 30 ps after the release's latest register.
-  It stands in `signoff/pending` as `eco1_clock_skew`; sign-off's slack and clock checks pass on the layout.
-- The ECO's scan chains hold 1,423 to 1,425 flops, balanced within two flops where the plan asks for one: the
-  ECO gave the extra flop of its bands to the chains that already held the release's extra one.
-- The ECO's flow timing ends 10.7 ps short of setup at SS on one release path (`u_quad_in.drained[17]`), which
-  sign-off reads as met.
-- The cell estimate made before the ECO's RTL (about 4,300 cells of new logic) was low: the patched synthesis gives
-  5,416, and the ECO adds 7,117 cells in all; the goal of at most 7,500 was set from the stage's trial runs.
-- Surviving mutants: the top bit of the FRAGMENTS counter cannot be reached in a short run (it needs 5.4 x 10^8
-  cycles and has no preload). A stuck-at on the issue stage's favoured-group update (`u_issue.take` stuck at 1 in
-  `group_favoured`) keeps the issue fairness bound of `doc/interface.rst` in every run that asserts it, so it is
-  listed as equivalent for what the interface promises, not proved equivalent. On the patched RTL, a stuck reset
-  of the generation bit survives, since the written masks make that bit redundant.
-- Figures that involve the memories rest on their typical-only timing views with a 10% derate, and their power
-  on the specification's figures, so they are estimates. Power comes from a simulation without cell delays.
-- The IR drop depends on the assumed bump map (`scripts/feed_points.py`, `doc/plan.rst`), which the chip's real
-  bump map replaces.
-- No flat timing of a chip with the block has been run; `doc/integration.rst` gives what the ports need.
+- Sign-off's rtl check proves 22,787 of the 22,793 registers' next states equal to the RTL; the other six
+  (`u_scoreboard.slots_in_use`) rest on 64 random runs of 20,000 cycles with no difference. The project's own
+  equivalence run (`make equiv`) proves the RTL and the synthesized netlist equal at every output and macro pin
+  with the registers free, and the final netlist equal to synthesis.
+- Surviving mutants, the same four as release 1.1's: the top bit of the FRAGMENTS counter (5.4 x 10^8 cycles to
+  reach, no preload); `u_issue.take` stuck at 1 in `group_favoured`, which keeps the interface's issue fairness
+  bound in every run that asserts it (equivalent for what the interface promises, not proved); the generation
+  bit's reset, which the written masks make redundant; `scrub_row[0]` stuck at 0 in bank 5's row select, with
+  which the scrub after reset clears only that bank's even rows: a row reads as good only once the slot's current
+  primitive has written it (the written mask), so an odd row's old content never reaches a result (argued
+  equivalent by that reasoning, not proved).
+- The grade starts at 64.7% utilization in release 1.x's core, not the 62% that release 1.x started at (design
+  review G9): the chip fixes the outline. It routes with no overflow and no violation.
+- Sign-off reads setup 5.2 ps worse than the flow on the bank read paths (+6.1 against +11.3 ps); the recovery
+  floors (16 ps setup, 17 ps hold) were derived at 625 ps to cover that gap.
+- Figures that involve the memories rest on their typical-only timing views with a 10% derate, and their power on
+  the specification's figures, so they are estimates. Power comes from a simulation without cell delays.
+- The IR drop depends on the assumed bump map (`scripts/feed_points.py`), which the chip's real bump map replaces.
+- No flat timing of a chip with the block has been run; `doc/integration.rst` gives what the ports need,
+  including the grade's lower clock latencies.
 
-Closed in release 1.1: a plane omitted on two primitives in a row on one slot (design review M1 and M2) now reads
-as 0x7FC00000 with ERROR.TAG; the cases `missing`, `halfpair`, `viewmasks`, `quickreuse`, `scenarios` and
-`allslots` of `+test=reuse +stale` pass on the ECO's RTL and each fails on release 1.0's (`runs/eco_1.rst`).
-The hand-off netlist is a build product (`build/mvi/12_views/mvi.v`, `build/eco1/12_views/mvi.v`), since the
-project's scope rules out committed netlists.
+Of release 1.1 (unchanged): the ECO's clock spread of 60.6 ps against 35 ps (`eco1_clock_skew` in that release's
+pending list), its scan chains balanced within two flops, and its flow timing 10.7 ps short on one path that
+sign-off reads as met (`doc/release.rst`). The grade, built anew from RTL, has none of these.
+
 
 ## Layout of the repository
 
@@ -152,6 +136,8 @@ Python 3, KLayout, the machine's `signoff` command (the project's sign-off) and 
 | `make report picture` | global route, worst paths by stage, congestion map and layout pictures |
 | `make recover` | clock tree, routing and the leakage recovery stage |
 | `make back` | everything up to fill, GDS, hand-off views (LEF, Liberty at SS and FF each from a session of its own, netlist, SPEF, SDC), clock, Vt and scan-shift reports |
+| `make lef-compare` | the grade's LEF against release 1.1's: same size and the same pins (part of `make back`) |
+| `make doc-picture` | `doc/layout_1600.png` from the final database, the lane operand registers marked |
 | `make handoff-update` | copies the hand-off views just built into `handoff/mvi_1600/` |
 | `make flow-gate` | the flow's own gate on the finished layout (endpoints, constraints, macros, supplies, routing, slack) |
 | `make gate-faults` | the gate on a copy of the layout with one planted fault of each kind; every check must fail |
@@ -167,6 +153,8 @@ Python 3, KLayout, the machine's `signoff` command (the project's sign-off) and 
 | `make ci` | the test command: what `.ci/run` calls |
 
 The test command is `make ci`. It runs the testbench through sign-off with coverage and mutants at the grade's
-limits (`make verify`) and at release 1.x's (`make bench-1400`), the four-state check of the control outputs,
-and release 1.0's rebuild from its release commit, held to its final DEF's md5.
-
+limits (`make verify`, whose `lock`, `design` and `bench` are the grade's bench) and at release 1.x's
+(`make bench-1400`), the four-state check of the control outputs, the grade's flow through placement with
+sign-off's early constraint check and the project's floorplan and scan check (`make check-floorplan`), and release
+1.0's rebuild from its release commit, held to its final DEF's md5. The layout and the whole sign-off run under
+`make signoff`. A run of `.ci/run` on a clean clone of c0575b8 with an empty HOME passed at 864a0fc in 14.3 minutes.
