@@ -1,3 +1,152 @@
+Merrimack-MVI release 2.0
+=========================
+
+Release 2.0 of ``mvi`` is commit f14bbb7, tagged ``v2.0``: the block's
+1.60 GHz grade (625 ps at SS), for 100 Hz panels. It has release 1.1's
+function and is built anew from release 1.1's RTL, in release 1.x's die with
+release 1.1's pins, so it drops into the same place in the chip
+(``doc/plan.rst``, The 1.60 GHz grade; ``doc/integration.rst``, The 1.60 GHz
+grade (release 2.0)).
+
+What changed against release 1.1
+--------------------------------
+
+- RTL, testbench and cases: none. The locked testbench and cases are release
+  1.1's, and every path that missed 625 ps on a placement of release 1.1's RTL
+  closed by a threshold-voltage change, so no register stage was added: a
+  first result takes 14 cycles (8.75 ns, against 10.0 ns at 1.40 GHz) and the
+  sustained rate is 3.74 results a cycle.
+- Constraints: ``constraints/mvi_1600_func.sdc`` and ``mvi_1600_shift.sdc``
+  at 625 ps, with port budgets of 312.5 ps for planes, 251 for quads, 281 for
+  results and 312.5 for slot credits; APB and shift as before.
+- Flow: SLVT cells allowed from the clock tree on and for the tree's buffers;
+  signal pins placed from release 1.1's LEF; pin channels and the band above
+  the inner banks held to 30% and 50% at placement, density 0.68; M2 and M4
+  held back 0.15 and 0.05 at global route; an ECO repair stage on the routed
+  database; recovery floors of 16 ps setup and 17 ps hold derived at 625 ps,
+  with SLVT to LVT and LVT to RVT swaps.
+- Power grid: M8 straps 2.0 um wide where release 1.x has 1.6 um, on the same
+  centres; M9 and its pins unchanged.
+- Clock tree: insertion 323.8 ps and skew 24.9 ps at SS (release 1.1:
+  455.4 ps and 60.6 ps). A chip balanced to release 1.1's latencies takes
+  107.0 ps less at SS and 36.1 ps less at FF.
+
+Contents
+--------
+
+- ``handoff/mvi_1600/``: LEF, Liberty at SS and at FF (one corner a session,
+  from an SDC without ``set_driving_cell``) and the SDC of each mode, written
+  from the final database and committed as generated files. The sign-off's
+  ``rebuilt`` check found each equal to the view built in the release run.
+  ``make lef-compare`` finds the LEF of release 1.1's size with the same pins.
+- Build products of ``make back``, not committed: the GDS
+  (``build/mvi_1600/final.gds``), the netlist
+  (``build/mvi_1600/12_views/mvi.v``) and the SPEF at SS and FF.
+- ``doc/integration.rst``: latencies, port budgets, clock latencies, hold at
+  the ports, power, IR drop and the Vt mix of the grade.
+- ``doc/layout_1600.png``: the final database, with the lane operand
+  registers that take the banks' read data marked (no bank-output register
+  stage was needed).
+
+Release run
+-----------
+
+Release run: ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+f14bbb7 with the locked limits beside it and an empty HOME. It rebuilt the
+layout from synthesis (final DEF md5 f0dd9097cf2c, the same as the record
+run's build), ran the project's own checks and then the whole sign-off under
+the release bars, in 98.8 minutes at four cores, layout included; its figures
+equal the record run's (record 18 of 18)::
+
+    PASS: SLVT 6.2% (at most 25%), RVT 73.5% (at least 35%)
+    PASS: the same size and the same pins
+    PASS  rebuilt      5 of 5 items passed, 2 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 103 s
+    PASS  equiv        6 of 6 items passed, 372 s
+    PASS  slack        42 of 42 items passed, 1126 s
+    PASS  rtl          7 of 7 items passed, 1153 s
+    PASS  ir           2 of 2 items passed, 1820 s
+    PASS  drc          3 of 3 items passed, 3203 s
+    PASS  mutants      2 of 2 items passed, 3371 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 1268 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mvi_1600: 31 passed; not applicable: frozen, antenna, levels
+
+A first release run, of c0575b8 (whose layout files are those of f14bbb7),
+ended its rtl check in error 64 s in: the RTL reader exited with -11 and no
+output. That run was stopped and the release run above made from a new
+clone. The same reading, run on its own sixteen times on this machine, passed
+each time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0 (1.60 GHz)
+     - Release 1.1 (1.40 GHz)
+   * - Setup, worst over both modes and all corners
+     - +6.09 ps (func at SS, bank read to lane operand register)
+     - +4.69 ps (func at SS)
+   * - Hold, worst
+     - +8.72 ps (func and shift at FF)
+     - +9.86 ps (FF)
+   * - Vt mix of the logic cells
+     - 73.5% RVT, 20.3% LVT, 6.2% SLVT of 125,588
+     - 76.3% RVT, 23.7% LVT, 0% SLVT of 123,287
+   * - Power at TT on the workload
+     - 184.46 mW (97.40 memories, 16.61 clock, 1.44 leakage)
+     - 160.77 mW
+   * - Static IR drop
+     - 1.87% VDD, 1.77% VSS of 0.70 V
+     - 1.81%
+   * - Clock at SS: skew, insertion
+     - 24.9 ps, 323.8 ps (targets 30, 360)
+     - 60.6 ps, 455.4 ps (targets 35, 500)
+   * - Die and pins
+     - 470.448 x 104.544 um, release 1.1's pins
+     - the same
+   * - Synthesized cells
+     - 112,658
+     - 110,154
+   * - Throughput, first-result latency
+     - 3.74 results per cycle, 14 cycles
+     - the same
+   * - Coverage, mutants
+     - 100% lines, 99.75% branches; 27 of 30 and 19 of 20 caught
+     - the same
+   * - Scan chains
+     - 16 of 1,423 to 1,424 flops
+     - 16 of 1,423 to 1,425 flops
+   * - DRC, LVS
+     - 0 violations; LVS passes
+     - the same
+
+Releases 1.0 and 1.1 rebuild from their release commits with ``make
+release-1.0`` and ``make release-1.1`` (final DEF md5 5322ba85dc65 and
+920e4d8a6028, both matched at e793255, ``runs/grade_1600.rst``) and keep
+their sign-off targets.
+
+What was not run, or not met in full
+------------------------------------
+
+- Sign-off's rtl check leaves 6 of 22,793 registers' next states
+  (``u_scoreboard.slots_in_use``) to 64 random runs of 20,000 cycles; the
+  project's equivalence run (``make equiv``) proves the RTL and the netlists
+  equal with the registers free.
+- Four mutants survive, as in release 1.1 (README, Open items).
+- The grade starts at 64.7% utilization, not release 1.x's 62% (design
+  review G9); the outline is the chip's.
+- No ATPG patterns, no dynamic IR drop, electromigration or crosstalk
+  analysis, and no flat timing of a chip with the block.
+- The memories have typical-only timing views and assumed power figures, so
+  every figure that involves them is an estimate; the IR drop rests on an
+  assumed bump map.
+- The Murphi protocol models (``make model``) are not part of the release
+  run; no stage was added, so they are release 1.1's.
+
 Merrimack-MVI release 1.0
 =========================
 

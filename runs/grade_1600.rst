@@ -348,8 +348,34 @@ to the synthesized netlist with the registers free (not paired one to one),
 in 74 s, and the final netlist equal to the synthesized one, in 9 s, both with
 ``scan_en`` held at 0.
 
-Release run: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
-c0575b8 with an empty HOME; its result is not yet recorded here.
+Release run: ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+f14bbb7 with the locked limits beside it and an empty HOME. It rebuilt the
+layout from synthesis (final DEF md5 f0dd9097cf2c, the same as the record
+run's build), ran the project's own checks and then the whole sign-off under
+the release bars, in 98.8 minutes at four cores, layout included; its figures
+equal the record run's (record 18 of 18)::
+
+    PASS: SLVT 6.2% (at most 25%), RVT 73.5% (at least 35%)
+    PASS: the same size and the same pins
+    PASS  rebuilt      5 of 5 items passed, 2 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 103 s
+    PASS  equiv        6 of 6 items passed, 372 s
+    PASS  slack        42 of 42 items passed, 1126 s
+    PASS  rtl          7 of 7 items passed, 1153 s
+    PASS  ir           2 of 2 items passed, 1820 s
+    PASS  drc          3 of 3 items passed, 3203 s
+    PASS  mutants      2 of 2 items passed, 3371 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 1268 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mvi_1600: 31 passed; not applicable: frozen, antenna, levels
+
+A first release run, of c0575b8 (whose layout files are those of f14bbb7),
+ended its rtl check in error 64 s in: the RTL reader exited with -11 and no
+output. That run was stopped and the release run above made from a new
+clone. The same reading, run on its own sixteen times on this machine, passed
+each time.
 
 Releases 1.0 and 1.1 rebuilt
 ----------------------------

@@ -19,9 +19,8 @@ crossbar, scoreboard and issue logic between them. No bank-output register stage
 review G4), so the registers marked in red are the 440 lane operand registers that take the banks' read data
 (`u_lane.operand_word`), the registers that such a stage would have fed.
 
-**Status: the 1.60 GHz grade gives SIGNOFF PASS in its record run (`--record` at e793255), with the Vt targets
-met on the same database; its release run under `--release` on a clean checkout of c0575b8 is not yet recorded
-here, so release 2.0 is not yet released.** Releases 1.0 and 1.1 remain signed off at
+**Status: release 2.0, the 1.60 GHz grade, is signed off: SIGNOFF PASS under `--release` on a clean checkout of
+f14bbb7 (the release run: `make signoff SIGNOFF_FLAGS=--release`, empty HOME, 98.8 minutes), with the Vt targets met on the same database.** Releases 1.0 and 1.1 remain signed off at
 1.40 GHz and rebuild identically. The grade needed no RTL change: every path that missed 625 ps on a placement of
 release 1.1's RTL closed by a threshold-voltage change, so no register stage was added and a first result still
 takes 14 cycles (`doc/plan.rst`, The 1.60 GHz grade; design review G1 to G14 in `doc/design_review.rst`).
@@ -37,7 +36,7 @@ Release 2.0 is built on main by `make back`.
 
 | release | what | release commit | rebuild | final DEF md5 | sign-off |
 |---|---|---|---|---|---|
-| 2.0 | 1.60 GHz grade, release 1.1's function | to be c0575b8 | `make back` (in `build/mvi_1600`) | f0dd9097cf2c | `make signoff`: SIGNOFF PASS in the record run (e793255), 30 checks; release run pending |
+| 2.0 | 1.60 GHz grade, release 1.1's function | f14bbb7 (tag `v2.0`) | `make back` (in `build/mvi_1600`) | f0dd9097cf2c | `make signoff`: SIGNOFF PASS under `--release` (f14bbb7): 31 checks pass, faults 8 of 8, record 18 of 18; frozen, antenna and levels not applicable |
 | 1.1 | functional ECO 1 on release 1.0 | 4482e03 (tag `v1.1`) | `make release-1.1` (its `make eco`, release 1.0 first) | 920e4d8a6028 | `make release-1.1-signoff`: SIGNOFF PASS, 32 checks (release run of 4482e03) |
 | 1.0 | 1.40 GHz | 6231203 (tag `v1.0`) | `make release-1.0` (its `make back`) | 5322ba85dc65 | `make release-1.0-signoff`: SIGNOFF PASS, 31 checks (release run of 6231203) |
 
@@ -48,34 +47,35 @@ make does not create it.
 
 ## Targets and measured results of release 2.0
 
-The grade's figures are from the record run (`make signoff SIGNOFF_FLAGS=--record` at
-e793255, rows `mvi_1600` of `runs/signoff.csv`); the rest come from the project's own reports
-of `make back` of that build (final DEF md5 f0dd9097cf2c). Release 1.1's are from its sign-off run eco1-1
+The grade's figures are from the release run of f14bbb7 (`make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout, empty HOME), whose figures equal those of the record run (`make signoff SIGNOFF_FLAGS=--record` at
+e793255, rows `mvi_1600` of `runs/signoff.csv`), made on the same database; the rest come from the project's own reports
+of `make back` of that build (final DEF md5 f0dd9097cf2c in both). Release 1.1's are from its sign-off run eco1-1
 and release run (`doc/release.rst`). Setup and hold are worst over both modes and all corners with sign-off's
 extraction.
 
 | target | specification | release 2.0 (1.60 GHz) | release 1.1 (1.40 GHz) | run of the 2.0 figure |
 |---|---|---|---|---|
-| core clock `clk` | 1.60 GHz (625 ps) at SS, 0.63 V, 100 C; 1.40 GHz (714 ps) for release 1.x | setup worst +6.09 ps (func at SS, bank 0 read data to lane 1's operand register); +99.7 at TT, +143.6 at FF; shift +3,328 at SS | +4.69 ps (func at SS) at 714 ps | record run |
-| APB clock `pclk` | 200 MHz, asynchronous | crossings listed and checked by the crossing check (8 of 8) | the same | record run |
-| uncertainty | 21 ps setup, 8 ps hold | in both SDCs; sdc check passes | the same | record run |
-| port budgets | planes 312.5 ps, quads 251, results 281, slot credits 312.5, APB 2.0 ns (release 1.x: 357, 286, 321, 357) | set from the mean clock arrival; slack and clocks checks pass; port register skew at most 11.2 ps (limit 31.25) | met at release 1.x's budgets | record run |
-| hold | no violation at any corner | worst +8.72 ps (func and shift at FF, `u_scoreboard.loading`); +14.0 at TT, +23.4 at SS; at the ports at FF at least 12.6 ps (APB input) and 21.6 ps (quad input) | +9.86 ps (FF) | record run, `make clock-report` |
-| modes | `func`, and `shift` at 100 MHz on 16 balanced chains | 16 chains of 1,423 to 1,424 flops (within one flop); both modes pass slack; all 16 chains shift through the routed netlist (`make scan-shift`) | 1,423 to 1,425 (within two, listed) | record run |
-| clock tree | skew 30 ps and insertion 360 ps at SS (`doc/plan.rst`, The 1.60 GHz grade) | skew 24.9 ps, insertion 323.8 ps (mean 311.2) at SS; 21.8 ps and 212.7 ps at FF | 60.6 ps (missed, listed) and 455.4 ps against 35 and 500 | `make clock-report` in the record run's build |
-| sustained throughput | at least 3.2 results per cycle at four lanes | 3.74 (`FIGURE results_per_cycle`), 5.98 Gresults/s | 3.74 | bench `+test=workload`, record run |
-| first-result latency | at most 18 cycles | 14 cycles (`FIGURE first_result_cycles`), 8.75 ns | 14 cycles, 10.0 ns | bench `+test=latency`, record run |
-| Vt mix | SLVT at most 25%, RVT at least 35% of logic cells, after leakage recovery | 73.5% RVT (92,342), 20.3% LVT (25,486), 6.2% SLVT (7,760) of 125,588; cell leakage at SS 196.9, 394.6 and 870.4 uW (`make vt`); 60.7% RVT and 19.1% SLVT before recovery | 76.3% RVT, 23.7% LVT, 0% SLVT of 123,287 | `make vt` in the record run's build |
-| outline and pins | release 1.x's die and pins; die at most 49,307 um2 | die 470.448 x 104.544 um (49,183 um2); the LEF has release 1.1's size and 706 pins (`make lef-compare`: PASS); 64.7% utilization at the start, where release 1.x started at 62% (design review G9) | the same die and pins; 62.0% at the start | floorplan check and `make lef-compare`, record run |
-| routing | signals on M1 to M7, M8 and M9 for power; no router violation or unrouted net | signals on M2 to M7; global route with no overflow; 0 router violations; routing, placement, macros and grid checks pass; M6 over the banks at most 772 of 1,312 tracks at placement | 0 violations | record run; `make report` |
-| static IR drop | within 2% per rail | 1.87% on VDD (13.1 mV, at fragment buffer B), 1.77% on VSS, with M8 straps of 2.0 um; 2.07% with release 1.x's grid | 1.81% | record run |
-| DRC and LVS | clean | DRC 0 violations (121,813 markers in the 15 rules that stock blocks break too, not judged; the deck ran on 106 of 528 windows); LVS passes (metal and vias traced to the cells' pins, as the kit has no LVS deck) | 0 violations; LVS passes | record run |
-| power | reported | 184.46 mW at TT on the workload at 1.60 GHz (97.40 of it the memories at the specification's 5.72 and 3.43 mW, 16.61 clock, 1.44 leakage) | 160.77 mW at 1.40 GHz | record run |
-| size | the planned size: release 1.1's RTL, no stage added | 112,658 synthesized cells, 22,793 registers (none added) | 110,154 | record run |
-| coverage and mutants | 90% lines and branches; mutants above the sign-off bars | 100% lines, 99.75% branches; mutants 27 of 30 (90%) and 19 of 20 control (95%) caught | 100%, 99.75%; 27 of 30, 19 of 20 | record run |
-| equivalence | the last netlist of the flow proved equal to the RTL | equiv: the final netlist equal to synthesis (22,793 registers, 223 outputs); rtl: synthesis equal to the RTL at every output and macro pin, with 6 of 22,793 registers' next states resting on 64 random runs of 20,000 cycles; the equivalence checker's proof of both steps (`make equiv`) passes | equiv and rtl pass | record run; `make equiv` at c0575b8 |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | LEF, Liberty (one corner a session) and SDC committed in `handoff/mvi_1600/`; the rebuilt check finds them equal to the views built in the record run; GDS, netlist and SPEF built by `make back` | `handoff/eco1/` | record run |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--record` at e793255: 30 checks pass, faults 8 of 8, 16 figures recorded; frozen, antenna and levels not applicable; the release run is pending | SIGNOFF PASS under `--release` (4482e03), 32 checks | record run |
+| core clock `clk` | 1.60 GHz (625 ps) at SS, 0.63 V, 100 C; 1.40 GHz (714 ps) for release 1.x | setup worst +6.09 ps (func at SS, bank 0 read data to lane 1's operand register); +99.7 at TT, +143.6 at FF; shift +3,328 at SS | +4.69 ps (func at SS) at 714 ps | release run |
+| APB clock `pclk` | 200 MHz, asynchronous | crossings listed and checked by the crossing check (8 of 8) | the same | release run |
+| uncertainty | 21 ps setup, 8 ps hold | in both SDCs; sdc check passes | the same | release run |
+| port budgets | planes 312.5 ps, quads 251, results 281, slot credits 312.5, APB 2.0 ns (release 1.x: 357, 286, 321, 357) | set from the mean clock arrival; slack and clocks checks pass; port register skew at most 11.2 ps (limit 31.25) | met at release 1.x's budgets | release run |
+| hold | no violation at any corner | worst +8.72 ps (func and shift at FF, `u_scoreboard.loading`); +14.0 at TT, +23.4 at SS; at the ports at FF at least 12.6 ps (APB input) and 21.6 ps (quad input) | +9.86 ps (FF) | release run, `make clock-report` |
+| modes | `func`, and `shift` at 100 MHz on 16 balanced chains | 16 chains of 1,423 to 1,424 flops (within one flop); both modes pass slack; all 16 chains shift through the routed netlist (`make scan-shift`) | 1,423 to 1,425 (within two, listed) | release run |
+| clock tree | skew 30 ps and insertion 360 ps at SS (`doc/plan.rst`, The 1.60 GHz grade) | skew 24.9 ps, insertion 323.8 ps (mean 311.2) at SS; 21.8 ps and 212.7 ps at FF | 60.6 ps (missed, listed) and 455.4 ps against 35 and 500 | `make clock-report` in the release run's build |
+| sustained throughput | at least 3.2 results per cycle at four lanes | 3.74 (`FIGURE results_per_cycle`), 5.98 Gresults/s | 3.74 | bench `+test=workload`, release run |
+| first-result latency | at most 18 cycles | 14 cycles (`FIGURE first_result_cycles`), 8.75 ns | 14 cycles, 10.0 ns | bench `+test=latency`, release run |
+| Vt mix | SLVT at most 25%, RVT at least 35% of logic cells, after leakage recovery | 73.5% RVT (92,342), 20.3% LVT (25,486), 6.2% SLVT (7,760) of 125,588; cell leakage at SS 196.9, 394.6 and 870.4 uW (`make vt`); 60.7% RVT and 19.1% SLVT before recovery | 76.3% RVT, 23.7% LVT, 0% SLVT of 123,287 | `make vt` in the release run's build |
+| outline and pins | release 1.x's die and pins; die at most 49,307 um2 | die 470.448 x 104.544 um (49,183 um2); the LEF has release 1.1's size and 706 pins (`make lef-compare`: PASS); 64.7% utilization at the start, where release 1.x started at 62% (design review G9) | the same die and pins; 62.0% at the start | floorplan check and `make lef-compare`, release run |
+| routing | signals on M1 to M7, M8 and M9 for power; no router violation or unrouted net | signals on M2 to M7; global route with no overflow; 0 router violations; routing, placement, macros and grid checks pass; M6 over the banks at most 772 of 1,312 tracks at placement | 0 violations | release run; `make report` |
+| static IR drop | within 2% per rail | 1.87% on VDD (13.1 mV, at fragment buffer B), 1.77% on VSS, with M8 straps of 2.0 um; 2.07% with release 1.x's grid | 1.81% | release run |
+| DRC and LVS | clean | DRC 0 violations (121,813 markers in the 15 rules that stock blocks break too, not judged; the deck ran on 106 of 528 windows); LVS passes (metal and vias traced to the cells' pins, as the kit has no LVS deck) | 0 violations; LVS passes | release run |
+| power | reported | 184.46 mW at TT on the workload at 1.60 GHz (97.40 of it the memories at the specification's 5.72 and 3.43 mW, 16.61 clock, 1.44 leakage) | 160.77 mW at 1.40 GHz | release run |
+| size | the planned size: release 1.1's RTL, no stage added | 112,658 synthesized cells, 22,793 registers (none added) | 110,154 | release run |
+| coverage and mutants | 90% lines and branches; mutants above the sign-off bars | 100% lines, 99.75% branches; mutants 27 of 30 (90%) and 19 of 20 control (95%) caught | 100%, 99.75%; 27 of 30, 19 of 20 | release run |
+| equivalence | the last netlist of the flow proved equal to the RTL | equiv: the final netlist equal to synthesis (22,793 registers, 223 outputs); rtl: synthesis equal to the RTL at every output and macro pin, with 6 of 22,793 registers' next states resting on 64 random runs of 20,000 cycles; the equivalence checker's proof of both steps (`make equiv`) passes | equiv and rtl pass | release run; `make equiv` at c0575b8 |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | LEF, Liberty (one corner a session) and SDC committed in `handoff/mvi_1600/`; the rebuilt check finds them equal to the views built in the release run; GDS, netlist and SPEF built by `make back` | `handoff/eco1/` | release run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release` (f14bbb7): 31 checks pass, faults 8 of 8, record 18 of 18; frozen, antenna and levels not applicable | SIGNOFF PASS under `--release` (4482e03), 32 checks | release run |
 
 ## Open items
 
@@ -85,6 +85,10 @@ Of release 2.0:
   (`u_scoreboard.slots_in_use`) rest on 64 random runs of 20,000 cycles with no difference. The project's own
   equivalence run (`make equiv`) proves the RTL and the synthesized netlist equal at every output and macro pin
   with the registers free, and the final netlist equal to synthesis.
+- A tool fault seen twice: sign-off's rtl check ended in error when its RTL reader crashed (a heap error, and
+  once exit -11) in an earlier record run of e793255 and in a first release run of c0575b8, which was stopped and
+  run again from a new clone. The same reading on its own passed each of 16 times, and the check passed in the
+  record and release runs (`runs/grade_1600.rst`). No row is pending for it.
 - Surviving mutants, the same four as release 1.1's: the top bit of the FRAGMENTS counter (5.4 x 10^8 cycles to
   reach, no preload); `u_issue.take` stuck at 1 in `group_favoured`, which keeps the interface's issue fairness
   bound in every run that asserts it (equivalent for what the interface promises, not proved); the generation
@@ -157,4 +161,4 @@ limits (`make verify`, whose `lock`, `design` and `bench` are the grade's bench)
 (`make bench-1400`), the four-state check of the control outputs, the grade's flow through placement with
 sign-off's early constraint check and the project's floorplan and scan check (`make check-floorplan`), and release
 1.0's rebuild from its release commit, held to its final DEF's md5. The layout and the whole sign-off run under
-`make signoff`. A run of `.ci/run` on a clean clone of c0575b8 with an empty HOME passed at 864a0fc in 14.3 minutes.
+`make signoff`. A run of `.ci/run` on a clean clone of c0575b8 with an empty HOME passed in 12.1 minutes at c0575b8; the commits after it change only documents.
