@@ -29,21 +29,21 @@ needs to take it.**
 
 ## Releases
 
-Releases 1.0 and 1.1 are rebuilt from their release commits, which make extracts from the repository's history
-into `build/releases/1.0` and `build/releases/1.1` and builds there with the release's own scripts
-(`flow/releases.mk`). The target fails unless the final DEF's md5 equals the one of the release's sign-off.
-Release 2.0 is built on main by `make back`.
+Each release is rebuilt from its release commit, which make extracts from the repository's history into
+`build/releases/VERSION` and builds there with the release's own scripts (`flow/releases.mk`). The target fails
+unless the final DEF's md5 equals the one of the release's sign-off.
 
 | release | what | release commit | rebuild | final DEF md5 | sign-off |
 |---|---|---|---|---|---|
-| 2.0 | 1.60 GHz grade, release 1.1's function | f14bbb7 (tag `v2.0`) | `make back` (in `build/mvi_1600`) | f0dd9097cf2c | `make signoff`: SIGNOFF PASS under `--release` (f14bbb7): 31 checks pass, faults 8 of 8, record 18 of 18; frozen, antenna and levels not applicable |
+| 2.0 | 1.60 GHz grade, release 1.1's function | f14bbb7 (tag `v2.0`) | `make release-2.0` (its `make final`) | f0dd9097cf2c | `make signoff`: SIGNOFF PASS under `--release` (f14bbb7): 31 checks pass, faults 8 of 8, record 18 of 18; frozen, antenna and levels not applicable |
 | 1.1 | functional ECO 1 on release 1.0 | 4482e03 (tag `v1.1`) | `make release-1.1` (its `make eco`, release 1.0 first) | 920e4d8a6028 | `make release-1.1-signoff`: SIGNOFF PASS, 32 checks (release run of 4482e03) |
 | 1.0 | 1.40 GHz | 6231203 (tag `v1.0`) | `make release-1.0` (its `make back`) | 5322ba85dc65 | `make release-1.0-signoff`: SIGNOFF PASS, 31 checks (release run of 6231203) |
 
-Both rebuilds were run again on this machine at e793255 (`make release-1.0 release-1.1`, `runs/grade_1600.rst`):
-each final DEF matched its md5. A release's sign-off compares its folder with the lock beside it,
-`build/releases/shared/lock`, which must then hold that release's locked limits file (`signoff/mvi.limits.toml`);
-make does not create it.
+The rebuilds of releases 1.0 and 1.1 were run again on this machine at e793255 (`make release-1.0 release-1.1`,
+`runs/grade_1600.rst`), and release 2.0's by `make release-2.0` in 6.4 minutes (`runs/release_2_1.rst`): each
+final DEF matched its md5. A release's sign-off compares its folder with the lock beside it,
+`build/releases/shared/lock`, which must then hold that release's locked limits file (`signoff/mvi.limits.toml`
+for releases 1.0 and 1.1, `signoff/mvi_1600.limits.toml` for release 2.0); make does not create it.
 
 ## Targets and measured results of release 2.0
 
@@ -146,8 +146,8 @@ Python 3, KLayout, the machine's `signoff` command (the project's sign-off) and 
 | `make flow-gate` | the flow's own gate on the finished layout (endpoints, constraints, macros, supplies, routing, slack) |
 | `make gate-faults` | the gate on a copy of the layout with one planted fault of each kind; every check must fail |
 | `make signoff` | the grade's layout, the project's own checks and its whole sign-off (`SIGNOFF_FLAGS=--release` for a release run) |
-| `make release-1.0`, `make release-1.1` | the releases' final databases, rebuilt from their release commits and held to their md5 |
-| `make release-1.0-signoff`, `make release-1.1-signoff` | the releases' sign-offs in their own folders |
+| `make release-1.0`, `make release-1.1`, `make release-2.0` | the releases' final databases, rebuilt from their release commits and held to their md5 |
+| `make release-1.0-signoff`, `make release-1.1-signoff`, `make release-2.0-signoff` | the releases' sign-offs in their own folders |
 | `make size-report` | cells, registers and area of each unit |
 | `make equiv` | equivalence of the finished netlist to the RTL |
 | `make bench` | the testbench runs through sign-off at the grade's limits (`lock`, `design`, `bench`) |
