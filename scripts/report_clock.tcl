@@ -36,6 +36,11 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 set skew_limit 30.0
 set insertion_limit 360.0
 
+# Mean arrivals of release 2.0, to which the chip balances its interface registers. A later release keeps
+# each within 10 ps of them.
+array set reference_mean {SS,clk 311.2 FF,clk 198.8 SS,pclk 55.1 FF,pclk 34.2}
+set mean_tolerance 10.0
+
 # Latency is taken midway between the early and late arrival of the rising edge. Memories are reported
 # apart, and latches (clock gates and lockups) are left out.
 proc latency {pin {clock clk}} {
@@ -48,14 +53,56 @@ proc latency {pin {clock clk}} {
   expr {($early + $late) / 2}
 }
 
+# the clock gate above a register, found through the buffers and inverters of its leaf, or none
+proc clock_gate {pin} {
+  set term [sta::sta_to_db_pin $pin]
+  while 1 {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return ""
+    }
+    set term ""
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set term $input
+        break
+      }
+    }
+    if {$term eq ""} {
+      return ""
+    }
+  }
+}
+
 set registers {}
 set memories {}
 set slew {0 ""}
+array set gated {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     lappend memories [list [get_full_name $pin] [latency $pin]]
   } else {
-    lappend registers [list [get_full_name $pin] [latency $pin]]
+    set arrival [latency $pin]
+    lappend registers [list [get_full_name $pin] $arrival]
+    set gate [clock_gate $pin]
+    if {$gate eq ""} {
+      lappend class(ungated) $arrival
+    } else {
+      lappend class(gated) $arrival
+      lappend gated($gate) $arrival
+    }
     if {[get_property $pin slew_max] > [lindex $slew 0]} {
       set slew [list [get_property $pin slew_max] [get_full_name $pin]]
     }
@@ -84,6 +131,7 @@ puts $report "\nmemory clock pins against the register mean"
 foreach memory [lsort -index 0 $memories] {
   puts $report [format "  %-44s %7.1f ps  %+6.1f" {*}$memory [expr {[lindex $memory 1] - $mean}]]
 }
+set class(memories) [lmap memory $memories {lindex $memory 1}]
 set missed {}
 if {$skew > $skew_limit} {
   lappend missed skew
@@ -91,7 +139,30 @@ if {$skew > $skew_limit} {
 if {[lindex $latest 1] > $insertion_limit} {
   lappend missed insertion
 }
-puts $report [expr {[llength $missed] ? "missed: [join $missed {, }]" : "both targets met"}]
+
+# sink classes, each with its own spread and its place against the register mean
+puts $report "\nsink classes"
+foreach name {gated ungated memories} {
+  if {![info exists class($name)] || [llength $class($name)] == 0} {
+    puts $report [format "  %-9s %6d pins" $name 0]
+    continue
+  }
+  set times [lsort -real $class($name)]
+  set class_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts $report [format "  %-9s %6d pins  mean %7.1f ps (%+6.1f)  earliest %7.1f  latest %7.1f  skew %6.1f ps" \
+    $name [llength $times] $class_mean [expr {$class_mean - $mean}] [lindex $times 0] [lindex $times end] \
+    [expr {[lindex $times end] - [lindex $times 0]}]]
+}
+set counts [lmap gate [array names gated] {llength $gated($gate)}]
+if {[llength $counts]} {
+  set counts [lsort -integer $counts]
+  puts $report [format "  %d clock gates with %d registers behind them, %d to %d a gate" [llength $counts] \
+    [tcl::mathop::+ {*}$counts] [lindex $counts 0] [lindex $counts end]]
+} else {
+  puts $report "  no clock gates"
+}
+
+puts $report "\nmean arrivals against release 2.0 (target within $mean_tolerance ps)"
 
 # Hold at the ports. The minimum input and output delays count from the mean register arrival above, as
 # the constraints set them, and each interface's worst hold path is given with its slack.
@@ -106,9 +177,18 @@ set apb_times [lmap pin [all_registers -clock pclk -edge_triggered -clock_pins] 
 if {[llength $apb_times] == 0} {
   error "no register clock pins on pclk"
 }
+set apb_mean [expr {[tcl::mathop::+ {*}$apb_times] / [llength $apb_times]}]
+foreach {name value} [list clk $mean pclk $apb_mean] {
+  set shift [expr {$value - $reference_mean($corner,$name)}]
+  puts $report [format "  %-4s %7.1f ps, release 2.0 %7.1f ps, %+5.1f ps" $name $value $reference_mean($corner,$name) $shift]
+  if {abs($shift) > $mean_tolerance} {
+    lappend missed "$name mean"
+  }
+}
+puts $report [expr {[llength $missed] ? "missed: [join $missed {, }]" : "all targets met"}]
+
 puts $report "\nhold at the ports, minimum delays from the register mean"
-puts $report [format "  pclk insertion mean %.1f ps over %d register clock pins (apb ports)" \
-  [expr {[tcl::mathop::+ {*}$apb_times] / [llength $apb_times]}] [llength $apb_times]]
+puts $report [format "  pclk insertion mean %.1f ps over %d register clock pins (apb ports)" $apb_mean [llength $apb_times]]
 foreach {name inputs outputs} $interfaces {
   foreach {direction ports} [list in $inputs out $outputs] {
     if {$ports eq ""} {
