@@ -169,7 +169,7 @@ def check_same_as(check, placed, lef):
                  f"{len(pins)} signal pins on the layers and at the places of the release view")
 
 
-def check_utilization(check, floorplan, scan, masters, held=True):
+def check_utilization(check, floorplan, scan, masters, held=True, ceiling=None):
     core = floorplan.core()
     units = floorplan.units
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
@@ -184,6 +184,10 @@ def check_utilization(check, floorplan, scan, masters, held=True):
         check.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                      f"{utilization:.1f}% of the core (scan netlist and macros), target {UTILIZATION}% "
                      f"+/- {UTILIZATION_TOLERANCE}")
+    elif ceiling is not None:
+        check.result("utilization", round(utilization, 1) <= ceiling,
+                     f"{utilization:.1f}% of the core (scan netlist and macros) in the earlier release's outline, "
+                     f"at most {ceiling}%")
     else:
         print(f"NOTE  utilization: {utilization:.1f}% of the core (scan netlist and macros), not held: the "
               f"outline is the earlier release's")
@@ -374,6 +378,9 @@ def main():
     parser.add_argument("--same-as", help="LEF view of an earlier release: the die and pins must equal it, "
                         "and the utilization is reported, not held")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
+    parser.add_argument("--max-utilization", type=float,
+                        help="with --same-as, the start (scan netlist and macros over the core) is held at or "
+                        "below this percentage")
     args = parser.parse_args()
 
     check = Checker()
@@ -390,7 +397,7 @@ def main():
     if unknown:
         print(f"FAIL  cells without LEF: {sorted(unknown)[:5]}")
         return 1
-    core = check_utilization(check, floorplan, scan, masters, held=not args.same_as)
+    core = check_utilization(check, floorplan, scan, masters, held=not args.same_as, ceiling=args.max_utilization)
     check_outline(check, placed)
     if args.same_as:
         check_same_as(check, placed, args.same_as)
@@ -399,7 +406,7 @@ def main():
     check_pins(check, placed)
     check_chains(check, placed, masters)
     check_layers(check, args.flow, args.limits)
-    total = 8 if args.same_as else 7
+    total = (8 + (args.max_utilization is not None)) if args.same_as else 7
     print(f"{total - check.failed} passed, {check.failed} failed")
     return 1 if check.failed else 0
 
