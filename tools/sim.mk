@@ -9,7 +9,7 @@ SIM_RUNS := smoke workload latency conflicts credits fpcorner reuse destorder ap
 SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(or $(DESIGN_JSON),design.json)"))["files"]))')
 SIM_FLAGS = --threads 1 --build-threads 1 --seed $(SIM_SEED)
 
-.PHONY: sim-bench sim-xcheck
+.PHONY: sim-bench sim-xcheck load-rates
 
 sim-bench: $(foreach run,$(SIM_RUNS),$(SIM_OUT)/$(run).log)
 
@@ -26,3 +26,22 @@ sim-xcheck:
 	$(SIMULATE) sim $(SIM_FLAGS) $(SIM_RTL) -f tools/sim/mvi_xcheck_tb.f --top mvi_xcheck_tb \
 	  > $(SIM_OUT)/xcheck.log 2>&1 || { tail -20 $(SIM_OUT)/xcheck.log; exit 1; }
 	tail -1 $(SIM_OUT)/xcheck.log | grep -qx "BENCH PASS" || { tail -20 $(SIM_OUT)/xcheck.log; exit 1; }
+
+# load rates of the clock-gating candidates, from the testbench with the load probe bound into the RTL
+LOAD_PROBE = scripts/load_rates/load_probe.sv
+LOAD_OUT ?= build/load_rates
+.PRECIOUS: $(LOAD_OUT)/%.rates
+load-rates: $(LOAD_OUT)/workload.txt
+
+# the probe writes its counts when the run ends, failed or not, so they are kept only from a run that passed
+$(LOAD_OUT)/%.rates: $(or $(DESIGN_JSON),design.json) tools/sim/mvi_tb.f tb/mvi_tb.sv $(LOAD_PROBE) $(SIM_RTL)
+	mkdir -p $(LOAD_OUT)
+	$(SIMULATE) sim $(SIM_FLAGS) $(SIM_RTL) -f tools/sim/mvi_tb.f $(LOAD_PROBE) --top mvi_tb +test=$* \
+	  +period_ns=$(SIM_PERIOD_NS) +load_rates=$@.part > $(LOAD_OUT)/$*.log 2>&1 || { tail -20 $(LOAD_OUT)/$*.log; exit 1; }
+	tail -1 $(LOAD_OUT)/$*.log | grep -qx "BENCH PASS" || { tail -20 $(LOAD_OUT)/$*.log; exit 1; }
+	mv $@.part $@
+
+$(LOAD_OUT)/%.txt: $(LOAD_OUT)/%.rates scripts/load_rates/summarize.py
+	python3 scripts/load_rates/summarize.py $< > $@.part
+	mv $@.part $@
+	cat $@
