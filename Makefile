@@ -7,7 +7,7 @@ SIGNOFF_OUT := build/signoff
 SHELL := /bin/bash
 comma := ,
 
-.PHONY: all synth size-report floorplan macros pins taps pdn scan place report rank picture check-floorplan model bench bench-1400 verify early lock equiv-placed signoff ci clean
+.PHONY: all measure synth size-report floorplan macros pins taps pdn scan place report rank picture check-floorplan model bench bench-1400 verify early lock equiv-placed signoff ci clean
 all: place
 
 # a stamp holds the hashes of a stage's source files and is rewritten only when they change, so a stage
@@ -87,6 +87,30 @@ doc-picture: $(BUILD)/final.def scripts/layout_picture.py
 check-floorplan: $(BUILD)/7_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/1_floorplan.def --scan $(BUILD)/6_scan.def \
 	  --placed $(BUILD)/7_place.def --flow flow --same-as handoff/eco1/mvi.lef --limits signoff/$(GRADE).limits.toml
+
+# power by unit from a sign-off run's instance table, how each unit's registers hold in the synthesized
+# netlist, and the clock energy of a flop and of a clock gate
+MEASURE = $(BUILD)/measure
+measure: $(MEASURE)/power_by_unit.txt $(MEASURE)/register_holds.txt
+$(MEASURE)/clock_energy.txt: $(BUILD)/final.def $(SIGNOFF_OUT)/$(GRADE)/report.json scripts/clock_gate_energy.py
+	mkdir -p $(MEASURE)
+	$(PYTHON) scripts/clock_gate_energy.py --platform $(PLATFORM_DIR) --def $(BUILD)/final.def \
+	  --report $(SIGNOFF_OUT)/$(GRADE)/report.json --out $(MEASURE)/clock_energy.tsv > $@.new
+	mv $@.new $@
+$(MEASURE)/power_by_unit.txt: $(MEASURE)/clock_energy.txt scripts/power_by_unit.py scripts/block_units.py
+	$(PYTHON) scripts/power_by_unit.py --platform $(PLATFORM_DIR) --report $(SIGNOFF_OUT)/$(GRADE)/report.json \
+	  --instances $(SIGNOFF_OUT)/$(GRADE)/power/instances.tsv --def $(BUILD)/final.def \
+	  --limits signoff/$(GRADE).limits.toml --clock-energy $(MEASURE)/clock_energy.tsv \
+	  --out $(MEASURE)/power_by_unit.tsv > $@.new
+	mv $@.new $@
+	cat $@
+$(MEASURE)/register_holds.txt: $(NETLIST) $(BUILD)/6_scan.odb scripts/register_holds.py scripts/block_units.py
+	mkdir -p $(MEASURE)
+	$(PYTHON) scripts/register_holds.py --platform $(PLATFORM_DIR) --netlist $(NETLIST) \
+	  --registers $(BUILD)/synth/$(TOP).registers.tsv --scan $(BUILD)/6_scan.def \
+	  --floorplan $(BUILD)/1_floorplan.def --out $(MEASURE) > $@.new
+	mv $@.new $@
+	cat $@
 
 model:
 	$(MAKE) -C model/murphi
