@@ -1348,3 +1348,504 @@ Models
 
 No stage is added between a read of the scoreboard's state and its write, so
 the Murphi pipeline model stands as for release 1.1.
+
+Power and area recovery (release 2.1)
+-------------------------------------
+
+Release 2.1 is the 1.60 GHz grade with register clock gating, a drop-in
+replacement for release 2.0: the same function, cycle counts, outline, pins,
+ports and clock latencies at the ports. It gates the clocks of registers that
+already load under an enable, which saves their clock power when they hold and
+removes the hold gates in front of them. Its own targets, beside the grade's
+limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Target
+     - Release 2.0
+     - Release 2.1
+   * - ``power_mw - macro_power_mw`` at TT, sustained workload
+     - 87.06 mW
+     - at most 76 mW
+   * - Start: scan netlist's cells and the macros over the core
+     - 64.7%
+     - at most 62.0%
+   * - First result, results per cycle
+     - 14 cycles, 3.74
+     - the same
+   * - Registers, on the 16 chains
+     - 22,793, all
+     - the same, no stage added
+   * - Mean ``clk`` register arrival at SS and FF, ``pclk`` mean
+     - 311.2 and 198.8 ps, 55.1 and 34.2 ps
+     - each within 10 ps
+   * - ``clk`` skew and insertion at SS
+     - 24.9 and 323.8 ps
+     - at most 30 and 360 ps, skew at FF reported by sink class
+
+Power by group and unit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's record sign-off (e793255) gives 184.46 mW at TT on the
+sustained workload. ``make measure`` sums sign-off's instance table by unit;
+cells without an RTL path take the unit of the registers that their output
+cone reaches first in the routed netlist. The instance table sums to
+131.84 mW. The remaining 52.62 mW are the memories' supply figures of the
+limits (5.72 mW for each bank and 3.43 mW for each fragment buffer), which
+sign-off adds to the macro group and the total but to no instance. The
+memories' own views add 44.78 mW: their clock-pin energy, which they charge on
+every edge, and their leakage. None of the memories' part is touched by
+gating, which is why the target is set on the rest.
+
+.. list-table:: Sign-off's power groups, release 2.0 (mW)
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Group
+     - Power
+   * - Clock network (1,173 buffers, 4 gates)
+     - 16.61
+   * - Sequential
+     - 48.82
+   * - Combinational
+     - 21.63
+   * - Memories
+     - 97.40
+   * - Leakage (within the groups above)
+     - 1.44
+   * - Total
+     - 184.46
+   * - Total less memories
+     - 87.06
+
+.. list-table:: Power by unit, release 2.0 (mW; flop internal power is the flops' share)
+   :header-rows: 1
+   :widths: 34 12 12 14 14
+
+   * - Unit
+     - Cells
+     - Registers
+     - Total
+     - Flop internal
+   * - ``u_quad_in``
+     - 28,885
+     - 6,142
+     - 12.09
+     - 11.51
+   * - ``u_scoreboard``
+     - 9,699
+     - 2,482
+     - 4.88
+     - 4.78
+   * - ``u_issue``
+     - 7,183
+     - 645
+     - 1.45
+     - 1.27
+   * - ``u_plane_in``, ``u_plane_store``
+     - 4,677
+     - 720
+     - 2.48
+     - 1.41
+   * - ``u_regs``, bridge, crossbar, arbiters
+     - 1,867
+     - 309
+     - 0.75
+     - 0.54
+   * - Lanes, ``mvi_fma3`` (gated)
+     - 51,809
+     - 7,488
+     - 35.87
+     - 16.28
+   * - Lanes, own registers and logic
+     - 20,211
+     - 5,000
+     - 12.92
+     - 9.88
+   * - Clock tree
+     - 1,177
+     - 0
+     - 16.61
+     - 0
+   * - Memories (views only)
+     - 10
+     - 0
+     - 44.78
+     - 0
+
+Outside ``mvi_fma3`` and the plane store, a unit's power is 94 to 99% the
+internal power of its flops, which is spent at the clock pin whether the flop
+loads or not. The kit's typical Liberty gives a scan flop (SDFHx1, RVT)
+1.21 fJ of internal energy per cycle when its data holds, and 0.23 fJ on its
+0.48 fF clock pin, 1.44 fJ in all, or 2.30 uW at 1.60 GHz. The table's own
+figure is 1.17 fJ per flop and cycle of internal energy in ``u_quad_in``.
+
+How the registers hold
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make measure`` also classes every register of release 2.0's synthesized
+netlist by what drives its data pin. A register holds behind an enable's hold
+gate when that gate (an AO22, AOI22, AO32 or alike) takes the register's own
+output; it holds as a set or clear bit through an OR or AND; otherwise it
+loads in every cycle. A hold gate is removable when it drives that register
+alone.
+
+.. list-table:: Registers by how they hold, release 2.0 netlist
+   :header-rows: 1
+   :widths: 28 12 12 12 12 24
+
+   * - Unit
+     - Registers
+     - Hold gate
+     - Every cycle
+     - Other
+     - Removable gates (um2)
+   * - ``u_quad_in``
+     - 6,142
+     - 5,274
+     - 595
+     - 273
+     - 4,993 (602.5)
+   * - ``u_scoreboard``
+     - 2,482
+     - 2,226
+     - 174
+     - 82
+     - 2,226 (260.9)
+   * - ``u_issue``
+     - 645
+     - 186
+     - 377
+     - 82
+     - 186 (23.1)
+   * - ``u_plane_in``
+     - 375
+     - 347
+     - 5
+     - 23
+     - 238 (29.2)
+   * - ``u_plane_store``
+     - 345
+     - 263
+     - 80
+     - 2
+     - 263 (38.2)
+   * - Register file, bridge, crossbar, arbiters, top
+     - 316
+     - 196
+     - 95
+     - 25
+     - 196 (24.7)
+   * - Each lane, own registers
+     - 1,250
+     - about 1,040
+     - about 205
+     - 5
+     - about 1,040 (126.5)
+   * - Each lane, ``mvi_fma3``
+     - 1,872
+     - 0
+     - 1,765
+     - 107 constant
+     - 0
+   * - All
+     - 22,793
+     - 12,649
+     - 9,206
+     - 938
+     - 12,259 (1,486.0)
+
+The scoreboard's ``dependence`` and ``written`` bits (2,048) sit behind AO32
+gates that carry their per-bit set term as well as the hold, so the gating of
+a slot leaves those gates in place. The other removable gates are plain
+enable holds.
+
+Load rates
+~~~~~~~~~~
+
+``make load-rates`` runs the testbench's sustained workload at 625 ps with a
+probe bound into the RTL that counts, for every candidate gate, the cycles in
+which its enable is asserted after the reset (5,189 cycles). A change of a
+register without its enable fails the count. Every enable below is the load
+enable of release 2.0's RTL.
+
+.. list-table:: Candidate groups and their load rates on the workload
+   :header-rows: 1
+   :widths: 8 40 10 10 10 12
+
+   * - Group
+     - Registers, enable
+     - Gates
+     - Flops a gate
+     - Mean load
+     - Clock saved
+   * - Q1
+     - quad entry fields (slot, view, coverage, destination, count), on the
+       entry's allocation
+     - 128
+     - 21
+     - 0.05%
+     - 99.95%
+   * - Q2
+     - quad entry follower, on a follower's link
+     - 128
+     - 7
+     - 0.04%
+     - 99.96%
+   * - Q3
+     - last quad of a destination, on the second cycle of a table write
+     - 64
+     - 7
+     - 0.10%
+     - 99.90%
+   * - Q4
+     - waiting quad of a destination, on a leaving quad's follower or a drain
+       wait
+     - 64
+     - 7
+     - 0.07%
+     - 99.93%
+   * - Q5
+     - quad head and lookup copies, while the head is free
+     - 1
+     - 292
+     - 55.44%
+     - 44.56%
+   * - Q6
+     - quad skid register, while it is empty
+     - 1
+     - 280
+     - 55.73%
+     - 44.27%
+   * - Q7
+     - chain and write index, on an allocation
+     - 1
+     - 30
+     - 6.09%
+     - 93.91%
+   * - L1
+     - output queue entry, on a push to it
+     - 48
+     - 45
+     - 0.00%
+     - 100.00%
+   * - L2
+     - fragment register, on a fragment written to it
+     - 8
+     - 116
+     - 2.44%
+     - 97.56%
+   * - L3
+     - operand and bank word, on a read
+     - 4
+     - 197
+     - 78.01%
+     - 21.99%
+   * - L4
+     - request register, on an advance
+     - 4
+     - 22
+     - 99.82%
+     - 0.18%
+   * - L5
+     - result register, on a send or the reset
+     - 4
+     - 44
+     - 78.01%
+     - 21.99%
+   * - S1
+     - slot record (dependence, written, markers, generation), on the slot's
+       plane, marker, return or the reset
+     - 64
+     - 35
+     - 0.12%
+     - 99.88%
+   * - P1
+     - plane request and write data, on a pop
+     - 1
+     - 152
+     - 6.94%
+     - 93.06%
+   * - P2
+     - plane head and skid registers
+     - 2
+     - 110
+     - 99.79%
+     - 0.21%
+   * - P3
+     - memory write data of a half of the banks, on a write there or the scrub
+     - 2
+     - 128
+     - 8.40%
+     - 91.60%
+   * - I1
+     - fragment register beside the buffers, on a dispatch
+     - 1
+     - 118
+     - 19.50%
+     - 80.50%
+
+The output queues never load on this workload, because the result credits
+come back at once and every result bypasses them; on the credit test they
+load in 2.5% of cycles for each entry.
+
+Groups and budget
+~~~~~~~~~~~~~~~~~
+
+A gate pays when the clock energy that its flops save exceeds its own:
+N (1 - r) E_flop > E_gate(r), with E_flop = 1.44 fJ and the ICGx1's energy
+E_gate of 1.41 fJ a cycle at a load rate r of 0 and 1.87 fJ at 0.75 (its
+clock pin, its latch and its gated output). The least group is then two flops
+at r up to 0.25, three at 0.5 and six at 0.75. Each group above is larger, so
+every group is gated except L4 and P2, whose enables are asserted in nearly
+every cycle and which would cost power. The scoreboard's slot bits each have
+a set term of their own, so they share the slot's wider enable (the slot's
+plane, marker or return event, or the reset) with their set terms left in
+their data inputs. ``loading`` and ``resident`` stay on the free clock,
+because their load depends on the same cycle's residency grant.
+
+.. list-table:: Expected saving by group at TT (mW)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14
+
+   * - Group
+     - Flops
+     - Flops' internal
+     - Clock pins
+     - Gates
+     - Net
+   * - Q1 to Q4
+     - 4,480
+     - 8.39
+     - 1.67
+     - 0.86
+     - 9.18
+   * - Q5 to Q7
+     - 602
+     - 0.52
+     - 0.10
+     - 0.01
+     - 0.63
+   * - L1, L2
+     - 3,088
+     - 5.73
+     - 1.14
+     - 0.13
+     - 6.75
+   * - L3, L5
+     - 964
+     - 0.39
+     - 0.08
+     - 0.02
+     - 0.45
+   * - S1
+     - 2,240
+     - 4.19
+     - 0.83
+     - 0.14
+     - 4.88
+   * - P1, P3, I1
+     - 526
+     - 0.88
+     - 0.18
+     - 0.01
+     - 1.05
+   * - All, 519 gates
+     - 11,900
+     - 20.10
+     - 4.01
+     - 1.17
+     - 22.95
+
+The flops' internal energy is taken at the measured 1.17 fJ a cycle, the clock
+pins at 0.23 fJ, and each gate at its Liberty energy for its load rate. The
+leaf buffers and wires below the gates, which toggle only when their gate is
+open, are not counted. The expected ``power_mw - macro_power_mw`` is
+87.06 - 22.95 = 64.1 mW against 76 mW, a margin of 11.9 mW, so no further
+group is needed. Should the routed trial fall short, the next groups are the
+issue stage's current quad (186 registers under three enables) and the
+register file's counters.
+
+Area
+~~~~
+
+A 62.0% start leaves 16,410 um2 to the scan netlist's cells, 1,288 um2 (7.3%)
+less than release 2.0's 17,698 um2. The gated groups hold about 9,100 of the
+12,259 removable hold gates, the scoreboard's set gates being left in place,
+with about 1,100 um2 of gates and the inverters that feed only them, less
+519 gates at 0.262 um2 (136 um2): some 960 um2, which would leave the start
+near 62.7%. Further recoveries, none of which takes a register off the chains
+or changes a function or a cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Recovery
+     - Gain
+     - Cost
+   * - Gate L4 and P2 too (194 hold gates, 6 gates)
+     - about 20 um2
+     - about 0.02 mW, since their enables are almost always asserted
+   * - Synthesis at a higher effort, which searches longer on sized cells
+     - to be measured by the trial synthesis
+     - run time; timing judged at placement
+   * - Gate the issue stage's current quad and the register file's counters
+     - about 25 um2
+     - three enables to merge into one gate's data select
+
+The trial synthesis of the gated RTL with the size report by unit gives the
+figure, and the floorplan check holds the start at 62.0% or below with
+release 1.x's die and pins (``scripts/check_floorplan.py --max-utilization``).
+Should 62.0% stay out of reach after three founded attempts, the best start
+stands as a listed miss with what limits it.
+
+Gates
+~~~~~
+
+Each gate is the latch-based wrapper ``mvi_clock_gate`` around ICGx1: the
+enable or the test enable is latched while the clock is low and the clock is
+passed while the latch is set. The test enable is ``scan_en``, so every gate
+passes the clock in shift. A gate's enable carries the reset only where every
+register behind it takes the reset (S1 and L5); the data-only groups gate on
+the load enable alone, so in every cycle, the reset included, each register's
+next state equals release 2.0's. The equivalence of release 2.1's RTL with
+release 2.0's is proved with registers matched by name and each gate
+modelled as its registers' load enable.
+
+The gates are SLVT, as the clock tree's buffers are, from the clock tree on,
+and leakage recovery leaves them and the tree alone. An RVT gate in an SLVT
+tree would clock its registers early at FF against a tree balanced at SS.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's latch must hold its enable before the gate's clock rises, and the
+gate is clocked ahead of its registers by the leaf tree below it, some 30 to
+60 ps. Every enable above is a decode of registered terms: the entry and
+destination decodes take an allocation or a chain index from registers, the
+queue pushes take the lanes' result valid and credit count, and the slot
+events take the scoreboard's registered plane and marker events. None passes
+through the paths that were within a few picoseconds of 625 ps in release 2.0
+(the bank read into the lane operand register, the normalization of
+``mvi_fma3``, the slot count, the quad table's offer). An enable that misses
+at placement is computed a cycle early from registered terms where the
+function allows, never by a looser constraint.
+
+Clock tree
+~~~~~~~~~~
+
+The gates become sinks of the trunk, each with its own leaf tree below it, so
+the tree builder balances gated against free branches. Skew is bounded at
+30 ps as before, and the insertion at SS is held to 360 ps. A group whose
+flops spread over more than one leaf cluster keeps one gate in the RTL, and
+the tree builder drives its gated net with a tree of its own. The memories
+stay on the free tree, hung two levels above their nearest leaf, so their lead
+on the bank read stage is kept. ``make clock-report`` gives skew and
+insertion at SS and FF, the spread of gated, free and memory pins at each
+corner, the memories' lead, the gates with the registers behind them, and the
+mean ``clk`` and ``pclk`` arrivals against release 2.0's, which must stay
+within 10 ps. Hold at FF on the shorter trees below the gates is repaired by
+the flow in both modes and judged by sign-off.
