@@ -9,7 +9,8 @@ reading of the signed-off project against the specification, E1 to E8
 from the review of the plan of functional ECO 1 (release 1.1), and G1 to
 G14 from the review of the 1.60 GHz grade (G1 to G5 on the architecture's
 section for the grade, G6 to G14 by a reviewer given only the
-requirements, the interface and the grade's plan). The
+requirements, the interface and the grade's plan), and P1 to P11 from the
+review of power and area recovery (release 2.1). The
 fixes are part of the specification (``doc/plan.rst`` and
 ``doc/interface.rst``). Testbench runs are named by their plusarg, and
 ``make model`` runs the two protocol models.
@@ -491,3 +492,225 @@ Review of the 1.60 GHz grade
 
 ``+test=smoke`` runs a few primitives before the others and covers no single
 finding.
+
+Review of power and area recovery (release 2.1)
+-----------------------------------------------
+
+Rows P1 to P5 come from a reading of the architecture's section on power and
+area recovery, and P6 to P11 from a reviewer given only the requirements,
+the interface, the plan's section on power and area recovery and the clock
+gate wrapper. Gate groups are named as in the plan's table of candidate
+groups (Q1 to Q7, L1 to L5, S1, P1 to P3, I1), so a group is always called
+"group P1" and a row "row P1". The reviewer's figures marked as estimates
+were worked from release 2.0's final database, before the gated RTL was
+synthesized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - With a group defined as the registers of one load enable, the
+       scoreboard's per-slot bits (about 2,400, each with its own set term)
+       become groups of one flop, below the size at which a gate pays for
+       its own clock energy.
+     - high
+     - The slot record (group S1, 35 flops a slot) shares the slot's wider
+       enable (plane, marker, return or reset) with the set terms kept in the
+       data inputs, and ``loading`` and ``resident`` stay on the free clock.
+       The plan gives the saving by group (22.95 mW expected, so 64.1 mW
+       against 76 mW and a margin of 11.9 mW) and names the next groups
+       (the issue stage's current quad and the register file's counters)
+       should the routed trial fall short.
+     - Sign-off's power check on a routed trial of the gated RTL
+       (``power_mw - macro_power_mw`` at most 76 mW), with sign-off's
+       instance table summed by group against the plan's table, and
+       ``make load-rates`` on the gated RTL
+   * - P2
+     - Only registers that rarely load have a hold gate to remove. Gating
+       gives about 540 to 930 um2 of the 1,288 um2 that a 62.0% start needs
+       (estimate). The recoveries that the plan now names add up to about
+       1,005 um2 (960 um2 from the gated groups, 20 um2 from gating L4 and
+       P2, 25 um2 from the issue stage and the register file), so the last
+       280 um2 rest on the unmeasured higher synthesis effort.
+     - medium
+     - The plan counts the removable hold gates by unit (12,259 gates,
+       1,486 um2, of which the gated groups hold about 9,100) and lists the
+       further recoveries with gain and timing cost. The best start stands as
+       a listed miss if 62.0% is out of reach after three founded attempts.
+     - Trial synthesis of the gated RTL with ``make size-report`` by unit,
+       and ``make check-floorplan`` with the ceiling at 62.0%
+   * - P3
+     - With every gate's enable forced on in reset, a data register without
+       reset loads in every reset cycle in which release 2.0 holds it, and a
+       proof with registers matched by name fails.
+     - medium
+     - A gate's enable carries the reset only where every register behind
+       it takes the reset (groups S1 and L5). The data-only groups gate on
+       their load enable alone, so each register's next state equals release
+       2.0's in every cycle, the reset included.
+     - Equivalence of release 2.0's RTL with release 2.1's, registers
+       matched by name, with a planted dropped enable term seen to fail it.
+       ``+test=core_reset`` and ``+test=both_reset``
+   * - P4
+     - The chip balances its interface registers to the block's mean
+       register arrival (311.2 ps at SS, 198.8 ps at FF). A tree with several
+       hundred gate sinks can move the mean by tens of ps while it still
+       meets the skew and insertion targets.
+     - medium
+     - The plan holds the mean ``clk`` arrival at SS and FF and the ``pclk``
+       mean within 10 ps of release 2.0's, and the clock report checks it.
+       The hand-off Liberty at SS and FF is compared arc by arc with release
+       2.0's (``scripts/compare_liberty.py``), changes over 10 ps listed.
+     - ``make clock-report`` against release 2.0's means, and ``make
+       liberty-compare``
+   * - P5
+     - An RVT gate in an SLVT tree clocks its registers 6 to 9 ps early at FF
+       (estimate), against release 2.0's worst hold of +8.72 ps at FF.
+     - low
+     - The gates are SLVT from the clock tree on and the leakage recovery
+       leaves them alone. Skew at FF is reported by sink class (row P9).
+     - ``make clock-report`` at FF by sink class, and sign-off's hold at FF
+       in both modes
+   * - P6
+     - The plan puts a gate's clock 30 to 60 ps ahead of its flops and
+       counts no latch setup. Release 2.0's four lane gates are clocked
+       about 130 to 150 ps ahead of the register mean at SS, and their
+       latches need 45 ps (ICGx2 SLVT), 73 ps (ICGx8DC SLVT) and 97 ps
+       (ICGx8DC LVT) of setup, where a flop needs 15 to 34 ps. On release
+       2.0's final database at SS the latest enables of the new groups
+       arrive at 792 ps (group Q4), 754 ps (group Q2, ``followed`` through
+       ``chain_follow``) and 743 ps (group P1, ``pop`` from the lanes'
+       request registers through the bank arbiters' write grants). With a
+       gate 60 ps ahead and 45 ps of setup that leaves about +19, +57 and
+       +69 ps, and with a gate 130 ps ahead -51, -13 and -1 ps (estimates).
+       Group P1's enable passes through the one-cycle bank arbitration,
+       against the plan's statement that no enable does, and it cannot be
+       computed a cycle early because it needs the same cycle's write grant.
+     - medium
+     - The plan gives each group's enable budget from release 2.0's
+       database (enable arrival, the gate's lead over its flops from a clock
+       tree trial, the sized gate's setup) and keeps each small gate beside
+       its flops so that it drives them without a buffer. Groups P1, Q4 and
+       Q2 are named as the groups that stay on the free clock if their
+       gating check fails. Together they save about 2.9 mW of the 11.9 mW
+       margin.
+     - Clock tree trial of the gated RTL with each gate's lead from
+       ``make clock-report``, the flow's gating checks after the tree, and
+       sign-off's slack check (clock gating setup at SS) on the routed trial
+   * - P7
+     - Release 2.0's worst hold at FF is a chain link in shift: over 14,710
+       scan inputs the least slack is +8.75 ps
+       (``u_scoreboard.loading[57]`` into ``loading[61]``, captured 26 ps
+       after launch), 1% are under 14.9 ps and 5% under 18.0 ps. A link is
+       a bare wire from QN to SI, so its margin is the flop's clock to output
+       less hold, uncertainty and skew. Chains are stitched by location and
+       will cross between 519 gated branches and the free tree many
+       thousands of times. The flow repairs hold only in the functional
+       mode, where ``scan_en`` is held at 0 and no SI pin is timed, while
+       the plan says that hold below the gates is repaired in both modes.
+     - medium
+     - The hold repair after the tree and after routing also takes the
+       shift mode for the scan inputs of the chains. The reason the shift
+       mode was left out of repair (the ``clk`` to ``pclk`` crossings) does
+       not apply to SI pins. The clock report gives the skew at FF between
+       chain neighbours on different branches.
+     - Sign-off's slack check in the shift mode at FF on the routed trial,
+       and the scan shift simulation through all 16 chains of its netlist
+   * - P8
+     - Groups Q5 and Q6 take ``quad_data`` straight from the ports, and
+       group L5 drives ``res_data``. At FF the quad input hold of release 2.0
+       is +21.6 ps (``quad_data[198]`` into ``head[198]``) and +21.7 ps
+       (``quad_data[194]`` into ``skid[194]``), and the hold gates that
+       gating removes from those paths are 13.6 and 15.4 ps of it (AO32).
+       Without them the slack falls to about 6 to 8 ps before the gate's
+       branch moves the capture clock. The repair then pads up to 280 quad
+       inputs, and the input hold in the hand-off Liberty and the
+       integration notes' hold figures change, in a release that must drop
+       into release 2.0's place. Q5 and Q6 also stay open in every idle
+       cycle, since their enables leave out ``quad_valid``.
+     - medium
+     - Groups Q5, Q6 and L5 stay on the free clock with their hold gates, as
+       group P2 does at the plane port. They save about 0.66 mW, and
+       keeping them costs about 90 um2 of the area recovery (748 hold
+       gates), which row P2 must count. Gating them again needs the port
+       hold table and the Liberty arcs of these ports within a stated bound
+       of release 2.0's.
+     - ``make clock-report`` (hold at the ports at FF) against release
+       2.0's, sign-off's clocks and slack checks, and the Liberty comparison
+       of row P4
+   * - P9
+     - The plan's gate is ICGx1 and SLVT from the tree on. In release 2.0
+       the four ICGx1 RVT gates left the clock tree stage as ICGx8DC LVT
+       (lane 0), ICGx2 SLVT (lanes 1 and 2) and ICGx8DC SLVT (lane 3), and
+       stayed so to the final database. No step sets a gate's threshold
+       voltage, and an ICGx8DC needs up to twice an ICGx2's setup (row P6).
+       The plan's gate energy and area use ICGx1.
+     - low
+     - The clock tree stage takes every gate to SLVT before the tree is
+       built and again after the tree's own repair, and then holds the gates
+       out of every later repair and the leakage recovery (``flow/cts.tcl``).
+       The tree builder sizes each gate for its registers. The start is
+       counted on the scan netlist, so sizing at the tree does not affect
+       row P2.
+     - ``make clock-report`` listing each gate's cell, and ``make vt`` on
+       the routed trial
+   * - P10
+     - With the hold gate gone, a gated flop's D pin follows its source in
+       every cycle while its clock is stopped low. The kit's typical Liberty
+       charges an SDFHx1 (RVT) about 0.49 fJ for each D transition with the
+       clock low, 40% of its 1.21 fJ clock cycle. The 2,160 flops of group
+       L1 take the lane's result word, which changes in about 78% of cycles,
+       so at half the bits toggling they draw about 0.66 mW (estimate) less
+       what the removed hold gates drew. The budget counts none of this.
+     - low
+     - The budget adds each group's D-pin energy from the workload's toggle
+       counts. The 11.9 mW margin covers it, so no group changes.
+     - Sign-off's power check on the routed trial, with the instance table
+       summed by group
+   * - P11
+     - The plan's Resets section still says that every clock gate's enable
+       is forced on while its domain is in reset, and the ``rst_n`` length
+       table counts a low phase for it, while the release 2.1 section forces
+       only the gates of groups S1 and L5 and the four lane gates. The
+       specification then states two rules for one case.
+     - low
+     - The Resets and Clock structure sections now state the rule once: a
+       gate's enable carries the reset where every register behind it takes
+       the reset, and nowhere else. The length table is unchanged, since the
+       gated registers that reset still need the low phase.
+     - The proof of row P3
+
+The reviewer checked the following and found it sound. The plan's sums hold: sign-off's
+groups add up to 184.46 mW and 87.06 mW outside the memories, the memories'
+97.40 mW is 52.62 mW of supply figures and 44.78 mW of their views, the
+saving table recomputes to 20.10, 4.01, 1.17 and 22.95 mW over 519 gates and
+11,900 flops, the least paying group is two, three and six flops at load
+rates of 0.25, 0.5 and 0.75, and the start needs 1,288 um2 with about 960 um2
+from the gated groups (62.7%). Every group's enable is exactly its registers'
+load condition in release 2.0's RTL (group Q4's two terms with the drain
+first, group P3's scrub, group L5's reset, group S1's four events), the
+wider enable of group S1 leaves each bit's next state in its data input, and
+only groups S1 and L5 hold registers that take the reset, so no register's
+next state changes. Release 2.0's lane gates already take the core reset with
+56 to 83 ps of gating slack at SS, and an asynchronous reset that cuts a gate's
+pulse can only upset registers that take the reset and are reset again within
+the 20 ns minimum. No gate is on ``pclk``, so ``presetn`` alone is untouched.
+In shift every gate passes the clock on ``scan_en``, chains take gated flops
+in their source clock's domain, and in capture the reset comes from the pin,
+so the gates' enables stay controllable. No enable reads CTRL.ENABLE, so a
+disable or enable in mid-traffic changes only ``quad_ready``. The memories
+are hung on the free tree by a walk that passes only buffers and inverters,
+so their lead is kept, and gating group L3 removes the AO32 at the end of the
+bank read path (43.3 ps of the worst path, +16.0 ps at SS) for a few ps of
+derate on the gate's branch. Sign-off's power check reads the activity of
+clock pins from the workload, so gated clocks count in the 76 mW target.
+These figures come from a timing session with the open timer on release
+2.0's final DEF (md5 f0dd9097cf2c) and its extracted SPEF at SS and FF in
+both modes. The gate leads of 30 to 150 ps are estimates until a clock tree
+trial of the gated RTL exists.

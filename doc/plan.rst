@@ -92,8 +92,9 @@ releases it through two flops, and in ``scan_mode`` it passes the pin through.
 Because a synchronous reset acts only at the next edge, the ready outputs
 (``plane_ready``, ``quad_ready``, ``apb_pready``) are also gated by the reset
 pin of their domain, so no handshake completes at the edge after a reset
-falls. A clock gate's enable is forced on while its domain is in reset,
-so gated registers see the reset edge.
+falls. A clock gate's enable carries the reset where every register behind
+the gate takes the reset, so those registers see the reset edge. A gate in
+front of registers without a reset carries its load enable alone.
 
 Core reset alone
   ``rst_n`` is the cluster reset, so setup, the rasterizer and the register
@@ -639,7 +640,9 @@ clock gates of the lanes and the ten macro clock pins, across the full 396 um.
 ``pclk`` drives only the bridge and its synchronizers in the west strip.
 Each lane has one clock gate (``mvi_clock_gate``) in front of ``mvi_fma3``.
 Its enable is forced on in reset and its test enable (``scan_en``) forces it
-on in shift.
+on in shift. From release 2.1 further gates sit in front of the register
+groups that load under an enable (Power and area recovery), with the same
+test enable.
 
 .. list-table::
    :header-rows: 1
@@ -1638,9 +1641,9 @@ enable of release 2.0's RTL.
      - 2.44%
      - 97.56%
    * - L3
-     - operand and bank word, on a read
-     - 4
-     - 197
+     - operand and bank word, on a read, one gate for each
+     - 8
+     - 87, 110
      - 78.01%
      - 21.99%
    * - L4
@@ -1752,7 +1755,7 @@ because their load depends on the same cycle's residency grant.
      - 0.18
      - 0.01
      - 1.05
-   * - All, 519 gates
+   * - All, 523 gates
      - 11,900
      - 20.10
      - 4.01
@@ -1775,7 +1778,7 @@ A 62.0% start leaves 16,410 um2 to the scan netlist's cells, 1,288 um2 (7.3%)
 less than release 2.0's 17,698 um2. The gated groups hold about 9,100 of the
 12,259 removable hold gates, the scoreboard's set gates being left in place,
 with about 1,100 um2 of gates and the inverters that feed only them, less
-519 gates at 0.262 um2 (136 um2): some 960 um2, which would leave the start
+523 gates at 0.262 um2 (137 um2): some 960 um2, which would leave the start
 near 62.7%. Further recoveries, none of which takes a register off the chains
 or changes a function or a cycle:
 
