@@ -227,6 +227,7 @@ module mvi
   mvi_plane_in u_plane_in (
     .clk              (clk),
     .rst              (rst),
+    .test_enable      (scan_en),
     .plane_valid      (plane_valid),
     .plane_ready      (plane_ready_q),
     .plane_data       (plane_data),
@@ -287,6 +288,7 @@ module mvi
   mvi_plane_store u_plane_store (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (scan_en),
     .access_valid (access_valid),
     .access_write (access_write),
     .access_row   (access_row),
@@ -308,6 +310,7 @@ module mvi
   mvi_scoreboard u_scoreboard (
     .clk                  (clk),
     .rst                  (rst),
+    .test_enable          (scan_en),
     .plane_accept_valid     (plane_accept_valid),
     .plane_accept_slot      (plane_accept_slot),
     .plane_accept_component (plane_accept_component),
@@ -337,6 +340,7 @@ module mvi
   ) u_quad_in (
     .clk                  (clk),
     .rst                  (rst),
+    .test_enable          (scan_en),
     .enable               (enable),
     .quad_valid           (quad_valid),
     .quad_ready           (quad_ready_q),
@@ -389,6 +393,7 @@ module mvi
   ) u_issue (
     .clk                     (clk),
     .rst                     (rst),
+    .test_enable             (scan_en),
     .candidate               (candidate),
     .entry_slot              (entry_slot),
     .entry_view              (entry_view),

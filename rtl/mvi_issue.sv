@@ -5,6 +5,7 @@ module mvi_issue
 ) (
   input  logic                                     clk,
   input  logic                                     rst,
+  input  logic                                     test_enable,
 
   input  logic [QUADS-1:0]                         candidate,
   input  logic [QUADS-1:0][SLOT_WIDTH-1:0]         entry_slot,
@@ -122,6 +123,7 @@ module mvi_issue
   logic                                          sent_valid;
   logic [LANES-1:0]                              sent_lane;
   logic                                          sent_buffer;
+  logic                                          sent_clock;
 
   assign eligible = candidate & ~picked;
 
@@ -302,20 +304,25 @@ module mvi_issue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dispatch) begin
-      sent_bypass             <= bypass;
-      sent_pixel              <= bypass_pixels[pixel * FRAGMENT_WIDTH +: FRAGMENT_WIDTH];
-      sent_buffer             <= pixel[1];
-      fragment_slot           <= current_slot;
-      fragment_view           <= current_view;
-      fragment_generation     <= generation[current_slot];
-      fragment_destination    <= current_destination;
-      fragment_pixel          <= pixel;
-      fragment_last_component <= current_count - 1'b1;
-      fragment_view_select    <= current_view ? dependence[current_slot] : '0;
-      fragment_written        <= written[current_slot];
-    end
+  mvi_clock_gate u_sent_clock_gate (
+    .clk         (clk),
+    .enable      (dispatch),
+    .test_enable (test_enable),
+    .gclk        (sent_clock)
+  );
+
+  always_ff @(posedge sent_clock) begin
+    sent_bypass             <= bypass;
+    sent_pixel              <= bypass_pixels[pixel * FRAGMENT_WIDTH +: FRAGMENT_WIDTH];
+    sent_buffer             <= pixel[1];
+    fragment_slot           <= current_slot;
+    fragment_view           <= current_view;
+    fragment_generation     <= generation[current_slot];
+    fragment_destination    <= current_destination;
+    fragment_pixel          <= pixel;
+    fragment_last_component <= current_count - 1'b1;
+    fragment_view_select    <= current_view ? dependence[current_slot] : '0;
+    fragment_written        <= written[current_slot];
   end
 
   assign fragment_valid = sent_lane;

@@ -79,7 +79,9 @@ module mvi_lane
   } access_t;
 
   fragment_t                  incoming;
+  /* verilator lint_off MULTIDRIVEN */
   fragment_t                  held [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]                 held_valid;
   logic [1:0]                 held_valid_next;
   logic                       active;
@@ -108,6 +110,8 @@ module mvi_lane
   logic                       operand_valid;
   access_t                    operand;
   logic [109:0]               operand_word;
+  logic                       operand_clock;
+  logic                       operand_word_clock;
   logic                       tag_match;
 
   logic                       fma_clock;
@@ -117,7 +121,9 @@ module mvi_lane
   logic [TAG_WIDTH+1:0]       fma_tag;
   logic [RESULT_WIDTH:0]      fma_word;
 
+  /* verilator lint_off MULTIDRIVEN */
   logic [RESULT_WIDTH:0]      queue [QUEUE_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [QUEUE_INDEX_WIDTH-1:0] queue_head;
   logic [QUEUE_INDEX_WIDTH-1:0] queue_tail;
   logic [RESERVED_WIDTH-1:0]  queue_count;
@@ -132,6 +138,7 @@ module mvi_lane
   logic [CREDIT_WIDTH-1:0]    credits;
   logic                       credit_return;
   logic                       credit_overflow;
+  logic                       result_clock;
 
   assign incoming = '{
     written:        fragment_written,
@@ -175,8 +182,21 @@ module mvi_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fragment_valid) held[target] <= incoming;
+  for (genvar entry = 0; entry < 2; entry++) begin : held_slice
+    logic held_clock;
+
+    mvi_clock_gate u_held_clock_gate (
+      .clk         (clk),
+      .enable      (fragment_valid && target == 1'(entry)),
+      .test_enable (test_enable),
+      .gclk        (held_clock)
+    );
+
+    // the concatenation makes RTL readers build registers here and not a memory with a write clock per
+    // entry, which they cannot map to flops
+    always_ff @(posedge held_clock) begin
+      {held[entry]} <= incoming;
+    end
   end
 
   // request register
@@ -242,10 +262,29 @@ module mvi_lane
   always_ff @(posedge clk) begin
     address_stage <= access;
     read_stage    <= address_stage;
-    if (read_valid) begin
-      operand      <= read_stage;
-      operand_word <= bank_word[109:0];
-    end
+  end
+
+  // operand registers
+  mvi_clock_gate u_operand_clock_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (test_enable),
+    .gclk        (operand_clock)
+  );
+
+  mvi_clock_gate u_operand_word_clock_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (test_enable),
+    .gclk        (operand_word_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
+    operand <= read_stage;
+  end
+
+  always_ff @(posedge operand_word_clock) begin
+    operand_word <= bank_word[109:0];
   end
 
   // tag check
@@ -308,8 +347,20 @@ module mvi_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) queue[queue_tail] <= fma_word;
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : queue_slice
+    logic queue_clock;
+
+    mvi_clock_gate u_queue_clock_gate (
+      .clk         (clk),
+      .enable      (push && queue_tail == QUEUE_INDEX_WIDTH'(entry)),
+      .test_enable (test_enable),
+      .gclk        (queue_clock)
+    );
+
+    // a concatenation, as for held
+    always_ff @(posedge queue_clock) begin
+      {queue[entry]} <= fma_word;
+    end
   end
 
   always_comb begin
@@ -322,13 +373,20 @@ module mvi_lane
   assign send_word = queue_empty ? fma_word : queue_word;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      result_valid <= 1'b0;
-      result_data  <= '0;
-    end else begin
-      result_valid <= send;
-      if (send) result_data <= send_word[RESULT_WIDTH-1:0];
-    end
+    if (rst) result_valid <= 1'b0;
+    else     result_valid <= send;
+  end
+
+  mvi_clock_gate u_result_clock_gate (
+    .clk         (clk),
+    .enable      (rst || send),
+    .test_enable (test_enable),
+    .gclk        (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    if (rst) result_data <= '0;
+    else     result_data <= send_word[RESULT_WIDTH-1:0];
   end
 
   // copies of the result register for the counters and the destination order, so that the port

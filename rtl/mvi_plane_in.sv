@@ -3,6 +3,7 @@ module mvi_plane_in
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       test_enable,
 
   input  logic                       plane_valid,
   output logic                       plane_ready,
@@ -51,6 +52,7 @@ module mvi_plane_in
   logic                       request_last;
   logic [SLOT_WIDTH-1:0]      request_slot;
   logic                       request_done;
+  logic                       request_clock;
 
   // skid buffer
   // the data registers load whenever they are free, so plane_valid stays off their enables
@@ -114,15 +116,21 @@ module mvi_plane_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      request_write <= mask != 2'b00;
-      request_last  <= last;
-      request_slot  <= slot;
-      write_bank    <= BANKS'(1) << bank;
-      write_row     <= {slot, component[3], mask == 2'b10};
-      write_data    <= {18'b0, mask, component, slot, generation[slot], 1'b1, head[95:0]};
-    end
+  // pop depends on this cycle's write grant, so this gate's enable comes late
+  mvi_clock_gate u_request_clock_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (test_enable),
+    .gclk        (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    request_write <= mask != 2'b00;
+    request_last  <= last;
+    request_slot  <= slot;
+    write_bank    <= BANKS'(1) << bank;
+    write_row     <= {slot, component[3], mask == 2'b10};
+    write_data    <= {18'b0, mask, component, slot, generation[slot], 1'b1, head[95:0]};
   end
 
   assign write_valid = request_valid && request_write;

@@ -3,6 +3,7 @@ module mvi_plane_store
 (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             test_enable,
   input  logic [BANKS-1:0]                 access_valid,
   input  logic [BANKS-1:0]                 access_write,
   input  logic [BANKS-1:0][7:0]            access_row,
@@ -30,11 +31,20 @@ module mvi_plane_store
   end
 
   for (genvar half = 0; half < HALVES; half++) begin : write_slice
-    always_ff @(posedge clk) begin
-      if (scrubbing)
-        half_data[half] <= '0;
-      else if (|(access_valid[half * HALF_BANKS +: HALF_BANKS] & access_write[half * HALF_BANKS +: HALF_BANKS]))
-        half_data[half] <= write_data;
+    logic write;
+    logic write_clock;
+
+    assign write = |(access_valid[half * HALF_BANKS +: HALF_BANKS] & access_write[half * HALF_BANKS +: HALF_BANKS]);
+
+    mvi_clock_gate u_write_clock_gate (
+      .clk         (clk),
+      .enable      (scrubbing || write),
+      .test_enable (test_enable),
+      .gclk        (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      half_data[half] <= scrubbing ? '0 : write_data;
     end
   end
 

@@ -5,6 +5,7 @@ module mvi_quad_in
 ) (
   input  logic                                     clk,
   input  logic                                     rst,
+  input  logic                                     test_enable,
   input  logic                                     enable,
 
   input  logic                                     quad_valid,
@@ -22,11 +23,13 @@ module mvi_quad_in
   output logic                                     check_hit,
 
   output logic [QUADS-1:0]                         candidate,
+  /* verilator lint_off MULTIDRIVEN */
   output logic [QUADS-1:0][SLOT_WIDTH-1:0]         entry_slot,
   output logic [QUADS-1:0]                         entry_view,
   output logic [QUADS-1:0][3:0]                    entry_coverage,
   output logic [QUADS-1:0][DESTINATION_WIDTH-1:0]  entry_destination,
   output logic [QUADS-1:0][3:0]                    entry_count,
+  /* verilator lint_on MULTIDRIVEN */
   input  logic                                     release_valid,
   input  logic [QUAD_INDEX_WIDTH-1:0]              release_index,
   input  logic [DESTINATION_WIDTH-1:0]             release_destination,
@@ -69,6 +72,8 @@ module mvi_quad_in
   logic                          skid_valid_next;
   logic [279:0]                  skid;
   logic [279:0]                  head;
+  logic                          head_clock;
+  logic                          skid_clock;
   logic [SLOT_WIDTH-1:0]         lookup_slot;
   logic [DESTINATION_WIDTH-1:0]  lookup_destination;
   logic [3:0]                    coverage;
@@ -76,6 +81,7 @@ module mvi_quad_in
   logic                          second_half;
   logic [QUAD_INDEX_WIDTH-1:0]   write_index;
   logic                          allocate;
+  logic                          allocate_clock;
   logic                          fresh_ready;
   logic                          skip;
   logic [QUAD_INDEX_WIDTH-1:0]   table_index;
@@ -95,12 +101,16 @@ module mvi_quad_in
   logic [QUADS-1:0]              entry_ready;
   logic [QUADS-1:0]              entry_in_order;
   logic [QUADS-1:0]              entry_follower_valid;
+  /* verilator lint_off MULTIDRIVEN */
   logic [QUADS-1:0][QUAD_INDEX_WIDTH-1:0] entry_follower;
+  /* verilator lint_on MULTIDRIVEN */
 
   logic [DESTINATIONS-1:0]       last_valid;
+  /* verilator lint_off MULTIDRIVEN */
   logic [DESTINATIONS-1:0][QUAD_INDEX_WIDTH-1:0] last_index;
   logic [DESTINATIONS-1:0]       waiting_valid;
   logic [DESTINATIONS-1:0][QUAD_INDEX_WIDTH-1:0] waiting_index;
+  /* verilator lint_on MULTIDRIVEN */
   logic [DESTINATIONS-1:0][FLIGHT_WIDTH-1:0]     in_flight;
   logic [DESTINATIONS-1:0][FLIGHT_WIDTH-1:0]     in_flight_next;
   logic [DESTINATIONS-1:0]       last_valid_next;
@@ -145,16 +155,30 @@ module mvi_quad_in
     end
   end
 
+  mvi_clock_gate u_head_clock_gate (
+    .clk         (clk),
+    .enable      (head_free),
+    .test_enable (test_enable),
+    .gclk        (head_clock)
+  );
+
+  mvi_clock_gate u_skid_clock_gate (
+    .clk         (clk),
+    .enable      (!skid_valid),
+    .test_enable (test_enable),
+    .gclk        (skid_clock)
+  );
+
   // the slot and destination are kept twice, one copy for the table's data inputs and one for the
   // lookups, whose results are needed in the same cycle
-  always_ff @(posedge clk) begin
-    if (head_free) begin
-      head               <= skid_valid ? skid : quad_data;
-      lookup_slot        <= skid_valid ? skid[261:256] : quad_data[261:256];
-      lookup_destination <= skid_valid ? skid[272:267] : quad_data[272:267];
-    end
-    if (!skid_valid)
-      skid <= quad_data;
+  always_ff @(posedge head_clock) begin
+    head               <= skid_valid ? skid : quad_data;
+    lookup_slot        <= skid_valid ? skid[261:256] : quad_data[261:256];
+    lookup_destination <= skid_valid ? skid[272:267] : quad_data[272:267];
+  end
+
+  always_ff @(posedge skid_clock) begin
+    skid <= quad_data;
   end
 
   // table write, then the second buffer row in the next cycle
@@ -171,8 +195,15 @@ module mvi_quad_in
     else     second_half <= allocate;
   end
 
-  always_ff @(posedge clk) begin
-    if (allocate) write_index <= free_index;
+  mvi_clock_gate u_allocate_clock_gate (
+    .clk         (clk),
+    .enable      (allocate),
+    .test_enable (test_enable),
+    .gclk        (allocate_clock)
+  );
+
+  always_ff @(posedge allocate_clock) begin
+    write_index <= free_index;
   end
 
   // fast path to an idle issue stage
@@ -276,15 +307,13 @@ module mvi_quad_in
   // the chain and the new entry's ready and order bits are written in the quad's second cycle from
   // registers, because the lookups leave no time for them in the first
   // a predecessor that leaves meanwhile hands the new quad to the drain wait
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      chain_destination <= destination;
-      chain_index       <= free_index;
-      chain_previous    <= previous;
-      chain_link        <= previous_valid && !previous_leaving;
-      chain_wait        <= wait_for_drain;
-      chain_ready       <= fresh_ready;
-    end
+  always_ff @(posedge allocate_clock) begin
+    chain_destination <= destination;
+    chain_index       <= free_index;
+    chain_previous    <= previous;
+    chain_link        <= previous_valid && !previous_leaving;
+    chain_wait        <= wait_for_drain;
+    chain_ready       <= fresh_ready;
   end
 
   assign chain_follow = second_half && chain_link && !(release_valid && release_index == chain_previous)
@@ -353,10 +382,39 @@ module mvi_quad_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (leaving_valid && leaving_followed) waiting_index[leaving_destination] <= leaving_follower;
-    if (second_half) last_index[chain_destination] <= chain_index;
-    if (chain_drain) waiting_index[chain_destination] <= chain_index;
+  // last and waiting quad of each destination
+  for (genvar target = 0; target < DESTINATIONS; target++) begin : destination_order
+    logic last_here;
+    logic follower_here;
+    logic drain_here;
+    logic last_clock;
+    logic waiting_clock;
+
+    assign last_here = second_half && chain_destination == DESTINATION_WIDTH'(target);
+    assign follower_here = leaving_valid && leaving_followed && leaving_destination == DESTINATION_WIDTH'(target);
+    assign drain_here = chain_drain && chain_destination == DESTINATION_WIDTH'(target);
+
+    mvi_clock_gate u_last_clock_gate (
+      .clk         (clk),
+      .enable      (last_here),
+      .test_enable (test_enable),
+      .gclk        (last_clock)
+    );
+
+    mvi_clock_gate u_waiting_clock_gate (
+      .clk         (clk),
+      .enable      (follower_here || drain_here),
+      .test_enable (test_enable),
+      .gclk        (waiting_clock)
+    );
+
+    always_ff @(posedge last_clock) begin
+      last_index[target] <= chain_index;
+    end
+
+    always_ff @(posedge waiting_clock) begin
+      waiting_index[target] <= drain_here ? chain_index : leaving_follower;
+    end
   end
 
   // quad table
@@ -365,6 +423,8 @@ module mvi_quad_in
     logic settled;
     logic leaving;
     logic followed;
+    logic entry_clock;
+    logic follower_clock;
 
     assign here = allocate && free_index == QUAD_INDEX_WIDTH'(index);
     assign settled = second_half && chain_index == QUAD_INDEX_WIDTH'(index);
@@ -390,15 +450,30 @@ module mvi_quad_in
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (here) begin
-        entry_slot[index]        <= head[261:256];
-        entry_view[index]        <= head[262];
-        entry_coverage[index]    <= coverage;
-        entry_destination[index] <= destination;
-        entry_count[index]       <= head[277:274];
-      end
-      if (followed) entry_follower[index] <= chain_index;
+    mvi_clock_gate u_entry_clock_gate (
+      .clk         (clk),
+      .enable      (here),
+      .test_enable (test_enable),
+      .gclk        (entry_clock)
+    );
+
+    mvi_clock_gate u_follower_clock_gate (
+      .clk         (clk),
+      .enable      (followed),
+      .test_enable (test_enable),
+      .gclk        (follower_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_slot[index]        <= head[261:256];
+      entry_view[index]        <= head[262];
+      entry_coverage[index]    <= coverage;
+      entry_destination[index] <= destination;
+      entry_count[index]       <= head[277:274];
+    end
+
+    always_ff @(posedge follower_clock) begin
+      entry_follower[index] <= chain_index;
     end
 
     assign candidate[index] = entry_valid[index] && entry_ready[index] && entry_in_order[index];

@@ -3,6 +3,7 @@ module mvi_scoreboard
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       test_enable,
 
   input  logic                       plane_accept_valid,
   input  logic [SLOT_WIDTH-1:0]      plane_accept_slot,
@@ -20,9 +21,11 @@ module mvi_scoreboard
   input  logic                       check_lanes_busy,
 
   output logic [SLOTS-1:0]           resident,
+  /* verilator lint_off MULTIDRIVEN */
   output logic [SLOTS-1:0]           generation,
   output logic [SLOTS-1:0][15:0]     dependence,
   output logic [SLOTS-1:0][15:0]     written,
+  /* verilator lint_on MULTIDRIVEN */
   output logic                       resident_event_valid,
   output logic [SLOT_WIDTH-1:0]      resident_event_slot,
 
@@ -39,7 +42,9 @@ module mvi_scoreboard
   } check_state_t;
 
   logic [SLOTS-1:0]                  loading;
+  /* verilator lint_off MULTIDRIVEN */
   logic [SLOTS-1:0][1:0]             marker;
+  /* verilator lint_on MULTIDRIVEN */
   logic [SLOTS-1:0]                  candidate;
   logic [SLOTS-1:0]                  candidate_above;
   logic [SLOTS-1:0]                  candidate_lowest;
@@ -143,26 +148,21 @@ module mvi_scoreboard
   // per-slot state
   for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_state
     logic plane_here;
+    logic marker_here;
     logic leaving;
+    logic slot_clock;
 
     assign plane_here = plane_valid && plane_slot == SLOT_WIDTH'(slot);
+    assign marker_here = quad_marker && quad_slot == SLOT_WIDTH'(slot);
     assign leaving = returning && check_slot == SLOT_WIDTH'(slot);
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        loading[slot]    <= 1'b0;
-        resident[slot]   <= 1'b0;
-        generation[slot] <= 1'b0;
-        dependence[slot] <= '0;
-        written[slot]    <= '0;
-        marker[slot]     <= '0;
+        loading[slot]  <= 1'b0;
+        resident[slot] <= 1'b0;
       end else if (leaving) begin
-        loading[slot]    <= 1'b0;
-        resident[slot]   <= 1'b0;
-        generation[slot] <= !generation[slot];
-        dependence[slot] <= '0;
-        written[slot]    <= '0;
-        marker[slot]     <= '0;
+        loading[slot]  <= 1'b0;
+        resident[slot] <= 1'b0;
       end else begin
         if (resident_valid && resident_slot == SLOT_WIDTH'(slot)) begin
           loading[slot]  <= 1'b0;
@@ -170,9 +170,32 @@ module mvi_scoreboard
         end else if (plane_here) begin
           loading[slot] <= 1'b1;
         end
+      end
+    end
+
+    // each set below keeps its own condition because the gate opens on any event of the slot
+    mvi_clock_gate u_slot_clock_gate (
+      .clk         (clk),
+      .enable      (rst || leaving || plane_here || marker_here),
+      .test_enable (test_enable),
+      .gclk        (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      if (rst) begin
+        generation[slot] <= 1'b0;
+        dependence[slot] <= '0;
+        written[slot]    <= '0;
+        marker[slot]     <= '0;
+      end else if (leaving) begin
+        generation[slot] <= !generation[slot];
+        dependence[slot] <= '0;
+        written[slot]    <= '0;
+        marker[slot]     <= '0;
+      end else begin
         if (plane_here && plane_dependent) dependence[slot][plane_component] <= 1'b1;
         if (plane_here && !plane_dependent) written[slot][plane_component] <= 1'b1;
-        if (quad_marker && quad_slot == SLOT_WIDTH'(slot)) marker[slot][quad_view] <= 1'b1;
+        if (marker_here) marker[slot][quad_view] <= 1'b1;
       end
     end
 
