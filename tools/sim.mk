@@ -45,3 +45,42 @@ $(LOAD_OUT)/%.txt: $(LOAD_OUT)/%.rates scripts/load_rates/summarize.py
 	python3 scripts/load_rates/summarize.py $< > $@.part
 	mv $@.part $@
 	cat $@
+
+# lockstep runs of the clock gating hazards against release 2.0, and the planted faults that they must catch
+GATING_OUT ?= build/gating
+GATING_RELEASE ?= f14bbb7
+GATING_RUNS := reset reset_edge enable shift
+GATING_BENCH := tests/gating/gating.f tests/gating/gating_tb.sv tests/gating/gate_check.sv
+GATING_FILES = -f $(GATING_OUT)/reference/reference.f -f tests/gating/gating.f
+GATING_SIM = $(SIMULATE) sim $(SIM_FLAGS) --top gating_tb +period_ns=$(SIM_PERIOD_NS)
+# each fault with the runs that must stop on it
+GATING_CAUGHT := no_reset_term/reset no_reset_term/reset_edge no_marker_term/reset no_marker_term/enable \
+  result_reset_term/reset send_over_reset/reset_edge ctrl_enable_in_gate/enable \
+  test_enable_tied/shift test_enable_scan_mode/shift gate_without_latch/reset gate_without_latch/shift \
+  marker_always/reset marker_always/enable
+
+.PHONY: sim-gating sim-gating-faults
+
+sim-gating: $(foreach run,$(GATING_RUNS),$(GATING_OUT)/runs/$(run).log)
+
+$(GATING_OUT)/reference/reference.f: tests/gating/reference.py
+	python3 tests/gating/reference.py --commit $(GATING_RELEASE) --out $(GATING_OUT)/reference
+
+# a run passes on exit 0 with BENCH PASS as its last line
+$(GATING_OUT)/runs/%.log: $(GATING_OUT)/reference/reference.f $(GATING_BENCH) $(SIM_RTL)
+	mkdir -p $(@D)
+	$(GATING_SIM) $(SIM_RTL) $(GATING_FILES) +test=$* > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	tail -1 $@.part | grep -qx "BENCH PASS" || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
+sim-gating-faults: $(foreach pair,$(GATING_CAUGHT),$(GATING_OUT)/faults/$(pair).caught)
+
+$(GATING_OUT)/faults/%/rtl.f: tests/gating/plant.py tests/gating/faults/%.patch $(SIM_RTL)
+	python3 tests/gating/plant.py $* --design $(or $(DESIGN_JSON),design.json) --out $(GATING_OUT)/faults/$*
+
+# a planted fault is caught when the run stops on one of the testbench's checks
+.SECONDEXPANSION:
+$(GATING_OUT)/faults/%.caught: $(GATING_OUT)/faults/$$(*D)/rtl.f $(GATING_OUT)/reference/reference.f $(GATING_BENCH)
+	$(GATING_SIM) -f $< $(GATING_FILES) +test=$(*F) > $(@:.caught=.log) 2>&1 && { echo "$*: the run passed"; exit 1; } || true
+	grep -q "^BENCH FAIL" $(@:.caught=.log) || { tail -20 $(@:.caught=.log); exit 1; }
+	grep -m1 "^FAIL" $(@:.caught=.log) > $@
