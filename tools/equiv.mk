@@ -82,3 +82,82 @@ equiv-fault: $(EQUIV_DIR)/in/synth_scan.v $(EQUIV_DIR)/in/$(EQUIV_STAGE).v tools
 	$(PYTHON) tools/equiv/swap_pins.py $(EQUIV_DIR)/in/$(EQUIV_STAGE).v $(EQUIV_DIR)/in/fault.v
 	$(call equiv_job,fault,'in/synth_scan.v','in/fault.v')
 	$(call equiv_run,fault); status=$$?; test $$status -eq 1 || test $$status -eq 2
+
+# Release 2.1's RTL against release 2.0's, with registers paired by name. The checker refuses word cells
+# in a candidate, so the new RTL is lowered to Yosys's gate cells, and the lower job proves the lowering.
+# Both designs read the block's clock gate as the kit's gate, which the checker takes for the load enable
+# of its flops, and the gate job proves that the RTL gate acts as that enable.
+EQUIV_BASE ?= f14bbb7
+EQUIV_RTL_DIR ?= rtl
+EQUIV_RELEASE = $(EQUIV_DIR)/release
+EQUIV_GATE_LIB = $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+EQUIV_RELEASE_LIBS = $(EQUIV_GATE_LIB) $(foreach macro,$(MACROS),$(EQUIV_LIB_DIR)/$(macro).lib)
+EQUIV_RELEASE_REF = $(EQUIV_REF) --lib $(EQUIV_GATE_LIB)
+EQUIV_FUNCTIONAL = {scan_en: 0, scan_mode: 0}
+
+# the views of flow/cells stand in for the RTL modules of the same name, as in synthesis
+equiv_views = $(foreach file,$(1),$(firstword $(wildcard $(2)flow/cells/$(basename $(notdir $(file))).v) $(2)$(file)))
+EQUIV_NEW_FILES = $(call equiv_views,$(patsubst rtl/%,$(EQUIV_RTL_DIR)/%,$(RTL_FILES)),)
+
+# the inputs are rebuilt when the base commit or the content of the new RTL changes, as with the stamps
+# of the flow, since another RTL folder can hold older files
+EQUIV_BASE_ID = $(shell mkdir -p $(BUILD)/stamps; git rev-parse $(EQUIV_BASE)^{commit} > $(BUILD)/stamps/equiv_base.new 2> /dev/null; \
+  cmp -s $(BUILD)/stamps/equiv_base.new $(BUILD)/stamps/equiv_base || mv $(BUILD)/stamps/equiv_base.new $(BUILD)/stamps/equiv_base; \
+  rm -f $(BUILD)/stamps/equiv_base.new)$(BUILD)/stamps/equiv_base
+
+$(EQUIV_RELEASE)/base/$(DESIGN_JSON): $(EQUIV_BASE_ID) tools/equiv.mk
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(EQUIV_BASE) rtl flow/cells $(DESIGN_JSON) | tar -x -m -C $(@D)
+
+$(EQUIV_RELEASE)/in/golden.v: $(EQUIV_RELEASE)/base/$(DESIGN_JSON)
+	mkdir -p $(@D)
+	$(EQUIV_RELEASE_REF) -o $@ --findings $@.findings \
+	  $(call equiv_views,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$<"))["files"]))'),$(<D)/) \
+	  > $(EQUIV_RELEASE)/golden.log 2>&1 || (cat $(EQUIV_RELEASE)/golden.log; exit 1)
+
+$(EQUIV_RELEASE)/in/candidate_words.v: $(call stamp,equiv_release,$(EQUIV_NEW_FILES)) tools/equiv.mk
+	mkdir -p $(@D)
+	$(EQUIV_RELEASE_REF) -o $@ --findings $@.findings $(EQUIV_NEW_FILES) > $(EQUIV_RELEASE)/candidate.log 2>&1 \
+	  || (cat $(EQUIV_RELEASE)/candidate.log; exit 1)
+
+EQUIV_GATE_FILES = $(EQUIV_RTL_DIR)/mvi_clock_gate.sv tools/equiv/gate_check.sv
+$(EQUIV_RELEASE)/in/gate_load.v $(EQUIV_RELEASE)/in/gate_clocked_words.v &: $(call stamp,equiv_gate,$(EQUIV_GATE_FILES))
+	mkdir -p $(@D)
+	gatesyn ref --top gate_load -o $(EQUIV_RELEASE)/in/gate_load.v $(EQUIV_GATE_FILES) > $(EQUIV_RELEASE)/gate.log 2>&1
+	gatesyn ref --top gate_clocked -o $(EQUIV_RELEASE)/in/gate_clocked_words.v $(EQUIV_GATE_FILES) >> $(EQUIV_RELEASE)/gate.log 2>&1
+
+# gate-level copies for the candidate side
+$(EQUIV_RELEASE)/in/%.v: $(EQUIV_RELEASE)/in/%_words.v tools/equiv/lower.tcl
+	EQUIV_WORDS=$< EQUIV_GATES=$@ yosys -q -l $(EQUIV_RELEASE)/lower_$*.log -c tools/equiv/lower.tcl
+
+# job name, template, golden, candidate, constants
+equiv_release_job = mkdir -p $(EQUIV_RELEASE)/$(1) && sed -e "s|@GOLDEN@|$(3)|g; s|@CANDIDATE@|$(4)|; s|@NAME@|$(1)|g" \
+  -e 's|@TOP@|$(TOP)|g; s|@THREADS@|$(EQUIV_THREADS)|; s|@WALL@|$(EQUIV_WALL)|; s|@CONSTANTS@|$(5)|' \
+  -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_RELEASE_LIBS),'$(lib)'))|" \
+  tools/equiv/$(2).yaml.in > $(EQUIV_RELEASE)/$(1)/job.yaml
+equiv_release_run = (cd $(EQUIV_REAL)/release || exit 5; start=$$(date +%s); $(EQUIV) --config $(1)/job.yaml > $(1)/run.log 2>&1; \
+  status=$$?; grep -h 'Verdict' $(1)/run.log; echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
+  exit $$status)
+
+.PHONY: equiv-release equiv-release-fault
+equiv-release: $(EQUIV_RELEASE)/in/golden.v $(EQUIV_RELEASE)/in/candidate_words.v $(EQUIV_RELEASE)/in/candidate.v \
+  $(EQUIV_RELEASE)/in/gate_load.v $(EQUIV_RELEASE)/in/gate_clocked.v tools/equiv/release.yaml.in tools/equiv/gate.yaml.in
+	$(call equiv_release_job,gate,gate)
+	$(call equiv_release_run,gate)
+	$(call equiv_release_job,lower,release,in/candidate_words.v,in/candidate.v,{})
+	$(call equiv_release_run,lower)
+	$(call equiv_release_job,release,release,in/golden.v,in/candidate.v,$(EQUIV_FUNCTIONAL))
+	$(call equiv_release_run,release)
+	$(PYTHON) tools/equiv/registers_kept.py $(EQUIV_RELEASE)/in/golden.v $(EQUIV_RELEASE)/in/candidate_words.v
+
+# One term is dropped from the enable of the first new gate whose enable is an OR. The check must fail on
+# it with the changed gate among the suspects, as a difference (exit 1) or as no answer (exit 2), which
+# the checker gives on this design when it finds no trace from power-up.
+equiv-release-fault: $(EQUIV_RELEASE)/in/golden.v $(EQUIV_RELEASE)/in/candidate.v tools/equiv/drop_enable_term.py
+	$(PYTHON) tools/equiv/drop_enable_term.py --skip-gates-of $(EQUIV_RELEASE)/in/golden.v \
+	  --gate-out $(EQUIV_RELEASE)/fault_gate.txt $(EQUIV_RELEASE)/in/candidate.v $(EQUIV_RELEASE)/in/fault.v
+	$(call equiv_release_job,fault,release,in/golden.v,in/fault.v,$(EQUIV_FUNCTIONAL))
+	$(call equiv_release_run,fault); status=$$?; test $$status -eq 1 || test $$status -eq 2 || exit 1; \
+	  grep -h 'diagnosis: points that differ' $(EQUIV_RELEASE)/fault/run.log | cut -c 40-300; \
+	  grep -F "suspect: $$(cat $(EQUIV_RELEASE)/fault_gate.txt) " $(EQUIV_RELEASE)/fault/run.log | cut -c 40-300 | grep .
