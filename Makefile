@@ -86,7 +86,8 @@ doc-picture: $(BUILD)/final.def scripts/layout_picture.py
 # and the routing layers
 check-floorplan: $(BUILD)/7_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/1_floorplan.def --scan $(BUILD)/6_scan.def \
-	  --placed $(BUILD)/7_place.def --flow flow --same-as handoff/eco1/mvi.lef --limits signoff/$(GRADE).limits.toml
+	  --placed $(BUILD)/7_place.def --flow flow --same-as handoff/eco1/mvi.lef --limits signoff/$(GRADE).limits.toml \
+	  --max-utilization 62.0
 
 # power by unit from a sign-off run's instance table, how each unit's registers hold in the synthesized
 # netlist, and the clock energy of a flop and of a clock gate
