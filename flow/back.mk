@@ -63,6 +63,14 @@ handoff-update: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	mkdir -p handoff/$(GRADE)
 	cp $^ handoff/$(GRADE)/
 
+# the hand-off timing views against release 2.0's, arc by arc, changes over 10 ps listed
+LIBERTY_RELEASE := f14bbb7
+$(BUILD)/liberty_compare_%.txt: $(HANDOFF)/mvi_%.lib scripts/compare_liberty.py
+	git show $(LIBERTY_RELEASE):handoff/$(GRADE)/mvi_$*.lib > $(BUILD)/release_mvi_$*.lib
+	$(PYTHON) scripts/compare_liberty.py $(BUILD)/release_mvi_$*.lib $< > $@.new || (cat $@.new; exit 1)
+	mv $@.new $@
+	cat $@
+
 # the grade's LEF against release 1.1's: the same size and the same pins
 LEF_RELEASE := handoff/eco1/mvi.lef
 $(BUILD)/lef_compare.txt: $(HANDOFF)/mvi.lef $(LEF_RELEASE) scripts/compare_lef.py
@@ -115,7 +123,7 @@ $(BUILD)/scan_shift/passed: $(VIEWS)/mvi_SS.lib $(wildcard scripts/scan_shift/*)
 	$(MAKE) -f scripts/scan_shift/Makefile NETLIST=$(VIEWS)/mvi.v OUT=$(BUILD)/scan_shift \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON)
 
-.PHONY: cts global-route detail-route recover finish gds final views handoff handoff-update eco clock-report vt scan-shift lef-compare back flow-gate gate-faults
+.PHONY: cts global-route detail-route recover finish gds final views handoff handoff-update eco clock-report vt scan-shift lef-compare liberty-compare back flow-gate gate-faults
 cts: $(BUILD)/8_cts.odb
 global-route: $(BUILD)/9_global_route.odb
 detail-route: $(BUILD)/10_detail_route.odb
@@ -130,4 +138,5 @@ clock-report: $(BUILD)/clock_SS.txt $(BUILD)/clock_FF.txt
 vt: $(BUILD)/vt.txt
 scan-shift: $(BUILD)/scan_shift/passed
 lef-compare: $(BUILD)/lef_compare.txt
-back: final views handoff clock-report vt scan-shift lef-compare
+liberty-compare: $(BUILD)/liberty_compare_SS.txt $(BUILD)/liberty_compare_FF.txt
+back: final views handoff clock-report vt scan-shift lef-compare liberty-compare

@@ -158,6 +158,20 @@ if {[llength $counts]} {
   set counts [lsort -integer $counts]
   puts $report [format "  %d clock gates with %d registers behind them, %d to %d a gate" [llength $counts] \
     [tcl::mathop::+ {*}$counts] [lindex $counts 0] [lindex $counts end]]
+  set cells {}
+  set spans {}
+  foreach gate [array names gated] {
+    dict incr cells [[[[ord::get_db_block] findInst $gate] getMaster] getName]
+    set times [lsort -real $gated($gate)]
+    lappend spans [list $gate [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+      [lindex $times 0] [lindex $times end]]
+  }
+  puts $report "  gate cells: [join [lmap {cell count} [lsort -stride 2 $cells] {format "%s %d" $cell $count}] {, }]"
+  set spans [lsort -real -index 2 $spans]
+  puts $report "  earliest and latest gates by the mean of their registers (registers, mean, earliest, latest)"
+  foreach span [concat [lrange $spans 0 4] [lrange $spans end-4 end]] {
+    puts $report [format "    %-60s %5d %7.1f %7.1f %7.1f" {*}$span]
+  }
 } else {
   puts $report "  no clock gates"
 }
