@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Compares two timing views of the block arc by arc: for every pin's timing arc of the earlier view, the
-largest change of any table value in the later one. Arcs that one view lacks fail the comparison; changes over
-the threshold are listed."""
+largest change of any table value in the later one, at the table points (slew and load) that both views hold.
+Arcs that one view lacks, or tables without a common point, fail the comparison; changes over the threshold are
+listed."""
 
 import argparse
 import re
@@ -10,8 +11,35 @@ import sys
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
 
 
+def numbers(text):
+    return [float(value) for value in re.findall(r'-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?', text)]
+
+
+def read_templates(text):
+    templates = {}
+    for name, body in re.findall(r'lu_table_template\((\w+)\)\s*\{(.*?)\}', text, re.S):
+        first = re.search(r'index_1\("([^"]*)"\)', body)
+        second = re.search(r'index_2\("([^"]*)"\)', body)
+        templates[name] = (numbers(first.group(1)) if first else [], numbers(second.group(1)) if second else [])
+    return templates
+
+
+def points(table):
+    """The table's values by their (slew, load) point."""
+    first, second, values = table["index_1"], table["index_2"], table["values"]
+    if not first and not second:
+        return {(): values[0]} if len(values) == 1 else None
+    columns = second or [None]
+    rows = first or [None]
+    if len(values) != len(rows) * len(columns):
+        return None
+    return {(row, column): values[i * len(columns) + j] for i, row in enumerate(rows)
+            for j, column in enumerate(columns)}
+
+
 def read_arcs(path):
     text = open(path).read()
+    templates = read_templates(text)
     arcs = {}
     pin = None
     depth = 0
@@ -35,13 +63,17 @@ def read_arcs(path):
             match = re.match(r'sdf_cond\s*:\s*"([^"]*)"', stripped)
             if match:
                 arc["when"] = match.group(1)
-            match = re.match(r'(\w+)\(\w*\)\s*\{', stripped)
+            match = re.match(r'(\w+)\((\w*)\)\s*\{', stripped)
             if match and match.group(1) in TABLES:
                 table = match.group(1)
-                arc["tables"][table] = []
-            if table and "values" in stripped or (table and stripped.startswith('"')):
-                arc["tables"][table] += [float(value) for value in re.findall(r'-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?',
-                                                                              stripped.replace("values", ""))]
+                first, second = templates.get(match.group(2), ([], []))
+                arc["tables"][table] = {"index_1": first, "index_2": second, "values": []}
+            elif table and stripped.startswith("index_1("):
+                arc["tables"][table]["index_1"] = numbers(stripped[len("index_1"):])
+            elif table and stripped.startswith("index_2("):
+                arc["tables"][table]["index_2"] = numbers(stripped[len("index_2"):])
+            elif table and ("values" in stripped or stripped.startswith('"')):
+                arc["tables"][table]["values"] += numbers(stripped.replace("values", ""))
             if table and stripped.startswith("}"):
                 table = None
         depth += line.count("{") - line.count("}")
@@ -74,21 +106,31 @@ def main():
     for key in sorted(set(earlier) & set(later)):
         for table, values in earlier[key].items():
             other = later[key].get(table)
-            if other is None or len(other) != len(values):
+            before = points(values)
+            after = points(other) if other is not None else None
+            common = sorted(set(before) & set(after)) if before is not None and after is not None else []
+            if not common:
                 missing.append(key + (table,))
                 continue
-            change = max((b - a for a, b in zip(values, other)), key=abs, default=0.0)
-            changes.append((abs(change), change, key, table))
+            change = max((after[point] - before[point] for point in common), key=abs)
+            # the point nearest the constraints' own: 40 ps of slew and the 5 fF load of the outputs
+            nominal = min(common, key=lambda point: sum(abs((value or 0) - aim) / aim
+                                                        for value, aim in zip(point, (40.0, 5.0))))
+            changes.append((abs(after[nominal] - before[nominal]), after[nominal] - before[nominal], key, table,
+                            change))
 
     print(f"{len(earlier)} arcs in {args.earlier}, {len(later)} in {args.later}")
-    largest = max(changes, default=(0.0, 0.0, None, None))
-    print(f"largest change {largest[1]:+.2f} ps, {largest[2][0] if largest[2] else '-'} from "
-          f"{largest[2][1] if largest[2] else '-'} {largest[3] or ''}")
+    largest = max(changes, key=lambda change: abs(change[4]), default=None)
+    if largest:
+        print(f"largest change at any common point {largest[4]:+.2f} ps, {largest[2][0]} from {largest[2][1]} "
+              f"{largest[3]}")
+    anywhere = {change[2] for change in changes if abs(change[4]) > args.threshold}
+    print(f"{len(anywhere)} arcs change by more than {args.threshold} ps at some common point of their tables")
     over = sorted((change for change in changes if change[0] > args.threshold), key=lambda change: -change[0])
     by_arc = {}
-    for size, change, key, table in over:
+    for size, change, key, table, _ in over:
         by_arc.setdefault(key, []).append((change, table))
-    print(f"{len(by_arc)} arcs change by more than {args.threshold} ps")
+    print(f"{len(by_arc)} arcs change by more than {args.threshold} ps at the point nearest 40 ps of slew and 5 fF")
     for key, tables in by_arc.items():
         pin, related, kind, when, index = key
         listed = ", ".join(f"{table} {change:+.1f}" for change, table in tables)
