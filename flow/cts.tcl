@@ -33,6 +33,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates take the tree's threshold voltage before the tree is built, so that it balances them as they
+# stay. An RVT gate in an SLVT tree would clock its registers early at FF against a tree balanced at SS.
+set clock_gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICGx[0-9A-Za-z]+)_ASAP7_75t_(R|L|SL)$} $master -> size flavour]} continue
+  if {$flavour ne "SL"} {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+  }
+  incr clock_gates
+}
+puts "$clock_gates clock gates on SLVT"
+
 # Leaf buffers drive up to 24 flops within 30 um (about 11 fF of pins and 5 fF of wire), which keeps the
 # clock pins under the 60 ps slew limit even at SS. Trunk buffers stand at most 100 um apart on M5, where a
 # span adds about 16 ps. SLVT keeps the insertion delay, and with it the derated share of it, short.
@@ -146,7 +159,8 @@ foreach inst [$block getInsts] {
 }
 
 # A clock that reaches only a few registers can be left with no tree, so a clock net that joins registers
-# straight to a port or a gate gets a buffer of its own.
+# straight to a port or a gate gets a buffer of its own. A clock gate's own output is left as the tree
+# builder made it: the gate is sized for its registers, and a buffer there would clock them one stage late.
 set small_clocks 0
 foreach net [lsort -unique [lmap iterm [dict keys $sinks] {$iterm getNet}]] {
   if {$net eq "NULL"} continue
@@ -154,7 +168,12 @@ foreach net [lsort -unique [lmap iterm [dict keys $sinks] {$iterm getNet}]] {
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        set direct 0
+        break
+      }
+      if {![regexp {^(BUF|INV)} $master]} {
         set direct 1
       }
     } elseif {![dict exists $sinks $iterm]} {
@@ -169,6 +188,18 @@ foreach net [lsort -unique [lmap iterm [dict keys $sinks] {$iterm getNet}]] {
   puts "[$net getName]: $loads registers behind clock_buffer_$small_clocks"
 }
 repair_clock_nets
+
+# The gates keep the tree's threshold voltage and the sizes that the tree gave them through every later repair
+# and the leakage recovery, since a slower gate clocks all its registers late. They are taken back to SLVT here,
+# as the tree's own repair may have swapped them.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICGx[0-9A-Za-z]+)_ASAP7_75t_(R|L|SL)$} $master -> size flavour]} continue
+  if {$flavour ne "SL"} {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+  }
+  $inst setDoNotTouch 1
+}
 
 # port budgets follow the tree from here
 set ::clock_tree_built 1
