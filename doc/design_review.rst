@@ -714,3 +714,17 @@ These figures come from a timing session with the open timer on release
 2.0's final DEF (md5 f0dd9097cf2c) and its extracted SPEF at SS and FF in
 both modes. The gate leads of 30 to 150 ps are estimates until a clock tree
 trial of the gated RTL exists.
+
+The runs that cover these rows, on the gated RTL 232ae48 and its routed trial
+(``runs/release_2_1.rst``): sign-off's power check gives 63.43 mW outside the
+memories, each unit saving 87 to 100% of its budget (P1, P10); the start is
+61.7% (P2); the equivalence proof pairs all 22,793 registers by name and fails
+on a dropped reset term (P3, P11); the clock report reads the mean ``clk``
+arrival 13.8 ps late at SS and 7.6 ps late at FF, ``pclk`` within 0.1 ps, and
+1,001 arcs at SS change by more than 10 ps (P4, still open at SS); the gates
+end SLVT and the skew at FF is 29.8 ps, gated 29.8 and free 23.0 ps (P5, P9);
+the routed trial's worst setup in the flow, gating checks included, is -0.0 ps
+(P6); shift hold at FF is +9.0 ps in the flow (P7); the quad input hold at FF
+is +27.5 ps into the gated skid register (release 2.0: +21.6 ps) and the result
+output hold +43.4 ps, so the port registers of groups Q5, Q6 and L5 stay gated
+(P8).

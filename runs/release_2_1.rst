@@ -69,3 +69,326 @@ doctored change outside its enable (entry 7); the probe stops a run whose group
 width differs from the RTL's. The same workload gives the same file on a
 second run, and the testbench's output is the same with the probe in as
 without it.
+
+RTL and its checks
+------------------
+
+The gated RTL is 232ae48: 523 new gates over 11,900 flops, in the groups of
+the plan, with groups L4 and P2 left on the free clock because their enables
+are asserted in nearly every cycle. Every register keeps its name. Checks run
+on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - ``make bench`` (locked testbench, grade's limits)
+     - lock, design and bench pass, 16 of 16 items; first result 14 cycles,
+       3.74 results per cycle, 5,240 cycles
+   * - ``make bench-1400`` (release 1.x's limits)
+     - pass; first result 14, 3.74 results per cycle
+   * - ``make -f tools/sim.mk sim-bench sim-xcheck`` (four-state runs and
+       the unknown-output check of the control outputs)
+     - all 12 runs and the check pass
+   * - ``make sim-gating`` (lockstep with release 2.0)
+     - reset, reset_edge, enable and shift pass (46,794, 31,458, 50,076 and
+       14,366 cycles)
+   * - ``make sim-gating-faults``
+     - 14 runs stop on 10 planted faults; the scrub-term fault passes every
+       run and is a listed miss, caught by the proof below
+   * - ``make equiv-release``
+     - EQUIVALENT, 22,793 registers paired by name, 0 open, 15 s; register
+       bits 22,955 on both sides
+   * - ``make equiv-release-fault``
+     - the result gate of lane 0 without its reset term: exit 2, 44 points
+       differ, the gate named; the scrub-term fault: NOT-EQUIVALENT at a
+       bank's write data
+   * - sign-off's coverage and mutants (``--only
+       lock,design,bench,coverage,mutants``, -j 6, 6 minutes)
+     - lines 100%, branches 99.73%; mutants 26 of 30 (86.7%, bar 85%),
+       control 18 of 20 (90%, bar 70%)
+
+Survivors of the mutants, release 2.0's four among them::
+
+    survivor 1 (all): rtl/mvi_clock_gate.sv:13: lane_slice[2].u_lane.u_operand_clock_gate.enable_latched stuck at 1
+    survivor 10 (all): rtl/mvi_plane_store.sv:68: u_plane_store.scrub_row[0] stuck at 0 ... bank_slice[5].row
+    survivor 11 (all): rtl/mvi_regs.sv:130: u_regs.fragments[31] stuck at 0
+    survivor 18 (all): rtl/mvi_scoreboard.sv:185: u_core_reset.rst_n_sync stuck at 0 ... u_scoreboard.generation
+    survivor 94 (control): rtl/mvi_issue.sv:158: u_issue.take stuck at 1 ... u_issue.group_favoured
+    survivor 101 (control): rtl/mvi_scoreboard.sv:198: u_scoreboard.slot_state[54].marker_here stuck at 1
+
+Survivor 101 sets a marker of slot 54 whenever the slot's gate opens. The
+gating testbench catches it: planted as ``marker_always``, the reset and
+enable runs stop at a slot credit of slot 54 that release 2.0 does not give.
+Survivor 1 loads the operand register of lane 2 in every cycle; no run of
+either testbench sees it, since the operand is read only in the cycle after a
+read, when the gated register has loaded too. It is argued, not proved,
+equivalent at the outputs. Release 2.0's four survivors stand as argued in its
+record; the equivalence checker left ``fragments[31]`` undecided and found the
+other three different only at memory pins (generation tag bit, bank 5
+address bit 0, buffer A address bit 2), not at outputs within its bound.
+
+Size and start
+--------------
+
+Synthesis of 232ae48::
+
+    Note: [FLOW-040] 95234 cells, 22793 of them registers, area 26999.5; the clock of 625 ps is
+    missed by 76 ps, at clk, pclk by 18 ps, by an estimate of the layout (wires, clock tree, buffers at the ports)
+
+Release 2.0 synthesized to 112,668 cells, area 28,420.3, missed by 85 ps by
+the same estimate. ``make size-report`` by unit (cells and area in um2;
+the register count includes the gates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Unit
+     - Cells 2.0
+     - Cells 2.1
+     - Area 2.0
+     - Area 2.1
+   * - Lanes with ``mvi_fma3``
+     - 62,044
+     - 56,048
+     - 9,082.3
+     - 8,548.3
+   * - Scoreboard
+     - 8,746
+     - 8,942
+     - 1,245.0
+     - 1,275.0
+   * - Quad input and quad table
+     - 24,820
+     - 15,877
+     - 3,511.2
+     - 2,867.4
+   * - Issue
+     - 6,072
+     - 6,189
+     - 826.7
+     - 840.4
+   * - Plane input and plane store
+     - 2,322
+     - 1,993
+     - 361.1
+     - 314.8
+   * - Arbiters, crossbar, APB, top
+     - 4,482
+     - 4,445
+     - 541.3
+     - 538.4
+   * - All
+     - 108,486
+     - 93,494
+     - 15,567.7
+     - 14,384.3
+
+The scoreboard grows by its 64 gates, since its set bits keep their gates.
+``make check-floorplan`` on the placed trial::
+
+    PASS  utilization: 61.7% of the core (scan netlist and macros) in the earlier release's outline, at most 62.0%
+
+A copy of the scan netlist with 614 planted DECAPx10 cells (0.32 um2 each)
+reads 62.1% and fails the same check. The start is met at the first attempt,
+so no further recovery of the plan's list was needed.
+
+Placement and global route
+--------------------------
+
+Placement of 232ae48 (``make place report``): setup +10.9 ps at SS with ideal
+clocks (release 2.0: -10.0 ps), hold +23.4 ps. Global route with no overflow
+(final congestion 0 on every layer, M6 at 34.2%). M6 across the banks: bank 3
+883 of 1,312 tracks (release 2.0: 772), the others at most 661. The worst
+late paths at placement are the multiplier rows of ``mvi_fma3`` (+10.9 ps),
+the slot count (+13.0 ps) and the quad table's offer (+13.4 ps), as in
+release 2.0.
+
+Clock tree
+----------
+
+Four trials from the same placement, each redone from the tree stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Trial
+     - Skew at SS
+     - Latest at SS
+     - Mean against 2.0
+   * - Gates left to the repairs (252 ended LVT, 50 RVT)
+     - 62.4 ps
+     - 367.2 ps
+     - +18.7 ps
+   * - Gates SLVT and held, a buffer after small gates
+     - the route stopped on one congested gcell
+     -
+     -
+   * - Gates SLVT and held, no buffer after a gate
+     - 40.2 ps
+     - 344.4 ps
+     - +13.8 ps
+   * - As above, bound 20 ps and BUFx16f in the trunk
+     - 37.2 ps
+     - 354.9 ps
+     - +28.8 ps (``pclk`` +20.9 ps)
+   * - As the third, ``-may_skew 0``
+     - the same tree as the third
+     -
+     -
+
+The third is the flow's tree (4fd9517). Its clock report at SS and FF::
+
+    clk at SS: insertion mean 325.0 ps, skew 40.2 ps (target 30.0), latest 344.4 ps (target 360.0)
+      gated      19388 pins  mean   324.2 ps  earliest   304.1  latest   344.4  skew   40.2 ps
+      ungated     3348 pins  mean   329.5 ps  earliest   311.8  latest   342.8  skew   31.1 ps
+      memories      10 pins  mean   304.4 ps  earliest   250.1  latest   340.5  skew   90.4 ps
+      527 clock gates with 19388 registers behind them, 7 to 1872 a gate
+      clk    325.0 ps, release 2.0   311.2 ps, +13.8 ps
+      pclk    55.1 ps, release 2.0    55.1 ps,  +0.0 ps
+    clk at FF: insertion mean 206.4 ps, skew 29.8 ps, latest 220.6 ps
+      gated      19388 pins  mean   205.9 ps  earliest   190.8  latest   220.6  skew   29.8 ps
+      ungated     3348 pins  mean   209.0 ps  earliest   196.5  latest   219.5  skew   23.0 ps
+      memories      10 pins  mean   199.7 ps  earliest   159.7  latest   233.0  skew   73.3 ps
+      clk    206.4 ps, release 2.0   198.8 ps,  +7.6 ps
+      pclk    34.3 ps, release 2.0    34.2 ps,  +0.1 ps
+
+Skew and the mean at SS are still missed. The tree builder reports 26.8 ps of
+skew in its own figure where the timer reads 40.2 ps (release 2.0: 15.2
+against 24.9 ps). The latest registers sit behind the small gates of the quad
+table's followers and destination order (7 flops each, 341 to 344 ps), whose
+branch runs through one trunk level more than the earliest gates' (the quad
+entries and the lanes' queues and fragment registers, 309 to 312 ps), and
+through two leaf buffers above the gate. The memories' lead spreads from 75 ps
+(bank 1) to -36 ps (bank 7) at SS. Tightening the builder's bound did not move
+the timer's skew, and a trunk of BUFx16f came out slower. The next trial
+balances the gates' branches after the tree (moving the clock pins of the
+latest gates one level up and delaying none), and hangs the memories again
+against the new tree.
+
+Routing and closure
+-------------------
+
+The flow's own timing at each step of the third trial (slow corner setup,
+hold at SS and FF, in ps)::
+
+    placed     setup slow    10.9  hold slow    23.4 fast    -3.4  tns       0.0
+    tree       setup slow   -69.6  hold slow   -44.0 fast   -39.2  tns   -3705.6
+    repaired   setup slow     0.3  hold slow    20.0 fast    10.0  tns       0.0
+    routed     setup slow   -71.2  hold slow     9.2 fast     3.4  tns   -6417.8
+    repaired   setup slow     7.9  hold slow    24.0 fast    10.0  tns       0.0   (global route)
+    extracted  setup slow    -3.2  hold slow    24.2 fast     9.0  tns      -8.4   (detailed route)
+    after      setup slow    -0.0  hold slow    24.2 fast     9.0  tns      -0.0   (ECO stage)
+    extracted  setup slow    -0.0  hold slow    25.1 fast     9.0  tns      -0.0  shift hold slow    25.1 fast     9.0
+
+Router and antenna violations 0. The recovery left 70.5% RVT, 21.1% LVT and
+8.4% SLVT of 112,203 logic cells (``make vt``: PASS), against 58.0%, 27.3%
+and 14.7% before it. The scan shift simulation of the routed netlist passed on
+all 16 chains (1,423 and 1,424 flops). The LEF compare passes (same size and
+pins as release 1.1's).
+
+The hand-off Liberty against release 2.0's (``make liberty-compare``), 1,349
+arcs in each view, none missing::
+
+    SS: 1001 arcs change by more than 10.0 ps at the point nearest 40 ps of slew and 5 fF
+    FF:  679 arcs change by more than 10.0 ps at the point nearest 40 ps of slew and 5 fF
+
+The largest are the output transitions and clock-to-output times of the slot
+credit, ``quad_ready`` and ``plane_ready`` (up to +136 ps of transition and
++50 ps of delay at SS), ``res_data`` (up to -97 ps), and input setup of
+``quad_data`` (up to -92 ps), from the port drivers and repairs that this
+layout chose. The lists are in ``build/mvi_1600/liberty_compare_*.txt``.
+
+Power trial
+-----------
+
+Sign-off's power and IR drop checks on the routed third trial (``signoff run
+signoff/mvi_1600.toml --only power,ir``, 14.6 minutes, both pass)::
+
+    power_mw=160.91
+
+.. list-table:: Sign-off's power groups at TT on the sustained workload (mW)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Group
+     - Release 2.0
+     - Trial of 2.1
+   * - Clock network
+     - 16.61
+     - 14.16
+   * - Sequential
+     - 48.82
+     - 28.88
+   * - Combinational
+     - 21.63
+     - 20.39
+   * - Memories
+     - 97.40
+     - 97.48
+   * - Leakage (within the groups above)
+     - 1.44
+     - 1.49
+   * - Total
+     - 184.46
+     - 160.91
+   * - Total less memories
+     - 87.06
+     - 63.43
+   * - IR drop, VDD
+     - 1.87%
+     - 1.79% (12.6 mV)
+
+The instance table summed by unit (``scripts/power_by_unit.py`` on the trial's
+table and final DEF), against the plan's budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Unit
+     - Release 2.0
+     - Trial
+     - Saved
+     - Budget
+   * - ``u_quad_in`` (Q1 to Q7)
+     - 12.09
+     - 3.32
+     - 8.77
+     - 9.81
+   * - ``u_scoreboard`` (S1)
+     - 4.88
+     - 0.64
+     - 4.24
+     - 4.88
+   * - Lanes' own registers (L1, L2, L3, L5)
+     - 12.92
+     - 6.88
+     - 6.04
+     - 7.20
+   * - ``u_issue`` (I1)
+     - 1.45
+     - 1.27
+     - 0.19
+     - 0.21
+   * - ``u_plane_in``, ``u_plane_store`` (P1, P3)
+     - 2.48
+     - 1.65
+     - 0.83
+     - 0.84
+   * - Clock tree (not budgeted)
+     - 16.61
+     - 14.16
+     - 2.45
+     - 0
+
+Each unit saves 87 to 100% of its budget. The shortfall is the gates' own
+power and the D pins of stopped flops (design review P10), which the budget
+leaves out, and the clock tree's saving more than covers it. The trial's
+``power_mw - macro_power_mw`` of 63.43 mW meets the 76 mW target with 12.6 mW
+to spare; the memories' part (97.48 mW) is the limits' 52.62 mW of supply
+figures plus 44.86 mW of the memory views' own clock-pin energy and leakage.

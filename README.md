@@ -20,12 +20,30 @@ review G4), so the registers marked in red are the 440 lane operand registers th
 (`u_lane.operand_word`), the registers that such a stage would have fed.
 
 **Status: release 2.0, the 1.60 GHz grade, is signed off: SIGNOFF PASS under `--release` on a clean checkout of
-f14bbb7 (the release run: `make signoff SIGNOFF_FLAGS=--release`, empty HOME, 98.8 minutes), with the Vt targets met on the same database.** Releases 1.0 and 1.1 remain signed off at
-1.40 GHz and rebuild identically. The grade needed no RTL change: every path that missed 625 ps on a placement of
-release 1.1's RTL closed by a threshold-voltage change, so no register stage was added and a first result still
-takes 14 cycles (`doc/plan.rst`, The 1.60 GHz grade; design review G1 to G14 in `doc/design_review.rst`).
-`runs/grade_1600.rst` records the grade's runs, and `doc/integration.rst` and `doc/release.rst` give what a chip
-needs to take it.**
+f14bbb7 (the release run: `make signoff SIGNOFF_FLAGS=--release`, empty HOME, 98.8 minutes), with the Vt targets
+met on the same database, and it rebuilds identically from its release commit (`make release-2.0`).** Releases 1.0
+and 1.1 remain signed off at 1.40 GHz and rebuild identically. `runs/grade_1600.rst` records the grade's runs, and
+`doc/integration.rst` and `doc/release.rst` give what a chip needs to take it.
+
+**Main now holds release 2.1 in progress, not signed off: release 2.0 with register clock gating, for less power
+and area with the same function, cycles, outline, pins and clock latencies (`doc/plan.rst`, Power and area
+recovery; design review P1 to P11).** Its RTL (232ae48) is proved equal to release 2.0's with registers paired by
+name, passes the locked testbench with the same figures, and meets the power and start targets on a routed trial;
+the clock tree does not yet meet its skew and mean-arrival targets at SS, so no sign-off run of it has been made.
+The figures below name their runs; `runs/release_2_1.rst` records them.
+
+| target of release 2.1 | release 2.0 | release 2.1 trial (RTL 232ae48, flow 4fd9517) | run |
+|---|---|---|---|
+| `power_mw - macro_power_mw`, TT, workload: at most 76 mW | 87.06 mW | 63.43 mW (total 160.91: clock 14.16, sequential 28.88, combinational 20.39, memories 97.48, leakage 1.49) | `signoff run --only power,ir` on the routed trial |
+| start, scan netlist and macros over the core: at most 62.0% | 64.7% | 61.7% (`make check-floorplan` holds it; 62.1% fails) | `make place check-floorplan` |
+| first result, results per cycle: 14 and 3.74 | 14, 3.74 | 14, 3.74; no register added, 22,793 registers, 16 chains of 1,423 to 1,424 flops | `make bench`, `make scan-shift` |
+| equal to release 2.0's RTL, registers paired by name | | EQUIVALENT, 22,793 paired, 0 open; a dropped enable term and the scrub-term fault fail it | `make equiv-release equiv-release-fault` |
+| coverage and mutants above the bars | 100%, 99.75%; 27 of 30, 19 of 20 | 100%, 99.73%; 26 of 30, 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` |
+| mean `clk` arrival within 10 ps of 311.2 (SS) and 198.8 ps (FF); `pclk` 55.1 and 34.2 ps | | 325.0 ps (+13.8, missed) and 206.4 ps (+7.6); `pclk` 55.1 and 34.3 ps | `make clock-report` |
+| `clk` skew at most 30 ps and insertion at most 360 ps at SS | 24.9 and 323.8 ps | 40.2 ps (missed) and 344.4 ps; at FF 29.8 ps (gated 29.8, free 23.0) | `make clock-report` |
+| Vt mix after recovery: SLVT at most 25%, RVT at least 35% | 6.2%, 73.5% | 8.4%, 70.5% of 112,203 logic cells | `make vt` |
+| IR drop within 2% | 1.87% | 1.79% VDD | `signoff run --only power,ir` |
+| setup and hold, every corner and mode | +6.09 / +8.72 ps (sign-off) | flow: setup -0.0 ps at SS, hold +9.0 ps at FF in both modes | flow summaries of the trial |
 
 ## Releases
 
@@ -78,6 +96,22 @@ extraction.
 | sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release` (f14bbb7): 31 checks pass, faults 8 of 8, record 18 of 18; frozen, antenna and levels not applicable | SIGNOFF PASS under `--release` (4482e03), 32 checks | release run |
 
 ## Open items
+
+Of release 2.1, in progress:
+
+- The clock tree misses two of its targets at SS: skew 40.2 ps against 30, and the mean `clk` arrival 13.8 ps
+  after release 2.0's, against 10. The tree builder reads its own skew as 26.8 ps; the latest registers sit behind
+  the quad table's small gates, one trunk level deeper than the earliest. Three founded trials have not closed it
+  (`runs/release_2_1.rst`, Clock tree); the next balances the gates' branches after the tree.
+- The memories' clock lead spreads from 75 ps ahead (bank 1) to 36 ps ahead (bank 7) of the register mean at SS.
+- The flow's setup ends at -0.0 ps at SS; sign-off's slack on the routed trial has not been read yet, and no
+  whole sign-off, record or release run of release 2.1 has been made.
+- 1,001 arcs of the hand-off Liberty at SS (679 at FF) move by more than 10 ps against release 2.0's at the
+  constraints' operating point (`make liberty-compare`); the integration notes for release 2.1 are not written.
+- Surviving mutants: release 2.0's four, and the operand gate of lane 2 held open (argued equivalent at the
+  outputs, not proved, no run sees it). The slot 54 marker survivor is caught by the gating testbench
+  (`marker_always`), which sign-off's mutation check does not run.
+- The scrub term of the memory write data gates is caught only by the RTL equivalence proof, by neither testbench.
 
 Of release 2.0:
 
