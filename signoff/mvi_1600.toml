@@ -1,5 +1,5 @@
-# The 1.60 GHz grade (release 2.0): release 1.1's function built from RTL at 625 ps in release 1.x's outline
-# and pins.
+# The 1.60 GHz grade: release 1.1's function built from RTL at 625 ps in release 1.x's outline and pins (release
+# 2.0), with register clock gating from release 2.1.
 include = "signoff/mvi_1600.limits.toml"
 design = "design_1600.json"
 
@@ -42,6 +42,13 @@ built = "build/mvi_1600/handoff/mvi_func.sdc"
 [[rebuilt]]
 committed = "handoff/mvi_1600/mvi_shift.sdc"
 built = "build/mvi_1600/handoff/mvi_shift.sdc"
+
+# release 2.1's power target: the power outside the memories, whose part rests on the limits' supply figures and
+# on the memory views' own clock-pin energy
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 76
 
 # the kit's memory models OR their writes, so the testbench's own models stand in
 [[macro]]
