@@ -723,8 +723,8 @@ on a dropped reset term (P3, P11); the clock report reads the mean ``clk``
 arrival 13.8 ps late at SS and 7.6 ps late at FF, ``pclk`` within 0.1 ps, and
 1,001 arcs at SS change by more than 10 ps (P4, still open at SS); the gates
 end SLVT and the skew at FF is 29.8 ps, gated 29.8 and free 23.0 ps (P5, P9);
-the routed trial's worst setup in the flow, gating checks included, is -0.0 ps
-(P6); shift hold at FF is +9.0 ps in the flow (P7); the quad input hold at FF
+sign-off's slack check on the routed trial passes with setup +6.7 ps at SS,
+gating checks included (P6); hold at FF is +9.5 ps in both modes (P7); the quad input hold at FF
 is +27.5 ps into the gated skid register (release 2.0: +21.6 ps) and the result
 output hold +43.4 ps, so the port registers of groups Q5, Q6 and L5 stay gated
 (P8).

@@ -240,6 +240,14 @@ Four trials from the same placement, each redone from the tree stage:
      - the same tree as the third
      -
      -
+   * - As the third, sink clusters of 12
+     - stopped after the tree: the builder's latency rose to 357.7 to 380.6 ps (333.5 to 360.3)
+     -
+     -
+   * - As the third, gates under ICGx4 taken to ICGx4 after the tree
+     - 41.8 ps
+     - 344.7 ps
+     - +14.1 ps
 
 The third is the flow's tree (4fd9517). Its clock report at SS and FF::
 
@@ -265,10 +273,12 @@ branch runs through one trunk level more than the earliest gates' (the quad
 entries and the lanes' queues and fragment registers, 309 to 312 ps), and
 through two leaf buffers above the gate. The memories' lead spreads from 75 ps
 (bank 1) to -36 ps (bank 7) at SS. Tightening the builder's bound did not move
-the timer's skew, and a trunk of BUFx16f came out slower. The next trial
-balances the gates' branches after the tree (moving the clock pins of the
-latest gates one level up and delaying none), and hangs the memories again
-against the new tree.
+the timer's skew, a trunk of BUFx16f came out slower, smaller sink clusters
+made the whole tree later, and larger gates left both figures where they were
+(the small gates' own delay is not the cause). The imbalance lies in the
+branches that the tree builder chose, so the next attempt is a balancing stage
+after the tree that moves the clock pins of the latest gates up a level, with
+the memories hung again against the new tree.
 
 Routing and closure
 -------------------
@@ -285,7 +295,35 @@ hold at SS and FF, in ps)::
     after      setup slow    -0.0  hold slow    24.2 fast     9.0  tns      -0.0   (ECO stage)
     extracted  setup slow    -0.0  hold slow    25.1 fast     9.0  tns      -0.0  shift hold slow    25.1 fast     9.0
 
-Router and antenna violations 0. The recovery left 70.5% RVT, 21.1% LVT and
+Router and antenna violations 0. Sign-off's slack and electrical checks on
+the routed trial (``signoff run --only slack,clocks,electrical``) pass: 42 of
+42 and 13 of 13 items. Worst slack by its reports (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - func
+     - +6.7
+     - +145.5
+     - +24.5
+     - +9.5
+   * - shift
+     - +3,304.1
+     - +3,598.9
+     - +24.5
+     - +9.5
+   * - release 2.0, func
+     - +6.09
+     - +143.6
+     - +23.4
+     - +8.72
+ The recovery left 70.5% RVT, 21.1% LVT and
 8.4% SLVT of 112,203 logic cells (``make vt``: PASS), against 58.0%, 27.3%
 and 14.7% before it. The scan shift simulation of the routed netlist passed on
 all 16 chains (1,423 and 1,424 flops). The LEF compare passes (same size and

@@ -43,7 +43,7 @@ The figures below name their runs; `runs/release_2_1.rst` records them.
 | `clk` skew at most 30 ps and insertion at most 360 ps at SS | 24.9 and 323.8 ps | 40.2 ps (missed) and 344.4 ps; at FF 29.8 ps (gated 29.8, free 23.0) | `make clock-report` |
 | Vt mix after recovery: SLVT at most 25%, RVT at least 35% | 6.2%, 73.5% | 8.4%, 70.5% of 112,203 logic cells | `make vt` |
 | IR drop within 2% | 1.87% | 1.79% VDD | `signoff run --only power,ir` |
-| setup and hold, every corner and mode | +6.09 / +8.72 ps (sign-off) | flow: setup -0.0 ps at SS, hold +9.0 ps at FF in both modes | flow summaries of the trial |
+| setup and hold, every corner and mode | +6.09 / +8.72 ps (sign-off) | setup +6.7 ps (func, SS), hold +9.5 ps (FF, both modes); slack and electrical checks pass | `signoff run --only slack,clocks,electrical` on the routed trial |
 
 ## Releases
 
@@ -104,8 +104,8 @@ Of release 2.1, in progress:
   the quad table's small gates, one trunk level deeper than the earliest. Three founded trials have not closed it
   (`runs/release_2_1.rst`, Clock tree); the next balances the gates' branches after the tree.
 - The memories' clock lead spreads from 75 ps ahead (bank 1) to 36 ps ahead (bank 7) of the register mean at SS.
-- The flow's setup ends at -0.0 ps at SS; sign-off's slack on the routed trial has not been read yet, and no
-  whole sign-off, record or release run of release 2.1 has been made.
+- No whole sign-off, record or release run of release 2.1 has been made; on the routed trial sign-off's slack and
+  electrical checks pass (setup +6.7 ps, hold +9.5 ps), and its power and IR drop checks pass.
 - 1,001 arcs of the hand-off Liberty at SS (679 at FF) move by more than 10 ps against release 2.0's at the
   constraints' operating point (`make liberty-compare`); the integration notes for release 2.1 are not written.
 - Surviving mutants: release 2.0's four, and the operand gate of lane 2 held open (argued equivalent at the
