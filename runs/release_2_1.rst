@@ -275,10 +275,13 @@ through two leaf buffers above the gate. The memories' lead spreads from 75 ps
 (bank 1) to -36 ps (bank 7) at SS. Tightening the builder's bound did not move
 the timer's skew, a trunk of BUFx16f came out slower, smaller sink clusters
 made the whole tree later, and larger gates left both figures where they were
-(the small gates' own delay is not the cause). The imbalance lies in the
-branches that the tree builder chose, so the next attempt is a balancing stage
-after the tree that moves the clock pins of the latest gates up a level, with
-the memories hung again against the new tree.
+(the small gates' own delay is not the cause). A balancing stage after the tree
+that moved a late gate or leaf buffer onto the net above its feeding buffer
+moved one driver only: a level takes 35 to 45 ps, more than the whole spread
+of 18.5 ps below the mean by the placement's estimate, so a late branch would
+come out earliest. The spread needs a finer step than a tree level, which
+delays the early branches and with them the mean; both targets together need
+the tree builder to balance the gated branches itself.
 
 Routing and closure
 -------------------

@@ -101,8 +101,9 @@ Of release 2.1, in progress:
 
 - The clock tree misses two of its targets at SS: skew 40.2 ps against 30, and the mean `clk` arrival 13.8 ps
   after release 2.0's, against 10. The tree builder reads its own skew as 26.8 ps; the latest registers sit behind
-  the quad table's small gates, one trunk level deeper than the earliest. Three founded trials have not closed it
-  (`runs/release_2_1.rst`, Clock tree); the next balances the gates' branches after the tree.
+  the quad table's small gates, one trunk level deeper than the earliest. Five founded trials have not closed it
+  (`runs/release_2_1.rst`, Clock tree): a tighter bound, a stronger trunk, smaller clusters, larger gates and
+  moving late branches up a level, whose step is coarser than the spread.
 - The memories' clock lead spreads from 75 ps ahead (bank 1) to 36 ps ahead (bank 7) of the register mean at SS.
 - No whole sign-off, record or release run of release 2.1 has been made; on the routed trial sign-off's slack and
   electrical checks pass (setup +6.7 ps, hold +9.5 ps), and its power and IR drop checks pass.
