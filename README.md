@@ -32,6 +32,12 @@ name, passes the locked testbench with the same figures, and meets the power and
 the clock tree does not yet meet its skew and mean-arrival targets at SS, so no sign-off run of it has been made.
 The figures below name their runs; `runs/release_2_1.rst` records them.
 
+![routed trial of release 2.1 with its clock gates in red](doc/layout_2_1.png)
+
+The routed trial of release 2.1 (RTL 232ae48, flow 4fd9517, final DEF sha256 22b8e576, `make doc-picture-gates`), with
+its 527 clock gates in red: most sit in the quad table and the scoreboard west of the fragment buffers, one for
+each table entry, destination and slot.
+
 | target of release 2.1 | release 2.0 | release 2.1 trial (RTL 232ae48, flow 4fd9517) | run |
 |---|---|---|---|
 | `power_mw - macro_power_mw`, TT, workload: at most 76 mW | 87.06 mW | 63.43 mW (total 160.91: clock 14.16, sequential 28.88, combinational 20.39, memories 97.48, leakage 1.49) | `signoff run --only power,ir` on the routed trial |
