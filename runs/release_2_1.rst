@@ -298,9 +298,13 @@ hold at SS and FF, in ps)::
     after      setup slow    -0.0  hold slow    24.2 fast     9.0  tns      -0.0   (ECO stage)
     extracted  setup slow    -0.0  hold slow    25.1 fast     9.0  tns      -0.0  shift hold slow    25.1 fast     9.0
 
-Router and antenna violations 0. Sign-off's slack and electrical checks on
-the routed trial (``signoff run --only slack,clocks,electrical``) pass: 42 of
-42 and 13 of 13 items. Worst slack by its reports (ps):
+Router and antenna violations 0. Sign-off's slack, clocks and electrical
+checks on the routed trial (``signoff run --only slack,clocks,electrical``,
+49 minutes, most of it the clocks check) pass: 42 of 42, 16 of 16 and 13 of 13
+items. Its clock figures are the mean ``clk`` arrival 326.3 ps at SS and
+209.0 ps at FF (release 2.0: 311.3 and 199.9), skew 40.3 ps and port register
+skew 17.7 ps (limit 31.25 ps); sign-off's limits do not hold the skew at the
+plan's 30 ps, so the target is the project's own. Worst slack by its reports (ps):
 
 .. list-table::
    :header-rows: 1
