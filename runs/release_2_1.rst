@@ -248,6 +248,10 @@ Four trials from the same placement, each redone from the tree stage:
      - 41.8 ps
      - 344.7 ps
      - +14.1 ps
+   * - As the third, trunk buffers up to 150 um apart
+     - 50.0 ps (39.5 at FF)
+     - 333.7 ps
+     - -1.7 ps (+0.3 at FF)
 
 The third is the flow's tree (4fd9517). Its clock report at SS and FF::
 
@@ -282,6 +286,17 @@ of 18.5 ps below the mean by the placement's estimate, so a late branch would
 come out earliest. The spread needs a finer step than a tree level, which
 delays the early branches and with them the mean; both targets together need
 the tree builder to balance the gated branches itself.
+
+Trunk buffers up to 150 um apart (the latest branches had run through one
+trunk level more) took the tree's latency from 333.5 to 360.3 ps down to 319.8
+to 350.9 ps in the builder's figure and met both mean targets (-1.7 ps at SS,
++0.3 ps at FF), but widened the skew to 50.0 ps at SS: the earliest registers
+are those of the lanes' fragment registers (283.6 ps), behind gates that the
+shorter trunk now reaches early. The flow's setup ends at +8.1 ps and hold at
+FF at +8.5 ps, +4.4 ps in shift. With the mean now 8 ps inside its target,
+the early branches can be delayed in steps finer than a level (a buffer on a
+gate's clock pin), which is the next trial. The flow keeps spans of 100 um
+until that trial has passed sign-off's slack check.
 
 Routing and closure
 -------------------

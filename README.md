@@ -109,7 +109,9 @@ Of release 2.1, in progress:
   after release 2.0's, against 10. The tree builder reads its own skew as 26.8 ps; the latest registers sit behind
   the quad table's small gates, one trunk level deeper than the earliest. Five founded trials have not closed it
   (`runs/release_2_1.rst`, Clock tree): a tighter bound, a stronger trunk, smaller clusters, larger gates and
-  moving late branches up a level, whose step is coarser than the spread.
+  moving late branches up a level, whose step is coarser than the spread. A sixth, with trunk buffers up to 150 um
+  apart, met both mean targets (-1.7 ps at SS, +0.3 ps at FF) but widened the skew to 50.0 ps; delaying its early
+  gated branches by a buffer each is the next step.
 - The memories' clock lead spreads from 75 ps ahead (bank 1) to 36 ps ahead (bank 7) of the register mean at SS.
 - No whole sign-off, record or release run of release 2.1 has been made; on the routed trial sign-off's slack and
   electrical checks pass (setup +6.7 ps, hold +9.5 ps), and its power and IR drop checks pass.
