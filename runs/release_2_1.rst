@@ -252,6 +252,11 @@ Four trials from the same placement, each redone from the tree stage:
      - 50.0 ps (39.5 at FF)
      - 333.7 ps
      - -1.7 ps (+0.3 at FF)
+   * - As the last, with a buffer on the clock pin of each gate whose registers
+       came over 8 ps early by the placement's estimate (28 gates)
+     - 49.0 ps
+     - 332.0 ps
+     - -2.9 ps
 
 The third is the flow's tree (4fd9517). Its clock report at SS and FF::
 
@@ -295,8 +300,12 @@ are those of the lanes' fragment registers (283.6 ps), behind gates that the
 shorter trunk now reaches early. The flow's setup ends at +8.1 ps and hold at
 FF at +8.5 ps, +4.4 ps in shift. With the mean now 8 ps inside its target,
 the early branches can be delayed in steps finer than a level (a buffer on a
-gate's clock pin), which is the next trial. The flow keeps spans of 100 um
-until that trial has passed sign-off's slack check.
+gate's clock pin). A first such trial delayed the 28 gates that the
+placement's estimate showed over 8 ps early, and the skew stayed at 49.0 ps:
+the earliest registers after routing (the lanes' fragment registers, 283.1 ps)
+were not among them, so the selection must come from extracted arrivals, in an
+ECO after routing rather than at the tree. The flow keeps spans of 100 um until
+such a trial has passed sign-off's slack check.
 
 Routing and closure
 -------------------
