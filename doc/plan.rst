@@ -1852,3 +1852,12 @@ corner, the memories' lead, the gates with the registers behind them, and the
 mean ``clk`` and ``pclk`` arrivals against release 2.0's, which must stay
 within 10 ps. Hold at FF on the shorter trees below the gates is repaired by
 the flow in both modes and judged by sign-off.
+
+As built (the run record of release 2.1, Clock tree): with release 2.0's
+trunk spans of 100 um the latest gated branches ran one trunk level deeper
+than the rest, and the mean ``clk`` arrival came 13.8 ps late at SS. The
+release takes spans of 150 um, which hold both means within 2 ps of release
+2.0's, and leaves the skew target missed: 50.0 ps at SS (39.5 ps at FF),
+listed in ``signoff/pending``. The memories' lead comes out between 26.4 ps
+ahead and 14.4 ps behind the register mean at SS, and sign-off's slack check
+judges the bank read stage on it.

@@ -108,7 +108,9 @@ gate-faults: $(BUILD)/11_finish.odb flow/gate.tcl flow/gate_faults.tcl
 	done
 	@echo "gate faults: every planted fault failed its check"
 
-# clock arrival at the registers, Vt mix and scan shift, on the final layout
+# clock arrival at the registers, Vt mix and scan shift, on the final layout. The clock report's targets are
+# a listed miss of release 2.1, under this key in signoff/pending.
+CLOCK_PENDING ?= mvi_1600_clock_tree
 $(BUILD)/clock_%.txt: $(VIEWS)/mvi_%.lib scripts/report_clock.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DEF=$(BUILD)/$(FINAL).def CLOCK_SPEF=$(VIEWS)/mvi_$*.spef CLOCK_CORNER=$* CLOCK_PENDING=$(CLOCK_PENDING) \
 	  SDC=$(SDC_FUNC) CLOCK_REPORT=$@ $(OPENROAD) scripts/report_clock.tcl > $(BUILD)/clock_$*.log 2>&1 \

@@ -47,8 +47,11 @@ foreach inst [$block getInsts] {
 puts "$clock_gates clock gates on SLVT"
 
 # Leaf buffers drive up to 24 flops within 30 um (about 11 fF of pins and 5 fF of wire), which keeps the
-# clock pins under the 60 ps slew limit even at SS. Trunk buffers stand at most 100 um apart on M5, where a
-# span adds about 16 ps. SLVT keeps the insertion delay, and with it the derated share of it, short.
+# clock pins under the 60 ps slew limit even at SS. Trunk buffers stand at most 150 um apart on M5. At 100 um
+# (release 2.0's spans) the latest gated branches ran through one trunk level more than the rest and the mean
+# register arrival came 13.8 ps after release 2.0's at SS; at 150 um it is within 2 ps of it at SS and FF,
+# which the chip's view of the block needs. SLVT keeps the insertion delay, and with it the derated share of
+# it, short.
 # Skew is bounded at 30 ps, inside the 35 ps that holds every register within 5% of the period of the mean
 # arrival. The bound reaches the tree builder through the tool's hook, where the tool has that option.
 set clock_skew_limit 30
@@ -58,7 +61,7 @@ set cts_options [list \
   -sink_clustering_buffer BUFx4_ASAP7_75t_SL \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 30 \
-  -distance_between_buffers 100 \
+  -distance_between_buffers 150 \
   -apply_ndr root_only]
 set hook $::env(LAYOUT_HOOKS)/cts.tcl
 if {[file exists $hook]} {

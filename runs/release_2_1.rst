@@ -304,8 +304,65 @@ gate's clock pin). A first such trial delayed the 28 gates that the
 placement's estimate showed over 8 ps early, and the skew stayed at 49.0 ps:
 the earliest registers after routing (the lanes' fragment registers, 283.1 ps)
 were not among them, so the selection must come from extracted arrivals, in an
-ECO after routing rather than at the tree. The flow keeps spans of 100 um until
-such a trial has passed sign-off's slack check.
+ECO after routing rather than at the tree.
+
+The adopted tree
+~~~~~~~~~~~~~~~~
+
+The flow takes the sixth trial's spans of 150 um (``flow/cts.tcl``), for two
+reasons found on the routed databases. The chip balances its interface
+registers to the block's mean arrival, which the issue names among what
+release 2.1 keeps (design review P4): the 150 um tree holds it within 2 ps at
+SS and FF, where the 100 um tree is 13.8 ps late at SS. And the 100 um tree's
+database fails the flow's own gate (``make flow-gate``: setup -0.0 ps at SS,
+seen when sign-off's faults check ran the gate on a clean copy of it), where
+the 150 um database passes it (+8.1 ps). The skew target of 30 ps at SS stays a
+listed miss (``mvi_1600_clock_tree`` in ``signoff/pending``, which the clock
+report honours): 50.0 ps at SS and 39.5 ps at FF, with the lanes' fragment
+registers earliest and the quad table's entries latest. Eight trials above
+have not closed it; a balancing ECO that delays early gated branches chosen
+from extracted arrivals has not been tried.
+
+The flow with 150 um spans, rebuilt from the tree stage in the main build
+(``make back``), gave the final DEF md5 6647f48253fe (sha256 9d8ca3bfc66d),
+the same as a second build of the same flow in another folder. Its clock report
+(``make clock-report``)::
+
+    clk at SS: insertion mean 309.5 ps, skew 50.0 ps (target 30.0), latest 333.7 ps (target 360.0)
+      gated      19388 pins  mean   309.3 ps  earliest   283.6  latest   333.7  skew   50.0 ps
+      ungated     3348 pins  mean   310.6 ps  earliest   298.0  latest   328.0  skew   30.0 ps
+      memories      10 pins  mean   300.3 ps  earliest   283.1  latest   323.9  skew   40.8 ps
+      clk    309.5 ps, release 2.0   311.2 ps,  -1.7 ps
+      pclk    55.0 ps, release 2.0    55.1 ps,  -0.1 ps
+    clk at FF: insertion mean 199.1 ps, skew 39.5 ps, latest 221.9 ps
+      gated      19388 pins  mean   199.0 ps  earliest   182.4  latest   221.9  skew   39.5 ps
+      ungated     3348 pins  mean   199.5 ps  earliest   190.8  latest   214.8  skew   23.9 ps
+      memories      10 pins  mean   202.0 ps  earliest   186.4  latest   227.4  skew   41.0 ps
+      clk    199.1 ps, release 2.0   198.8 ps,  +0.3 ps
+      pclk    34.3 ps, release 2.0    34.2 ps,  +0.1 ps
+
+The memories' clock pins run from 26.4 ps ahead of the register mean (bank 0)
+to 14.4 ps after it (bank 7) at SS, where release 2.0's were 1.9 to 36.9 ps
+ahead; the bank read paths' timing that rests on it is judged by sign-off's
+slack check. The least hold at the ports at FF is 8.5 ps at the quad input
+(``quad_data[203]`` into the gated skid register; release 2.0: 21.6 ps) and
+12.4 ps at the APB input.
+
+The flow's timing of this tree at each step (ps)::
+
+    placed     setup slow    10.9  hold slow    23.4 fast    -3.4  tns       0.0
+    tree       setup slow  -103.2  hold slow   -26.6 fast   -34.5  tns   -3042.5
+    repaired   setup slow     2.0  hold slow    21.1 fast    10.0  tns       0.0
+    routed     setup slow   -91.8  hold slow    17.3 fast    -1.9  tns   -6296.2   (global route)
+    rerouted   setup slow   -10.7  hold slow    23.3 fast     8.7  tns     -28.0
+    repaired   setup slow    10.0  hold slow    24.3 fast    10.2  tns       0.0   (0 overflow)
+    extracted  setup slow    12.5  hold slow    21.8 fast     0.5  tns       0.0   (detailed route, 0 violations)
+    after      setup slow    12.4  hold slow    21.8 fast     0.4  tns       0.0   (ECO stage, 480 nets rerouted)
+    extracted  setup slow     8.1  hold slow    23.2 fast     8.5  tns       0.0  shift hold slow    23.2 fast     4.4   (final)
+
+``make flow-gate`` passes on it. Sign-off's slack and electrical checks on
+the same database (``signoff run --only slack,clocks,electrical``) pass, 42 of
+42 and 13 of 13 items.
 
 Routing and closure
 -------------------
