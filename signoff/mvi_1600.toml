@@ -274,3 +274,28 @@ fails = "bench"
 name = "issue_group_not_rotating"
 patch = "tests/faults/issue_group_not_rotating.patch"
 fails = "bench"
+
+# floorplan check of release 2.1's start: 614 DECAPx10 cells (0.32 um2 each) join the scan netlist, which takes
+# the start from 61.7% to 62.1% of the core, over the 62.0% that release 2.1 holds
+[[fault]]
+name = "start_over_62_percent"
+build = "python3 tests/faults/plant.py decaps build/mvi_1600/6_scan.def"
+command = "python3 scripts/check_floorplan.py --floorplan build/mvi_1600/1_floorplan.def --scan build/mvi_1600/6_scan.def --placed build/mvi_1600/7_place.def --flow flow --same-as handoff/eco1/mvi.lef --limits signoff/mvi_1600.limits.toml --max-utilization 62.0"
+says = "FAIL  utilization"
+needs = ["build/mvi_1600/1_floorplan.def", "build/mvi_1600/6_scan.def", "build/mvi_1600/7_place.def"]
+
+# lockstep simulation of the clock gates against release 2.0's RTL: a scoreboard slot's gate misses its reset
+# term, so a slot that holds markers or masks when rst_n falls keeps them through the reset
+[[fault]]
+name = "slot_gate_without_reset_term"
+patch = "tests/gating/faults/no_reset_term.patch"
+command = "make sim-gating GATING_OUT=build/faults/gating"
+says = "BENCH FAIL"
+
+# equivalence of release 2.1's RTL to release 2.0's: the memories' write data gates miss the scrub term, a
+# fault that the lockstep runs do not reach and the proof finds
+[[fault]]
+name = "scrub_gate_without_scrub_term"
+patch = "tests/gating/faults/scrub_term.patch"
+command = "make equiv-release EQUIV_DIR=build/faults/equiv"
+says = "release: exit 1"

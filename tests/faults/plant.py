@@ -40,6 +40,18 @@ def slvt(path):
     open(path, "w").write(text)
 
 
+def decaps(path, count=614):
+    # 614 DECAPx10 cells (0.32 um2 each) join the scan netlist, which takes the start from 61.7% to 62.1%
+    text = open(path).read()
+    head = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+    if not head:
+        sys.exit(f"no COMPONENTS section in {path}")
+    cells = "".join(f"    - planted_decap_{index} DECAPx10_ASAP7_75t_R ;\n" for index in range(count))
+    text = (text[:head.start()] + f"COMPONENTS {int(head.group(1)) + count} ;\n" + cells
+            + text[head.end() + 1:])
+    open(path, "w").write(text)
+
+
 def router_violation(path):
     # one short that the router left
     with open(path, "a") as report:
@@ -81,7 +93,7 @@ def lef_pin_move(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["scan-enable", "outline", "slvt", "router-violation", "pin-move", "lef-pin-move"])
+    parser.add_argument("fault", choices=["scan-enable", "outline", "slvt", "router-violation", "pin-move", "lef-pin-move", "decaps"])
     parser.add_argument("file")
     args = parser.parse_args()
     if args.fault == "scan-enable":
@@ -94,6 +106,8 @@ def main():
         pin_move(args.file)
     elif args.fault == "lef-pin-move":
         lef_pin_move(args.file)
+    elif args.fault == "decaps":
+        decaps(args.file)
     else:
         router_violation(args.file)
     print(f"planted {args.fault} in {args.file}")
