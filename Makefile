@@ -95,9 +95,15 @@ check-floorplan: $(BUILD)/7_place.odb
 	  --max-utilization 62.0
 
 # power by unit from a sign-off run's instance table, how each unit's registers hold in the synthesized
-# netlist, and the clock energy of a flop and of a clock gate
+# netlist, the clock energy of a flop and of a clock gate, and what the memories' part of the power holds
 MEASURE = $(BUILD)/measure
-measure: $(MEASURE)/power_by_unit.txt $(MEASURE)/register_holds.txt
+measure: $(MEASURE)/power_by_unit.txt $(MEASURE)/register_holds.txt $(MEASURE)/macro_power.txt
+$(MEASURE)/macro_power.txt: $(SIGNOFF_OUT)/$(GRADE)/report.json scripts/macro_power.py
+	mkdir -p $(MEASURE)
+	$(PYTHON) scripts/macro_power.py --report $< --instances $(SIGNOFF_OUT)/$(GRADE)/power/instances.tsv \
+	  --limits signoff/$(GRADE).limits.toml > $@.new
+	mv $@.new $@
+	cat $@
 $(MEASURE)/clock_energy.txt: $(BUILD)/final.def $(SIGNOFF_OUT)/$(GRADE)/report.json scripts/clock_gate_energy.py
 	mkdir -p $(MEASURE)
 	$(PYTHON) scripts/clock_gate_energy.py --platform $(PLATFORM_DIR) --def $(BUILD)/final.def \
@@ -161,9 +167,10 @@ signoff: back sim-xcheck
 	$(call run_signoff,$(GRADE),-j 4 $(SIGNOFF_FLAGS))
 
 # the testbench with coverage and mutants and the same testbench at release 1.x's limits, the four-state
-# simulation, the grade's flow through placement with the early constraint check and the floorplan and scan
+# simulation, the clock gates' lockstep runs against release 2.0 and the proof of the RTL against release
+# 2.0's, the grade's flow through placement with the early constraint check and the floorplan and scan
 # check, and release 1.0 rebuilt from its release commit and held to its final DEF's md5
-ci: verify bench-1400 sim-xcheck place early check-floorplan release-1.0
+ci: verify bench-1400 sim-xcheck sim-gating equiv-release place early check-floorplan release-1.0
 
 clean:
 	rm -rf $(BUILD)
