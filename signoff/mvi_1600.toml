@@ -9,6 +9,15 @@ design = "design_1600.json"
 # line that gave its cause lay outside the part of the output that was kept
 patience = 2
 
+# Each entry of a lane's output queue has its own clock gate from release 2.1. Sign-off's reading of the RTL then
+# names 36 of the queue's bits in the four lanes by their index in the flattened array, entries in reverse
+# (queue[142] for entry 8, bit 7), where synthesis keeps every bit as queue[entry][bit], so those bits find no
+# partner by name and the result registers that they feed rest on the random runs. The project's own proof
+# (make equiv) shows the RTL and the synthesized netlist equal with the registers free.
+[[retimed]]
+registers = ["lane_slice*.u_lane.queue*"]
+reason = "the RTL reading names some bits of the gated output queue by their flattened index, synthesis by entry and bit"
+
 [files]
 synth = "build/mvi_1600/synth/mvi.v"
 def = "build/mvi_1600/final.def"
