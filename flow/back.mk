@@ -112,9 +112,13 @@ gate-faults: $(BUILD)/11_finish.odb flow/gate.tcl flow/gate_faults.tcl
 # a listed miss of release 2.1, under this key in signoff/pending.
 CLOCK_PENDING ?= mvi_1600_clock_tree
 $(BUILD)/clock_%.txt: $(VIEWS)/mvi_%.lib scripts/report_clock.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DEF=$(BUILD)/$(FINAL).def CLOCK_SPEF=$(VIEWS)/mvi_$*.spef CLOCK_CORNER=$* CLOCK_PENDING=$(CLOCK_PENDING) \
+	PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DEF=$(BUILD)/$(FINAL).def CLOCK_SPEF=$(VIEWS)/mvi_$*.spef CLOCK_CORNER=$* CLOCK_PENDING=$(CLOCK_PENDING) CLOCK_TABLE=$(BUILD)/clock_$*.tsv \
 	  SDC=$(SDC_FUNC) CLOCK_REPORT=$@ $(OPENROAD) scripts/report_clock.tcl > $(BUILD)/clock_$*.log 2>&1 \
 	  || (tail -20 $(BUILD)/clock_$*.log; exit 1)
+$(BUILD)/clock_spread_%.txt: $(BUILD)/clock_%.txt scripts/clock_spread.py
+	$(PYTHON) scripts/clock_spread.py $(BUILD)/clock_$*.tsv > $@.new
+	mv $@.new $@
+	cat $@
 $(BUILD)/vt.txt: $(BUILD)/$(FINAL).odb scripts/report_vt.py
 	$(PYTHON) scripts/report_vt.py --def $(BUILD)/$(FINAL).def --lef-dir $(PLATFORM_DIR)/lef \
 	  --lib-dir $(PLATFORM_DIR)/lib/NLDM > $@.new \
@@ -136,7 +140,7 @@ final: $(BUILD)/final.def $(BUILD)/final.gds
 views: $(VIEWS)/mvi_SS.lib $(VIEWS)/mvi_FF.lib
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 eco: $(BUILD)/10_eco.odb
-clock-report: $(BUILD)/clock_SS.txt $(BUILD)/clock_FF.txt
+clock-report: $(BUILD)/clock_SS.txt $(BUILD)/clock_FF.txt $(BUILD)/clock_spread_SS.txt $(BUILD)/clock_spread_FF.txt
 vt: $(BUILD)/vt.txt
 scan-shift: $(BUILD)/scan_shift/passed
 lef-compare: $(BUILD)/lef_compare.txt

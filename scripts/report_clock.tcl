@@ -97,6 +97,8 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set arrival [latency $pin]
     lappend registers [list [get_full_name $pin] $arrival]
     set gate [clock_gate $pin]
+    set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    lappend table [list [get_full_name $pin] $arrival $gate [$leaf getName]]
     if {$gate eq ""} {
       lappend class(ungated) $arrival
     } else {
@@ -219,6 +221,16 @@ foreach {name inputs outputs} $interfaces {
 }
 close $report
 puts [read [open $::env(CLOCK_REPORT)]]
+
+# every register with its arrival, clock gate and leaf driver, for the spread by branch
+if {[info exists ::env(CLOCK_TABLE)]} {
+  set stream [open $::env(CLOCK_TABLE) w]
+  puts $stream "pin\tarrival_ps\tgate\tleaf"
+  foreach row $table {
+    puts $stream [join $row \t]
+  }
+  close $stream
+}
 # A layout may carry a known miss that signoff/pending lists under the key given in CLOCK_PENDING, with its
 # figure and cause; it is then printed as pending and does not fail the report.
 if {[llength $missed] && [info exists ::env(CLOCK_PENDING)] && $::env(CLOCK_PENDING) ne ""} {
