@@ -320,8 +320,22 @@ the 150 um database passes it (+8.1 ps). The skew target of 30 ps at SS stays a
 listed miss (``mvi_1600_clock_tree`` in ``signoff/pending``, which the clock
 report honours): 50.0 ps at SS and 39.5 ps at FF, with the lanes' fragment
 registers earliest and the quad table's entries latest. Eight trials above
-have not closed it; a balancing ECO that delays early gated branches chosen
-from extracted arrivals has not been tried.
+have not closed it. The arrivals summed by leaf and gate (``make
+clock-report``, ``build/mvi_1600/clock_spread_SS.txt``) show what limits it::
+
+    22736 registers on 2178 leaves, 283.6 to 333.7 ps, skew 50.0 ps
+    widest leaf: u_quad_in.quad_entry\[126\].u_entry_clock_gate.u_icg, 21 registers over 8.3 ps
+    for a skew of 30.0 ps below the latest register, 339 leaves with 4750 registers start before 303.7 ps, by up to 20.0 ps
+      lane_slice\[2\].u_lane.u_fma_clock_gate.u_icg                        89  1872   297.6  328.6   31.0
+      (ungated)                                                           189  3348   299.0  326.6   27.6
+      lane_slice\[3\].u_lane.u_fma_clock_gate.u_icg                       124  1872   303.2  326.9   23.7
+
+The spread lies inside the branches as much as between them: the tree that
+the builder hangs below lane 2's FMA gate spreads its own 89 leaves over
+31 ps, so a buffer on a gate's clock pin, the step of the seventh trial,
+cannot close the target. A balancing step at the leaves would delay 339 leaf
+buffers by up to 20 ps each, and with them the mean by some 2 ps; it has not
+been tried, and stands as the way to close the target in a later release.
 
 The flow with 150 um spans, rebuilt from the tree stage in the main build
 (``make back``), gave the final DEF md5 6647f48253fe (sha256 9d8ca3bfc66d),
@@ -360,9 +374,13 @@ The flow's timing of this tree at each step (ps)::
     after      setup slow    12.4  hold slow    21.8 fast     0.4  tns       0.0   (ECO stage, 480 nets rerouted)
     extracted  setup slow     8.1  hold slow    23.2 fast     8.5  tns       0.0  shift hold slow    23.2 fast     4.4   (final)
 
-``make flow-gate`` passes on it. Sign-off's slack and electrical checks on
-the same database (``signoff run --only slack,clocks,electrical``) pass, 42 of
-42 and 13 of 13 items.
+``make flow-gate`` passes on it. Sign-off's slack, clocks and electrical
+checks on the same database (``signoff run --only slack,clocks,electrical``,
+46 minutes in a second build folder of the same flow, final DEF equal) pass
+with 42 of 42, 16 of 16 and 13 of 13 items: setup +3.9 ps (func, SS), hold
++7.2 ps (FF, both modes), mean ``clk`` arrival 308.2 ps at SS and 199.3 ps at
+FF (release 2.0: 311.3 and 199.9 ps in its record run), skew 51.0 ps and port
+register skew 19.2 ps (limit 31.25 ps).
 
 Routing and closure
 -------------------
