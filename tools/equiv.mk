@@ -161,3 +161,47 @@ equiv-release-fault: $(EQUIV_RELEASE)/in/golden.v $(EQUIV_RELEASE)/in/candidate.
 	$(call equiv_release_run,fault); status=$$?; test $$status -eq 1 || test $$status -eq 2 || exit 1; \
 	  grep -h 'diagnosis: points that differ' $(EQUIV_RELEASE)/fault/run.log | cut -c 40-300; \
 	  grep -F "suspect: $$(cat $(EQUIV_RELEASE)/fault_gate.txt) " $(EQUIV_RELEASE)/fault/run.log | cut -c 40-300 | grep .
+
+# One mutant of sign-off's mutation check against the design, with the registers free, so that a mutant
+# that changes what a register holds can still be proved at the block's outputs. Sign-off's netlist of all
+# mutants is copied with the chosen one switched on (MUTANT, a number of its list) and with none, and the
+# two copies are lowered to Yosys's gate cells. The netlist holds no register names of the RTL, and both
+# copies number them alike, so every register that the mutant leaves alone has a partner by name, and those
+# that it reaches are renamed. The memories are boxes compared at their pins. equiv-mutant-design proves
+# the copy with no mutant against the RTL.
+MUTANTS_DIR ?= $(SIGNOFF_OUT)/verify/mutants
+EQUIV_MUTANT = $(EQUIV_DIR)/mutant
+EQUIV_MUTANT_MODE ?= reset
+EQUIV_RESET_CYCLES ?= 4
+EQUIV_MUTANT_LIBS = $(foreach macro,$(MACROS),$(EQUIV_LIB_DIR)/$(macro).lib)
+EQUIV_MUTANT_JOB = $(MUTANT)_$(EQUIV_MUTANT_MODE)
+
+$(EQUIV_MUTANT)/in/%_words.v: $(MUTANTS_DIR)/mutated.v $(MUTANTS_DIR)/mutants.csv tools/equiv/write_mutant.py
+	mkdir -p $(@D)
+	$(PYTHON) tools/equiv/write_mutant.py --list $(MUTANTS_DIR)/mutants.csv --number $* $< $@
+
+$(EQUIV_MUTANT)/in/%_gates.v: $(EQUIV_MUTANT)/in/%_words.v tools/equiv/lower_mutant.tcl
+	EQUIV_MUTANT=$< EQUIV_GATES=$@ EQUIV_TOP=$(TOP) EQUIV_BOXES=$(MUTANTS_DIR)/boxes.v EQUIV_MACROS="$(MACROS)" \
+	  yosys -q -l $(EQUIV_MUTANT)/lower_$*.log -c tools/equiv/lower_mutant.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(EQUIV_MUTANT)/lower_$*.log; exit 1)
+.PRECIOUS: $(EQUIV_MUTANT)/in/%_words.v $(EQUIV_MUTANT)/in/%_gates.v
+
+# job name, golden, candidate, mode, extra keys
+equiv_mutant_job = mkdir -p $(EQUIV_MUTANT)/$(1) && sed -e "s|@GOLDEN@|$(2)|; s|@CANDIDATE@|$(3)|; s|@NAME@|$(1)|g" \
+  -e 's|@TOP@|$(TOP)|g; s|@THREADS@|$(EQUIV_THREADS)|; s|@WALL@|$(EQUIV_WALL)|; s|@MODE@|$(4)|; s|@CYCLES@|$(EQUIV_RESET_CYCLES)|' \
+  -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_MUTANT_LIBS),'$(lib)'))|" \
+  tools/equiv/mutant.yaml.in > $(EQUIV_MUTANT)/$(1)/job.yaml && printf "$(5)" >> $(EQUIV_MUTANT)/$(1)/job.yaml
+equiv_mutant_run = (cd $(EQUIV_REAL)/mutant || exit 5; start=$$(date +%s); $(EQUIV) --config $(1)/job.yaml > $(1)/run.log 2>&1; \
+  status=$$?; grep -h 'Verdict' $(1)/run.log; grep -h 'diagnosis: points that differ' $(1)/run.log | cut -c 40-400; \
+  echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status)
+
+.PHONY: equiv-mutant equiv-mutant-design
+equiv-mutant: $(EQUIV_MUTANT)/in/none_gates.v $(EQUIV_MUTANT)/in/$(MUTANT)_gates.v tools/equiv/mutant.yaml.in
+	$(call equiv_mutant_job,$(EQUIV_MUTANT_JOB),in/none_gates.v,in/$(MUTANT)_gates.v,$(EQUIV_MUTANT_MODE),)
+	$(call equiv_mutant_run,$(EQUIV_MUTANT_JOB))
+
+equiv-mutant-design: $(EQUIV_DIR)/in/ref.v $(EQUIV_MUTANT)/in/none_gates.v tools/equiv/mutant.yaml.in
+	mkdir -p $(EQUIV_MUTANT)/in
+	cp $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/ref.v.boxes $(EQUIV_MUTANT)/in/
+	$(call equiv_mutant_job,design,['in/ref.v'$(comma) 'in/ref.v.boxes'],['in/none_gates.v'$(comma) 'in/ref.v.boxes'],replace,coarse_cells: true\n)
+	$(call equiv_mutant_run,design)
