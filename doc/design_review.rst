@@ -715,16 +715,22 @@ These figures come from a timing session with the open timer on release
 both modes. The gate leads of 30 to 150 ps are estimates until a clock tree
 trial of the gated RTL exists.
 
-The runs that cover these rows, on the gated RTL 232ae48 and its routed trial
-(``runs/release_2_1.rst``): sign-off's power check gives 63.43 mW outside the
-memories, each unit saving 87 to 100% of its budget (P1, P10); the start is
-61.7% (P2); the equivalence proof pairs all 22,793 registers by name and fails
-on a dropped reset term (P3, P11); the clock report reads the mean ``clk``
-arrival 13.8 ps late at SS and 7.6 ps late at FF, ``pclk`` within 0.1 ps, and
-1,001 arcs at SS change by more than 10 ps (P4, still open at SS); the gates
-end SLVT and the skew at FF is 29.8 ps, gated 29.8 and free 23.0 ps (P5, P9);
-sign-off's slack check on the routed trial passes with setup +6.7 ps at SS,
-gating checks included (P6); hold at FF is +9.5 ps in both modes (P7); the quad input hold at FF
-is +27.5 ps into the gated skid register (release 2.0: +21.6 ps) and the result
-output hold +43.4 ps, so the port registers of groups Q5, Q6 and L5 stay gated
-(P8).
+The runs that cover these rows, on the gated RTL 232ae48 and release 2.1's
+final database (final DEF md5 6647f48253fe, ``runs/release_2_1.rst``):
+sign-off's power check gives 64.08 mW outside the memories, each unit saving
+most of its budget (P1, P10); the start is 61.7% (P2); the equivalence proof
+pairs all 22,793 registers by name and fails on a dropped reset term and on
+the scrub-term fault, both planted faults of sign-off's configuration (P3,
+P11); the clock report reads the mean ``clk`` arrival 1.7 ps early at SS and
+0.3 ps late at FF, ``pclk`` within 0.1 ps, and 1,132 arcs at SS change by more
+than 10 ps (P4: the means are met, the arcs are listed in the integration
+notes); the gates end SLVT and the skew at FF is 39.5 ps, gated 39.5 and free
+23.9 ps (P5, P9; the skew misses its 30 ps target, a listed miss); sign-off's
+slack check passes with setup +3.9 ps at SS, gating checks included (P6);
+hold at FF is +7.2 ps in both modes (P7). Groups Q5, Q6 and L5 stayed gated,
+since the routed trial of the 100 um tree kept the quad input hold at +27.5 ps.
+On the final tree, with trunk spans of 150 um, the quad input hold at FF is
++8.5 ps into the gated skid register (release 2.0: +21.6 ps), the band that
+row P8 foresaw; it is positive at every corner, the integration notes give it,
+and the Liberty's ``quad_data`` hold arcs are among the listed changes (P8,
+open against its bound of release 2.0's figures).

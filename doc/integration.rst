@@ -2,8 +2,10 @@ Merrimack-MVI integration notes
 ===============================
 
 ``mvi`` is delivered as one hardened block with no partition below it.
-Release 2.0, the 1.60 GHz grade, is described in its own section at the end,
-The 1.60 GHz grade (release 2.0), with what differs from release 1.x. Every
+Release 2.0, the 1.60 GHz grade, is described in its own section near the
+end, The 1.60 GHz grade (release 2.0), with what differs from release 1.x,
+and release 2.1, which replaces it in place, in the last section, Release 2.1
+(register clock gating of the grade). Every
 other figure here is of release 1.0's final database, the route 5 layout after
 threshold-voltage recovery (``runs/route_6.rst``), as ``make back`` builds it
 and as the release run signed it off
@@ -593,3 +595,144 @@ The grade uses SLVT cells, which release 1.x did not. After leakage recovery
 The specification allows at most 25% SLVT and asks for at least 35% RVT. The
 cells' leakage at SS is 2.6 times release 1.0's (558.1 uW); 870.4 uW of it is
 in the 7,760 SLVT cells.
+
+Release 2.1 (register clock gating of the grade)
+------------------------------------------------
+
+Release 2.1 is release 2.0 with clock gates on most of its registers, for
+less power and a smaller start (``doc/plan.rst``, Power and area recovery
+(release 2.1)). It replaces release 2.0 in place. What did not change for the
+chip:
+
+- Function and cycles: release 2.1's RTL is proved equal to release 2.0's
+  with the 22,793 registers paired by name and each clock gate taken as its
+  registers' load enable (``make equiv-release``), and the locked testbench
+  gives the same figures: a first result after 14 cycles and 3.74 results a
+  cycle. The APB register map, credits and queue depths are unchanged.
+- Outline, pins and supplies: the LEF in ``handoff/mvi_1600/`` is release
+  2.0's, byte for byte, and ``make lef-compare`` finds release 1.1's size and
+  pins in it. The ``VDD`` and ``VSS`` straps on M9 are unchanged.
+- Port budgets and constraints: the SDC of both modes is release 2.0's
+  (``constraints/mvi_1600_func.sdc``, ``mvi_1600_shift.sdc``).
+- Scan: 16 chains of 1,423 or 1,424 flops; chain 15 has 1,423 flops and
+  inverts, the others have 1,424 and do not (``make scan-shift``,
+  ``build/mvi_1600/scan_shift/chains.txt``). Each of the 523 new clock gates
+  takes ``scan_en`` as its test enable, so every register is clocked in
+  shift; in capture the gates follow their functional enables.
+
+What changed is in the views and the figures below. The views of release
+2.1's final database replace release 2.0's in ``handoff/mvi_1600/`` (Liberty
+at SS and FF, one corner a session, and the SDC of each mode) and are named
+under ``[[rebuilt]]`` of ``signoff/mvi_1600.toml``.
+
+Clock latencies
+~~~~~~~~~~~~~~~
+
+The mean ``clk`` arrival at the registers is within 2 ps of release 2.0's at
+both corners, so a chip balanced to release 2.0 needs no change of its tree
+(``make clock-report``, ``build/mvi_1600/clock_SS.txt`` and ``clock_FF.txt``):
+
+.. list-table:: ``clk`` at the 22,736 register clock pins, from the port
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+     - Release 2.0 mean (ps)
+   * - SS
+     - 283.6
+     - 309.5
+     - 333.7
+     - 50.0
+     - 311.2
+   * - FF
+     - 182.4
+     - 199.1
+     - 221.9
+     - 39.5
+     - 198.8
+
+The skew inside the block is wider than release 2.0's (24.9 ps at SS) and
+misses the plan's 30 ps, a listed miss; sign-off's slack check judges every
+path on it, and its port register skew is within its limit. ``pclk``'s mean
+arrival at the 57 registers of the APB ports is 55.0 ps at SS and 34.3 ps at
+FF (release 2.0: 55.1 and 34.2 ps). The memory clock pins run from 26.4 ps
+ahead of the register mean to 14.4 ps after it at SS.
+
+Port timing
+~~~~~~~~~~~
+
+The port registers and their drivers were placed and repaired anew, so the
+Liberty arcs move. ``make liberty-compare`` compares every arc of the views
+with release 2.0's at the table point nearest 40 ps of input slew and 5 fF of
+load: 1,132 of the 1,349 arcs at SS and 761 at FF move by more than 10 ps.
+The largest are clock-to-output times of ``res_data`` (up to 113 ps earlier
+at SS), the output transitions of ``scan_out``, the slot credit outputs and
+``plane_ready`` (up to 111 ps), and setup and hold times at the ``quad_data``
+and ``plane_data`` inputs. The lists are committed in
+``runs/release_2_1_liberty_SS.txt`` and ``runs/release_2_1_liberty_FF.txt``.
+A chip that timed release 2.0's views must time the new ones; the budgets the
+block was closed to are unchanged.
+
+Worst hold at each interface, at FF in the functional mode with the final
+extraction, minimum delays 0 ps from the register mean as before: plane input
+25.8 ps (``plane_data[1]``), quad input 8.5 ps (``quad_data[203]``, release
+2.0: 21.6 ps), result credit input 29.0 ps, APB input 12.4 ps; plane, quad,
+result, slot and APB outputs 64.7, 94.7, 52.6, 68.7 and 63.1 ps. The quad
+input's margin is the least of release 2.1; what the chip must guarantee at
+the ports is as for release 1.x (Interface timing above).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The record sign-off run (``make signoff SIGNOFF_FLAGS=--record`` at ccd89c3)
+measured 161.59 mW at TT on the sustained workload at 1.60 GHz, against
+184.46 mW for release 2.0. Outside the memories the block draws 64.08 mW
+(release 2.0: 87.06 mW), the power goal of ``signoff/mvi_1600.toml`` being
+76 mW:
+
+.. list-table:: Sign-off's power groups at TT on the sustained workload (mW)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Group
+     - Release 2.1
+     - Release 2.0
+   * - Clock network
+     - 14.30
+     - 16.61
+   * - Sequential
+     - 29.19
+     - 48.82
+   * - Combinational
+     - 20.60
+     - 21.63
+   * - Memories
+     - 97.50
+     - 97.40
+   * - Leakage (within the groups above)
+     - 1.48
+     - 1.44
+   * - Total
+     - 161.59
+     - 184.46
+
+The memories' part is the specification's 5.72 mW and 3.43 mW for each bank
+and buffer instance (52.62 mW for the ten) plus 44.88 mW that the memory views
+add: the internal energy of their clock pins, charged on every edge
+(43.07 mW), their pins' switching (0.53 mW) and their leakage (1.29 mW)
+(``make measure``). The memories' figures are assumed, so the total is an
+estimate. The static drop in the same run was 1.80% of 0.70 V on ``VDD``
+(12.6 mV, at fragment buffer B) and 1.57% on ``VSS`` (11.0 mV), on the same
+power grid and the same assumed bump map as release 2.0.
+
+Threshold-voltage mix
+~~~~~~~~~~~~~~~~~~~~~
+
+After leakage recovery (``make vt``, ``build/mvi_1600/vt.txt``), of 111,757
+logic cells: RVT 79,168 (70.8%), LVT 23,844 (21.3%), SLVT 8,745 (7.8%), with
+cell leakage at SS of 185.3, 379.8 and 1,157.5 uW (1,722.5 uW in all, against
+1,462.0 uW for release 2.0). The 527 clock gates are SLVT.

@@ -1,3 +1,150 @@
+Merrimack-MVI release 2.1
+=========================
+
+Release 2.1 of ``mvi`` is the commit tagged ``v2.1``: release 2.0, the
+1.60 GHz grade, with register clock gating. It draws less power and starts
+smaller, with release 2.0's function, cycles, outline, pins and clock
+latencies, so it replaces release 2.0 in place (``doc/plan.rst``, Power and
+area recovery (release 2.1); ``doc/integration.rst``, Release 2.1 (register
+clock gating of the grade)).
+
+What changed against release 2.0
+--------------------------------
+
+- RTL (232ae48): 523 clock gates over 11,900 registers of the quad table,
+  the lanes, the scoreboard's slots, the plane input and store and the issue
+  stage, each a latch-based gate (``mvi_clock_gate``) with ``scan_en`` as its
+  test enable. No register was added or renamed. The RTL is proved equal to
+  release 2.0's with the 22,793 registers paired by name and each gate taken
+  as its registers' load enable (``make equiv-release``).
+- Verification: the locked testbench and cases are unchanged and pass with
+  the same figures. A lockstep testbench runs release 2.1's RTL beside
+  release 2.0's through reset, reset edges, disable and shift with a check on
+  every gate (``tests/gating/``, ``make sim-gating``), and catches 11 of 12
+  planted gating faults; the twelfth, a missing scrub term, fails the proof.
+- Flow: the gates are SLVT from the clock tree on and are held through every
+  later repair and the leakage recovery; the clock tree's trunk buffers stand
+  up to 150 um apart, which keeps the mean register arrival at release 2.0's;
+  the floorplan check holds the start at 62.0%.
+- Hand-off: the Liberty views and SDC in ``handoff/mvi_1600/`` are written
+  anew from the final database; the LEF is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.1
+     - Release 2.0
+   * - Setup, worst over both modes and all corners
+     - +3.9 ps (func at SS, bank 2 read to lane 0's operand register)
+     - +6.09 ps (func at SS)
+   * - Hold, worst
+     - +7.2 ps (func and shift at FF, ``quad_data[203]`` into the skid register)
+     - +8.72 ps (func and shift at FF)
+   * - Power at TT on the workload
+     - 161.59 mW; 64.08 mW outside the memories (goal at most 76)
+     - 184.46 mW; 87.06 mW outside the memories
+   * - Static IR drop
+     - 1.80% VDD, 1.57% VSS of 0.70 V
+     - 1.87% VDD, 1.77% VSS
+   * - Start (scan netlist and macros over the core)
+     - 61.7% (at most 62.0%)
+     - 64.7%
+   * - ``clk`` mean arrival at SS / FF
+     - 309.5 / 199.1 ps
+     - 311.2 / 198.8 ps
+   * - ``clk`` skew and insertion at SS
+     - 50.0 ps (target 30, missed) and 333.7 ps
+     - 24.9 and 323.8 ps
+   * - Vt mix of the logic cells
+     - 70.8% RVT, 21.3% LVT, 7.8% SLVT of 111,757
+     - 73.5% RVT, 20.3% LVT, 6.2% SLVT of 125,588
+   * - Synthesized cells; registers
+     - 95,224; 22,793
+     - 112,658; 22,793
+   * - Throughput, first-result latency
+     - 3.74 results per cycle, 14 cycles
+     - the same
+   * - Coverage, mutants
+     - 100% lines, 99.73% branches; 26 of 30 and 18 of 20 caught
+     - 100%, 99.75%; 27 of 30, 19 of 20
+   * - Scan chains
+     - 16 of 1,423 to 1,424 flops
+     - the same
+   * - DRC, LVS
+     - 0 violations; LVS passes
+     - the same
+   * - Die and pins
+     - release 1.1's; the LEF unchanged
+     - release 1.1's
+
+Contents
+--------
+
+- ``handoff/mvi_1600/``: LEF, Liberty at SS and at FF (one corner a session,
+  from an SDC without ``set_driving_cell``) and the SDC of each mode, written
+  from the final database and committed as generated files. The sign-off's
+  ``rebuilt`` check found each equal to the view built in the release run.
+- Build products of ``make back``, not committed: the GDS
+  (``build/mvi_1600/final.gds``), the netlist
+  (``build/mvi_1600/12_views/mvi.v``) and the SPEF at SS and FF.
+- ``doc/integration.rst``: what changed for the chip (clock latencies, port
+  timing, power, IR drop, Vt mix).
+- ``runs/release_2_1_liberty_SS.txt`` and ``_FF.txt``: every hand-off
+  Liberty arc that moved by more than 10 ps against release 2.0's.
+- ``doc/layout_2_1.png``: the final database with its clock gates marked.
+
+Release run
+-----------
+
+Record run: ``make signoff SIGNOFF_FLAGS=--record`` at ccd89c3 on the
+final database (final DEF md5 6647f48253fe), 83 minutes at four cores,
+layout checks included; rows ``mvi_1600`` of ``runs/signoff.csv``::
+
+    PASS  rebuilt      5 of 5 items passed, 2 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 590 s
+    PASS  equiv        6 of 6 items passed, 897 s
+    PASS  power        4 of 4 items passed, 1400 s
+    PASS  rtl          7 of 7 items passed, 1762 s
+    PASS  ir           2 of 2 items passed, 2006 s
+    PASS  slack        42 of 42 items passed, 1362 s
+    PASS  clocks       16 of 16 items passed, 3358 s
+    PASS  drc          3 of 3 items passed, 3606 s
+    PASS  mutants      2 of 2 items passed, 3836 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       11 of 11 items passed, 1134 s
+    figures: ... synth_cells=95224 ... power_mw=161.59 ... setup_slack_ns=0.003928 hold_slack_ns=0.007228 ... logic_power_mw=64.084
+    SIGNOFF PASS mvi_1600: 30 passed; not applicable: frozen, antenna, levels, record
+
+A first record run failed sign-off's RTL comparison: 31 result registers of
+the lanes had unpaired inputs, 36 bits of the gated output queues that
+sign-off's reading of the RTL names by flattened index. Those bits are now
+listed under ``[[retimed]]`` with the reason, the result registers rest on
+the random runs, and the project's own proof (``make equiv``) shows the RTL
+and both netlists equal with the registers free. Two of those result bits
+(lane 2 bit 3, lane 3 bit 5) never changed in the random runs.
+
+What was not run, or not met in full
+------------------------------------
+
+- The clock tree's skew at SS is 50.0 ps against the plan's 30 ps
+  (``signoff/pending``, ``mvi_1600_clock_tree``); the mean arrivals are
+  within 2 ps of release 2.0's.
+- The memories' clock pins are no longer all ahead of the register mean
+  (26.4 ps ahead to 14.4 ps after it at SS); the quad input's hold at FF fell
+  to 8.5 ps from 21.6 ps; 1,132 Liberty arcs at SS move by more than 10 ps.
+- Sign-off's RTL comparison leaves the 36 queue bits above and the six bits
+  of ``u_scoreboard.slots_in_use`` to its random runs.
+- Five mutants survive (README, Open items); none is proved equivalent: the
+  equivalence checker leaves four undecided and finds one different only at
+  a memory pin.
+- No ATPG patterns, no dynamic IR drop, electromigration or crosstalk
+  analysis, and no flat timing of a chip with the block. The memories'
+  timing and power are estimates, and the IR drop rests on an assumed bump
+  map.
+
 Merrimack-MVI release 2.0
 =========================
 

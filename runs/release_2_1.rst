@@ -536,3 +536,122 @@ leaves out, and the clock tree's saving more than covers it. The trial's
 ``power_mw - macro_power_mw`` of 63.43 mW meets the 76 mW target with 12.6 mW
 to spare; the memories' part (97.48 mW) is the limits' 52.62 mW of supply
 figures plus 44.86 mW of the memory views' own clock-pin energy and leakage.
+
+Sign-off of the final database
+------------------------------
+
+The record run (``make signoff SIGNOFF_FLAGS=--record`` at ccd89c3, 83
+minutes) on the final database (final DEF md5 6647f48253fe) gave SIGNOFF PASS
+with 30 checks, faults 11 of 11 and the power goal met; its figures are the
+rows ``mvi_1600`` of ``runs/signoff.csv``, and ``doc/release.rst`` quotes its
+check lines. A first record run was stopped after its RTL comparison failed:
+31 result registers of the lanes differed through 36 bits of the gated output
+queues, which sign-off's reading of the RTL names by their index in the
+flattened array (``queue[142]`` for entry 8, bit 7) while synthesis names
+them by entry and bit. They are listed under ``[[retimed]]`` of
+``signoff/mvi_1600.toml``, and the project's proof (``make equiv``, 308 s)
+shows the RTL equal to synthesis and synthesis to the final netlist with the
+registers free.
+
+Worst slack by mode and corner (ps), from sign-off's timing reports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 64
+
+   * - Mode, corner
+     - Check
+     - Slack
+     - Path
+   * - func SS
+     - setup
+     - +3.9
+     - bank 2's read data to ``lane_slice[0].u_lane.operand_word[71]``
+   * - func SS
+     - hold
+     - +22.7
+     - ``u_quad_in.entry_valid[21]`` to ``u_quad_in.free[26]``
+   * - func FF
+     - setup
+     - +142.1
+     - bank 1's read data to ``lane_slice[3].u_lane.operand_word[59]``
+   * - func FF
+     - hold
+     - +7.2
+     - ``quad_data[203]`` to ``u_quad_in.skid[203]``
+   * - func TT
+     - setup, hold
+     - +97.6, +15.2
+     - ``plane_data[58]`` to ``u_plane_in.head[58]``; ``quad_data[203]``
+   * - shift SS, FF
+     - setup
+     - +3,365.1, +3,628.1
+     - ``rst_n`` to ``quad_ready``
+   * - shift SS, FF
+     - hold
+     - +22.7, +7.2
+     - as in func
+
+.. list-table:: Before and after (mW, TT, sustained workload)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 2.0
+     - Routed trial
+     - Release 2.1
+   * - Clock network
+     - 16.61
+     - 14.16
+     - 14.30
+   * - Sequential
+     - 48.82
+     - 28.88
+     - 29.19
+   * - Combinational
+     - 21.63
+     - 20.39
+     - 20.60
+   * - Memories
+     - 97.40
+     - 97.48
+     - 97.50
+   * - Leakage (within the groups)
+     - 1.44
+     - 1.49
+     - 1.48
+   * - Total
+     - 184.46
+     - 160.91
+     - 161.59
+   * - Total less memories (target 76)
+     - 87.06
+     - 63.43
+     - 64.08
+   * - IR drop VDD / VSS
+     - 1.87% / 1.77%
+     - 1.79% / -
+     - 1.80% / 1.57%
+
+By unit (``make measure`` on the record run's instance table): ``u_quad_in``
+3.31 mW (release 2.0: 12.09), ``u_scoreboard`` 0.64 (4.88), the lanes' own
+registers 6.92 (12.92), ``u_issue`` 1.27 (1.45), ``u_plane_in`` and
+``u_plane_store`` 1.63 (2.48). The memories' 97.50 mW are the
+specification's 52.62 mW plus the views' own 44.88 mW (clock-pin energy
+43.07, switching 0.53, leakage 1.29; ``scripts/macro_power.py``).
+
+Other figures of the record run: synthesized cells 95,224 (release 2.0:
+112,658), cell area 17,858 um2 (18,803), wire length 923,527 um (963,163),
+DRC 0 violations, LVS passes, coverage 100% and 99.73%, mutants 26 of 30 and
+18 of 20, port register skew 19.2 ps. ``make vt``: 70.8% RVT, 21.3% LVT,
+7.8% SLVT of 111,757 logic cells. Global route: no overflow; detailed route
+and fill: 0 violations.
+
+Surviving mutants against the design (``make equiv-mutant``, registers free,
+every output and memory pin compared, 2 threads): the lane 2 operand gate
+held open, UNDECIDED after 684 s; the generation reset, UNDECIDED at its
+900 s budget; ``u_issue.take``, UNDECIDED after 490 s; ``fragments[31]``,
+UNDECIDED after 365 s; ``scrub_row[0]``, NOT-EQUIVALENT at a memory address
+pin 10 cycles after reset, no block output shown to differ. The caught mutant
+3 fails the same target at ``plane_ready`` in 19 s. None of the survivors is
+proved equivalent.
