@@ -1,7 +1,7 @@
 Merrimack-MVI release 2.1
 =========================
 
-Release 2.1 of ``mvi`` is the commit tagged ``v2.1``: release 2.0, the
+Release 2.1 of ``mvi`` is commit 55c4158, tagged ``v2.1``: release 2.0, the
 1.60 GHz grade, with register clock gating. It draws less power and starts
 smaller, with release 2.0's function, cycles, outline, pins and clock
 latencies, so it replaces release 2.0 in place (``doc/plan.rst``, Power and
@@ -97,6 +97,27 @@ Contents
 
 Release run
 -----------
+
+Release run: ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+55c4158 with the locked limits beside it and an empty HOME. It rebuilt the
+layout from synthesis (final DEF md5 6647f48253fe, the same as the record
+run's build), ran the project's own checks and then the whole sign-off under
+the release bars, in 96.5 minutes at four cores, layout included; its figures
+equal the record run's (record 19 of 19)::
+
+    PASS  rebuilt      5 of 5 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 135 s
+    PASS  slack        42 of 42 items passed, 1051 s
+    PASS  power        4 of 4 items passed, 1078 s
+    PASS  ir           2 of 2 items passed, 1449 s
+    PASS  rtl          7 of 7 items passed, 2347 s
+    PASS  clocks       16 of 16 items passed, 2881 s
+    PASS  drc          3 of 3 items passed, 3342 s
+    PASS  mutants      2 of 2 items passed, 3497 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       11 of 11 items passed, 1084 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvi_1600: 31 passed; not applicable: frozen, antenna, levels
 
 Record run: ``make signoff SIGNOFF_FLAGS=--record`` at ccd89c3 on the
 final database (final DEF md5 6647f48253fe), 83 minutes at four cores,

@@ -655,3 +655,13 @@ UNDECIDED after 365 s; ``scrub_row[0]``, NOT-EQUIVALENT at a memory address
 pin 10 cycles after reset, no block output shown to differ. The caught mutant
 3 fails the same target at ``plane_ready`` in 19 s. None of the survivors is
 proved equivalent.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of 55c4158 (tag
+``v2.1``) with the locked limits beside it and an empty HOME rebuilt the
+layout from synthesis to the same final DEF (md5 6647f48253fe) and gave
+SIGNOFF PASS with 31 checks, faults 11 of 11 and record 19 of 19, in 96.5
+minutes; its figures equal the record run's. ``.ci/run`` on a clean clone of
+the same commit with an empty HOME passed in 16.4 minutes.

@@ -20,27 +20,28 @@ red: most sit in the quad table and the scoreboard west of the fragment buffers,
 destination and slot. The eight plane banks stand flush with the south edge in facing pairs, four at each end, and
 the two fragment buffers against the north edge in the middle; `doc/layout_1600.png` is release 2.0's database.
 
-**Status: release 2.1 is signed off by its record run: SIGNOFF PASS with 30 checks, faults 11 of 11, the power goal
-met and the Vt targets met on the same database (`make signoff SIGNOFF_FLAGS=--record` at ccd89c3, final DEF
-md5 6647f48253fe, 83 minutes; rows `mvi_1600` of `runs/signoff.csv`).** The release run on a clean checkout is
-recorded in `doc/release.rst`. Its RTL (232ae48) is proved equal to release 2.0's with the 22,793 registers paired by
+**Status: release 2.1 is signed off: SIGNOFF PASS under `--release` on a clean checkout of 55c4158 (tag `v2.1`;
+the release run: `make signoff SIGNOFF_FLAGS=--release`, empty HOME, 96.5 minutes from synthesis, final DEF md5
+6647f48253fe, 31 checks, faults 11 of 11, record 19 of 19), with the power goal in its configuration and the Vt
+targets met on the same database.** Its figures equal those of the record run (`make signoff
+SIGNOFF_FLAGS=--record` at ccd89c3, 83 minutes, rows `mvi_1600` of `runs/signoff.csv`). Its RTL (232ae48) is proved equal to release 2.0's with the 22,793 registers paired by
 name, and its final netlist equal to its RTL. Releases 2.0, 1.1 and 1.0 remain signed off and rebuild identically
 from their release commits. `runs/release_2_1.rst` records release 2.1's runs, and `doc/integration.rst` and
 `doc/release.rst` give what a chip needs to take it.
 
 | target of release 2.1 | release 2.0 | release 2.1 | run of the 2.1 figure |
 |---|---|---|---|
-| `power_mw - macro_power_mw`, TT, sustained workload, 1.60 GHz: at most 76 mW | 87.06 mW (total 184.46: clock 16.61, sequential 48.82, combinational 21.63, memories 97.40, leakage 1.44) | 64.08 mW (total 161.59: clock 14.30, sequential 29.19, combinational 20.60, memories 97.50, leakage 1.48) | record run (goal `logic_power_mw`) |
+| `power_mw - macro_power_mw`, TT, sustained workload, 1.60 GHz: at most 76 mW | 87.06 mW (total 184.46: clock 16.61, sequential 48.82, combinational 21.63, memories 97.40, leakage 1.44) | 64.08 mW (total 161.59: clock 14.30, sequential 29.19, combinational 20.60, memories 97.50, leakage 1.48) | record and release runs (goal `logic_power_mw`) |
 | start, scan netlist's cells and the macros over the core: at most 62.0% | 64.7% | 61.7% (`make check-floorplan` holds it at 62.0%; 62.1% fails, a planted fault) | `make check-floorplan`; sign-off's faults |
-| first result; results per cycle: the same | 14 cycles; 3.74 | 14 cycles; 3.74 | bench, record run |
+| first result; results per cycle: the same | 14 cycles; 3.74 | 14 cycles; 3.74 | bench, release run |
 | registers, no stage added; all on the 16 chains within one flop | 22,793; 16 chains of 1,423 to 1,424 | 22,793, paired by name with release 2.0's; 16 chains of 1,423 to 1,424, all shifting through the routed netlist | `make equiv-release`, `make scan-shift` |
 | RTL equal to release 2.0's; netlist equal to release 2.1's RTL | | EQUIVALENT, 22,793 registers paired, each gate as its registers' load enable, 0 open; a dropped enable term and a missing scrub term fail it; final netlist equal to synthesis and synthesis to the RTL with registers free | `make equiv-release`, `make equiv` |
 | mean `clk` arrival within 10 ps of release 2.0's at SS and FF; `pclk` mean likewise | 311.2 / 198.8 ps; `pclk` 55.1 / 34.2 ps | 309.5 ps (-1.7) / 199.1 ps (+0.3); `pclk` 55.0 / 34.3 ps | `make clock-report` |
 | `clk` skew at most 30 ps and insertion at most 360 ps at SS; skew at FF by sink class | 24.9 and 323.8 ps | skew 50.0 ps (missed, listed), insertion 333.7 ps; at FF 39.5 ps (gated 39.5, ungated 23.9, memories 41.0) | `make clock-report` |
 | Vt mix after recovery: SLVT at most 25%, RVT at least 35% | 6.2%, 73.5% | 7.8% SLVT, 70.8% RVT of 111,757 logic cells | `make vt`; sign-off's faults |
-| IR drop within 2% per rail | 1.87% VDD, 1.77% VSS | 1.80% VDD (12.6 mV, at fragment buffer B), 1.57% VSS | record run |
-| setup and hold in both modes at every corner | +6.09 / +8.72 ps | setup +3.9 ps (func at SS, bank 2 read to lane 0's operand register), hold +7.2 ps (func and shift at FF, `quad_data[203]` into the skid register); the flow gate passes | record run |
-| routing | 0 violations, no overflow | 0 router violations, global route with no overflow; DRC 0 violations; LVS passes | record run |
+| IR drop within 2% per rail | 1.87% VDD, 1.77% VSS | 1.80% VDD (12.6 mV, at fragment buffer B), 1.57% VSS | record and release runs |
+| setup and hold in both modes at every corner | +6.09 / +8.72 ps | setup +3.9 ps (func at SS, bank 2 read to lane 0's operand register), hold +7.2 ps (func and shift at FF, `quad_data[203]` into the skid register); the flow gate passes | record and release runs |
+| routing | 0 violations, no overflow | 0 router violations, global route with no overflow; DRC 0 violations; LVS passes | record and release runs |
 
 Power is sign-off's figure at TT on the sustained workload at 1.60 GHz. Its memories' part (97.50 mW in release 2.1,
 97.40 mW in release 2.0) holds the specification's 5.72 and 3.43 mW for each bank and buffer instance (52.62 mW for
@@ -58,7 +59,7 @@ unless the final DEF's md5 equals the one of the release's sign-off.
 
 | release | what | release commit | rebuild | final DEF md5 | sign-off |
 |---|---|---|---|---|---|
-| 2.1 | release 2.0 with register clock gating | tag `v2.1` | `make back` | 6647f48253fe | `make signoff`: SIGNOFF PASS in the record run (ccd89c3), 30 checks, faults 11 of 11; the release run is in `doc/release.rst` |
+| 2.1 | release 2.0 with register clock gating | 55c4158 (tag `v2.1`) | `make back` | 6647f48253fe | `make signoff`: SIGNOFF PASS under `--release` (55c4158): 31 checks pass, faults 11 of 11, record 19 of 19; frozen, antenna and levels not applicable |
 | 2.0 | 1.60 GHz grade, release 1.1's function | f14bbb7 (tag `v2.0`) | `make release-2.0` (its `make final`) | f0dd9097cf2c | `make signoff`: SIGNOFF PASS under `--release` (f14bbb7): 31 checks pass, faults 8 of 8, record 18 of 18; frozen, antenna and levels not applicable |
 | 1.1 | functional ECO 1 on release 1.0 | 4482e03 (tag `v1.1`) | `make release-1.1` (its `make eco`, release 1.0 first) | 920e4d8a6028 | `make release-1.1-signoff`: SIGNOFF PASS, 32 checks (release run of 4482e03) |
 | 1.0 | 1.40 GHz | 6231203 (tag `v1.0`) | `make release-1.0` (its `make back`) | 5322ba85dc65 | `make release-1.0-signoff`: SIGNOFF PASS, 31 checks (release run of 6231203) |
@@ -220,5 +221,5 @@ limits (`make verify`, whose `lock`, `design` and `bench` are the grade's bench)
 2.0's RTL (`make sim-gating`) and the proof of the RTL against release 2.0's (`make equiv-release`), the grade's flow
 through placement with sign-off's early constraint check and the project's floorplan and scan check (`make
 check-floorplan`), and release 1.0's rebuild from its release commit, held to its final DEF's md5. The layout and the
-whole sign-off run under `make signoff`. A run of `.ci/run` on a clean clone of 5307f66 with an empty HOME passed in
-22.5 minutes; the commits after it change the clock report's tables, the sign-off configuration and documents.
+whole sign-off run under `make signoff`. A run of `.ci/run` on a clean clone of 55c4158 with an empty HOME passed in
+16.4 minutes; the commits after it change only documents.
