@@ -311,8 +311,8 @@ The adopted tree
 
 The flow takes the sixth trial's spans of 150 um (``flow/cts.tcl``), for two
 reasons found on the routed databases. The chip balances its interface
-registers to the block's mean arrival, which the issue names among what
-release 2.1 keeps (design review P4): the 150 um tree holds it within 2 ps at
+registers to the block's mean arrival, which release 2.1 must keep
+(``doc/plan.rst``, Power and area recovery; design review P4): the 150 um tree holds it within 2 ps at
 SS and FF, where the 100 um tree is 13.8 ps late at SS. And the 100 um tree's
 database fails the flow's own gate (``make flow-gate``: setup -0.0 ps at SS,
 seen when sign-off's faults check ran the gate on a clean copy of it), where
