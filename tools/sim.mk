@@ -84,3 +84,22 @@ $(GATING_OUT)/faults/%.caught: $(GATING_OUT)/faults/$$(*D)/rtl.f $(GATING_OUT)/r
 	$(GATING_SIM) -f $< $(GATING_FILES) +test=$(*F) > $(@:.caught=.log) 2>&1 && { echo "$*: the run passed"; exit 1; } || true
 	grep -q "^BENCH FAIL" $(@:.caught=.log) || { tail -20 $(@:.caught=.log); exit 1; }
 	grep -m1 "^FAIL" $(@:.caught=.log) > $@
+
+# port-level runs of the faults of release 2.1, each failing on that release's RTL
+PORTS_OUT ?= build/ports
+PORTS_RUNS := slot_return fragment_reads return_check apb_core_reset apb_core_reset_setup apb_bridge_reset
+PORTS_BENCH := tests/ports/ports.f tests/ports/ports_tb.sv
+# longest quad_ready low with a free table entry, release 2.1's figure until the repaired block's is set
+PORTS_READY_LOW_MAX ?= 1
+
+.PHONY: sim-ports
+
+sim-ports: $(foreach run,$(PORTS_RUNS),$(PORTS_OUT)/$(run).log)
+
+# a run passes on exit 0 with BENCH PASS as its last line, and a failed run leaves its log as .part
+$(PORTS_OUT)/%.log: $(PORTS_BENCH) $(SIM_RTL)
+	mkdir -p $(@D)
+	$(SIMULATE) sim $(SIM_FLAGS) $(SIM_RTL) -f tests/ports/ports.f --top ports_tb +test=$* +period_ns=$(SIM_PERIOD_NS) \
+	  +ready_low_max=$(PORTS_READY_LOW_MAX) > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	tail -1 $@.part | grep -qx "BENCH PASS" || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
