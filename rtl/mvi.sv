@@ -100,6 +100,7 @@ module mvi
   logic                                    dispatch_valid;
   logic [DESTINATION_WIDTH-1:0]            dispatch_destination;
   logic                                    buffer_busy;
+  logic                                    issue_reading;
   logic                                    fresh_valid;
   logic [QUAD_INDEX_WIDTH-1:0]             fresh_index;
   logic [SLOT_WIDTH-1:0]                   fresh_slot;
@@ -342,6 +343,7 @@ module mvi
     .rst                  (rst),
     .test_enable          (scan_en),
     .enable               (enable),
+    .reading              (issue_reading),
     .quad_valid           (quad_valid),
     .quad_ready           (quad_ready_q),
     .quad_data            (quad_data),
@@ -419,6 +421,7 @@ module mvi
     .bypass_index            (bypass_index),
     .bypass_pixels           (bypass_pixels),
     .buffer_busy             (buffer_busy),
+    .reading                 (issue_reading),
     .read_valid              (buffer_read_valid),
     .read_buffer             (buffer_read_select),
     .read_row                (buffer_read_row),

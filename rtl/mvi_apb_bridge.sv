@@ -31,6 +31,10 @@ module mvi_apb_bridge (
   state_t state;
   logic   ack_sync;
   logic   respond;
+  logic   bridge_reset;
+  logic   core_reset;
+  logic   response_error;
+  logic   refused;
 
   mvi_sync #(.WIDTH(1), .STAGES(2)) u_ack_sync (
     .clk (pclk),
@@ -38,37 +42,47 @@ module mvi_apb_bridge (
     .q   (ack_sync)
   );
 
+  // Both resets assert asynchronously. Each is taken into the bridge by one flop, so that every
+  // register below sees the assertion at the same edge and the state, the request and its fields
+  // cannot disagree.
+  always_ff @(posedge pclk) begin
+    bridge_reset <= !rst_n;
+    core_reset   <= core_in_reset;
+  end
+
+  // a transfer waiting on a core in reset is answered from that flop, without a further edge
+  assign refused = state == WAIT_ACK && core_reset;
+
   // handshake and response
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
-      state   <= IDLE;
-      req     <= 1'b0;
-      prdata  <= '0;
-      pslverr <= 1'b0;
+    if (bridge_reset) begin
+      state          <= IDLE;
+      req            <= 1'b0;
+      prdata         <= '0;
+      response_error <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if (psel && core_in_reset) begin
-            state   <= RESPOND;
-            prdata  <= '0;
-            pslverr <= 1'b1;
+          if (psel && core_reset) begin
+            state          <= RESPOND;
+            prdata         <= '0;
+            response_error <= 1'b1;
           end else if (psel && !ack_sync) begin
-            state <= WAIT_ACK;
-            req   <= 1'b1;
+            state  <= WAIT_ACK;
+            req    <= 1'b1;
+            prdata <= '0;
           end
         end
 
         WAIT_ACK: begin
-          if (core_in_reset) begin
-            state   <= RESPOND;
-            req     <= 1'b0;
-            prdata  <= '0;
-            pslverr <= 1'b1;
+          if (refused) begin
+            state <= IDLE;
+            req   <= 1'b0;
           end else if (ack_sync) begin
-            state   <= RESPOND;
-            req     <= 1'b0;
-            prdata  <= ack_rdata;
-            pslverr <= ack_error;
+            state          <= RESPOND;
+            req            <= 1'b0;
+            prdata         <= ack_rdata;
+            response_error <= ack_error;
           end
         end
 
@@ -80,14 +94,17 @@ module mvi_apb_bridge (
   // The request fields have no reset and load only as req rises. A bridge reset
   // during a handshake must not change them while the core may still sample them.
   always_ff @(posedge pclk) begin
-    if (rst_n && state == IDLE && psel && !core_in_reset && !ack_sync) begin
+    if (!bridge_reset && state == IDLE && psel && !core_reset && !ack_sync) begin
       req_write <= pwrite;
       req_addr  <= paddr[11:2];
       req_wdata <= pwdata;
     end
   end
 
+  // the outputs are held low by the reset pin, since the registers take the reset only at the
+  // second pclk edge
   assign respond = state == RESPOND;
-  assign pready  = respond && rst_n_async;
+  assign pready  = (respond || refused) && rst_n_async;
+  assign pslverr = (response_error || refused) && rst_n_async;
 
 endmodule

@@ -35,6 +35,7 @@ module mvi_issue
   input  logic [4*FRAGMENT_WIDTH-1:0]              bypass_pixels,
 
   input  logic                                     buffer_busy,
+  output logic                                     reading,
   output logic                                     read_valid,
   output logic                                     read_buffer,
   output logic [7:0]                               read_row,
@@ -288,6 +289,7 @@ module mvi_issue
   assign dispatch_valid = dispatch;
   assign dispatch_destination = current_destination;
 
+  assign reading = current_valid;
   assign read_valid = dispatch && !bypass;
   assign read_buffer = pixel[1];
   assign read_row = {current_index, pixel[0]};

@@ -7,6 +7,7 @@ module mvi_quad_in
   input  logic                                     rst,
   input  logic                                     test_enable,
   input  logic                                     enable,
+  input  logic                                     reading,
 
   input  logic                                     quad_valid,
   output logic                                     quad_ready,
@@ -80,6 +81,10 @@ module mvi_quad_in
   logic [DESTINATION_WIDTH-1:0]  destination;
   logic                          second_half;
   logic [QUAD_INDEX_WIDTH-1:0]   write_index;
+  logic                          write_pending;
+  logic                          write_deferred;
+  logic                          write_due;
+  logic [1:0]                    write_waits;
   logic                          allocate;
   logic                          allocate_clock;
   logic                          fresh_ready;
@@ -96,6 +101,8 @@ module mvi_quad_in
 
   logic [QUADS-1:0]              entry_valid;
   logic [QUADS-1:0]              holds;
+  logic                          head_holds;
+  logic                          skid_holds;
   logic [QUADS-1:0]              same_slot;
   logic [SLOT_WIDTH-1:0]         compared_slot;
   logic [QUADS-1:0]              entry_ready;
@@ -185,14 +192,26 @@ module mvi_quad_in
   assign coverage = head[266:263];
   assign destination = head[272:267];
 
-  assign allocate = head_valid && !second_half && coverage != '0 && free_valid;
   assign skip = head_valid && !second_half && coverage == '0;
   assign pop = skip || second_half;
   assign buffer_busy = allocate || second_half;
 
+  // The fragment reads of the quad in the issue stage go ahead of a table write for up to three
+  // cycles, which covers the reads of a quad after its first fragment. The write then goes first,
+  // so that quads arriving at the link's rate neither starve the reads nor wait for long.
+  assign write_pending = head_valid && !second_half && coverage != '0 && free_valid;
+  assign write_deferred = write_pending && reading && !write_due;
+  assign allocate = write_pending && !write_deferred;
+  assign write_due = write_waits == 2'd3;
+
   always_ff @(posedge clk) begin
-    if (rst) second_half <= 1'b0;
-    else     second_half <= allocate;
+    if (rst) begin
+      second_half <= 1'b0;
+      write_waits <= '0;
+    end else begin
+      second_half <= allocate;
+      write_waits <= write_deferred ? write_waits + 1'b1 : '0;
+    end
   end
 
   mvi_clock_gate u_allocate_clock_gate (
@@ -222,11 +241,11 @@ module mvi_quad_in
   assign bypass_index = write_index;
   assign bypass_pixels = head[255:0];
 
-  // last-quad marker
-  // a quad without coverage takes no entry and only leaves its marker
-  assign marker_valid = (allocate || skip) && head[273];
-  assign marker_slot = head[261:256];
-  assign marker_view = head[262];
+  // last-quad marker, at acceptance
+  // a covered quad still in the input registers holds its slot through the return check below
+  assign marker_valid = take && quad_data[273];
+  assign marker_slot = quad_data[261:256];
+  assign marker_view = quad_data[262];
 
   always_ff @(posedge clk) begin
     if (rst) error_quad <= 1'b0;
@@ -481,16 +500,18 @@ module mvi_quad_in
     assign holds[index] = entry_valid[index] && same_slot[index];
   end
 
-  // slot lookup for the return check
-  // a residency broadcast borrows the comparators, and the check then counts as a hit and is
-  // repeated later
+  // slot lookup for the return check, over the input registers and the table
+  // a residency broadcast borrows the comparators, and the scoreboard then repeats the lookup in the
+  // next cycle
   // the hit is registered before the lanes are looked at, which is safe because fragments only move
-  // from the table toward the lanes
+  // from the input registers toward the lanes
   assign compared_slot = resident_event_valid ? resident_event_slot : check_slot;
+  assign head_holds = head_valid && coverage != '0 && head[261:256] == check_slot;
+  assign skid_holds = skid_valid && skid[266:263] != '0 && skid[261:256] == check_slot;
 
   always_ff @(posedge clk) begin
     if (rst) check_hit <= 1'b0;
-    else     check_hit <= |holds || resident_event_valid;
+    else     check_hit <= |holds || head_holds || skid_holds;
   end
 
   assign idle = !head_valid && entry_valid == '0;

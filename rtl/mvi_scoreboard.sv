@@ -87,8 +87,9 @@ module mvi_scoreboard
 
   // return check
   // a resident slot with both markers is a candidate, and from then on its fragments only leave
-  // one candidate at a time is looked up in the quad table, then in the issue stage and the lanes,
-  // and is returned when none of them holds a fragment of it
+  // one candidate at a time is looked up in the quad input registers and table, then in the issue
+  // stage and the lanes, and is returned when none of them holds a fragment of it
+  // the table lookup waits while a residency broadcast holds the table's comparators
   for (genvar slot = 0; slot < SLOTS; slot++) begin : candidates
     assign candidate[slot] = resident[slot] && marker[slot] == 2'b11;
   end
@@ -119,7 +120,7 @@ module mvi_scoreboard
           end
         end
         CHECK_TABLE: begin
-          check_state <= CHECK_LANES;
+          if (!resident_event_valid) check_state <= CHECK_LANES;
         end
         CHECK_LANES: begin
           check_state <= DECIDE;
