@@ -340,10 +340,11 @@ The block returns slot s by raising ``slot_credit_valid`` for one cycle with
 * every covered fragment of the slot's accepted quads has had its last
   component read from the plane banks.
 
-The results of those fragments may still be in the lanes, so a slot credit
-can come before the last results of its primitive. At the return the
-dependence and written masks and both last-quad markers are cleared and the slot's
-generation bit toggles. Setup and the rasterizer must not send a plane or a
+The credit follows within 512 cycles of the cycle in which the last of these
+conditions first holds. The results of those fragments may still be in the
+lanes, so a slot credit can come before the last results of its primitive. At
+the return the dependence and written masks and both last-quad markers are
+cleared and the slot's generation bit toggles. Setup and the rasterizer must not send a plane or a
 quad of the slot's next primitive before they have seen its credit.
 
 At most one slot credit is sent per cycle, and the receiver cannot hold it
@@ -697,7 +698,7 @@ the APB bridge on ``pclk``. Each is asserted asynchronously and released
 through a two-flop synchronizer in its own clock. Each must stay low for at
 least 20 ns, alone or together, and they may be asserted and released in any
 order. The core leaves reset at the second or third rising ``clk`` edge after
-``rst_n`` rises, and the bridge at the second or third rising ``pclk`` edge
+``rst_n`` rises, and the bridge at the third or fourth rising ``pclk`` edge
 after ``presetn`` rises.
 
 No port takes a transfer while the logic behind it is in reset. The ready
@@ -739,12 +740,17 @@ primitive's planes on its slot as good values.
      - Unaffected.
    * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
      - The bridge answers every transfer with PSLVERR without a wait state
-       from the fall of ``rst_n`` until the second or third ``pclk`` edge after
-       ``rst_n`` rises. A transfer already waiting ends with PSLVERR, and the
-       bridge withdraws its request to the core.
-     - ``apb_pready`` is 0 from the fall of ``presetn``, so no transfer
-       completes. A request that the core has already seen is completed by the
-       core, so an interrupted write may take effect.
+       from the fall of ``rst_n`` until the third or fourth ``pclk`` edge after
+       ``rst_n`` rises. A transfer already waiting ends with PSLVERR by the
+       second ``pclk`` edge after the fall of ``rst_n``, or the third when the
+       fall comes too close to the first, and the bridge withdraws its request
+       to the core at that edge.
+     - ``apb_pready`` and ``apb_pslverr`` are 0 from the fall of ``presetn``,
+       so no transfer completes. The bridge takes the reset at the first
+       ``pclk`` edge after the fall, or the second when the fall comes too
+       close to the first. A request that the core has seen, including one
+       raised at that edge, is completed by the core, so an interrupted write
+       may take effect.
 
 A read that overlaps a core reset returns either the value that the core
 served, without PSLVERR, or 0 with PSLVERR. It never returns a cleared or
