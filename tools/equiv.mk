@@ -83,11 +83,13 @@ equiv-fault: $(EQUIV_DIR)/in/synth_scan.v $(EQUIV_DIR)/in/$(EQUIV_STAGE).v tools
 	$(call equiv_job,fault,'in/synth_scan.v','in/fault.v')
 	$(call equiv_run,fault); status=$$?; test $$status -eq 1 || test $$status -eq 2
 
-# Release 2.1's RTL against release 2.0's, with registers paired by name. The checker refuses word cells
+# The RTL against release 2.0's with the later repairs, with registers paired by name. The checker refuses word cells
 # in a candidate, so the new RTL is lowered to Yosys's gate cells, and the lower job proves the lowering.
 # Both designs read the block's clock gate as the kit's gate, which the checker takes for the load enable
 # of its flops, and the gate job proves that the RTL gate acts as that enable.
 EQUIV_BASE ?= f14bbb7
+# release 2.0 with the repairs of the later releases, as in the lockstep testbench
+EQUIV_REPAIRS ?= tests/gating/repairs.patch
 EQUIV_RTL_DIR ?= rtl
 EQUIV_RELEASE = $(EQUIV_DIR)/release
 EQUIV_GATE_LIB = $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
@@ -105,10 +107,11 @@ EQUIV_BASE_ID = $(shell mkdir -p $(BUILD)/stamps; git rev-parse $(EQUIV_BASE)^{c
   cmp -s $(BUILD)/stamps/equiv_base.new $(BUILD)/stamps/equiv_base || mv $(BUILD)/stamps/equiv_base.new $(BUILD)/stamps/equiv_base; \
   rm -f $(BUILD)/stamps/equiv_base.new)$(BUILD)/stamps/equiv_base
 
-$(EQUIV_RELEASE)/base/$(DESIGN_JSON): $(EQUIV_BASE_ID) tools/equiv.mk
+$(EQUIV_RELEASE)/base/$(DESIGN_JSON): $(EQUIV_BASE_ID) tools/equiv.mk $(EQUIV_REPAIRS)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	git archive $(EQUIV_BASE) rtl flow/cells $(DESIGN_JSON) | tar -x -m -C $(@D)
+	patch -p1 --forward --batch --quiet -d $(@D) < $(EQUIV_REPAIRS)
 
 $(EQUIV_RELEASE)/in/golden.v: $(EQUIV_RELEASE)/base/$(DESIGN_JSON)
 	mkdir -p $(@D)

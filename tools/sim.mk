@@ -49,6 +49,8 @@ $(LOAD_OUT)/%.txt: $(LOAD_OUT)/%.rates scripts/load_rates/summarize.py
 # lockstep runs of the clock gating hazards against release 2.0, and the planted faults that they must catch
 GATING_OUT ?= build/gating
 GATING_RELEASE ?= f14bbb7
+# release 2.0 with the repairs of the later releases, which change what the ports show
+GATING_REPAIRS ?= tests/gating/repairs.patch
 GATING_RUNS := reset reset_edge enable shift
 GATING_BENCH := tests/gating/gating.f tests/gating/gating_tb.sv tests/gating/gate_check.sv
 GATING_FILES = -f $(GATING_OUT)/reference/reference.f -f tests/gating/gating.f
@@ -63,8 +65,8 @@ GATING_CAUGHT := no_reset_term/reset no_reset_term/reset_edge no_marker_term/res
 
 sim-gating: $(foreach run,$(GATING_RUNS),$(GATING_OUT)/runs/$(run).log)
 
-$(GATING_OUT)/reference/reference.f: tests/gating/reference.py
-	python3 tests/gating/reference.py --commit $(GATING_RELEASE) --out $(GATING_OUT)/reference
+$(GATING_OUT)/reference/reference.f: tests/gating/reference.py $(GATING_REPAIRS)
+	python3 tests/gating/reference.py --commit $(GATING_RELEASE) --patch $(GATING_REPAIRS) --out $(GATING_OUT)/reference
 
 # a run passes on exit 0 with BENCH PASS as its last line
 $(GATING_OUT)/runs/%.log: $(GATING_OUT)/reference/reference.f $(GATING_BENCH) $(SIM_RTL)
