@@ -69,7 +69,10 @@ set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr
 # the resets assert asynchronously, are released through synchronizers and also gate the ready outputs,
 # so each is timed from its own clock at the pin, bounded by one period of it and has no hold check. They
 # have no budget against the registers' mean arrival: the bound below leaves out the capture side's tree, so
-# the launch counts from the clock's edge at the port, without the tree's latency either
+# the launch counts from the clock's edge at the port, without the tree's latency either. In the APB bridge
+# the assertion of each reset reaches one flop alone (bridge_reset from presetn, core_reset from rst_n through
+# the clear of the pclk synchronizer), so this bound covers the path into that flop, which then has a whole
+# pclk cycle to settle, and the bridge's registers and outputs after it are timed on pclk as any other path
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay 625 -ignore_clock_latency -from [get_ports rst_n]
