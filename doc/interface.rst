@@ -255,7 +255,7 @@ reset. Setup sends the planes of a primitive on a free slot, from the plane
 that carries first to the plane that carries last. Planes of different slots
 may interleave. A slot is loading from its first accepted plane and becomes
 resident once its last plane has been written into the plane banks. Only then
-can its quads be issued.
+can its quads be issued. A dropped plane does not start its slot's loading.
 
 A component that is the same in both views is sent once with view mask 11. A
 view-dependent component is sent as two planes, one with mask 01 and one with
