@@ -395,13 +395,13 @@ Review of the 1.60 GHz grade
      - Trial synthesis at 625 ps; sign-off run time in
        ``runs/grade_1600.rst``
    * - G3
-     - 14 cycles today, plus a bank register, an ``mvi_fma3`` stage and an
-       issue stage, reach 17 to 19 cycles against 18.
+     - 15 cycles today, plus a bank register, an ``mvi_fma3`` stage and an
+       issue stage, reach 18 to 20 cycles against 18.
      - medium
      - No stage is added, and the written mask's selection and the issue
-       pick stay in the issue stage, so the first result stays at 14 cycles.
-     - ``+test=latency`` (FIGURE first_result_cycles 14); placed timing of
-       the issue paths at 625 ps (``make rank``)
+       pick stay in the issue stage, so the first result stays at 15 cycles.
+     - ``+test=latency``; placed timing of the issue paths at 625 ps
+       (``make rank``)
    * - G4
      - A register in the band above the banks adds about 85 um up and back
        to the crossbar and misses by 10 to 30 ps.
@@ -464,9 +464,9 @@ Review of the 1.60 GHz grade
      - Sign-off ir check of the routed grade
    * - G11
      - The latency table sums to 15 and ``mvi_fma3`` has seven stages, so
-       the grade's 14 cycles looks misstated.
+       the grade's 15 cycles looks misstated.
      - low
-     - The plan states ``FMA_LATENCY`` = 7 and the measured 14 cycles, and
+     - The plan states ``FMA_LATENCY`` = 7 and the measured 15 cycles, and
        that each added stage on the path adds one.
      - ``+test=latency``
    * - G12

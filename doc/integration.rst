@@ -435,12 +435,13 @@ Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The grade adds no register stage (``doc/plan.rst``, The 1.60 GHz grade), so
-every latency in cycles is release 1.1's: a first result 14 cycles after the
-quad that asks for it (``FIGURE first_result_cycles``, at most 18), and 3.74
-results a cycle on the sustained workload (``FIGURE results_per_cycle``, at
-least 3.2), both from the locked testbench on the grade's RTL. In time, a
-first result comes 8.75 ns after its quad at 1.60 GHz, against 10.0 ns at
-1.40 GHz. Credits, queue depths and the APB register map are unchanged.
+every latency in cycles is release 1.1's: a first result 15 cycles after the
+quad that asks for it (at most 18, counted as in Merrimack-MVI interface,
+Performance), and 3.74 results a cycle on the sustained workload
+(``FIGURE results_per_cycle``, at least 3.2), both from the locked testbench
+on the grade's RTL. In time, a first result comes 9.38 ns after its quad at
+1.60 GHz, against 10.7 ns at 1.40 GHz. Credits, queue depths and the APB
+register map are unchanged.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -607,7 +608,7 @@ chip:
 - Function and cycles: release 2.1's RTL is proved equal to release 2.0's
   with the 22,793 registers paired by name and each clock gate taken as its
   registers' load enable (``make equiv-release``), and the locked testbench
-  gives the same figures: a first result after 14 cycles and 3.74 results a
+  gives the same figures: a first result after 15 cycles and 3.74 results a
   cycle. The APB register map, credits and queue depths are unchanged.
 - Outline, pins and supplies: the LEF in ``handoff/mvi_1600/`` is release
   2.0's, byte for byte, and ``make lef-compare`` finds release 1.1's size and

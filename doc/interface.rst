@@ -778,9 +778,10 @@ that accepted its quad, counted to the first edge at which its ``res_valid``
 bit is 1. This holds when the slot is resident before the quad is accepted,
 no bank conflict delays it, a lane has a free fragment register for it, its
 channel holds a credit, and no older quad with the same destination still has
-results to send. The design target is 15
-cycles. The testbench reports the largest value over the ``latency`` case as
-``FIGURE first_result_cycles``.
+results to send. The design target is 15 cycles, which the block takes on the
+``latency`` case. The testbench reports the largest value over that case as
+``FIGURE first_result_cycles``, counted to the edge before, at which
+``res_valid`` rises, so the line reads one cycle less.
 
 With LANES = 4 the block sustains at least 3.2 results per cycle on the
 ``workload`` case, whose traffic mix is given in ``tests/cases/README.rst``.

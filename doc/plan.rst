@@ -1270,7 +1270,7 @@ Latency and throughput
 
 No stage is added, so the pipeline keeps release 1.1's depth
 (``FMA_LATENCY`` = 7, one stage more than the table above, which predates the
-RTL). The latency run (``+test=latency``) measures the first result at 14
+RTL). The latency run (``+test=latency``) measures the first result at 15
 cycles after its quad's acceptance, within the 18 allowed, and each added
 stage on that path would add one. The written mask's selection stays in the
 issue stage as in release 1.1, where it costs no cycle (current_slot to
@@ -1376,7 +1376,7 @@ limits:
      - 64.7%
      - at most 62.0%
    * - First result, results per cycle
-     - 14 cycles, 3.74
+     - 15 cycles, 3.74
      - the same
    * - Registers, on the 16 chains
      - 22,793, all

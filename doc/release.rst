@@ -64,7 +64,7 @@ What changed against release 2.0
      - 95,224; 22,793
      - 112,658; 22,793
    * - Throughput, first-result latency
-     - 3.74 results per cycle, 14 cycles
+     - 3.74 results per cycle, 15 cycles
      - the same
    * - Coverage, mutants
      - 100% lines, 99.73% branches; 26 of 30 and 18 of 20 caught
@@ -182,7 +182,7 @@ What changed against release 1.1
 - RTL, testbench and cases: none. The locked testbench and cases are release
   1.1's, and every path that missed 625 ps on a placement of release 1.1's RTL
   closed by a threshold-voltage change, so no register stage was added: a
-  first result takes 14 cycles (8.75 ns, against 10.0 ns at 1.40 GHz) and the
+  first result takes 15 cycles (9.38 ns, against 10.7 ns at 1.40 GHz) and the
   sustained rate is 3.74 results a cycle.
 - Constraints: ``constraints/mvi_1600_func.sdc`` and ``mvi_1600_shift.sdc``
   at 625 ps, with port budgets of 312.5 ps for planes, 251 for quads, 281 for
@@ -280,7 +280,7 @@ each time.
      - 112,658
      - 110,154
    * - Throughput, first-result latency
-     - 3.74 results per cycle, 14 cycles
+     - 3.74 results per cycle, 15 cycles
      - the same
    * - Coverage, mutants
      - 100% lines, 99.75% branches; 27 of 30 and 19 of 20 caught
@@ -386,7 +386,7 @@ through all 16 chains head the excerpt::
    * - Synthesized cells, placed cells
      - 102,982; 116,237 logic cells placed
    * - Throughput, first-result latency
-     - 3.74 results per cycle, 14 cycles
+     - 3.74 results per cycle, 15 cycles
    * - Coverage, mutants
      - 100% lines, 99.7% branches; 29 of 30 and 19 of 20 caught
    * - DRC, LVS

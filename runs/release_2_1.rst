@@ -85,10 +85,10 @@ on it:
    * - Check
      - Result
    * - ``make bench`` (locked testbench, grade's limits)
-     - lock, design and bench pass, 16 of 16 items; first result 14 cycles,
+     - lock, design and bench pass, 16 of 16 items; first result 15 cycles,
        3.74 results per cycle, 5,240 cycles
    * - ``make bench-1400`` (release 1.x's limits)
-     - pass; first result 14, 3.74 results per cycle
+     - pass; first result 15, 3.74 results per cycle
    * - ``make -f tools/sim.mk sim-bench sim-xcheck`` (four-state runs and
        the unknown-output check of the control outputs)
      - all 12 runs and the check pass

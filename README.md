@@ -33,7 +33,7 @@ from their release commits. `runs/release_2_1.rst` records release 2.1's runs, a
 |---|---|---|---|
 | `power_mw - macro_power_mw`, TT, sustained workload, 1.60 GHz: at most 76 mW | 87.06 mW (total 184.46: clock 16.61, sequential 48.82, combinational 21.63, memories 97.40, leakage 1.44) | 64.08 mW (total 161.59: clock 14.30, sequential 29.19, combinational 20.60, memories 97.50, leakage 1.48) | record and release runs (goal `logic_power_mw`) |
 | start, scan netlist's cells and the macros over the core: at most 62.0% | 64.7% | 61.7% (`make check-floorplan` holds it at 62.0%; 62.1% fails, a planted fault) | `make check-floorplan`; sign-off's faults |
-| first result; results per cycle: the same | 14 cycles; 3.74 | 14 cycles; 3.74 | bench, release run |
+| first result; results per cycle: the same | 15 cycles; 3.74 | 15 cycles; 3.74 | bench, release run |
 | registers, no stage added; all on the 16 chains within one flop | 22,793; 16 chains of 1,423 to 1,424 | 22,793, paired by name with release 2.0's; 16 chains of 1,423 to 1,424, all shifting through the routed netlist | `make equiv-release`, `make scan-shift` |
 | RTL equal to release 2.0's; netlist equal to release 2.1's RTL | | EQUIVALENT, 22,793 registers paired, each gate as its registers' load enable, 0 open; a dropped enable term and a missing scrub term fail it; final netlist equal to synthesis and synthesis to the RTL with registers free | `make equiv-release`, `make equiv` |
 | mean `clk` arrival within 10 ps of release 2.0's at SS and FF; `pclk` mean likewise | 311.2 / 198.8 ps; `pclk` 55.1 / 34.2 ps | 309.5 ps (-1.7) / 199.1 ps (+0.3); `pclk` 55.0 / 34.3 ps | `make clock-report` |
@@ -89,7 +89,7 @@ extraction.
 | modes | `func`, and `shift` at 100 MHz on 16 balanced chains | 16 chains of 1,423 to 1,424 flops (within one flop); both modes pass slack; all 16 chains shift through the routed netlist (`make scan-shift`) | 1,423 to 1,425 (within two, listed) | release run |
 | clock tree | skew 30 ps and insertion 360 ps at SS (`doc/plan.rst`, The 1.60 GHz grade) | skew 24.9 ps, insertion 323.8 ps (mean 311.2) at SS; 21.8 ps and 212.7 ps at FF | 60.6 ps (missed, listed) and 455.4 ps against 35 and 500 | `make clock-report` in the release run's build |
 | sustained throughput | at least 3.2 results per cycle at four lanes | 3.74 (`FIGURE results_per_cycle`), 5.98 Gresults/s | 3.74 | bench `+test=workload`, release run |
-| first-result latency | at most 18 cycles | 14 cycles (`FIGURE first_result_cycles`), 8.75 ns | 14 cycles, 10.0 ns | bench `+test=latency`, release run |
+| first-result latency | at most 18 cycles | 15 cycles, 9.38 ns | 15 cycles, 10.7 ns | bench `+test=latency`, release run |
 | Vt mix | SLVT at most 25%, RVT at least 35% of logic cells, after leakage recovery | 73.5% RVT (92,342), 20.3% LVT (25,486), 6.2% SLVT (7,760) of 125,588; cell leakage at SS 196.9, 394.6 and 870.4 uW (`make vt`); 60.7% RVT and 19.1% SLVT before recovery | 76.3% RVT, 23.7% LVT, 0% SLVT of 123,287 | `make vt` in the release run's build |
 | outline and pins | release 1.x's die and pins; die at most 49,307 um2 | die 470.448 x 104.544 um (49,183 um2); the LEF has release 1.1's size and 706 pins (`make lef-compare`: PASS); 64.7% utilization at the start, where release 1.x started at 62% (design review G9) | the same die and pins; 62.0% at the start | floorplan check and `make lef-compare`, release run |
 | routing | signals on M1 to M7, M8 and M9 for power; no router violation or unrouted net | signals on M2 to M7; global route with no overflow; 0 router violations; routing, placement, macros and grid checks pass; M6 over the banks at most 772 of 1,312 tracks at placement | 0 violations | release run; `make report` |
