@@ -648,8 +648,12 @@ a write to it is ignored with PSLVERR.
      - 1 when no quad is held, no lane holds a fragment, the output queues
        are empty and no pipeline holds work.
    * - STATUS.SLOTS
-     - Slots in use, 0 to 64. A slot is in use from its first accepted plane
-       until its slot credit.
+     - Slots that are loading or resident, 0 to 64. SLOTS counts a slot from
+       at most 4 + 2 x LANES = 12 cycles after the transfer of the plane that
+       starts its loading until one cycle after its slot credit. The delay is
+       4 cycles when no earlier plane is waiting for its bank write, and grows
+       by up to LANES cycles for each of the two earlier planes that the plane
+       can wait behind in the plane input registers.
    * - ERROR bits
      - Set by the event named in `Protocol errors`_ and kept until a write of
        1 to the bit. An event in the same cycle as the clearing write wins.
@@ -664,8 +668,8 @@ a write to it is ignored with PSLVERR.
        to another lane or to the plane write. A request merged with the
        winner has not lost. Wraps at 2^32.
 
-A read returns the register value at the ``clk`` edge at which the core
-serves the request.
+A read returns the value that the register holds just before the ``clk``
+edge at which the core serves the request.
 
 
 APB transfers
