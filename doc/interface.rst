@@ -657,6 +657,13 @@ a write to it is ignored with PSLVERR.
    * - ERROR bits
      - Set by the event named in `Protocol errors`_ and kept until a write of
        1 to the bit. An event in the same cycle as the clearing write wins.
+       PLANE is set at most 2 + 2 x LANES = 10 cycles after the plane's
+       transfer, with the same wait in the plane input registers as for
+       SLOTS. QUAD is set one cycle after the quad takes its entry in the
+       quad table, or leaves the quad input registers when it has no
+       coverage, so it can wait while the table is full. TAG is set at least
+       7 cycles before the edge that delivers the NaN result, and CREDIT 2
+       cycles after the edge that takes the credit.
    * - RESULTS
      - Adds the number of bits of ``res_valid`` that are 1 in each cycle.
        Wraps at 2^32.
