@@ -450,7 +450,9 @@ Bits [43:32] form the tag {destination, pixel, component}.
 Each channel holds 8 credits after a core reset. A result costs one credit,
 and a channel raises ``res_valid[l]`` only while it holds at least one. Each
 cycle in which ``res_credit[l]`` is 1 returns one credit to channel l. A credit
-that would raise a channel above 8 is dropped and sets ERROR.CREDIT. Credits
+in the cycle of a result on its channel, or in either of the two cycles before
+that result, is counted with it, so a channel at 8 stays at 8. A credit that
+would raise a channel above 8 is dropped and sets ERROR.CREDIT. Credits
 returned while the core is in reset are ignored.
 
 The order of results is free across channels, within a channel and within a
