@@ -343,8 +343,8 @@ Resets
 
 ``rst_n`` and ``presetn`` are asynchronous, active low, and each is released
 inside the block through its own reset synchronizers. Each must stay low for
-at least 20 ns, and the two may be released in either order
-(``doc/plan.rst``, Resets).
+at least 20 ns while both ``clk`` and ``pclk`` run, and the two may be released
+in either order (``doc/plan.rst``, Resets).
 
 Test
 ----

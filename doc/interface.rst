@@ -708,10 +708,15 @@ Resets
 ``rst_n`` resets the core, which is everything on ``clk``. ``presetn`` resets
 the APB bridge on ``pclk``. Each is asserted asynchronously and released
 through a two-flop synchronizer in its own clock. Each must stay low for at
-least 20 ns, alone or together, and they may be asserted and released in any
-order. The core leaves reset at the second or third rising ``clk`` edge after
-``rst_n`` rises, and the bridge at the second or third rising ``pclk`` edge
-after ``presetn`` rises.
+least 20 ns while both clocks run, alone or together, and they may be asserted
+and released in any order. Every register takes its reset at an edge of its
+own clock, and the request and acknowledge between the bridge and the core
+settle only on edges of both clocks. A domain whose clock stood still through
+its reset can therefore show its power-up state at its first edge
+(``apb_pready`` at 1, for example), and a core reset without ``pclk`` edges
+leaves a waiting APB request to be served after it. The core leaves reset at
+the second or third rising ``clk`` edge after ``rst_n`` rises, and the bridge
+at the second or third rising ``pclk`` edge after ``presetn`` rises.
 
 No port takes a transfer while the logic behind it is in reset. The ready
 outputs are forced low by the reset pin itself, so no handshake completes at
