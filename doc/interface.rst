@@ -255,7 +255,7 @@ reset. Setup sends the planes of a primitive on a free slot, from the plane
 that carries first to the plane that carries last. Planes of different slots
 may interleave. A slot is loading from its first accepted plane and becomes
 resident once its last plane has been written into the plane banks. Only then
-can its quads be issued.
+can its quads be issued. A dropped plane does not start its slot's loading.
 
 A component that is the same in both views is sent once with view mask 11. A
 view-dependent component is sent as two planes, one with mask 01 and one with
@@ -451,7 +451,9 @@ Bits [43:32] form the tag {destination, pixel, component}.
 Each channel holds 8 credits after a core reset. A result costs one credit,
 and a channel raises ``res_valid[l]`` only while it holds at least one. Each
 cycle in which ``res_credit[l]`` is 1 returns one credit to channel l. A credit
-that would raise a channel above 8 is dropped and sets ERROR.CREDIT. Credits
+in the cycle of a result on its channel, or in either of the two cycles before
+that result, is counted with it, so a channel at 8 stays at 8. A credit that
+would raise a channel above 8 is dropped and sets ERROR.CREDIT. Credits
 returned while the core is in reset are ignored.
 
 The order of results is free across channels, within a channel and within a
@@ -649,11 +651,22 @@ a write to it is ignored with PSLVERR.
      - 1 when no quad is held, no lane holds a fragment, the output queues
        are empty and no pipeline holds work.
    * - STATUS.SLOTS
-     - Slots in use, 0 to 64. A slot is in use from its first accepted plane
-       until its slot credit.
+     - Slots that are loading or resident, 0 to 64. SLOTS counts a slot from
+       at most 4 + 2 x LANES = 12 cycles after the transfer of the plane that
+       starts its loading until one cycle after its slot credit. The delay is
+       4 cycles when no earlier plane is waiting for its bank write, and grows
+       by up to LANES cycles for each of the two earlier planes that the plane
+       can wait behind in the plane input registers.
    * - ERROR bits
      - Set by the event named in `Protocol errors`_ and kept until a write of
        1 to the bit. An event in the same cycle as the clearing write wins.
+       PLANE is set at most 2 + 2 x LANES = 10 cycles after the plane's
+       transfer, with the same wait in the plane input registers as for
+       SLOTS. QUAD is set one cycle after the quad takes its entry in the
+       quad table, or leaves the quad input registers when it has no
+       coverage, so it can wait while the table is full. TAG is set at least
+       7 cycles before the edge that delivers the NaN result, and CREDIT 2
+       cycles after the edge that takes the credit.
    * - RESULTS
      - Adds the number of bits of ``res_valid`` that are 1 in each cycle.
        Wraps at 2^32.
@@ -665,8 +678,8 @@ a write to it is ignored with PSLVERR.
        to another lane or to the plane write. A request merged with the
        winner has not lost. Wraps at 2^32.
 
-A read returns the register value at the ``clk`` edge at which the core
-serves the request.
+A read returns the value that the register holds just before the ``clk``
+edge at which the core serves the request.
 
 
 APB transfers
@@ -696,10 +709,15 @@ Resets
 ``rst_n`` resets the core, which is everything on ``clk``. ``presetn`` resets
 the APB bridge on ``pclk``. Each is asserted asynchronously and released
 through a two-flop synchronizer in its own clock. Each must stay low for at
-least 20 ns, alone or together, and they may be asserted and released in any
-order. The core leaves reset at the second or third rising ``clk`` edge after
-``rst_n`` rises, and the bridge at the third or fourth rising ``pclk`` edge
-after ``presetn`` rises.
+least 20 ns while both clocks run, alone or together, and they may be asserted
+and released in any order. Every register takes its reset at an edge of its
+own clock, and the request and acknowledge between the bridge and the core
+settle only on edges of both clocks. A domain whose clock stood still through
+its reset can therefore show its power-up state at its first edge
+(``apb_pready`` at 1, for example), and a core reset without ``pclk`` edges
+leaves a waiting APB request to be served after it. The core leaves reset at
+the second or third rising ``clk`` edge after ``rst_n`` rises, and the bridge
+at the third or fourth rising ``pclk`` edge after ``presetn`` rises.
 
 No port takes a transfer while the logic behind it is in reset. The ready
 outputs are forced low by the reset pin itself, so no handshake completes at
@@ -784,9 +802,10 @@ that accepted its quad, counted to the first edge at which its ``res_valid``
 bit is 1. This holds when the slot is resident before the quad is accepted,
 no bank conflict delays it, a lane has a free fragment register for it, its
 channel holds a credit, and no older quad with the same destination still has
-results to send. The design target is 15
-cycles. The testbench reports the largest value over the ``latency`` case as
-``FIGURE first_result_cycles``.
+results to send. The design target is 15 cycles, which the block takes on the
+``latency`` case. The testbench reports the largest value over that case as
+``FIGURE first_result_cycles``, counted to the edge before, at which
+``res_valid`` rises, so the line reads one cycle less.
 
 With LANES = 4 the block sustains at least 3.2 results per cycle on the
 ``workload`` case, whose traffic mix is given in ``tests/cases/README.rst``.
