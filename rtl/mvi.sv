@@ -99,7 +99,7 @@ module mvi
   logic [DESTINATION_WIDTH-1:0]            release_destination;
   logic                                    dispatch_valid;
   logic [DESTINATION_WIDTH-1:0]            dispatch_destination;
-  logic                                    buffer_busy;
+  logic                                    buffer_taken;
   logic                                    issue_reading;
   logic                                    fresh_valid;
   logic [QUAD_INDEX_WIDTH-1:0]             fresh_index;
@@ -372,7 +372,7 @@ module mvi
     .read_valid           (buffer_read_valid),
     .read_buffer          (buffer_read_select),
     .read_row             (buffer_read_row),
-    .buffer_busy          (buffer_busy),
+    .buffer_taken         (buffer_taken),
     .read_data_a          (buffer_data_a),
     .read_data_b          (buffer_data_b),
     .fresh_valid          (fresh_valid),
@@ -420,7 +420,7 @@ module mvi
     .bypass_valid            (bypass_valid),
     .bypass_index            (bypass_index),
     .bypass_pixels           (bypass_pixels),
-    .buffer_busy             (buffer_busy),
+    .buffer_taken            (buffer_taken),
     .reading                 (issue_reading),
     .read_valid              (buffer_read_valid),
     .read_buffer             (buffer_read_select),

@@ -34,7 +34,7 @@ module mvi_issue
   input  logic [QUAD_INDEX_WIDTH-1:0]              bypass_index,
   input  logic [4*FRAGMENT_WIDTH-1:0]              bypass_pixels,
 
-  input  logic                                     buffer_busy,
+  input  logic                                     buffer_taken,
   output logic                                     reading,
   output logic                                     read_valid,
   output logic                                     read_buffer,
@@ -264,7 +264,7 @@ module mvi_issue
                                          : lane_offer & (~lane_offer + 1'b1);
 
   assign bypass = bypass_valid && bypass_index == current_index;
-  assign dispatch = current_valid && |lane_room && (!buffer_busy || bypass);
+  assign dispatch = current_valid && |lane_room && (!buffer_taken || bypass);
   assign finishing = dispatch && remaining_after == '0;
 
   always_ff @(posedge clk) begin
@@ -289,7 +289,7 @@ module mvi_issue
   assign dispatch_valid = dispatch;
   assign dispatch_destination = current_destination;
 
-  assign reading = current_valid;
+  assign reading = current_valid && |lane_room;
   assign read_valid = dispatch && !bypass;
   assign read_buffer = pixel[1];
   assign read_row = {current_index, pixel[0]};

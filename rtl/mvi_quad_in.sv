@@ -42,7 +42,7 @@ module mvi_quad_in
   input  logic                                     read_valid,
   input  logic                                     read_buffer,
   input  logic [7:0]                               read_row,
-  output logic                                     buffer_busy,
+  output logic                                     buffer_taken,
   output logic [FRAGMENT_WIDTH-1:0]                read_data_a,
   output logic [FRAGMENT_WIDTH-1:0]                read_data_b,
 
@@ -65,6 +65,15 @@ module mvi_quad_in
   localparam int FLIGHT_WIDTH = 3;
   localparam int LEAVING_WIDTH = $clog2(LANES + 1);
 
+  function automatic logic [QUAD_INDEX_WIDTH-1:0] lowest_index(logic [QUADS-1:0] entries);
+    logic [QUADS-1:0] lowest;
+    lowest = entries & (~entries + 1'b1);
+    lowest_index = '0;
+    for (int index = 0; index < QUADS; index++) begin
+      if (lowest[index]) lowest_index |= QUAD_INDEX_WIDTH'(index);
+    end
+  endfunction
+
   logic                          take;
   logic                          pop;
   logic                          head_valid;
@@ -82,6 +91,7 @@ module mvi_quad_in
   logic                          second_half;
   logic [QUAD_INDEX_WIDTH-1:0]   write_index;
   logic                          write_pending;
+  logic                          buffer_busy;
   logic                          write_deferred;
   logic                          write_due;
   logic [1:0]                    write_waits;
@@ -93,11 +103,11 @@ module mvi_quad_in
   logic [$clog2(FRAGMENT_ROWS)-1:0] buffer_row;
 
   logic [QUADS-1:0]              free;
-  logic [QUADS-1:0]              free_after;
-  logic [QUADS-1:0]              free_lowest;
+  logic [QUADS-1:0]              free_rest;
   logic                          free_valid;
   logic [QUAD_INDEX_WIDTH-1:0]   free_index;
   logic [QUAD_INDEX_WIDTH-1:0]   free_lowest_index;
+  logic [QUAD_INDEX_WIDTH-1:0]   rest_lowest_index;
 
   logic [QUADS-1:0]              entry_valid;
   logic [QUADS-1:0]              holds;
@@ -202,6 +212,7 @@ module mvi_quad_in
   assign write_pending = head_valid && !second_half && coverage != '0 && free_valid;
   assign write_deferred = write_pending && reading && !write_due;
   assign allocate = write_pending && !write_deferred;
+  assign buffer_taken = second_half || write_pending && write_due;
   assign write_due = write_waits == 2'd3;
 
   always_ff @(posedge clk) begin
@@ -229,7 +240,7 @@ module mvi_quad_in
   // a quad that may issue at once is offered in the cycle of its table write, and its first fragment
   // takes i and j from the head while the buffers write the second rows
   assign fresh_ready = resident[lookup_slot];
-  assign fresh_valid = allocate && fresh_ready && !wait_for_drain;
+  assign fresh_valid = write_pending && fresh_ready && !wait_for_drain;
   assign fresh_index = free_index;
   assign fresh_slot = head[261:256];
   assign fresh_view = head[262];
@@ -276,19 +287,11 @@ module mvi_quad_in
   );
 
   // free entries
-  always_comb begin
-    free_after = free;
-    if (allocate) free_after[free_index] = 1'b0;
-  end
-
-  assign free_lowest = free_after & (~free_after + 1'b1);
-
-  always_comb begin
-    free_lowest_index = '0;
-    for (int index = 0; index < QUADS; index++) begin
-      if (free_lowest[index]) free_lowest_index |= QUAD_INDEX_WIDTH'(index);
-    end
-  end
+  // the next free entry is found both with and without the one written now, so that the write
+  // decides only at the end
+  assign free_rest = free & ~(QUADS'(1) << free_index);
+  assign free_lowest_index = lowest_index(free);
+  assign rest_lowest_index = lowest_index(free_rest);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -296,10 +299,10 @@ module mvi_quad_in
       free_valid <= 1'b0;
       free_index <= '0;
     end else begin
-      free <= free_after;
+      free <= allocate ? free_rest : free;
       if (leaving_valid) free[leaving_index] <= 1'b1;
-      free_valid <= |free_after;
-      free_index <= free_lowest_index;
+      free_valid <= allocate ? |free_rest : |free;
+      free_index <= allocate ? rest_lowest_index : free_lowest_index;
     end
   end
 
