@@ -91,8 +91,8 @@ $(GATING_OUT)/faults/%.caught: $(GATING_OUT)/faults/$$(*D)/rtl.f $(GATING_OUT)/r
 PORTS_OUT ?= build/ports
 PORTS_RUNS := slot_return fragment_reads return_check apb_core_reset apb_core_reset_setup apb_bridge_reset
 PORTS_BENCH := tests/ports/ports.f tests/ports/ports_tb.sv
-# longest quad_ready low with a free table entry, release 2.1's figure until the repaired block's is set
-PORTS_READY_LOW_MAX ?= 1
+# the interface's bound on the cycles in a row with quad_ready low while the quad table has room
+PORTS_READY_LOW_MAX ?= 4
 
 .PHONY: sim-ports
 
