@@ -400,8 +400,9 @@ view must still send a last quad with zero coverage in that view, because the
 slot is not returned without both.
 
 Quads may arrive before, during or after the planes of their slot. The block
-holds up to 128 accepted quads whose fragments have not all been issued, and
-issues a quad's fragments only once its slot is resident. Setup must be able to
+holds up to 130 accepted quads whose fragments have not all been issued: 128 in
+the quad table and two in its input registers. It issues a quad's fragments
+only once its slot is resident. Setup must be able to
 finish the planes of each slot whose quads are held without first waiting for
 a slot credit that needs more quads to be accepted, to avoid a deadlock.
 
@@ -523,7 +524,7 @@ resource.
        the same row, because planes are written only to loading slots and
        fragments read only resident ones. ``plane_ready`` may fall while a
        write waits.
-   * - Quad table full (128 quads held)
+   * - Quad table full (130 quads held, 128 of them in the table)
      - ``quad_ready`` stays low until a quad leaves the table. No quad is lost.
    * - Plane for a resident slot
      - Dropped, and ERROR.PLANE is set. The slot's planes are unchanged.
