@@ -200,7 +200,8 @@ The plane and quad links use a valid/ready handshake. A transfer takes place
 at a rising ``clk`` edge at which valid and ready are both 1. Once the sender
 raises valid it must hold valid at 1 and the data unchanged until the
 transfer, and the block relies on this. Ready can rise and fall in any cycle
-without a transfer.
+without a transfer. While CTRL.ENABLE is 1 and the quad table has a free
+entry, ``quad_ready`` is never low for more than 6 cycles in a row.
 
 The result channels and the slot credits have no ready. A result is delivered
 at each rising ``clk`` edge at which its bit of ``res_valid`` is 1, and a slot

@@ -260,7 +260,9 @@ The quad table has 128 entries, one per quad. Quad q keeps the i and j of
 pixels 0 and 1 in rows 2q and 2q+1 of buffer A, and those of pixels 2 and 3 in
 the same rows of buffer B, so a quad is written in two cycles. Slot, view,
 coverage, destination, count and the last flag stay in the quad table's
-registers.
+registers. A fragment read for the quad in the issue stage goes ahead of a
+waiting table write for up to three cycles in a row, which covers a quad's
+reads after its first fragment, and the write then goes first.
 
 Scoreboard
 ~~~~~~~~~~
@@ -268,14 +270,15 @@ Scoreboard
 Each slot is free, loading or resident, and has a 16-bit dependence mask and a
 generation bit. A slot is loading from its first plane until the write of its
 last plane has been granted, and is then resident. Each slot and view has a
-last-quad marker and a count of covered fragments that have been accepted and
-have not yet had their last component read granted. The count rises by the
-quad's coverage in the cycle the quad enters the quad table, which is also the
-cycle its marker is recorded, and falls when a fragment's last read is
-granted. A view retires the slot when its marker is set and its count is zero.
-The slot is returned when it is resident and both views have retired it. The
-dependence mask, the resident state and both markers are then cleared, and
-the generation bit toggles.
+last-quad marker, recorded when the view's last quad is accepted at the port.
+A resident slot with both markers is a candidate for return. One candidate is
+checked every four cycles, in rotation over the 64 slots: it is looked up in
+the two quad input registers and the quad table, and in the next cycle in the
+issue stage and the lanes' fragment registers, and it is returned when none of
+them holds a covered fragment of it. A residency broadcast uses the quad
+table's comparators, so it delays the table lookup by one cycle. At the return
+the dependence mask, the resident state and both markers are cleared, and the
+generation bit toggles.
 
 Issue and lanes
 ~~~~~~~~~~~~~~~
