@@ -308,3 +308,11 @@ name = "scrub_gate_without_scrub_term"
 patch = "tests/gating/faults/scrub_term.patch"
 command = "make equiv-release EQUIV_DIR=build/faults/equiv"
 says = "release: exit 1"
+
+# port testbench: the last-quad marker is recorded only as the quad leaves the head register, so a last quad
+# held in the skid register keeps its slot from being returned
+[[fault]]
+name = "marker_at_table_write"
+patch = "tests/faults/marker_at_table.patch"
+command = "make sim-ports PORTS_OUT=build/faults/ports"
+says = "BENCH FAIL"
