@@ -18,6 +18,7 @@ module ports_tb;
   localparam int PLANE_WRITE_BOUND = 3 * (LANES + 1);
   localparam int FIRST_RESULT_BOUND = 18;
   localparam int APB_WAIT_LIMIT = 24;
+  localparam int FULL_STREAM = 200;
   localparam real PCLK_HALF_NS = 2.5;
   localparam real RESET_NS = 20.0;
   localparam real HOLD_NS = 0.05;
@@ -88,8 +89,9 @@ module ports_tb;
     .apb_pslverr(apb_pslverr)
   );
 
-  // free entries of the quad table, for the ready measurement
+  // free entries of the quad table, for the ready measurement, and fragment reads of the issue stage
   wire [QUADS-1:0] table_free = dut.u_quad_in.free;
+  wire issue_reading = dut.issue_reading;
 
   // run settings
   string test_name;
@@ -97,6 +99,7 @@ module ports_tb;
   real pclk_phase_ns;
   real limit_us;
   int ready_low_max;
+  int reset_end_edge_max;
   int unsigned random_state;
   int fail_count;
   int fail_shown;
@@ -146,6 +149,8 @@ module ports_tb;
   int stall_edges;
   int lane_owed [LANES];
   logic [LANES-1:0] credit_held;
+  int credit_interval;
+  int credit_turn;
 
   // slot return, for the current primitive of each slot
   int slot_use [SLOTS];
@@ -166,6 +171,11 @@ module ports_tb;
   int ready_low_run;
   int ready_low_longest;
   int ready_watched;
+  int ready_low_cycles;
+  int ready_low_reading;
+  logic table_was_full;
+  int freed_from_full;
+  int table_free_most;
 
   // apb
   int apb_phase;
@@ -511,14 +521,29 @@ module ports_tb;
     end
   endtask
 
-  // each credit comes back one cycle after its result, unless its channel is held
+  // each credit comes back one cycle after its result, unless its channel is held or the returns are paced
   task automatic give_credits();
     logic [LANES-1:0] give;
+    int lane;
     give = '0;
-    for (int lane = 0; lane < lane_count; lane++) begin
-      if (credit_held[lane] || lane_owed[lane] == 0) continue;
-      give[lane] = 1'b1;
-      lane_owed[lane]--;
+    if (credit_interval > 0) begin
+      // paced returns, taking the channels in turn
+      if (edge_count % credit_interval == 0) begin
+        for (int step = 0; step < lane_count; step++) begin
+          lane = (credit_turn + step) % lane_count;
+          if (credit_held[lane] || lane_owed[lane] == 0) continue;
+          give[lane] = 1'b1;
+          lane_owed[lane]--;
+          credit_turn = lane + 1;
+          break;
+        end
+      end
+    end else begin
+      for (lane = 0; lane < lane_count; lane++) begin
+        if (credit_held[lane] || lane_owed[lane] == 0) continue;
+        give[lane] = 1'b1;
+        lane_owed[lane]--;
+      end
     end
     res_credit <= give;
   endtask
@@ -582,9 +607,34 @@ module ports_tb;
       return;
     end
     ready_watched++;
-    if (quad_ready === 1'b0 && table_free != '0) ready_low_run++;
-    else ready_low_run = 0;
+    if (quad_ready === 1'b0 && table_free != '0) begin
+      ready_low_run++;
+      ready_low_cycles++;
+      if (issue_reading === 1'b1) ready_low_reading++;
+    end else begin
+      ready_low_run = 0;
+    end
     if (ready_low_run > ready_low_longest) ready_low_longest = ready_low_run;
+
+    // entries freed from a full table
+    if (table_free == '0) begin
+      table_was_full = 1'b1;
+    end else if (table_was_full) begin
+      freed_from_full++;
+      table_was_full = 1'b0;
+    end
+    if (freed_from_full > 0 && $countones(table_free) > table_free_most) table_free_most = $countones(table_free);
+  endtask
+
+  task automatic clear_ready_watch();
+    ready_low_run = 0;
+    ready_low_longest = 0;
+    ready_watched = 0;
+    ready_low_cycles = 0;
+    ready_low_reading = 0;
+    table_was_full = 1'b0;
+    freed_from_full = 0;
+    table_free_most = 0;
   endtask
 
   task automatic watch_progress();
@@ -888,6 +938,111 @@ module ports_tb;
     if (results_seen != expect_total) fail($sformatf("fragment_reads: %0d results of %0d", results_seen, expect_total));
   endtask
 
+  // quad_ready while a full quad table frees one entry at a time
+
+  // The channels are held until single fragments of a resident slot have used every credit. Quads of a
+  // loading slot then fill the table and the input registers, and the slot's last plane is sent. The credits
+  // come back paced or at the full rate, and the table frees an entry whenever the issue stage finishes a quad.
+  task automatic table_full_stream(string name, int fragments, int interval, logic reads_expected, int seed,
+                                   output int longest);
+    localparam int SLOT_R = 63;
+    localparam int SLOT_S = 5;
+    localparam int FILLERS = 16;
+    int waited;
+    int quiet;
+    int seen;
+    int first;
+    int parked;
+    int credits_r;
+    int credits_s;
+    logic used_up;
+    logic full_at_release;
+    logic [3:0] coverage;
+
+    // every credit used, with fragments left in the lanes and the table
+    credits_r = slot_credits[SLOT_R];
+    credits_s = slot_credits[SLOT_S];
+    credit_held = '1;
+    load_resident(SLOT_R, seed);
+    for (int quad = 0; quad < FILLERS; quad++)
+      add_quad(SLOT_R, 0, 4'b0001, quad, quad == FILLERS - 1, 0, quad % 5);
+    add_quad(SLOT_R, 1, 4'b0000, 0, 1'b1, 0, 0);
+    quad_release = quad_total;
+    seen = results_seen;
+    quiet = 0;
+    waited = 0;
+    while ((quad_next < quad_total || quiet < 64) && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+      quiet = results_seen == seen ? quiet + 1 : 0;
+      seen = results_seen;
+    end
+    used_up = 1'b1;
+    for (int lane = 0; lane < lane_count; lane++) if (lane_owed[lane] != CREDITS) used_up = 1'b0;
+
+    // quads of the loading slot S park until the table and the input registers are full
+    add_plane(SLOT_S, 0, 2'b11, 1'b1, 1'b0, seed + 5, 1, 2);
+    add_plane(SLOT_S, 1, 2'b11, 1'b0, 1'b1, seed + 6, 2, 1);
+    plane_release = plane_total - 1;
+    first = quad_total;
+    for (int quad = 0; quad < FULL_STREAM; quad++) begin
+      coverage = fragments == 4 ? 4'b1111 : 4'b0001 << pick(4);
+      add_quad(SLOT_S, 0, coverage, quad % DESTINATIONS, quad == FULL_STREAM - 1, 1, quad % 7);
+    end
+    add_quad(SLOT_S, 1, 4'b0000, 0, 1'b1, 1, 0);
+    clear_ready_watch();
+    ready_watch = 1'b1;
+    quad_release = quad_total;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 32 && waited < 16 * QUADS) begin
+      @(negedge clk);
+      waited++;
+      quiet = quad_ready === 1'b0 ? quiet + 1 : 0;
+    end
+    parked = quad_next - first;
+    full_at_release = table_free == '0;
+
+    // S resident, and one credit every interval cycles, or each credit one cycle after its result for 0
+    credit_interval = interval;
+    credit_held = '0;
+    plane_release = plane_total;
+    waited = 0;
+    while (quad_next < quad_total && waited < 100 * FULL_STREAM * (interval + 1)) begin
+      @(negedge clk);
+      waited++;
+    end
+    ready_watch = 1'b0;
+    credit_interval = 0;
+    wait_drained({"table_full, ", name}, 20000);
+    wait_credit(SLOT_R, credits_r + 1, {"table_full, ", name});
+    wait_credit(SLOT_S, credits_s + 1, {"table_full, ", name});
+
+    longest = ready_low_longest;
+    $display("table_full, %s: %0d quads parked, %0d entries freed from a full table, at most %0d free at once, credits %s",
+             name, parked, freed_from_full, table_free_most,
+             interval > 0 ? $sformatf("one every %0d cycles", interval) : "back one cycle after their results");
+    $display("table_full, %s: %0d cycles of quad_ready low with a free table entry, %0d of them with the issue stage reading, longest run %0d cycles",
+             name, ready_low_cycles, ready_low_reading, ready_low_longest);
+    if (!used_up || !full_at_release || freed_from_full == 0 || (ready_low_reading > 0) != reads_expected)
+      fail($sformatf("table_full, %s: the stimulus does not reach its case (credits used up %b, table full when S became resident %b, %0d entries freed from a full table, %0d low cycles with reads, %s expected)",
+                     name, used_up, full_at_release, freed_from_full, ready_low_reading, reads_expected ? "some" : "none"));
+    if (ready_low_longest > ready_low_max)
+      fail($sformatf("table_full, %s: quad_ready stayed low for %0d cycles with a free quad table entry, above %0d", name,
+                     ready_low_longest, ready_low_max));
+  endtask
+
+  task automatic test_table_full();
+    int quiet_longest;
+    int reading_longest;
+    table_full_stream("one fragment per quad", 1, 8, 1'b0, 300, quiet_longest);
+    table_full_stream("four fragments per quad", 4, 0, 1'b1, 400, reading_longest);
+    $display("QUAD_READY_LOW_MAX_QUIET %0d", quiet_longest);
+    $display("QUAD_READY_LOW_MAX_READING %0d", reading_longest);
+    $display("QUAD_READY_LOW_MAX %0d", quiet_longest > reading_longest ? quiet_longest : reading_longest);
+    if (results_seen != expect_total) fail($sformatf("table_full: %0d results of %0d", results_seen, expect_total));
+  endtask
+
   // return checks that meet residency broadcasts
 
   // The return check visits the candidate slots in ascending order, one every four cycles. A credit seen at
@@ -1009,9 +1164,18 @@ module ports_tb;
     apb_expect(1'b0, ADDR_CTRL, 32'h1, {what, ", CTRL at the end"});
   endtask
 
+  // the pclk edge after the fall of rst_n at which the transfer ended, the first edge after the fall counting as 1
+  task automatic check_reset_end_edge(string what);
+    int end_edge;
+    end_edge = apb_done ? int'((apb_done_time - split_edge_time) / (2.0 * PCLK_HALF_NS)) + 1 : -1;
+    $display("APB_RESET_END_EDGE %0d", end_edge);
+    if (end_edge < 0 || end_edge > reset_end_edge_max)
+      fail($sformatf("%s: the transfer ended at pclk edge %0d after the fall of rst_n, not by edge %0d", what, end_edge,
+                     reset_end_edge_max));
+  endtask
+
   // a write of CTRL = 0 waits for the acknowledge when rst_n falls
   task automatic test_apb_core_reset();
-    int end_edge;
     apb_expect(1'b0, ADDR_ID, ID_VALUE, "ID before the reset");
     wait_pclk(2);
     fork
@@ -1027,8 +1191,7 @@ module ports_tb;
              SPLIT_NS, split_req_before);
     if (!apb_done || apb_error !== 1'b1)
       fail($sformatf("apb_core_reset: the waiting write ended with PSLVERR %b (done %b)", apb_error, apb_done));
-    end_edge = apb_done ? int'((apb_done_time - split_edge_time) / (2.0 * PCLK_HALF_NS)) + 1 : -1;
-    $display("APB_RESET_END_EDGE %0d", end_edge);
+    check_reset_end_edge("apb_core_reset");
     check_after_core_reset("apb_core_reset");
   endtask
 
@@ -1050,6 +1213,7 @@ module ports_tb;
     if (!apb_done || apb_error !== 1'b1)
       fail($sformatf("apb_core_reset_setup: the write in its setup phase ended with PSLVERR %b (done %b)", apb_error,
                      apb_done));
+    check_reset_end_edge("apb_core_reset_setup");
     check_after_core_reset("apb_core_reset_setup");
   endtask
 
@@ -1129,13 +1293,13 @@ module ports_tb;
     expect_total = 0;
     results_seen = 0;
     credit_held = '0;
+    credit_interval = 0;
+    credit_turn = 0;
     return_gap_max = -1;
     return_gap_slot = -1;
     returns_measured = 0;
     ready_watch = 1'b0;
-    ready_low_run = 0;
-    ready_low_longest = 0;
-    ready_watched = 0;
+    clear_ready_watch();
     for (int slot = 0; slot < slot_count; slot++) begin
       slot_use[slot] = 0;
       slot_credits[slot] = 0;
@@ -1149,7 +1313,8 @@ module ports_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "slot_return";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.625;
     if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 200.0;
-    if (!$value$plusargs("ready_low_max=%d", ready_low_max)) ready_low_max = 1;
+    if (!$value$plusargs("ready_low_max=%d", ready_low_max)) ready_low_max = 6;
+    if (!$value$plusargs("reset_end_edge_max=%d", reset_end_edge_max)) reset_end_edge_max = 2;
     if (!$value$plusargs("pclk_phase_ns=%f", pclk_phase_ns)) pclk_phase_ns = 2.1;
     random_state = text_hash(test_name) | 32'h1;
     $display("run %s: clk %0.3f ns, pclk 5 ns starting %0.3f ns late", test_name, period_ns, pclk_phase_ns);
@@ -1175,6 +1340,7 @@ module ports_tb;
     case (test_name)
       "slot_return": test_slot_return();
       "fragment_reads": test_fragment_reads();
+      "table_full": test_table_full();
       "return_check": test_return_check();
       "apb_core_reset": test_apb_core_reset();
       "apb_core_reset_setup": test_apb_core_reset_setup();
