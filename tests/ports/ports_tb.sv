@@ -89,9 +89,10 @@ module ports_tb;
     .apb_pslverr(apb_pslverr)
   );
 
-  // free entries of the quad table, for the ready measurement, and fragment reads of the issue stage
+  // free entries of the quad table, for the ready measurement, and the issue stage reading its fragments,
+  // a quad held and a lane with room
   wire [QUADS-1:0] table_free = dut.u_quad_in.free;
-  wire issue_reading = dut.issue_reading;
+  wire issue_reading = dut.u_issue.current_valid && |dut.u_issue.lane_room;
 
   // run settings
   string test_name;
