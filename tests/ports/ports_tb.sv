@@ -1027,7 +1027,8 @@ module ports_tb;
              name, ready_low_cycles, ready_low_reading, ready_low_longest);
     if (!used_up || !full_at_release || freed_from_full == 0 || (ready_low_reading > 0) != reads_expected)
       fail($sformatf("table_full, %s: the stimulus does not reach its case (credits used up %b, table full when S became resident %b, %0d entries freed from a full table, %0d low cycles with reads, %s expected)",
-                     name, used_up, full_at_release, freed_from_full, ready_low_reading, reads_expected ? "some" : "none"));
+                     name, used_up, full_at_release, freed_from_full, ready_low_reading,
+                     reads_expected ? "some" : "none"));
     if (ready_low_longest > ready_low_max)
       fail($sformatf("table_full, %s: quad_ready stayed low for %0d cycles with a free quad table entry, above %0d", name,
                      ready_low_longest, ready_low_max));
