@@ -199,8 +199,12 @@ module apb_tb;
   logic [11:0] transfer_addr;
   logic [31:0] transfer_wdata;
   int          transfer_serves;
+  int          transfer_edges;
   bit          transfer_core_reset;
+  bit          transfer_refused;
   bit          serve_allowed = 1'b0;
+  bit          presetn_fell = 1'b0;
+  int          latency_kind;
   logic [31:0] served_data;
   bit          served_error;
 
@@ -220,6 +224,20 @@ module apb_tb;
   bit          ack_watch_started = 1'b0;
   bit          served_last_edge = 1'b0;
   int          serves_total = 0;
+  bit          request_in_core_reset = 1'b0;
+  bit          request_in_apb_reset = 1'b0;
+  int          core_reset_requests = 0;
+  int          apb_reset_requests = 0;
+  int          apb_reset_requests_served = 0;
+
+  // A request may rise at the first pclk edge after the fall of either reset pin,
+  // because the bridge takes the reset only at that edge.
+  always @(posedge req) begin
+    request_in_core_reset = !rst_n_pin || core_rst_n !== 1'b1;
+    request_in_apb_reset = !presetn_pin;
+    if (request_in_core_reset) core_reset_requests++;
+    if (request_in_apb_reset) apb_reset_requests++;
+  end
 
   function automatic logic [31:0] model_read(logic [11:2] word, output bit error);
     error = 1'b0;
@@ -271,6 +289,8 @@ module apb_tb;
         serves_total++;
         served_last_edge = 1'b1;
         check(serve_allowed, "the core served a request outside an open transfer");
+        check(!request_in_core_reset, "the core served a request raised while it was in reset");
+        if (request_in_apb_reset) apb_reset_requests_served++;
         check(transfer_serves == 0, "the core served one transfer twice");
         check(req_write === transfer_write && req_addr === transfer_addr[11:2] &&
               (!transfer_write || req_wdata === transfer_wdata),
@@ -324,24 +344,76 @@ module apb_tb;
   // bridge checks on the edges of pclk
   bit          previous_req = 1'b0;
   bit          previous_ack_sync = 1'b0;
-  bit          previous_core_in_reset = 1'b0;
+  bit          previous_psel = 1'b0;
   bit          previous_req_valid = 1'b0;
   bit [2:0]    ack_history = '0;
   logic        previous_req_write;
   logic [11:2] previous_req_addr;
   logic [31:0] previous_req_wdata;
+  bit          withdraw_due = 1'b0;
+
+  // Each reset as the bridge must see it, counted in pclk edges from the pins.
+  // The bridge takes a reset at the first edge after the pin falls and leaves
+  // it at the third edge after the pin rises, so it is held at the edges in
+  // between. The pins are kept clear of the edges, so the one edge more that
+  // a metastable synchronizer stage may add never applies here.
+  localparam int EDGES_SATURATE = 1000;
+  int          rst_n_high_edges = 0;
+  int          rst_n_low_edges = 0;
+  int          presetn_high_edges = 0;
+  bit          core_held = 1'b1;
+  bit          apb_held = 1'b1;
+  bit          previous_core_held = 1'b1;
+  bit          previous_core_quiet = 1'b0;
+  bit          previous_apb_held = 1'b1;
+  bit          previous_apb_leaving = 1'b0;
+
+  function automatic int count_edge(bit pin, int edges);
+    return pin ? (edges < EDGES_SATURATE ? edges + 1 : edges) : 0;
+  endfunction
 
   always @(posedge pclk) begin
+    int core_edges_before;
+    int apb_edges_before;
+    core_edges_before = rst_n_high_edges;
+    rst_n_high_edges = count_edge(rst_n_pin, rst_n_high_edges);
+    rst_n_low_edges = count_edge(!rst_n_pin, rst_n_low_edges);
+    core_held = core_edges_before == 0 || rst_n_high_edges inside {[1:3]};
+    apb_edges_before = presetn_high_edges;
+    presetn_high_edges = count_edge(presetn_pin, presetn_high_edges);
+    apb_held = apb_edges_before == 0 || presetn_high_edges inside {[1:3]};
+
     check(!(pready && !presetn_pin), "PREADY while presetn is low");
+    check(!(pslverr && !presetn_pin), "PSLVERR while presetn is low");
     check(!(pready && !(psel && penable)), "PREADY outside an access phase");
+
+    // the request as the bridge set it at the previous edge
+    if (withdraw_due) check(!req, "request raised in a core reset not withdrawn at the next pclk edge");
+    withdraw_due = 1'b0;
     if (req && !previous_req) begin
-      check(!previous_ack_sync && !previous_core_in_reset,
-            "request raised before the acknowledge read 0 or while the core was in reset");
+      check(!previous_ack_sync && !previous_core_held,
+            "request raised before the acknowledge read 0 or after the bridge took a core reset");
+      check(!previous_apb_held, "request raised while the bridge was held in an APB reset");
+      withdraw_due = request_in_core_reset;
     end else if (previous_req_valid) begin
       check(req_write === previous_req_write && req_addr === previous_req_addr &&
             req_wdata === previous_req_wdata, "request fields moved other than as req rose");
     end
-    if (transfer_open && !core_rst_n_apb) transfer_core_reset = 1'b1;
+    if (previous_apb_leaving && previous_psel && !previous_req && !previous_ack_sync && previous_core_quiet) begin
+      check(req, "request not raised at the fourth pclk edge after presetn rose");
+    end
+
+    // A transfer that meets a core reset at its setup phase gets PSLVERR at
+    // once, and one that waits at the fall ends by the second edge after it.
+    if (transfer_open && transfer_edges == 0) begin
+      transfer_refused = rst_n_high_edges <= 3 && !apb_held;
+      if (apb_held) latency_kind = 2;
+    end
+    if (transfer_open && rst_n_low_edges == 2 && transfer_edges > 0 && presetn_pin && !presetn_fell) begin
+      check(pready, "transfer waiting at the fall of rst_n not ended by the second pclk edge");
+    end
+    if (transfer_open && rst_n_high_edges <= 3) transfer_core_reset = 1'b1;
+    if (transfer_open) transfer_edges++;
 
     // a served answer waits for ack through both synchronizer stages
     if (pready && transfer_open && !transfer_core_reset) begin
@@ -352,10 +424,18 @@ module apb_tb;
     previous_req_valid = 1'b1;
     previous_req = req;
     previous_ack_sync = u_bridge.ack_sync;
-    previous_core_in_reset = !core_rst_n_apb;
+    previous_psel = psel;
+    previous_core_held = core_held;
+    previous_core_quiet = !core_held && rst_n_pin;
+    previous_apb_held = apb_held;
+    previous_apb_leaving = presetn_high_edges == 4;
     previous_req_write = req_write;
     previous_req_addr = req_addr;
     previous_req_wdata = req_wdata;
+  end
+
+  always @(negedge presetn_pin) begin
+    #1 check(!pready && !pslverr, "PREADY or PSLVERR still high just after presetn fell");
   end
 
   always @(negedge rst_n_pin) begin
@@ -376,20 +456,17 @@ module apb_tb;
     check(scan_mode || clk_edges_after_release == 2, "core reset released after other than two clk edges");
   end
 
-  // latency record
   // latency record, apart for transfers that start while the previous
-  // handshake settles or the bridge leaves reset
-  int latency_min[2] = '{1000, 1000};
-  int latency_max[2] = '{0, 0};
-  int latency_count[2] = '{0, 0};
-  bit handshake_at_rest;
+  // handshake settles and for those whose setup phase ends while the bridge
+  // is held in an APB reset
+  int latency_min[3] = '{1000, 1000, 1000};
+  int latency_max[3] = '{0, 0, 0};
+  int latency_count[3] = '{0, 0, 0};
 
   task automatic note_latency(int cycles);
-    int index;
-    index = handshake_at_rest ? 0 : 1;
-    latency_count[index]++;
-    if (cycles < latency_min[index]) latency_min[index] = cycles;
-    if (cycles > latency_max[index]) latency_max[index] = cycles;
+    latency_count[latency_kind]++;
+    if (cycles < latency_min[latency_kind]) latency_min[latency_kind] = cycles;
+    if (cycles > latency_max[latency_kind]) latency_max[latency_kind] = cycles;
   endtask
 
   // APB master. It drives DRIVE_DELAY after a rising edge of pclk and samples
@@ -398,8 +475,6 @@ module apb_tb;
   // or right at the edge that ends a reset). The cycle count runs from the
   // setup phase to the edge that completes the transfer.
   bit start_now = 1'b0;
-  bit presetn_fell = 1'b0;
-  bit core_in_reset_at_setup;
 
   // presetn resets the master too, however short the pulse
   always @(negedge presetn_pin) presetn_fell = 1'b1;
@@ -423,11 +498,13 @@ module apb_tb;
     transfer_addr = addr;
     transfer_wdata = wdata;
     transfer_serves = 0;
+    transfer_edges = 0;
     transfer_core_reset = !core_rst_n_apb || !rst_n_pin;
+    transfer_refused = 1'b0;
     serve_allowed = rst_n_pin;
 
     presetn_fell = 1'b0;
-    handshake_at_rest = apb_rst_n && !req && !ack && !u_bridge.u_ack_sync.sync_stage[0].value && !u_bridge.ack_sync;
+    latency_kind = !req && !ack && !u_bridge.u_ack_sync.sync_stage[0].value && !u_bridge.ack_sync ? 0 : 1;
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -441,7 +518,6 @@ module apb_tb;
       @(negedge pclk);
       #(PCLK_PERIOD / 2 - DRIVE_DELAY);
       presetn_seen = presetn_pin && !presetn_fell;
-      if (cycles == 1) core_in_reset_at_setup = !core_rst_n_apb;
       pready_seen = pready;
       rdata = prdata;
       error = pslverr;
@@ -490,6 +566,10 @@ module apb_tb;
       check(transfer_serves <= 1, "abandoned transfer served more than once");
       return;
     end
+    if (transfer_refused) begin
+      check(error && cycles == 2, "transfer that met a core reset at its setup phase did not end with PSLVERR at once");
+      answered_at_once++;
+    end
     if (!error) begin
       okay_count++;
       check(transfer_serves == 1, $sformatf("OKAY for 0x%03x without exactly one served request", addr));
@@ -499,10 +579,6 @@ module apb_tb;
       if (!core_reset) note_latency(cycles);
     end else begin
       error_count++;
-      if (core_in_reset_at_setup) begin
-        check(cycles == 2, "PSLVERR for a core in reset came with wait states");
-        answered_at_once++;
-      end
       if (!core_reset) begin
         check(transfer_serves == 1 && served_error, $sformatf("PSLVERR for 0x%03x, a mapped offset", addr));
         if (!write) check(rdata === 32'h0, "unmapped read did not return 0");
@@ -763,6 +839,11 @@ module apb_tb;
       for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
         wait_core_ready();
         write_expect(CTRL_ADDR, 32'h1, 1'b0);
+        // one in three follows a transfer that ended with PSLVERR
+        if (repeat_index == 1) begin
+          transfer_checked(1'b0, 12'h01C, '0, rdata, error);
+          check(error, "unmapped read before presetn without PSLVERR");
+        end
         serves_before = serves_total;
         length = presetn_length + (repeat_index == 0 ? 0 : random_time(30000));
         @(posedge pclk);
@@ -784,35 +865,44 @@ module apb_tb;
     end
   endtask
 
-  // transfers in the first cycle after each reset ends
+  // transfers whose setup phase ends at the second to the fourth pclk edge
+  // after a reset pin rises, the master opening each right after an edge
+  task automatic start_at_edge(int edge_after_rise);
+    repeat (edge_after_rise - 1) @(posedge pclk);
+    start_now = 1'b1;
+  endtask
+
   task automatic test_first_cycle();
     logic [31:0] rdata;
     bit error;
     for (int trial = 0; trial < 8; trial++) begin
+      int setup_edge;
+      setup_edge = 2 + trial % 3;
       wait_core_ready();
       write_expect(CTRL_ADDR, 32'h0, 1'b0);
 
-      // core reset: the first pclk cycle after the pin rises, then the cycle
-      // in which the bridge sees the reset end
+      // core reset: refused up to the third edge, served from the fourth
       core_reset_at(random_time(PCLK_PERIOD), rst_n_length + random_time(10000));
+      start_at_edge(setup_edge);
       transfer_checked(1'b0, CTRL_ADDR, '0, rdata, error);
-      check(error || rdata === 32'h1, "first read after a core reset returned stale CTRL");
-      check(!core_in_reset_at_setup || error, "OKAY from a core in reset");
-      if (!core_rst_n_apb) @(posedge core_rst_n_apb);
+      if (setup_edge <= 3) begin
+        check(error, $sformatf("read at pclk edge %0d after rst_n rose was served", setup_edge));
+      end else begin
+        check(!error && rdata === 32'h1, "read at the fourth pclk edge after rst_n rose failed");
+      end
       start_now = 1'b1;
       transfer_checked(1'b0, CTRL_ADDR, '0, rdata, error);
-      check(!error && rdata === 32'h1, "read as the bridge saw the core reset end failed");
+      check(!error && rdata === 32'h1, "first read after the bridge left the core reset failed");
 
-      // presetn: the first pclk cycle after the pin rises, then the cycle in
-      // which the bridge leaves reset
+      // presetn: the bridge holds the transfer until the fourth edge
       apb_reset_at(random_time(PCLK_PERIOD), presetn_length + random_time(10000));
+      start_at_edge(setup_edge);
       transfer_checked(1'b0, ID_ADDR, '0, rdata, error);
-      check(!error && rdata === ID_VALUE, "first read after presetn failed");
+      check(!error && rdata === ID_VALUE, $sformatf("read at pclk edge %0d after presetn rose failed", setup_edge));
       apb_reset_at(random_time(PCLK_PERIOD), presetn_length + random_time(10000));
-      if (!apb_rst_n) @(posedge apb_rst_n);
-      start_now = 1'b1;
+      start_at_edge(6 - setup_edge);
       transfer_checked(1'b1, CTRL_ADDR, 32'h0, rdata, error);
-      check(!error, "first write as the bridge left reset failed");
+      check(!error, $sformatf("write at pclk edge %0d after presetn rose failed", 6 - setup_edge));
       read_expect(CTRL_ADDR, 32'h0);
       write_expect(CTRL_ADDR, 32'h1, 1'b0);
     end
@@ -906,10 +996,14 @@ module apb_tb;
              latency_min[0], latency_max[0], latency_count[0]);
     $display("latency otherwise: %0d to %0d pclk cycles over %0d transfers",
              latency_min[1], latency_max[1], latency_count[1]);
+    $display("latency with the bridge in an APB reset at the setup phase: %0d to %0d pclk cycles over %0d transfers",
+             latency_min[2], latency_max[2], latency_count[2]);
     $display("core reset sweep: %0d OKAY, %0d PSLVERR; presetn sweep: %0d abandoned, %0d completed",
              core_reset_okay, core_reset_error, apb_reset_abandoned, apb_reset_completed);
     $display("PSLVERR without wait states while the core was in reset: %0d", answered_at_once);
     check(answered_at_once > 0, "no transfer met a core in reset at its setup");
+    $display("requests raised in a core reset: %0d; in an APB reset: %0d, of them served: %0d",
+             core_reset_requests, apb_reset_requests, apb_reset_requests_served);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "apb_tb failed");
     $finish;
