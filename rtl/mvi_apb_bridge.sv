@@ -50,8 +50,9 @@ module mvi_apb_bridge (
     core_reset   <= core_in_reset;
   end
 
-  // a transfer waiting on a core in reset is answered from that flop, without a further edge
-  assign refused = state == WAIT_ACK && core_reset;
+  // A transfer waiting on a core in reset is answered from that flop, without a further edge. It can
+  // wait with a request raised, or idle in its access phase behind the previous acknowledge.
+  assign refused = core_reset && (state == WAIT_ACK || state == IDLE && psel && penable);
 
   // handshake and response
   always_ff @(posedge pclk) begin
@@ -63,14 +64,15 @@ module mvi_apb_bridge (
     end else begin
       case (state)
         IDLE: begin
-          if (psel && core_reset) begin
+          if (refused) begin
+            state <= IDLE;
+          end else if (psel && core_reset) begin
             state          <= RESPOND;
             prdata         <= '0;
             response_error <= 1'b1;
           end else if (psel && !ack_sync) begin
-            state  <= WAIT_ACK;
-            req    <= 1'b1;
-            prdata <= '0;
+            state <= WAIT_ACK;
+            req   <= 1'b1;
           end
         end
 
@@ -86,7 +88,10 @@ module mvi_apb_bridge (
           end
         end
 
-        default: state <= IDLE;
+        default: begin
+          state  <= IDLE;
+          prdata <= '0;
+        end
       endcase
     end
   end
