@@ -51,8 +51,9 @@ module mvi_apb_bridge (
   end
 
   // A transfer waiting on a core in reset is answered from that flop, without a further edge. It can
-  // wait with a request raised, or idle in its access phase behind the previous acknowledge.
-  assign refused = core_reset && (state == WAIT_ACK || state == IDLE && psel && penable);
+  // wait with a request raised, or idle in its access phase behind the previous acknowledge, but not
+  // behind the bridge's own reset.
+  assign refused = !bridge_reset && core_reset && (state == WAIT_ACK || state == IDLE && psel && penable);
 
   // handshake and response
   always_ff @(posedge pclk) begin
