@@ -63,8 +63,8 @@ handoff-update: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	mkdir -p handoff/$(GRADE)
 	cp $^ handoff/$(GRADE)/
 
-# the hand-off timing views against release 2.0's, arc by arc, changes over 10 ps listed
-LIBERTY_RELEASE := f14bbb7
+# the hand-off timing views against release 2.1's, arc by arc, changes over 10 ps listed
+LIBERTY_RELEASE := 55c4158
 $(BUILD)/liberty_compare_%.txt: $(HANDOFF)/mvi_%.lib scripts/compare_liberty.py
 	git show $(LIBERTY_RELEASE):handoff/$(GRADE)/mvi_$*.lib > $(BUILD)/release_mvi_$*.lib
 	$(PYTHON) scripts/compare_liberty.py $(BUILD)/release_mvi_$*.lib $< > $@.new || (cat $@.new; exit 1)
