@@ -167,10 +167,12 @@ signoff: back sim-xcheck
 	$(call run_signoff,$(GRADE),-j 4 $(SIGNOFF_FLAGS))
 
 # the testbench with coverage and mutants and the same testbench at release 1.x's limits, the four-state
-# simulation, the clock gates' lockstep runs against release 2.0 and the proof of the RTL against release
-# 2.0's, the grade's flow through placement with the early constraint check and the floorplan and scan
-# check, and release 1.0 rebuilt from its release commit and held to its final DEF's md5
-ci: verify bench-1400 sim-xcheck sim-gating equiv-release place early check-floorplan release-1.0
+# simulation, the port testbench, the clock gates' lockstep runs and the proof of the RTL against release 2.0's
+# with the repairs, the grade's flow at full size through detailed routing to the finished layout with the
+# flow gate and the proof of that layout's netlist against the RTL, the early constraint check and the
+# floorplan and scan check on its placement, and release 1.0 rebuilt from its release commit and held to its
+# final DEF's md5
+ci: verify bench-1400 sim-xcheck sim-ports sim-gating equiv-release flow-gate equiv early check-floorplan release-1.0
 
 clean:
 	rm -rf $(BUILD)
