@@ -202,6 +202,10 @@ module apb_tb;
   int          transfer_edges;
   bit          transfer_core_reset;
   bit          transfer_refused;
+  bit          transfer_behind_ack;
+  int          core_sweep = -1;
+  int          sweep_refused[2] = '{0, 0};
+  int          sweep_waiting[2] = '{0, 0};
   bit          serve_allowed = 1'b0;
   bit          presetn_fell = 1'b0;
   int          latency_kind;
@@ -407,10 +411,12 @@ module apb_tb;
     // once, and one that waits at the fall ends by the second edge after it.
     if (transfer_open && transfer_edges == 0) begin
       transfer_refused = rst_n_high_edges <= 3 && !apb_held;
+      transfer_behind_ack = u_bridge.ack_sync === 1'b1;
       if (apb_held) latency_kind = 2;
     end
     if (transfer_open && rst_n_low_edges == 2 && transfer_edges > 0 && presetn_pin && !presetn_fell) begin
       check(pready, "transfer waiting at the fall of rst_n not ended by the second pclk edge");
+      if (core_sweep >= 0) sweep_waiting[core_sweep]++;
     end
     if (transfer_open && rst_n_high_edges <= 3) transfer_core_reset = 1'b1;
     if (transfer_open) transfer_edges++;
@@ -501,6 +507,7 @@ module apb_tb;
     transfer_edges = 0;
     transfer_core_reset = !core_rst_n_apb || !rst_n_pin;
     transfer_refused = 1'b0;
+    transfer_behind_ack = 1'b0;
     serve_allowed = rst_n_pin;
 
     presetn_fell = 1'b0;
@@ -553,6 +560,7 @@ module apb_tb;
   int error_count = 0;
   bit last_abandoned;
   int answered_at_once = 0;
+  int answered_behind_ack = 0;
 
   task automatic transfer_checked(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                                   output logic [31:0] rdata, output bit error);
@@ -569,6 +577,8 @@ module apb_tb;
     if (transfer_refused) begin
       check(error && cycles == 2, "transfer that met a core reset at its setup phase did not end with PSLVERR at once");
       answered_at_once++;
+      if (transfer_behind_ack) answered_behind_ack++;
+      if (core_sweep >= 0) sweep_refused[core_sweep]++;
     end
     if (!error) begin
       okay_count++;
@@ -794,38 +804,47 @@ module apb_tb;
   endtask
 
   // outcomes of the reset sweeps
-  int core_reset_okay = 0;
-  int core_reset_error = 0;
+  int core_reset_okay[2] = '{0, 0};
+  int core_reset_error[2] = '{0, 0};
   int apb_reset_abandoned = 0;
   int apb_reset_completed = 0;
 
   // A core reset lands in each pclk cycle of a transfer, at a random point of
   // the cycle. The transfer must end with PSLVERR or with the served data.
-  task automatic test_core_reset_sweep(bit write);
+  task automatic test_core_reset_sweep(bit write, bit back_to_back);
     logic [31:0] rdata;
     bit error;
     time length;
+    time delay;
     counting = 1'b1;
+    core_sweep = int'(back_to_back);
     for (int cycle = 0; cycle < 12; cycle++) begin
       for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
         wait_core_ready();
         read_model(RESULTS_ADDR);
         if (write) write_expect(CTRL_ADDR, 32'h1, 1'b0);
         length = rst_n_length + (repeat_index == 0 ? 0 : random_time(30000));
-        @(posedge pclk);
+        delay = time'(cycle) * PCLK_PERIOD + random_time(PCLK_PERIOD);
+
+        // Back to back, the master is already DRIVE_DELAY past the edge that
+        // ended the previous transfer. The delay is taken from that edge, so
+        // both openings put the fall in the same cycle of the transfer.
+        if (back_to_back) delay = delay > DRIVE_DELAY ? delay - DRIVE_DELAY : 0;
+        else @(posedge pclk);
         start_now = 1'b1;
         fork
-          core_reset_at(time'(cycle) * PCLK_PERIOD + random_time(PCLK_PERIOD), length);
+          core_reset_at(delay, length);
           transfer_checked(write, write ? CTRL_ADDR : ID_ADDR, 32'h0, rdata, error);
         join
         if (!write && !error) check(rdata === ID_VALUE, "read of ID during a core reset returned other data");
-        if (error) core_reset_error++;
-        else core_reset_okay++;
+        if (error) core_reset_error[back_to_back]++;
+        else core_reset_okay[back_to_back]++;
         wait_core_ready();
         check(enable === 1'b1, "a write was carried out after the core reset");
         read_expect(CTRL_ADDR, 32'h1);
       end
     end
+    core_sweep = -1;
     wait_quiet();
   endtask
 
@@ -982,8 +1001,10 @@ module apb_tb;
     test_registers();
     test_unmapped();
     test_random(300);
-    test_core_reset_sweep(1'b0);
-    test_core_reset_sweep(1'b1);
+    test_core_reset_sweep(1'b0, 1'b0);
+    test_core_reset_sweep(1'b1, 1'b0);
+    test_core_reset_sweep(1'b0, 1'b1);
+    test_core_reset_sweep(1'b1, 1'b1);
     test_apb_reset_sweep(1'b0);
     test_apb_reset_sweep(1'b1);
     test_first_cycle();
@@ -998,10 +1019,20 @@ module apb_tb;
              latency_min[1], latency_max[1], latency_count[1]);
     $display("latency with the bridge in an APB reset at the setup phase: %0d to %0d pclk cycles over %0d transfers",
              latency_min[2], latency_max[2], latency_count[2]);
-    $display("core reset sweep: %0d OKAY, %0d PSLVERR; presetn sweep: %0d abandoned, %0d completed",
-             core_reset_okay, core_reset_error, apb_reset_abandoned, apb_reset_completed);
-    $display("PSLVERR without wait states while the core was in reset: %0d", answered_at_once);
+    foreach (sweep_refused[opening]) begin
+      string name;
+      name = opening == 0 ? "one cycle apart" : "back to back";
+      $display("core reset sweep %s: %0d OKAY, %0d PSLVERR, %0d refused at the setup phase, %0d waiting at the fall",
+               name, core_reset_okay[opening], core_reset_error[opening], sweep_refused[opening],
+               sweep_waiting[opening]);
+      check(sweep_refused[opening] > 0 && sweep_waiting[opening] > 0,
+            $sformatf("core reset sweep %s missed the setup phase or the wait", name));
+    end
+    $display("presetn sweep: %0d abandoned, %0d completed", apb_reset_abandoned, apb_reset_completed);
+    $display("PSLVERR without wait states while the core was in reset: %0d, of them behind the previous acknowledge: %0d",
+             answered_at_once, answered_behind_ack);
     check(answered_at_once > 0, "no transfer met a core in reset at its setup");
+    check(answered_behind_ack > 0, "no transfer met a core in reset at its setup behind the previous acknowledge");
     $display("requests raised in a core reset: %0d; in an APB reset: %0d, of them served: %0d",
              core_reset_requests, apb_reset_requests, apb_reset_requests_served);
     $display("%0d passed, %0d failed", passed, failed);
