@@ -25,7 +25,8 @@ module mvi_apb_bridge (
   typedef enum logic [1:0] {
     IDLE,
     WAIT_ACK,
-    RESPOND
+    RESPOND,
+    HOLD
   } state_t;
 
   state_t state;
@@ -35,6 +36,7 @@ module mvi_apb_bridge (
   logic   core_reset;
   logic   response_error;
   logic   refused;
+  logic   raise;
 
   mvi_sync #(.WIDTH(1), .STAGES(2)) u_ack_sync (
     .clk (pclk),
@@ -51,9 +53,12 @@ module mvi_apb_bridge (
   end
 
   // A transfer waiting on a core in reset is answered from that flop, without a further edge. It can
-  // wait with a request raised, or idle in its access phase behind the previous acknowledge, but not
-  // behind the bridge's own reset.
-  assign refused = !bridge_reset && core_reset && (state == WAIT_ACK || state == IDLE && psel && penable);
+  // wait with a request raised, or behind the previous acknowledge (HOLD), but not behind the bridge's
+  // own reset.
+  assign refused = !bridge_reset && core_reset && (state == WAIT_ACK || state == HOLD);
+
+  // a request is raised once the previous acknowledge has fallen
+  assign raise = !bridge_reset && !core_reset && !ack_sync && (state == IDLE && psel || state == HOLD);
 
   // handshake and response
   always_ff @(posedge pclk) begin
@@ -65,13 +70,21 @@ module mvi_apb_bridge (
     end else begin
       case (state)
         IDLE: begin
+          if (psel && core_reset) begin
+            state          <= RESPOND;
+            response_error <= 1'b1;
+          end else if (raise) begin
+            state <= WAIT_ACK;
+            req   <= 1'b1;
+          end else if (psel) begin
+            state <= HOLD;
+          end
+        end
+
+        HOLD: begin
           if (refused) begin
             state <= IDLE;
-          end else if (psel && core_reset) begin
-            state          <= RESPOND;
-            prdata         <= '0;
-            response_error <= 1'b1;
-          end else if (psel && !ack_sync) begin
+          end else if (raise) begin
             state <= WAIT_ACK;
             req   <= 1'b1;
           end
@@ -100,7 +113,7 @@ module mvi_apb_bridge (
   // The request fields have no reset and load only as req rises. A bridge reset
   // during a handshake must not change them while the core may still sample them.
   always_ff @(posedge pclk) begin
-    if (!bridge_reset && state == IDLE && psel && !core_reset && !ack_sync) begin
+    if (raise) begin
       req_write <= pwrite;
       req_addr  <= paddr[11:2];
       req_wdata <= pwdata;
