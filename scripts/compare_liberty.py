@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Compares two timing views of the block arc by arc: for every pin's timing arc of the earlier view, the
 largest change of any table value in the later one, at the table points (slew and load) that both views hold.
-Arcs that one view lacks, or tables without a common point, fail the comparison; changes over the threshold are
-listed."""
+Arcs that one view lacks, or tables without a common point, fail the comparison, except new arcs of the later
+view between pins named with --new-arc, which are listed; changes over the threshold are listed."""
 
 import argparse
 import re
@@ -96,6 +96,8 @@ def main():
     parser.add_argument("earlier")
     parser.add_argument("later")
     parser.add_argument("--threshold", type=float, default=10.0, help="listed change, in the views' time unit (ps)")
+    parser.add_argument("--new-arc", action="append", default=[], metavar="PIN:RELATED",
+                        help="an arc from RELATED to PIN that the later view may add")
     args = parser.parse_args()
 
     earlier = read_arcs(args.earlier)
@@ -137,8 +139,17 @@ def main():
         print(f"  {pin} from {related} ({kind}{', ' + when if when else ''}): {listed}")
     for key in missing:
         print(f"FAIL  arc or table only in {args.earlier}: {key}")
+    allowed = {tuple(pair.split(":", 1)) for pair in args.new_arc}
+    expected = [key for key in added if key[:2] in allowed]
+    added = [key for key in added if key[:2] not in allowed]
+    for key in expected:
+        print(f"NEW   arc only in {args.later}, named with --new-arc: {key}")
+    for pair in sorted(allowed - {key[:2] for key in expected}):
+        print(f"FAIL  no new arc from {pair[1]} to {pair[0]}, named with --new-arc, in {args.later}")
+        added.append(pair)
     for key in added:
-        print(f"FAIL  arc only in {args.later}: {key}")
+        if len(key) > 2:
+            print(f"FAIL  arc only in {args.later}: {key}")
     return 1 if missing or added else 0
 
 
