@@ -47,10 +47,11 @@ module mvi_apb_bridge (
   // Both resets assert asynchronously. Each is taken into the bridge by one flop, so that every
   // register below sees the assertion at the same edge and the state, the request and its fields
   // cannot disagree.
-  always_ff @(posedge pclk) begin
-    bridge_reset <= !rst_n;
-    core_reset   <= core_in_reset;
-  end
+  mvi_sync #(.WIDTH(2), .STAGES(1)) u_reset_sync (
+    .clk (pclk),
+    .d   ({!rst_n, core_in_reset}),
+    .q   ({bridge_reset, core_reset})
+  );
 
   // A transfer waiting on a core in reset is answered from that flop, without a further edge. It can
   // wait with a request raised, or behind the previous acknowledge (HOLD), but not behind the bridge's
