@@ -100,7 +100,7 @@ reason = "answer registers change only when a request is served and hold while t
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous resets, each released through a two-flop reset synchronizer in every clock it reaches"
+reason = "asynchronous resets, each released through a two-flop reset synchronizer in every clock it reaches; in the APB bridge their assertion is taken by one synchronizer flop each, which every bridge register follows"
 
 [[crossing]]
 scheme = "other"
