@@ -9,8 +9,11 @@ reading of the signed-off project against the specification, E1 to E8
 from the review of the plan of functional ECO 1 (release 1.1), and G1 to
 G14 from the review of the 1.60 GHz grade (G1 to G5 on the architecture's
 section for the grade, G6 to G14 by a reviewer given only the
-requirements, the interface and the grade's plan), and P1 to P11 from the
-review of power and area recovery (release 2.1). The
+requirements, the interface and the grade's plan), P1 to P11 from the
+review of power and area recovery (release 2.1), D1 to D4 from faults of
+release 2.1 seen at its ports, and F1 to F5 from the review of their repairs
+(release 2.2) by a reviewer given the requirements, the plan and the
+interface. The
 fixes are part of the specification (``doc/plan.rst`` and
 ``doc/interface.rst``). Testbench runs are named by their plusarg, and
 ``make model`` runs the two protocol models.
@@ -686,6 +689,114 @@ synthesized.
        gated registers that reset still need the low phase.
      - The proof of row P3
 
+   * - D1
+     - Slot C is resident and its view 0 last quad (no coverage) accepted. A
+       covered quad of a free slot B waits in the head register for a table
+       entry behind 128 parked quads of a loading slot A, and C's view 1
+       last quad (no coverage) waits behind it in the skid register. Setup
+       holds A's last plane until it sees C's credit. The marker of C's view
+       1 is recorded only as its quad leaves the head register, so no credit
+       comes and the quad link stays closed.
+     - high
+     - The markers are recorded when the last quad is accepted at the port,
+       and the return check also looks the slot up in the head and skid
+       registers, where a covered quad holds its slot.
+     - Port testbench run ``slot_return``; planted fault
+       ``marker_at_table_write`` of sign-off's configuration
+   * - D2
+     - A fresh quad of four fragments is followed by quads at the link's
+       rate. Every table write takes both fragment buffers for two cycles,
+       and only a quad's first fragment bypasses them, so its later
+       fragments wait: their first results come at t+18 to t+20, and at
+       t+40 with eleven quads behind, against 18 cycles.
+     - medium
+     - A read for the quad in the issue stage goes ahead of a waiting table
+       write for up to three cycles in a row; ``quad_ready`` is then low at
+       most 6 cycles in a row while the table has a free entry (interface,
+       Link handshake).
+     - Port testbench runs ``fragment_reads`` (t+15 to t+18 with up to
+       eleven quads behind) and ``table_full`` (6 cycles)
+   * - D3
+     - Forty slots wait for their fragments while plane traffic recurs with
+       the return check's pass. A residency broadcast in the lookup cycle
+       counts as a hit and moves the rotation past the slot, so slot 15 is
+       returned 651 cycles after its last result.
+     - medium
+     - The lookup is repeated in the next cycle, so a broadcast delays a
+       check by one cycle. The credit follows within 512 cycles of its last
+       condition (interface, Slot return): at most 64 checks of 4 cycles and
+       126 broadcasts.
+     - Port testbench run ``return_check`` (worst 234 cycles)
+   * - D4
+     - ``rst_n`` falls 100 ps before a ``pclk`` edge while a write of CTRL
+       waits. The bridge's state and request flops sample the asynchronous
+       assertion apart: the state answers with PSLVERR and the request stays
+       high, so the core serves the write after its reset and every later
+       transfer hangs. ``presetn`` can split the request from its fields in
+       the same way, and the previous write is repeated.
+     - high
+     - Each reset's assertion is taken by one synchronizer flop, which every
+       bridge register follows. A waiting transfer, also one behind the
+       previous acknowledge (state HOLD), is refused from that flop in the
+       same cycle, and ``apb_pslverr`` is held low by ``presetn`` as
+       ``apb_pready`` is.
+     - Port testbench runs ``apb_core_reset``, ``apb_core_reset_setup`` and
+       ``apb_bridge_reset``; APB unit bench, core reset sweep with transfers
+       opened back to back and one cycle apart
+   * - F1
+     - Two quads of different destinations on resident slots arrive on
+       consecutive edges with the block idle, the first with four covered
+       pixels of one component. The second quad's table write waits for the
+       first quad's three reads, and its first result comes 19 cycles after
+       its acceptance (20 in release 2.1), although every condition of the
+       interface's Performance section holds.
+     - medium
+     - None in release 2.2. The issue stage takes one quad at a time, so a
+       quad behind another waits for its dispatch; a look-ahead would change
+       the architecture. Listed among the open items.
+     - The reviewer's directed run (not part of the project's testbenches)
+   * - F2
+     - The plan said that the three cycles of reads cover a quad's reads
+       after its first fragment. The count of waiting cycles runs on from
+       one quad to the next, so a quad picked from the table can have its
+       reads split by a write.
+     - low
+     - The plan now says which quads send back to back: one taken at its
+       table write sends its first fragment from the input register and the
+       other three back to back, and a picked quad's reads are split at most
+       once. A count per quad was tried and cost the workload 3.94 to 3.76
+       results per cycle.
+     - Port testbench run ``fragment_reads``; locked testbench ``workload``
+   * - F3
+     - The plan's fragment buffer bound, 2Cn/(4+C), counts the two buffers as
+       independent read ports, but the issue stage reads one fragment a
+       cycle. Twelve full quads of one component take 5 cycles each, 0.8
+       results a cycle against 1.0. Release 2.1 was the same.
+     - low
+     - The bound is Cn/(2+C), or Cn/(1+C) for a quad taken at its table
+       write (plan, Throughput). The lanes still bind at 16 components.
+     - Locked testbench ``workload``
+   * - F4
+     - The plan's reset length tables still counted one ``pclk`` for the
+       bridge to drop its request, and the bridge's two new flops that
+       sample the resets' assertion stood outside the synchronizer wrapper.
+     - low
+     - The tables count two ``pclk`` (``rst_n`` needs 12.1 ns, 17.1 ns with
+       the assertion taken one cycle late), and the two flops sit in
+       ``mvi_sync``, off the scan chains.
+     - APB unit bench, resets of 10 ns on eight seeds
+   * - F5
+     - Quad QA of a loading slot A is held, and quad QB of a resident slot B
+       with the same destination waits behind it. Setup waits for B's credit
+       before A's planes. B's credit needs no further quad to be accepted,
+       so the interface allowed the wait, and nothing moves. Release 2.1 was
+       the same.
+     - low
+     - The interface (Quad link) now asks that setup finish the planes of a
+       slot with held quads without waiting for a credit whose return
+       conditions do not all hold yet.
+     - None; a rule for setup
+
 The reviewer checked the following and found it sound. The plan's sums hold: sign-off's
 groups add up to 184.46 mW and 87.06 mW outside the memories, the memories'
 97.40 mW is 52.62 mW of supply figures and 44.78 mW of their views, the
@@ -734,3 +845,27 @@ On the final tree, with trunk spans of 150 um, the quad input hold at FF is
 row P8 foresaw; it is positive at every corner, the integration notes give it,
 and the Liberty's ``quad_data`` hold arcs are among the listed changes (P8,
 open against its bound of release 2.0's figures).
+
+For rows F1 to F5 the reviewer also checked the following and found it sound,
+reading the RTL and running directed cases of its own against it and against
+release 2.1's. The return check finds every covered fragment: one that is in
+an input register, the table or the issue stage's current quad in the lookup
+cycle is found there, one in the issue stage's sent register is in a lane's
+fragment register in the next cycle, which holds it until its last read is
+granted, and a marker is visible two cycles after acceptance, when its quad
+is already in the input registers. A lookup that a broadcast takes is thrown
+away and repeated. The credit bound recomputes to about 386 cycles: 63 other
+checks and the slot's own at 4 cycles, and at most 126 broadcasts (63 slots
+that become resident once and 63 returned and loaded again). ``quad_ready``
+is low for at most 6 cycles in a row when a full table frees one entry: one
+cycle until the table offers it, three of reads, two of the write. The issue
+bound of 212 quads is unchanged, since at most one quad is dispatched a
+cycle. APB transfers keep three wait states, four after a HOLD. Under a core
+reset a waiting transfer ends at the second ``pclk`` edge after the fall (the
+third when the fall is too close), the request is low about 12 ns after the
+fall at the core's synchronizer, and the core leaves reset no earlier than
+20.6 ns after it, so it never serves a withdrawn request. A request raised at
+the edge at which the bridge takes an APB reset is a whole ``pclk`` cycle
+long with stable fields and is served once. When both resets fall together
+the two synchronizer flops can take them at different edges, and the
+``presetn`` pin holds the outputs low through that cycle.

@@ -403,9 +403,9 @@ slot is not returned without both.
 Quads may arrive before, during or after the planes of their slot. The block
 holds up to 130 accepted quads whose fragments have not all been issued: 128 in
 the quad table and two in its input registers. It issues a quad's fragments
-only once its slot is resident. Setup must be able to
-finish the planes of each slot whose quads are held without first waiting for
-a slot credit that needs more quads to be accepted, to avoid a deadlock.
+only once its slot is resident. Setup must be able to finish the planes of
+each slot whose quads are held without first waiting for a slot credit whose
+return conditions do not all hold yet, to avoid a deadlock.
 
 A held quad can issue once its slot is resident and every older quad with
 its destination has left the block (see `Results`_). Quads that can issue are

@@ -134,14 +134,15 @@ its domain takes the reset at the next edge.
    * - Core registers take the reset. Clock-gated registers need one low
        phase for the forced enable to pass the gate's latch (2 ``clk``).
      - 1.4 ns
-   * - The bridge sees the core in reset and drops its request (1 ``pclk``).
-     - 5.0 ns
+   * - The bridge's synchronizer flop takes the core reset, and the bridge
+       drops its request at the next edge (2 ``pclk``).
+     - 10.0 ns
    * - The low request passes the core's two synchronizer flops, so that no
        stale request is served after release (2 ``clk``, plus 1 for its
        phase).
      - 2.1 ns
    * - Total, with the first step alongside the others
-     - 7.1 ns
+     - 12.1 ns
 
 .. list-table:: ``presetn``
    :header-rows: 1
@@ -149,30 +150,30 @@ its domain takes the reset at the next edge.
 
    * - Step
      - Time
-   * - The bridge's registers take the reset and its request falls
-       (1 ``pclk``).
-     - 5.0 ns
+   * - The bridge's synchronizer flop takes the reset, and the bridge's
+       registers take it and its request falls at the next edge (2 ``pclk``).
+     - 10.0 ns
    * - The core reads the request low and drops its acknowledge within
        2.9 ns (2 ``clk`` of synchronizer, 1 for the acknowledge register, 1
        for the phase), inside the next ``pclk`` cycle. The acknowledge then
        passes the bridge's two synchronizer flops (2 ``pclk``).
      - 10.0 ns
    * - Total
-     - 15.0 ns
+     - 20.0 ns
 
 Only the first step of ``presetn`` is needed for correct operation, because
 the bridge raises no request until it reads the acknowledge low. The rest
 lets the first transfer after release run with the normal wait states. With
 both resets together the core drops its acknowledge at its first edge, so
-15 ns still bounds both.
+20 ns still bounds both.
 
-Both resets are specified at 20 ns. That leaves 12.9 ns on ``rst_n`` and 5 ns,
-one ``pclk`` cycle, on ``presetn``, which also covers a reset that falls inside
-the recovery window of an edge and is taken one cycle later. Counted
-conservatively as two ``pclk`` cycles for the bridge and three ``clk`` cycles
-for the synchronizer, ``rst_n`` needs 12.1 ns, which 20 ns covers as well. The
-release adds two or three edges in each clock and is not counted. The scrub
-runs after release and does not lengthen the reset.
+Both resets are specified at 20 ns. That leaves 7.9 ns on ``rst_n``, which
+also covers a reset that falls inside the recovery window of an edge and is
+taken one ``pclk`` cycle later (17.1 ns). On ``presetn`` the first step, the
+one that correct operation needs, takes 10 ns, or 15 ns when taken one cycle
+later. The rest of its return to rest is also covered by the release, since
+the bridge leaves reset only at the third or fourth ``pclk`` edge after the
+pin rises. The scrub runs after release and does not lengthen the reset.
 
 
 Units and data flow
@@ -261,8 +262,10 @@ pixels 0 and 1 in rows 2q and 2q+1 of buffer A, and those of pixels 2 and 3 in
 the same rows of buffer B, so a quad is written in two cycles. Slot, view,
 coverage, destination, count and the last flag stay in the quad table's
 registers. A fragment read for the quad in the issue stage goes ahead of a
-waiting table write for up to three cycles in a row, which covers a quad's
-reads after its first fragment, and the write then goes first.
+waiting table write for up to three cycles in a row, and the write then goes
+first. A quad that the issue stage takes at its table write sends its first
+fragment from the input register and the other three back to back; the reads
+of a quad picked from the table can be split once by a write.
 
 Scoreboard
 ~~~~~~~~~~
@@ -393,9 +396,10 @@ primitive in both views, and P its planes.
      - n (one fragment per cycle)
      - 16
    * - Fragment buffer ports
-     - 2Cn/(4+C). A quad takes two write cycles in both buffers and each
-       fragment one read.
-     - 16 (6.4 at C = 1)
+     - Cn/(2+C). A quad takes two write cycles in both buffers, and the issue
+       stage reads one fragment a cycle; a quad taken at its table write
+       needs one read fewer, Cn/(1+C).
+     - 10.7 (5.3 at C = 1)
    * - Quad link
      - Cn/2. Sustained acceptance is one quad per two cycles.
      - 32 (8 at C = 1)
