@@ -219,6 +219,19 @@ detailed_placement
 check_placement
 global_connect
 
+# The chip balances its interface registers to release 2.0's mean register arrival (311.2 ps at SS, 198.8 ps
+# at FF). The tree of release 2.2's netlist came one trunk level short of it (291.3 and 187.7 ps), so one SLVT
+# buffer between the clock port and the tree's root adds the missing insertion to every sink alike. It goes
+# in after the repairs, which the shift leaves unchanged, since the port budgets follow the mean arrival.
+set buffer [insert_buffer -net clk -buffer_cell BUFx12_ASAP7_75t_SL -buffer_name clock_root_delay \
+  -net_name clk_root_delay]
+set_dont_touch $buffer
+puts "clk: [get_name $buffer] between the port and the tree's root"
+detailed_placement
+check_placement
+global_connect
+read_sdc -mode func $::env(SDC)
+
 estimate_parasitics -placement
 puts $summary [timing_line repaired]
 
