@@ -82,10 +82,10 @@ doc-picture: $(BUILD)/final.def scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --def $(BUILD)/final.def --lef $(PICTURE_LEF) \
 	  --mark 'u_lane\.operand_word' --scale 2 --out doc/layout_1600.png
 
-# release 2.1's layout with its clock gates in red
+# the current release's layout with its clock gates in red
 doc-picture-gates: $(BUILD)/final.def scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --def $(BUILD)/final.def --lef $(PICTURE_LEF) \
-	  --mark 'clock_gate\.u_icg' --scale 2 --out doc/layout_2_1.png
+	  --mark 'clock_gate\.u_icg' --scale 2 --out doc/layout_2_2.png
 
 # floorplan and scan targets held to the placed design: the die and pins of release 1.1's view, the chains
 # and the routing layers
