@@ -316,3 +316,11 @@ name = "marker_at_table_write"
 patch = "tests/faults/marker_at_table.patch"
 command = "make sim-ports PORTS_OUT=build/faults/ports"
 says = "BENCH FAIL"
+
+# The port testbench's runs that need no internal signal, as a second bench of mvi. It counts for the coverage and
+# mutants checks of a record run, not at a release: the locked testbench opens no APB transfer behind the
+# previous acknowledge, and this bench's apb_back_to_back run catches the mutant of the bridge's HOLD state.
+[[extra_bench]]
+top = "ports_only_tb"
+files = ["tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tests/ports/ports_only_tb.sv"]
+plusargs = ["+test=apb_back_to_back", "+test=slot_return", "+test=fragment_reads", "+test=return_check"]
