@@ -4,8 +4,10 @@ Merrimack-MVI integration notes
 ``mvi`` is delivered as one hardened block with no partition below it.
 Release 2.0, the 1.60 GHz grade, is described in its own section near the
 end, The 1.60 GHz grade (release 2.0), with what differs from release 1.x,
-and release 2.1, which replaces it in place, in the last section, Release 2.1
-(register clock gating of the grade). Every
+release 2.1, which replaces it in place, in the section Release 2.1
+(register clock gating of the grade), and release 2.2, which replaces
+release 2.1 in place, in the last section, Release 2.2 (repairs at the
+ports). Every
 other figure here is of release 1.0's final database, the route 5 layout after
 threshold-voltage recovery (``runs/route_6.rst``), as ``make back`` builds it
 and as the release run signed it off
@@ -737,3 +739,104 @@ After leakage recovery (``make vt``, ``build/mvi_1600/vt.txt``), of 111,757
 logic cells: RVT 79,168 (70.8%), LVT 23,844 (21.3%), SLVT 8,745 (7.8%), with
 cell leakage at SS of 185.3, 379.8 and 1,157.5 uW (1,722.5 uW in all, against
 1,462.0 uW for release 2.0). The 527 clock gates are SLVT.
+
+Release 2.2 (repairs at the ports)
+----------------------------------
+
+Release 2.2 is release 2.1 with four faults seen at its ports mended
+(``doc/design_review.rst``, rows D1 to D4), laid out anew from synthesis. It
+replaces release 2.1 in place. What changes for the chip at the ports:
+
+- Slot credits: the last-quad markers count from the quad's acceptance, so a
+  slot whose last quad waits in the block's input registers is returned
+  without further quads, and every credit follows within 512 cycles of its
+  last condition (``doc/interface.rst``, Slot return). Setup must not wait for
+  a credit whose return conditions do not all hold yet (Quad link).
+- ``quad_ready``: a table write waits up to three cycles for the fragment
+  reads of the quad being issued, so ``quad_ready`` can stay low up to 6
+  cycles in a row while the table has a free entry (1 to 3 in release 2.1).
+  The block still holds up to 130 accepted quads.
+- APB during resets: a transfer waiting when ``rst_n`` falls ends with
+  PSLVERR by the second ``pclk`` edge after the fall and is never served
+  afterwards; the bridge leaves an APB reset one ``pclk`` edge later than
+  before (the third or fourth edge after ``presetn`` rises), and
+  ``apb_pslverr`` is held low by ``presetn`` as ``apb_pready`` is, which adds
+  the timing arc from ``presetn`` to ``apb_pslverr``. Both resets must stay
+  low for 20 ns while both clocks run (Resets).
+
+What did not change: the register map, the credits and queue depths, three
+APB wait states (four for a transfer opened back to back), the first-result
+latency of 15 cycles, the outline, pins and supplies (``make lef-compare``
+passes against release 1.1's LEF), the port budgets and the SDC's
+constraints (``constraints/mvi_1600_func.sdc`` states how the bridge's new
+reset flops are timed), and 16 scan chains of 1,423 or 1,424 flops.
+
+The views of release 2.2's final database (final DEF md5 0d3cf5d3a148)
+replace release 2.1's in ``handoff/mvi_1600/``.
+
+Clock latencies
+~~~~~~~~~~~~~~~
+
+One buffer between ``clk`` and the tree's root keeps the mean register
+arrival at release 2.0's, which the chip's tree is balanced to
+(``make clock-report``):
+
+.. list-table:: ``clk`` at the 22,736 register clock pins, from the port
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+     - Release 2.0 mean (ps)
+   * - SS
+     - 294.1
+     - 312.7
+     - 344.6
+     - 50.4
+     - 311.2
+   * - FF
+     - 187.6
+     - 201.8
+     - 223.1
+     - 35.4
+     - 198.8
+
+The skew misses the plan's 30 ps as in release 2.1, a listed miss.
+``pclk``'s mean arrival at the APB port registers is 55.5 ps at SS and
+34.5 ps at FF. The memory clock pins run from 39.4 ps ahead of the register
+mean to 22.3 ps after it at SS.
+
+Port timing
+~~~~~~~~~~~
+
+``make liberty-compare`` compares every arc of the views with release 2.1's
+at the table point nearest 40 ps of input slew and 5 fF of load: 824 of the
+1,349 common arcs at SS and 576 at FF move by more than 10 ps, and the arc
+from ``presetn`` to ``apb_pslverr`` is new (``runs/release_2_2_liberty_SS.txt``
+and ``_FF.txt``). A chip that timed release 2.1's views must time the new
+ones; the budgets are unchanged.
+
+Worst hold at each interface at FF in the functional mode, from the register
+mean as before: plane input 14.0 ps (``plane_valid``), quad input 12.2 ps
+(``quad_data[118]``; release 2.1: 8.5 ps), result credit input 9.6 ps, APB
+input 11.0 ps; plane, quad, result, slot and APB outputs 54.7, 105.5, 54.1,
+94.7 and 65.9 ps.
+
+Power, IR drop and Vt mix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record sign-off run measured 163.09 mW at TT on the sustained workload
+at 1.60 GHz (release 2.1: 161.59 mW), 65.36 mW of it outside the memories
+against the power goal of 76 mW (release 2.1: 64.08 mW): clock network
+13.63 mW, sequential 29.91, combinational 21.81, memories 97.73 and leakage
+1.48 within them. The memories' figures are assumed, so the total is an
+estimate. The static drop was 1.81% of 0.70 V on ``VDD`` (12.7 mV, at
+fragment buffer B) and 1.58% on ``VSS`` (11.1 mV, at fragment buffer A), on
+release 2.1's power grid and bump map.
+
+After leakage recovery (``make vt``), of 110,343 logic cells: RVT 79,008
+(71.6%), LVT 22,727 (20.6%), SLVT 8,608 (7.8%), with cell leakage at SS of
+180.6, 353.3 and 1,113.2 uW.

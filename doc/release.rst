@@ -1,3 +1,118 @@
+Merrimack-MVI release 2.2
+=========================
+
+Release 2.2 of ``mvi`` is release 2.1, the 1.60 GHz grade with register
+clock gating, with four faults seen at its ports mended and laid out anew
+from synthesis. It replaces release 2.1 in place (``doc/integration.rst``,
+Release 2.2 (repairs at the ports)).
+
+What changed against release 2.1
+--------------------------------
+
+- Slot return: the last-quad markers are recorded at acceptance, and the
+  return check also looks at the two quad input registers, so a slot whose
+  last quad waits there is returned without further quads (design review
+  D1).
+- Fragment reads: a read for the quad in the issue stage goes ahead of a
+  waiting table write for up to three cycles, so a quad's fragments are no
+  longer starved by the writes of the quads after it (D2). ``quad_ready`` is
+  low at most 6 cycles in a row while the table has a free entry.
+- Return check: a lookup that a residency broadcast takes is repeated in the
+  next cycle, and every credit follows within 512 cycles of its last
+  condition (D3).
+- APB bridge: each reset's assertion is taken by one synchronizer flop that
+  every bridge register follows, a transfer waiting on a core in reset is
+  refused at once, and ``apb_pslverr`` is held low by ``presetn`` (D4).
+- Verification: the port testbench (``tests/ports/``, ``make sim-ports``)
+  has a run for each fault that fails on release 2.1's RTL and passes on
+  release 2.2's; the APB unit bench follows the new reset timing and sweeps
+  transfers opened back to back; the lockstep testbench and the proof
+  against release 2.0 take release 2.0 with the same repairs.
+- Flow: one buffer between ``clk`` and the tree's root keeps the mean
+  register arrival at release 2.0's; M4 keeps every track at global route.
+- CI runs the grade's flow through detailed routing with the flow gate and
+  proves the finished netlist equal to the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.2
+     - Release 2.1
+   * - Setup, worst over both modes and all corners
+     - +9.7 ps (func at SS, bank 2 read to lane 3's operand register)
+     - +3.9 ps
+   * - Hold, worst
+     - +7.7 ps (func and shift at FF)
+     - +7.2 ps
+   * - Power at TT on the workload
+     - 163.09 mW; 65.36 mW outside the memories (goal at most 76)
+     - 161.59 mW; 64.08 mW
+   * - Static IR drop
+     - 1.81% VDD, 1.58% VSS
+     - 1.80% VDD, 1.57% VSS
+   * - Start (scan netlist and macros over the core)
+     - 61.7% (at most 62.0%)
+     - 61.7%
+   * - ``clk`` mean arrival at SS / FF
+     - 312.7 / 201.8 ps (release 2.0: 311.2 / 198.8)
+     - 309.5 / 199.1 ps
+   * - ``clk`` skew and insertion at SS
+     - 50.4 ps (target 30, missed) and 344.6 ps
+     - 50.0 and 333.7 ps
+   * - Vt mix of the logic cells
+     - 71.6% RVT, 20.6% LVT, 7.8% SLVT of 110,343
+     - 70.8% RVT, 21.3% LVT, 7.8% SLVT of 111,757
+   * - Synthesized cells; registers
+     - 94,995; 22,795
+     - 95,224; 22,793
+   * - Throughput, first-result latency
+     - 3.94 results per cycle, 15 cycles
+     - 3.74, 15 cycles
+   * - Slot credit after its last condition, worst in the port testbench
+     - 234 cycles (bound 512)
+     - 723 cycles
+   * - Coverage, mutants
+     - 100% lines, 99.49% branches; 26 of 30 and 18 of 20 caught with
+       the ports-only bench (25 of 30 by the locked testbench alone)
+     - 100% lines, 99.73% branches; 26 of 30 and 18 of 20 caught
+   * - DRC, LVS
+     - 0 violations; LVS passes
+     - the same
+   * - Die and pins
+     - release 1.1's; the LEF unchanged
+     - the same
+
+Contents
+--------
+
+- ``handoff/mvi_1600/``: Liberty at SS and at FF and the SDC of each mode,
+  written from release 2.2's final database (final DEF md5 0d3cf5d3a148);
+  the LEF is unchanged.
+- Build products of ``make back``, not committed: the GDS, the netlist and
+  the SPEF at SS and FF.
+- ``runs/release_2_2.rst``: the runs of release 2.2 and its record sign-off;
+  ``runs/release_2_2_liberty_SS.txt`` and ``_FF.txt``: every hand-off Liberty
+  arc that moved by more than 10 ps against release 2.1's.
+- ``doc/layout_2_2.png``: the final database with its clock gates marked.
+
+What was not run, or not met in full
+------------------------------------
+
+- The clock tree's skew at SS is 50.4 ps against the plan's 30 ps, a listed
+  miss (``mvi_1600_clock_tree``).
+- A quad that arrives while another quad is being dispatched can give its
+  first result 19 cycles after acceptance (design review F1; release 2.1:
+  20).
+- Release 2.2 is signed off by its record run on the main build
+  (``make signoff SIGNOFF_FLAGS=--record`` at 2a88987: SIGNOFF PASS, 30
+  checks pass, faults 12 of 12); no release run on a clean clone was made.
+  At a release the mutants check counts the locked testbench alone, which
+  catches 25 of 30: the mutant of the bridge's HOLD state survives it, and
+  the ports-only bench that catches it counts only in a record run.
+
+
 Merrimack-MVI release 2.1
 =========================
 

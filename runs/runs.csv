@@ -19,3 +19,12 @@ grade_1600_place,54cfeee,global_route,-5.7,-13.2,24.7,0,not routed,31590,1.60 GH
 grade_1600_back3,54cfeee,finish,7.5,0,8.9,0,0,,SLVT clock buffers and repair after the tree; 74.4% RVT and 16.0% SLVT after recovery; sign-off slack passes and IR fails at 2.07% on VDD at fragment buffer B
 grade_1600_back6,b2e8de5,finish,11.4,0,7.7,0,0,,pins from release 1.1's LEF; channel and band blockages; M2 and M4 adjustments 0.15 and 0.05; M8 straps 2.0 um; sign-off IR 1.87% and slack passes
 grade_1600_back7,b2e8de5 + ECO stage and floors 16/17,finish,11.3,0,8.8,0,0,,ECO repair stage after routing (20 nets rerouted); recovery floors 16 ps setup and 17 ps hold derived at 625 ps; 73.5% RVT 20.3% LVT 6.2% SLVT
+repair_1,0cf42ee,global_route,6.9,0,10.0,1,not routed,,four repairs at the ports; the last full global route left one M4 edge in the quad table's band at its adjusted capacity (22 of 22) so detailed routing did not start
+repair_2,0cf42ee + M4 adjustment 0,finish,15.8,0,9.6,0,0,,M4 keeps every track; flow gate passes in 7.7 minutes from synthesis
+repair_3,2f6cb8b,finish,4.0,0,9.8,0,0,,table write held back only in a cycle the issue stage reads; flow gate 6.7 minutes and make equiv 3.3 minutes
+repair_4,5e97145,finish,0.4,0,9.6,0,0,,bridge refusal in IDLE access phase; liberty-compare failed on new arcs from apb_psel and apb_penable to apb_pready and apb_pslverr
+repair_5,6bca67e,finish,4.0,0,9.0,0,0,,bridge HOLD state; superseded by the synchronizer wrapper before make back
+repair_6,1e0f8cc,finish,6.8,0,8.2,0,0,,bridge synchronizer wrapper; clock report: mean clk arrival 291.3 ps at SS and 187.7 ps at FF against release 2.0's 311.2 and 198.8
+repair_7,1e0f8cc + root buffer before repair,global_route,8.1,0,10.1,1,not routed,,root delay buffer inserted before the tree's repairs: one M2 edge at capacity (23 of 23)
+repair_8,repair 7 + M2 adjustment 0.1,global_route,3.3,0,10.0,1,not routed,,one M2 edge at capacity again (20 of 20) in the same place
+repair_9,1930e11,finish,8.3,0,7.7,0,0,,root delay buffer after the tree's repairs: mean clk arrival 312.7 ps at SS and 201.8 at FF; skew 50.4 ps at SS

@@ -15,23 +15,23 @@ mvi,setup_slack_ns,0.011252
 mvi,synth_cells,102982
 mvi,timed_endpoints,88535
 mvi,wire_length_um,912567
-mvi_1600,bench_cycles,5240
+mvi_1600,bench_cycles,5016
 mvi_1600,bench_first_result_cycles,14
-mvi_1600,bench_results_per_cycle,3.74
-mvi_1600,cell_area_um2,17857.9
+mvi_1600,bench_results_per_cycle,3.94
+mvi_1600,cell_area_um2,17621
 mvi_1600,core_area_um2,46855.3
 mvi_1600,die_area_um2,49182.5
-mvi_1600,excepted_endpoints,9384
+mvi_1600,excepted_endpoints,9284
 mvi_1600,exceptions,16
-mvi_1600,hold_slack_ns,0.007228
-mvi_1600,logic_power_mw,64.0835
+mvi_1600,hold_slack_ns,0.007676
+mvi_1600,logic_power_mw,65.3572
 mvi_1600,max_delays_ns,15.625
 mvi_1600,period_ns,0.625
-mvi_1600,power_mw,161.585
-mvi_1600,setup_slack_ns,0.003928
-mvi_1600,synth_cells,95224
-mvi_1600,timed_endpoints,94323
-mvi_1600,wire_length_um,923526
+mvi_1600,power_mw,163.09
+mvi_1600,setup_slack_ns,0.009658
+mvi_1600,synth_cells,94995
+mvi_1600,timed_endpoints,94318
+mvi_1600,wire_length_um,928225
 mvi_eco1,bench_cycles,5203
 mvi_eco1,bench_first_result_cycles,14
 mvi_eco1,bench_results_per_cycle,3.74

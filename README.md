@@ -7,66 +7,77 @@ round to nearest even. Results leave on four credit channels to the shader regis
 level, `mvi`, on ASAP7, with ten SRAM macros (eight 256x128 banks and two 256x64 buffers) and an APB3 register port
 on its own 200 MHz clock. There is no partition below it, so its sign-off timing is the flat timing of the block.
 
-Release 2.1 is the block's current release: the 1.60 GHz grade (625 ps) of release 2.0 with register clock gating,
-for less power and a smaller start with release 2.0's function, cycles, outline, pins and clock latencies
-(`doc/plan.rst`, Power and area recovery (release 2.1)). Release 2.0 built release 1.1's function and RTL anew for
-1.60 GHz in release 1.x's outline and pins (`doc/plan.rst`, The 1.60 GHz grade), so that it drops into the same
-place in the chip; releases 1.0 and 1.1 are the same block at 1.40 GHz.
+Release 2.2 is the block's current release: release 2.1, the 1.60 GHz grade (625 ps) with register clock gating,
+with four faults seen at its ports mended (slot return, fragment reads, the return check and the APB bridge under
+resets; `doc/design_review.rst`, rows D1 to D4) and laid out anew from synthesis, with release 2.1's outline, pins,
+clock latencies and power target. Release 2.1 (`doc/plan.rst`, Power and area recovery (release 2.1)) gated release
+2.0's registers; release 2.0 built release 1.1's function anew for 1.60 GHz in release 1.x's outline and pins
+(`doc/plan.rst`, The 1.60 GHz grade); releases 1.0 and 1.1 are the same block at 1.40 GHz.
 
-![final database of release 2.1 with its clock gates in red](doc/layout_2_1.png)
+![final database of release 2.2 with its clock gates in red](doc/layout_2_2.png)
 
-Release 2.1's final database (final DEF md5 6647f48253fe, `make doc-picture-gates`), with its 527 clock gates in
+Release 2.2's final database (final DEF md5 0d3cf5d3a148, `make doc-picture-gates`), with its 527 clock gates in
 red: most sit in the quad table and the scoreboard west of the fragment buffers, one for each table entry,
 destination and slot. The eight plane banks stand flush with the south edge in facing pairs, four at each end, and
-the two fragment buffers against the north edge in the middle; `doc/layout_1600.png` is release 2.0's database.
+the two fragment buffers against the north edge in the middle; `doc/layout_2_1.png` and `doc/layout_1600.png` are
+the databases of releases 2.1 and 2.0.
 
-**Status: release 2.1 is signed off: SIGNOFF PASS under `--release` on a clean checkout of 55c4158 (tag `v2.1`;
-the release run: `make signoff SIGNOFF_FLAGS=--release`, empty HOME, 96.5 minutes from synthesis, final DEF md5
-6647f48253fe, 31 checks, faults 11 of 11, record 19 of 19), with the power goal in its configuration and the Vt
-targets met on the same database.** Its figures equal those of the record run (`make signoff
-SIGNOFF_FLAGS=--record` at ccd89c3, 83 minutes, rows `mvi_1600` of `runs/signoff.csv`). Its RTL (232ae48) is proved equal to release 2.0's with the 22,793 registers paired by
-name, and its final netlist equal to its RTL. Releases 2.0, 1.1 and 1.0 remain signed off and rebuild identically
-from their release commits. `runs/release_2_1.rst` records release 2.1's runs, and `doc/integration.rst` and
-`doc/release.rst` give what a chip needs to take it.
+**Status: release 2.2 is signed off by its record run: SIGNOFF PASS (`make signoff SIGNOFF_FLAGS=--record` at
+2a88987 on the main build, 71.8 minutes, final DEF md5 0d3cf5d3a148, 30 checks pass, faults 12 of 12, goals 4 of
+4), with the Vt targets met on the same database.** Rows `mvi_1600` of `runs/signoff.csv` hold its figures. Each of
+the four faults fails a run of the port testbench on release 2.1's RTL and passes on release 2.2's; the RTL is
+proved equal to release 2.0's carrying the same repairs, and the final netlist equal to the RTL. No release run
+(`--release`) was made: at a release the mutants check counts the locked testbench alone, which catches 25 of 30
+(Open items). Releases 2.1, 2.0, 1.1 and 1.0 remain signed off and rebuild identically from their release commits.
+`runs/release_2_2.rst` records release 2.2's runs, and `doc/integration.rst` and `doc/release.rst` give what a chip
+needs to take it.
 
-| target of release 2.1 | release 2.0 | release 2.1 | run of the 2.1 figure |
+| target of release 2.2 | release 2.1 | release 2.2 | run of the 2.2 figure |
 |---|---|---|---|
-| `power_mw - macro_power_mw`, TT, sustained workload, 1.60 GHz: at most 76 mW | 87.06 mW (total 184.46: clock 16.61, sequential 48.82, combinational 21.63, memories 97.40, leakage 1.44) | 64.08 mW (total 161.59: clock 14.30, sequential 29.19, combinational 20.60, memories 97.50, leakage 1.48) | record and release runs (goal `logic_power_mw`) |
-| start, scan netlist's cells and the macros over the core: at most 62.0% | 64.7% | 61.7% (`make check-floorplan` holds it at 62.0%; 62.1% fails, a planted fault) | `make check-floorplan`; sign-off's faults |
-| first result; results per cycle: the same | 15 cycles; 3.74 | 15 cycles; 3.74 | bench, release run |
-| registers, no stage added; all on the 16 chains within one flop | 22,793; 16 chains of 1,423 to 1,424 | 22,793, paired by name with release 2.0's; 16 chains of 1,423 to 1,424, all shifting through the routed netlist | `make equiv-release`, `make scan-shift` |
-| RTL equal to release 2.0's; netlist equal to release 2.1's RTL | | EQUIVALENT, 22,793 registers paired, each gate as its registers' load enable, 0 open; a dropped enable term and a missing scrub term fail it; final netlist equal to synthesis and synthesis to the RTL with registers free | `make equiv-release`, `make equiv` |
-| mean `clk` arrival within 10 ps of release 2.0's at SS and FF; `pclk` mean likewise | 311.2 / 198.8 ps; `pclk` 55.1 / 34.2 ps | 309.5 ps (-1.7) / 199.1 ps (+0.3); `pclk` 55.0 / 34.3 ps | `make clock-report` |
-| `clk` skew at most 30 ps and insertion at most 360 ps at SS; skew at FF by sink class | 24.9 and 323.8 ps | skew 50.0 ps (missed, listed), insertion 333.7 ps; at FF 39.5 ps (gated 39.5, ungated 23.9, memories 41.0) | `make clock-report` |
-| Vt mix after recovery: SLVT at most 25%, RVT at least 35% | 6.2%, 73.5% | 7.8% SLVT, 70.8% RVT of 111,757 logic cells | `make vt`; sign-off's faults |
-| IR drop within 2% per rail | 1.87% VDD, 1.77% VSS | 1.80% VDD (12.6 mV, at fragment buffer B), 1.57% VSS | record and release runs |
-| setup and hold in both modes at every corner | +6.09 / +8.72 ps | setup +3.9 ps (func at SS, bank 2 read to lane 0's operand register), hold +7.2 ps (func and shift at FF, `quad_data[203]` into the skid register); the flow gate passes | record and release runs |
-| routing | 0 violations, no overflow | 0 router violations, global route with no overflow; DRC 0 violations; LVS passes | record and release runs |
+| slot credit once resident with both last quads accepted, also while a last quad waits in the input registers (interface, Slot return) | no credit: the port testbench's `slot_return` fails, and none came in 30,000 cycles on the same input | credit 6 cycles after the last quad | `make sim-ports` |
+| first result within 18 cycles of acceptance, with quads behind it at the link's rate (requirements; interface, Performance) | t+15 to t+20 with one quad behind, t+40 with eleven | t+15 to t+18 with 0 to 11 quads behind | `make sim-ports` (`fragment_reads`) |
+| slot credit within 512 cycles of its last condition (interface, Slot return) | 723 cycles in `return_check` (651 on a longer traffic run) | 234 cycles at worst | `make sim-ports` |
+| APB under a reset's asynchronous assertion: PSLVERR, the request withdrawn, no transfer served after the reset or repeated (interface, Resets) | the core serves the withdrawn write and later transfers hang; `presetn` repeats the previous write | all three APB runs pass; a waiting transfer ends at the 2nd `pclk` edge after the fall; the APB unit bench passes seeds 1 to 5 | `make sim-ports`, `tests/apb/run.sh` |
+| `quad_ready` low at most 6 cycles in a row while ENABLE is 1 and the table has a free entry (interface, Link handshake) | 1 while quads stream in, 3 when a full table frees an entry | 4 while quads stream in, 6 when a full table frees entries | `make sim-ports` (`table_full`) |
+| results per cycle on the workload at least 3.2; first result 15 cycles (the testbench's FIGURE, one less) | 3.74; 15 (14) | 3.94; 15 (14) | record run (goals) |
+| issue bound of 212 quads; APB wait states | 212; 3 (4 back to back) | worst 61 of 212 in the runs; 3 (4 back to back) | record run (bench); APB unit bench |
+| `power_mw - macro_power_mw`, TT, sustained workload, 1.60 GHz: at most 76 mW | 64.08 mW (total 161.59) | 65.36 mW (total 163.09: clock 13.63, sequential 29.91, combinational 21.81, memories 97.73, leakage 1.48) | record run (goal `logic_power_mw`) |
+| setup and hold in both modes at every corner | +3.9 / +7.2 ps | setup +9.7 ps (func at SS, bank 2 read to lane 3's operand register), hold +7.7 ps (func and shift at FF, into the scan input of `u_quad_in.free_index[2]`); the flow gate passes | record run |
+| Vt mix after recovery: SLVT at most 25%, RVT at least 35% | 7.8% SLVT, 70.8% RVT | 7.8% SLVT, 71.6% RVT of 110,343 logic cells | `make vt`, same database |
+| IR drop within 2% per rail | 1.80% VDD, 1.57% VSS | 1.81% VDD (12.7 mV, at fragment buffer B), 1.58% VSS | record run |
+| routing, DRC, LVS | no overflow, 0 violations; DRC 0; LVS passes | the same | record run, flow gate |
+| start at most 62.0%; die and pins of release 1.1 | 61.7% | 61.7% (`make check-floorplan`); `make lef-compare` passes | `make check-floorplan`, `make lef-compare` |
+| mean `clk` arrival within 10 ps of release 2.0's (311.2 / 198.8 ps) | 309.5 / 199.1 ps | 312.7 (+1.5) / 201.8 ps (+3.0), with one buffer between `clk` and the tree's root | `make clock-report` |
+| `clk` skew at most 30 ps and insertion at most 360 ps at SS | 50.0 ps (missed, listed), 333.7 ps | 50.4 ps (missed, listed), 344.6 ps; 35.4 ps at FF | `make clock-report` |
+| netlist equal to the RTL; RTL equal to release 2.0's with the repairs | EQUIVALENT | final netlist equal to synthesis and synthesis to the RTL (175 s and 17 s); RTL equal to release 2.0's with `tests/gating/repairs.patch`, 22,959 register bits paired | `make equiv`, `make equiv-release` |
+| CI through detailed routing with the flow gate and the netlist proof, aiming at 30 minutes | placement only, 16.4 minutes | the flow to the finished layout with the flow gate, the netlist proof and the port testbench; 24.6 minutes on a clean clone of 2a88987, same final DEF as the main build | `.ci/run` on a clean clone |
+| coverage and mutants | 100% / 99.73%; 26 of 30, 18 of 20 | 100% lines, 99.49% branches; 26 of 30 and 18 of 20 caught with the ports-only bench (25 of 30 by the locked testbench alone) | record run |
 
-Power is sign-off's figure at TT on the sustained workload at 1.60 GHz. Its memories' part (97.50 mW in release 2.1,
-97.40 mW in release 2.0) holds the specification's 5.72 and 3.43 mW for each bank and buffer instance (52.62 mW for
+Power is sign-off's figure at TT on the sustained workload at 1.60 GHz. Its memories' part (97.73 mW in release 2.2,
+97.50 mW in release 2.1) holds the specification's 5.72 and 3.43 mW for each bank and buffer instance (52.62 mW for
 the ten) plus what the memory views themselves add: the internal energy of their clock pins, charged on every edge
-(43.07 mW), their pins' switching (0.53 mW) and their leakage (1.29 mW), 44.88 mW in all (`make measure`,
-`scripts/macro_power.py`, on the record run's tables). Release 2.0's 97.40 mW is likewise 52.62 mW of the
-specification's figures and 44.78 mW of the views'.
+(43.06 mW), their pins' switching (0.77 mW) and their leakage (1.29 mW), 45.11 mW in all (`make measure`,
+`scripts/macro_power.py`, on the record run's tables).
 
 ## Releases
 
-Release 2.1 is what main builds: `make back` gives its final database and `make signoff` its sign-off. Each earlier
+Release 2.2 is what main builds: `make back` gives its final database and `make signoff` its sign-off. Each earlier
 release is rebuilt from its release commit, which make extracts from the repository's history into
 `build/releases/VERSION` and builds there with the release's own scripts (`flow/releases.mk`). The target fails
 unless the final DEF's md5 equals the one of the release's sign-off.
 
 | release | what | release commit | rebuild | final DEF md5 | sign-off |
 |---|---|---|---|---|---|
-| 2.1 | release 2.0 with register clock gating | 55c4158 (tag `v2.1`) | `make back` | 6647f48253fe | `make signoff`: SIGNOFF PASS under `--release` (55c4158): 31 checks pass, faults 11 of 11, record 19 of 19; frozen, antenna and levels not applicable |
+| 2.2 | release 2.1 with four repairs at its ports | 2a88987 (tag `v2.2`) | `make back` | 0d3cf5d3a148 | `make signoff SIGNOFF_FLAGS=--record` (2a88987): SIGNOFF PASS, 30 checks pass, faults 12 of 12; frozen, antenna, levels and record not applicable; no `--release` run |
+| 2.1 | release 2.0 with register clock gating | 55c4158 (tag `v2.1`) | `make release-2.1` (its `make final`) | 6647f48253fe | `make signoff`: SIGNOFF PASS under `--release` (55c4158): 31 checks pass, faults 11 of 11, record 19 of 19; frozen, antenna and levels not applicable |
 | 2.0 | 1.60 GHz grade, release 1.1's function | f14bbb7 (tag `v2.0`) | `make release-2.0` (its `make final`) | f0dd9097cf2c | `make signoff`: SIGNOFF PASS under `--release` (f14bbb7): 31 checks pass, faults 8 of 8, record 18 of 18; frozen, antenna and levels not applicable |
 | 1.1 | functional ECO 1 on release 1.0 | 4482e03 (tag `v1.1`) | `make release-1.1` (its `make eco`, release 1.0 first) | 920e4d8a6028 | `make release-1.1-signoff`: SIGNOFF PASS, 32 checks (release run of 4482e03) |
 | 1.0 | 1.40 GHz | 6231203 (tag `v1.0`) | `make release-1.0` (its `make back`) | 5322ba85dc65 | `make release-1.0-signoff`: SIGNOFF PASS, 31 checks (release run of 6231203) |
 
 The rebuilds of releases 1.0 and 1.1 were run again on this machine at e793255 (`make release-1.0 release-1.1`,
-`runs/grade_1600.rst`), and release 2.0's by `make release-2.0` in 6.4 minutes (`runs/release_2_1.rst`): each
-final DEF matched its md5. A release's sign-off compares its folder with the lock beside it,
+`runs/grade_1600.rst`), release 2.0's by `make release-2.0` in 6.4 minutes (`runs/release_2_1.rst`) and release
+2.1's by `make release-2.1` at 153a831 in 5.9 minutes (`runs/release_2_2.rst`): each final DEF matched its md5.
+CI rebuilds release 1.0 on every landing. A release's sign-off compares its folder with the lock beside it,
 `build/releases/shared/lock`, which must then hold that release's locked limits file (`signoff/mvi.limits.toml`
 for releases 1.0 and 1.1, `signoff/mvi_1600.limits.toml` for release 2.0); make does not create it.
 
@@ -104,31 +115,51 @@ extraction.
 
 ## Open items
 
-Of release 2.1:
+Of release 2.2:
 
-- The clock tree misses the plan's skew target: 50.0 ps at SS against 30 (39.5 ps at FF), listed in
-  `signoff/pending` as `mvi_1600_clock_tree`. The mean arrivals, which the chip balances to, are within 2 ps of
-  release 2.0's, and sign-off's clocks check passes (port register skew 19.2 ps against 31.25). The spread lies
-  inside the gated branches: the tree below lane 2's FMA gate spreads its 89 leaves over 31 ps, and 339 leaves with
-  4,750 registers lie more than 30 ps before the latest register (`make clock-report`). Eight trials have not
-  closed it (`runs/release_2_1.rst`, Clock tree); a balancing step at the leaves has not been tried.
-- The memories' clock pins run from 26.4 ps ahead of the register mean (bank 0) to 14.4 ps after it (bank 7) at
-  SS, where release 2.0 kept them ahead; sign-off's slack check passes on the bank read paths.
-- Hold at the quad input at FF is 8.5 ps (release 2.0: 21.6 ps), the least margin at the ports (design review P8).
-- 1,132 arcs of the hand-off Liberty at SS and 761 at FF move by more than 10 ps against release 2.0's at the
-  constraints' operating point (`runs/release_2_1_liberty_SS.txt`, `_FF.txt`); the chip must time the new views.
+- A quad that arrives while another quad is being dispatched can give its first result 19 cycles after its
+  acceptance (release 2.1: 20), with every condition of the interface's Performance section met: the issue stage
+  takes one quad at a time (design review F1). No testbench run holds this case; the requirement's 18 cycles are
+  met for a quad that finds the issue stage free, with any number of quads behind it.
+- A release run (`--release`) counts the locked testbench alone for the mutants check, which catches 25 of 30 there:
+  the mutant of the bridge's HOLD state survives it, since the locked testbench opens no APB transfer behind the
+  previous acknowledge, and the ports-only bench that catches it is an `[[extra_bench]]`, counted in the record run
+  only. Release 2.2 is signed off by its record run; no release run was made.
+- The clock tree misses the plan's skew target: 50.4 ps at SS against 30 (35.4 ps at FF), listed in
+  `signoff/pending` as `mvi_1600_clock_tree`. The mean arrivals, which the chip balances to, are within 1.5 and 3.0 ps
+  of release 2.0's, and sign-off's clocks check passes (port register skew 20.6 ps against 31.25). The ungated
+  registers alone spread over 29.1 ps of leaf means and lane 3's FMA gate over 20.4 ps; 1,329 leaves with 15,984
+  registers lie more than 30 ps before the latest register (`make clock-report`). Eight trials of release 2.1 have
+  not closed it (`runs/release_2_1.rst`, Clock tree); a balancing step at the leaves has not been tried.
+- The memories' clock pins run from 39.4 ps ahead of the register mean (fragment buffer A) to 22.3 ps after it
+  (bank 7) at SS; sign-off's slack check passes on the bank read paths.
+- Hold at the ports at FF is least at the result credit input, 9.6 ps, with the APB input at 11.0 ps and the quad
+  input at 12.2 ps (release 2.1: 8.5 ps).
+- 824 arcs of the hand-off Liberty at SS and 576 at FF move by more than 10 ps against release 2.1's, and the arc
+  from `presetn` to `apb_pslverr` is new (`runs/release_2_2_liberty_SS.txt`, `_FF.txt`); the chip must time the new
+  views.
+- The port testbench reads four internal signals of `mvi` (`tests/ports/README.rst`), and its APB runs model a
+  flop that resolves a reset's assertion late by forcing `u_apb_bridge.req` for one edge; a bridge that renames it
+  must update the testbench. RTL simulation shows no metastability, so the testbenches see only the edge at which
+  the bridge's synchronizer flop takes a reset, not the one after it.
+- A document reading found points outside this release's repairs, not changed: the interface gives `clk` as
+  1.40 GHz where release 2.x runs at 1.60 GHz; the block takes a result credit up to two cycles before its result
+  without ERROR.CREDIT, where the locked testbench's credit model pairs a credit with a result in the same cycle;
+  `plane_data[108]` (first) is never read; and the plan's latency budget table counts to the edge that loads the
+  result register, 16 cycles in the interface's count against its design target of 15.
 - Sign-off's RTL comparison pairs 36 bits of the lanes' gated output queues by no name, since its reading of the RTL
   names them by flattened index, so they and the result registers they feed rest on its random runs (`[[retimed]]`
   in `signoff/mvi_1600.toml`); the project's own proof (`make equiv`) shows the RTL and netlists equal.
-- Surviving mutants: release 2.0's four and the operand gate of lane 2 held open. The equivalence checker, mutant
-  against design with the registers free at every output and memory pin (`make equiv-mutant`), left the operand
-  gate, the generation reset, `u_issue.take` and `fragments[31]` undecided and found `scrub_row[0]` different only at
-  a memory pin; none is proved equivalent. The slot 54 marker survivor is caught by the gating testbench, which
-  sign-off's mutation check does not run.
+- Surviving mutants: 26 of 30 caught over all modules with the ports-only bench (25 by the locked testbench alone)
+  and 18 of 20 in control logic. The survivors are release 2.1's: the operand gate of lane 2 held open,
+  `scrub_row[0]` of bank 5, `fragments[31]` and the generation reset, and in control `u_issue.take` in
+  `group_favoured` and the slot 54 marker. The equivalence checker, mutant against design with the registers free
+  at every output and memory pin (`make equiv-mutant`), left the operand gate, the generation reset, `u_issue.take`
+  and `fragments[31]` undecided and found `scrub_row[0]` different only at a memory pin (release 2.1's runs); none
+  is proved equivalent. The slot 54 marker survivor is caught by the gating testbench, which sign-off's mutation
+  check does not run.
 - The scrub term of the memory write data gates is caught by the RTL proof against release 2.0 (a planted fault of
   sign-off's configuration), by neither testbench.
-- The lockstep testbench of the gates is not part of sign-off's mutation check, which runs the locked testbench
-  only.
 
 Of release 2.0:
 
@@ -192,9 +223,9 @@ Python 3, KLayout, the machine's `signoff` command (the project's sign-off) and 
 | `make recover` | clock tree, routing and the leakage recovery stage |
 | `make back` | everything up to fill, GDS, hand-off views (LEF, Liberty at SS and FF each from a session of its own, netlist, SPEF, SDC), clock, Vt and scan-shift reports |
 | `make lef-compare` | the grade's LEF against release 1.1's: same size and the same pins (part of `make back`) |
-| `make doc-picture-gates` | `doc/layout_2_1.png` from the final database, the clock gates marked |
+| `make doc-picture-gates` | `doc/layout_2_2.png` from the final database, the clock gates marked |
 | `make clock-report` | clock arrival at SS and FF: skew, insertion, sink classes, gates, means against release 2.0's, memories' lead, hold at the ports, and the spread by leaf and gate (part of `make back`) |
-| `make liberty-compare` | the hand-off Liberty against release 2.0's, arc by arc (part of `make back`) |
+| `make liberty-compare` | the hand-off Liberty against release 2.1's, arc by arc (part of `make back`) |
 | `make vt` | the Vt mix of the final database with each Vt's Liberty leakage |
 | `make handoff-update` | copies the hand-off views just built into `handoff/mvi_1600/` |
 | `make flow-gate` | the flow's own gate on the finished layout (endpoints, constraints, macros, supplies, routing, slack) |
@@ -205,8 +236,10 @@ Python 3, KLayout, the machine's `signoff` command (the project's sign-off) and 
 | `make size-report` | cells, registers and area of each unit |
 | `make equiv` | equivalence of the finished netlist to the RTL |
 | `make equiv-mutant MUTANT=N` | one mutant of sign-off's mutation check against the design, registers free, at every output and memory pin; needs sign-off's mutant folder from `make verify`; not part of CI |
-| `make equiv-release`, `make equiv-release-fault` | release 2.1's RTL against release 2.0's with registers paired by name, and the same with a dropped enable term, which must fail |
-| `make sim-gating`, `make sim-gating-faults` | the clock gates' lockstep runs against release 2.0's RTL (`tests/gating/`), and the planted gating faults that they must catch |
+| `make equiv-release`, `make equiv-release-fault` | the RTL against release 2.0's with the later repairs (`tests/gating/repairs.patch`), registers paired by name, and the same with a dropped enable term, which must fail |
+| `make sim-gating`, `make sim-gating-faults` | the clock gates' lockstep runs against release 2.0's RTL with the repairs (`tests/gating/`), and the planted gating faults that they must catch |
+| `make sim-ports` | the port testbench (`tests/ports/`): slot return, fragment reads, `quad_ready` with a full table, the return check's bound and the APB bridge under resets |
+| `tests/apb/run.sh` | the APB unit bench (`tests/apb/`; not part of CI) |
 | `make measure` | power by unit, the memories' part of the power and the registers' hold structure, from a sign-off run's tables |
 | `make load-rates` | the load rate of each candidate gating group on the sustained workload |
 | `make bench` | the testbench runs through sign-off at the grade's limits (`lock`, `design`, `bench`) |
@@ -217,9 +250,13 @@ Python 3, KLayout, the machine's `signoff` command (the project's sign-off) and 
 
 The test command is `make ci`. It runs the testbench through sign-off with coverage and mutants at the grade's
 limits (`make verify`, whose `lock`, `design` and `bench` are the grade's bench) and at release 1.x's
-(`make bench-1400`), the four-state check of the control outputs, the clock gates' lockstep runs against release
-2.0's RTL (`make sim-gating`) and the proof of the RTL against release 2.0's (`make equiv-release`), the grade's flow
-through placement with sign-off's early constraint check and the project's floorplan and scan check (`make
-check-floorplan`), and release 1.0's rebuild from its release commit, held to its final DEF's md5. The layout and the
-whole sign-off run under `make signoff`. A run of `.ci/run` on a clean clone of 55c4158 with an empty HOME passed in
-16.4 minutes; the commits after it change only documents.
+(`make bench-1400`), the four-state check of the control outputs, the port testbench (`make sim-ports`), the clock
+gates' lockstep runs and the proof of the RTL against release 2.0's with the repairs (`make sim-gating`, `make
+equiv-release`), the grade's flow at full size through detailed routing to the finished layout with the flow gate
+(`make flow-gate`: unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router
+violations and negative slack not listed in `signoff/pending`), the proof of the finished netlist against the RTL
+(`make equiv`), sign-off's early constraint check and the project's floorplan and scan check on its placement, and
+release 1.0's rebuild from its release commit, held to its final DEF's md5. The whole sign-off runs under `make
+signoff`. A run of `.ci/run` on a clean clone of 2a88987 with an empty HOME passed in 24.6 minutes
+(1,478 s), with a sign-off run going on beside it, and its flow gave the main build's final DEF (md5
+0d3cf5d3a148); the commits after it add release 2.1's rebuild target and change documents and run records.
