@@ -123,6 +123,12 @@ netlist proof (144 s and 19 s), the early check, the floorplan and scan check, a
     release 1.0: final DEF md5 5322ba85dc65, sign-off record 5322ba85dc65
     exit 0 after 1478 s
 
+The same on a clean clone of a261f8f, with nothing beside it, passed in 1,425 s (23.8 minutes) with the same final
+DEF::
+
+    release 1.0: final DEF md5 5322ba85dc65, sign-off record 5322ba85dc65
+    exit 0 after 1425 s
+
 ``make release-2.1`` at 153a831 extracted 55c4158 and ran its ``make final`` in 5.9 minutes::
 
     release 2.1: final DEF md5 6647f48253fe, sign-off record 6647f48253fe

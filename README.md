@@ -50,7 +50,7 @@ needs to take it.
 | mean `clk` arrival within 10 ps of release 2.0's (311.2 / 198.8 ps) | 309.5 / 199.1 ps | 312.7 (+1.5) / 201.8 ps (+3.0), with one buffer between `clk` and the tree's root | `make clock-report` |
 | `clk` skew at most 30 ps and insertion at most 360 ps at SS | 50.0 ps (missed, listed), 333.7 ps | 50.4 ps (missed, listed), 344.6 ps; 35.4 ps at FF | `make clock-report` |
 | netlist equal to the RTL; RTL equal to release 2.0's with the repairs | EQUIVALENT | final netlist equal to synthesis and synthesis to the RTL (175 s and 17 s); RTL equal to release 2.0's with `tests/gating/repairs.patch`, 22,959 register bits paired | `make equiv`, `make equiv-release` |
-| CI through detailed routing with the flow gate and the netlist proof, aiming at 30 minutes | placement only, 16.4 minutes | the flow to the finished layout with the flow gate, the netlist proof and the port testbench; 24.6 minutes on a clean clone of 2a88987, same final DEF as the main build | `.ci/run` on a clean clone |
+| CI through detailed routing with the flow gate and the netlist proof, aiming at 30 minutes | placement only, 16.4 minutes | the flow to the finished layout with the flow gate, the netlist proof and the port testbench; 23.8 minutes on a clean clone of a261f8f, same final DEF as the main build | `.ci/run` on a clean clone |
 | coverage and mutants | 100% / 99.73%; 26 of 30, 18 of 20 | 100% lines, 99.49% branches; 26 of 30 and 18 of 20 caught with the ports-only bench (25 of 30 by the locked testbench alone) | record run |
 
 Power is sign-off's figure at TT on the sustained workload at 1.60 GHz. Its memories' part (97.73 mW in release 2.2,
@@ -257,6 +257,6 @@ equiv-release`), the grade's flow at full size through detailed routing to the f
 violations and negative slack not listed in `signoff/pending`), the proof of the finished netlist against the RTL
 (`make equiv`), sign-off's early constraint check and the project's floorplan and scan check on its placement, and
 release 1.0's rebuild from its release commit, held to its final DEF's md5. The whole sign-off runs under `make
-signoff`. A run of `.ci/run` on a clean clone of 2a88987 with an empty HOME passed in 24.6 minutes
-(1,478 s), with a sign-off run going on beside it, and its flow gave the main build's final DEF (md5
-0d3cf5d3a148); the commits after it add release 2.1's rebuild target and change documents and run records.
+signoff`. A run of `.ci/run` on a clean clone of a261f8f with an empty HOME passed in 23.8 minutes
+(1,425 s), and its flow gave the main build's final DEF (md5 0d3cf5d3a148); an earlier one on 2a88987, with a
+sign-off run beside it, passed in 24.6 minutes. The commits after a261f8f change only documents.
