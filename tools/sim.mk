@@ -89,7 +89,7 @@ $(GATING_OUT)/faults/%.caught: $(GATING_OUT)/faults/$$(*D)/rtl.f $(GATING_OUT)/r
 
 # port-level runs of the faults of release 2.1 and of quad_ready with a full quad table
 PORTS_OUT ?= build/ports
-PORTS_RUNS := slot_return fragment_reads table_full return_check apb_core_reset apb_core_reset_setup apb_bridge_reset
+PORTS_RUNS := slot_return fragment_reads following_quads table_full return_check apb_core_reset apb_core_reset_setup apb_bridge_reset
 PORTS_BENCH := tests/ports/ports.f tests/ports/ports_tb.sv
 # the interface's bound on the cycles in a row with quad_ready low while the quad table has room
 PORTS_READY_LOW_MAX ?= 6
