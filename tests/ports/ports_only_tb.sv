@@ -26,6 +26,7 @@ module ports_only_tb;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_ERROR = 12'h00C;
+  localparam logic [11:0] ADDR_CONFLICTS = 12'h018;
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0001;
   localparam logic [31:0] ID_VALUE = 32'h4D56_0000 + LANES;
   localparam logic [31:0] CANONICAL_NAN = 32'h7FC0_0000;
@@ -95,6 +96,7 @@ module ports_only_tb;
   real pclk_phase_ns;
   real limit_us;
   int ready_low_max;
+  int first_result_max;
   int unsigned random_state;
   int fail_count;
   int fail_shown;
@@ -856,9 +858,9 @@ module ports_only_tb;
           latency = first_pixel_edge[quad][pixel] - accept_edge[quad];
           checked++;
           if (latency > worst) worst = latency;
-          if (first_pixel_edge[quad][pixel] < 0 || latency > FIRST_RESULT_BOUND)
+          if (first_pixel_edge[quad][pixel] < 0 || latency > first_result_max)
             fail($sformatf("fragment_reads: %0d more quads, Q%0d pixel %0d gave its first result %0d cycles after its acceptance, above %0d",
-                           after, quad - first + 1, pixel, latency, FIRST_RESULT_BOUND));
+                           after, quad - first + 1, pixel, latency, first_result_max));
         end
       end
       for (int pixel = 0; pixel < pixel_count; pixel++)
@@ -891,6 +893,161 @@ module ports_only_tb;
       fail($sformatf("quad_ready stayed low for %0d cycles with a free quad table entry, above %0d", ready_low_longest,
                      ready_low_max));
     if (results_seen != expect_total) fail($sformatf("fragment_reads: %0d results of %0d", results_seen, expect_total));
+  endtask
+
+  // first results of a quad accepted one to four cycles after another, on slots whose reads share no bank
+
+  task automatic read_conflicts(string what, output logic [31:0] value);
+    apb_context = what;
+    @(posedge pclk);
+    #(HOLD_NS);
+    apb_transfer(1'b0, ADDR_CONFLICTS, 32'h0, 1);
+    value = apb_data;
+    if (!apb_done || apb_error !== 1'b0) begin
+      fail($sformatf("%s: the read of CONFLICTS ended with PSLVERR %b (done %b)", what, apb_error, apb_done));
+      value = 'x;
+    end
+  endtask
+
+  task automatic check_conflicts(string what, logic [31:0] earlier);
+    logic [31:0] after;
+    read_conflicts(what, after);
+    if (after !== earlier)
+      fail($sformatf("%s: CONFLICTS went from %0d to %0d, so a read lost arbitration and the case does not meet the conditions of the rule",
+                     what, earlier, after));
+    else
+      $display("%s: CONFLICTS %0d before and after", what, after);
+  endtask
+
+  // edges of the first results of a quad's covered pixels relative to t, each checked against its own acceptance
+  task automatic check_first_results(string what, string name, int quad, int t, inout int worst, inout string text);
+    logic [3:0] coverage;
+    int latency;
+    coverage = quad_mem[quad][266:263];
+    if (text != "") text = {text, ", "};
+    text = {text, $sformatf("%s accepted at t+%0d, first results at", name, accept_edge[quad] - t)};
+    for (int pixel = 0; pixel < pixel_count; pixel++) begin
+      if (!coverage[pixel]) continue;
+      latency = first_pixel_edge[quad][pixel] - accept_edge[quad];
+      if (first_pixel_edge[quad][pixel] < 0) text = {text, " none"};
+      else text = {text, $sformatf(" t+%0d", first_pixel_edge[quad][pixel] - t)};
+      if (latency > worst) worst = latency;
+      if (first_pixel_edge[quad][pixel] < 0 || latency > first_result_max)
+        fail($sformatf("%s: %s pixel %0d gave its first result %0d cycles after its acceptance, above %0d", what, name,
+                       pixel, latency, first_result_max));
+    end
+  endtask
+
+  // both slots resident and the block idle, then the quads of the case, then the view 1 last quads
+  task automatic following_case(int gap, logic [3:0] coverage, int seed, inout int worst);
+    localparam int SLOT_A = 29;
+    localparam int SLOT_B = 49;
+    localparam int DEST_A = 58;
+    localparam int DEST_B = 50;
+    string what;
+    string text;
+    int quad_a;
+    int quad_b;
+    int t;
+    int waited;
+    int credits_a;
+    int credits_b;
+    logic [31:0] conflicts;
+
+    what = $sformatf("following_quads, B %0d cycles after A, coverage %b", gap, coverage);
+    if (gap == 1) what = $sformatf("following_quads, B 1 cycle after A, coverage %b", coverage);
+    credits_a = slot_credits[SLOT_A];
+    credits_b = slot_credits[SLOT_B];
+    load_resident(SLOT_A, seed);
+    load_resident(SLOT_B, seed + 50);
+    read_conflicts(what, conflicts);
+
+    // A at edge t, and B released so that it is offered from edge t + gap - 1
+    quad_a = quad_total;
+    add_quad(SLOT_A, 0, 4'b1111, DEST_A, 1'b1, 1, gap);
+    quad_b = quad_total;
+    add_quad(SLOT_B, 0, coverage, DEST_B, 1'b1, 2, gap + 1);
+    quad_release = gap == 1 ? quad_total : quad_b;
+    waited = 0;
+    while (accept_edge[quad_a] < 0 && waited < 64) begin
+      @(negedge clk);
+      waited++;
+    end
+    t = accept_edge[quad_a];
+    wait_edge(t + gap - 2);
+    quad_release = quad_total;
+    wait_drained(what, 2000);
+    if (accept_edge[quad_a] < 0 || accept_edge[quad_b] - accept_edge[quad_a] != gap)
+      fail($sformatf("%s: B accepted %0d cycles after A, so the case is not met", what,
+                     accept_edge[quad_b] - accept_edge[quad_a]));
+    check_conflicts(what, conflicts);
+
+    text = "";
+    check_first_results(what, "A", quad_a, t, worst, text);
+    check_first_results(what, "B", quad_b, t, worst, text);
+    $display("%s: %s", what, text);
+
+    add_quad(SLOT_A, 1, 4'b0000, DEST_A, 1'b1, 1, 0);
+    add_quad(SLOT_B, 1, 4'b0000, DEST_B, 1'b1, 2, 0);
+    release_all();
+    wait_drained(what, 2000);
+    wait_credit(SLOT_A, credits_a + 1, what);
+    wait_credit(SLOT_B, credits_b + 1, what);
+  endtask
+
+  task automatic test_following_quads();
+    localparam int SLOT_A = 29;
+    localparam int SLOT_B = 49;
+    localparam int STREAM = 32;
+    logic [3:0] coverage_a [4] = '{4'b1111, 4'b0111, 4'b1111, 4'b1001};
+    logic [3:0] coverage_b [4] = '{4'b1100, 4'b1111, 4'b0011, 4'b1110};
+    string what;
+    string text;
+    int worst;
+    int first;
+    int t;
+    int credits_a;
+    int credits_b;
+    logic [31:0] conflicts;
+
+    worst = 0;
+    for (int gap = 1; gap <= 4; gap++) following_case(gap, 4'b1100, 10 * gap, worst);
+    for (int gap = 1; gap <= 4; gap++) following_case(gap, 4'b1111, 10 * gap + 5, worst);
+
+    // a stream at the link's full rate, alternating the two kinds of quad, each with a destination of its own,
+    // and the last quads only at its end so that both slots stay resident
+    what = "following_quads, stream";
+    credits_a = slot_credits[SLOT_A];
+    credits_b = slot_credits[SLOT_B];
+    load_resident(SLOT_A, 300);
+    load_resident(SLOT_B, 350);
+    read_conflicts(what, conflicts);
+    first = quad_total;
+    for (int quad = 0; quad < STREAM; quad++) begin
+      if (quad % 2 == 0) add_quad(SLOT_A, 0, coverage_a[(quad / 2) % 4], quad, 1'b0, 1, quad % 5);
+      else add_quad(SLOT_B, 0, coverage_b[(quad / 2) % 4], quad, 1'b0, 2, quad % 5);
+    end
+    add_quad(SLOT_A, 0, 4'b0000, STREAM, 1'b1, 1, 0);
+    add_quad(SLOT_B, 0, 4'b0000, STREAM + 1, 1'b1, 2, 0);
+    add_quad(SLOT_A, 1, 4'b0000, STREAM + 2, 1'b1, 1, 0);
+    add_quad(SLOT_B, 1, 4'b0000, STREAM + 3, 1'b1, 2, 0);
+    release_all();
+    wait_drained(what, 4000);
+    check_conflicts(what, conflicts);
+    t = accept_edge[first];
+    for (int quad = first; quad < first + STREAM; quad++) begin
+      text = "";
+      check_first_results(what, $sformatf("Q%0d (slot %0d, coverage %b, count %0d)", quad - first + 1,
+                                          quad_mem[quad][261:256], quad_mem[quad][266:263],
+                                          quad_components(quad_mem[quad])), quad, t, worst, text);
+      $display("%s: %s", what, text);
+    end
+    $display("%s: %0d quads accepted at t to t+%0d", what, STREAM, accept_edge[first + STREAM - 1] - t);
+    wait_credit(SLOT_A, credits_a + 1, what);
+    wait_credit(SLOT_B, credits_b + 1, what);
+
+    $display("FIRST_RESULT_MAX %0d", worst);
+    if (results_seen != expect_total) fail($sformatf("following_quads: %0d results of %0d", results_seen, expect_total));
   endtask
 
   // return checks that meet residency broadcasts
@@ -1148,6 +1305,7 @@ module ports_only_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.625;
     if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 200.0;
     if (!$value$plusargs("ready_low_max=%d", ready_low_max)) ready_low_max = 6;
+    if (!$value$plusargs("first_result_max=%d", first_result_max)) first_result_max = FIRST_RESULT_BOUND;
     if (!$value$plusargs("pclk_phase_ns=%f", pclk_phase_ns)) pclk_phase_ns = 2.1;
     random_state = text_hash(test_name) | 32'h1;
     $display("run %s: clk %0.3f ns, pclk 5 ns starting %0.3f ns late", test_name, period_ns, pclk_phase_ns);
@@ -1173,6 +1331,7 @@ module ports_only_tb;
     case (test_name)
       "slot_return": test_slot_return();
       "fragment_reads": test_fragment_reads();
+      "following_quads": test_following_quads();
       "return_check": test_return_check();
       "apb_back_to_back": test_apb_back_to_back();
       default: fail({"unknown test ", test_name});
