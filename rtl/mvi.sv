@@ -97,7 +97,7 @@ module mvi
   logic                                    release_valid;
   logic [QUAD_INDEX_WIDTH-1:0]             release_index;
   logic [DESTINATION_WIDTH-1:0]            release_destination;
-  logic                                    dispatch_valid;
+  logic [1:0]                              dispatch_valid;
   logic [DESTINATION_WIDTH-1:0]            dispatch_destination;
   logic                                    buffer_taken;
   logic                                    issue_reading;
@@ -111,9 +111,10 @@ module mvi
   logic                                    bypass_valid;
   logic [QUAD_INDEX_WIDTH-1:0]             bypass_index;
   logic [4*FRAGMENT_WIDTH-1:0]             bypass_pixels;
-  logic                                    buffer_read_valid;
-  logic                                    buffer_read_select;
-  logic [7:0]                              buffer_read_row;
+  logic                                    buffer_read_a_valid;
+  logic [7:0]                              buffer_read_a_row;
+  logic                                    buffer_read_b_valid;
+  logic [7:0]                              buffer_read_b_row;
   logic [FRAGMENT_WIDTH-1:0]               buffer_data_a;
   logic [FRAGMENT_WIDTH-1:0]               buffer_data_b;
 
@@ -122,12 +123,12 @@ module mvi
   logic                                    fragment_view;
   logic                                    fragment_generation;
   logic [DESTINATION_WIDTH-1:0]            fragment_destination;
-  logic [1:0]                              fragment_pixel;
+  logic [LANES-1:0][1:0]                   fragment_pixel;
   logic [COMPONENT_WIDTH-1:0]              fragment_last_component;
   logic [15:0]                             fragment_view_select;
   logic [15:0]                             fragment_written;
-  logic [31:0]                             fragment_i;
-  logic [31:0]                             fragment_j;
+  logic [LANES-1:0][31:0]                  fragment_i;
+  logic [LANES-1:0][31:0]                  fragment_j;
 
   logic [LANES-1:0][1:0]                   lane_occupancy;
   logic [LANES-1:0]                        lane_request_valid;
@@ -369,9 +370,10 @@ module mvi
     .dispatch_destination (dispatch_destination),
     .left_valid           (lane_left_valid),
     .left_destination     (lane_left_destination),
-    .read_valid           (buffer_read_valid),
-    .read_buffer          (buffer_read_select),
-    .read_row             (buffer_read_row),
+    .read_a_valid         (buffer_read_a_valid),
+    .read_a_row           (buffer_read_a_row),
+    .read_b_valid         (buffer_read_b_valid),
+    .read_b_row           (buffer_read_b_row),
     .buffer_taken         (buffer_taken),
     .read_data_a          (buffer_data_a),
     .read_data_b          (buffer_data_b),
@@ -422,9 +424,10 @@ module mvi
     .bypass_pixels           (bypass_pixels),
     .buffer_taken            (buffer_taken),
     .reading                 (issue_reading),
-    .read_valid              (buffer_read_valid),
-    .read_buffer             (buffer_read_select),
-    .read_row                (buffer_read_row),
+    .read_a_valid            (buffer_read_a_valid),
+    .read_a_row              (buffer_read_a_row),
+    .read_b_valid            (buffer_read_b_valid),
+    .read_b_row              (buffer_read_b_row),
     .read_data_a             (buffer_data_a),
     .read_data_b             (buffer_data_b),
     .lane_occupancy          (lane_occupancy),
@@ -455,12 +458,12 @@ module mvi
       .fragment_view           (fragment_view),
       .fragment_generation     (fragment_generation),
       .fragment_destination    (fragment_destination),
-      .fragment_pixel          (fragment_pixel),
+      .fragment_pixel          (fragment_pixel[lane]),
       .fragment_last_component (fragment_last_component),
       .fragment_view_select    (fragment_view_select),
       .fragment_written        (fragment_written),
-      .fragment_i              (fragment_i),
-      .fragment_j              (fragment_j),
+      .fragment_i              (fragment_i[lane]),
+      .fragment_j              (fragment_j[lane]),
       .fragment_occupancy      (lane_occupancy[lane]),
       .request_valid           (lane_request_valid[lane]),
       .request_bank            (lane_request_bank[lane]),

@@ -16,7 +16,7 @@ module mvi_issue
   output logic                                     release_valid,
   output logic [QUAD_INDEX_WIDTH-1:0]              release_index,
   output logic [DESTINATION_WIDTH-1:0]             release_destination,
-  output logic                                     dispatch_valid,
+  output logic [1:0]                               dispatch_valid,
   output logic [DESTINATION_WIDTH-1:0]             dispatch_destination,
 
   input  logic [SLOTS-1:0]                         generation,
@@ -36,9 +36,10 @@ module mvi_issue
 
   input  logic                                     buffer_taken,
   output logic                                     reading,
-  output logic                                     read_valid,
-  output logic                                     read_buffer,
-  output logic [7:0]                               read_row,
+  output logic                                     read_a_valid,
+  output logic [7:0]                               read_a_row,
+  output logic                                     read_b_valid,
+  output logic [7:0]                               read_b_row,
   input  logic [FRAGMENT_WIDTH-1:0]                read_data_a,
   input  logic [FRAGMENT_WIDTH-1:0]                read_data_b,
 
@@ -48,12 +49,12 @@ module mvi_issue
   output logic                                     fragment_view,
   output logic                                     fragment_generation,
   output logic [DESTINATION_WIDTH-1:0]             fragment_destination,
-  output logic [1:0]                               fragment_pixel,
+  output logic [LANES-1:0][1:0]                    fragment_pixel,
   output logic [COMPONENT_WIDTH-1:0]               fragment_last_component,
   output logic [15:0]                              fragment_view_select,
   output logic [15:0]                              fragment_written,
-  output logic [31:0]                              fragment_i,
-  output logic [31:0]                              fragment_j,
+  output logic [LANES-1:0][31:0]                   fragment_i,
+  output logic [LANES-1:0][31:0]                   fragment_j,
 
   input  logic [SLOT_WIDTH-1:0]                    check_slot,
   output logic                                     check_hit,
@@ -96,8 +97,10 @@ module mvi_issue
   logic [QUAD_INDEX_WIDTH-1:0]                   released_index;
   logic                                          fresh_taken;
   logic                                          bypass;
-  logic                                          sent_bypass;
-  logic [FRAGMENT_WIDTH-1:0]                     sent_pixel;
+  logic                                          held;
+  logic                                          hold_clock;
+  logic [FRAGMENT_WIDTH-1:0]                     hold_a;
+  logic [FRAGMENT_WIDTH-1:0]                     hold_b;
 
   logic                                          current_valid;
   logic [QUAD_INDEX_WIDTH-1:0]                   current_index;
@@ -107,8 +110,17 @@ module mvi_issue
   logic [DESTINATION_WIDTH-1:0]                  current_destination;
   logic [3:0]                                    current_count;
 
-  logic [3:0]                                    pixel_onehot;
-  logic [1:0]                                    pixel;
+  logic                                          want_a;
+  logic                                          want_b;
+  logic                                          upper_a;
+  logic                                          upper_b;
+  logic                                          direct_a;
+  logic                                          direct_b;
+  logic                                          ready_a;
+  logic                                          ready_b;
+  logic                                          send_a;
+  logic                                          send_b;
+  logic [3:0]                                    sent_pixels;
   logic [3:0]                                    remaining_after;
   logic                                          dispatch;
   logic                                          finishing;
@@ -119,11 +131,27 @@ module mvi_issue
   logic [LANES-1:0]                              lane_offer;
   logic [LANES-1:0]                              lane_offer_above;
   logic [LANES-1:0]                              lane_chosen;
+  logic [LANES-1:0]                              lane_rest;
+  logic [LANES-1:0]                              lane_rest_empty;
+  logic [LANES-1:0]                              lane_second_offer;
+  logic [LANES-1:0]                              lane_second_above;
+  logic [LANES-1:0]                              lane_second;
+  logic [LANES-1:0]                              lane_a;
+  logic [LANES-1:0]                              lane_b;
+  logic [LANES-1:0]                              lane_last;
   logic [LANES-1:0]                              lane_favoured;
 
   logic                                          sent_valid;
   logic [LANES-1:0]                              sent_lane;
-  logic                                          sent_buffer;
+  logic [LANES-1:0]                              sent_lane_b;
+  logic                                          sent_direct_a;
+  logic                                          sent_direct_b;
+  logic                                          sent_upper_a;
+  logic                                          sent_upper_b;
+  logic [FRAGMENT_WIDTH-1:0]                     sent_pixel_a;
+  logic [FRAGMENT_WIDTH-1:0]                     sent_pixel_b;
+  logic [FRAGMENT_WIDTH-1:0]                     fragment_a;
+  logic [FRAGMENT_WIDTH-1:0]                     fragment_b;
   logic                                          sent_clock;
 
   assign eligible = candidate & ~picked;
@@ -190,7 +218,7 @@ module mvi_issue
   assign chosen_offer = group_offer[chosen_group_index];
   assign chosen = {chosen_group_index, chosen_offer.index};
   assign take = |offered && (!current_valid || finishing);
-  assign take_fresh = fresh_valid && !current_valid && !(|offered);
+  assign take_fresh = fresh_valid && (!current_valid || finishing) && !(|offered);
 
   // a quad taken at its table write gets its ready and order bits only in the next cycle, so it is
   // marked picked one cycle late
@@ -213,7 +241,7 @@ module mvi_issue
     end
   end
 
-  // current quad, one covered pixel per dispatch
+  // current quad
   always_ff @(posedge clk) begin
     if (rst) begin
       current_valid <= 1'b0;
@@ -232,7 +260,7 @@ module mvi_issue
       current_view        <= chosen_offer.view;
       current_destination <= chosen_offer.destination;
       current_count       <= chosen_offer.count;
-    end else if (!current_valid) begin
+    end else if (!current_valid || finishing) begin
       current_index       <= fresh_index;
       current_remaining   <= fresh_coverage;
       current_slot        <= fresh_slot;
@@ -244,15 +272,27 @@ module mvi_issue
     end
   end
 
-  assign pixel_onehot = current_remaining & (~current_remaining + 1'b1);
-  assign pixel = {pixel_onehot[3] || pixel_onehot[2], pixel_onehot[3] || pixel_onehot[1]};
-  assign remaining_after = current_remaining & ~pixel_onehot;
+  // two fragments a cycle
+  // one of pixels 0 and 1 from buffer A and one of pixels 2 and 3 from buffer B
+  assign want_a = |current_remaining[1:0];
+  assign want_b = |current_remaining[3:2];
+  assign upper_a = !current_remaining[0];
+  assign upper_b = !current_remaining[2];
+
+  // a quad taken at its table write sends from the head register in the cycle of its second row, and pixels 1
+  // and 3 are kept beside the issue stage from that cycle, so that its fragments never wait for a buffer read
+  // behind the next quad's write
+  assign bypass = bypass_valid && bypass_index == current_index;
+  assign direct_a = bypass || held && upper_a;
+  assign direct_b = bypass || held && upper_b;
+  assign ready_a = want_a && (direct_a || !buffer_taken);
+  assign ready_b = want_b && (direct_b || !buffer_taken);
 
   // lane choice
   // an empty lane goes first, then one with a free fragment register, rotating among equals
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_load[lane] = lane_occupancy[lane] + 2'(sent_valid && sent_lane[lane]);
+      lane_load[lane] = lane_occupancy[lane] + 2'(sent_lane[lane]);
       lane_empty[lane] = lane_load[lane] == 2'd0;
       lane_room[lane] = lane_load[lane] < 2'd2;
     end
@@ -263,13 +303,46 @@ module mvi_issue
   assign lane_chosen = |lane_offer_above ? lane_offer_above & (~lane_offer_above + 1'b1)
                                          : lane_offer & (~lane_offer + 1'b1);
 
-  assign bypass = bypass_valid && bypass_index == current_index;
-  assign dispatch = current_valid && |lane_room && (!buffer_taken || bypass);
+  assign lane_rest = lane_room & ~lane_chosen;
+  assign lane_rest_empty = lane_empty & ~lane_chosen;
+  assign lane_second_offer = |lane_rest_empty ? lane_rest_empty : lane_rest;
+  assign lane_second_above = lane_second_offer & lane_favoured;
+  assign lane_second = |lane_second_above ? lane_second_above & (~lane_second_above + 1'b1)
+                                          : lane_second_offer & (~lane_second_offer + 1'b1);
+
+  assign send_a = current_valid && ready_a && |lane_room;
+  assign send_b = current_valid && ready_b && (ready_a ? |lane_second : |lane_room);
+  assign lane_a = send_a ? lane_chosen : '0;
+  assign lane_b = send_b ? (send_a ? lane_second : lane_chosen) : '0;
+  assign lane_last = send_b ? lane_b : lane_a;
+
+  assign sent_pixels = {send_b && upper_b, send_b && !upper_b, send_a && upper_a, send_a && !upper_a};
+  assign remaining_after = current_remaining & ~sent_pixels;
+  assign dispatch = send_a || send_b;
   assign finishing = dispatch && remaining_after == '0;
 
   always_ff @(posedge clk) begin
     if (rst)           lane_favoured <= '1;
-    else if (dispatch) lane_favoured <= ~(lane_chosen | (lane_chosen - 1'b1));
+    else if (dispatch) lane_favoured <= ~(lane_last | (lane_last - 1'b1));
+  end
+
+  // pixels 1 and 3 of the quad in its second row cycle
+  always_ff @(posedge clk) begin
+    if (rst)                     held <= 1'b0;
+    else if (take || take_fresh) held <= 1'b0;
+    else if (bypass_valid)       held <= bypass;
+  end
+
+  mvi_clock_gate u_hold_clock_gate (
+    .clk         (clk),
+    .enable      (bypass_valid),
+    .test_enable (test_enable),
+    .gclk        (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_a <= bypass_pixels[FRAGMENT_WIDTH +: FRAGMENT_WIDTH];
+    hold_b <= bypass_pixels[3 * FRAGMENT_WIDTH +: FRAGMENT_WIDTH];
   end
 
   assign release_valid = finishing;
@@ -286,23 +359,26 @@ module mvi_issue
     released_index <= current_index;
   end
 
-  assign dispatch_valid = dispatch;
+  assign dispatch_valid = {send_b, send_a};
   assign dispatch_destination = current_destination;
 
-  assign reading = current_valid && |lane_room;
-  assign read_valid = dispatch && !bypass;
-  assign read_buffer = pixel[1];
-  assign read_row = {current_index, pixel[0]};
+  assign reading = current_valid && |lane_room && (want_a && !direct_a || want_b && !direct_b);
+  assign read_a_valid = send_a && !direct_a;
+  assign read_a_row = {current_index, upper_a};
+  assign read_b_valid = send_b && !direct_b;
+  assign read_b_row = {current_index, upper_b};
 
-  // fragment register beside the buffers
+  // fragment registers beside the buffers
   // i and j arrive from a buffer in the next cycle
   always_ff @(posedge clk) begin
     if (rst) begin
-      sent_valid <= 1'b0;
-      sent_lane  <= '0;
+      sent_valid  <= 1'b0;
+      sent_lane   <= '0;
+      sent_lane_b <= '0;
     end else begin
-      sent_valid <= dispatch;
-      sent_lane  <= dispatch ? lane_chosen : '0;
+      sent_valid  <= dispatch;
+      sent_lane   <= lane_a | lane_b;
+      sent_lane_b <= lane_b;
     end
   end
 
@@ -314,22 +390,31 @@ module mvi_issue
   );
 
   always_ff @(posedge sent_clock) begin
-    sent_bypass             <= bypass;
-    sent_pixel              <= bypass_pixels[pixel * FRAGMENT_WIDTH +: FRAGMENT_WIDTH];
-    sent_buffer             <= pixel[1];
+    sent_direct_a           <= direct_a;
+    sent_direct_b           <= direct_b;
+    sent_upper_a            <= upper_a;
+    sent_upper_b            <= upper_b;
+    sent_pixel_a            <= bypass ? bypass_pixels[upper_a * FRAGMENT_WIDTH +: FRAGMENT_WIDTH] : hold_a;
+    sent_pixel_b            <= bypass ? bypass_pixels[(2 + upper_b) * FRAGMENT_WIDTH +: FRAGMENT_WIDTH] : hold_b;
     fragment_slot           <= current_slot;
     fragment_view           <= current_view;
     fragment_generation     <= generation[current_slot];
     fragment_destination    <= current_destination;
-    fragment_pixel          <= pixel;
     fragment_last_component <= current_count - 1'b1;
     fragment_view_select    <= current_view ? dependence[current_slot] : '0;
     fragment_written        <= written[current_slot];
   end
 
+  assign fragment_a = sent_direct_a ? sent_pixel_a : read_data_a;
+  assign fragment_b = sent_direct_b ? sent_pixel_b : read_data_b;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lane_fragment
+    assign fragment_pixel[lane] = sent_lane_b[lane] ? {1'b1, sent_upper_b} : {1'b0, sent_upper_a};
+    assign fragment_i[lane] = sent_lane_b[lane] ? fragment_b[31:0] : fragment_a[31:0];
+    assign fragment_j[lane] = sent_lane_b[lane] ? fragment_b[63:32] : fragment_a[63:32];
+  end
+
   assign fragment_valid = sent_lane;
-  assign fragment_i = sent_bypass ? sent_pixel[31:0] : sent_buffer ? read_data_b[31:0] : read_data_a[31:0];
-  assign fragment_j = sent_bypass ? sent_pixel[63:32] : sent_buffer ? read_data_b[63:32] : read_data_a[63:32];
 
   assign check_hit = sent_valid && fragment_slot == check_slot;
   assign idle = !current_valid && !sent_valid;

@@ -34,14 +34,15 @@ module mvi_quad_in
   input  logic                                     release_valid,
   input  logic [QUAD_INDEX_WIDTH-1:0]              release_index,
   input  logic [DESTINATION_WIDTH-1:0]             release_destination,
-  input  logic                                     dispatch_valid,
+  input  logic [1:0]                               dispatch_valid,
   input  logic [DESTINATION_WIDTH-1:0]             dispatch_destination,
   input  logic [LANES-1:0]                         left_valid,
   input  logic [LANES-1:0][DESTINATION_WIDTH-1:0]  left_destination,
 
-  input  logic                                     read_valid,
-  input  logic                                     read_buffer,
-  input  logic [7:0]                               read_row,
+  input  logic                                     read_a_valid,
+  input  logic [7:0]                               read_a_row,
+  input  logic                                     read_b_valid,
+  input  logic [7:0]                               read_b_row,
   output logic                                     buffer_taken,
   output logic [FRAGMENT_WIDTH-1:0]                read_data_a,
   output logic [FRAGMENT_WIDTH-1:0]                read_data_b,
@@ -100,7 +101,7 @@ module mvi_quad_in
   logic                          fresh_ready;
   logic                          skip;
   logic [QUAD_INDEX_WIDTH-1:0]   table_index;
-  logic [$clog2(FRAGMENT_ROWS)-1:0] buffer_row;
+  logic [$clog2(FRAGMENT_ROWS)-1:0] table_row;
 
   logic [QUADS-1:0]              free;
   logic [QUADS-1:0]              free_rest;
@@ -130,6 +131,7 @@ module mvi_quad_in
   /* verilator lint_on MULTIDRIVEN */
   logic [DESTINATIONS-1:0][FLIGHT_WIDTH-1:0]     in_flight;
   logic [DESTINATIONS-1:0][FLIGHT_WIDTH-1:0]     in_flight_next;
+  logic [FLIGHT_WIDTH-1:0]       dispatch_count;
   logic [DESTINATIONS-1:0]       last_valid_next;
   logic [DESTINATIONS-1:0]       drained;
   logic [DESTINATIONS-1:0]       settle;
@@ -206,9 +208,9 @@ module mvi_quad_in
   assign pop = skip || second_half;
   assign buffer_busy = allocate || second_half;
 
-  // The fragment reads of the quad in the issue stage go ahead of a table write for up to three
-  // cycles, which covers the reads of a quad after its first fragment. The write then goes first,
-  // so that quads arriving at the link's rate neither starve the reads nor wait for long.
+  // Fragment reads of a quad that the issue stage took from the table go ahead of a table write for
+  // up to three cycles. The write then goes first, so that quads arriving at the link's rate neither
+  // starve the reads nor wait for long.
   assign write_pending = head_valid && !second_half && coverage != '0 && free_valid;
   assign write_deferred = write_pending && reading && !write_due;
   assign allocate = write_pending && !write_deferred;
@@ -240,7 +242,7 @@ module mvi_quad_in
   // a quad that may issue at once is offered in the cycle of its table write, and its first fragment
   // takes i and j from the head while the buffers write the second rows
   assign fresh_ready = resident[lookup_slot];
-  assign fresh_valid = write_pending && fresh_ready && !wait_for_drain;
+  assign fresh_valid = allocate && fresh_ready && !wait_for_drain;
   assign fresh_index = free_index;
   assign fresh_slot = head[261:256];
   assign fresh_view = head[262];
@@ -266,22 +268,22 @@ module mvi_quad_in
   // fragment buffers
   // pixels 0 and 1 are in A and pixels 2 and 3 in B, at row {quad, pixel[0]}
   assign table_index = second_half ? write_index : free_index;
-  assign buffer_row = buffer_busy ? {table_index, second_half} : read_row;
+  assign table_row = {table_index, second_half};
 
   mvi_sram_256x64 u_buffer_a (
     .clk        (clk),
-    .enable     (buffer_busy || read_valid && !read_buffer),
+    .enable     (buffer_busy || read_a_valid),
     .write      (buffer_busy),
-    .address    (buffer_row),
+    .address    (buffer_busy ? table_row : read_a_row),
     .write_data (second_half ? head[127:64] : head[63:0]),
     .read_data  (read_data_a)
   );
 
   mvi_sram_256x64 u_buffer_b (
     .clk        (clk),
-    .enable     (buffer_busy || read_valid && read_buffer),
+    .enable     (buffer_busy || read_b_valid),
     .write      (buffer_busy),
-    .address    (buffer_row),
+    .address    (buffer_busy ? table_row : read_b_row),
     .write_data (second_half ? head[255:192] : head[191:128]),
     .read_data  (read_data_b)
   );
@@ -343,6 +345,8 @@ module mvi_quad_in
   assign chain_drain = second_half && chain_wait && !chain_follow;
 
   // one waiting quad a cycle is put in order once its destination has drained
+  assign dispatch_count = FLIGHT_WIDTH'(dispatch_valid[0]) + FLIGHT_WIDTH'(dispatch_valid[1]);
+
   for (genvar target = 0; target < DESTINATIONS; target++) begin : drain
     logic [LEAVING_WIDTH-1:0] leaving;
 
@@ -354,7 +358,7 @@ module mvi_quad_in
     end
 
     assign in_flight_next[target] = in_flight[target]
-                                  + FLIGHT_WIDTH'(dispatch_valid && dispatch_destination == DESTINATION_WIDTH'(target))
+                                  + (dispatch_destination == DESTINATION_WIDTH'(target) ? dispatch_count : '0)
                                   - FLIGHT_WIDTH'(leaving);
 
     always_ff @(posedge clk) begin

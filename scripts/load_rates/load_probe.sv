@@ -93,7 +93,7 @@ module mvi_load_probe
   localparam int REQUEST_WIDTH = COMPONENT_WIDTH + BANKS + 8 + 1 + 1;
   localparam int SLOT_STATE_WIDTH = 16 + 16 + 2 + 1;
   localparam int PLANE_REQUEST_WIDTH = 1 + 1 + SLOT_WIDTH + BANKS + 8 + BANK_WIDTH;
-  localparam int SENT_WIDTH = 1 + FRAGMENT_WIDTH + 1 + SLOT_WIDTH + 1 + 1 + DESTINATION_WIDTH + 2 + COMPONENT_WIDTH
+  localparam int SENT_WIDTH = 4 + 2 * FRAGMENT_WIDTH + SLOT_WIDTH + 1 + 1 + DESTINATION_WIDTH + COMPONENT_WIDTH
                              + 16 + 16;
 
   string path;
@@ -234,13 +234,16 @@ module mvi_load_probe
   mvi_load_group #(.GATES(HALVES), .WIDTH(BANK_WIDTH)) p3 (
     .clk(clk), .rst(rst), .enable(half_enable), .value(half_value));
 
-  // fragment register of the issue stage (I1)
+  // fragment registers of the issue stage (I1) and its copy of pixels 1 and 3 (I2)
   mvi_load_group #(.GATES(1), .WIDTH(SENT_WIDTH)) i1 (
     .clk(clk), .rst(rst), .enable(u_issue.dispatch),
-    .value({u_issue.sent_bypass, u_issue.sent_pixel, u_issue.sent_buffer, u_issue.fragment_slot,
-            u_issue.fragment_view, u_issue.fragment_generation, u_issue.fragment_destination,
-            u_issue.fragment_pixel, u_issue.fragment_last_component, u_issue.fragment_view_select,
-            u_issue.fragment_written}));
+    .value({u_issue.sent_direct_a, u_issue.sent_direct_b, u_issue.sent_upper_a, u_issue.sent_upper_b,
+            u_issue.sent_pixel_a, u_issue.sent_pixel_b, u_issue.fragment_slot, u_issue.fragment_view,
+            u_issue.fragment_generation, u_issue.fragment_destination, u_issue.fragment_last_component,
+            u_issue.fragment_view_select, u_issue.fragment_written}));
+  mvi_load_group #(.GATES(1), .WIDTH(2 * FRAGMENT_WIDTH)) i2 (
+    .clk(clk), .rst(rst), .enable(u_issue.bypass_valid),
+    .value({u_issue.hold_a, u_issue.hold_b}));
 
   // The output is opened at the start so that a bad path stops the run at once, not after it.
   initial begin
@@ -275,10 +278,11 @@ module mvi_load_probe
                 + $bits(u_plane_in.write_row) + $bits(u_plane_in.write_data));
     check_width("P2", 110, $bits(u_plane_in.skid));
     check_width("P3", BANK_WIDTH, $bits(u_plane_store.half_data[0]));
-    check_width("I1", SENT_WIDTH, $bits(u_issue.sent_pixel) + 2 + $bits(u_issue.fragment_slot)
-                + 2 + $bits(u_issue.fragment_destination) + $bits(u_issue.fragment_pixel)
+    check_width("I1", SENT_WIDTH, $bits(u_issue.sent_pixel_a) + $bits(u_issue.sent_pixel_b) + 4
+                + $bits(u_issue.fragment_slot) + 2 + $bits(u_issue.fragment_destination)
                 + $bits(u_issue.fragment_last_component) + $bits(u_issue.fragment_view_select)
                 + $bits(u_issue.fragment_written));
+    check_width("I2", 2 * FRAGMENT_WIDTH, $bits(u_issue.hold_a) + $bits(u_issue.hold_b));
   end
 
   function automatic void check_width(string group, int expected, int actual);
@@ -297,7 +301,7 @@ module mvi_load_probe
   endfunction
 
   final begin
-    gates = 2 * QUADS + 2 * DESTINATIONS + 3 + LANES * (QUEUE_DEPTH + 2 + 3) + SLOTS + 1 + 2 + HALVES + 1;
+    gates = 2 * QUADS + 2 * DESTINATIONS + 3 + LANES * (QUEUE_DEPTH + 2 + 3) + SLOTS + 1 + 2 + HALVES + 2;
     $fdisplay(file, "gates %0d", gates);
 
     for (int index = 0; index < QUADS; index++)
@@ -347,6 +351,7 @@ module mvi_load_probe
                p3.unloaded[half], p3.unknown[half]);
 
     put_gate("I1", "fragment", SENT_WIDTH, i1.loads[0], i1.changes[0], i1.unloaded[0], i1.unknown[0]);
+    put_gate("I2", "hold", 2 * FRAGMENT_WIDTH, i2.loads[0], i2.changes[0], i2.unloaded[0], i2.unknown[0]);
 
     put_group("Q1", q1.any_loads, q1.any_changes);
     put_group("Q2", q2.any_loads, q2.any_changes);
@@ -365,6 +370,7 @@ module mvi_load_probe
     put_group("P2", p2.any_loads, p2.any_changes);
     put_group("P3", p3.any_loads, p3.any_changes);
     put_group("I1", i1.any_loads, i1.any_changes);
+    put_group("I2", i2.any_loads, i2.any_changes);
 
     $fdisplay(file, "cycles %0d", q1.cycles);
     $fclose(file);
