@@ -93,12 +93,17 @@ module mvi_issue
   offer_t                                        chosen_offer;
   logic                                          take;
   logic                                          take_fresh;
+  logic                                          take_late;
+  logic                                          fresh_missed;
   logic                                          released_valid;
   logic [QUAD_INDEX_WIDTH-1:0]                   released_index;
   logic                                          fresh_taken;
   logic                                          bypass;
   logic                                          held;
   logic                                          hold_clock;
+  logic                                          hold_valid;
+  logic [QUAD_INDEX_WIDTH-1:0]                   hold_index;
+  logic [4*FRAGMENT_WIDTH-1:0]                   hold_pixels;
   logic [FRAGMENT_WIDTH-1:0]                     hold_a;
   logic [FRAGMENT_WIDTH-1:0]                     hold_b;
 
@@ -220,6 +225,16 @@ module mvi_issue
   assign take = |offered && (!current_valid || finishing);
   assign take_fresh = fresh_valid && (!current_valid || finishing) && !(|offered);
 
+  // A quad that could issue at its table write but found the issue stage busy is taken at the end of its
+  // second row if the stage frees up then. Its pixels are all in the hold copy, so a stream of quads at the
+  // link's rate does not fall back on buffer reads behind one late quad.
+  assign take_late = bypass_valid && fresh_missed && (!current_valid || finishing) && !(|offered);
+
+  always_ff @(posedge clk) begin
+    if (rst) fresh_missed <= 1'b0;
+    else     fresh_missed <= fresh_valid && !take_fresh;
+  end
+
   // a quad taken at its table write gets its ready and order bits only in the next cycle, so it is
   // marked picked one cycle late
   always_ff @(posedge clk) begin
@@ -238,6 +253,7 @@ module mvi_issue
       if (released_valid) picked[released_index] <= 1'b0;
       if (take) picked[chosen] <= 1'b1;
       if (fresh_taken) picked[current_index] <= 1'b1;
+      if (take_late) picked[bypass_index] <= 1'b1;
     end
   end
 
@@ -245,7 +261,7 @@ module mvi_issue
   always_ff @(posedge clk) begin
     if (rst) begin
       current_valid <= 1'b0;
-    end else if (take || take_fresh) begin
+    end else if (take || take_fresh || take_late) begin
       current_valid <= 1'b1;
     end else if (finishing) begin
       current_valid <= 1'b0;
@@ -261,7 +277,7 @@ module mvi_issue
       current_destination <= chosen_offer.destination;
       current_count       <= chosen_offer.count;
     end else if (!current_valid || finishing) begin
-      current_index       <= fresh_index;
+      current_index       <= take_late ? bypass_index : fresh_index;
       current_remaining   <= fresh_coverage;
       current_slot        <= fresh_slot;
       current_view        <= fresh_view;
@@ -279,12 +295,13 @@ module mvi_issue
   assign upper_a = !current_remaining[0];
   assign upper_b = !current_remaining[2];
 
-  // a quad taken at its table write sends from the head register in the cycle of its second row, and pixels 1
-  // and 3 are kept beside the issue stage from that cycle, so that its fragments never wait for a buffer read
-  // behind the next quad's write
+  // a quad taken at its table write sends from the head register in the cycle of its second row, and the last
+  // quad written is kept beside the issue stage until the next second row, so that its fragments need no
+  // buffer read behind the next quad's write
   assign bypass = bypass_valid && bypass_index == current_index;
-  assign direct_a = bypass || held && upper_a;
-  assign direct_b = bypass || held && upper_b;
+  assign held = hold_valid && hold_index == current_index;
+  assign direct_a = bypass || held;
+  assign direct_b = bypass || held;
   assign ready_a = want_a && (direct_a || !buffer_taken);
   assign ready_b = want_b && (direct_b || !buffer_taken);
 
@@ -326,11 +343,12 @@ module mvi_issue
     else if (dispatch) lane_favoured <= ~(lane_last | (lane_last - 1'b1));
   end
 
-  // pixels 1 and 3 of the quad in its second row cycle
+  // hold copy of the last quad written
+  // a quad written later at the same entry replaces it at its own second row, and until then it can only be
+  // current in its bypass cycle, in which the head register is used
   always_ff @(posedge clk) begin
-    if (rst)                     held <= 1'b0;
-    else if (take || take_fresh) held <= 1'b0;
-    else if (bypass_valid)       held <= bypass;
+    if (rst)               hold_valid <= 1'b0;
+    else if (bypass_valid) hold_valid <= 1'b1;
   end
 
   mvi_clock_gate u_hold_clock_gate (
@@ -341,9 +359,12 @@ module mvi_issue
   );
 
   always_ff @(posedge hold_clock) begin
-    hold_a <= bypass_pixels[FRAGMENT_WIDTH +: FRAGMENT_WIDTH];
-    hold_b <= bypass_pixels[3 * FRAGMENT_WIDTH +: FRAGMENT_WIDTH];
+    hold_index  <= bypass_index;
+    hold_pixels <= bypass_pixels;
   end
+
+  assign hold_a = upper_a ? hold_pixels[FRAGMENT_WIDTH +: FRAGMENT_WIDTH] : hold_pixels[0 +: FRAGMENT_WIDTH];
+  assign hold_b = upper_b ? hold_pixels[3 * FRAGMENT_WIDTH +: FRAGMENT_WIDTH] : hold_pixels[2 * FRAGMENT_WIDTH +: FRAGMENT_WIDTH];
 
   assign release_valid = finishing;
   assign release_index = current_index;

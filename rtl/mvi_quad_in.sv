@@ -380,8 +380,10 @@ module mvi_quad_in
 
   always_comb begin
     last_valid_next = last_valid;
-    // a leaving quad without a follower is the last of its destination
-    if (leaving_valid && !leaving_followed) last_valid_next[leaving_destination] = 1'b0;
+    // A leaving quad without a follower is the last of its destination, unless a quad that was written
+    // while it left went to the drain wait and is the last now.
+    if (leaving_valid && !leaving_followed && last_index[leaving_destination] == leaving_index)
+      last_valid_next[leaving_destination] = 1'b0;
     if (second_half) last_valid_next[chain_destination] = 1'b1;
   end
 

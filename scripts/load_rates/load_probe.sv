@@ -95,6 +95,7 @@ module mvi_load_probe
   localparam int PLANE_REQUEST_WIDTH = 1 + 1 + SLOT_WIDTH + BANKS + 8 + BANK_WIDTH;
   localparam int SENT_WIDTH = 4 + 2 * FRAGMENT_WIDTH + SLOT_WIDTH + 1 + 1 + DESTINATION_WIDTH + COMPONENT_WIDTH
                              + 16 + 16;
+  localparam int HOLD_WIDTH = QUAD_INDEX_WIDTH + 4 * FRAGMENT_WIDTH;
 
   string path;
   int file;
@@ -234,16 +235,16 @@ module mvi_load_probe
   mvi_load_group #(.GATES(HALVES), .WIDTH(BANK_WIDTH)) p3 (
     .clk(clk), .rst(rst), .enable(half_enable), .value(half_value));
 
-  // fragment registers of the issue stage (I1) and its copy of pixels 1 and 3 (I2)
+  // fragment registers of the issue stage (I1) and its copy of the last quad written (I2)
   mvi_load_group #(.GATES(1), .WIDTH(SENT_WIDTH)) i1 (
     .clk(clk), .rst(rst), .enable(u_issue.dispatch),
     .value({u_issue.sent_direct_a, u_issue.sent_direct_b, u_issue.sent_upper_a, u_issue.sent_upper_b,
             u_issue.sent_pixel_a, u_issue.sent_pixel_b, u_issue.fragment_slot, u_issue.fragment_view,
             u_issue.fragment_generation, u_issue.fragment_destination, u_issue.fragment_last_component,
             u_issue.fragment_view_select, u_issue.fragment_written}));
-  mvi_load_group #(.GATES(1), .WIDTH(2 * FRAGMENT_WIDTH)) i2 (
+  mvi_load_group #(.GATES(1), .WIDTH(HOLD_WIDTH)) i2 (
     .clk(clk), .rst(rst), .enable(u_issue.bypass_valid),
-    .value({u_issue.hold_a, u_issue.hold_b}));
+    .value({u_issue.hold_index, u_issue.hold_pixels}));
 
   // The output is opened at the start so that a bad path stops the run at once, not after it.
   initial begin
@@ -282,7 +283,7 @@ module mvi_load_probe
                 + $bits(u_issue.fragment_slot) + 2 + $bits(u_issue.fragment_destination)
                 + $bits(u_issue.fragment_last_component) + $bits(u_issue.fragment_view_select)
                 + $bits(u_issue.fragment_written));
-    check_width("I2", 2 * FRAGMENT_WIDTH, $bits(u_issue.hold_a) + $bits(u_issue.hold_b));
+    check_width("I2", HOLD_WIDTH, $bits(u_issue.hold_index) + $bits(u_issue.hold_pixels));
   end
 
   function automatic void check_width(string group, int expected, int actual);
@@ -351,7 +352,7 @@ module mvi_load_probe
                p3.unloaded[half], p3.unknown[half]);
 
     put_gate("I1", "fragment", SENT_WIDTH, i1.loads[0], i1.changes[0], i1.unloaded[0], i1.unknown[0]);
-    put_gate("I2", "hold", 2 * FRAGMENT_WIDTH, i2.loads[0], i2.changes[0], i2.unloaded[0], i2.unknown[0]);
+    put_gate("I2", "hold", HOLD_WIDTH, i2.loads[0], i2.changes[0], i2.unloaded[0], i2.unknown[0]);
 
     put_group("Q1", q1.any_loads, q1.any_changes);
     put_group("Q2", q2.any_loads, q2.any_changes);
