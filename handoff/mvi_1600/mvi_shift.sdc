@@ -15,1410 +15,1410 @@ create_clock -name pclk -period 10000.0000 [get_ports {pclk}]
 set_clock_uncertainty -setup 21.0000 pclk
 set_clock_uncertainty -hold 8.0000 pclk
 set_propagated_clock [get_clocks {pclk}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[10]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[11]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[8]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_penable}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_penable}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_psel}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_psel}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[10]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[11]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[12]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[13]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[14]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[15]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[16]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[17]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[18]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[19]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[20]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[21]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[22]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[23]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[24]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[25]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[26]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[27]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[28]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[29]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[30]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[31]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[8]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwrite}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pwrite}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[100]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[100]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[101]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[101]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[102]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[102]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[103]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[103]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[104]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[104]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[105]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[105]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[106]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[106]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[107]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[107]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[108]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[108]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[109]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[109]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[10]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[11]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[12]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[13]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[14]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[15]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[16]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[17]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[18]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[19]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[20]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[21]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[22]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[23]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[24]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[25]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[26]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[27]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[28]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[29]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[30]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[31]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[32]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[33]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[34]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[35]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[36]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[37]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[38]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[39]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[40]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[41]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[42]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[43]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[44]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[45]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[46]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[47]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[48]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[49]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[50]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[51]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[52]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[53]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[54]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[55]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[56]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[57]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[58]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[59]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[60]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[61]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[62]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[63]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[64]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[64]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[65]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[65]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[66]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[66]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[67]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[67]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[68]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[68]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[69]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[69]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[70]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[70]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[71]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[71]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[72]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[72]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[73]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[73]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[74]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[74]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[75]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[75]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[76]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[76]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[77]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[77]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[78]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[78]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[79]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[79]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[80]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[80]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[81]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[81]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[82]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[82]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[83]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[83]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[84]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[84]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[85]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[85]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[86]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[86]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[87]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[87]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[88]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[88]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[89]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[89]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[8]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[90]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[90]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[91]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[91]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[92]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[92]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[93]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[93]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[94]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[94]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[95]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[95]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[96]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[96]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[97]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[97]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[98]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[98]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[99]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[99]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_valid}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_valid}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {presetn}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {presetn}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[100]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[100]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[101]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[101]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[102]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[102]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[103]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[103]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[104]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[104]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[105]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[105]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[106]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[106]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[107]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[107]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[108]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[108]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[109]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[109]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[10]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[110]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[110]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[111]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[111]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[112]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[112]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[113]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[113]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[114]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[114]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[115]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[115]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[116]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[116]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[117]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[117]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[118]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[118]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[119]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[119]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[11]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[120]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[120]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[121]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[121]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[122]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[122]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[123]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[123]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[124]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[124]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[125]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[125]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[126]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[126]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[127]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[127]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[128]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[128]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[129]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[129]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[12]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[130]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[130]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[131]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[131]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[132]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[132]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[133]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[133]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[134]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[134]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[135]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[135]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[136]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[136]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[137]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[137]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[138]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[138]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[139]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[139]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[13]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[140]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[140]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[141]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[141]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[142]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[142]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[143]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[143]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[144]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[144]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[145]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[145]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[146]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[146]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[147]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[147]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[148]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[148]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[149]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[149]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[14]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[150]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[150]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[151]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[151]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[152]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[152]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[153]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[153]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[154]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[154]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[155]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[155]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[156]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[156]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[157]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[157]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[158]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[158]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[159]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[159]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[15]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[160]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[160]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[161]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[161]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[162]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[162]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[163]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[163]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[164]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[164]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[165]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[165]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[166]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[166]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[167]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[167]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[168]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[168]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[169]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[169]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[16]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[170]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[170]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[171]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[171]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[172]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[172]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[173]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[173]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[174]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[174]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[175]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[175]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[176]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[176]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[177]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[177]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[178]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[178]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[179]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[179]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[17]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[180]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[180]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[181]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[181]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[182]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[182]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[183]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[183]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[184]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[184]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[185]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[185]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[186]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[186]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[187]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[187]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[188]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[188]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[189]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[189]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[18]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[190]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[190]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[191]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[191]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[192]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[192]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[193]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[193]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[194]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[194]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[195]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[195]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[196]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[196]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[197]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[197]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[198]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[198]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[199]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[199]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[19]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[200]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[200]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[201]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[201]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[202]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[202]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[203]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[203]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[204]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[204]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[205]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[205]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[206]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[206]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[207]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[207]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[208]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[208]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[209]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[209]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[20]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[210]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[210]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[211]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[211]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[212]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[212]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[213]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[213]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[214]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[214]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[215]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[215]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[216]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[216]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[217]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[217]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[218]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[218]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[219]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[219]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[21]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[220]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[220]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[221]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[221]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[222]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[222]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[223]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[223]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[224]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[224]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[225]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[225]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[226]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[226]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[227]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[227]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[228]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[228]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[229]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[229]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[22]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[230]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[230]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[231]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[231]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[232]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[232]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[233]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[233]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[234]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[234]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[235]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[235]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[236]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[236]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[237]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[237]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[238]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[238]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[239]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[239]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[23]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[240]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[240]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[241]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[241]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[242]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[242]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[243]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[243]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[244]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[244]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[245]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[245]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[246]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[246]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[247]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[247]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[248]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[248]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[249]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[249]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[24]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[250]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[250]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[251]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[251]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[252]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[252]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[253]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[253]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[254]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[254]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[255]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[255]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[256]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[256]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[257]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[257]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[258]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[258]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[259]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[259]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[25]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[260]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[260]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[261]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[261]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[262]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[262]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[263]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[263]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[264]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[264]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[265]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[265]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[266]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[266]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[267]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[267]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[268]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[268]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[269]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[269]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[26]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[270]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[270]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[271]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[271]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[272]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[272]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[273]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[273]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[274]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[274]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[275]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[275]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[276]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[276]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[277]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[277]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[278]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[278]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[279]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[279]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[27]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[28]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[29]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[30]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[31]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[32]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[33]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[34]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[35]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[36]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[37]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[38]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[39]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[40]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[41]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[42]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[43]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[44]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[45]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[46]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[47]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[48]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[49]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[50]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[51]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[52]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[53]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[54]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[55]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[56]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[57]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[58]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[59]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[60]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[61]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[62]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[63]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[64]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[64]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[65]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[65]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[66]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[66]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[67]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[67]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[68]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[68]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[69]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[69]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[70]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[70]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[71]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[71]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[72]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[72]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[73]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[73]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[74]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[74]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[75]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[75]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[76]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[76]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[77]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[77]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[78]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[78]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[79]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[79]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[80]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[80]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[81]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[81]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[82]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[82]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[83]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[83]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[84]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[84]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[85]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[85]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[86]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[86]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[87]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[87]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[88]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[88]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[89]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[89]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[8]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[90]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[90]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[91]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[91]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[92]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[92]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[93]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[93]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[94]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[94]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[95]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[95]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[96]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[96]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[97]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[97]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[98]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[98]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[99]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[99]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_valid}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_credit[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_credit[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_credit[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_credit[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_credit[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_credit[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_credit[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_credit[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {rst_n}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_mode}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_mode}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[16]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[17]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[18]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[19]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[20]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[21]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[22]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[23]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[24]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[25]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[26]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[27]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[28]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[29]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[30]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[31]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pready}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pready}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pslverr}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_addr[4]$_DFFE_PP_/CLK}] [get_ports {apb_pslverr}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_ready}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {plane_ready}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_ready}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {quad_ready}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[100]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[100]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[101]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[101]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[102]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[102]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[103]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[103]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[104]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[104]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[105]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[105]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[106]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[106]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[107]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[107]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[108]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[108]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[109]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[109]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[110]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[110]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[111]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[111]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[112]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[112]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[113]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[113]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[114]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[114]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[115]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[115]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[116]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[116]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[117]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[117]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[118]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[118]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[119]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[119]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[120]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[120]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[121]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[121]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[122]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[122]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[123]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[123]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[124]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[124]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[125]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[125]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[126]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[126]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[127]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[127]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[128]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[128]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[129]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[129]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[130]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[130]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[131]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[131]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[132]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[132]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[133]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[133]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[134]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[134]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[135]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[135]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[136]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[136]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[137]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[137]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[138]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[138]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[139]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[139]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[140]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[140]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[141]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[141]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[142]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[142]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[143]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[143]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[144]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[144]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[145]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[145]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[146]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[146]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[147]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[147]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[148]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[148]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[149]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[149]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[150]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[150]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[151]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[151]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[152]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[152]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[153]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[153]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[154]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[154]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[155]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[155]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[156]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[156]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[157]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[157]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[158]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[158]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[159]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[159]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[160]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[160]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[161]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[161]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[162]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[162]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[163]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[163]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[164]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[164]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[165]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[165]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[166]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[166]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[167]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[167]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[168]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[168]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[169]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[169]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[16]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[170]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[170]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[171]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[171]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[172]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[172]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[173]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[173]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[174]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[174]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[175]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[175]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[17]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[18]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[19]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[20]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[21]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[22]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[23]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[24]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[25]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[26]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[27]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[28]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[29]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[30]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[31]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[32]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[33]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[34]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[35]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[36]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[37]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[38]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[39]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[40]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[41]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[42]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[43]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[44]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[45]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[46]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[47]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[48]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[49]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[50]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[51]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[52]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[53]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[54]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[55]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[56]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[57]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[58]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[59]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[60]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[61]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[62]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[63]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[64]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[64]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[65]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[65]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[66]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[66]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[67]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[67]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[68]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[68]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[69]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[69]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[70]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[70]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[71]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[71]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[72]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[72]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[73]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[73]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[74]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[74]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[75]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[75]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[76]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[76]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[77]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[77]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[78]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[78]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[79]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[79]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[80]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[80]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[81]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[81]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[82]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[82]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[83]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[83]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[84]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[84]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[85]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[85]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[86]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[86]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[87]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[87]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[88]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[88]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[89]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[89]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[90]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[90]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[91]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[91]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[92]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[92]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[93]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[93]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[94]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[94]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[95]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[95]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[96]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[96]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[97]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[97]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[98]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[98]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[99]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[99]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_valid[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_valid[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_valid[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_valid[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_valid[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_valid[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_valid[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {res_valid[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {slot_credit_id[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {slot_credit_id[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {slot_credit_id[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {slot_credit_id[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {slot_credit_id[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {slot_credit_id[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {slot_credit_id[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {slot_credit_id[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {slot_credit_id[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {slot_credit_id[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {slot_credit_id[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {slot_credit_id[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {slot_credit_valid}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[0].u_lane.u_fma.product_rows_2[368]$_DFF_P_/CLK}] [get_ports {slot_credit_valid}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[10]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[11]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[8]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[9]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_penable}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_penable}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_psel}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_psel}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[10]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[11]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[12]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[13]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[14]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[15]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[16]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[17]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[18]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[19]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[20]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[21]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[22]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[23]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[24]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[25]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[26]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[27]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[28]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[29]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[30]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[31]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[8]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[9]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwrite}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwrite}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[100]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[100]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[101]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[101]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[102]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[102]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[103]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[103]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[104]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[104]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[105]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[105]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[106]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[106]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[107]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[107]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[108]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[108]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[109]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[109]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[10]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[11]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[12]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[13]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[14]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[15]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[16]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[17]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[18]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[19]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[20]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[21]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[22]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[23]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[24]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[25]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[26]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[27]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[28]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[29]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[30]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[31]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[32]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[33]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[34]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[35]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[36]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[37]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[38]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[39]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[40]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[41]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[42]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[43]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[44]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[45]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[46]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[47]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[48]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[49]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[50]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[51]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[52]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[53]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[54]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[55]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[56]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[57]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[58]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[59]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[60]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[61]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[62]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[63]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[64]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[64]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[65]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[65]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[66]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[66]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[67]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[67]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[68]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[68]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[69]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[69]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[70]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[70]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[71]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[71]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[72]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[72]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[73]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[73]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[74]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[74]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[75]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[75]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[76]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[76]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[77]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[77]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[78]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[78]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[79]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[79]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[80]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[80]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[81]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[81]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[82]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[82]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[83]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[83]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[84]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[84]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[85]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[85]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[86]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[86]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[87]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[87]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[88]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[88]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[89]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[89]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[8]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[90]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[90]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[91]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[91]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[92]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[92]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[93]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[93]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[94]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[94]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[95]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[95]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[96]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[96]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[97]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[97]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[98]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[98]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[99]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[99]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[9]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_valid}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_valid}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {presetn}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {presetn}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[100]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[100]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[101]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[101]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[102]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[102]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[103]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[103]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[104]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[104]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[105]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[105]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[106]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[106]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[107]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[107]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[108]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[108]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[109]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[109]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[10]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[110]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[110]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[111]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[111]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[112]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[112]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[113]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[113]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[114]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[114]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[115]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[115]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[116]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[116]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[117]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[117]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[118]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[118]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[119]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[119]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[11]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[120]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[120]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[121]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[121]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[122]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[122]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[123]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[123]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[124]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[124]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[125]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[125]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[126]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[126]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[127]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[127]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[128]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[128]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[129]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[129]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[12]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[130]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[130]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[131]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[131]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[132]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[132]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[133]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[133]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[134]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[134]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[135]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[135]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[136]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[136]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[137]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[137]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[138]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[138]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[139]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[139]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[13]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[140]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[140]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[141]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[141]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[142]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[142]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[143]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[143]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[144]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[144]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[145]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[145]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[146]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[146]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[147]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[147]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[148]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[148]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[149]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[149]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[14]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[150]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[150]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[151]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[151]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[152]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[152]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[153]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[153]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[154]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[154]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[155]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[155]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[156]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[156]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[157]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[157]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[158]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[158]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[159]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[159]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[15]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[160]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[160]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[161]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[161]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[162]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[162]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[163]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[163]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[164]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[164]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[165]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[165]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[166]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[166]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[167]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[167]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[168]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[168]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[169]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[169]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[16]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[170]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[170]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[171]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[171]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[172]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[172]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[173]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[173]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[174]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[174]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[175]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[175]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[176]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[176]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[177]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[177]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[178]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[178]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[179]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[179]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[17]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[180]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[180]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[181]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[181]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[182]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[182]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[183]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[183]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[184]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[184]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[185]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[185]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[186]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[186]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[187]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[187]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[188]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[188]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[189]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[189]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[18]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[190]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[190]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[191]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[191]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[192]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[192]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[193]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[193]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[194]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[194]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[195]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[195]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[196]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[196]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[197]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[197]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[198]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[198]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[199]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[199]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[19]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[200]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[200]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[201]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[201]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[202]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[202]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[203]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[203]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[204]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[204]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[205]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[205]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[206]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[206]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[207]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[207]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[208]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[208]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[209]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[209]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[20]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[210]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[210]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[211]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[211]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[212]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[212]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[213]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[213]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[214]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[214]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[215]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[215]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[216]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[216]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[217]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[217]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[218]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[218]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[219]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[219]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[21]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[220]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[220]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[221]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[221]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[222]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[222]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[223]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[223]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[224]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[224]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[225]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[225]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[226]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[226]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[227]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[227]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[228]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[228]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[229]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[229]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[22]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[230]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[230]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[231]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[231]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[232]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[232]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[233]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[233]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[234]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[234]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[235]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[235]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[236]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[236]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[237]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[237]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[238]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[238]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[239]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[239]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[23]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[240]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[240]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[241]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[241]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[242]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[242]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[243]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[243]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[244]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[244]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[245]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[245]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[246]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[246]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[247]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[247]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[248]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[248]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[249]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[249]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[24]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[250]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[250]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[251]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[251]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[252]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[252]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[253]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[253]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[254]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[254]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[255]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[255]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[256]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[256]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[257]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[257]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[258]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[258]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[259]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[259]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[25]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[260]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[260]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[261]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[261]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[262]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[262]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[263]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[263]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[264]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[264]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[265]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[265]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[266]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[266]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[267]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[267]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[268]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[268]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[269]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[269]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[26]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[270]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[270]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[271]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[271]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[272]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[272]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[273]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[273]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[274]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[274]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[275]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[275]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[276]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[276]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[277]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[277]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[278]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[278]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[279]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[279]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[27]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[28]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[29]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[30]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[31]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[32]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[33]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[34]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[35]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[36]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[37]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[38]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[39]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[40]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[41]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[42]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[43]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[44]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[45]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[46]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[47]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[48]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[49]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[50]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[51]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[52]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[53]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[54]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[55]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[56]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[57]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[58]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[59]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[60]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[61]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[62]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[63]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[64]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[64]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[65]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[65]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[66]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[66]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[67]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[67]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[68]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[68]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[69]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[69]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[70]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[70]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[71]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[71]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[72]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[72]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[73]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[73]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[74]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[74]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[75]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[75]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[76]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[76]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[77]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[77]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[78]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[78]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[79]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[79]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[80]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[80]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[81]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[81]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[82]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[82]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[83]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[83]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[84]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[84]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[85]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[85]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[86]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[86]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[87]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[87]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[88]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[88]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[89]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[89]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[8]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[90]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[90]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[91]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[91]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[92]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[92]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[93]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[93]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[94]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[94]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[95]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[95]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[96]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[96]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[97]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[97]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[98]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[98]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[99]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[99]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[9]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_valid}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_credit[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_credit[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_credit[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_credit[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_credit[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_credit[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_credit[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_credit[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {rst_n}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_mode}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_mode}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[16]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[17]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[18]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[19]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[20]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[21]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[22]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[23]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[24]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[25]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[26]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[27]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[28]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[29]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[30]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[31]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pready}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pready}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pslverr}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pslverr}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_ready}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_ready}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_ready}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_ready}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[100]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[100]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[101]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[101]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[102]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[102]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[103]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[103]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[104]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[104]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[105]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[105]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[106]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[106]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[107]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[107]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[108]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[108]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[109]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[109]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[110]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[110]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[111]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[111]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[112]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[112]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[113]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[113]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[114]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[114]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[115]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[115]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[116]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[116]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[117]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[117]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[118]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[118]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[119]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[119]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[120]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[120]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[121]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[121]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[122]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[122]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[123]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[123]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[124]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[124]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[125]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[125]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[126]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[126]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[127]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[127]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[128]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[128]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[129]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[129]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[130]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[130]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[131]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[131]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[132]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[132]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[133]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[133]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[134]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[134]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[135]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[135]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[136]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[136]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[137]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[137]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[138]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[138]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[139]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[139]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[140]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[140]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[141]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[141]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[142]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[142]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[143]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[143]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[144]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[144]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[145]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[145]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[146]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[146]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[147]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[147]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[148]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[148]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[149]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[149]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[150]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[150]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[151]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[151]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[152]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[152]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[153]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[153]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[154]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[154]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[155]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[155]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[156]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[156]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[157]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[157]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[158]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[158]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[159]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[159]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[160]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[160]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[161]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[161]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[162]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[162]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[163]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[163]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[164]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[164]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[165]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[165]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[166]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[166]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[167]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[167]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[168]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[168]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[169]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[169]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[16]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[170]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[170]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[171]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[171]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[172]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[172]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[173]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[173]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[174]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[174]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[175]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[175]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[17]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[18]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[19]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[20]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[21]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[22]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[23]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[24]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[25]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[26]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[27]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[28]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[29]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[30]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[31]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[32]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[33]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[34]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[35]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[36]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[37]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[38]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[39]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[40]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[41]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[42]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[43]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[44]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[45]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[46]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[47]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[48]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[49]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[50]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[51]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[52]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[53]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[54]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[55]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[56]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[57]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[58]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[59]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[60]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[61]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[62]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[63]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[64]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[64]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[65]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[65]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[66]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[66]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[67]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[67]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[68]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[68]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[69]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[69]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[70]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[70]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[71]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[71]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[72]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[72]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[73]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[73]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[74]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[74]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[75]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[75]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[76]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[76]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[77]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[77]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[78]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[78]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[79]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[79]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[80]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[80]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[81]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[81]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[82]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[82]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[83]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[83]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[84]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[84]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[85]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[85]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[86]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[86]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[87]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[87]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[88]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[88]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[89]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[89]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[90]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[90]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[91]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[91]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[92]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[92]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[93]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[93]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[94]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[94]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[95]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[95]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[96]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[96]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[97]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[97]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[98]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[98]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[99]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[99]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_valid[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_valid[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_valid[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_valid[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_valid[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_valid[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_valid[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_valid[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_valid}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_valid}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_apb_bridge.prdata[0]$_DFFE_PP_}]\
            [get_cells {u_apb_bridge.prdata[10]$_DFFE_PP_}]\
@@ -14010,6 +14010,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {scan_lockup_1}]\
            [get_cells {scan_lockup_3}]\
            [get_cells {scan_lockup_5}]\
+           [get_cells {scan_lockup_7}]\
            [get_cells {status_idle$_SDFF_PP0_}]\
            [get_cells {u_core_reset.reset_stage[0]$_DFF_PN0_}]\
            [get_cells {u_core_reset.reset_stage[1]$_DFF_PN0_}]\
@@ -14125,8 +14126,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_issue.fragment_last_component[1]$_DFF_P_}]\
            [get_cells {u_issue.fragment_last_component[2]$_DFF_P_}]\
            [get_cells {u_issue.fragment_last_component[3]$_DFF_P_}]\
-           [get_cells {u_issue.fragment_pixel[0]$_DFF_P_}]\
-           [get_cells {u_issue.fragment_pixel[1]$_DFF_P_}]\
            [get_cells {u_issue.fragment_slot[0]$_DFF_P_}]\
            [get_cells {u_issue.fragment_slot[1]$_DFF_P_}]\
            [get_cells {u_issue.fragment_slot[2]$_DFF_P_}]\
@@ -14166,6 +14165,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_issue.fragment_written[7]$_DFF_P_}]\
            [get_cells {u_issue.fragment_written[8]$_DFF_P_}]\
            [get_cells {u_issue.fragment_written[9]$_DFF_P_}]\
+           [get_cells {u_issue.fresh_missed$_SDFF_PP0_}]\
            [get_cells {u_issue.fresh_taken$_SDFF_PP0_}]\
            [get_cells {u_issue.group_favoured[0]$_SDFFE_PP1P_}]\
            [get_cells {u_issue.group_favoured[100]$_SDFFE_PP1P_}]\
@@ -14503,6 +14503,270 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_issue.group_valid[5]$_SDFF_PP0_}]\
            [get_cells {u_issue.group_valid[6]$_SDFF_PP0_}]\
            [get_cells {u_issue.group_valid[7]$_SDFF_PP0_}]\
+           [get_cells {u_issue.hold_index[0]$_DFF_P_}]\
+           [get_cells {u_issue.hold_index[1]$_DFF_P_}]\
+           [get_cells {u_issue.hold_index[2]$_DFF_P_}]\
+           [get_cells {u_issue.hold_index[3]$_DFF_P_}]\
+           [get_cells {u_issue.hold_index[4]$_DFF_P_}]\
+           [get_cells {u_issue.hold_index[5]$_DFF_P_}]\
+           [get_cells {u_issue.hold_index[6]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[0]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[100]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[101]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[102]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[103]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[104]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[105]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[106]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[107]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[108]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[109]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[10]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[110]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[111]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[112]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[113]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[114]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[115]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[116]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[117]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[118]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[119]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[11]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[120]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[121]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[122]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[123]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[124]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[125]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[126]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[127]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[128]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[129]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[12]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[130]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[131]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[132]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[133]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[134]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[135]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[136]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[137]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[138]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[139]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[13]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[140]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[141]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[142]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[143]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[144]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[145]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[146]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[147]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[148]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[149]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[14]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[150]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[151]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[152]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[153]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[154]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[155]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[156]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[157]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[158]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[159]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[15]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[160]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[161]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[162]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[163]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[164]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[165]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[166]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[167]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[168]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[169]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[16]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[170]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[171]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[172]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[173]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[174]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[175]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[176]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[177]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[178]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[179]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[17]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[180]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[181]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[182]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[183]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[184]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[185]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[186]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[187]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[188]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[189]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[18]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[190]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[191]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[192]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[193]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[194]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[195]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[196]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[197]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[198]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[199]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[19]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[1]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[200]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[201]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[202]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[203]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[204]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[205]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[206]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[207]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[208]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[209]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[20]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[210]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[211]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[212]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[213]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[214]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[215]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[216]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[217]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[218]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[219]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[21]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[220]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[221]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[222]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[223]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[224]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[225]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[226]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[227]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[228]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[229]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[22]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[230]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[231]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[232]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[233]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[234]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[235]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[236]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[237]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[238]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[239]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[23]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[240]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[241]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[242]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[243]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[244]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[245]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[246]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[247]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[248]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[249]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[24]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[250]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[251]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[252]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[253]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[254]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[255]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[25]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[26]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[27]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[28]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[29]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[2]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[30]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[31]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[32]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[33]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[34]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[35]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[36]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[37]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[38]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[39]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[3]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[40]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[41]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[42]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[43]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[44]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[45]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[46]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[47]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[48]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[49]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[4]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[50]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[51]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[52]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[53]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[54]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[55]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[56]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[57]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[58]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[59]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[5]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[60]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[61]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[62]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[63]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[64]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[65]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[66]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[67]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[68]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[69]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[6]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[70]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[71]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[72]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[73]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[74]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[75]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[76]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[77]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[78]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[79]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[7]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[80]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[81]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[82]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[83]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[84]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[85]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[86]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[87]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[88]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[89]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[8]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[90]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[91]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[92]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[93]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[94]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[95]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[96]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[97]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[98]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[99]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[9]$_DFF_P_}]\
+           [get_cells {u_issue.hold_valid$_SDFFE_PP0P_}]\
            [get_cells {u_issue.lane_favoured[0]$_SDFFE_PP1P_}]\
            [get_cells {u_issue.lane_favoured[1]$_SDFFE_PP1P_}]\
            [get_cells {u_issue.lane_favoured[2]$_SDFFE_PP1P_}]\
@@ -14643,76 +14907,146 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_issue.released_index[5]$_DFF_P_}]\
            [get_cells {u_issue.released_index[6]$_DFF_P_}]\
            [get_cells {u_issue.released_valid$_SDFF_PP0_}]\
-           [get_cells {u_issue.sent_buffer$_DFF_P_}]\
-           [get_cells {u_issue.sent_bypass$_SDFF_PP0_}]\
+           [get_cells {u_issue.sent_direct_a$_DFF_P_}]\
+           [get_cells {u_issue.sent_direct_b$_DFF_P_}]\
            [get_cells {u_issue.sent_lane[0]$_SDFF_PP0_}]\
            [get_cells {u_issue.sent_lane[1]$_SDFF_PP0_}]\
            [get_cells {u_issue.sent_lane[2]$_SDFF_PP0_}]\
            [get_cells {u_issue.sent_lane[3]$_SDFF_PP0_}]\
-           [get_cells {u_issue.sent_pixel[0]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[10]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[11]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[12]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[13]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[14]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[15]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[16]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[17]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[18]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[19]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[1]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[20]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[21]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[22]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[23]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[24]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[25]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[26]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[27]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[28]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[29]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[2]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[30]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[31]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[32]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[33]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[34]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[35]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[36]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[37]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[38]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[39]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[3]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[40]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[41]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[42]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[43]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[44]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[45]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[46]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[47]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[48]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[49]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[4]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[50]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[51]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[52]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[53]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[54]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[55]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[56]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[57]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[58]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[59]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[5]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[60]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[61]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[62]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[63]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[6]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[7]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[8]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[9]$_DFF_P_}]\
+           [get_cells {u_issue.sent_lane_b[0]$_SDFF_PP0_}]\
+           [get_cells {u_issue.sent_lane_b[1]$_SDFF_PP0_}]\
+           [get_cells {u_issue.sent_lane_b[2]$_SDFF_PP0_}]\
+           [get_cells {u_issue.sent_lane_b[3]$_SDFF_PP0_}]\
+           [get_cells {u_issue.sent_pixel_a[0]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[10]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[11]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[12]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[13]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[14]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[15]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[16]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[17]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[18]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[19]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[1]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[20]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[21]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[22]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[23]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[24]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[25]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[26]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[27]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[28]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[29]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[2]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[30]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[31]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[32]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[33]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[34]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[35]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[36]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[37]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[38]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[39]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[3]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[40]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[41]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[42]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[43]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[44]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[45]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[46]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[47]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[48]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[49]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[4]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[50]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[51]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[52]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[53]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[54]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[55]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[56]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[57]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[58]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[59]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[5]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[60]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[61]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[62]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[63]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[6]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[7]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[8]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[9]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[0]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[10]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[11]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[12]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[13]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[14]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[15]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[16]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[17]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[18]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[19]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[1]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[20]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[21]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[22]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[23]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[24]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[25]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[26]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[27]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[28]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[29]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[2]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[30]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[31]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[32]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[33]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[34]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[35]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[36]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[37]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[38]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[39]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[3]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[40]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[41]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[42]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[43]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[44]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[45]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[46]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[47]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[48]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[49]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[4]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[50]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[51]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[52]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[53]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[54]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[55]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[56]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[57]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[58]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[59]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[5]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[60]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[61]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[62]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[63]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[6]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[7]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[8]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[9]$_DFF_P_}]\
+           [get_cells {u_issue.sent_upper_a$_DFF_P_}]\
+           [get_cells {u_issue.sent_upper_b$_DFF_P_}]\
            [get_cells {u_issue.sent_valid$_SDFF_PP0_}]\
            [get_cells {u_issue.taken_group[0]$_SDFF_PP0_}]\
            [get_cells {u_issue.taken_group[1]$_SDFF_PP0_}]\
@@ -36822,6 +37156,7 @@ set_false_path -hold\
            [get_cells {scan_lockup_1}]\
            [get_cells {scan_lockup_3}]\
            [get_cells {scan_lockup_5}]\
+           [get_cells {scan_lockup_7}]\
            [get_cells {status_idle$_SDFF_PP0_}]\
            [get_cells {u_core_reset.reset_stage[0]$_DFF_PN0_}]\
            [get_cells {u_core_reset.reset_stage[1]$_DFF_PN0_}]\
@@ -36937,8 +37272,6 @@ set_false_path -hold\
            [get_cells {u_issue.fragment_last_component[1]$_DFF_P_}]\
            [get_cells {u_issue.fragment_last_component[2]$_DFF_P_}]\
            [get_cells {u_issue.fragment_last_component[3]$_DFF_P_}]\
-           [get_cells {u_issue.fragment_pixel[0]$_DFF_P_}]\
-           [get_cells {u_issue.fragment_pixel[1]$_DFF_P_}]\
            [get_cells {u_issue.fragment_slot[0]$_DFF_P_}]\
            [get_cells {u_issue.fragment_slot[1]$_DFF_P_}]\
            [get_cells {u_issue.fragment_slot[2]$_DFF_P_}]\
@@ -36978,6 +37311,7 @@ set_false_path -hold\
            [get_cells {u_issue.fragment_written[7]$_DFF_P_}]\
            [get_cells {u_issue.fragment_written[8]$_DFF_P_}]\
            [get_cells {u_issue.fragment_written[9]$_DFF_P_}]\
+           [get_cells {u_issue.fresh_missed$_SDFF_PP0_}]\
            [get_cells {u_issue.fresh_taken$_SDFF_PP0_}]\
            [get_cells {u_issue.group_favoured[0]$_SDFFE_PP1P_}]\
            [get_cells {u_issue.group_favoured[100]$_SDFFE_PP1P_}]\
@@ -37315,6 +37649,270 @@ set_false_path -hold\
            [get_cells {u_issue.group_valid[5]$_SDFF_PP0_}]\
            [get_cells {u_issue.group_valid[6]$_SDFF_PP0_}]\
            [get_cells {u_issue.group_valid[7]$_SDFF_PP0_}]\
+           [get_cells {u_issue.hold_index[0]$_DFF_P_}]\
+           [get_cells {u_issue.hold_index[1]$_DFF_P_}]\
+           [get_cells {u_issue.hold_index[2]$_DFF_P_}]\
+           [get_cells {u_issue.hold_index[3]$_DFF_P_}]\
+           [get_cells {u_issue.hold_index[4]$_DFF_P_}]\
+           [get_cells {u_issue.hold_index[5]$_DFF_P_}]\
+           [get_cells {u_issue.hold_index[6]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[0]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[100]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[101]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[102]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[103]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[104]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[105]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[106]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[107]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[108]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[109]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[10]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[110]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[111]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[112]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[113]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[114]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[115]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[116]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[117]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[118]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[119]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[11]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[120]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[121]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[122]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[123]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[124]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[125]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[126]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[127]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[128]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[129]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[12]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[130]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[131]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[132]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[133]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[134]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[135]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[136]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[137]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[138]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[139]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[13]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[140]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[141]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[142]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[143]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[144]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[145]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[146]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[147]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[148]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[149]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[14]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[150]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[151]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[152]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[153]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[154]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[155]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[156]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[157]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[158]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[159]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[15]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[160]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[161]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[162]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[163]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[164]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[165]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[166]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[167]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[168]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[169]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[16]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[170]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[171]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[172]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[173]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[174]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[175]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[176]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[177]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[178]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[179]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[17]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[180]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[181]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[182]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[183]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[184]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[185]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[186]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[187]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[188]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[189]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[18]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[190]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[191]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[192]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[193]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[194]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[195]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[196]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[197]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[198]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[199]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[19]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[1]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[200]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[201]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[202]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[203]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[204]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[205]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[206]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[207]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[208]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[209]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[20]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[210]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[211]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[212]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[213]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[214]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[215]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[216]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[217]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[218]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[219]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[21]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[220]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[221]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[222]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[223]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[224]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[225]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[226]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[227]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[228]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[229]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[22]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[230]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[231]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[232]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[233]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[234]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[235]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[236]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[237]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[238]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[239]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[23]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[240]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[241]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[242]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[243]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[244]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[245]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[246]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[247]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[248]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[249]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[24]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[250]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[251]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[252]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[253]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[254]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[255]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[25]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[26]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[27]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[28]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[29]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[2]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[30]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[31]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[32]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[33]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[34]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[35]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[36]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[37]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[38]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[39]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[3]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[40]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[41]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[42]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[43]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[44]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[45]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[46]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[47]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[48]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[49]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[4]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[50]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[51]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[52]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[53]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[54]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[55]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[56]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[57]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[58]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[59]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[5]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[60]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[61]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[62]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[63]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[64]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[65]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[66]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[67]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[68]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[69]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[6]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[70]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[71]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[72]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[73]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[74]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[75]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[76]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[77]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[78]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[79]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[7]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[80]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[81]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[82]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[83]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[84]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[85]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[86]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[87]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[88]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[89]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[8]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[90]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[91]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[92]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[93]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[94]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[95]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[96]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[97]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[98]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[99]$_DFF_P_}]\
+           [get_cells {u_issue.hold_pixels[9]$_DFF_P_}]\
+           [get_cells {u_issue.hold_valid$_SDFFE_PP0P_}]\
            [get_cells {u_issue.lane_favoured[0]$_SDFFE_PP1P_}]\
            [get_cells {u_issue.lane_favoured[1]$_SDFFE_PP1P_}]\
            [get_cells {u_issue.lane_favoured[2]$_SDFFE_PP1P_}]\
@@ -37455,76 +38053,146 @@ set_false_path -hold\
            [get_cells {u_issue.released_index[5]$_DFF_P_}]\
            [get_cells {u_issue.released_index[6]$_DFF_P_}]\
            [get_cells {u_issue.released_valid$_SDFF_PP0_}]\
-           [get_cells {u_issue.sent_buffer$_DFF_P_}]\
-           [get_cells {u_issue.sent_bypass$_SDFF_PP0_}]\
+           [get_cells {u_issue.sent_direct_a$_DFF_P_}]\
+           [get_cells {u_issue.sent_direct_b$_DFF_P_}]\
            [get_cells {u_issue.sent_lane[0]$_SDFF_PP0_}]\
            [get_cells {u_issue.sent_lane[1]$_SDFF_PP0_}]\
            [get_cells {u_issue.sent_lane[2]$_SDFF_PP0_}]\
            [get_cells {u_issue.sent_lane[3]$_SDFF_PP0_}]\
-           [get_cells {u_issue.sent_pixel[0]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[10]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[11]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[12]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[13]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[14]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[15]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[16]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[17]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[18]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[19]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[1]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[20]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[21]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[22]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[23]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[24]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[25]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[26]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[27]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[28]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[29]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[2]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[30]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[31]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[32]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[33]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[34]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[35]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[36]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[37]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[38]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[39]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[3]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[40]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[41]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[42]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[43]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[44]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[45]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[46]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[47]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[48]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[49]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[4]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[50]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[51]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[52]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[53]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[54]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[55]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[56]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[57]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[58]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[59]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[5]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[60]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[61]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[62]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[63]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[6]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[7]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[8]$_DFF_P_}]\
-           [get_cells {u_issue.sent_pixel[9]$_DFF_P_}]\
+           [get_cells {u_issue.sent_lane_b[0]$_SDFF_PP0_}]\
+           [get_cells {u_issue.sent_lane_b[1]$_SDFF_PP0_}]\
+           [get_cells {u_issue.sent_lane_b[2]$_SDFF_PP0_}]\
+           [get_cells {u_issue.sent_lane_b[3]$_SDFF_PP0_}]\
+           [get_cells {u_issue.sent_pixel_a[0]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[10]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[11]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[12]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[13]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[14]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[15]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[16]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[17]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[18]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[19]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[1]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[20]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[21]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[22]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[23]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[24]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[25]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[26]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[27]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[28]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[29]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[2]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[30]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[31]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[32]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[33]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[34]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[35]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[36]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[37]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[38]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[39]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[3]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[40]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[41]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[42]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[43]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[44]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[45]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[46]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[47]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[48]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[49]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[4]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[50]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[51]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[52]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[53]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[54]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[55]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[56]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[57]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[58]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[59]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[5]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[60]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[61]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[62]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[63]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[6]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[7]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[8]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_a[9]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[0]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[10]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[11]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[12]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[13]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[14]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[15]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[16]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[17]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[18]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[19]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[1]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[20]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[21]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[22]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[23]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[24]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[25]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[26]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[27]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[28]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[29]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[2]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[30]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[31]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[32]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[33]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[34]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[35]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[36]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[37]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[38]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[39]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[3]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[40]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[41]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[42]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[43]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[44]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[45]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[46]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[47]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[48]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[49]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[4]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[50]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[51]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[52]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[53]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[54]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[55]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[56]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[57]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[58]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[59]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[5]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[60]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[61]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[62]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[63]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[6]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[7]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[8]$_DFF_P_}]\
+           [get_cells {u_issue.sent_pixel_b[9]$_DFF_P_}]\
+           [get_cells {u_issue.sent_upper_a$_DFF_P_}]\
+           [get_cells {u_issue.sent_upper_b$_DFF_P_}]\
            [get_cells {u_issue.sent_valid$_SDFF_PP0_}]\
            [get_cells {u_issue.taken_group[0]$_SDFF_PP0_}]\
            [get_cells {u_issue.taken_group[1]$_SDFF_PP0_}]\
