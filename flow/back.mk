@@ -63,10 +63,9 @@ handoff-update: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	mkdir -p handoff/$(GRADE)
 	cp $^ handoff/$(GRADE)/
 
-# The hand-off timing views against release 2.1's, arc by arc, changes over 10 ps listed. apb_pslverr is held
-# low by presetn as apb_pready is, which adds that arc.
-LIBERTY_RELEASE := 55c4158
-LIBERTY_NEW_ARCS := --new-arc apb_pslverr:presetn
+# the hand-off timing views against release 2.2's, arc by arc, changes over 10 ps listed
+LIBERTY_RELEASE := 2a88987
+LIBERTY_NEW_ARCS :=
 $(BUILD)/liberty_compare_%.txt: $(HANDOFF)/mvi_%.lib scripts/compare_liberty.py
 	git show $(LIBERTY_RELEASE):handoff/$(GRADE)/mvi_$*.lib > $(BUILD)/release_mvi_$*.lib
 	$(PYTHON) scripts/compare_liberty.py $(LIBERTY_NEW_ARCS) $(BUILD)/release_mvi_$*.lib $< > $@.new || (cat $@.new; exit 1)
