@@ -261,11 +261,13 @@ The quad table has 128 entries, one per quad. Quad q keeps the i and j of
 pixels 0 and 1 in rows 2q and 2q+1 of buffer A, and those of pixels 2 and 3 in
 the same rows of buffer B, so a quad is written in two cycles. Slot, view,
 coverage, destination, count and the last flag stay in the quad table's
-registers. A fragment read for the quad in the issue stage goes ahead of a
-waiting table write for up to three cycles in a row, and the write then goes
-first. A quad that the issue stage takes at its table write sends its first
-fragment from the input register and the other three back to back; the reads
-of a quad picked from the table can be split once by a write.
+registers. The last quad written is also kept in a copy beside the issue
+stage (its index and the four pixels' i and j, 263 flops), loaded at the end
+of each second row. A quad sends from the input register in the cycle of its
+second row, and from the copy while it is the last quad written, so only a
+quad that another write has followed reads the buffers. Such a read goes
+ahead of a waiting table write for up to three cycles in a row, and the write
+then goes first, so the reads of one quad can be split once by a write.
 
 Scoreboard
 ~~~~~~~~~~
@@ -289,7 +291,15 @@ Issue and lanes
 The lanes are fragment-parallel. The issue stage picks among quads whose slot
 is resident with a rotating priority, skipping a quad while an older quad with
 the same destination still has results to send. It hands each covered fragment
-to a lane with a free fragment register, one fragment per cycle. Each lane has
+to a lane with a free fragment register, up to two fragments per cycle: one of
+pixels 0 and 1 from buffer A and one of pixels 2 and 3 from buffer B, each to
+its own lane, an empty lane first. A quad that may issue when it is written
+(slot resident, destination drained) is taken at its table write when the
+issue stage is idle or sends the last fragments of its current quad in that
+cycle, and otherwise at the end of its second row on the same terms, in both
+cases only while no quad in the table can issue. The current quad and the
+quads of a stream at the link's full rate are thus taken one after the other
+without a buffer read. Each lane has
 two fragment registers, so the next fragment is picked and its barycentrics
 read while the current one runs, and the lane requests one component per cycle
 with no gap between fragments. The barycentrics travel down the pipeline with
@@ -370,9 +380,19 @@ three for the implementation.
    * - 15
      - Total
 
-Two of the three spare cycles cover ``FMA_LATENCY`` rising to 8 if the
-arithmetic needs it. The third covers a register next to the banks on the
-read data, should the bank read stage fail at placement.
+The table covers the first fragment of a quad accepted by an idle block.
+The second pair of its fragments follows one cycle later, at 16. A quad
+accepted into the skid register behind another is written one cycle after its
+acceptance at most, since the quad ahead is taken at its own table write and
+never waits for a read, so its fragments give their first results at 16 and
+17. A quad taken at the end of its second row sends one cycle later, at 17 and
+18. That is the steady state of a stream at the link's full rate that has
+fallen behind once, because a full quad keeps the issue stage busy for the two
+cycles in which the next quad is written.
+
+The three spare cycles were planned for ``FMA_LATENCY`` rising to 8 and for
+a register next to the banks on the read data. Quads that follow another now
+use them, so neither can be added without taking a cycle out elsewhere.
 
 
 Throughput
@@ -393,13 +413,16 @@ primitive in both views, and P its planes.
      - LANES (LANES/n fragments per cycle)
      - 4.0
    * - Issue
-     - n (one fragment per cycle)
-     - 16
+     - 2n (two fragments per cycle, one of pixels 0 and 1 and one of pixels
+       2 and 3)
+     - 32
    * - Fragment buffer ports
-     - Cn/(2+C). A quad takes two write cycles in both buffers, and the issue
-       stage reads one fragment a cycle; a quad taken at its table write
-       needs one read fewer, Cn/(1+C).
-     - 10.7 (5.3 at C = 1)
+     - Cn/(2+R) for quads that read the buffers, where R is the larger
+       number of covered pixels among pixels 0 and 1 or among pixels 2 and 3.
+       A quad takes two write cycles in both buffers, and each buffer gives
+       one fragment a cycle. A quad that is still the last one written when
+       it sends reads nothing and is bound by the quad link alone.
+     - 16 (5.3 at C = 1)
    * - Quad link
      - Cn/2. Sustained acceptance is one quad per two cycles.
      - 32 (8 at C = 1)
