@@ -87,9 +87,10 @@ $(GATING_OUT)/faults/%.caught: $(GATING_OUT)/faults/$$(*D)/rtl.f $(GATING_OUT)/r
 	grep -q "^BENCH FAIL" $(@:.caught=.log) || { tail -20 $(@:.caught=.log); exit 1; }
 	grep -m1 "^FAIL" $(@:.caught=.log) > $@
 
-# port-level runs of the faults of release 2.1 and of quad_ready with a full quad table
+# port-level runs of the faults of release 2.1, of quad_ready with a full quad table and of random traffic
 PORTS_OUT ?= build/ports
-PORTS_RUNS := slot_return fragment_reads following_quads table_full return_check apb_core_reset apb_core_reset_setup apb_bridge_reset
+PORTS_RUNS := slot_return fragment_reads following_quads table_full return_check random_traffic apb_core_reset \
+  apb_core_reset_setup apb_bridge_reset
 PORTS_BENCH := tests/ports/ports.f tests/ports/ports_tb.sv
 # the interface's bound on the cycles in a row with quad_ready low while the quad table has room
 PORTS_READY_LOW_MAX ?= 6
