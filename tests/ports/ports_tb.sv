@@ -1379,6 +1379,12 @@ module ports_tb;
     int view;
     int quad;
     int gap;
+    int base;
+    int d1;
+    int d2;
+    int dest;
+    int count;
+    int offset;
     logic last;
     logic [3:0] coverage;
     logic done;
@@ -1438,8 +1444,13 @@ module ports_tb;
         busy[index] = 1'b1;
         started[index]++;
         primitives++;
-        for (int component = 0; component < COMPONENTS; component++)
-          note_plane(slot, component, 2'b11, component == 0, pick(2000) - 1000, 1 + pick(15), 1 + pick(15));
+        // one draw a statement, because simulators evaluate the arguments of a call in different orders
+        for (int component = 0; component < COMPONENTS; component++) begin
+          base = pick(2000) - 1000;
+          d1 = 1 + pick(15);
+          d2 = 1 + pick(15);
+          note_plane(slot, component, 2'b11, component == 0, base, d1, d2);
+        end
         for (int side = 0; side < 2; side++) begin
           quads_left[index][side] = pick(VIEW_QUADS);
           last_sent[index][side] = 1'b0;
@@ -1483,8 +1494,10 @@ module ports_tb;
             quads_left[index][view]--;
           end
           gap_before[quad_total] = pick(4) == 0 ? 1 + pick(3) : 0;
-          add_quad(slots[index], view, coverage, DESTINATION_STEP * pick(DESTINATION_COUNT), last, 1 + pick(COMPONENTS),
-                   pick(32));
+          dest = DESTINATION_STEP * pick(DESTINATION_COUNT);
+          count = 1 + pick(COMPONENTS);
+          offset = pick(32);
+          add_quad(slots[index], view, coverage, dest, last, count, offset);
           sent_quads[index]++;
           appended++;
         end
