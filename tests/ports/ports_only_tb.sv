@@ -17,6 +17,8 @@ module ports_only_tb;
   // write is granted within LANES + 1 cycles of its request
   localparam int PLANE_WRITE_BOUND = 3 * (LANES + 1);
   localparam int FIRST_RESULT_BOUND = 18;
+  localparam int RANDOM_SEED = 3;
+  localparam int RANDOM_QUADS = 1000;
   localparam int APB_WAIT_LIMIT = 24;
   localparam real PCLK_HALF_NS = 2.5;
   localparam real RESET_NS = 20.0;
@@ -97,7 +99,10 @@ module ports_only_tb;
   real limit_us;
   int ready_low_max;
   int first_result_max;
+  int seed;
+  int quad_target;
   int unsigned random_state;
+  int unsigned credit_random_state;
   int fail_count;
   int fail_shown;
   string abort_reason;
@@ -119,6 +124,8 @@ module ports_only_tb;
   logic [63:0] received [MAX_QUADS];
   int first_pixel_edge [MAX_QUADS][4];
   logic quiet_at_accept [MAX_QUADS];
+  int plane_edge_at_accept [MAX_QUADS];
+  int gap_before [MAX_QUADS];
   int next_same [MAX_QUADS];
   int quad_total;
   int quad_next;
@@ -148,6 +155,8 @@ module ports_only_tb;
   logic [LANES-1:0] credit_held;
   int credit_interval;
   int credit_turn;
+  int credit_delay_max;
+  int credit_wait [LANES];
 
   // slot return, for the current primitive of each slot
   int slot_use [SLOTS];
@@ -189,11 +198,15 @@ module ports_only_tb;
 
   // helpers
 
+  function automatic int unsigned xorshift(inout int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
   function automatic int unsigned next_random();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
-    return random_state;
+    return xorshift(random_state);
   endfunction
 
   function automatic int unsigned text_hash(string text);
@@ -204,6 +217,11 @@ module ports_only_tb;
 
   function automatic int pick(int range);
     return int'(next_random() % range);
+  endfunction
+
+  // the credit delays draw from a sequence of their own, so the stimulus does not shift with the block's timing
+  function automatic int credit_pick(int range);
+    return int'(xorshift(credit_random_state) % range);
   endfunction
 
   function automatic int popcount4(logic [3:0] bits);
@@ -258,6 +276,12 @@ module ports_only_tb;
   // pixel p has i = p + 1 + offset and j = 2 * p + 1, so that every sum is an exact integer
   task automatic add_plane(int slot, int component, logic [1:0] mask, logic first, logic last, int base, int d1,
                            int d2);
+    queue_plane(slot, component, mask, first, last, base, d1, d2);
+    note_plane(slot, component, mask, first, base, d1, d2);
+  endtask
+
+  task automatic queue_plane(int slot, int component, logic [1:0] mask, logic first, logic last, int base, int d1,
+                             int d2);
     logic [109:0] plane;
     plane = '0;
     plane[31:0] = int_to_float(base);
@@ -271,6 +295,10 @@ module ports_only_tb;
     plane_mem[plane_total] = plane;
     plane_accept_edge[plane_total] = -1;
     plane_total++;
+  endtask
+
+  // plane values of the slot's current primitive, which the quads added after this call use
+  task automatic note_plane(int slot, int component, logic [1:0] mask, logic first, int base, int d1, int d2);
     if (first) begin
       plane_have[slot][0] = '0;
       plane_have[slot][1] = '0;
@@ -383,7 +411,10 @@ module ports_only_tb;
       dest_head[dest] = -1;
       dest_tail[dest] = -1;
     end
-    for (int lane = 0; lane < lane_count; lane++) lane_owed[lane] = 0;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      lane_owed[lane] = 0;
+      credit_wait[lane] = 0;
+    end
     outstanding = 0;
     stall_edges = 0;
   endtask
@@ -531,6 +562,18 @@ module ports_only_tb;
           break;
         end
       end
+    end else if (credit_delay_max > 0) begin
+      // each credit at once or after a random wait of up to credit_delay_max cycles
+      for (lane = 0; lane < lane_count; lane++) begin
+        if (credit_held[lane] || lane_owed[lane] == 0) continue;
+        if (credit_wait[lane] > 0) begin
+          credit_wait[lane]--;
+          continue;
+        end
+        give[lane] = 1'b1;
+        lane_owed[lane]--;
+        credit_wait[lane] = credit_pick(2) == 0 ? 0 : 1 + credit_pick(credit_delay_max);
+      end
     end else begin
       for (lane = 0; lane < lane_count; lane++) begin
         if (credit_held[lane] || lane_owed[lane] == 0) continue;
@@ -580,6 +623,7 @@ module ports_only_tb;
     accept_edge[quad] = edge_count;
     quad_use[quad] = slot_use[slot];
     quiet_at_accept[quad] = outstanding == 0;
+    plane_edge_at_accept[quad] = slot_plane_edge[slot];
     remaining[quad] = quad_results(entry);
     received[quad] = '0;
     for (int pixel = 0; pixel < pixel_count; pixel++) first_pixel_edge[quad][pixel] = -1;
@@ -1240,6 +1284,221 @@ module ports_only_tb;
       fail($sformatf("apb_back_to_back: %0d transfers completed normally, expected %0d", apb_count, 13 + 6 * 6));
   endtask
 
+  // random traffic on a few destinations
+
+  // Primitives of four components start on free slots of a pool, up to ACTIVE at a time. Each sends quads of
+  // both views in random order and then its two last quads. Its planes go before, with or after its first
+  // quads, so that many quads wait in the table for their slot and become ready together.
+  task automatic test_random_traffic();
+    localparam int POOL = 12;
+    localparam int ACTIVE = 6;
+    localparam int COMPONENTS = 4;
+    localparam int DESTINATION_COUNT = 8;
+    localparam int DESTINATION_STEP = 9;
+    localparam int VIEW_QUADS = 24;
+    localparam int PLANE_DELAY = 256;
+    int slots [POOL];
+    logic busy [POOL];
+    int started [POOL];
+    int quads_left [POOL][2];
+    logic last_sent [POOL][2];
+    int planes_due [POOL];
+    int quads_from [POOL];
+    int planes_after [POOL];
+    int sent_quads [POOL];
+    int eligible [POOL];
+    int eligible_count;
+    int sending;
+    int appended;
+    int primitives;
+    int first;
+    int index;
+    int slot;
+    int view;
+    int quad;
+    int gap;
+    int base;
+    int d1;
+    int d2;
+    int dest;
+    int count;
+    int offset;
+    logic last;
+    logic [3:0] coverage;
+    logic done;
+    int held;
+    int writing;
+    int resident;
+    int held_most;
+    int held_by [int];
+    int key;
+    int latency;
+    int longest;
+    int longest_quad;
+    int longest_pixel;
+    int credits;
+
+    random_state = text_hash($sformatf("random_traffic %0d", seed)) | 32'h1;
+    credit_random_state = text_hash($sformatf("random_traffic credits %0d", seed)) | 32'h1;
+    credit_delay_max = 3;
+    for (int k = 0; k < POOL; k++) begin
+      slots[k] = (7 * k + 3) % SLOTS;
+      busy[k] = 1'b0;
+      started[k] = slot_credits[slots[k]];
+    end
+    first = quad_total;
+    appended = 0;
+    primitives = 0;
+
+    forever begin
+      // slots returned, and planes and residency of the busy ones
+      sending = 0;
+      done = appended >= quad_target && quad_release == quad_total;
+      for (int k = 0; k < POOL; k++) begin
+        if (!busy[k]) continue;
+        slot = slots[k];
+        if (slot_credits[slot] == started[k]) begin
+          busy[k] = 1'b0;
+          continue;
+        end
+        if (planes_due[k] >= 0 && (edge_count >= planes_due[k] || sent_quads[k] >= planes_after[k])) begin
+          for (int component = 0; component < COMPONENTS; component++)
+            queue_plane(slot, component, 2'b11, component == 0, component == COMPONENTS - 1,
+                        plane_base[slot][component][0], plane_d1[slot][component][0], plane_d2[slot][component][0]);
+          plane_release = plane_total;
+          planes_due[k] = -1;
+        end
+        if (quads_from[k] < 0 && slot_plane_edge[slot] >= 0)
+          quads_from[k] = slot_plane_edge[slot] + PLANE_WRITE_BOUND;
+        if (!last_sent[k][0] || !last_sent[k][1]) sending++;
+        if (!last_sent[k][0] || !last_sent[k][1] || planes_due[k] >= 0) done = 1'b0;
+      end
+      if (done) break;
+
+      // a new primitive on a free slot, its quads sent once it is resident, with its planes, or before them
+      index = pick(POOL);
+      if (sending < ACTIVE && appended < quad_target && !busy[index]) begin
+        slot = slots[index];
+        busy[index] = 1'b1;
+        started[index]++;
+        primitives++;
+        // one draw a statement, because simulators evaluate the arguments of a call in different orders
+        for (int component = 0; component < COMPONENTS; component++) begin
+          base = pick(2000) - 1000;
+          d1 = 1 + pick(15);
+          d2 = 1 + pick(15);
+          note_plane(slot, component, 2'b11, component == 0, base, d1, d2);
+        end
+        for (int side = 0; side < 2; side++) begin
+          quads_left[index][side] = pick(VIEW_QUADS);
+          last_sent[index][side] = 1'b0;
+        end
+        sent_quads[index] = 0;
+        planes_after[index] = 0;
+        planes_due[index] = edge_count;
+        quads_from[index] = edge_count;
+        // Planes held back go after a random number of the primitive's quads, possibly all of them, or at a
+        // random time within PLANE_DELAY cycles if that comes first, so that setup never waits for the quad link.
+        case (pick(3))
+          0: quads_from[index] = -1;
+          1: ;
+          default: begin
+            planes_after[index] = 1 + pick(quads_left[index][0] + quads_left[index][1] + 2);
+            planes_due[index] = edge_count + 16 + pick(PLANE_DELAY - 16);
+          end
+        endcase
+      end
+
+      // the next quad, chosen while the one before it is offered
+      if (quad_total == quad_release && quad_total <= quad_next + 1) begin
+        eligible_count = 0;
+        for (int k = 0; k < POOL; k++) begin
+          if (busy[k] && (!last_sent[k][0] || !last_sent[k][1]) && quads_from[k] >= 0 &&
+              edge_count >= quads_from[k]) begin
+            eligible[eligible_count] = k;
+            eligible_count++;
+          end
+        end
+        if (eligible_count > 0) begin
+          index = eligible[pick(eligible_count)];
+          view = pick(2);
+          if (last_sent[index][view]) view = 1 - view;
+          last = quads_left[index][view] == 0;
+          if (last) begin
+            coverage = pick(2) == 0 ? 4'b0000 : 4'(pick(16));
+            last_sent[index][view] = 1'b1;
+          end else begin
+            coverage = 4'(1 + pick(15));
+            quads_left[index][view]--;
+          end
+          gap_before[quad_total] = pick(4) == 0 ? 1 + pick(3) : 0;
+          dest = DESTINATION_STEP * pick(DESTINATION_COUNT);
+          count = 1 + pick(COMPONENTS);
+          offset = pick(32);
+          add_quad(slots[index], view, coverage, dest, last, count, offset);
+          sent_quads[index]++;
+          appended++;
+        end
+      end
+
+      // released at once for a gap of 0, else that many idle cycles after the acceptance of the quad before it
+      if (quad_release < quad_total) begin
+        quad = quad_release;
+        gap = gap_before[quad];
+        if (gap == 0 || quad == first || accept_edge[quad - 1] >= 0 && edge_count >= accept_edge[quad - 1] + gap - 1)
+          quad_release++;
+      end
+      @(negedge clk);
+    end
+
+    wait_drained("random_traffic", 20000);
+    credits = 0;
+    for (int k = 0; k < POOL; k++) begin
+      wait_credit(slots[k], started[k], "random_traffic");
+      credits += slot_credits[slots[k]];
+    end
+
+    // quads by the state of their slot at acceptance, and the first result of each pixel
+    held = 0;
+    writing = 0;
+    resident = 0;
+    held_most = 0;
+    longest = -1;
+    longest_quad = -1;
+    longest_pixel = -1;
+    for (quad = first; quad < quad_total; quad++) begin
+      if (plane_edge_at_accept[quad] < 0) begin
+        held++;
+        key = 64 * quad_use[quad] + int'(quad_mem[quad][261:256]);
+        held_by[key] = held_by.exists(key) ? held_by[key] + 1 : 1;
+        if (held_by[key] > held_most) held_most = held_by[key];
+      end else if (accept_edge[quad] < plane_edge_at_accept[quad] + PLANE_WRITE_BOUND) begin
+        writing++;
+      end else begin
+        resident++;
+      end
+      for (int pixel = 0; pixel < pixel_count; pixel++) begin
+        latency = first_pixel_edge[quad][pixel] - accept_edge[quad];
+        if (first_pixel_edge[quad][pixel] >= 0 && latency > longest) begin
+          longest = latency;
+          longest_quad = quad;
+          longest_pixel = pixel;
+        end
+      end
+    end
+    $display("random_traffic: seed %0d, %0d primitives on %0d slots, %0d quads accepted from edge %0d to %0d",
+             seed, primitives, POOL, quad_total - first, accept_edge[first], accept_edge[quad_total - 1]);
+    $display("random_traffic: %0d quads accepted before the last plane of their slot (up to %0d of one primitive), %0d within %0d cycles after it, %0d with the slot resident",
+             held, held_most, writing, PLANE_WRITE_BOUND, resident);
+    $display("random_traffic: %0d results of %0d, %0d slot credits, longest first result %0d cycles after acceptance (quad %0d pixel %0d)",
+             results_seen, expect_total, credits, longest, longest_quad - first, longest_pixel);
+    $display("QUADS %0d", quad_total - first);
+    $display("RESULTS %0d", results_seen);
+    $display("SLOT_CREDITS %0d", credits);
+    $display("FIRST_RESULT_LONGEST %0d", longest);
+    if (results_seen != expect_total) fail($sformatf("random_traffic: %0d results of %0d", results_seen, expect_total));
+  endtask
+
   // run
 
   initial begin
@@ -1281,6 +1540,7 @@ module ports_only_tb;
     credit_held = '0;
     credit_interval = 0;
     credit_turn = 0;
+    credit_delay_max = 0;
     return_gap_max = -1;
     return_gap_slot = -1;
     returns_measured = 0;
@@ -1306,6 +1566,8 @@ module ports_only_tb;
     if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 200.0;
     if (!$value$plusargs("ready_low_max=%d", ready_low_max)) ready_low_max = 6;
     if (!$value$plusargs("first_result_max=%d", first_result_max)) first_result_max = FIRST_RESULT_BOUND;
+    if (!$value$plusargs("seed=%d", seed)) seed = RANDOM_SEED;
+    if (!$value$plusargs("quads=%d", quad_target)) quad_target = RANDOM_QUADS;
     if (!$value$plusargs("pclk_phase_ns=%f", pclk_phase_ns)) pclk_phase_ns = 2.1;
     random_state = text_hash(test_name) | 32'h1;
     $display("run %s: clk %0.3f ns, pclk 5 ns starting %0.3f ns late", test_name, period_ns, pclk_phase_ns);
@@ -1333,6 +1595,7 @@ module ports_only_tb;
       "fragment_reads": test_fragment_reads();
       "following_quads": test_following_quads();
       "return_check": test_return_check();
+      "random_traffic": test_random_traffic();
       "apb_back_to_back": test_apb_back_to_back();
       default: fail({"unknown test ", test_name});
     endcase
