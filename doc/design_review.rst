@@ -11,9 +11,10 @@ G14 from the review of the 1.60 GHz grade (G1 to G5 on the architecture's
 section for the grade, G6 to G14 by a reviewer given only the
 requirements, the interface and the grade's plan), P1 to P11 from the
 review of power and area recovery (release 2.1), D1 to D4 from faults of
-release 2.1 seen at its ports, and F1 to F5 from the review of their repairs
+release 2.1 seen at its ports, F1 to F5 from the review of their repairs
 (release 2.2) by a reviewer given the requirements, the plan and the
-interface. The
+interface, and H1 to H4 from the review of the issue stage that sends two
+fragments a cycle (release 2.3), given the same documents and the RTL. The
 fixes are part of the specification (``doc/plan.rst`` and
 ``doc/interface.rst``). Testbench runs are named by their plusarg, and
 ``make model`` runs the two protocol models.
@@ -751,10 +752,71 @@ synthesized.
        its acceptance (20 in release 2.1), although every condition of the
        interface's Performance section holds.
      - medium
-     - None in release 2.2. The issue stage takes one quad at a time, so a
-       quad behind another waits for its dispatch; a look-ahead would change
-       the architecture. Listed among the open items.
+     - Mended in release 2.3. The issue stage sends one of pixels 0 and 1
+       and one of pixels 2 and 3 a cycle, and a quad that may issue is taken
+       at its table write also in the cycle in which the current quad sends
+       its last fragments, from the input register and then from a copy of
+       the last quad written, so it reads no buffer. The second quad now
+       gives its first results at 16 and 17 cycles (H1 to H4).
+     - Port testbench run ``following_quads`` (fails on release 2.2's RTL)
+   * - H1
+     - Quad W of a loading slot waits in the table. Its last plane lands, and
+       W is picked in the cycle of the table write of quad 1 (resident slot,
+       four pixels, one component), with quads 2 and 3 of other resident
+       slots behind it at the link's rate and every other condition of the
+       interface's Performance section met. W goes first, and quads 1 to 3
+       give first results 21, 24 and 24 cycles after acceptance. In a stream
+       at the link's rate, every later quad then went through the table at
+       25 to 26 cycles until the stream paused. Twelve held one-pixel quads
+       that become ready as a resident quad arrives give it 40 cycles.
+     - high
+     - Partly mended. The copy beside the issue stage holds all four pixels
+       of the last quad written, and a quad that found the issue stage busy
+       at its write is taken at the end of its second row, so a stream is
+       back at 17 and 18 cycles as soon as the held quads have gone (quads 1
+       to 3 above: 19, 21 and 22). Quads that can issue from the table still
+       go first: the interface's issue bound (Quad link, 212 quads) rests on
+       the rotation over the table, and a stream at the link's rate keeps the
+       issue stage busy, so quads taken ahead of the rotation could pass a
+       held quad without bound. A quad accepted while held quads issue can
+       miss the 18 cycles, a listed open item.
+     - The reviewer's directed runs (not part of the project's testbenches);
+       port testbench ``following_quads`` for the stream
+   * - H2
+     - Quad A (four pixels, 16 components) fills every lane, and quad B
+       (one pixel, one component, another destination) comes one cycle
+       later. Each lane still has a free fragment register, so the
+       interface's conditions hold, but B waits for a lane to finish A's
+       fragment and gives its first result 30 cycles after acceptance.
+       Release 2.2 gives the same.
+     - medium
+     - None in release 2.3. A lane requests one component a cycle, so a new
+       fragment starts after the lane's current one; putting its first
+       request ahead would change the lanes. Listed among the open items.
      - The reviewer's directed run (not part of the project's testbenches)
+   * - H3
+     - The plan's throughput rows did not follow the new reads: a quad read
+       from the table takes 2 + R port cycles, R being the larger of its
+       covered pixels among pixels 0 and 1 or 2 and 3, not 2 + C, and a
+       quad taken at its write reads the buffers when no lane has room for
+       it in its second row cycle.
+     - low
+     - The plan gives Cn/(2+R) for quads that read the buffers, and says
+       that only a quad that a later write has followed reads them.
+     - Locked testbench ``workload``
+   * - H4
+     - Random traffic with held quads and eight destinations (found by the
+       reviewer's random runs of the first version of the change, 2 of 12
+       seeds): quad Q2 is written in the cycle in which Q1, the older quad
+       of its destination, finishes, so Q2 goes to the drain wait. Q1's
+       leaving then clears the destination's last mark, and Q3 of the same
+       destination is put in order at once and issued before Q2. The
+       results of Q3 are taken for Q2's.
+     - high
+     - A leaving quad clears the last mark only while the destination's
+       last index is its own. Release 2.2 has the same rule; it was not seen
+       to fail there.
+     - Port testbench run ``random_traffic``
    * - F2
      - The plan said that the three cycles of reads cover a quad's reads
        after its first fragment. The count of waiting cycles runs on from
