@@ -103,7 +103,7 @@ module mvi_issue
   logic                                          hold_clock;
   logic                                          hold_valid;
   logic [QUAD_INDEX_WIDTH-1:0]                   hold_index;
-  logic [4*FRAGMENT_WIDTH-1:0]                   hold_pixels;
+  logic [2*FRAGMENT_WIDTH-1:0]                   hold_pixels;
   logic [FRAGMENT_WIDTH-1:0]                     hold_a;
   logic [FRAGMENT_WIDTH-1:0]                     hold_b;
 
@@ -226,8 +226,9 @@ module mvi_issue
   assign take_fresh = fresh_valid && (!current_valid || finishing) && !(|offered);
 
   // A quad that could issue at its table write but found the issue stage busy is taken at the end of its
-  // second row if the stage frees up then. Its pixels are all in the hold copy, so a stream of quads at the
-  // link's rate does not fall back on buffer reads behind one late quad.
+  // second row if the stage frees up then, so that a stream of quads at the link's rate does not go through
+  // the table behind one late quad. Its first pixels are read back from the buffers, which holds the next
+  // write back by a cycle and brings the next quad to its own table write in time.
   assign take_late = bypass_valid && fresh_missed && (!current_valid || finishing) && !(|offered);
 
   always_ff @(posedge clk) begin
@@ -295,13 +296,13 @@ module mvi_issue
   assign upper_a = !current_remaining[0];
   assign upper_b = !current_remaining[2];
 
-  // a quad taken at its table write sends from the head register in the cycle of its second row, and the last
-  // quad written is kept beside the issue stage until the next second row, so that its fragments need no
-  // buffer read behind the next quad's write
+  // a quad taken at its table write sends from the head register in the cycle of its second row, and pixels 1
+  // and 3 of the last quad written are kept beside the issue stage until the next second row, so that they
+  // need no buffer read behind the next quad's write
   assign bypass = bypass_valid && bypass_index == current_index;
   assign held = hold_valid && hold_index == current_index;
-  assign direct_a = bypass || held;
-  assign direct_b = bypass || held;
+  assign direct_a = bypass || held && upper_a;
+  assign direct_b = bypass || held && upper_b;
   assign ready_a = want_a && (direct_a || !buffer_taken);
   assign ready_b = want_b && (direct_b || !buffer_taken);
 
@@ -343,8 +344,8 @@ module mvi_issue
     else if (dispatch) lane_favoured <= ~(lane_last | (lane_last - 1'b1));
   end
 
-  // hold copy of the last quad written
-  // a quad written later at the same entry replaces it at its own second row, and until then it can only be
+  // pixels 1 and 3 of the last quad written
+  // a quad written later at the same entry replaces them at its own second row, and until then it can only be
   // current in its bypass cycle, in which the head register is used
   always_ff @(posedge clk) begin
     if (rst)               hold_valid <= 1'b0;
@@ -360,11 +361,11 @@ module mvi_issue
 
   always_ff @(posedge hold_clock) begin
     hold_index  <= bypass_index;
-    hold_pixels <= bypass_pixels;
+    hold_pixels <= {bypass_pixels[3 * FRAGMENT_WIDTH +: FRAGMENT_WIDTH], bypass_pixels[FRAGMENT_WIDTH +: FRAGMENT_WIDTH]};
   end
 
-  assign hold_a = upper_a ? hold_pixels[FRAGMENT_WIDTH +: FRAGMENT_WIDTH] : hold_pixels[0 +: FRAGMENT_WIDTH];
-  assign hold_b = upper_b ? hold_pixels[3 * FRAGMENT_WIDTH +: FRAGMENT_WIDTH] : hold_pixels[2 * FRAGMENT_WIDTH +: FRAGMENT_WIDTH];
+  assign hold_a = hold_pixels[0 +: FRAGMENT_WIDTH];
+  assign hold_b = hold_pixels[FRAGMENT_WIDTH +: FRAGMENT_WIDTH];
 
   assign release_valid = finishing;
   assign release_index = current_index;
