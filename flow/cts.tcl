@@ -220,13 +220,32 @@ check_placement
 global_connect
 
 # The chip balances its interface registers to release 2.0's mean register arrival (311.2 ps at SS, 198.8 ps
-# at FF). The tree of release 2.2's netlist came one trunk level short of it (291.3 and 187.7 ps), so one SLVT
-# buffer between the clock port and the tree's root adds the missing insertion to every sink alike. It goes
-# in after the repairs, which the shift leaves unchanged, since the port budgets follow the mean arrival.
-set buffer [insert_buffer -net clk -buffer_cell BUFx12_ASAP7_75t_SL -buffer_name clock_root_delay \
-  -net_name clk_root_delay]
-set_dont_touch $buffer
-puts "clk: [get_name $buffer] between the port and the tree's root"
+# at FF). A tree that comes one trunk level short of it, as release 2.2's did (291.3 and 187.7 ps), gets one
+# SLVT buffer between the clock port and the tree's root, which adds about 21 ps at SS to every sink alike.
+# It goes in after the repairs, which the shift leaves unchanged, since the port budgets follow the mean
+# arrival, and only where it brings the slow corner's mean closer to release 2.0's.
+set arrivals {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin]"
+  }
+  lappend arrivals [expr {($early + $late) / 2}]
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set reference_arrival 311.2
+set root_delay 21.0
+puts [format "clk: mean register arrival %.1f ps at SS over %d pins, release 2.0 %.1f ps" $mean_arrival \
+  [llength $arrivals] $reference_arrival]
+if {$reference_arrival - $mean_arrival > $root_delay / 2} {
+  set buffer [insert_buffer -net clk -buffer_cell BUFx12_ASAP7_75t_SL -buffer_name clock_root_delay \
+    -net_name clk_root_delay]
+  set_dont_touch $buffer
+  puts "clk: [get_name $buffer] between the port and the tree's root"
+} else {
+  puts "clk: no buffer between the port and the tree's root"
+}
 detailed_placement
 check_placement
 global_connect
