@@ -95,7 +95,7 @@ module mvi_load_probe
   localparam int PLANE_REQUEST_WIDTH = 1 + 1 + SLOT_WIDTH + BANKS + 8 + BANK_WIDTH;
   localparam int SENT_WIDTH = 4 + 2 * FRAGMENT_WIDTH + SLOT_WIDTH + 1 + 1 + DESTINATION_WIDTH + COMPONENT_WIDTH
                              + 16 + 16;
-  localparam int HOLD_WIDTH = QUAD_INDEX_WIDTH + 4 * FRAGMENT_WIDTH;
+  localparam int HOLD_WIDTH = QUAD_INDEX_WIDTH + 2 * FRAGMENT_WIDTH;
 
   string path;
   int file;
@@ -235,7 +235,7 @@ module mvi_load_probe
   mvi_load_group #(.GATES(HALVES), .WIDTH(BANK_WIDTH)) p3 (
     .clk(clk), .rst(rst), .enable(half_enable), .value(half_value));
 
-  // fragment registers of the issue stage (I1) and its copy of the last quad written (I2)
+  // fragment registers of the issue stage (I1) and its copy of pixels 1 and 3 of the last quad written (I2)
   mvi_load_group #(.GATES(1), .WIDTH(SENT_WIDTH)) i1 (
     .clk(clk), .rst(rst), .enable(u_issue.dispatch),
     .value({u_issue.sent_direct_a, u_issue.sent_direct_b, u_issue.sent_upper_a, u_issue.sent_upper_b,
