@@ -100,9 +100,9 @@ module mvi_issue
   logic                                          fresh_taken;
   logic                                          bypass;
   logic                                          held;
-  logic                                          hold_clock;
   logic                                          hold_valid;
   logic [QUAD_INDEX_WIDTH-1:0]                   hold_index;
+  logic                                          hold_clock;
   logic [2*FRAGMENT_WIDTH-1:0]                   hold_pixels;
   logic [FRAGMENT_WIDTH-1:0]                     hold_a;
   logic [FRAGMENT_WIDTH-1:0]                     hold_b;
@@ -345,8 +345,8 @@ module mvi_issue
   end
 
   // pixels 1 and 3 of the last quad written
-  // a quad written later at the same entry replaces them at its own second row, and until then it can only be
-  // current in its bypass cycle, in which the head register is used
+  // a quad written later at the same entry replaces them at the end of its own second row, and until then it
+  // can only be current in that cycle, in which the head register is read
   always_ff @(posedge clk) begin
     if (rst)               hold_valid <= 1'b0;
     else if (bypass_valid) hold_valid <= 1'b1;

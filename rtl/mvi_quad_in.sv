@@ -145,6 +145,7 @@ module mvi_quad_in
   logic [QUAD_INDEX_WIDTH-1:0]   leaving_index;
   logic [DESTINATION_WIDTH-1:0]  leaving_destination;
   logic                          leaving_followed;
+  logic                          leaving_superseded;
   logic [QUAD_INDEX_WIDTH-1:0]   leaving_follower;
   logic                          wait_for_drain;
   logic [DESTINATION_WIDTH-1:0]  chain_destination;
@@ -318,6 +319,7 @@ module mvi_quad_in
     leaving_index       <= release_index;
     leaving_destination <= release_destination;
     leaving_followed    <= entry_follower_valid[release_index];
+    leaving_superseded  <= second_half && chain_destination == release_destination && chain_index != release_index;
     leaving_follower    <= entry_follower[release_index];
   end
 
@@ -380,10 +382,9 @@ module mvi_quad_in
 
   always_comb begin
     last_valid_next = last_valid;
-    // A leaving quad without a follower is the last of its destination, unless a quad that was written
-    // while it left went to the drain wait and is the last now.
-    if (leaving_valid && !leaving_followed && last_index[leaving_destination] == leaving_index)
-      last_valid_next[leaving_destination] = 1'b0;
+    // A leaving quad without a follower is the last of its destination, unless another quad of that
+    // destination settled in its release cycle, which went to the drain wait and is the last now.
+    if (leaving_valid && !leaving_followed && !leaving_superseded) last_valid_next[leaving_destination] = 1'b0;
     if (second_half) last_valid_next[chain_destination] = 1'b1;
   end
 
