@@ -756,8 +756,9 @@ synthesized.
        and one of pixels 2 and 3 a cycle, and a quad that may issue is taken
        at its table write also in the cycle in which the current quad sends
        its last fragments, from the input register and then from a copy of
-       the last quad written, so it reads no buffer. The second quad now
-       gives its first results at 16 and 17 cycles (H1 to H4).
+       pixels 1 and 3 of the last quad written, so it reads no buffer. The
+       second quad now gives its first results at 16 and 17 cycles. Rows H1
+       to H4 review the change.
      - Port testbench run ``following_quads`` (fails on release 2.2's RTL)
    * - H1
      - Quad W of a loading slot waits in the table. Its last plane lands, and
@@ -770,12 +771,15 @@ synthesized.
        25 to 26 cycles until the stream paused. Twelve held one-pixel quads
        that become ready as a resident quad arrives give it 40 cycles.
      - high
-     - Partly mended. The copy beside the issue stage holds all four pixels
-       of the last quad written, and a quad that found the issue stage busy
-       at its write is taken at the end of its second row, so a stream is
-       back at 17 and 18 cycles as soon as the held quads have gone (quads 1
-       to 3 above: 19, 21 and 22). Quads that can issue from the table still
-       go first: the interface's issue bound (Quad link, 212 quads) rests on
+     - Partly mended. A quad that found the issue stage busy at its write
+       is taken at the end of its second row, with pixels 1 and 3 from the
+       copy beside the issue stage and pixels 0 and 2 read back, and the
+       read holds the next write back by a cycle, so the next quad is taken
+       at its own write. A stream is back at 17 cycles as soon as the held
+       quads have gone (quads 1 to 3 above: 19, 20 and 20; a copy of all
+       four pixels gave 18 and took the start over 62%). Quads that can
+       issue from the table still go first: the interface's issue bound
+       (Quad link, 212 quads) rests on
        the rotation over the table, and a stream at the link's rate keeps the
        issue stage busy, so quads taken ahead of the rotation could pass a
        held quad without bound. A quad accepted while held quads issue can
@@ -813,9 +817,10 @@ synthesized.
        destination is put in order at once and issued before Q2. The
        results of Q3 are taken for Q2's.
      - high
-     - A leaving quad clears the last mark only while the destination's
-       last index is its own. Release 2.2 has the same rule; it was not seen
-       to fail there.
+     - A leaving quad keeps the last mark when another quad of its
+       destination settled in its release cycle, the one case in which a
+       quad without a follower is no longer the last. Release 2.2 has the
+       same rule; it was not seen to fail there.
      - Port testbench run ``random_traffic``
    * - F2
      - The plan said that the three cycles of reads cover a quad's reads

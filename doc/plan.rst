@@ -261,13 +261,13 @@ The quad table has 128 entries, one per quad. Quad q keeps the i and j of
 pixels 0 and 1 in rows 2q and 2q+1 of buffer A, and those of pixels 2 and 3 in
 the same rows of buffer B, so a quad is written in two cycles. Slot, view,
 coverage, destination, count and the last flag stay in the quad table's
-registers. The last quad written is also kept in a copy beside the issue
-stage (its index and the four pixels' i and j, 263 flops), loaded at the end
-of each second row. A quad sends from the input register in the cycle of its
-second row, and from the copy while it is the last quad written, so only a
-quad that another write has followed reads the buffers. Such a read goes
-ahead of a waiting table write for up to three cycles in a row, and the write
-then goes first, so the reads of one quad can be split once by a write.
+registers. The i and j of pixels 1 and 3 of the last quad written are also
+kept beside the issue stage with its index (135 flops), loaded at the end of
+each second row. A quad taken at its table write sends from the input
+register in the cycle of its second row and then from that copy, so it reads
+no buffer. A read goes ahead of a waiting table write for up to three cycles
+in a row, and the write then goes first, so the reads of one quad can be
+split once by a write.
 
 Scoreboard
 ~~~~~~~~~~
@@ -297,9 +297,10 @@ its own lane, an empty lane first. A quad that may issue when it is written
 (slot resident, destination drained) is taken at its table write when the
 issue stage is idle or sends the last fragments of its current quad in that
 cycle, and otherwise at the end of its second row on the same terms, in both
-cases only while no quad in the table can issue. The current quad and the
-quads of a stream at the link's full rate are thus taken one after the other
-without a buffer read. Each lane has
+cases only while no quad in the table can issue. A quad taken at the end of
+its second row reads pixels 0 and 2 back from the buffers, which holds the
+next table write back by one cycle, so the next quad of a stream at the
+link's full rate is taken at its own table write again. Each lane has
 two fragment registers, so the next fragment is picked and its barycentrics
 read while the current one runs, and the lane requests one component per cycle
 with no gap between fragments. The barycentrics travel down the pipeline with
@@ -386,9 +387,7 @@ accepted into the skid register behind another is written one cycle after its
 acceptance at most, since the quad ahead is taken at its own table write and
 never waits for a read, so its fragments give their first results at 16 and
 17. A quad taken at the end of its second row sends one cycle later, at 17 and
-18. That is the steady state of a stream at the link's full rate that has
-fallen behind once, because a full quad keeps the issue stage busy for the two
-cycles in which the next quad is written.
+18, and the quad behind it is taken at its table write again.
 
 The three spare cycles were planned for ``FMA_LATENCY`` rising to 8 and for
 a register next to the banks on the read data. Quads that follow another now
@@ -420,8 +419,8 @@ primitive in both views, and P its planes.
      - Cn/(2+R) for quads that read the buffers, where R is the larger
        number of covered pixels among pixels 0 and 1 or among pixels 2 and 3.
        A quad takes two write cycles in both buffers, and each buffer gives
-       one fragment a cycle. A quad that is still the last one written when
-       it sends reads nothing and is bound by the quad link alone.
+       one fragment a cycle. A quad taken at its table write reads nothing
+       and is bound by the quad link alone.
      - 16 (5.3 at C = 1)
    * - Quad link
      - Cn/2. Sustained acceptance is one quad per two cycles.
