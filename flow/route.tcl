@@ -13,9 +13,10 @@ source flow/scenes.tcl
 # difference, and M6 keeps every track because it is the only east-west layer over the banks. Larger
 # adjustments (0.25 to 0.5 on M2, 0.15 to 0.3 on M4, any on M6) left 1 to 59 edges over capacity once the
 # repairs had added their buffers. At the grade's 64.7% start the quad table's logic reaches into the band
-# above the inner west bank, where M2 ran one track short at 0.2 and M4 at any reserve, so M2 holds back
-# 0.15 for the grade and M4 keeps every track.
-set_global_routing_layer_adjustment M2 0.15
+# above the inner west bank, where M2 ran one track short at 0.2 and M4 at any reserve, so M4 keeps every
+# track. The two-fragment issue stage left one horizontal edge there at capacity with M2 at 0.15, and M2,
+# the one horizontal layer with a reserve, holds back 0.1.
+set_global_routing_layer_adjustment M2 0.1
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4 0
 set_global_routing_layer_adjustment M5 0.1
