@@ -15,1410 +15,1410 @@ create_clock -name pclk -period 10000.0000 [get_ports {pclk}]
 set_clock_uncertainty -setup 21.0000 pclk
 set_clock_uncertainty -hold 8.0000 pclk
 set_propagated_clock [get_clocks {pclk}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[10]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[11]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[8]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_paddr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_penable}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_penable}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_psel}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_psel}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[10]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[11]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[12]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[13]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[14]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[15]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[16]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[17]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[18]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[19]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[20]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[21]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[22]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[23]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[24]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[25]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[26]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[27]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[28]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[29]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[30]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[31]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[8]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwrite}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pwrite}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[100]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[100]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[101]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[101]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[102]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[102]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[103]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[103]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[104]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[104]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[105]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[105]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[106]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[106]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[107]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[107]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[108]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[108]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[109]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[109]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[10]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[11]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[12]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[13]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[14]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[15]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[16]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[17]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[18]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[19]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[20]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[21]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[22]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[23]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[24]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[25]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[26]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[27]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[28]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[29]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[30]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[31]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[32]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[33]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[34]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[35]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[36]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[37]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[38]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[39]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[40]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[41]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[42]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[43]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[44]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[45]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[46]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[47]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[48]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[49]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[50]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[51]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[52]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[53]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[54]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[55]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[56]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[57]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[58]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[59]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[60]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[61]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[62]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[63]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[64]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[64]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[65]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[65]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[66]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[66]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[67]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[67]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[68]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[68]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[69]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[69]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[70]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[70]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[71]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[71]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[72]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[72]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[73]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[73]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[74]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[74]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[75]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[75]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[76]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[76]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[77]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[77]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[78]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[78]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[79]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[79]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[80]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[80]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[81]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[81]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[82]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[82]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[83]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[83]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[84]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[84]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[85]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[85]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[86]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[86]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[87]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[87]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[88]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[88]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[89]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[89]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[8]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[90]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[90]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[91]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[91]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[92]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[92]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[93]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[93]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[94]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[94]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[95]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[95]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[96]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[96]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[97]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[97]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[98]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[98]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[99]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[99]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_valid}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_valid}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {presetn}]
-set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {presetn}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[100]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[100]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[101]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[101]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[102]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[102]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[103]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[103]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[104]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[104]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[105]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[105]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[106]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[106]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[107]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[107]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[108]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[108]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[109]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[109]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[10]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[110]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[110]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[111]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[111]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[112]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[112]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[113]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[113]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[114]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[114]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[115]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[115]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[116]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[116]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[117]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[117]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[118]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[118]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[119]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[119]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[11]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[120]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[120]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[121]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[121]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[122]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[122]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[123]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[123]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[124]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[124]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[125]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[125]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[126]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[126]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[127]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[127]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[128]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[128]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[129]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[129]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[12]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[130]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[130]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[131]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[131]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[132]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[132]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[133]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[133]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[134]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[134]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[135]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[135]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[136]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[136]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[137]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[137]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[138]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[138]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[139]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[139]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[13]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[140]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[140]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[141]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[141]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[142]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[142]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[143]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[143]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[144]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[144]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[145]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[145]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[146]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[146]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[147]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[147]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[148]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[148]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[149]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[149]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[14]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[150]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[150]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[151]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[151]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[152]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[152]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[153]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[153]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[154]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[154]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[155]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[155]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[156]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[156]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[157]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[157]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[158]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[158]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[159]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[159]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[15]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[160]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[160]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[161]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[161]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[162]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[162]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[163]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[163]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[164]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[164]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[165]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[165]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[166]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[166]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[167]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[167]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[168]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[168]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[169]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[169]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[16]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[170]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[170]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[171]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[171]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[172]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[172]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[173]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[173]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[174]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[174]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[175]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[175]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[176]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[176]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[177]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[177]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[178]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[178]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[179]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[179]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[17]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[180]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[180]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[181]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[181]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[182]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[182]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[183]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[183]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[184]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[184]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[185]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[185]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[186]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[186]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[187]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[187]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[188]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[188]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[189]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[189]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[18]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[190]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[190]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[191]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[191]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[192]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[192]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[193]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[193]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[194]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[194]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[195]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[195]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[196]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[196]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[197]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[197]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[198]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[198]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[199]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[199]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[19]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[200]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[200]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[201]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[201]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[202]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[202]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[203]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[203]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[204]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[204]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[205]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[205]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[206]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[206]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[207]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[207]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[208]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[208]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[209]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[209]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[20]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[210]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[210]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[211]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[211]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[212]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[212]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[213]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[213]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[214]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[214]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[215]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[215]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[216]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[216]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[217]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[217]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[218]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[218]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[219]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[219]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[21]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[220]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[220]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[221]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[221]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[222]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[222]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[223]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[223]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[224]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[224]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[225]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[225]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[226]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[226]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[227]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[227]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[228]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[228]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[229]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[229]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[22]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[230]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[230]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[231]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[231]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[232]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[232]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[233]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[233]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[234]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[234]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[235]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[235]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[236]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[236]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[237]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[237]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[238]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[238]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[239]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[239]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[23]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[240]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[240]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[241]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[241]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[242]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[242]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[243]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[243]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[244]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[244]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[245]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[245]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[246]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[246]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[247]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[247]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[248]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[248]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[249]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[249]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[24]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[250]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[250]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[251]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[251]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[252]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[252]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[253]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[253]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[254]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[254]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[255]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[255]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[256]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[256]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[257]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[257]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[258]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[258]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[259]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[259]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[25]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[260]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[260]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[261]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[261]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[262]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[262]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[263]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[263]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[264]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[264]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[265]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[265]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[266]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[266]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[267]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[267]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[268]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[268]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[269]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[269]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[26]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[270]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[270]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[271]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[271]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[272]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[272]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[273]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[273]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[274]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[274]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[275]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[275]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[276]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[276]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[277]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[277]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[278]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[278]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[279]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[279]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[27]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[28]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[29]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[30]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[31]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[32]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[33]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[34]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[35]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[36]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[37]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[38]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[39]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[40]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[41]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[42]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[43]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[44]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[45]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[46]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[47]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[48]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[49]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[50]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[51]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[52]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[53]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[54]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[55]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[56]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[57]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[58]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[59]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[60]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[61]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[62]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[63]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[64]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[64]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[65]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[65]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[66]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[66]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[67]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[67]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[68]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[68]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[69]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[69]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[70]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[70]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[71]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[71]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[72]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[72]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[73]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[73]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[74]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[74]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[75]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[75]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[76]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[76]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[77]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[77]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[78]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[78]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[79]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[79]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[80]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[80]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[81]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[81]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[82]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[82]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[83]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[83]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[84]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[84]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[85]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[85]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[86]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[86]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[87]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[87]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[88]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[88]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[89]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[89]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[8]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[90]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[90]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[91]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[91]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[92]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[92]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[93]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[93]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[94]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[94]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[95]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[95]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[96]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[96]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[97]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[97]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[98]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[98]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[99]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[99]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_valid}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_credit[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_credit[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_credit[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_credit[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_credit[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_credit[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_credit[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_credit[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {rst_n}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_mode}]
-set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_mode}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[16]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[17]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[18]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[19]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[20]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[21]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[22]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[23]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[24]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[25]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[26]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[27]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[28]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[29]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[30]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[31]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_prdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pready}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pready}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pslverr}]
-set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.req_wdata[3]$_DFFE_PP_/CLK}] [get_ports {apb_pslverr}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_ready}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {plane_ready}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_ready}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {quad_ready}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[100]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[100]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[101]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[101]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[102]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[102]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[103]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[103]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[104]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[104]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[105]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[105]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[106]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[106]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[107]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[107]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[108]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[108]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[109]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[109]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[110]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[110]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[111]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[111]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[112]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[112]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[113]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[113]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[114]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[114]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[115]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[115]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[116]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[116]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[117]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[117]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[118]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[118]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[119]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[119]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[120]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[120]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[121]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[121]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[122]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[122]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[123]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[123]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[124]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[124]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[125]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[125]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[126]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[126]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[127]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[127]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[128]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[128]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[129]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[129]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[130]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[130]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[131]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[131]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[132]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[132]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[133]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[133]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[134]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[134]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[135]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[135]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[136]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[136]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[137]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[137]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[138]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[138]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[139]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[139]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[140]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[140]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[141]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[141]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[142]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[142]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[143]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[143]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[144]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[144]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[145]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[145]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[146]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[146]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[147]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[147]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[148]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[148]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[149]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[149]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[150]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[150]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[151]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[151]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[152]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[152]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[153]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[153]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[154]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[154]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[155]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[155]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[156]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[156]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[157]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[157]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[158]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[158]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[159]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[159]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[160]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[160]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[161]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[161]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[162]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[162]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[163]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[163]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[164]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[164]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[165]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[165]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[166]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[166]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[167]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[167]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[168]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[168]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[169]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[169]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[16]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[170]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[170]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[171]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[171]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[172]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[172]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[173]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[173]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[174]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[174]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[175]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[175]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[17]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[18]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[19]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[20]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[21]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[22]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[23]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[24]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[25]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[26]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[27]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[28]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[29]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[30]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[31]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[32]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[33]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[34]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[35]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[36]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[37]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[38]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[39]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[40]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[41]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[42]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[43]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[44]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[45]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[46]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[47]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[48]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[49]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[50]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[51]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[52]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[53]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[54]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[55]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[56]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[57]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[58]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[59]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[60]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[61]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[62]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[63]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[64]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[64]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[65]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[65]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[66]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[66]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[67]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[67]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[68]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[68]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[69]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[69]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[70]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[70]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[71]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[71]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[72]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[72]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[73]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[73]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[74]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[74]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[75]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[75]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[76]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[76]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[77]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[77]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[78]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[78]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[79]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[79]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[80]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[80]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[81]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[81]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[82]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[82]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[83]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[83]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[84]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[84]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[85]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[85]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[86]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[86]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[87]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[87]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[88]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[88]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[89]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[89]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[90]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[90]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[91]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[91]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[92]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[92]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[93]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[93]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[94]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[94]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[95]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[95]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[96]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[96]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[97]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[97]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[98]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[98]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[99]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[99]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_valid[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_valid[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_valid[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_valid[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_valid[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_valid[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_valid[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {res_valid[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_id[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_valid}]
-set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lane_slice[1].u_lane.u_fma.product_3[31]$_DFF_P_/CLK}] [get_ports {slot_credit_valid}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[10]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[11]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[8]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[9]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_paddr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_penable}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_penable}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_psel}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_psel}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[10]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[11]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[12]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[13]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[14]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[15]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[16]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[17]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[18]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[19]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[20]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[21]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[22]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[23]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[24]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[25]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[26]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[27]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[28]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[29]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[30]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[31]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[8]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[9]}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwrite}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pwrite}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[100]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[100]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[101]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[101]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[102]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[102]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[103]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[103]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[104]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[104]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[105]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[105]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[106]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[106]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[107]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[107]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[108]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[108]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[109]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[109]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[10]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[11]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[12]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[13]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[14]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[15]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[16]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[17]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[18]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[19]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[20]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[21]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[22]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[23]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[24]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[25]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[26]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[27]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[28]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[29]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[30]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[31]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[32]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[33]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[34]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[35]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[36]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[37]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[38]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[39]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[40]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[41]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[42]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[43]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[44]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[45]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[46]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[47]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[48]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[49]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[50]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[51]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[52]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[53]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[54]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[55]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[56]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[57]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[58]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[59]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[60]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[61]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[62]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[63]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[64]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[64]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[65]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[65]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[66]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[66]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[67]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[67]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[68]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[68]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[69]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[69]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[70]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[70]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[71]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[71]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[72]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[72]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[73]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[73]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[74]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[74]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[75]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[75]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[76]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[76]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[77]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[77]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[78]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[78]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[79]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[79]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[80]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[80]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[81]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[81]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[82]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[82]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[83]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[83]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[84]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[84]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[85]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[85]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[86]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[86]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[87]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[87]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[88]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[88]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[89]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[89]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[8]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[90]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[90]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[91]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[91]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[92]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[92]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[93]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[93]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[94]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[94]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[95]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[95]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[96]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[96]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[97]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[97]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[98]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[98]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[99]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[99]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[9]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_valid}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_valid}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {presetn}]
+set_input_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {presetn}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[100]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[100]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[101]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[101]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[102]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[102]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[103]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[103]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[104]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[104]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[105]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[105]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[106]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[106]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[107]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[107]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[108]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[108]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[109]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[109]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[10]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[110]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[110]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[111]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[111]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[112]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[112]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[113]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[113]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[114]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[114]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[115]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[115]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[116]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[116]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[117]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[117]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[118]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[118]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[119]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[119]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[11]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[120]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[120]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[121]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[121]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[122]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[122]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[123]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[123]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[124]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[124]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[125]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[125]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[126]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[126]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[127]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[127]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[128]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[128]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[129]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[129]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[12]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[130]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[130]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[131]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[131]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[132]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[132]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[133]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[133]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[134]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[134]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[135]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[135]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[136]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[136]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[137]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[137]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[138]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[138]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[139]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[139]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[13]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[140]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[140]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[141]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[141]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[142]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[142]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[143]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[143]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[144]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[144]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[145]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[145]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[146]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[146]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[147]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[147]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[148]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[148]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[149]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[149]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[14]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[150]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[150]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[151]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[151]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[152]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[152]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[153]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[153]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[154]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[154]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[155]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[155]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[156]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[156]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[157]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[157]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[158]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[158]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[159]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[159]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[15]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[160]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[160]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[161]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[161]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[162]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[162]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[163]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[163]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[164]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[164]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[165]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[165]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[166]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[166]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[167]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[167]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[168]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[168]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[169]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[169]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[16]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[170]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[170]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[171]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[171]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[172]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[172]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[173]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[173]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[174]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[174]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[175]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[175]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[176]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[176]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[177]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[177]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[178]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[178]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[179]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[179]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[17]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[180]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[180]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[181]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[181]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[182]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[182]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[183]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[183]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[184]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[184]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[185]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[185]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[186]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[186]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[187]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[187]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[188]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[188]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[189]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[189]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[18]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[190]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[190]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[191]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[191]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[192]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[192]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[193]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[193]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[194]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[194]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[195]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[195]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[196]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[196]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[197]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[197]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[198]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[198]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[199]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[199]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[19]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[200]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[200]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[201]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[201]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[202]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[202]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[203]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[203]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[204]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[204]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[205]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[205]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[206]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[206]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[207]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[207]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[208]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[208]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[209]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[209]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[20]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[210]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[210]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[211]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[211]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[212]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[212]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[213]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[213]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[214]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[214]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[215]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[215]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[216]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[216]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[217]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[217]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[218]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[218]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[219]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[219]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[21]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[220]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[220]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[221]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[221]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[222]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[222]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[223]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[223]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[224]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[224]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[225]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[225]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[226]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[226]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[227]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[227]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[228]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[228]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[229]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[229]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[22]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[230]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[230]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[231]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[231]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[232]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[232]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[233]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[233]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[234]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[234]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[235]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[235]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[236]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[236]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[237]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[237]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[238]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[238]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[239]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[239]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[23]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[240]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[240]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[241]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[241]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[242]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[242]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[243]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[243]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[244]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[244]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[245]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[245]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[246]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[246]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[247]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[247]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[248]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[248]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[249]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[249]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[24]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[250]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[250]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[251]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[251]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[252]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[252]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[253]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[253]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[254]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[254]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[255]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[255]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[256]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[256]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[257]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[257]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[258]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[258]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[259]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[259]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[25]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[260]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[260]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[261]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[261]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[262]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[262]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[263]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[263]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[264]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[264]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[265]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[265]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[266]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[266]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[267]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[267]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[268]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[268]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[269]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[269]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[26]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[270]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[270]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[271]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[271]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[272]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[272]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[273]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[273]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[274]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[274]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[275]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[275]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[276]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[276]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[277]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[277]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[278]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[278]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[279]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[279]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[27]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[28]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[29]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[30]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[31]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[32]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[33]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[34]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[35]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[36]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[37]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[38]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[39]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[40]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[41]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[42]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[43]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[44]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[45]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[46]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[47]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[48]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[49]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[50]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[51]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[52]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[53]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[54]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[55]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[56]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[57]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[58]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[59]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[60]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[61]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[62]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[63]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[64]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[64]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[65]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[65]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[66]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[66]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[67]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[67]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[68]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[68]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[69]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[69]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[70]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[70]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[71]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[71]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[72]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[72]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[73]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[73]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[74]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[74]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[75]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[75]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[76]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[76]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[77]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[77]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[78]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[78]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[79]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[79]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[80]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[80]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[81]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[81]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[82]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[82]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[83]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[83]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[84]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[84]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[85]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[85]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[86]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[86]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[87]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[87]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[88]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[88]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[89]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[89]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[8]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[90]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[90]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[91]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[91]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[92]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[92]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[93]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[93]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[94]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[94]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[95]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[95]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[96]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[96]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[97]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[97]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[98]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[98]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[99]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[99]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[9]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_valid}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_credit[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_credit[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_credit[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_credit[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_credit[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_credit[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_credit[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_credit[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {rst_n}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[16]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[17]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[18]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[19]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[20]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[21]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[22]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[23]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[24]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[25]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[26]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[27]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[28]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[29]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[30]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[31]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_prdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pready}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pready}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pslverr}]
+set_output_delay 3000.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb_bridge.u_ack_sync.sync_stage[1].value$_DFF_P_/CLK}] [get_ports {apb_pslverr}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_ready}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {plane_ready}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_ready}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {quad_ready}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[100]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[100]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[101]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[101]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[102]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[102]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[103]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[103]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[104]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[104]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[105]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[105]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[106]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[106]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[107]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[107]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[108]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[108]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[109]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[109]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[110]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[110]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[111]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[111]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[112]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[112]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[113]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[113]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[114]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[114]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[115]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[115]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[116]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[116]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[117]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[117]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[118]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[118]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[119]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[119]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[120]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[120]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[121]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[121]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[122]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[122]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[123]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[123]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[124]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[124]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[125]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[125]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[126]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[126]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[127]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[127]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[128]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[128]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[129]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[129]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[130]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[130]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[131]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[131]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[132]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[132]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[133]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[133]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[134]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[134]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[135]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[135]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[136]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[136]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[137]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[137]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[138]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[138]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[139]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[139]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[140]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[140]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[141]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[141]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[142]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[142]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[143]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[143]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[144]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[144]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[145]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[145]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[146]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[146]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[147]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[147]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[148]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[148]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[149]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[149]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[150]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[150]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[151]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[151]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[152]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[152]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[153]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[153]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[154]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[154]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[155]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[155]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[156]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[156]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[157]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[157]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[158]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[158]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[159]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[159]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[160]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[160]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[161]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[161]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[162]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[162]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[163]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[163]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[164]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[164]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[165]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[165]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[166]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[166]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[167]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[167]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[168]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[168]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[169]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[169]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[16]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[170]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[170]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[171]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[171]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[172]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[172]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[173]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[173]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[174]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[174]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[175]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[175]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[17]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[18]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[19]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[20]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[21]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[22]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[23]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[24]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[25]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[26]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[27]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[28]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[29]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[30]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[31]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[32]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[33]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[34]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[35]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[36]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[37]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[38]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[39]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[40]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[41]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[42]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[43]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[44]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[45]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[46]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[47]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[48]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[49]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[50]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[51]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[52]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[53]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[54]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[55]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[56]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[57]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[58]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[59]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[60]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[61]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[62]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[63]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[64]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[64]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[65]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[65]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[66]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[66]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[67]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[67]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[68]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[68]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[69]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[69]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[70]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[70]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[71]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[71]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[72]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[72]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[73]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[73]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[74]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[74]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[75]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[75]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[76]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[76]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[77]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[77]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[78]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[78]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[79]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[79]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[80]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[80]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[81]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[81]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[82]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[82]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[83]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[83]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[84]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[84]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[85]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[85]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[86]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[86]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[87]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[87]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[88]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[88]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[89]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[89]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[90]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[90]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[91]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[91]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[92]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[92]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[93]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[93]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[94]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[94]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[95]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[95]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[96]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[96]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[97]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[97]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[98]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[98]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[99]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[99]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_valid[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_valid[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_valid[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_valid[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_valid[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_valid[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_valid[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {res_valid[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {slot_credit_id[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {slot_credit_id[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {slot_credit_id[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {slot_credit_id[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {slot_credit_id[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {slot_credit_id[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {slot_credit_id[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {slot_credit_id[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {slot_credit_id[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {slot_credit_id[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {slot_credit_id[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {slot_credit_id[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {slot_credit_valid}]
+set_output_delay 3000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_plane_store.half_data[206]$_SDFF_PP0_/CLK}] [get_ports {slot_credit_valid}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_apb_bridge.prdata[0]$_DFFE_PP_}]\
            [get_cells {u_apb_bridge.prdata[10]$_DFFE_PP_}]\
@@ -14010,7 +14010,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {scan_lockup_1}]\
            [get_cells {scan_lockup_3}]\
            [get_cells {scan_lockup_5}]\
-           [get_cells {scan_lockup_7}]\
            [get_cells {status_idle$_SDFF_PP0_}]\
            [get_cells {u_core_reset.reset_stage[0]$_DFF_PN0_}]\
            [get_cells {u_core_reset.reset_stage[1]$_DFF_PN0_}]\
@@ -14541,148 +14540,20 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_issue.hold_pixels[125]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[126]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[127]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[128]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[129]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[12]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[130]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[131]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[132]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[133]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[134]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[135]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[136]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[137]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[138]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[139]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[13]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[140]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[141]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[142]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[143]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[144]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[145]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[146]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[147]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[148]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[149]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[14]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[150]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[151]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[152]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[153]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[154]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[155]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[156]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[157]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[158]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[159]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[15]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[160]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[161]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[162]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[163]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[164]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[165]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[166]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[167]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[168]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[169]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[16]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[170]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[171]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[172]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[173]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[174]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[175]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[176]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[177]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[178]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[179]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[17]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[180]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[181]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[182]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[183]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[184]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[185]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[186]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[187]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[188]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[189]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[18]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[190]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[191]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[192]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[193]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[194]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[195]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[196]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[197]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[198]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[199]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[19]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[1]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[200]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[201]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[202]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[203]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[204]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[205]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[206]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[207]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[208]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[209]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[20]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[210]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[211]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[212]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[213]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[214]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[215]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[216]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[217]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[218]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[219]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[21]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[220]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[221]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[222]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[223]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[224]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[225]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[226]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[227]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[228]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[229]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[22]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[230]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[231]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[232]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[233]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[234]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[235]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[236]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[237]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[238]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[239]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[23]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[240]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[241]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[242]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[243]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[244]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[245]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[246]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[247]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[248]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[249]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[24]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[250]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[251]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[252]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[253]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[254]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[255]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[25]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[26]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[27]$_DFF_P_}]\
@@ -18561,36 +18432,36 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_quad_in.entry_follower[99]$_DFF_P_}]\
            [get_cells {u_quad_in.entry_follower[9]$_DFF_P_}]\
            [get_cells {u_quad_in.entry_follower_valid[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[100]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[101]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[102]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[103]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[104]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[105]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[106]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[107]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[108]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[109]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[100]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[101]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[102]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[103]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[104]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[105]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[106]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[107]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[108]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[109]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[10]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[110]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[111]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[112]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[113]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[114]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[115]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[116]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[117]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[118]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[119]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[110]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[111]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[112]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[113]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[114]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[115]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[116]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[117]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[118]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[119]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[11]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[120]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[121]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[122]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[123]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[124]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[125]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[126]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[127]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[120]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[121]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[122]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[123]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[124]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[125]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[126]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[127]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[12]$_SDFFE_PP0P_}]\
            [get_cells {u_quad_in.entry_follower_valid[13]$_SDFFE_PP0P_}]\
            [get_cells {u_quad_in.entry_follower_valid[14]$_SDFFE_PP0P_}]\
@@ -18612,81 +18483,81 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_quad_in.entry_follower_valid[29]$_SDFFE_PP0P_}]\
            [get_cells {u_quad_in.entry_follower_valid[2]$_SDFFE_PP0P_}]\
            [get_cells {u_quad_in.entry_follower_valid[30]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[31]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[32]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[33]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[34]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[35]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[36]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[37]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[38]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[39]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[31]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[32]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[33]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[34]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[35]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[36]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[37]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[38]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[39]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[3]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[40]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[41]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[42]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[43]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[44]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[45]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[46]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[47]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[48]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[49]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[40]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[41]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[42]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[43]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[44]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[45]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[46]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[47]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[48]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[49]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[4]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[50]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[51]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[52]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[53]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[54]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[55]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[56]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[57]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[58]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[59]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[50]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[51]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[52]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[53]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[54]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[55]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[56]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[57]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[58]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[59]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[5]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[60]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[61]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[62]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[63]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[64]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[65]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[66]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[67]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[68]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[69]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[60]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[61]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[62]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[63]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[64]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[65]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[66]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[67]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[68]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[69]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[6]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[70]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[71]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[72]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[73]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[74]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[75]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[76]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[77]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[78]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[79]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[70]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[71]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[72]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[73]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[74]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[75]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[76]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[77]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[78]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[79]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[7]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[80]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[81]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[82]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[83]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[84]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[85]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[86]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[87]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[88]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[89]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[80]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[81]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[82]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[83]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[84]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[85]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[86]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[87]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[88]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[89]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[8]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[90]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[91]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[92]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[93]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[94]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[95]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[96]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[97]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[98]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[99]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[90]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[91]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[92]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[93]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[94]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[95]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[96]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[97]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[98]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[99]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[9]$_SDFFE_PP0P_}]\
            [get_cells {u_quad_in.entry_in_order[0]$_SDFFE_PP0P_}]\
            [get_cells {u_quad_in.entry_in_order[100]$_SDFFE_PP0P_}]\
@@ -21110,6 +20981,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_quad_in.leaving_index[4]$_DFF_P_}]\
            [get_cells {u_quad_in.leaving_index[5]$_DFF_P_}]\
            [get_cells {u_quad_in.leaving_index[6]$_DFF_P_}]\
+           [get_cells {u_quad_in.leaving_superseded$_SDFF_PP0_}]\
            [get_cells {u_quad_in.leaving_valid$_SDFF_PP0_}]\
            [get_cells {u_quad_in.lookup_destination[0]$_DFF_P_}]\
            [get_cells {u_quad_in.lookup_destination[1]$_DFF_P_}]\
@@ -37156,7 +37028,6 @@ set_false_path -hold\
            [get_cells {scan_lockup_1}]\
            [get_cells {scan_lockup_3}]\
            [get_cells {scan_lockup_5}]\
-           [get_cells {scan_lockup_7}]\
            [get_cells {status_idle$_SDFF_PP0_}]\
            [get_cells {u_core_reset.reset_stage[0]$_DFF_PN0_}]\
            [get_cells {u_core_reset.reset_stage[1]$_DFF_PN0_}]\
@@ -37687,148 +37558,20 @@ set_false_path -hold\
            [get_cells {u_issue.hold_pixels[125]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[126]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[127]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[128]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[129]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[12]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[130]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[131]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[132]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[133]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[134]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[135]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[136]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[137]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[138]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[139]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[13]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[140]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[141]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[142]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[143]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[144]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[145]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[146]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[147]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[148]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[149]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[14]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[150]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[151]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[152]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[153]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[154]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[155]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[156]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[157]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[158]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[159]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[15]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[160]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[161]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[162]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[163]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[164]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[165]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[166]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[167]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[168]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[169]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[16]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[170]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[171]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[172]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[173]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[174]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[175]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[176]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[177]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[178]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[179]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[17]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[180]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[181]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[182]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[183]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[184]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[185]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[186]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[187]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[188]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[189]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[18]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[190]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[191]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[192]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[193]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[194]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[195]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[196]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[197]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[198]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[199]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[19]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[1]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[200]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[201]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[202]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[203]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[204]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[205]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[206]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[207]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[208]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[209]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[20]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[210]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[211]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[212]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[213]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[214]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[215]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[216]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[217]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[218]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[219]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[21]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[220]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[221]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[222]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[223]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[224]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[225]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[226]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[227]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[228]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[229]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[22]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[230]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[231]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[232]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[233]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[234]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[235]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[236]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[237]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[238]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[239]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[23]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[240]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[241]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[242]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[243]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[244]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[245]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[246]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[247]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[248]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[249]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[24]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[250]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[251]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[252]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[253]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[254]$_DFF_P_}]\
-           [get_cells {u_issue.hold_pixels[255]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[25]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[26]$_DFF_P_}]\
            [get_cells {u_issue.hold_pixels[27]$_DFF_P_}]\
@@ -41707,36 +41450,36 @@ set_false_path -hold\
            [get_cells {u_quad_in.entry_follower[99]$_DFF_P_}]\
            [get_cells {u_quad_in.entry_follower[9]$_DFF_P_}]\
            [get_cells {u_quad_in.entry_follower_valid[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[100]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[101]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[102]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[103]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[104]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[105]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[106]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[107]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[108]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[109]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[100]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[101]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[102]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[103]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[104]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[105]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[106]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[107]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[108]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[109]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[10]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[110]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[111]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[112]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[113]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[114]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[115]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[116]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[117]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[118]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[119]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[110]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[111]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[112]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[113]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[114]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[115]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[116]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[117]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[118]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[119]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[11]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[120]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[121]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[122]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[123]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[124]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[125]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[126]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[127]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[120]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[121]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[122]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[123]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[124]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[125]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[126]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[127]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[12]$_SDFFE_PP0P_}]\
            [get_cells {u_quad_in.entry_follower_valid[13]$_SDFFE_PP0P_}]\
            [get_cells {u_quad_in.entry_follower_valid[14]$_SDFFE_PP0P_}]\
@@ -41758,81 +41501,81 @@ set_false_path -hold\
            [get_cells {u_quad_in.entry_follower_valid[29]$_SDFFE_PP0P_}]\
            [get_cells {u_quad_in.entry_follower_valid[2]$_SDFFE_PP0P_}]\
            [get_cells {u_quad_in.entry_follower_valid[30]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[31]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[32]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[33]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[34]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[35]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[36]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[37]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[38]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[39]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[31]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[32]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[33]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[34]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[35]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[36]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[37]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[38]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[39]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[3]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[40]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[41]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[42]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[43]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[44]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[45]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[46]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[47]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[48]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[49]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[40]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[41]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[42]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[43]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[44]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[45]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[46]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[47]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[48]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[49]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[4]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[50]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[51]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[52]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[53]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[54]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[55]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[56]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[57]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[58]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[59]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[50]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[51]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[52]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[53]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[54]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[55]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[56]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[57]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[58]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[59]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[5]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[60]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[61]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[62]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[63]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[64]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[65]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[66]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[67]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[68]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[69]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[60]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[61]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[62]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[63]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[64]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[65]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[66]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[67]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[68]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[69]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[6]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[70]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[71]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[72]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[73]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[74]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[75]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[76]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[77]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[78]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[79]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[70]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[71]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[72]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[73]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[74]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[75]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[76]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[77]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[78]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[79]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[7]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[80]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[81]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[82]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[83]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[84]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[85]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[86]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[87]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[88]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[89]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[80]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[81]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[82]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[83]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[84]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[85]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[86]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[87]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[88]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[89]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[8]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[90]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[91]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[92]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[93]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[94]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[95]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[96]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[97]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[98]$_SDFFE_PP0P_}]\
-           [get_cells {u_quad_in.entry_follower_valid[99]$_SDFFE_PP0P_}]\
+           [get_cells {u_quad_in.entry_follower_valid[90]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[91]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[92]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[93]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[94]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[95]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[96]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[97]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[98]$_DFFE_PP_}]\
+           [get_cells {u_quad_in.entry_follower_valid[99]$_DFFE_PP_}]\
            [get_cells {u_quad_in.entry_follower_valid[9]$_SDFFE_PP0P_}]\
            [get_cells {u_quad_in.entry_in_order[0]$_SDFFE_PP0P_}]\
            [get_cells {u_quad_in.entry_in_order[100]$_SDFFE_PP0P_}]\
@@ -44256,6 +43999,7 @@ set_false_path -hold\
            [get_cells {u_quad_in.leaving_index[4]$_DFF_P_}]\
            [get_cells {u_quad_in.leaving_index[5]$_DFF_P_}]\
            [get_cells {u_quad_in.leaving_index[6]$_DFF_P_}]\
+           [get_cells {u_quad_in.leaving_superseded$_SDFF_PP0_}]\
            [get_cells {u_quad_in.leaving_valid$_SDFF_PP0_}]\
            [get_cells {u_quad_in.lookup_destination[0]$_DFF_P_}]\
            [get_cells {u_quad_in.lookup_destination[1]$_DFF_P_}]\
