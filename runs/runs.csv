@@ -28,3 +28,8 @@ repair_6,1e0f8cc,finish,6.8,0,8.2,0,0,,bridge synchronizer wrapper; clock report
 repair_7,1e0f8cc + root buffer before repair,global_route,8.1,0,10.1,1,not routed,,root delay buffer inserted before the tree's repairs: one M2 edge at capacity (23 of 23)
 repair_8,repair 7 + M2 adjustment 0.1,global_route,3.3,0,10.0,1,not routed,,one M2 edge at capacity again (20 of 20) in the same place
 repair_9,1930e11,finish,8.3,0,7.7,0,0,,root delay buffer after the tree's repairs: mean clk arrival 312.7 ps at SS and 201.8 at FF; skew 50.4 ps at SS
+issue_1,4f21930,finish,12.2,0,9.0,0,0,,two fragments a cycle with a copy of pixels 1 and 3: superseded before sign-off by the take at the end of the second row
+issue_2,589386c,detail_route,6.7,0,9.2,0,0,,copy of all four pixels: start 62.1% of the core (CI's floorplan check fails at 62.0%); clk mean 343.1 ps at SS with the root buffer (+31.9 against release 2.0)
+issue_3,cbe8d96,finish,-0.4,-0.4,8.5,0,0,,copy of pixels 1 and 3 and the root buffer only when short: start 62.2%; clk mean 326.6 ps at SS without the buffer
+issue_4,0802e3c,global_route,9.1,0,10.0,1,not routed,,last mark kept by a release-cycle flag: start 61.8%; one horizontal edge at capacity (25 of 25) with M2 at 0.15
+issue_5,7829966,finish,9.6,0,9.5,0,0,,M2 at 0.1: no overflow; clk mean 296.3 ps at SS and 191.3 at FF (no root buffer); skew 50.1 ps at SS; the record sign-off's database
