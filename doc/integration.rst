@@ -5,9 +5,10 @@ Merrimack-MVI integration notes
 Release 2.0, the 1.60 GHz grade, is described in its own section near the
 end, The 1.60 GHz grade (release 2.0), with what differs from release 1.x,
 release 2.1, which replaces it in place, in the section Release 2.1
-(register clock gating of the grade), and release 2.2, which replaces
-release 2.1 in place, in the last section, Release 2.2 (repairs at the
-ports). Every
+(register clock gating of the grade), release 2.2, which replaces
+release 2.1 in place, in the section Release 2.2 (repairs at the ports), and
+release 2.3, which replaces release 2.2 in place, in the last section,
+Release 2.3 (two fragments a cycle). Every
 other figure here is of release 1.0's final database, the route 5 layout after
 threshold-voltage recovery (``runs/route_6.rst``), as ``make back`` builds it
 and as the release run signed it off
@@ -840,3 +841,88 @@ release 2.1's power grid and bump map.
 After leakage recovery (``make vt``), of 110,343 logic cells: RVT 79,008
 (71.6%), LVT 22,727 (20.6%), SLVT 8,608 (7.8%), with cell leakage at SS of
 180.6, 353.3 and 1,113.2 uW.
+
+
+Release 2.3 (two fragments a cycle)
+-----------------------------------
+
+Release 2.3 is release 2.2 with an issue stage that sends two fragments a
+cycle (``doc/design_review.rst``, rows F1 and H1 to H4), laid out anew from
+synthesis. It replaces release 2.2 in place. At the ports the function,
+the register map, the credits, the APB wait states and the 15-cycle first
+result of a quad accepted by an idle block are unchanged. A quad that
+follows another now gives its first results 16 and 17 cycles after its
+acceptance (release 2.2: up to 22), and a stream of quads at the link's rate
+stays within 17 cycles. A quad accepted while quads held in the table are
+issued still waits for them, and a quad behind a lane's running fragment
+waits for that fragment (open items in the README).
+
+The outline, pins and supplies are unchanged (``make lef-compare`` passes
+against release 1.1's LEF), as are the port budgets and the SDC's
+constraints. The 16 scan chains hold 1,436 or 1,437 flops each.
+
+Clock latencies
+~~~~~~~~~~~~~~~
+
+The tree of release 2.3's netlist takes no buffer between ``clk`` and its
+root, and its mean register arrival is 14.9 ps earlier than release 2.0's at
+SS (``make clock-report``):
+
+.. list-table:: ``clk`` at the 22,942 register clock pins, from the port
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+     - Release 2.0 mean (ps)
+   * - SS
+     - 275.1
+     - 296.3
+     - 325.2
+     - 50.1
+     - 311.2
+   * - FF
+     - 175.1
+     - 191.3
+     - 208.9
+     - 33.7
+     - 198.8
+
+``pclk``'s mean arrival at the APB port registers is 73.1 ps at SS and
+46.0 ps at FF (release 2.0: 55.1 and 34.2 ps). A chip balanced to release
+2.0's means must move its interface registers by these differences, or time
+the new views as they are. The memory clock pins run from 69.3 ps ahead of
+the register mean (bank 1) to 46.0 ps after it (bank 7) at SS.
+
+Port timing
+~~~~~~~~~~~
+
+``make liberty-compare`` compares every arc of the views with release 2.2's
+at the table point nearest 40 ps of input slew and 5 fF of load: 1,184 of the
+1,351 arcs at SS and 1,023 at FF move by more than 10 ps
+(``runs/release_2_3_liberty_SS.txt`` and ``_FF.txt``), mostly with the clock
+means. A chip that timed release 2.2's views must time the new ones.
+
+Worst hold at each interface at FF in the functional mode, from the register
+mean: plane input 11.1 ps (``plane_data[78]``), quad input 10.1 ps
+(``quad_data[89]``), result credit input 18.1 ps, APB input 13.0 ps; plane,
+quad, result, slot and APB outputs 78.7, 107.2, 65.5, 92.0 and 64.4 ps.
+
+Power, IR drop and Vt mix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record sign-off run measured 163.31 mW at TT on the sustained workload
+at 1.60 GHz (release 2.2: 163.09 mW), 65.57 mW of it outside the memories
+against the power goal of 76 mW (release 2.2: 65.36 mW): clock network
+14.22 mW, sequential 30.03, combinational 21.31, memories 97.74 and leakage
+1.49 within them. The memories' figures are assumed, so the total is an
+estimate. The static drop was 1.75% of 0.70 V on ``VDD`` (12.3 mV, at
+fragment buffer B) and 1.53% on ``VSS`` (10.7 mV, at fragment buffer A), on
+release 2.2's power grid and bump map.
+
+After leakage recovery (``make vt``), of 112,987 logic cells: RVT 79,626
+(70.5%), LVT 23,659 (20.9%), SLVT 9,702 (8.6%), with cell leakage at SS of
+183.6, 363.9 and 1,208.4 uW.

@@ -1,3 +1,123 @@
+Merrimack-MVI release 2.3
+=========================
+
+Release 2.3 of ``mvi`` is release 2.2 with an issue stage that sends two
+fragments a cycle, so that a quad that follows another gives every
+fragment's first result within 18 cycles of its acceptance, laid out anew
+from synthesis. It replaces release 2.2 in place (``doc/integration.rst``,
+Release 2.3 (two fragments a cycle)).
+
+What changed against release 2.2
+--------------------------------
+
+- Issue stage: one of pixels 0 and 1 and one of pixels 2 and 3 are sent in
+  a cycle, each to its own lane. A quad that may issue is taken at its table
+  write also in the cycle in which the current quad sends its last
+  fragments, or else at the end of its second row, and pixels 1 and 3 of the
+  last quad written are kept beside the issue stage (design review F1, H1).
+  Two quads accepted on consecutive edges give first results at 15 and 16
+  and at 16 and 17 cycles (release 2.2: up to 20 and 22), and a stream of
+  quads at the link's rate stays at 17.
+- Quad table: a leaving quad keeps its destination's last mark when another
+  quad of that destination settled in its release cycle. Without it, random
+  traffic put a later quad of the destination ahead of an older one (H4).
+- Verification: the port testbench has two more runs, ``following_quads``
+  (fails on release 2.2's RTL) and ``random_traffic`` (fails without the
+  quad table change), both also in sign-off's extra bench; the lockstep
+  testbench and the proof against release 2.0 take release 2.0 with the
+  same changes.
+- Flow: the buffer between ``clk`` and the tree's root goes in only when the
+  tree's mean register arrival at SS is more than half its delay short of
+  release 2.0's. This tree does not take it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.3
+     - Release 2.2
+   * - First result of a quad 1 to 4 cycles behind another
+     - 16 and 17 cycles at worst (``following_quads``)
+     - 19 to 22 cycles
+   * - First result in a stream of 32 quads at the link's rate
+     - 17 cycles
+     - 24 cycles
+   * - Setup, worst over both modes and all corners
+     - +6.9 ps (func at SS, bank 0 read to lane 3's operand register)
+     - +9.7 ps
+   * - Hold, worst
+     - +9.4 ps (func and shift at FF)
+     - +7.7 ps
+   * - Power at TT on the workload
+     - 163.31 mW; 65.57 mW outside the memories (goal at most 76)
+     - 163.09 mW; 65.36 mW outside the memories
+   * - Static IR drop
+     - 1.75% VDD, 1.53% VSS
+     - 1.81% VDD, 1.58% VSS
+   * - Start (scan netlist and macros over the core)
+     - 61.8% (at most 62.0%)
+     - 61.7%
+   * - ``clk`` mean arrival at SS / FF
+     - 296.3 / 191.3 ps (release 2.0: 311.2 / 198.8; 14.9 ps early at SS, over the 10 ps target)
+     - 312.7 / 201.8 ps
+   * - ``clk`` skew and insertion at SS
+     - 50.1 ps (target 30, missed) and 325.2 ps
+     - 50.4 and 344.6 ps
+   * - Vt mix of the logic cells
+     - 70.5% RVT, 20.9% LVT, 8.6% SLVT of 112,987
+     - 71.6% RVT, 20.6% LVT, 7.8% SLVT of 110,343
+   * - Synthesized cells; registers
+     - 94,930; 23,001
+     - 94,995; 22,795
+   * - Throughput, first-result latency on the latency case
+     - 3.94 results per cycle, 15 cycles
+     - 3.94 results per cycle, 15 cycles
+   * - Coverage, mutants
+     - 100% lines, 99.51% branches; 26 of 30 and 18 of 20 caught with the ports-only bench (25 of 30 by the locked testbench alone)
+     - 100% lines, 99.49% branches; 26 of 30 and 18 of 20
+   * - DRC, LVS
+     - 0 violations; LVS passes
+     - 0 violations; LVS passes
+   * - Die and pins
+     - release 1.1's; the LEF unchanged
+     - the same
+
+Contents
+--------
+
+- ``handoff/mvi_1600/``: Liberty at SS and at FF and the SDC of each mode,
+  written from release 2.3's final database (final DEF md5 b479b66ca7c9);
+  the LEF is unchanged.
+- Build products of ``make back``, not committed: the GDS, the netlist and
+  the SPEF at SS and FF.
+- ``runs/release_2_3.rst``: the runs of release 2.3 and its record sign-off;
+  ``runs/release_2_3_liberty_SS.txt`` and ``_FF.txt``: every hand-off Liberty
+  arc that moved by more than 10 ps against release 2.2's.
+- ``doc/layout_2_3.png``: the final database with its clock gates marked.
+
+What was not run, or not met in full
+------------------------------------
+
+- A quad accepted while quads held in the table issue waits for them, since
+  they go first in the rotation that the issue bound rests on: 19 and 20
+  cycles in a directed case, 40 behind twelve held quads (design review H1).
+  A quad behind a lane's running fragment waits for it: 30 cycles behind
+  fragments of 16 components (H2, as in release 2.2). The interface's
+  Performance section does not name either case.
+- The mean ``clk`` arrival at SS is 14.9 ps earlier than release 2.0's
+  (target within 10 ps), and ``pclk``'s 18.0 ps later at SS and 11.8 ps at
+  FF. The tree's skew at SS is 50.1 ps against 30 ps (``mvi_1600_clock_tree``).
+- The reviewer's directed runs of rows H1 and H2 are not part of the
+  project's testbenches, and the pipeline model of ``make model`` still
+  sends one fragment a cycle; it was not run for this release.
+- Release 2.3 is signed off by its record run on the main build
+  (``make signoff SIGNOFF_FLAGS=--record`` at 54dbd42: SIGNOFF PASS, 30
+  checks pass, faults 12 of 12); no release run on a clean clone was made.
+  At a release the mutants check counts the locked testbench alone, which
+  catches 25 of 30.
+
+
 Merrimack-MVI release 2.2
 =========================
 

@@ -104,3 +104,42 @@ Before and after
    * - Start
      - 61.7%
      - 61.8%
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` at 54dbd42 on the main build (final DEF md5 b479b66ca7c9, 67.3 minutes)::
+
+    PASS  slack        42 of 42 items passed, 882 s
+    PASS  ir           2 of 2 items passed, 1498 s
+    PASS  mutants      2 of 2 items passed, 3031 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 990 s
+    SIGNOFF PASS mvi_1600: 30 passed; not applicable: frozen, antenna, levels, record
+
+Setup +6.9 ps (func at SS, bank 0's read data to ``lane_slice[3].u_lane.operand_word[2]``), hold +9.4 ps (func
+and shift at FF, ``u_quad_in.entry_in_order[88]`` to ``entry_valid[82]``); 163.31 mW at TT, 65.57 mW outside the
+memories (goal 76); IR drop 1.75% on ``VDD`` and 1.53% on ``VSS``; DRC 0, LVS passes; lines 100%, branches 99.51%;
+mutants 26 of 30 and 18 of 20 with the ports-only bench (25 of 30 and 16 of 20 by the locked testbench alone),
+with release 2.2's survivors; 3.94 results per cycle and a first result of 15 cycles (FIGURE 14). Vt mix on the
+same database (``make vt``): 70.5% RVT, 20.9% LVT, 8.6% SLVT of 112,987 logic cells.
+
+An earlier record run at 589386c was stopped when the committed hand-off views failed its rebuilt check, and one
+at c52e92d when the start (62.1%) and the clock means (issue 2 above) sent the RTL and the tree stage back; their
+finished checks had passed, slack included.
+
+CI and rebuilds
+---------------
+
+``.ci/run`` on a clean clone of 54dbd42 with an empty HOME passed in 1,353 s (22.5 minutes, a sign-off run beside
+it), with the same final DEF md5 as the main build. A clean clone of c52e92d had failed ``make check-floorplan``
+(``FAIL  utilization: 62.1% of the core (scan netlist and macros) in the earlier release's outline, at most 62.0%``).
+``make release-2.2`` at ea19ce4 rebuilt release 2.2 from 2a88987 in 6.0 minutes with its final DEF md5
+0d3cf5d3a148.
+
+Not run or not met
+------------------
+
+The mean clock arrivals (``clk`` 14.9 ps early at SS, ``pclk`` 18.0 ps late) and the skew (50.1 ps) miss their
+targets, listed in the README. The reviewer's directed runs of rows H1 and H2 and the protocol models
+(``make model``) were not run as part of this release's checks. No ``--release`` sign-off run was made.

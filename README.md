@@ -7,68 +7,67 @@ round to nearest even. Results leave on four credit channels to the shader regis
 level, `mvi`, on ASAP7, with ten SRAM macros (eight 256x128 banks and two 256x64 buffers) and an APB3 register port
 on its own 200 MHz clock. There is no partition below it, so its sign-off timing is the flat timing of the block.
 
-Release 2.2 is the block's current release: release 2.1, the 1.60 GHz grade (625 ps) with register clock gating,
-with four faults seen at its ports mended (slot return, fragment reads, the return check and the APB bridge under
-resets; `doc/design_review.rst`, rows D1 to D4) and laid out anew from synthesis, with release 2.1's outline, pins,
-clock latencies and power target. Release 2.1 (`doc/plan.rst`, Power and area recovery (release 2.1)) gated release
-2.0's registers; release 2.0 built release 1.1's function anew for 1.60 GHz in release 1.x's outline and pins
-(`doc/plan.rst`, The 1.60 GHz grade); releases 1.0 and 1.1 are the same block at 1.40 GHz.
+Release 2.3 is the block's current release: release 2.2 with an issue stage that sends two fragments a cycle, so
+that a quad that follows another gives every fragment's first result within 18 cycles of its acceptance
+(`doc/design_review.rst`, rows F1 and H1 to H4), laid out anew from synthesis with release 2.2's outline, pins and
+power target. Release 2.2 mended four faults of release 2.1 at its ports (rows D1 to D4), release 2.1 (`doc/plan.rst`,
+Power and area recovery (release 2.1)) gated release 2.0's registers, and release 2.0 built release 1.1's function
+anew for 1.60 GHz in release 1.x's outline and pins (`doc/plan.rst`, The 1.60 GHz grade); releases 1.0 and 1.1 are
+the same block at 1.40 GHz.
 
-![final database of release 2.2 with its clock gates in red](doc/layout_2_2.png)
+![final database of release 2.3 with its clock gates in red](doc/layout_2_3.png)
 
-Release 2.2's final database (final DEF md5 0d3cf5d3a148, `make doc-picture-gates`), with its 527 clock gates in
+Release 2.3's final database (final DEF md5 b479b66ca7c9, `make doc-picture-gates`), with its 528 clock gates in
 red: most sit in the quad table and the scoreboard west of the fragment buffers, one for each table entry,
 destination and slot. The eight plane banks stand flush with the south edge in facing pairs, four at each end, and
-the two fragment buffers against the north edge in the middle; `doc/layout_2_1.png` and `doc/layout_1600.png` are
-the databases of releases 2.1 and 2.0.
+the two fragment buffers against the north edge in the middle; `doc/layout_2_2.png`, `doc/layout_2_1.png` and
+`doc/layout_1600.png` are the databases of releases 2.2, 2.1 and 2.0.
 
-**Status: release 2.2 is signed off by its record run: SIGNOFF PASS (`make signoff SIGNOFF_FLAGS=--record` at
-2a88987 on the main build, 71.8 minutes, final DEF md5 0d3cf5d3a148, 30 checks pass, faults 12 of 12, goals 4 of
-4), with the Vt targets met on the same database.** Rows `mvi_1600` of `runs/signoff.csv` hold its figures. Each of
-the four faults fails a run of the port testbench on release 2.1's RTL and passes on release 2.2's; the RTL is
-proved equal to release 2.0's carrying the same repairs, and the final netlist equal to the RTL. No release run
-(`--release`) was made: at a release the mutants check counts the locked testbench alone, which catches 25 of 30
-(Open items). Releases 2.1, 2.0, 1.1 and 1.0 remain signed off and rebuild identically from their release commits.
-`runs/release_2_2.rst` records release 2.2's runs, and `doc/integration.rst` and `doc/release.rst` give what a chip
+**Status: release 2.3 is signed off by its record run: SIGNOFF PASS (`make signoff SIGNOFF_FLAGS=--record` at
+54dbd42 on the main build, 67.3 minutes, final DEF md5 b479b66ca7c9, 30 checks pass, faults 12 of 12, goals 4 of
+4), with the Vt targets met on the same database.** Rows `mvi_1600` of `runs/signoff.csv` hold its figures. The port
+testbench's `following_quads` run fails on release 2.2's RTL and passes on release 2.3's; the RTL is proved equal to
+release 2.0's carrying the same changes, and the final netlist equal to the RTL. No release run (`--release`) was
+made: at a release the mutants check counts the locked testbench alone, which catches 25 of 30 (Open items).
+Releases 2.2, 2.1, 2.0, 1.1 and 1.0 remain signed off and rebuild identically from their release commits.
+`runs/release_2_3.rst` records release 2.3's runs, and `doc/integration.rst` and `doc/release.rst` give what a chip
 needs to take it.
 
-| target of release 2.2 | release 2.1 | release 2.2 | run of the 2.2 figure |
+| target of release 2.3 | release 2.2 | release 2.3 | run of the 2.3 figure |
 |---|---|---|---|
-| slot credit once resident with both last quads accepted, also while a last quad waits in the input registers (interface, Slot return) | no credit: the port testbench's `slot_return` fails, and none came in 30,000 cycles on the same input | credit 6 cycles after the last quad | `make sim-ports` |
-| first result within 18 cycles of acceptance, with quads behind it at the link's rate (requirements; interface, Performance) | t+15 to t+20 with one quad behind, t+40 with eleven | t+15 to t+18 with 0 to 11 quads behind | `make sim-ports` (`fragment_reads`) |
-| slot credit within 512 cycles of its last condition (interface, Slot return) | 723 cycles in `return_check` (651 on a longer traffic run) | 234 cycles at worst | `make sim-ports` |
-| APB under a reset's asynchronous assertion: PSLVERR, the request withdrawn, no transfer served after the reset or repeated (interface, Resets) | the core serves the withdrawn write and later transfers hang; `presetn` repeats the previous write | all three APB runs pass; a waiting transfer ends at the 2nd `pclk` edge after the fall; the APB unit bench passes seeds 1 to 5 | `make sim-ports`, `tests/apb/run.sh` |
-| `quad_ready` low at most 6 cycles in a row while ENABLE is 1 and the table has a free entry (interface, Link handshake) | 1 while quads stream in, 3 when a full table frees an entry | 4 while quads stream in, 6 when a full table frees entries | `make sim-ports` (`table_full`) |
-| results per cycle on the workload at least 3.2; first result 15 cycles (the testbench's FIGURE, one less) | 3.74; 15 (14) | 3.94; 15 (14) | record run (goals) |
-| issue bound of 212 quads; APB wait states | 212; 3 (4 back to back) | worst 61 of 212 in the runs; 3 (4 back to back) | record run (bench); APB unit bench |
-| `power_mw - macro_power_mw`, TT, sustained workload, 1.60 GHz: at most 76 mW | 64.08 mW (total 161.59) | 65.36 mW (total 163.09: clock 13.63, sequential 29.91, combinational 21.81, memories 97.73, leakage 1.48) | record run (goal `logic_power_mw`) |
-| setup and hold in both modes at every corner | +3.9 / +7.2 ps | setup +9.7 ps (func at SS, bank 2 read to lane 3's operand register), hold +7.7 ps (func and shift at FF, into the scan input of `u_quad_in.free_index[2]`); the flow gate passes | record run |
-| Vt mix after recovery: SLVT at most 25%, RVT at least 35% | 7.8% SLVT, 70.8% RVT | 7.8% SLVT, 71.6% RVT of 110,343 logic cells | `make vt`, same database |
-| IR drop within 2% per rail | 1.80% VDD, 1.57% VSS | 1.81% VDD (12.7 mV, at fragment buffer B), 1.58% VSS | record run |
-| routing, DRC, LVS | no overflow, 0 violations; DRC 0; LVS passes | the same | record run, flow gate |
-| start at most 62.0%; die and pins of release 1.1 | 61.7% | 61.7% (`make check-floorplan`); `make lef-compare` passes | `make check-floorplan`, `make lef-compare` |
-| mean `clk` arrival within 10 ps of release 2.0's (311.2 / 198.8 ps) | 309.5 / 199.1 ps | 312.7 (+1.5) / 201.8 ps (+3.0), with one buffer between `clk` and the tree's root | `make clock-report` |
-| `clk` skew at most 30 ps and insertion at most 360 ps at SS | 50.0 ps (missed, listed), 333.7 ps | 50.4 ps (missed, listed), 344.6 ps; 35.4 ps at FF | `make clock-report` |
-| netlist equal to the RTL; RTL equal to release 2.0's with the repairs | EQUIVALENT | final netlist equal to synthesis and synthesis to the RTL (175 s and 17 s); RTL equal to release 2.0's with `tests/gating/repairs.patch`, 22,959 register bits paired | `make equiv`, `make equiv-release` |
-| CI through detailed routing with the flow gate and the netlist proof, aiming at 30 minutes | placement only, 16.4 minutes | the flow to the finished layout with the flow gate, the netlist proof and the port testbench; 23.8 minutes on a clean clone of a261f8f, same final DEF as the main build | `.ci/run` on a clean clone |
-| coverage and mutants | 100% / 99.73%; 26 of 30, 18 of 20 | 100% lines, 99.49% branches; 26 of 30 and 18 of 20 caught with the ports-only bench (25 of 30 by the locked testbench alone) | record run |
+| first result within 18 cycles of acceptance for a quad that follows another, 1 to 4 cycles behind, and for each quad of a stream at the link's rate (requirements; interface, Performance) | 19 to 22 cycles for the second quad; 24 in a stream of 32 | 16 and 17 cycles for the second quad; 17 in the stream; the port testbench's `following_quads` fails on release 2.2's RTL | `make sim-ports` (`following_quads`) |
+| first result of a quad accepted by an idle block, and of a quad with 0 to 11 quads behind it | 15 cycles (FIGURE 14); t+15 to t+18 | 15 cycles (FIGURE 14); t+15 and t+16 | record run (goals); `make sim-ports` (`fragment_reads`) |
+| results in destination order under random traffic with quads held in the table (interface, Results) | not run | `random_traffic` passes; it fails on a copy without the quad table's change (25 of 36 seeds) | `make sim-ports` (`random_traffic`) |
+| results per cycle on the workload at least 3.2 | 3.94 | 3.94; 15 cycles (FIGURE 14) on the latency case | record run (goals) |
+| issue bound of 212 quads; APB wait states | worst 61 of 212; 3 (4 back to back) | worst 63 of 212 in the locked testbench's runs; 3 (4 back to back) | `make sim-bench`; APB unit bench |
+| `quad_ready` low at most 6 cycles in a row while ENABLE is 1 and the table has a free entry; 130 quads held; slot credit within 512 cycles of its last condition | 4 and 6; 130; 234 cycles | 4 and 6; 130; 234 cycles | `make sim-ports` |
+| `power_mw - macro_power_mw`, TT, sustained workload, 1.60 GHz: at most 76 mW | 65.36 mW (total 163.09) | 65.57 mW (total 163.31: clock 14.22, sequential 30.03, combinational 21.31, memories 97.74, leakage 1.49) | record run (goal `logic_power_mw`) |
+| setup and hold in both modes at every corner | +9.7 / +7.7 ps | setup +6.9 ps (func at SS, bank 0 read to lane 3's operand register), hold +9.4 ps (func and shift at FF, `u_quad_in.entry_in_order[88]` to `entry_valid[82]`); the flow gate passes (+9.6 / +9.5 ps) | record run |
+| Vt mix after recovery: SLVT at most 25%, RVT at least 35% | 7.8% SLVT, 71.6% RVT of 110,343 | 8.6% SLVT, 70.5% RVT of 112,987 logic cells | `make vt`, same database |
+| IR drop within 2% per rail | 1.81% VDD, 1.58% VSS | 1.75% VDD (12.3 mV, at fragment buffer B), 1.53% VSS | record run |
+| routing, DRC, LVS | no overflow, 0 violations; DRC 0; LVS passes | no overflow (M2 holds back 0.1, not 0.15), 0 router violations; DRC 0; LVS passes | record run, `make back` |
+| start at most 62.0%; die and pins of release 1.1 | 61.7% | 61.8% (`make check-floorplan`); `make lef-compare` passes | `make check-floorplan`, `make lef-compare` |
+| mean `clk` arrival within 10 ps of release 2.0's (311.2 / 198.8 ps) | 312.7 / 201.8 ps | 296.3 (-14.9, missed, listed) / 191.3 ps (-7.5); `pclk` 73.1 / 46.0 ps against 55.1 / 34.2 (missed, listed) | `make clock-report` |
+| `clk` skew at most 30 ps and insertion at most 360 ps at SS | 50.4 ps (missed, listed), 344.6 ps | 50.1 ps (missed, listed), 325.2 ps; 33.7 ps at FF | `make clock-report` |
+| synthesized cells; registers | 94,995; 22,795 | 94,930; 23,001 | `make back` |
+| netlist equal to the RTL; RTL equal to release 2.0's with the repairs | EQUIVALENT; 22,959 register bits paired | the record run's equiv and rtl checks pass; the final netlist equal to synthesis and synthesis to the RTL (`make equiv` in CI); RTL equal to release 2.0's with `tests/gating/repairs.patch`, 23,165 register bits paired | record run; `make equiv-release` |
+| CI through detailed routing with the flow gate and the netlist proof, aiming at 30 minutes | 23.8 minutes | 22.5 minutes (1,353 s) on a clean clone of 54dbd42, same final DEF as the main build | `.ci/run` on a clean clone |
+| coverage and mutants | 100% / 99.49%; 26 of 30 and 18 of 20 | 100% lines, 99.51% branches; 26 of 30 and 18 of 20 caught with the ports-only bench (25 of 30 and 16 of 20 by the locked testbench alone); the survivors are release 2.2's | record run |
 
-Power is sign-off's figure at TT on the sustained workload at 1.60 GHz. Its memories' part (97.73 mW in release 2.2,
-97.50 mW in release 2.1) holds the specification's 5.72 and 3.43 mW for each bank and buffer instance (52.62 mW for
-the ten) plus what the memory views themselves add: the internal energy of their clock pins, charged on every edge
-(43.06 mW), their pins' switching (0.77 mW) and their leakage (1.29 mW), 45.11 mW in all (`make measure`,
-`scripts/macro_power.py`, on the record run's tables).
+Power is sign-off's figure at TT on the sustained workload at 1.60 GHz. Its memories' part (97.74 mW) holds the specification's 5.72 and 3.43 mW for each bank and buffer instance
+(52.62 mW for the ten) plus what the memory views themselves add (`make measure` gives the split).
 
 ## Releases
 
-Release 2.2 is what main builds: `make back` gives its final database and `make signoff` its sign-off. Each earlier
+Release 2.3 is what main builds: `make back` gives its final database and `make signoff` its sign-off. Each earlier
 release is rebuilt from its release commit, which make extracts from the repository's history into
 `build/releases/VERSION` and builds there with the release's own scripts (`flow/releases.mk`). The target fails
 unless the final DEF's md5 equals the one of the release's sign-off.
 
 | release | what | release commit | rebuild | final DEF md5 | sign-off |
 |---|---|---|---|---|---|
-| 2.2 | release 2.1 with four repairs at its ports | 2a88987 (tag `v2.2`) | `make back` | 0d3cf5d3a148 | `make signoff SIGNOFF_FLAGS=--record` (2a88987): SIGNOFF PASS, 30 checks pass, faults 12 of 12; frozen, antenna, levels and record not applicable; no `--release` run |
+| 2.3 | release 2.2 with two fragments a cycle | 54dbd42 (tag `v2.3`) | `make back` | b479b66ca7c9 | `make signoff SIGNOFF_FLAGS=--record` (54dbd42): SIGNOFF PASS, 30 checks pass, faults 12 of 12; frozen, antenna, levels and record not applicable; no `--release` run |
+| 2.2 | release 2.1 with four repairs at its ports | 2a88987 (tag `v2.2`) | `make release-2.2` (its `make final`) | 0d3cf5d3a148 | `make signoff SIGNOFF_FLAGS=--record` (2a88987): SIGNOFF PASS, 30 checks pass, faults 12 of 12; frozen, antenna, levels and record not applicable; no `--release` run |
 | 2.1 | release 2.0 with register clock gating | 55c4158 (tag `v2.1`) | `make release-2.1` (its `make final`) | 6647f48253fe | `make signoff`: SIGNOFF PASS under `--release` (55c4158): 31 checks pass, faults 11 of 11, record 19 of 19; frozen, antenna and levels not applicable |
 | 2.0 | 1.60 GHz grade, release 1.1's function | f14bbb7 (tag `v2.0`) | `make release-2.0` (its `make final`) | f0dd9097cf2c | `make signoff`: SIGNOFF PASS under `--release` (f14bbb7): 31 checks pass, faults 8 of 8, record 18 of 18; frozen, antenna and levels not applicable |
 | 1.1 | functional ECO 1 on release 1.0 | 4482e03 (tag `v1.1`) | `make release-1.1` (its `make eco`, release 1.0 first) | 920e4d8a6028 | `make release-1.1-signoff`: SIGNOFF PASS, 32 checks (release run of 4482e03) |
@@ -76,7 +75,8 @@ unless the final DEF's md5 equals the one of the release's sign-off.
 
 The rebuilds of releases 1.0 and 1.1 were run again on this machine at e793255 (`make release-1.0 release-1.1`,
 `runs/grade_1600.rst`), release 2.0's by `make release-2.0` in 6.4 minutes (`runs/release_2_1.rst`) and release
-2.1's by `make release-2.1` at 153a831 in 5.9 minutes (`runs/release_2_2.rst`): each final DEF matched its md5.
+2.1's by `make release-2.1` at 153a831 in 5.9 minutes (`runs/release_2_2.rst`) and release 2.2's by `make release-2.2`
+at ea19ce4 in 6.0 minutes (`runs/release_2_3.rst`): each final DEF matched its md5.
 CI rebuilds release 1.0 on every landing. A release's sign-off compares its folder with the lock beside it,
 `build/releases/shared/lock`, which must then hold that release's locked limits file (`signoff/mvi.limits.toml`
 for releases 1.0 and 1.1, `signoff/mvi_1600.limits.toml` for release 2.0); make does not create it.
@@ -115,29 +115,39 @@ extraction.
 
 ## Open items
 
-Of release 2.2:
+Of release 2.3:
 
-- A quad that arrives while another quad is being dispatched can give its first result 19 cycles after its
-  acceptance (release 2.1: 20), with every condition of the interface's Performance section met: the issue stage
-  takes one quad at a time (design review F1). No testbench run holds this case; the requirement's 18 cycles are
-  met for a quad that finds the issue stage free, with any number of quads behind it.
+- A quad accepted while quads held in the table issue waits for them, since they go first in the rotation that the
+  interface's issue bound (Quad link, 212 quads) rests on; a stream at the link's rate keeps the issue stage busy,
+  so quads taken ahead of the rotation could pass a held quad without bound. In the reviewer's directed case the
+  three quads written while one held quad issued gave 19, 20 and 20 cycles, and a quad arriving as twelve held
+  one-pixel quads became ready gave 40 (design review H1). The stream behind them is back at 17 cycles at once.
+- A quad behind a lane's running fragment waits for it: 30 cycles behind four fragments of 16 components, with
+  each lane's second fragment register free, as in release 2.2 (design review H2). The lanes would have to put a
+  new fragment's first request ahead of the running one.
+- The interface's Performance section names neither case, so it states the 18 cycles where the block misses them.
+  The reviewer's directed runs of rows H1 and H2 are not part of the project's testbenches, and the pipeline model
+  of `make model` still sends one fragment a cycle; it was not run for this release.
+- The mean `clk` arrival is 296.3 ps at SS, 14.9 ps before release 2.0's 311.2 ps (target within 10 ps; 191.3 ps at
+  FF, 7.5 ps before), and `pclk`'s is 73.1 and 46.0 ps against 55.1 and 34.2 ps, its tree a level deeper than
+  release 2.2's. The tree stage left out the buffer between `clk` and the tree's root on its own estimate, 307.0 ps;
+  the extracted tree is 10.7 ps earlier than that estimate. The chip must balance to the new means or time the new
+  views (`doc/integration.rst`, Release 2.3). The skew misses the plan's 30 ps: 50.1 ps at SS and 33.7 ps at FF
+  (`mvi_1600_clock_tree` in `signoff/pending`); sign-off's clocks check passes (port register skew 20.4 ps against
+  31.25).
+- The memories' clock pins run from 69.3 ps ahead of the register mean (bank 1) to 46.0 ps after it (bank 7) at SS;
+  sign-off's slack check passes, with the worst setup path from bank 0's read data (+6.9 ps).
+- Hold at the ports at FF is least at the quad input, 10.1 ps, with the plane input at 11.1 ps, the APB input at
+  13.0 ps and the result credit input at 18.1 ps.
+- 1,184 arcs of the hand-off Liberty at SS and 1,023 at FF move by more than 10 ps against release 2.2's
+  (`runs/release_2_3_liberty_SS.txt`, `_FF.txt`), mostly with the clock means; the chip must time the new views.
+
+Of release 2.2 (still open):
+
 - A release run (`--release`) counts the locked testbench alone for the mutants check, which catches 25 of 30 there:
   the mutant of the bridge's HOLD state survives it, since the locked testbench opens no APB transfer behind the
   previous acknowledge, and the ports-only bench that catches it is an `[[extra_bench]]`, counted in the record run
-  only. Release 2.2 is signed off by its record run; no release run was made.
-- The clock tree misses the plan's skew target: 50.4 ps at SS against 30 (35.4 ps at FF), listed in
-  `signoff/pending` as `mvi_1600_clock_tree`. The mean arrivals, which the chip balances to, are within 1.5 and 3.0 ps
-  of release 2.0's, and sign-off's clocks check passes (port register skew 20.6 ps against 31.25). The ungated
-  registers alone spread over 29.1 ps of leaf means and lane 3's FMA gate over 20.4 ps; 1,329 leaves with 15,984
-  registers lie more than 30 ps before the latest register (`make clock-report`). Eight trials of release 2.1 have
-  not closed it (`runs/release_2_1.rst`, Clock tree); a balancing step at the leaves has not been tried.
-- The memories' clock pins run from 39.4 ps ahead of the register mean (fragment buffer A) to 22.3 ps after it
-  (bank 7) at SS; sign-off's slack check passes on the bank read paths.
-- Hold at the ports at FF is least at the result credit input, 9.6 ps, with the APB input at 11.0 ps and the quad
-  input at 12.2 ps (release 2.1: 8.5 ps).
-- 824 arcs of the hand-off Liberty at SS and 576 at FF move by more than 10 ps against release 2.1's, and the arc
-  from `presetn` to `apb_pslverr` is new (`runs/release_2_2_liberty_SS.txt`, `_FF.txt`); the chip must time the new
-  views.
+  only. Releases 2.2 and 2.3 are signed off by their record runs; no release run was made.
 - The port testbench reads four internal signals of `mvi` (`tests/ports/README.rst`), and its APB runs model a
   flop that resolves a reset's assertion late by forcing `u_apb_bridge.req` for one edge; a bridge that renames it
   must update the testbench. RTL simulation shows no metastability, so the testbenches see only the edge at which
@@ -238,7 +248,7 @@ Python 3, KLayout, the machine's `signoff` command (the project's sign-off) and 
 | `make equiv-mutant MUTANT=N` | one mutant of sign-off's mutation check against the design, registers free, at every output and memory pin; needs sign-off's mutant folder from `make verify`; not part of CI |
 | `make equiv-release`, `make equiv-release-fault` | the RTL against release 2.0's with the later repairs (`tests/gating/repairs.patch`), registers paired by name, and the same with a dropped enable term, which must fail |
 | `make sim-gating`, `make sim-gating-faults` | the clock gates' lockstep runs against release 2.0's RTL with the repairs (`tests/gating/`), and the planted gating faults that they must catch |
-| `make sim-ports` | the port testbench (`tests/ports/`): slot return, fragment reads, `quad_ready` with a full table, the return check's bound and the APB bridge under resets |
+| `make sim-ports` | the port testbench (`tests/ports/`): slot return, fragment reads, a quad that follows another and a stream behind it, `quad_ready` with a full table, the return check's bound, the APB bridge under resets and random traffic with quads held in the table |
 | `tests/apb/run.sh` | the APB unit bench (`tests/apb/`; not part of CI) |
 | `make measure` | power by unit, the memories' part of the power and the registers' hold structure, from a sign-off run's tables |
 | `make load-rates` | the load rate of each candidate gating group on the sustained workload |
