@@ -132,7 +132,9 @@ CI and rebuilds
 ---------------
 
 ``.ci/run`` on a clean clone of 54dbd42 with an empty HOME passed in 1,353 s (22.5 minutes, a sign-off run beside
-it), with the same final DEF md5 as the main build. A clean clone of c52e92d had failed ``make check-floorplan``
+it), with the same final DEF md5 as the main build, and on a clean clone of 8fd7e0f, whose later commits are
+documents, the release 2.2 rebuild target and the layout picture, in 1,465 s (24.4 minutes) with the same final DEF.
+A clean clone of c52e92d had failed ``make check-floorplan``
 (``FAIL  utilization: 62.1% of the core (scan netlist and macros) in the earlier release's outline, at most 62.0%``).
 ``make release-2.2`` at ea19ce4 rebuilt release 2.2 from 2a88987 in 6.0 minutes with its final DEF md5
 0d3cf5d3a148.
