@@ -101,6 +101,9 @@ module mvi
   logic [DESTINATION_WIDTH-1:0]            dispatch_destination;
   logic                                    buffer_taken;
   logic                                    issue_reading;
+  logic                                    issue_hold_off;
+  logic                                    input_quiet;
+  logic                                    input_taken;
   logic                                    fresh_valid;
   logic [QUAD_INDEX_WIDTH-1:0]             fresh_index;
   logic [SLOT_WIDTH-1:0]                   fresh_slot;
@@ -345,6 +348,9 @@ module mvi
     .test_enable          (scan_en),
     .enable               (enable),
     .reading              (issue_reading),
+    .hold_off             (issue_hold_off),
+    .input_quiet          (input_quiet),
+    .input_taken          (input_taken),
     .quad_valid           (quad_valid),
     .quad_ready           (quad_ready_q),
     .quad_data            (quad_data),
@@ -419,6 +425,9 @@ module mvi
     .fresh_coverage          (fresh_coverage),
     .fresh_destination       (fresh_destination),
     .fresh_count             (fresh_count),
+    .input_quiet             (input_quiet),
+    .input_taken             (input_taken),
+    .hold_off                (issue_hold_off),
     .bypass_valid            (bypass_valid),
     .bypass_index            (bypass_index),
     .bypass_pixels           (bypass_pixels),

@@ -30,6 +30,9 @@ module mvi_issue
   input  logic [3:0]                               fresh_coverage,
   input  logic [DESTINATION_WIDTH-1:0]             fresh_destination,
   input  logic [3:0]                               fresh_count,
+  input  logic                                     input_quiet,
+  input  logic                                     input_taken,
+  output logic                                     hold_off,
   input  logic                                     bypass_valid,
   input  logic [QUAD_INDEX_WIDTH-1:0]              bypass_index,
   input  logic [4*FRAGMENT_WIDTH-1:0]              bypass_pixels,
@@ -94,7 +97,14 @@ module mvi_issue
   logic                                          take;
   logic                                          take_fresh;
   logic                                          take_late;
+  logic                                          stage_free;
+  logic                                          late_valid;
   logic                                          fresh_missed;
+  logic                                          owed;
+  logic                                          owed_next;
+  logic [2:0]                                    owed_cycles;
+  logic                                          owed_accepted;
+  logic                                          table_first;
   logic                                          released_valid;
   logic [QUAD_INDEX_WIDTH-1:0]                   released_index;
   logic                                          fresh_taken;
@@ -222,14 +232,35 @@ module mvi_issue
 
   assign chosen_offer = group_offer[chosen_group_index];
   assign chosen = {chosen_group_index, chosen_offer.index};
-  assign take = |offered && (!current_valid || finishing);
-  assign take_fresh = fresh_valid && (!current_valid || finishing) && !(|offered);
+  // Order of the issue stage
+  // A quad that may issue at its table write is taken then, or at the end of its second row if the stage was
+  // busy, ahead of the quads offered from the table, so that quads that become ready in the table do not hold
+  // back a quad that arrives with its slot resident. A table quad is taken only while the input registers are
+  // empty and quad_ready is low, because its buffer reads hold back the table write of a quad arriving behind
+  // it. While a table quad waits for that, hold_off keeps quad_ready low, so that at most the two quads already
+  // in the input registers go ahead of it. If the stage has not taken it within seven cycles, or a quad was
+  // accepted meanwhile, the table quad goes first.
+  assign stage_free = !current_valid || finishing;
+  assign late_valid = bypass_valid && fresh_missed;
+  assign table_first = owed && (&owed_cycles || owed_accepted);
+  assign take = |offered && stage_free && (table_first || input_quiet);
+  assign take_fresh = fresh_valid && stage_free && !(table_first && |offered);
+  assign take_late = late_valid && stage_free && !(table_first && |offered);
 
-  // A quad that could issue at its table write but found the issue stage busy is taken at the end of its
-  // second row if the stage frees up then, so that a stream of quads at the link's rate does not go through
-  // the table behind one late quad. Its first pixels are read back from the buffers, which holds the next
-  // write back by a cycle and brings the next quad to its own table write in time.
-  assign take_late = bypass_valid && fresh_missed && (!current_valid || finishing) && !(|offered);
+  assign owed_next = |offered && !take && (owed || stage_free);
+  assign hold_off = owed_next && !table_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed          <= 1'b0;
+      owed_cycles   <= '0;
+      owed_accepted <= 1'b0;
+    end else begin
+      owed          <= owed_next;
+      owed_cycles   <= owed_next && owed ? owed_cycles + 3'(!(&owed_cycles)) : '0;
+      owed_accepted <= owed_next && (owed_accepted || owed && input_taken);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) fresh_missed <= 1'b0;

@@ -84,23 +84,28 @@ module mvi_lane
   /* verilator lint_on MULTIDRIVEN */
   logic [1:0]                 held_valid;
   logic [1:0]                 held_valid_next;
-  logic                       active;
+  logic [1:0]                 pending;
+  logic [1:0][COMPONENT_WIDTH-1:0] next_component;
+  logic [1:0]                 waiting;
+  logic [1:0]                 unstarted;
+  logic                       older;
   logic                       target;
+  logic                       source;
+  logic                       source_fresh;
+  fragment_t                  source_fragment;
+  logic [COMPONENT_WIDTH-1:0] source_component;
+  logic [2:0]                 source_bank;
+  logic                       load;
   fragment_t                  current;
-  /* verilator lint_off UNUSEDSIGNAL */
-  fragment_t                  start;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic                       request_pending;
+  logic                       request_owner;
   logic [COMPONENT_WIDTH-1:0] request_component;
   logic                       request_last;
   logic                       request_written;
   logic                       space;
   logic                       granted;
   logic                       advance;
-  logic                       finishing;
-
-  logic [COMPONENT_WIDTH-1:0] step_component;
 
   access_t                    access;
   logic                       address_valid;
@@ -154,31 +159,53 @@ module mvi_lane
   };
 
   // fragment registers
-  // the active one feeds the requests, and a new fragment is written into whichever is free now,
-  // so only the valid bits and the pointer wait for the grant
-  assign current = held[active];
-  assign request_pending = held_valid[active];
-  assign target = held_valid[active] ? !active : active;
-  assign start = held_valid[!active] ? held[!active] : incoming;
+  // A new fragment is written into a free register. Its first read goes ahead of the rest of a running
+  // fragment, so that it does not wait behind up to 16 reads, and the older fragment then goes on to its end.
+  // The running fragment keeps its order of banks, one cycle late, and so it meets no other lane's reads.
+  assign target = held_valid[0];
+  assign current = held[request_owner];
   assign request_valid = request_pending && space;
   assign granted = request_valid && request_grant;
   assign advance = !request_pending || granted;
-  assign finishing = !request_pending || request_last;
-  assign step_component = request_component + 1'b1;
+
+  assign waiting[0] = pending[0] || fragment_valid && !target;
+  assign waiting[1] = pending[1] || fragment_valid && target;
+  assign unstarted[0] = fragment_valid && !target || pending[0] && next_component[0] == '0;
+  assign unstarted[1] = fragment_valid && target || pending[1] && next_component[1] == '0;
+  assign source = unstarted[0] ? 1'b0 : unstarted[1] ? 1'b1 : pending[older] ? older : !older;
+  assign source_fresh = fragment_valid && target == source;
+  assign source_fragment = source_fresh ? incoming : held[source];
+  assign source_component = source_fresh ? '0 : next_component[source];
+  assign source_bank = source_fragment.slot[2:0] + source_component[2:0];
+  assign load = advance && |waiting;
 
   always_comb begin
     held_valid_next = held_valid;
     if (fragment_valid) held_valid_next[target] = 1'b1;
-    if (granted && request_last) held_valid_next[active] = 1'b0;
+    if (granted && request_last) held_valid_next[request_owner] = 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      held_valid <= '0;
-      active     <= 1'b0;
+      held_valid      <= '0;
+      pending         <= '0;
+      older           <= 1'b0;
+      request_pending <= 1'b0;
     end else begin
       held_valid <= held_valid_next;
-      if (granted && request_last) active <= !active;
+      if (fragment_valid) older <= held_valid[!target] ? !target : target;
+      if (advance) request_pending <= |waiting;
+      for (int entry = 0; entry < 2; entry++) begin
+        if (load && source == 1'(entry)) pending[entry] <= source_component != source_fragment.last_component;
+        else if (fragment_valid && target == 1'(entry)) pending[entry] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (load && source == 1'(entry)) next_component[entry] <= source_component + 1'b1;
+      else if (fragment_valid && target == 1'(entry)) next_component[entry] <= '0;
     end
   end
 
@@ -201,18 +228,13 @@ module mvi_lane
 
   // request register
   always_ff @(posedge clk) begin
-    if (advance && finishing) begin
-      request_component <= '0;
-      request_bank      <= BANKS'(1) << start.slot[2:0];
-      request_row       <= {start.slot, 1'b0, start.view_select[0]};
-      request_written   <= start.written[0];
-      request_last      <= start.last_component == '0;
-    end else if (advance) begin
-      request_component <= step_component;
-      request_bank      <= {request_bank[BANKS-2:0], request_bank[BANKS-1]};
-      request_row       <= {current.slot, step_component[3], current.view_select[step_component]};
-      request_written   <= current.written[step_component];
-      request_last      <= step_component == current.last_component;
+    if (load) begin
+      request_owner     <= source;
+      request_component <= source_component;
+      request_bank      <= BANKS'(1) << source_bank;
+      request_row       <= {source_fragment.slot, source_component[3], source_fragment.view_select[source_component]};
+      request_written   <= source_fragment.written[source_component];
+      request_last      <= source_component == source_fragment.last_component;
     end
   end
 

@@ -8,6 +8,9 @@ module mvi_quad_in
   input  logic                                     test_enable,
   input  logic                                     enable,
   input  logic                                     reading,
+  input  logic                                     hold_off,
+  output logic                                     input_quiet,
+  output logic                                     input_taken,
 
   input  logic                                     quad_valid,
   output logic                                     quad_ready,
@@ -81,6 +84,7 @@ module mvi_quad_in
   logic                          head_free;
   logic                          skid_valid;
   logic                          skid_valid_next;
+  logic [2:0]                    low_run;
   logic [279:0]                  skid;
   logic [279:0]                  head;
   logic                          head_clock;
@@ -163,17 +167,24 @@ module mvi_quad_in
   assign head_free = !head_valid || pop;
   assign skid_valid_next = !head_free && (skid_valid || take);
 
+  // The issue stage can hold quad_ready low for a table quad, but not past six cycles in a row, which the link
+  // promises while the table has a free entry.
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
       quad_ready <= 1'b0;
+      low_run    <= '0;
     end else begin
       head_valid <= !head_free || skid_valid || take;
       skid_valid <= skid_valid_next;
-      quad_ready <= enable && !skid_valid_next;
+      quad_ready <= enable && !skid_valid_next && !(hold_off && (quad_ready || low_run < 3'd5));
+      low_run    <= quad_ready ? '0 : low_run + 3'(low_run != 3'd7);
     end
   end
+
+  assign input_quiet = !head_valid && !skid_valid && !quad_ready;
+  assign input_taken = take;
 
   mvi_clock_gate u_head_clock_gate (
     .clk         (clk),
