@@ -8,8 +8,8 @@ module ports_tb;
   localparam int DESTINATIONS = 64;
   localparam int QUADS = 128;
   localparam int SCRUB_CYCLES = 256;
-  localparam int MAX_PLANES = 4096;
-  localparam int MAX_QUADS = 4096;
+  localparam int MAX_PLANES = 16384;
+  localparam int MAX_QUADS = 16384;
   localparam int MAX_RESULTS = 65536;
   localparam int STALL_LIMIT = 8000;
   localparam int RETURN_BOUND = 512;
@@ -293,6 +293,10 @@ module ports_tb;
   task automatic queue_plane(int slot, int component, logic [1:0] mask, logic first, logic last, int base, int d1,
                              int d2);
     logic [109:0] plane;
+    if (plane_total == MAX_PLANES) begin
+      abort_run($sformatf("program: more than %0d planes", MAX_PLANES));
+      return;
+    end
     plane = '0;
     plane[31:0] = int_to_float(base);
     plane[63:32] = int_to_float(d1);
@@ -333,6 +337,10 @@ module ports_tb;
     logic [279:0] quad;
     int components;
     int value;
+    if (quad_total == MAX_QUADS || expect_total + 64 > MAX_RESULTS) begin
+      abort_run($sformatf("program: more than %0d quads or %0d results", MAX_QUADS, MAX_RESULTS));
+      return;
+    end
     quad = '0;
     for (int pixel = 0; pixel < pixel_count; pixel++) begin
       quad[64*pixel +: 32] = int_to_float(pixel + 1 + offset);
