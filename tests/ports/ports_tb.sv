@@ -21,6 +21,7 @@ module ports_tb;
   localparam int RANDOM_QUADS = 1000;
   localparam int APB_WAIT_LIMIT = 24;
   localparam int FULL_STREAM = 200;
+  localparam int IDLE_CYCLES = 40;
   localparam real PCLK_HALF_NS = 2.5;
   localparam real RESET_NS = 20.0;
   localparam real HOLD_NS = 0.05;
@@ -1146,6 +1147,153 @@ module ports_tb;
     if (results_seen != expect_total) fail($sformatf("following_quads: %0d results of %0d", results_seen, expect_total));
   endtask
 
+  // first results of quads of a resident slot accepted as quads held for another slot become ready
+
+  function automatic string from_t(int edge_number, int t);
+    return edge_number >= t ? $sformatf("t+%0d", edge_number - t) : $sformatf("t-%0d", t - edge_number);
+  endfunction
+
+  // the first results of a run of held quads as a range relative to t
+  function automatic string held_range(int first, int count, int t);
+    int earliest;
+    int latest;
+    earliest = -1;
+    latest = -1;
+    for (int quad = first; quad < first + count; quad++) begin
+      for (int pixel = 0; pixel < pixel_count; pixel++) begin
+        if (first_pixel_edge[quad][pixel] < 0) continue;
+        if (earliest < 0 || first_pixel_edge[quad][pixel] < earliest) earliest = first_pixel_edge[quad][pixel];
+        if (first_pixel_edge[quad][pixel] > latest) latest = first_pixel_edge[quad][pixel];
+      end
+    end
+    return $sformatf("%0d held accepted at %s to %s, first results at %s to %s", count, from_t(accept_edge[first], t),
+                     from_t(accept_edge[first + count - 1], t), from_t(earliest, t), from_t(latest, t));
+  endfunction
+
+  // Slot R is resident and slot H has its first plane only. K quads of H wait in the table, H's last plane is
+  // accepted at edge L, and N of slot R at L + delay, followed by up to two quads of R at the link's rate.
+  // Component c of R lies in bank c and of H in bank c + 4, so N and the held quads never share a bank.
+  task automatic held_case(int held, int delay, int followers, output int worst, output logic met);
+    localparam int SLOT_R = 24;
+    localparam int SLOT_H = 36;
+    localparam int DEST_N = 32;
+    logic [3:0] coverage_n [8] = '{4'b1100, 4'b0001, 4'b0110, 4'b1000, 4'b0011, 4'b0100, 4'b1001, 4'b0010};
+    logic [3:0] coverage_m [6] = '{4'b0011, 4'b1000, 4'b0101, 4'b0001, 4'b1010, 4'b0100};
+    string what;
+    string text;
+    int variant;
+    int first_held;
+    int quad_n;
+    int plane_h;
+    int start;
+    int t;
+    int credits_r;
+    int credits_h;
+    int fails;
+    logic [31:0] conflicts;
+
+    what = $sformatf("held_quads, K %0d, d %0d, %0d followers", held, delay, followers);
+    variant = 3 * delay + followers + held;
+    credits_r = slot_credits[SLOT_R];
+    credits_h = slot_credits[SLOT_H];
+    worst = 0;
+
+    // H's first plane and R's primitive, with H's last plane held back, then an idle block
+    add_plane(SLOT_H, 0, 2'b11, 1'b1, 1'b0, 100 + held, 2, 1);
+    add_primitive(SLOT_R, 16, 7 * variant);
+    add_plane(SLOT_H, 1, 2'b11, 1'b0, 1'b1, 101 + delay, 1, 3);
+    plane_h = plane_total - 1;
+    plane_release = plane_h;
+    while (plane_next < plane_h) @(negedge clk);
+    wait_clk(IDLE_CYCLES);
+    read_conflicts(what, conflicts);
+
+    // the held quads of H, one pixel and one component each
+    first_held = quad_total;
+    for (int quad = 0; quad < held; quad++)
+      add_quad(SLOT_H, 0, 4'b0001 << ((quad + variant) % 4), quad, 1'b0, 1, quad % 5);
+    quad_release = quad_total;
+    while (quad_next < quad_total) @(negedge clk);
+    wait_clk(2);
+
+    // H's last plane is offered from the next edge, and N from delay edges later, with its followers behind it
+    quad_n = quad_total;
+    add_quad(SLOT_R, 0, coverage_n[(held + delay) % 8], DEST_N, 1'b0, 1 + ((held + delay) / 8 + followers) % 2,
+             delay);
+    for (int quad = 1; quad <= followers; quad++)
+      add_quad(SLOT_R, 0, coverage_m[(variant + quad) % 6], DEST_N + quad, 1'b0, 1 + (variant + quad) / 6 % 2,
+               quad);
+    start = edge_count;
+    plane_release = plane_total;
+    wait_edge(start + delay);
+    quad_release = quad_total;
+    wait_drained(what, 2000);
+    t = accept_edge[quad_n];
+    met = plane_accept_edge[plane_h] == start + 2 && t == plane_accept_edge[plane_h] + delay;
+    if (!met)
+      fail($sformatf("%s: H's last plane accepted %0d cycles after its release and N %0d cycles after that plane, so the case is not met",
+                     what, plane_accept_edge[plane_h] - start, t - plane_accept_edge[plane_h]));
+    fails = fail_count;
+    check_conflicts(what, conflicts);
+    if (fail_count != fails) met = 1'b0;
+
+    // N and its followers against the bound, the held quads only reported
+    text = $sformatf("H's last plane at %s, %s", from_t(plane_accept_edge[plane_h], t),
+                     held_range(first_held, held, t));
+    check_first_results(what, "N", quad_n, t, worst, text);
+    for (int quad = 1; quad <= followers; quad++)
+      check_first_results(what, $sformatf("M%0d", quad), quad_n + quad, t, worst, text);
+    $display("%s: %s", what, text);
+
+    // both slots returned
+    add_quad(SLOT_R, 0, 4'b0000, DEST_N, 1'b1, 1, 0);
+    add_quad(SLOT_R, 1, 4'b0000, DEST_N, 1'b1, 1, 0);
+    add_quad(SLOT_H, 0, 4'b0000, DEST_N, 1'b1, 1, 0);
+    add_quad(SLOT_H, 1, 4'b0000, DEST_N, 1'b1, 1, 0);
+    release_all();
+    wait_drained(what, 2000);
+    wait_credit(SLOT_R, credits_r + 1, what);
+    wait_credit(SLOT_H, credits_h + 1, what);
+  endtask
+
+  task automatic test_held_quads();
+    int latency;
+    int worst;
+    int worst_held;
+    int above;
+    int above_held;
+    int unmet;
+    string worst_case;
+    logic met;
+    worst = 0;
+    worst_case = "none";
+    above = 0;
+    unmet = 0;
+    for (int held = 1; held <= 12; held++) begin
+      worst_held = 0;
+      above_held = 0;
+      for (int delay = 0; delay <= 15; delay++) begin
+        for (int followers = 0; followers <= 2; followers++) begin
+          held_case(held, delay, followers, latency, met);
+          if (!met) unmet++;
+          if (latency > first_result_max) above_held++;
+          if (latency > worst_held) worst_held = latency;
+          if (latency > worst) begin
+            worst = latency;
+            worst_case = $sformatf("K %0d, d %0d, %0d followers", held, delay, followers);
+          end
+        end
+      end
+      above += above_held;
+      $display("held_quads: K %0d, %0d of 48 cases above %0d cycles, worst %0d", held, above_held, first_result_max,
+               worst_held);
+    end
+    $display("held_quads: 576 cases, %0d not met, %0d with a fragment of N or its followers above %0d cycles, first result at most %0d cycles after acceptance (%s)",
+             unmet, above, first_result_max, worst, worst_case);
+    $display("FIRST_RESULT_MAX %0d", worst);
+    if (results_seen != expect_total) fail($sformatf("held_quads: %0d results of %0d", results_seen, expect_total));
+  endtask
+
   // quad_ready while a full quad table frees one entry at a time
 
   // The channels are held until single fragments of a resident slot have used every credit. Quads of a
@@ -1769,6 +1917,7 @@ module ports_tb;
       "slot_return": test_slot_return();
       "fragment_reads": test_fragment_reads();
       "following_quads": test_following_quads();
+      "held_quads": test_held_quads();
       "table_full": test_table_full();
       "return_check": test_return_check();
       "random_traffic": test_random_traffic();
