@@ -1294,6 +1294,113 @@ module ports_tb;
     if (results_seen != expect_total) fail($sformatf("held_quads: %0d results of %0d", results_seen, expect_total));
   endtask
 
+  // first results of a quad accepted behind a quad whose fragments fill every lane
+
+  // A covers four pixels with 16 components and reads every bank in turn. B's slot is chosen per case so that
+  // its components lie four banks beyond the one that A's fragments read gap cycles after their first read, or
+  // three where that is the bank of A's last component. A's second pair of lanes starts a cycle after the first
+  // and still reads that bank when a fragment queued behind A in the first pair starts.
+  task automatic busy_case(int gap, logic [3:0] coverage, int count, int seed, output int worst, output logic met);
+    localparam int SLOT_A = 17;
+    localparam int DEST_A = 40;
+    localparam int DEST_B = 41;
+    string what;
+    string text;
+    int slot_b;
+    int quad_a;
+    int quad_b;
+    int t;
+    int waited;
+    int credits_a;
+    int credits_b;
+    int fails;
+    logic [31:0] conflicts;
+
+    slot_b = 48 + ((gap + 4) % 8 == 7 ? SLOT_A + gap + 3 : SLOT_A + gap + 4) % 8;
+    what = $sformatf("busy_lanes, B %0d after A, coverage %b, count %0d", gap, coverage, count);
+    credits_a = slot_credits[SLOT_A];
+    credits_b = slot_credits[slot_b];
+    worst = 0;
+
+    // both slots resident and an idle block
+    add_primitive(SLOT_A, 16, seed);
+    add_primitive(slot_b, 16, seed + 50);
+    plane_release = plane_total;
+    while (plane_next < plane_total) @(negedge clk);
+    wait_clk(IDLE_CYCLES);
+    read_conflicts(what, conflicts);
+
+    // A at edge t, and B offered from edge t + gap - 1
+    quad_a = quad_total;
+    add_quad(SLOT_A, 0, 4'b1111, DEST_A, 1'b1, 0, gap);
+    quad_b = quad_total;
+    add_quad(slot_b, 0, coverage, DEST_B, 1'b1, count, gap + 1);
+    quad_release = gap == 1 ? quad_total : quad_b;
+    waited = 0;
+    while (accept_edge[quad_a] < 0 && waited < 64) begin
+      @(negedge clk);
+      waited++;
+    end
+    t = accept_edge[quad_a];
+    wait_edge(t + gap - 2);
+    quad_release = quad_total;
+    wait_drained(what, 2000);
+    met = accept_edge[quad_a] >= 0 && accept_edge[quad_b] - accept_edge[quad_a] == gap;
+    if (!met)
+      fail($sformatf("%s: B accepted %0d cycles after A, so the case is not met", what,
+                     accept_edge[quad_b] - accept_edge[quad_a]));
+    fails = fail_count;
+    check_conflicts(what, conflicts);
+    if (fail_count != fails) met = 1'b0;
+
+    // only B is held to the bound, A's fragments are reported
+    text = $sformatf("A accepted at t+0, first results at t+%0d t+%0d t+%0d t+%0d", first_pixel_edge[quad_a][0] - t,
+                     first_pixel_edge[quad_a][1] - t, first_pixel_edge[quad_a][2] - t, first_pixel_edge[quad_a][3] - t);
+    check_first_results(what, $sformatf("B (slot %0d)", slot_b), quad_b, t, worst, text);
+    $display("%s: %s", what, text);
+
+    add_quad(SLOT_A, 1, 4'b0000, DEST_A, 1'b1, 1, 0);
+    add_quad(slot_b, 1, 4'b0000, DEST_B, 1'b1, 1, 0);
+    release_all();
+    wait_drained(what, 2000);
+    wait_credit(SLOT_A, credits_a + 1, what);
+    wait_credit(slot_b, credits_b + 1, what);
+  endtask
+
+  task automatic test_busy_lanes();
+    logic [3:0] coverage [4] = '{4'b0001, 4'b0100, 4'b1000, 4'b0110};
+    int latency;
+    int worst;
+    int above;
+    int unmet;
+    int cases;
+    string worst_case;
+    logic met;
+    worst = 0;
+    worst_case = "none";
+    above = 0;
+    unmet = 0;
+    cases = 0;
+    for (int gap = 1; gap <= 8; gap++) begin
+      for (int shape = 0; shape < 4; shape++) begin
+        for (int count = 1; count <= 2; count++) begin
+          busy_case(gap, coverage[shape], count, 10 * cases, latency, met);
+          cases++;
+          if (!met) unmet++;
+          if (latency > first_result_max) above++;
+          if (latency > worst) begin
+            worst = latency;
+            worst_case = $sformatf("B %0d after A, coverage %b, count %0d", gap, coverage[shape], count);
+          end
+        end
+      end
+    end
+    $display("busy_lanes: %0d cases, %0d not met, %0d with a fragment of B above %0d cycles, first result at most %0d cycles after acceptance (%s)",
+             cases, unmet, above, first_result_max, worst, worst_case);
+    $display("FIRST_RESULT_MAX %0d", worst);
+    if (results_seen != expect_total) fail($sformatf("busy_lanes: %0d results of %0d", results_seen, expect_total));
+  endtask
+
   // quad_ready while a full quad table frees one entry at a time
 
   // The channels are held until single fragments of a resident slot have used every credit. Quads of a
@@ -1918,6 +2025,7 @@ module ports_tb;
       "fragment_reads": test_fragment_reads();
       "following_quads": test_following_quads();
       "held_quads": test_held_quads();
+      "busy_lanes": test_busy_lanes();
       "table_full": test_table_full();
       "return_check": test_return_check();
       "random_traffic": test_random_traffic();
