@@ -8,8 +8,8 @@ module ports_tb;
   localparam int DESTINATIONS = 64;
   localparam int QUADS = 128;
   localparam int SCRUB_CYCLES = 256;
-  localparam int MAX_PLANES = 4096;
-  localparam int MAX_QUADS = 4096;
+  localparam int MAX_PLANES = 16384;
+  localparam int MAX_QUADS = 16384;
   localparam int MAX_RESULTS = 65536;
   localparam int STALL_LIMIT = 8000;
   localparam int RETURN_BOUND = 512;
@@ -21,6 +21,7 @@ module ports_tb;
   localparam int RANDOM_QUADS = 1000;
   localparam int APB_WAIT_LIMIT = 24;
   localparam int FULL_STREAM = 200;
+  localparam int IDLE_CYCLES = 40;
   localparam real PCLK_HALF_NS = 2.5;
   localparam real RESET_NS = 20.0;
   localparam real HOLD_NS = 0.05;
@@ -293,6 +294,10 @@ module ports_tb;
   task automatic queue_plane(int slot, int component, logic [1:0] mask, logic first, logic last, int base, int d1,
                              int d2);
     logic [109:0] plane;
+    if (plane_total == MAX_PLANES) begin
+      abort_run($sformatf("program: more than %0d planes", MAX_PLANES));
+      return;
+    end
     plane = '0;
     plane[31:0] = int_to_float(base);
     plane[63:32] = int_to_float(d1);
@@ -333,6 +338,10 @@ module ports_tb;
     logic [279:0] quad;
     int components;
     int value;
+    if (quad_total == MAX_QUADS || expect_total + 64 > MAX_RESULTS) begin
+      abort_run($sformatf("program: more than %0d quads or %0d results", MAX_QUADS, MAX_RESULTS));
+      return;
+    end
     quad = '0;
     for (int pixel = 0; pixel < pixel_count; pixel++) begin
       quad[64*pixel +: 32] = int_to_float(pixel + 1 + offset);
@@ -1138,6 +1147,260 @@ module ports_tb;
     if (results_seen != expect_total) fail($sformatf("following_quads: %0d results of %0d", results_seen, expect_total));
   endtask
 
+  // first results of quads of a resident slot accepted as quads held for another slot become ready
+
+  function automatic string from_t(int edge_number, int t);
+    return edge_number >= t ? $sformatf("t+%0d", edge_number - t) : $sformatf("t-%0d", t - edge_number);
+  endfunction
+
+  // the first results of a run of held quads as a range relative to t
+  function automatic string held_range(int first, int count, int t);
+    int earliest;
+    int latest;
+    earliest = -1;
+    latest = -1;
+    for (int quad = first; quad < first + count; quad++) begin
+      for (int pixel = 0; pixel < pixel_count; pixel++) begin
+        if (first_pixel_edge[quad][pixel] < 0) continue;
+        if (earliest < 0 || first_pixel_edge[quad][pixel] < earliest) earliest = first_pixel_edge[quad][pixel];
+        if (first_pixel_edge[quad][pixel] > latest) latest = first_pixel_edge[quad][pixel];
+      end
+    end
+    return $sformatf("%0d held accepted at %s to %s, first results at %s to %s", count, from_t(accept_edge[first], t),
+                     from_t(accept_edge[first + count - 1], t), from_t(earliest, t), from_t(latest, t));
+  endfunction
+
+  // Slot R is resident and slot H has its first plane only. K quads of H wait in the table, H's last plane is
+  // accepted at edge L, and N of slot R at L + delay, followed by up to two quads of R at the link's rate.
+  // Component c of R lies in bank c and of H in bank c + 4, so N and the held quads never share a bank.
+  task automatic held_case(int held, int delay, int followers, output int worst, output logic met);
+    localparam int SLOT_R = 24;
+    localparam int SLOT_H = 36;
+    localparam int DEST_N = 32;
+    logic [3:0] coverage_n [8] = '{4'b1100, 4'b0001, 4'b0110, 4'b1000, 4'b0011, 4'b0100, 4'b1001, 4'b0010};
+    logic [3:0] coverage_m [6] = '{4'b0011, 4'b1000, 4'b0101, 4'b0001, 4'b1010, 4'b0100};
+    string what;
+    string text;
+    int variant;
+    int first_held;
+    int quad_n;
+    int plane_h;
+    int start;
+    int t;
+    int credits_r;
+    int credits_h;
+    int fails;
+    logic [31:0] conflicts;
+
+    what = $sformatf("held_quads, K %0d, d %0d, %0d followers", held, delay, followers);
+    variant = 3 * delay + followers + held;
+    credits_r = slot_credits[SLOT_R];
+    credits_h = slot_credits[SLOT_H];
+    worst = 0;
+
+    // H's first plane and R's primitive, with H's last plane held back, then an idle block
+    add_plane(SLOT_H, 0, 2'b11, 1'b1, 1'b0, 100 + held, 2, 1);
+    add_primitive(SLOT_R, 16, 7 * variant);
+    add_plane(SLOT_H, 1, 2'b11, 1'b0, 1'b1, 101 + delay, 1, 3);
+    plane_h = plane_total - 1;
+    plane_release = plane_h;
+    while (plane_next < plane_h) @(negedge clk);
+    wait_clk(IDLE_CYCLES);
+    read_conflicts(what, conflicts);
+
+    // the held quads of H, one pixel and one component each
+    first_held = quad_total;
+    for (int quad = 0; quad < held; quad++)
+      add_quad(SLOT_H, 0, 4'b0001 << ((quad + variant) % 4), quad, 1'b0, 1, quad % 5);
+    quad_release = quad_total;
+    while (quad_next < quad_total) @(negedge clk);
+    wait_clk(2);
+
+    // H's last plane is offered from the next edge, and N from delay edges later, with its followers behind it
+    quad_n = quad_total;
+    add_quad(SLOT_R, 0, coverage_n[(held + delay) % 8], DEST_N, 1'b0, 1 + ((held + delay) / 8 + followers) % 2,
+             delay);
+    for (int quad = 1; quad <= followers; quad++)
+      add_quad(SLOT_R, 0, coverage_m[(variant + quad) % 6], DEST_N + quad, 1'b0, 1 + (variant + quad) / 6 % 2,
+               quad);
+    start = edge_count;
+    plane_release = plane_total;
+    wait_edge(start + delay);
+    quad_release = quad_total;
+    wait_drained(what, 2000);
+    t = accept_edge[quad_n];
+    met = plane_accept_edge[plane_h] == start + 2 && t == plane_accept_edge[plane_h] + delay;
+    if (!met)
+      fail($sformatf("%s: H's last plane accepted %0d cycles after its release and N %0d cycles after that plane, so the case is not met",
+                     what, plane_accept_edge[plane_h] - start, t - plane_accept_edge[plane_h]));
+    fails = fail_count;
+    check_conflicts(what, conflicts);
+    if (fail_count != fails) met = 1'b0;
+
+    // N and its followers against the bound, the held quads only reported
+    text = $sformatf("H's last plane at %s, %s", from_t(plane_accept_edge[plane_h], t),
+                     held_range(first_held, held, t));
+    check_first_results(what, "N", quad_n, t, worst, text);
+    for (int quad = 1; quad <= followers; quad++)
+      check_first_results(what, $sformatf("M%0d", quad), quad_n + quad, t, worst, text);
+    $display("%s: %s", what, text);
+
+    // both slots returned
+    add_quad(SLOT_R, 0, 4'b0000, DEST_N, 1'b1, 1, 0);
+    add_quad(SLOT_R, 1, 4'b0000, DEST_N, 1'b1, 1, 0);
+    add_quad(SLOT_H, 0, 4'b0000, DEST_N, 1'b1, 1, 0);
+    add_quad(SLOT_H, 1, 4'b0000, DEST_N, 1'b1, 1, 0);
+    release_all();
+    wait_drained(what, 2000);
+    wait_credit(SLOT_R, credits_r + 1, what);
+    wait_credit(SLOT_H, credits_h + 1, what);
+  endtask
+
+  task automatic test_held_quads();
+    int latency;
+    int worst;
+    int worst_held;
+    int above;
+    int above_held;
+    int unmet;
+    string worst_case;
+    logic met;
+    worst = 0;
+    worst_case = "none";
+    above = 0;
+    unmet = 0;
+    for (int held = 1; held <= 12; held++) begin
+      worst_held = 0;
+      above_held = 0;
+      for (int delay = 0; delay <= 15; delay++) begin
+        for (int followers = 0; followers <= 2; followers++) begin
+          held_case(held, delay, followers, latency, met);
+          if (!met) unmet++;
+          if (latency > first_result_max) above_held++;
+          if (latency > worst_held) worst_held = latency;
+          if (latency > worst) begin
+            worst = latency;
+            worst_case = $sformatf("K %0d, d %0d, %0d followers", held, delay, followers);
+          end
+        end
+      end
+      above += above_held;
+      $display("held_quads: K %0d, %0d of 48 cases above %0d cycles, worst %0d", held, above_held, first_result_max,
+               worst_held);
+    end
+    $display("held_quads: 576 cases, %0d not met, %0d with a fragment of N or its followers above %0d cycles, first result at most %0d cycles after acceptance (%s)",
+             unmet, above, first_result_max, worst, worst_case);
+    $display("FIRST_RESULT_MAX %0d", worst);
+    if (results_seen != expect_total) fail($sformatf("held_quads: %0d results of %0d", results_seen, expect_total));
+  endtask
+
+  // first results of a quad accepted behind a quad whose fragments fill every lane
+
+  // A covers four pixels with 16 components and reads every bank in turn. B's slot is chosen per case so that
+  // its components lie four banks beyond the one that A's fragments read gap cycles after their first read, or
+  // three where that is the bank of A's last component. A's second pair of lanes starts a cycle after the first
+  // and still reads that bank when a fragment queued behind A in the first pair starts.
+  task automatic busy_case(int gap, logic [3:0] coverage, int count, int seed, output int worst, output logic met);
+    localparam int SLOT_A = 17;
+    localparam int DEST_A = 40;
+    localparam int DEST_B = 41;
+    string what;
+    string text;
+    int slot_b;
+    int quad_a;
+    int quad_b;
+    int t;
+    int waited;
+    int credits_a;
+    int credits_b;
+    int fails;
+    logic [31:0] conflicts;
+
+    slot_b = 48 + ((gap + 4) % 8 == 7 ? SLOT_A + gap + 3 : SLOT_A + gap + 4) % 8;
+    what = $sformatf("busy_lanes, B %0d after A, coverage %b, count %0d", gap, coverage, count);
+    credits_a = slot_credits[SLOT_A];
+    credits_b = slot_credits[slot_b];
+    worst = 0;
+
+    // both slots resident and an idle block
+    add_primitive(SLOT_A, 16, seed);
+    add_primitive(slot_b, 16, seed + 50);
+    plane_release = plane_total;
+    while (plane_next < plane_total) @(negedge clk);
+    wait_clk(IDLE_CYCLES);
+    read_conflicts(what, conflicts);
+
+    // A at edge t, and B offered from edge t + gap - 1
+    quad_a = quad_total;
+    add_quad(SLOT_A, 0, 4'b1111, DEST_A, 1'b1, 0, gap);
+    quad_b = quad_total;
+    add_quad(slot_b, 0, coverage, DEST_B, 1'b1, count, gap + 1);
+    quad_release = gap == 1 ? quad_total : quad_b;
+    waited = 0;
+    while (accept_edge[quad_a] < 0 && waited < 64) begin
+      @(negedge clk);
+      waited++;
+    end
+    t = accept_edge[quad_a];
+    wait_edge(t + gap - 2);
+    quad_release = quad_total;
+    wait_drained(what, 2000);
+    met = accept_edge[quad_a] >= 0 && accept_edge[quad_b] - accept_edge[quad_a] == gap;
+    if (!met)
+      fail($sformatf("%s: B accepted %0d cycles after A, so the case is not met", what,
+                     accept_edge[quad_b] - accept_edge[quad_a]));
+    fails = fail_count;
+    check_conflicts(what, conflicts);
+    if (fail_count != fails) met = 1'b0;
+
+    // only B is held to the bound, A's fragments are reported
+    text = $sformatf("A accepted at t+0, first results at t+%0d t+%0d t+%0d t+%0d", first_pixel_edge[quad_a][0] - t,
+                     first_pixel_edge[quad_a][1] - t, first_pixel_edge[quad_a][2] - t, first_pixel_edge[quad_a][3] - t);
+    check_first_results(what, $sformatf("B (slot %0d)", slot_b), quad_b, t, worst, text);
+    $display("%s: %s", what, text);
+
+    add_quad(SLOT_A, 1, 4'b0000, DEST_A, 1'b1, 1, 0);
+    add_quad(slot_b, 1, 4'b0000, DEST_B, 1'b1, 1, 0);
+    release_all();
+    wait_drained(what, 2000);
+    wait_credit(SLOT_A, credits_a + 1, what);
+    wait_credit(slot_b, credits_b + 1, what);
+  endtask
+
+  task automatic test_busy_lanes();
+    logic [3:0] coverage [4] = '{4'b0001, 4'b0100, 4'b1000, 4'b0110};
+    int latency;
+    int worst;
+    int above;
+    int unmet;
+    int cases;
+    string worst_case;
+    logic met;
+    worst = 0;
+    worst_case = "none";
+    above = 0;
+    unmet = 0;
+    cases = 0;
+    for (int gap = 1; gap <= 8; gap++) begin
+      for (int shape = 0; shape < 4; shape++) begin
+        for (int count = 1; count <= 2; count++) begin
+          busy_case(gap, coverage[shape], count, 10 * cases, latency, met);
+          cases++;
+          if (!met) unmet++;
+          if (latency > first_result_max) above++;
+          if (latency > worst) begin
+            worst = latency;
+            worst_case = $sformatf("B %0d after A, coverage %b, count %0d", gap, coverage[shape], count);
+          end
+        end
+      end
+    end
+    $display("busy_lanes: %0d cases, %0d not met, %0d with a fragment of B above %0d cycles, first result at most %0d cycles after acceptance (%s)",
+             cases, unmet, above, first_result_max, worst, worst_case);
+    $display("FIRST_RESULT_MAX %0d", worst);
+    if (results_seen != expect_total) fail($sformatf("busy_lanes: %0d results of %0d", results_seen, expect_total));
+  endtask
+
   // quad_ready while a full quad table frees one entry at a time
 
   // The channels are held until single fragments of a resident slot have used every credit. Quads of a
@@ -1761,6 +2024,8 @@ module ports_tb;
       "slot_return": test_slot_return();
       "fragment_reads": test_fragment_reads();
       "following_quads": test_following_quads();
+      "held_quads": test_held_quads();
+      "busy_lanes": test_busy_lanes();
       "table_full": test_table_full();
       "return_check": test_return_check();
       "random_traffic": test_random_traffic();
