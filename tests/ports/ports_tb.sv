@@ -1229,10 +1229,16 @@ module ports_tb;
     quad_release = quad_total;
     wait_drained(what, 2000);
     t = accept_edge[quad_n];
-    met = plane_accept_edge[plane_h] == start + 2 && t == plane_accept_edge[plane_h] + delay;
+    // quad_ready may be low for up to six cycles when N is offered (interface description, Link handshake),
+    // and N's first results count from its own acceptance
+    met = plane_accept_edge[plane_h] == start + 2 && t >= plane_accept_edge[plane_h] + delay
+       && t <= plane_accept_edge[plane_h] + delay + 6;
     if (!met)
       fail($sformatf("%s: H's last plane accepted %0d cycles after its release and N %0d cycles after that plane, so the case is not met",
                      what, plane_accept_edge[plane_h] - start, t - plane_accept_edge[plane_h]));
+    else if (t != plane_accept_edge[plane_h] + delay)
+      $display("%s: N offered %0d cycles after H's last plane and accepted %0d cycles after it", what, delay,
+               t - plane_accept_edge[plane_h]);
     fails = fail_count;
     check_conflicts(what, conflicts);
     if (fail_count != fails) met = 1'b0;
