@@ -408,19 +408,22 @@ each slot whose quads are held without first waiting for a slot credit whose
 return conditions do not all hold yet, to avoid a deadlock.
 
 A held quad can issue once its slot is resident and every older quad with
-its destination has left the block (see `Results`_). Quads that can issue are
-picked one at a time in a rotating order over the 128 entries of the quad
-table, so once a quad can issue, at most 127 other quads are picked before
-it. The fragments of a quad are dispatched before those of any quad picked
-after it. A quad picked later can still give its first result earlier, while
-the lane that took the first fragment of the waiting quad finishes its
-current fragment and has the first request of the waiting one granted. That
-takes at most 17 requests of up to LANES + 1 cycles, and at most one quad is
-dispatched per cycle.
+its destination has left the block (see `Results`_). A quad that can issue
+when it takes its table entry is issued at once, ahead of quads that wait in
+the table. Quads that can issue in the table are picked one at a time in a
+rotating order over its 128 entries, so once a quad can issue, at most 127
+other quads are picked before it. While a picked quad waits, ``quad_ready``
+may be low (see `Link handshake`_), and at most two quads accepted meanwhile
+are issued ahead of it. The fragments of a quad are dispatched before those
+of any quad issued after it. A quad issued later can still give its first
+result earlier, while the lane that took the first fragment of the waiting
+quad has the first request of the waiting fragment granted after the request
+that it has already made. That takes at most two requests of up to LANES + 1
+cycles, and at most one quad is dispatched per cycle.
 As long as every channel returns each credit within four cycles of its
-result, at most 127 + 17 x (LANES + 1) = 212 quads accepted after a quad can
-issue give a result before its own first result. Without credits the wait in
-cycles is not bounded by the block.
+result, at most 127 + 2 x 128 + 2 x (LANES + 1) = 393 quads accepted after
+a quad can issue give a result before its own first result. Without credits
+the wait in cycles is not bounded by the block.
 
 
 Results

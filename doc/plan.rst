@@ -288,23 +288,39 @@ generation bit toggles.
 Issue and lanes
 ~~~~~~~~~~~~~~~
 
-The lanes are fragment-parallel. The issue stage picks among quads whose slot
-is resident with a rotating priority, skipping a quad while an older quad with
-the same destination still has results to send. It hands each covered fragment
-to a lane with a free fragment register, up to two fragments per cycle: one of
-pixels 0 and 1 from buffer A and one of pixels 2 and 3 from buffer B, each to
-its own lane, an empty lane first. A quad that may issue when it is written
-(slot resident, destination drained) is taken at its table write when the
-issue stage is idle or sends the last fragments of its current quad in that
-cycle, and otherwise at the end of its second row on the same terms, in both
-cases only while no quad in the table can issue. A quad taken at the end of
-its second row reads pixels 0 and 2 back from the buffers, which holds the
-next table write back by one cycle, so the next quad of a stream at the
-link's full rate is taken at its own table write again. Each lane has
-two fragment registers, so the next fragment is picked and its barycentrics
-read while the current one runs, and the lane requests one component per cycle
-with no gap between fragments. The barycentrics travel down the pipeline with
-each request.
+The lanes are fragment-parallel. The issue stage holds one quad at a time and
+hands each covered fragment to a lane with a free fragment register, up to two
+fragments per cycle: one of pixels 0 and 1 from buffer A and one of pixels 2
+and 3 from buffer B, each to its own lane, an empty lane first.
+
+A quad that may issue when it is written (slot resident, destination drained)
+is taken at its table write when the issue stage is idle or sends the last
+fragments of its current quad in that cycle, and otherwise at the end of its
+second row on the same terms. Such a quad goes ahead of quads in the table. A
+quad taken at the end of its second row reads pixels 0 and 2 back from the
+buffers, which holds the next table write back by one cycle, so the next quad
+of a stream at the link's full rate is taken at its own table write again.
+
+Quads in the table whose slot is resident are picked with a rotating priority,
+skipping a quad while an older quad with the same destination still has
+results to send. A picked quad is taken only while both quad input registers
+are empty and ``quad_ready`` is low, because its buffer reads would hold back
+the table write of a quad accepted behind it and so delay that quad's first
+result. While a picked quad waits for that with the stage free, the issue stage
+holds ``quad_ready`` low, so at most the two quads already in the input
+registers are taken ahead of it. The quad input keeps ``quad_ready`` low for at
+most six cycles in a row. Once the picked quad has waited seven cycles, or a
+quad is accepted while it waits, it goes ahead of quads at their table write.
+
+Each lane has two fragment registers, so the next fragment is written and its
+barycentrics read while the current one runs. A fragment's first request goes
+ahead of the remaining requests of the fragment that runs in the other
+register, and the older fragment then runs to its end before the newer one
+goes on. A fragment that finds every lane running therefore waits for at most
+one request, and a fragment never waits behind more than one other. The lane
+requests one component per cycle with no gap between fragments, and the bank
+of each request is computed from the slot and the component. The barycentrics
+travel down the pipeline with each request.
 
 A lane issues a request only while its output queue has room for every result
 already in its pipeline, and no result is dropped. The queue holds at
