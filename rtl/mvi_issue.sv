@@ -104,6 +104,9 @@ module mvi_issue
   logic                                          owed_next;
   logic [2:0]                                    owed_cycles;
   logic                                          owed_accepted;
+  logic [2:0]                                    owed_passes;
+  logic                                          passing;
+  logic                                          expired;
   logic                                          table_first;
   logic                                          released_valid;
   logic [QUAD_INDEX_WIDTH-1:0]                   released_index;
@@ -237,31 +240,38 @@ module mvi_issue
   // busy, ahead of the quads offered from the table, so that quads that become ready in the table do not hold
   // back a quad that arrives with its slot resident. A table quad is taken only while the input registers are
   // empty and quad_ready is low, because its buffer reads hold back the table write of a quad arriving behind
-  // it. While a table quad waits for that, hold_off keeps quad_ready low, so that at most the two quads already
-  // in the input registers go ahead of it. If the stage has not taken it within seven cycles, or a quad was
-  // accepted meanwhile, the table quad goes first.
+  // it. While a table quad waits, hold_off keeps quad_ready low, which the quad input gives up after six cycles
+  // in a row. After seven cycles, or once a quad was accepted meanwhile, the table quad no longer waits for
+  // empty input registers, and after two quads have gone ahead of it, it goes ahead of the next one too.
+  localparam int PASSES = 2;
+
   assign stage_free = !current_valid || finishing;
   assign late_valid = bypass_valid && fresh_missed;
-  assign table_first = owed && (&owed_cycles || owed_accepted);
-  assign take = |offered && stage_free && (table_first || input_quiet);
+  assign expired = owed && (&owed_cycles || owed_accepted);
+  assign table_first = owed && owed_passes == 3'(PASSES);
+  assign take = |offered && stage_free && (table_first || !(fresh_valid || late_valid) && (input_quiet || expired));
   assign take_fresh = fresh_valid && stage_free && !(table_first && |offered);
   assign take_late = late_valid && stage_free && !(table_first && |offered);
+  assign passing = (take_fresh || take_late) && |offered;
 
   assign owed_next = |offered && !take && (owed || stage_free);
-  assign hold_off = owed_next && !table_first;
+  assign hold_off = owed_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       owed          <= 1'b0;
       owed_cycles   <= '0;
       owed_accepted <= 1'b0;
+      owed_passes   <= '0;
     end else begin
       owed          <= owed_next;
       owed_cycles   <= owed_next && owed ? owed_cycles + 3'(!(&owed_cycles)) : '0;
       owed_accepted <= owed_next && (owed_accepted || owed && input_taken);
+      owed_passes   <= owed_next ? (owed ? owed_passes : '0) + 3'(passing) : '0;
     end
   end
 
+  // a quad that could have been taken at its table write tries again at the end of its second row
   always_ff @(posedge clk) begin
     if (rst) fresh_missed <= 1'b0;
     else     fresh_missed <= fresh_valid && !take_fresh;
