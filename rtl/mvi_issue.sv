@@ -105,6 +105,18 @@ module mvi_issue
   logic [2:0]                                    owed_cycles;
   logic                                          owed_accepted;
   logic [2:0]                                    owed_passes;
+  logic                                          table_waiting;
+  logic                                          missed_valid;
+  logic                                          missed_load;
+  logic                                          missed_clock;
+  logic                                          missed_turn;
+  logic                                          take_missed;
+  logic [QUAD_INDEX_WIDTH-1:0]                   missed_index;
+  logic [SLOT_WIDTH-1:0]                         missed_slot;
+  logic                                          missed_view;
+  logic [3:0]                                    missed_coverage;
+  logic [DESTINATION_WIDTH-1:0]                  missed_destination;
+  logic [3:0]                                    missed_count;
   logic                                          passing;
   logic                                          expired;
   logic                                          table_first;
@@ -238,23 +250,29 @@ module mvi_issue
   // Order of the issue stage
   // A quad that may issue at its table write is taken then, or at the end of its second row if the stage was
   // busy, ahead of the quads offered from the table, so that quads that become ready in the table do not hold
-  // back a quad that arrives with its slot resident. A table quad is taken only while the input registers are
-  // empty and quad_ready is low, because its buffer reads hold back the table write of a quad arriving behind
-  // it. While a table quad waits, hold_off keeps quad_ready low, which the quad input gives up after six cycles
-  // in a row. After seven cycles, or once a quad was accepted meanwhile, the table quad no longer waits for
-  // empty input registers, and after two quads have gone ahead of it, it goes ahead of the next one too.
+  // back a quad that arrives with its slot resident. One that misses both is kept in the missed register and
+  // goes ahead of the table's rotation, taking turns with it. A quad from the missed register or the table is
+  // taken only while the input registers are empty and quad_ready is low, because its buffer reads hold back
+  // the table write of a quad arriving behind it. While it waits, hold_off keeps quad_ready low, which the quad
+  // input gives up after six cycles in a row. After seven cycles, or once a quad was accepted meanwhile, it no
+  // longer waits for empty input registers, and after two quads have gone ahead of it, it goes ahead of the
+  // next one too.
   localparam int PASSES = 2;
 
   assign stage_free = !current_valid || finishing;
   assign late_valid = bypass_valid && fresh_missed;
+  assign table_waiting = |offered || missed_valid;
   assign expired = owed && (&owed_cycles || owed_accepted);
   assign table_first = owed && owed_passes == 3'(PASSES);
-  assign take = |offered && stage_free && (table_first || !(fresh_valid || late_valid) && (input_quiet || expired));
-  assign take_fresh = fresh_valid && stage_free && !(table_first && |offered);
-  assign take_late = late_valid && stage_free && !(table_first && |offered);
-  assign passing = (take_fresh || take_late) && |offered;
+  assign take_missed = missed_valid && (missed_turn || !(|offered)) && stage_free
+                    && (table_first || !(fresh_valid || late_valid) && (input_quiet || expired));
+  assign take = |offered && !take_missed && stage_free
+             && (table_first || !(fresh_valid || late_valid) && (input_quiet || expired));
+  assign take_fresh = fresh_valid && stage_free && !(table_first && table_waiting);
+  assign take_late = late_valid && stage_free && !(table_first && table_waiting);
+  assign passing = (take_fresh || take_late) && table_waiting;
 
-  assign owed_next = |offered && !take && (owed || stage_free);
+  assign owed_next = table_waiting && !take && !take_missed && (owed || stage_free);
   assign hold_off = owed_next;
 
   always_ff @(posedge clk) begin
@@ -269,6 +287,38 @@ module mvi_issue
       owed_accepted <= owed_next && (owed_accepted || owed && input_taken);
       owed_passes   <= owed_next ? (owed ? owed_passes : '0) + 3'(passing) : '0;
     end
+  end
+
+  // missed register
+  // its quad is marked picked when it is loaded, so the rotation never offers it
+  assign missed_load = late_valid && !take_late && !missed_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      missed_valid <= 1'b0;
+      missed_turn  <= 1'b1;
+    end else begin
+      if (missed_load)      missed_valid <= 1'b1;
+      else if (take_missed) missed_valid <= 1'b0;
+      if (take_missed)      missed_turn <= 1'b0;
+      else if (take)        missed_turn <= 1'b1;
+    end
+  end
+
+  mvi_clock_gate u_missed_clock_gate (
+    .clk         (clk),
+    .enable      (missed_load),
+    .test_enable (test_enable),
+    .gclk        (missed_clock)
+  );
+
+  always_ff @(posedge missed_clock) begin
+    missed_index       <= bypass_index;
+    missed_slot        <= fresh_slot;
+    missed_view        <= fresh_view;
+    missed_coverage    <= fresh_coverage;
+    missed_destination <= fresh_destination;
+    missed_count       <= fresh_count;
   end
 
   // a quad that could have been taken at its table write tries again at the end of its second row
@@ -295,7 +345,7 @@ module mvi_issue
       if (released_valid) picked[released_index] <= 1'b0;
       if (take) picked[chosen] <= 1'b1;
       if (fresh_taken) picked[current_index] <= 1'b1;
-      if (take_late) picked[bypass_index] <= 1'b1;
+      if (take_late || missed_load) picked[bypass_index] <= 1'b1;
     end
   end
 
@@ -303,7 +353,7 @@ module mvi_issue
   always_ff @(posedge clk) begin
     if (rst) begin
       current_valid <= 1'b0;
-    end else if (take || take_fresh || take_late) begin
+    end else if (take || take_missed || take_fresh || take_late) begin
       current_valid <= 1'b1;
     end else if (finishing) begin
       current_valid <= 1'b0;
@@ -318,6 +368,13 @@ module mvi_issue
       current_view        <= chosen_offer.view;
       current_destination <= chosen_offer.destination;
       current_count       <= chosen_offer.count;
+    end else if (take_missed) begin
+      current_index       <= missed_index;
+      current_remaining   <= missed_coverage;
+      current_slot        <= missed_slot;
+      current_view        <= missed_view;
+      current_destination <= missed_destination;
+      current_count       <= missed_count;
     end else if (!current_valid || finishing) begin
       current_index       <= take_late ? bypass_index : fresh_index;
       current_remaining   <= fresh_coverage;
