@@ -20,6 +20,7 @@ module ports_only_tb;
   localparam int RANDOM_SEED = 3;
   localparam int RANDOM_QUADS = 1000;
   localparam int APB_WAIT_LIMIT = 24;
+  localparam int ORDER_LOG = 256;
   localparam real PCLK_HALF_NS = 2.5;
   localparam real RESET_NS = 20.0;
   localparam real HOLD_NS = 0.05;
@@ -178,6 +179,16 @@ module ports_only_tb;
   int ready_low_longest;
   int ready_watched;
   int ready_watch_first;
+
+  // results of each channel in the order they arrive, for the lane order check
+  logic order_watch;
+  int order_quad [LANES][ORDER_LOG];
+  int order_pixel [LANES][ORDER_LOG];
+  int order_edge [LANES][ORDER_LOG];
+  int order_count [LANES];
+  int order_logged;
+  int order_fragments;
+  int order_later_most;
 
   // apb
   logic [31:0] apb_data;
@@ -532,6 +543,7 @@ module ports_only_tb;
                      word[31:0], expect_mem[index][31:0]));
     received[quad][16*pixel+component] = 1'b1;
     if (first_pixel_edge[quad][pixel] < 0) first_pixel_edge[quad][pixel] = edge_count;
+    if (order_watch) log_order(lane, quad, pixel);
     outstanding--;
     remaining[quad]--;
     slot = quad_mem[quad][261:256];
@@ -1094,6 +1106,174 @@ module ports_only_tb;
     if (results_seen != expect_total) fail($sformatf("following_quads: %0d results of %0d", results_seen, expect_total));
   endtask
 
+  // order of the fragments of one lane at its channel
+
+  task automatic log_order(int lane, int quad, int pixel);
+    if (order_count[lane] == ORDER_LOG) begin
+      abort_run($sformatf("lane order: more than %0d results on channel %0d in one case", ORDER_LOG, lane));
+      return;
+    end
+    order_quad[lane][order_count[lane]] = quad;
+    order_pixel[lane][order_count[lane]] = pixel;
+    order_edge[lane][order_count[lane]] = edge_count;
+    order_count[lane]++;
+    order_logged++;
+  endtask
+
+  function automatic string order_name(int quad, int first_quad);
+    case (quad - first_quad)
+      0: return "A1";
+      1: return "A2";
+      2: return "Z";
+      default: return $sformatf("quad %0d", quad);
+    endcase
+  endfunction
+
+  // the results on a channel as runs of one quad, such as "A1 x2 A2 x3 Z A2 x13 Z x2"
+  function automatic string order_runs(int lane, int first_quad);
+    string text;
+    int run;
+    text = "";
+    run = 0;
+    for (int k = 0; k < order_count[lane]; k++) begin
+      run++;
+      if (k + 1 < order_count[lane] && order_quad[lane][k + 1] == order_quad[lane][k]) continue;
+      if (text != "") text = {text, " "};
+      text = {text, order_name(order_quad[lane][k], first_quad)};
+      if (run > 1) text = {text, $sformatf(" x%0d", run)};
+      run = 0;
+    end
+    return text;
+  endfunction
+
+  // Between the first and the last result of a fragment, a channel may carry at most one result of a quad
+  // accepted later. The logs of the case are cleared.
+  task automatic check_order(string what, int first_quad);
+    int quad;
+    int pixel;
+    int last;
+    int later;
+    logic seen;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      for (int first = 0; first < order_count[lane]; first++) begin
+        quad = order_quad[lane][first];
+        pixel = order_pixel[lane][first];
+        seen = 1'b0;
+        for (int k = 0; k < first; k++) if (order_quad[lane][k] == quad && order_pixel[lane][k] == pixel) seen = 1'b1;
+        if (seen) continue;
+        last = first;
+        for (int k = first + 1; k < order_count[lane]; k++)
+          if (order_quad[lane][k] == quad && order_pixel[lane][k] == pixel) last = k;
+        later = 0;
+        for (int k = first + 1; k < last; k++)
+          if (accept_edge[order_quad[lane][k]] > accept_edge[quad]) later++;
+        order_fragments++;
+        if (later > order_later_most) order_later_most = later;
+        if (later > 1)
+          fail($sformatf("%s: channel %0d carried %0d results of later quads between the first result of %s pixel %0d at edge %0d and its last at edge %0d",
+                         what, lane, later, order_name(quad, first_quad), pixel, order_edge[lane][first],
+                         order_edge[lane][last]));
+      end
+      order_count[lane] = 0;
+    end
+  endtask
+
+  // A1 and A2 cover every pixel and take both fragment registers of every lane, A1 with two components and A2
+  // with 16. A1's fragments end, and Z, one pixel with two or three components, arrives while A2 runs. Z's first
+  // request goes ahead of A2's rest, and A2 must then run to its end before Z goes on.
+  task automatic lane_case(int gap, int pixel, int count, int seed, output int channel, output logic met);
+    localparam int SLOT = 17;
+    localparam int DEST_A1 = 40;
+    localparam int DEST_A2 = 41;
+    localparam int DEST_Z = 42;
+    string what;
+    int quad_a1;
+    int quad_z;
+    int t;
+    int waited;
+    int credits;
+    int first_z;
+    logic before_z;
+    logic after_z;
+
+    what = $sformatf("lane_order, Z %0d after A2, pixel %0d, count %0d", gap, pixel, count);
+    credits = slot_credits[SLOT];
+    load_resident(SLOT, seed);
+
+    // A1 and A2 at the link's rate from edge t, and Z released so that it is accepted at t + 1 + gap
+    quad_a1 = quad_total;
+    add_quad(SLOT, 0, 4'b1111, DEST_A1, 1'b0, 2, gap);
+    add_quad(SLOT, 0, 4'b1111, DEST_A2, 1'b0, 0, gap + 1);
+    quad_z = quad_total;
+    add_quad(SLOT, 0, 4'b0001 << pixel, DEST_Z, 1'b1, count, gap + 2);
+    quad_release = quad_z;
+    waited = 0;
+    while (accept_edge[quad_a1] < 0 && waited < 64) begin
+      @(negedge clk);
+      waited++;
+    end
+    t = accept_edge[quad_a1];
+    wait_edge(t + gap - 1);
+    quad_release = quad_total;
+    wait_drained(what, 2000);
+
+    // Z's channel carries A2's results on both sides of Z's first result
+    channel = -1;
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int k = 0; k < order_count[lane]; k++) if (order_quad[lane][k] == quad_z) channel = lane;
+    before_z = 1'b0;
+    after_z = 1'b0;
+    if (channel >= 0) begin
+      first_z = -1;
+      for (int k = 0; k < order_count[channel]; k++) begin
+        if (order_quad[channel][k] == quad_z && first_z < 0) first_z = k;
+        if (order_quad[channel][k] == quad_a1 + 1) begin
+          if (first_z < 0) before_z = 1'b1;
+          else after_z = 1'b1;
+        end
+      end
+    end
+    met = t >= 0 && accept_edge[quad_a1 + 1] == t + 1 && accept_edge[quad_z] == t + 1 + gap && before_z && after_z;
+    if (!met)
+      fail($sformatf("%s: A2 accepted at t+%0d, Z at t+%0d on channel %0d, A2's results before and after Z's first %b%b, so the case is not met",
+                     what, accept_edge[quad_a1 + 1] - t, accept_edge[quad_z] - t, channel, before_z, after_z));
+    if (channel >= 0) $display("%s: Z on channel %0d, which carried %s", what, channel, order_runs(channel, quad_a1));
+    check_order(what, quad_a1);
+
+    add_quad(SLOT, 1, 4'b0000, DEST_Z, 1'b1, 1, 0);
+    release_all();
+    wait_drained(what, 2000);
+    wait_credit(SLOT, credits + 1, what);
+  endtask
+
+  task automatic test_lane_order();
+    int channel;
+    int cases;
+    int unmet;
+    logic met;
+    logic [LANES-1:0] reached;
+    cases = 0;
+    unmet = 0;
+    reached = '0;
+    order_watch = 1'b1;
+    for (int gap = 4; gap <= 12; gap++) begin
+      for (int pixel = 0; pixel < pixel_count; pixel++) begin
+        lane_case(gap, pixel, 2 + cases % 2, 10 * cases, channel, met);
+        cases++;
+        if (!met) unmet++;
+        if (channel >= 0) reached[channel] = 1'b1;
+      end
+    end
+    order_watch = 1'b0;
+    $display("lane_order: %0d cases, %0d not met, Z on channels %b, %0d fragments checked, the most results of later quads within one fragment %0d",
+             cases, unmet, reached, order_fragments, order_later_most);
+    $display("LANE_ORDER_LATER_MAX %0d", order_later_most);
+    if (reached != '1) fail($sformatf("lane_order: Z reached channels %b only", reached));
+    if (order_logged != results_seen)
+      fail($sformatf("lane_order: %0d results logged for the order check of %0d", order_logged, results_seen));
+    if (results_seen != expect_total) fail($sformatf("lane_order: %0d results of %0d", results_seen, expect_total));
+  endtask
+
   // return checks that meet residency broadcasts
 
   // The return check visits the candidate slots in ascending order, one every four cycles. A credit seen at
@@ -1546,6 +1726,11 @@ module ports_only_tb;
     returns_measured = 0;
     ready_watch = 1'b0;
     ready_watch_first = 0;
+    order_watch = 1'b0;
+    order_logged = 0;
+    order_fragments = 0;
+    order_later_most = 0;
+    for (int lane = 0; lane < lane_count; lane++) order_count[lane] = 0;
     ready_low_run = 0;
     ready_low_longest = 0;
     ready_watched = 0;
@@ -1594,6 +1779,7 @@ module ports_only_tb;
       "slot_return": test_slot_return();
       "fragment_reads": test_fragment_reads();
       "following_quads": test_following_quads();
+      "lane_order": test_lane_order();
       "return_check": test_return_check();
       "random_traffic": test_random_traffic();
       "apb_back_to_back": test_apb_back_to_back();
