@@ -89,8 +89,8 @@ $(GATING_OUT)/faults/%.caught: $(GATING_OUT)/faults/$$(*D)/rtl.f $(GATING_OUT)/r
 
 # port-level runs of the faults of release 2.1, of quad_ready with a full quad table and of random traffic
 PORTS_OUT ?= build/ports
-PORTS_RUNS := slot_return fragment_reads following_quads held_quads busy_lanes table_full return_check random_traffic \
-  apb_core_reset apb_core_reset_setup apb_bridge_reset
+PORTS_RUNS := slot_return fragment_reads following_quads held_quads busy_lanes lane_order table_full return_check \
+  random_traffic apb_core_reset apb_core_reset_setup apb_bridge_reset
 PORTS_BENCH := tests/ports/ports.f tests/ports/ports_tb.sv
 # the interface's bound on the cycles in a row with quad_ready low while the quad table has room
 PORTS_READY_LOW_MAX ?= 6
