@@ -323,4 +323,5 @@ says = "BENCH FAIL"
 [[extra_bench]]
 top = "ports_only_tb"
 files = ["tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tests/ports/ports_only_tb.sv"]
-plusargs = ["+test=apb_back_to_back", "+test=slot_return", "+test=fragment_reads", "+test=following_quads", "+test=return_check", "+test=random_traffic"]
+plusargs = ["+test=apb_back_to_back", "+test=slot_return", "+test=fragment_reads", "+test=following_quads",
+  "+test=lane_order", "+test=return_check", "+test=random_traffic"]
