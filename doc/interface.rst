@@ -410,20 +410,26 @@ return conditions do not all hold yet, to avoid a deadlock.
 A held quad can issue once its slot is resident and every older quad with
 its destination has left the block (see `Results`_). A quad that can issue
 when it takes its table entry is issued at once, ahead of quads that wait in
-the table. Quads that can issue in the table are picked one at a time in a
-rotating order over its 128 entries, so once a quad can issue, at most 127
-other quads are picked before it. While a picked quad waits, ``quad_ready``
-may be low (see `Link handshake`_), and at most two quads accepted meanwhile
-are issued ahead of it. The fragments of a quad are dispatched before those
-of any quad issued after it. A quad issued later can still give its first
-result earlier, while the lane that took the first fragment of the waiting
-quad has the first request of the waiting fragment granted after the request
-that it has already made. That takes at most two requests of up to LANES + 1
-cycles, and at most one quad is dispatched per cycle.
-As long as every channel returns each credit within four cycles of its
-result, at most 127 + 2 x 128 + 2 x (LANES + 1) = 393 quads accepted after
-a quad can issue give a result before its own first result. Without credits
-the wait in cycles is not bounded by the block.
+the table. If the block is still issuing an earlier quad, because no lane has
+room for its fragments, the quad waits in one register ahead of the table,
+and further such quads wait in the table. Quads that can issue in the table
+are picked one at a time in a rotating order over its 128 entries, so once a
+quad can issue, at most 127 other quads are picked before it, and the
+register takes turns with the table, so at most one quad from it goes between
+two picks. While a quad from either waits, ``quad_ready`` may be low (see
+`Link handshake`_), and at most two quads accepted meanwhile are issued ahead
+of it. The fragments of a quad are dispatched before those of any quad issued
+after it. A quad issued later can still give its first result earlier, while
+the lane that took the first fragment of the waiting quad has the first
+request of the waiting fragment granted after the request that it has
+already made. That takes at most two requests of up to LANES + 1 cycles, and
+at most one quad is dispatched per cycle. As long as every channel returns
+each credit within four cycles of its result, at most
+127 + 128 + 2 x 256 + 2 x (LANES + 1) = 777 quads accepted after a quad can
+issue give a result before its own first result: 127 picks and 128 quads
+from the register before it, two quads issued at their table entry ahead of
+each of those 255 quads and of itself, and the lane's wait.
+Without credits the wait in cycles is not bounded by the block.
 
 
 Results
@@ -805,9 +811,10 @@ Performance
 The first result of a fragment leaves within 18 cycles of the ``clk`` edge
 that accepted its quad, counted to the first edge at which its ``res_valid``
 bit is 1. This holds when the slot is resident before the quad is accepted,
-no bank conflict delays it, a lane has a free fragment register for it, its
-channel holds a credit, and no older quad with the same destination still has
-results to send. The design target is 15 cycles, which the block takes on the
+no bank conflict delays it, a lane has a free fragment register for it from
+the quad's acceptance until the fragment is dispatched, after the fragments
+of the quads issued before it, its channel holds a credit, and no older quad
+with the same destination still has results to send. The design target is 15 cycles, which the block takes on the
 ``latency`` case. The testbench reports the largest value over that case as
 ``FIGURE first_result_cycles``, counted to the edge before, at which
 ``res_valid`` rises, so the line reads one cycle less.

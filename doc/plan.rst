@@ -299,18 +299,26 @@ fragments of its current quad in that cycle, and otherwise at the end of its
 second row on the same terms. Such a quad goes ahead of quads in the table. A
 quad taken at the end of its second row reads pixels 0 and 2 back from the
 buffers, which holds the next table write back by one cycle, so the next quad
-of a stream at the link's full rate is taken at its own table write again.
+of a stream at the link's full rate is taken at its own table write again. A
+quad that misses both, because the current quad waits for lane room, is kept
+in the missed register (its index and fields, 33 flops), which goes ahead of
+the table's rotation. When both have a quad waiting they take turns.
 
 Quads in the table whose slot is resident are picked with a rotating priority,
 skipping a quad while an older quad with the same destination still has
-results to send. A picked quad is taken only while both quad input registers
-are empty and ``quad_ready`` is low, because its buffer reads would hold back
-the table write of a quad accepted behind it and so delay that quad's first
-result. While a picked quad waits for that with the stage free, the issue stage
-holds ``quad_ready`` low, so at most the two quads already in the input
-registers are taken ahead of it. The quad input keeps ``quad_ready`` low for at
-most six cycles in a row. Once the picked quad has waited seven cycles, or a
-quad is accepted while it waits, it goes ahead of quads at their table write.
+results to send. A picked quad, or the quad in the missed register, is taken
+only while both quad input registers are empty and ``quad_ready`` is low,
+because its buffer reads would hold back the table write of a quad accepted
+behind it and so delay that quad's first result. While it waits for that with
+the stage free, the issue stage holds ``quad_ready`` low, so the quads already
+in the input registers are taken and no new one arrives. The quad input keeps
+``quad_ready`` low for at most six cycles in a row. Once the waiting quad has
+waited seven cycles, or a quad was accepted while it waited, it no longer
+waits for empty input registers, and once two quads have been taken ahead of
+it at their table write, it also goes ahead of the next one. The two quads
+bound the issue order (interface, Quad link). The hold releases only while
+the current quad waits for lane room, so a quad accepted then finds the lanes
+full.
 
 Each lane has two fragment registers, so the next fragment is written and its
 barycentrics read while the current one runs. A fragment's first request goes
