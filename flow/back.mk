@@ -63,8 +63,8 @@ handoff-update: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	mkdir -p handoff/$(GRADE)
 	cp $^ handoff/$(GRADE)/
 
-# the hand-off timing views against release 2.2's, arc by arc, changes over 10 ps listed
-LIBERTY_RELEASE := 2a88987
+# the hand-off timing views against release 2.3's, arc by arc, changes over 10 ps listed
+LIBERTY_RELEASE := 54dbd42
 LIBERTY_NEW_ARCS :=
 $(BUILD)/liberty_compare_%.txt: $(HANDOFF)/mvi_%.lib scripts/compare_liberty.py
 	git show $(LIBERTY_RELEASE):handoff/$(GRADE)/mvi_$*.lib > $(BUILD)/release_mvi_$*.lib
