@@ -261,7 +261,8 @@ module mvi_issue
 
   assign stage_free = !current_valid || finishing;
   assign late_valid = bypass_valid && fresh_missed;
-  assign table_waiting = |offered || missed_valid;
+  // the registered group valids also cover a group passed over in the cycle after a take
+  assign table_waiting = |group_valid || missed_valid;
   assign expired = owed && (&owed_cycles || owed_accepted);
   assign table_first = owed && owed_passes == 3'(PASSES);
   assign take_missed = missed_valid && (missed_turn || !(|offered)) && stage_free
