@@ -936,7 +936,7 @@ module gating_tb;
     busy_target = 40;
     quad_gap_limit = 0;
     plane_gap_limit = 1;
-    for (int round = 0; round < 24; round++) begin
+    for (int round = 0; round < 48; round++) begin
       destination_spread = round % 2 == 0 ? 64 : 6;
       run_traffic(700 + pick(800), round % 3 == 2 ? CREDIT_RANDOM : CREDIT_PROMPT);
       present_in_reset = round % 4 != 3;
