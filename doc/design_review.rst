@@ -13,8 +13,10 @@ requirements, the interface and the grade's plan), P1 to P11 from the
 review of power and area recovery (release 2.1), D1 to D4 from faults of
 release 2.1 seen at its ports, F1 to F5 from the review of their repairs
 (release 2.2) by a reviewer given the requirements, the plan and the
-interface, and H1 to H4 from the review of the issue stage that sends two
-fragments a cycle (release 2.3), given the same documents and the RTL. The
+interface, H1 to H4 from the review of the issue stage that sends two
+fragments a cycle (release 2.3), given the same documents and the RTL, and J1
+to J3 from the review of the issue order and the lanes of release 2.4, given
+the same. The
 fixes are part of the specification (``doc/plan.rst`` and
 ``doc/interface.rst``). Testbench runs are named by their plusarg, and
 ``make model`` runs the two protocol models.
@@ -771,21 +773,18 @@ synthesized.
        25 to 26 cycles until the stream paused. Twelve held one-pixel quads
        that become ready as a resident quad arrives give it 40 cycles.
      - high
-     - Partly mended. A quad that found the issue stage busy at its write
-       is taken at the end of its second row, with pixels 1 and 3 from the
-       copy beside the issue stage and pixels 0 and 2 read back, and the
-       read holds the next write back by a cycle, so the next quad is taken
-       at its own write. A stream is back at 17 cycles as soon as the held
-       quads have gone (quads 1 to 3 above: 19, 20 and 20; a copy of all
-       four pixels gave 18 and took the start over 62%). Quads that can
-       issue from the table still go first: the interface's issue bound
-       (Quad link, 212 quads) rests on
-       the rotation over the table, and a stream at the link's rate keeps the
-       issue stage busy, so quads taken ahead of the rotation could pass a
-       held quad without bound. A quad accepted while held quads issue can
-       miss the 18 cycles, a listed open item.
-     - The reviewer's directed runs (not part of the project's testbenches);
-       port testbench ``following_quads`` for the stream
+     - Mended in release 2.4. A quad that may issue at its table write, or
+       at the end of its second row, now goes ahead of quads in the table. A
+       table quad is taken only while the input registers are empty and
+       ``quad_ready`` is low, and while it waits the issue stage holds
+       ``quad_ready`` low for up to six cycles in a row, so the quads behind
+       a quad at its write are not held back by the table quad's reads.
+       Quads 1 to 3 above now give 15 to 17 cycles, and 1 to 12 held quads
+       with a resident quad 0 to 15 cycles after the held slot's last plane
+       and 0 to 2 quads behind it give at most 17. The issue bound is derived
+       again (interface, Quad link: 777 quads, rows J1 to J3).
+     - Port testbench run ``held_quads`` (fails on release 2.3's RTL: 380 of
+       576 cases above 18 cycles, worst 40)
    * - H2
      - Quad A (four pixels, 16 components) fills every lane, and quad B
        (one pixel, one component, another destination) comes one cycle
@@ -794,10 +793,12 @@ synthesized.
        fragment and gives its first result 30 cycles after acceptance.
        Release 2.2 gives the same.
      - medium
-     - None in release 2.3. A lane requests one component a cycle, so a new
-       fragment starts after the lane's current one; putting its first
-       request ahead would change the lanes. Listed among the open items.
-     - The reviewer's directed run (not part of the project's testbenches)
+     - Mended in release 2.4. A lane puts a new fragment's first request
+       ahead of the remaining requests of the fragment that runs in its other
+       register, and the older fragment then runs to its end. B now gives its
+       first result 15 or 16 cycles after acceptance, 1 to 8 cycles behind A.
+     - Port testbench runs ``busy_lanes`` (fails on release 2.3's RTL, worst
+       30) and ``lane_order`` (the older fragment goes on after one request)
    * - H3
      - The plan's throughput rows did not follow the new reads: a quad read
        from the table takes 2 + R port cycles, R being the larger of its
@@ -822,6 +823,51 @@ synthesized.
        quad without a follower is no longer the last. Release 2.2 has the
        same rule; it was not seen to fail there.
      - Port testbench run ``random_traffic``
+   * - J1
+     - First order of release 2.4: a table quad went first once it had
+       waited seven cycles or a quad was accepted while it waited. Quads of
+       slot 8 (resident) and nine quads held for slot 36 that become ready; a
+       table quad waits while the current quad waits for lane room, and
+       ``quad_ready`` is held low for six cycles. Quad N (coverage 1100, two
+       components) is accepted as ``quad_ready`` rises, the table quad goes
+       first at N's table write, N misses its second row too and waits in the
+       rotation: first results 34 and 35 cycles after acceptance.
+     - high
+     - Mended. The time-out and an acceptance only release the table quad
+       from waiting for empty input registers; a table quad goes ahead of a
+       quad at its table write only after two such quads have passed it.
+       The same case now gives N its first result 15 cycles after
+       acceptance.
+     - The reviewer's issue-order runs (``mixed``, seed 3, 15 cases; not part
+       of the project's testbenches)
+   * - J2
+     - A quad of a resident slot arrives while the current quad waits for
+       lane room, misses its table write and second row, and waits in the
+       table's rotation behind the quads held there: 50 to 59 cycles with 24
+       held quads after two quads of 16 components fill the lanes, up to 80
+       cycles in random runs. The lanes were full, so the interface's
+       conditions did not hold throughout.
+     - medium
+     - Partly mended. Such a quad is kept in a one-entry register ahead of
+       the rotation, the two taking turns: 19 to 25 cycles in the first case
+       (the lanes' own wait), worst 20 to 31 cycles over six random seeds of
+       400 cases. A second quad that misses meanwhile still waits in the
+       rotation, since a register for each would cost a second pick per
+       group of the table.
+     - The reviewer's issue-order runs (``owed_fresh``; ``mixed``, seeds 1
+       to 6, 400 cases each; not part of the project's testbenches)
+   * - J3
+     - The interface named no time for the condition that a lane has a free
+       fragment register. In random runs a quad accepted while one or two
+       lanes had a free register, with those registers then taken by the
+       fragments of a quad issued before it, gave its first result 19 to 21
+       cycles after acceptance, although a lane was free at its acceptance.
+     - low
+     - The Performance section now says that the register must be free from
+       the quad's acceptance until the fragment is dispatched, after the
+       fragments of the quads issued before it, which is the order in which
+       the issue stage dispatches.
+     - The reviewer's issue-order runs (``mixed``, with full lanes counted)
    * - F2
      - The plan said that the three cycles of reads cover a quad's reads
        after its first fragment. The count of waiting cycles runs on from

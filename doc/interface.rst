@@ -416,9 +416,9 @@ and further such quads wait in the table. Quads that can issue in the table
 are picked one at a time in a rotating order over its 128 entries, so once a
 quad can issue, at most 127 other quads are picked before it, and the
 register takes turns with the table, so at most one quad from it goes between
-two picks. While a quad from either waits, ``quad_ready`` may be low (see
-`Link handshake`_), and at most two quads accepted meanwhile are issued ahead
-of it. The fragments of a quad are dispatched before those of any quad issued
+two picks. While quads wait in either, ``quad_ready`` may be low (see
+`Link handshake`_), and between two quads taken from them at most two quads
+accepted meanwhile are issued at their table entry. The fragments of a quad are dispatched before those of any quad issued
 after it. A quad issued later can still give its first result earlier, while
 the lane that took the first fragment of the waiting quad has the first
 request of the waiting fragment granted after the request that it has

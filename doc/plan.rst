@@ -316,9 +316,9 @@ in the input registers are taken and no new one arrives. The quad input keeps
 waited seven cycles, or a quad was accepted while it waited, it no longer
 waits for empty input registers, and once two quads have been taken ahead of
 it at their table write, it also goes ahead of the next one. The two quads
-bound the issue order (interface, Quad link). The hold releases only while
-the current quad waits for lane room, so a quad accepted then finds the lanes
-full.
+bound the issue order (interface, Quad link). The hold ends after six cycles
+only when the stage has not come free for the waiting quad, in the runs
+because the current quad waited for lane room.
 
 Each lane has two fragment registers, so the next fragment is written and its
 barycentrics read while the current one runs. A fragment's first request goes
