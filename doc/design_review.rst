@@ -15,7 +15,7 @@ release 2.1 seen at its ports, F1 to F5 from the review of their repairs
 (release 2.2) by a reviewer given the requirements, the plan and the
 interface, H1 to H4 from the review of the issue stage that sends two
 fragments a cycle (release 2.3), given the same documents and the RTL, and J1
-to J3 from the review of the issue order and the lanes of release 2.4, given
+to J5 from two reviews of the issue order and the lanes of release 2.4, given
 the same. The
 fixes are part of the specification (``doc/plan.rst`` and
 ``doc/interface.rst``). Testbench runs are named by their plusarg, and
@@ -782,7 +782,7 @@ synthesized.
        Quads 1 to 3 above now give 15 to 17 cycles, and 1 to 12 held quads
        with a resident quad 0 to 15 cycles after the held slot's last plane
        and 0 to 2 quads behind it give at most 17. The issue bound is derived
-       again (interface, Quad link: 777 quads, rows J1 to J3).
+       again (interface, Quad link: 777 quads, rows J1 to J5).
      - Port testbench run ``held_quads`` (fails on release 2.3's RTL: 380 of
        576 cases above 18 cycles, worst 40)
    * - H2
@@ -868,6 +868,28 @@ synthesized.
        fragments of the quads issued before it, which is the order in which
        the issue stage dispatches.
      - The reviewer's issue-order runs (``mixed``, with full lanes counted)
+   * - J4
+     - The interface said that at most two quads accepted while a quad waits
+       in the table are issued ahead of it. A table quad of slot 36 was a
+       candidate from edge 650 and was taken at edge 691, while six quads of
+       slot 8 accepted from edge 666 to 688 were each taken at their table
+       write and the table took six other entries in between.
+     - high
+     - The statement was wrong, not the design: the two quads are counted
+       between two takes from the table or the missed register, as the
+       bound's derivation counts them. The interface now says so.
+     - The second reviewer's issue-order runs (``mixed``, seed 7; not part of
+       the project's testbenches)
+   * - J5
+     - The count of quads taken ahead of a waiting table quad was kept only
+       while a group of the table was offered. In the cycle after a take from
+       the only offered group that group is passed over, so a quad taken at
+       its table write then was not counted and the count started again.
+     - low
+     - Argued from the RTL, not run. A table quad now counts as waiting from
+       the registered group valids, which cover that cycle.
+     - Lockstep runs and the proof against release 2.0 with the repairs
+       patch (the same change), port runs
    * - F2
      - The plan said that the three cycles of reads cover a quad's reads
        after its first fragment. The count of waiting cycles runs on from
