@@ -68,6 +68,55 @@ if {[file exists $hook]} {
   source $hook
 }
 clock_tree_synthesis {*}$cts_options
+report_cts -out_file $out/8_cts_tree.txt
+
+# release 2.0's mean register arrivals at SS and FF, to which the chip balances its interface registers
+set reference_means {clk {311.2 198.8} pclk {55.1 34.2}}
+# The means are read on wires priced by the extraction rules, which came within 4.4 ps of the extracted clk
+# means of releases 2.1 to 2.3, where the flow's own placement estimate read them 10.7 to 15.4 ps late. The
+# rules stay in force once read, so they are read in a trial that is then taken back.
+proc clock_means {clock label} {
+  global platform summary
+  begin_trial
+  set_extraction_rules_file $platform/rcx_patterns.rules
+  estimate_parasitics -placement
+  set means {}
+  foreach scene {slow fast} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+      with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+      if {![regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock] $text -> early late]} {
+        error "no rising $clock arrival at [get_full_name $pin]"
+      }
+      lappend arrivals [expr {($early + $late) / 2}]
+    }
+    lappend means [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]
+  }
+  end_trial -undo
+  lassign $means slow latest fast
+  lassign [dict get $::reference_means $clock] slow_reference fast_reference
+  set offset [expr {max(abs($slow - $slow_reference), abs($fast - $fast_reference))}]
+  puts $summary [format "%-26s mean %6.1f ps at SS, %6.1f at FF, latest %6.1f at SS, %5.1f from release 2.0" \
+    $label $slow $fast $latest $offset]
+  return [list $offset $latest]
+}
+
+# The timing-driven build gave release 2.3's 62 pclk registers, which stand in one column beside their port, a
+# third level (four buffers between the root and the 12 leaves, 18 ps at SS). Their paths have nanoseconds of
+# slack at 5 ns, so the tree is also built without the data paths in view, and the build whose mean lies
+# nearer release 2.0's stays.
+set timed [clock_means pclk "pclk, timing-driven"]
+begin_trial
+clock_tree_synthesis {*}$cts_options -clk_nets pclk -no_timing
+if {[lindex [clock_means pclk "pclk, built without timing"] 0] < [lindex $timed 0]} {
+  end_trial -keep
+  report_cts -out_file $out/8_cts_tree_pclk.txt
+  puts $summary "pclk: the tree built without timing stays"
+} else {
+  end_trial -undo
+  puts $summary "pclk: the timing-driven tree stays"
+}
 
 # Each memory gets a BUFx12 of its own, two levels above the leaf buffer nearest to its clock pin, beside
 # the buffer that feeds that leaf. The memory then sees the edge about one buffer (40 to 50 ps at SS) ahead
@@ -219,32 +268,28 @@ detailed_placement
 check_placement
 global_connect
 
-# The chip balances its interface registers to release 2.0's mean register arrival (311.2 ps at SS, 198.8 ps
-# at FF). A tree that comes one trunk level short of it, as release 2.2's did (291.3 and 187.7 ps), gets one
-# SLVT buffer between the clock port and the tree's root, which adds about 21 ps at SS to every sink alike.
-# It goes in after the repairs, which the shift leaves unchanged, since the port budgets follow the mean
-# arrival, and only where it brings the slow corner's mean closer to release 2.0's.
-set arrivals {}
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clk arrival at [get_full_name $pin]"
-  }
-  lappend arrivals [expr {($early + $late) / 2}]
-}
-set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set reference_arrival 311.2
-set root_delay 21.0
-puts [format "clk: mean register arrival %.1f ps at SS over %d pins, release 2.0 %.1f ps" $mean_arrival \
-  [llength $arrivals] $reference_arrival]
-if {$reference_arrival - $mean_arrival > $root_delay / 2} {
+# A clk tree that comes a trunk level short of release 2.0's means, as release 2.2's and 2.3's did, gets SLVT
+# buffers between the clock port and the tree's root, which delay every sink alike. They go in one at a time
+# after the repairs, which the shift leaves unchanged since the port budgets follow the mean arrival, and each
+# stays only where it brings the worse corner's mean nearer release 2.0's and keeps the latest register
+# within the grade's 360 ps at SS.
+set insertion_limit 360.0
+set root_buffers 0
+set core [clock_means clk "clk, root buffers: $root_buffers"]
+while 1 {
+  begin_trial
   set buffer [insert_buffer -net clk -buffer_cell BUFx12_ASAP7_75t_SL -buffer_name clock_root_delay \
     -net_name clk_root_delay]
+  set delayed [clock_means clk "clk, root buffers: [expr {$root_buffers + 1}]"]
+  if {[lindex $delayed 0] >= [lindex $core 0] || [lindex $delayed 1] > $insertion_limit} {
+    end_trial -undo
+    break
+  }
+  end_trial -keep
   set_dont_touch $buffer
-  puts "clk: [get_name $buffer] between the port and the tree's root"
-} else {
-  puts "clk: no buffer between the port and the tree's root"
+  set core $delayed
+  incr root_buffers
+  puts $summary "clk: [get_name $buffer] between the port and the tree's root"
 }
 detailed_placement
 check_placement
@@ -274,7 +319,6 @@ report_clock_skew -scenes slow > $out/8_cts_skew.txt
 report_clock_skew -scenes fast >> $out/8_cts_skew.txt
 report_clock_latency -scenes slow > $out/8_cts_latency.txt
 report_clock_latency -scenes fast >> $out/8_cts_latency.txt
-report_cts -out_file $out/8_cts_tree.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $out/8_cts_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/8_cts_hold.txt
 puts [read [open $out/8_cts_summary.txt]]
