@@ -55,20 +55,23 @@ puts "$clock_gates clock gates on SLVT"
 # Skew is bounded at 30 ps, inside the 35 ps that holds every register within 5% of the period of the mean
 # arrival. The bound reaches the tree builder through the tool's hook, where the tool has that option.
 set clock_skew_limit 30
-set cts_options [list \
-  -root_buf BUFx12_ASAP7_75t_SL \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -sink_clustering_buffer BUFx4_ASAP7_75t_SL \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 30 \
-  -distance_between_buffers 150 \
-  -apply_ndr root_only]
-set hook $::env(LAYOUT_HOOKS)/cts.tcl
-if {[file exists $hook]} {
-  source $hook
+proc tree_options {size diameter} {
+  set options [list \
+    -root_buf BUFx12_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+    -sink_clustering_buffer BUFx4_ASAP7_75t_SL \
+    -sink_clustering_size $size \
+    -sink_clustering_max_diameter $diameter \
+    -distance_between_buffers 150 \
+    -apply_ndr root_only]
+  set clock_skew_limit $::clock_skew_limit
+  set cts_options $options
+  set hook $::env(LAYOUT_HOOKS)/cts.tcl
+  if {[file exists $hook]} {
+    source $hook
+  }
+  return $cts_options
 }
-clock_tree_synthesis {*}$cts_options
-report_cts -out_file $out/8_cts_tree.txt
 
 # release 2.0's mean register arrivals at SS and FF, to which the chip balances its interface registers
 set reference_means {clk {311.2 198.8} pclk {55.1 34.2}}
@@ -101,6 +104,29 @@ proc clock_means {clock label} {
     $label $slow $fast $latest $offset]
   return [list $offset $latest]
 }
+
+# The tree builder's levels, and with them the mean arrival, jump with small changes of the netlist: release
+# 2.4's first placement gave 333.5 ps at SS with leaf clusters of 24 flops and 313.0 ps with 16. The standard
+# clusters stay when their tree's means lie within 5 ps of release 2.0's at both corners. Otherwise trees with
+# smaller clusters, which keep the slew limit, are built in trials too, and the clustering whose means lie
+# nearest stays. A tree that still comes out early is delayed at its root after the repairs.
+set clusterings {{24 30} {16 20} {20 25}}
+set chosen {}
+foreach clustering $clusterings {
+  lassign $clustering size diameter
+  begin_trial
+  clock_tree_synthesis {*}[tree_options $size $diameter]
+  set offset [lindex [clock_means clk "clk, leaf clusters of $size"] 0]
+  end_trial -undo
+  if {$chosen eq "" || $offset < [lindex $chosen 1]} {
+    set chosen [list $clustering $offset]
+  }
+  if {$offset <= 5.0} break
+}
+set cts_options [tree_options {*}[lindex $chosen 0]]
+clock_tree_synthesis {*}$cts_options
+report_cts -out_file $out/8_cts_tree.txt
+puts $summary "clk: leaf clusters of [lindex $chosen 0 0] flops within [lindex $chosen 0 1] um"
 
 # The timing-driven build gave release 2.3's 62 pclk registers, which stand in one column beside their port, a
 # third level (four buffers between the root and the 12 leaves, 18 ps at SS). Their paths have nanoseconds of
