@@ -926,3 +926,85 @@ release 2.2's power grid and bump map.
 After leakage recovery (``make vt``), of 112,987 logic cells: RVT 79,626
 (70.5%), LVT 23,659 (20.9%), SLVT 9,702 (8.6%), with cell leakage at SS of
 183.6, 363.9 and 1,208.4 uW.
+
+
+Release 2.4 (issue order and lanes)
+-----------------------------------
+
+Release 2.4 is release 2.3 with a new order in the issue stage and a new
+request order in the lanes (``doc/design_review.rst``, rows H1, H2 and J1 to
+J5), laid out anew from synthesis. At the ports the function, the register
+map, the credits and the APB wait states are unchanged, and so are the
+outline, the pins, the supplies (``make lef-compare`` passes against release
+1.1's LEF) and the SDC's constraints. Three things a chip sees change:
+
+- A quad whose slot is resident goes ahead of quads that wait in the quad
+  table, and a fragment's first request goes ahead of the rest of a fragment
+  running in its lane. Every fragment of such a quad gives its first result
+  within 18 cycles of its acceptance under the conditions of the interface's
+  Performance section, which now say that a lane must have a free fragment
+  register for it from the quad's acceptance until the fragment is
+  dispatched.
+- The issue bound of the interface's Quad link section is 777 quads (release
+  2.3: 212), since up to two quads at their table write can pass a waiting
+  table quad for each quad taken from the table. A system that relied on the
+  old bound must allow the new one.
+- ``quad_ready`` falls for a cycle or more while a table quad waits for the
+  issue stage, never for more than six cycles in a row while the table has a
+  free entry (interface, Link handshake, unchanged).
+
+The 16 scan chains hold 1,442 or 1,443 flops each.
+
+Clock latencies
+~~~~~~~~~~~~~~~
+
+The tree stage now reads the mean register arrivals on wires priced by the
+extraction rules, builds ``clk``'s tree with leaf clusters of 16 flops where
+the standard 24 left it 15.7 ps late, and builds ``pclk``'s without timing.
+It takes no buffer between ``clk`` and the root. The means are back within
+10 ps of release 2.0's at both corners (``make clock-report``):
+
+.. list-table:: ``clk`` at the 23,031 register clock pins, from the port
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+     - Release 2.0 mean (ps)
+   * - SS
+     - 293.1
+     - 306.2
+     - 326.4
+     - 33.3
+     - 311.2
+   * - FF
+     - 188.0
+     - 197.4
+     - 208.5
+     - 20.5
+     - 198.8
+
+``pclk``'s mean arrival at the APB port registers is 55.1 ps at SS and
+34.1 ps at FF (release 2.0: 55.1 and 34.2 ps). A chip balanced to release
+2.0's means takes the release without moving its interface registers. The
+memory clock pins run from 25.6 ps ahead of the register mean (bank 1) to
+29.5 ps after it (bank 7) at SS.
+
+Port timing
+~~~~~~~~~~~
+
+``make liberty-compare`` compares every arc of the views with release 2.3's
+at the table point nearest 40 ps of input slew and 5 fF of load: 1,004 of the
+1,351 arcs at SS and 535 at FF move by more than 10 ps
+(``runs/release_2_4_liberty_SS.txt`` and ``_FF.txt``), mostly with the clock
+means moving back. A chip that timed release 2.3's views must time the new
+ones.
+
+Worst hold at each interface at FF in the functional mode, from the register
+mean: plane input 16.5 ps (``plane_data[83]``), quad input 14.1 ps
+(``quad_data[239]``), result credit input 14.1 ps, APB input 13.8 ps; plane,
+quad, result, slot and APB outputs 88.8, 110.5, 57.6, 91.1 and 64.1 ps.
+
