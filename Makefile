@@ -85,7 +85,7 @@ doc-picture: $(BUILD)/final.def scripts/layout_picture.py
 # the current release's layout with its clock gates in red
 doc-picture-gates: $(BUILD)/final.def scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --def $(BUILD)/final.def --lef $(PICTURE_LEF) \
-	  --mark 'clock_gate\.u_icg' --scale 2 --out doc/layout_2_3.png
+	  --mark 'clock_gate\.u_icg' --scale 2 --out doc/layout_2_4.png
 
 # floorplan and scan targets held to the placed design: the die and pins of release 1.1's view, the chains
 # and the routing layers
