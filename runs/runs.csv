@@ -33,3 +33,7 @@ issue_2,589386c,detail_route,6.7,0,9.2,0,0,,copy of all four pixels: start 62.1%
 issue_3,cbe8d96,finish,-0.4,-0.4,8.5,0,0,,copy of pixels 1 and 3 and the root buffer only when short: start 62.2%; clk mean 326.6 ps at SS without the buffer
 issue_4,0802e3c,global_route,9.1,0,10.0,1,not routed,,last mark kept by a release-cycle flag: start 61.8%; one horizontal edge at capacity (25 of 25) with M2 at 0.15
 issue_5,7829966,finish,9.6,0,9.5,0,0,,M2 at 0.1: no overflow; clk mean 296.3 ps at SS and 191.3 at FF (no root buffer); skew 50.1 ps at SS; the record sign-off's database
+order_1,9282f12,finish,14.8,0,9.5,0,0,,quads at their write ahead of table quads and a lane's first request ahead (first order): clk mean 310.8 ps at SS and 198.9 at FF without the root buffer; pclk 56.0 and 34.6; skew 57.3 ps at SS
+order_2,c95742d,finish,6.7,0,9.7,0,0,,table quad first only after two passes (setup and hold of the ECO stage; the finish stage's figures were not kept): clk mean 301.2 ps at SS (-10.0) and 192.1 at FF; the tree stage's estimate 317.6 ps
+order_3,61622ce,finish,9.6,0,8.3,0,0,,missed register: clk mean 331.6 ps at SS (+20.4) and 211.0 at FF, pclk 75.1 and 47.0; skew 33.2 ps at SS; the tree stage's estimate 350.4 ps
+order_4,f7ff9a1,finish,9.2,0,9.8,0,0,30754,leaf clusters of 16 chosen by the extraction rules' means (24: 326.9 ps); clk mean 306.2 ps at SS and 197.4 at FF; pclk 55.1 and 34.1 (tree built without timing); skew 33.3 ps at SS; start 62.0%; the record sign-off's database
