@@ -94,3 +94,52 @@ The tests of the change
        write
    * - ``make equiv-release``
      - EQUIVALENT to release 2.0 with ``tests/gating/repairs.patch``, 23,254 register bits paired
+
+Clock means
+-----------
+
+Release 2.3's layout came 14.9 ps early on ``clk`` at SS and 18.0 ps late on ``pclk``. The tree stage had decided
+on the root buffer from the placement estimate, which read the ``clk`` means of releases 2.1 to 2.3 10.7 to
+15.4 ps later than extraction did; an estimate on wires priced by the kit's extraction rules came within 4.4 ps of
+extraction on all three (0.5 ps on ``pclk``). The timing-driven build gave ``pclk``'s 62 registers, in one column
+beside their port, a third level (the root driving four buffers above 12 leaves, about 22 ps a level at SS); a
+build without timing gives a root and 10 leaves. With these two changes (613479d), release 2.3's placement gave
+``clk`` 313.6 / 202.3 ps and ``pclk`` 56.5 / 34.9 ps at SS / FF, and sign-off's slack, electrical and clocks checks
+passed on that layout (setup +8.4 ps at SS, hold +9.2 ps at FF). A build that also chose among trunk spans of 100,
+150 and 200 um gave 309.6 / 198.1 ps on that placement; it was not taken into the flow.
+
+The tree's mean moves by about a trunk level from one netlist to the next, and a root buffer can only delay it.
+The layouts of the new RTL with the standard leaf clusters of 24 flops within 30 um read 331.6 / 211.0 ps (order
+3, 20.4 ps late) and 326.9 / 209.7 ps on the extraction rules' wires (order 4's tree stage). On order 3's placement,
+trees built in trials read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Tree
+     - Mean at SS (ps)
+     - Mean at FF (ps)
+     - Latest at SS (ps)
+   * - leaf clusters of 24 within 30 um, trunks 150 um apart
+     - 333.5
+     - 211.5
+     - 346.0
+   * - trunks 100 / 200 / 250 um apart
+     - 345.6 / 333.5 / 333.4
+     - 213.5 / 211.5 / 211.3
+     - 358.7 / 346.0 / 345.5
+   * - clusters of 32 within 40 um
+     - 316.4
+     - 200.7
+     - 330.3
+   * - clusters of 16 within 20 um
+     - 313.0
+     - 200.3
+     - 325.4
+
+The tree stage now builds the standard clusters in a trial and, when their means lie more than 5 ps from release
+2.0's, clusters of 16 and 20 flops as well, and keeps the nearest (0fa59e8); the root buffers then go in one at a
+time where they bring an early tree nearer. On order 4 it kept clusters of 16 (308.6 / 198.6 ps forecast) and no
+root buffer (a buffer would have given 326.5 ps at SS). The extracted means are 306.2 / 197.4 ps for ``clk`` and
+55.1 / 34.1 ps for ``pclk``, and the skew at SS fell from 50.1 to 33.3 ps.
