@@ -1914,3 +1914,16 @@ release takes spans of 150 um, which hold both means within 2 ps of release
 listed in ``signoff/pending``. The memories' lead comes out between 26.4 ps
 ahead and 14.4 ps behind the register mean at SS, and sign-off's slack check
 judges the bank read stage on it.
+
+From release 2.4 the tree stage reads the means on wires priced by the
+extraction rules, which come within about 4 ps of the extracted tree, where
+the placement estimate read 10 to 15 ps late. The mean moves by about a
+trunk level from one netlist to the next, so the stage builds the tree with
+leaf clusters of 24 flops within 30 um in a trial and, when its means lie
+more than 5 ps from release 2.0's, with clusters of 16 and 20 as well, and
+keeps the nearest. A tree that still comes out early gets SLVT buffers
+between ``clk`` and its root, one at a time, while each brings the worse
+corner's mean nearer and keeps the insertion within 360 ps. ``pclk``'s tree
+is also built without timing, and the build whose mean lies nearer release
+2.0's stays. Release 2.4's tree has clusters of 16, no root buffer and a skew
+of 33.3 ps at SS, still over the 30 ps target.
