@@ -1,3 +1,145 @@
+Merrimack-MVI release 2.4
+=========================
+
+Release 2.4 of ``mvi`` is release 2.3 with a new order in the issue stage
+and a new request order in the lanes, so that every fragment of a quad whose
+slot is resident gives its first result within 18 cycles of its acceptance
+behind quads held in the quad table and behind fragments running in every
+lane, laid out anew from synthesis. The pins, outline and function are
+release 2.3's, the issue bound of the interface's Quad link section is 777
+quads where it was 212, and the mean clock arrivals are back within 10 ps of
+release 2.0's (``doc/integration.rst``, Release 2.4 (issue order and
+lanes)).
+
+What changed against release 2.3
+--------------------------------
+
+- Issue stage: a quad that may issue at its table write, or at the end of its
+  second row, goes ahead of quads waiting in the table. A table quad is taken
+  only with the quad input registers empty and ``quad_ready`` low, which the
+  issue stage holds low for up to six cycles while it waits; after two quads
+  have passed it, it goes first. A quad that misses its table write and
+  second row waits in a register ahead of the table's rotation (design review
+  H1, J1 to J5).
+- Lanes: a new fragment's first request goes ahead of the remaining requests
+  of the fragment running in the other fragment register, which then runs to
+  its end (H2).
+- Interface: the Performance section says that a lane must have a free
+  fragment register for a fragment from its quad's acceptance until the
+  fragment is dispatched; Quad link gives the new order and the bound of 777
+  quads with its derivation.
+- Verification: the port testbench has ``held_quads`` and ``busy_lanes``
+  (both fail on release 2.3's RTL) and ``lane_order``, which is also in
+  sign-off's extra bench; the lockstep testbench and the proof against release
+  2.0 take release 2.0 with the same changes.
+- Flow: the tree stage reads the mean register arrivals with the extraction
+  rules, chooses the clock tree's leaf clustering and the root buffers by
+  them, and builds ``pclk``'s tree without timing where that brings its mean
+  nearer release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.4
+     - Release 2.3
+   * - First result behind 1 to 12 held quads becoming ready, with 0 to 2
+       quads behind it
+     - 17 cycles at worst (``held_quads``, 576 cases)
+     - up to 40 cycles
+   * - First result of a quad 1 to 8 cycles behind four fragments of 16
+       components
+     - 16 cycles at worst (``busy_lanes``)
+     - up to 30 cycles
+   * - First result of a quad 1 to 4 cycles behind another; in a stream
+     - 16 and 17; 17 cycles
+     - the same
+   * - Setup, worst over both modes and all corners
+     - +11.9 ps (func at SS, bank 0 read to lane 3's operand register)
+     - +6.9 ps
+   * - Hold, worst
+     - +9.4 ps (func and shift at FF)
+     - +9.4 ps
+   * - Power at TT on the workload
+     - 164.39 mW; 66.60 mW outside the memories (goal at most 76)
+     - 163.31 mW; 65.57 mW outside the memories
+   * - Static IR drop
+     - 1.79% VDD, 1.57% VSS
+     - 1.75% VDD, 1.53% VSS
+   * - Throughput, first-result latency on the latency case
+     - 3.80 results per cycle, 15 cycles
+     - 3.94 results per cycle, 15 cycles
+   * - Issue bound (interface, Quad link)
+     - 777 quads (141 at worst in the locked testbench's runs)
+     - 212 quads (63)
+   * - Coverage, mutants
+     - 100% lines, 99.55% branches; 26 of 30 and 19 of 20 caught with the extra bench (24 of 30 by the locked testbench alone)
+     - 100% lines, 99.51% branches; 26 of 30 and 18 of 20
+   * - DRC, LVS
+     - 0 violations; LVS passes
+     - 0 violations; LVS passes
+   * - ``clk`` mean arrival at SS / FF
+     - 306.2 / 197.4 ps (release 2.0: 311.2 / 198.8)
+     - 296.3 / 191.3 ps
+   * - ``pclk`` mean arrival at SS / FF
+     - 55.1 / 34.1 ps (release 2.0: 55.1 / 34.2)
+     - 73.1 / 46.0 ps
+   * - ``clk`` skew and insertion at SS
+     - 33.3 ps (target 30, missed) and 326.4 ps
+     - 50.1 and 325.2 ps
+   * - Vt mix of the logic cells
+     - 71.1% RVT, 20.5% LVT, 8.4% SLVT of 112,998
+     - 70.5% RVT, 20.9% LVT, 8.6% SLVT of 112,987
+   * - Synthesized cells; registers
+     - 95,906; 23,090
+     - 94,930; 23,001
+   * - Start (scan netlist and macros over the core)
+     - 62.0% (at most 62.0%)
+     - 61.8%
+   * - Die and pins
+     - release 1.1's; the LEF unchanged
+     - the same
+
+Contents
+--------
+
+- ``handoff/mvi_1600/``: Liberty at SS and at FF and the SDC of each mode,
+  written from release 2.4's final database (final DEF md5 8ddfa7ad3b55);
+  the LEF is unchanged.
+- Build products of ``make back``, not committed: the GDS, the netlist and
+  the SPEF at SS and FF.
+- ``runs/release_2_4.rst``: the runs of release 2.4 and its record sign-off;
+  ``runs/release_2_4_liberty_SS.txt`` and ``_FF.txt``: every hand-off Liberty
+  arc that moved by more than 10 ps against release 2.3's.
+- ``doc/layout_2_4.png``: the final database with its clock gates marked.
+
+What was not run, or not met in full
+------------------------------------
+
+- A quad that misses its table write and second row while a quad already
+  waits in the missed register waits in the table's rotation; in the
+  reviewers' random runs such quads, and quads whose lanes filled after their
+  acceptance, gave first results of 19 to 31 cycles, always with every lane's
+  fragment registers full before their dispatch, which the Performance
+  section's conditions exclude (J2, J3).
+- The issue bound is 777 quads against release 2.3's 212. The locked
+  testbench keeps its own check at 212 on its traffic and passes (worst 141).
+- Results per cycle on the workload fell from 3.94 to 3.80 (at least 3.2):
+  a running fragment that lets a new fragment's first request go ahead falls
+  a cycle behind the lanes it shared bank reads with.
+- The clock tree's skew at SS is 33.3 ps against the plan's 30 ps
+  (``mvi_1600_clock_tree``).
+- The reviewers' issue-order runs are not part of the project's testbenches,
+  and the pipeline model of ``make model`` still sends one fragment a cycle
+  with table quads first; it was not run for this release.
+- Release 2.4 is signed off by its record run on the main build
+  (``make signoff SIGNOFF_FLAGS=--record`` at f7ff9a1: SIGNOFF PASS, 30
+  checks pass, faults 12 of 12); no release run on a clean clone was made.
+  At a release the mutants check counts the locked testbench alone, which
+  catches 24 of 30.
+
+
 Merrimack-MVI release 2.3
 =========================
 

@@ -15,23 +15,23 @@ mvi,setup_slack_ns,0.011252
 mvi,synth_cells,102982
 mvi,timed_endpoints,88535
 mvi,wire_length_um,912567
-mvi_1600,bench_cycles,5016
+mvi_1600,bench_cycles,5168
 mvi_1600,bench_first_result_cycles,14
-mvi_1600,bench_results_per_cycle,3.94
-mvi_1600,cell_area_um2,17919.3
+mvi_1600,bench_results_per_cycle,3.8
+mvi_1600,cell_area_um2,17923.5
 mvi_1600,core_area_um2,46855.3
 mvi_1600,die_area_um2,49182.5
-mvi_1600,excepted_endpoints,9296
+mvi_1600,excepted_endpoints,9346
 mvi_1600,exceptions,16
-mvi_1600,hold_slack_ns,0.009437
-mvi_1600,logic_power_mw,65.5672
+mvi_1600,hold_slack_ns,0.00941
+mvi_1600,logic_power_mw,66.603
 mvi_1600,max_delays_ns,15.625
 mvi_1600,period_ns,0.625
-mvi_1600,power_mw,163.305
-mvi_1600,setup_slack_ns,0.006899
-mvi_1600,synth_cells,94920
-mvi_1600,timed_endpoints,95144
-mvi_1600,wire_length_um,940570
+mvi_1600,power_mw,164.385
+mvi_1600,setup_slack_ns,0.01192
+mvi_1600,synth_cells,95896
+mvi_1600,timed_endpoints,95502
+mvi_1600,wire_length_um,929963
 mvi_eco1,bench_cycles,5203
 mvi_eco1,bench_first_result_cycles,14
 mvi_eco1,bench_results_per_cycle,3.74

@@ -7,66 +7,71 @@ round to nearest even. Results leave on four credit channels to the shader regis
 level, `mvi`, on ASAP7, with ten SRAM macros (eight 256x128 banks and two 256x64 buffers) and an APB3 register port
 on its own 200 MHz clock. There is no partition below it, so its sign-off timing is the flat timing of the block.
 
-Release 2.3 is the block's current release: release 2.2 with an issue stage that sends two fragments a cycle, so
-that a quad that follows another gives every fragment's first result within 18 cycles of its acceptance
-(`doc/design_review.rst`, rows F1 and H1 to H4), laid out anew from synthesis with release 2.2's outline, pins and
-power target. Release 2.2 mended four faults of release 2.1 at its ports (rows D1 to D4), release 2.1 (`doc/plan.rst`,
-Power and area recovery (release 2.1)) gated release 2.0's registers, and release 2.0 built release 1.1's function
-anew for 1.60 GHz in release 1.x's outline and pins (`doc/plan.rst`, The 1.60 GHz grade); releases 1.0 and 1.1 are
-the same block at 1.40 GHz.
+Release 2.4 is the block's current release: release 2.3 with an issue stage that takes a quad of a resident slot
+ahead of the quads waiting in the quad table, and lanes that put a new fragment's first request ahead of the
+fragment running beside it, so that every fragment's first result comes within 18 cycles of its acceptance behind
+held quads and behind busy lanes (`doc/design_review.rst`, rows H1, H2 and J1 to J5), laid out anew from synthesis
+with release 2.3's outline, pins and power target. Release 2.3 sent two fragments a cycle, release 2.2 mended four
+faults of release 2.1 at its ports (rows D1 to D4), release 2.1 (`doc/plan.rst`, Power and area recovery (release
+2.1)) gated release 2.0's registers, and release 2.0 built release 1.1's function anew for 1.60 GHz in release
+1.x's outline and pins (`doc/plan.rst`, The 1.60 GHz grade); releases 1.0 and 1.1 are the same block at 1.40 GHz.
 
-![final database of release 2.3 with its clock gates in red](doc/layout_2_3.png)
+![final database of release 2.4 with its clock gates in red](doc/layout_2_4.png)
 
-Release 2.3's final database (final DEF md5 b479b66ca7c9, `make doc-picture-gates`), with its 528 clock gates in
+Release 2.4's final database (final DEF md5 8ddfa7ad3b55, `make doc-picture-gates`), with its 529 clock gates in
 red: most sit in the quad table and the scoreboard west of the fragment buffers, one for each table entry,
 destination and slot. The eight plane banks stand flush with the south edge in facing pairs, four at each end, and
-the two fragment buffers against the north edge in the middle; `doc/layout_2_2.png`, `doc/layout_2_1.png` and
-`doc/layout_1600.png` are the databases of releases 2.2, 2.1 and 2.0.
+the two fragment buffers against the north edge in the middle; `doc/layout_2_3.png`, `doc/layout_2_2.png`,
+`doc/layout_2_1.png` and `doc/layout_1600.png` are the databases of releases 2.3 to 2.0.
 
-**Status: release 2.3 is signed off by its record run: SIGNOFF PASS (`make signoff SIGNOFF_FLAGS=--record` at
-54dbd42 on the main build, 67.3 minutes, final DEF md5 b479b66ca7c9, 30 checks pass, faults 12 of 12, goals 4 of
-4), with the Vt targets met on the same database.** Rows `mvi_1600` of `runs/signoff.csv` hold its figures. The port
-testbench's `following_quads` run fails on release 2.2's RTL and passes on release 2.3's; the RTL is proved equal to
-release 2.0's carrying the same changes, and the final netlist equal to the RTL. No release run (`--release`) was
-made: at a release the mutants check counts the locked testbench alone, which catches 25 of 30 (Open items).
-Releases 2.2, 2.1, 2.0, 1.1 and 1.0 remain signed off and rebuild identically from their release commits.
-`runs/release_2_3.rst` records release 2.3's runs, and `doc/integration.rst` and `doc/release.rst` give what a chip
-needs to take it.
+**Status: release 2.4 is signed off by its record run: SIGNOFF PASS (`make signoff SIGNOFF_FLAGS=--record` at
+f7ff9a1 on the main build, 71.5 minutes, final DEF md5 8ddfa7ad3b55, 30 checks pass, faults 12 of 12, goals 4 of
+4), with the Vt targets met on the same database and the mean clock arrivals within 10 ps of release 2.0's.** Rows
+`mvi_1600` of `runs/signoff.csv` hold its figures. The port testbench's `held_quads` and `busy_lanes` runs fail on
+release 2.3's RTL and pass on release 2.4's; the RTL is proved equal to release 2.0's carrying the same changes, and
+the final netlist equal to the RTL. No release run (`--release`) was made: at a release the mutants check counts
+the locked testbench alone, which catches 24 of 30 (Open items). Releases 2.3, 2.2, 2.1, 2.0, 1.1 and 1.0 remain
+signed off and rebuild identically from their release commits. `runs/release_2_4.rst` records release 2.4's runs,
+and `doc/integration.rst` and `doc/release.rst` give what a chip needs to take it.
 
-| target of release 2.3 | release 2.2 | release 2.3 | run of the 2.3 figure |
+| target of release 2.4 | release 2.3 | release 2.4 | run of the 2.4 figure |
 |---|---|---|---|
-| first result within 18 cycles of acceptance for a quad that follows another, 1 to 4 cycles behind, and for each quad of a stream at the link's rate (requirements; interface, Performance) | 19 to 22 cycles for the second quad; 24 in a stream of 32 | 16 and 17 cycles for the second quad; 17 in the stream; the port testbench's `following_quads` fails on release 2.2's RTL | `make sim-ports` (`following_quads`) |
-| first result of a quad accepted by an idle block, and of a quad with 0 to 11 quads behind it | 15 cycles (FIGURE 14); t+15 to t+18 | 15 cycles (FIGURE 14); t+15 and t+16 | record run (goals); `make sim-ports` (`fragment_reads`) |
-| results in destination order under random traffic with quads held in the table (interface, Results) | not run | `random_traffic` passes; it fails on a copy without the quad table's change (25 of 36 seeds) | `make sim-ports` (`random_traffic`) |
-| results per cycle on the workload at least 3.2 | 3.94 | 3.94; 15 cycles (FIGURE 14) on the latency case | record run (goals) |
-| issue bound of 212 quads; APB wait states | worst 61 of 212; 3 (4 back to back) | worst 63 of 212 in the locked testbench's runs; 3 (4 back to back) | `make sim-bench`; APB unit bench |
-| `quad_ready` low at most 6 cycles in a row while ENABLE is 1 and the table has a free entry; 130 quads held; slot credit within 512 cycles of its last condition | 4 and 6; 130; 234 cycles | 4 and 6; 130; 234 cycles | `make sim-ports` |
-| `power_mw - macro_power_mw`, TT, sustained workload, 1.60 GHz: at most 76 mW | 65.36 mW (total 163.09) | 65.57 mW (total 163.31: clock 14.22, sequential 30.03, combinational 21.31, memories 97.74, leakage 1.49) | record run (goal `logic_power_mw`) |
-| setup and hold in both modes at every corner | +9.7 / +7.7 ps | setup +6.9 ps (func at SS, bank 0 read to lane 3's operand register), hold +9.4 ps (func and shift at FF, `u_quad_in.entry_in_order[88]` to `entry_valid[82]`); the flow gate passes (+9.6 / +9.5 ps) | record run |
-| Vt mix after recovery: SLVT at most 25%, RVT at least 35% | 7.8% SLVT, 71.6% RVT of 110,343 | 8.6% SLVT, 70.5% RVT of 112,987 logic cells | `make vt`, same database |
-| IR drop within 2% per rail | 1.81% VDD, 1.58% VSS | 1.75% VDD (12.3 mV, at fragment buffer B), 1.53% VSS | record run |
-| routing, DRC, LVS | no overflow, 0 violations; DRC 0; LVS passes | no overflow (M2 holds back 0.1, not 0.15), 0 router violations; DRC 0; LVS passes | record run, `make back` |
-| start at most 62.0%; die and pins of release 1.1 | 61.7% | 61.8% (`make check-floorplan`); `make lef-compare` passes | `make check-floorplan`, `make lef-compare` |
-| mean `clk` arrival within 10 ps of release 2.0's (311.2 / 198.8 ps) | 312.7 / 201.8 ps | 296.3 (-14.9, missed, listed) / 191.3 ps (-7.5); `pclk` 73.1 / 46.0 ps against 55.1 / 34.2 (missed, listed) | `make clock-report` |
-| `clk` skew at most 30 ps and insertion at most 360 ps at SS | 50.4 ps (missed, listed), 344.6 ps | 50.1 ps (missed, listed), 325.2 ps; 33.7 ps at FF | `make clock-report` |
-| synthesized cells; registers | 94,995; 22,795 | 94,930; 23,001 | `make back` |
-| netlist equal to the RTL; RTL equal to release 2.0's with the repairs | EQUIVALENT; 22,959 register bits paired | the record run's equiv and rtl checks pass; the final netlist equal to synthesis and synthesis to the RTL (`make equiv` in CI); RTL equal to release 2.0's with `tests/gating/repairs.patch`, 23,165 register bits paired | record run; `make equiv-release` |
-| CI through detailed routing with the flow gate and the netlist proof, aiming at 30 minutes | 23.8 minutes | 22.5 minutes (1,353 s) on a clean clone of 54dbd42, same final DEF as the main build | `.ci/run` on a clean clone |
-| coverage and mutants | 100% / 99.49%; 26 of 30 and 18 of 20 | 100% lines, 99.51% branches; 26 of 30 and 18 of 20 caught with the ports-only bench (25 of 30 and 16 of 20 by the locked testbench alone); the survivors are release 2.2's | record run |
+| first result within 18 cycles of acceptance for a resident quad accepted as 1 to 12 quads held in the table become ready, 0 to 15 cycles after the held slot's last plane, with 0 to 2 quads behind it (requirements; interface, Performance) | up to 40 cycles (380 of 576 cases above 18) | at most 17 cycles in all 576 cases; `held_quads` fails on release 2.3's RTL | `make sim-ports` (`held_quads`) |
+| the same for a quad 1 to 8 cycles behind a quad of four 16-component fragments | 23 to 30 cycles (all 64 cases) | at most 16 cycles; `busy_lanes` fails on release 2.3's RTL | `make sim-ports` (`busy_lanes`) |
+| first result of a quad that follows another and of a stream at the link's rate; of a quad accepted by an idle block | 16 and 17; 17; 15 cycles (FIGURE 14) | 16 and 17; 17; 15 cycles (FIGURE 14) | `make sim-ports` (`following_quads`); record run (goals) |
+| results in destination order under random traffic with quads held in the table (interface, Results) | `random_traffic` passes | `random_traffic` passes | `make sim-ports` |
+| results per cycle on the workload at least 3.2 | 3.94 | 3.80 | record run (goals) |
+| issue bound (interface, Quad link); APB wait states | 212 quads (worst 63 in the locked testbench's runs); 3 (4 back to back) | 777 quads, derived again for the new order (worst 141 in the locked testbench's runs, which hold it to release 2.3's 212); 3 (4 back to back) | `make verify`; APB unit bench |
+| `quad_ready` low at most 6 cycles in a row while ENABLE is 1 and the table has a free entry; 130 quads held; slot credit within 512 cycles of its last condition | 4 and 6; 130; 234 cycles | 6 (the hold for a waiting table quad included); 130; 234 cycles | `make sim-ports` |
+| `power_mw - macro_power_mw`, TT, sustained workload, 1.60 GHz: at most 76 mW | 65.57 mW (total 163.31) | 66.60 mW (total 164.39: clock 15.55, sequential 29.84, combinational 21.21, memories 97.78, leakage 1.49) | record run (goal `logic_power_mw`) |
+| setup and hold in both modes at every corner | +6.9 / +9.4 ps | setup +11.9 ps (func at SS, bank 0 read to lane 3's operand register), hold +9.4 ps (func and shift at FF, within lane 2's arithmetic on a scan path); the flow gate passes | record run |
+| IR drop within 2% per rail | 1.75% VDD, 1.53% VSS | 1.79% VDD (12.5 mV, at fragment buffer B), 1.57% VSS | record run |
+| routing, DRC, LVS | no overflow, 0 violations; DRC 0; LVS passes | no overflow, 0 router violations; DRC 0; LVS passes | record run, `make back` |
+| coverage and mutants | 100% / 99.51%; 26 of 30 and 18 of 20 | 100% lines, 99.55% branches; 26 of 30 and 19 of 20 caught with the extra bench (24 of 30 and 17 of 20 by the locked testbench alone) | record run |
+| netlist equal to the RTL | the record run's equiv and rtl checks pass | the record run's equiv and rtl checks pass; `make equiv` in CI | record run; CI |
+| Vt mix after recovery: SLVT at most 25%, RVT at least 35% | 8.6% SLVT, 70.5% RVT of 112,987 | 8.4% SLVT, 71.1% RVT of 112,998 logic cells | `make vt`, same database |
+| start at most 62.0%; die and pins of release 1.1 | 61.8% | 62.0% (`make check-floorplan`); `make lef-compare` passes | `make check-floorplan`, `make lef-compare` |
+| mean `clk` and `pclk` arrivals within 10 ps of release 2.0's (311.2 / 198.8 and 55.1 / 34.2 ps at SS / FF) | 296.3 / 191.3 (missed at SS); 73.1 / 46.0 (missed) | 306.2 / 197.4 (-5.0 / -1.4); 55.1 / 34.1 | `make clock-report` |
+| `clk` skew at most 30 ps and insertion at most 360 ps at SS | 50.1 ps (missed, listed), 325.2 ps | 33.3 ps (missed, listed), 326.4 ps; 20.5 ps at FF | `make clock-report` |
+| synthesized cells; registers | 94,930; 23,001 | 95,906; 23,090 | `make back` |
+| RTL equal to release 2.0's with the repairs | 23,165 register bits paired | EQUIVALENT, 23,254 register bits paired | `make equiv-release` |
+| CI through detailed routing with the flow gate and the netlist proof, aiming at 30 minutes | 22.5 minutes | 24.3 minutes (1,460 s) on a clean clone of f7ff9a1, same final DEF as the main build | `.ci/run` on a clean clone |
 
-Power is sign-off's figure at TT on the sustained workload at 1.60 GHz. Its memories' part (97.74 mW) holds the specification's 5.72 and 3.43 mW for each bank and buffer instance
-(52.62 mW for the ten) plus what the memory views themselves add (`make measure` gives the split).
+Power is sign-off's figure at TT on the sustained workload at 1.60 GHz. Its memories' part holds the
+specification's 5.72 and 3.43 mW for each bank and buffer instance (52.62 mW for the ten) plus what the memory views
+themselves add (`make measure` gives the split).
 
 ## Releases
 
-Release 2.3 is what main builds: `make back` gives its final database and `make signoff` its sign-off. Each earlier
+Release 2.4 is what main builds: `make back` gives its final database and `make signoff` its sign-off. Each earlier
 release is rebuilt from its release commit, which make extracts from the repository's history into
 `build/releases/VERSION` and builds there with the release's own scripts (`flow/releases.mk`). The target fails
 unless the final DEF's md5 equals the one of the release's sign-off.
 
 | release | what | release commit | rebuild | final DEF md5 | sign-off |
 |---|---|---|---|---|---|
-| 2.3 | release 2.2 with two fragments a cycle | 54dbd42 (tag `v2.3`) | `make back` | b479b66ca7c9 | `make signoff SIGNOFF_FLAGS=--record` (54dbd42): SIGNOFF PASS, 30 checks pass, faults 12 of 12; frozen, antenna, levels and record not applicable; no `--release` run |
+| 2.4 | release 2.3 with the issue order and the lanes' first requests | f7ff9a1 (tag `v2.4`) | `make back` | 8ddfa7ad3b55 | `make signoff SIGNOFF_FLAGS=--record` (f7ff9a1): SIGNOFF PASS, 30 checks pass, faults 12 of 12; frozen, antenna, levels and record not applicable; no `--release` run |
+| 2.3 | release 2.2 with two fragments a cycle | 54dbd42 (tag `v2.3`) | `make release-2.3` (its `make final`) | b479b66ca7c9 | `make signoff SIGNOFF_FLAGS=--record` (54dbd42): SIGNOFF PASS, 30 checks pass, faults 12 of 12; frozen, antenna, levels and record not applicable; no `--release` run |
 | 2.2 | release 2.1 with four repairs at its ports | 2a88987 (tag `v2.2`) | `make release-2.2` (its `make final`) | 0d3cf5d3a148 | `make signoff SIGNOFF_FLAGS=--record` (2a88987): SIGNOFF PASS, 30 checks pass, faults 12 of 12; frozen, antenna, levels and record not applicable; no `--release` run |
 | 2.1 | release 2.0 with register clock gating | 55c4158 (tag `v2.1`) | `make release-2.1` (its `make final`) | 6647f48253fe | `make signoff`: SIGNOFF PASS under `--release` (55c4158): 31 checks pass, faults 11 of 11, record 19 of 19; frozen, antenna and levels not applicable |
 | 2.0 | 1.60 GHz grade, release 1.1's function | f14bbb7 (tag `v2.0`) | `make release-2.0` (its `make final`) | f0dd9097cf2c | `make signoff`: SIGNOFF PASS under `--release` (f14bbb7): 31 checks pass, faults 8 of 8, record 18 of 18; frozen, antenna and levels not applicable |
@@ -76,7 +81,8 @@ unless the final DEF's md5 equals the one of the release's sign-off.
 The rebuilds of releases 1.0 and 1.1 were run again on this machine at e793255 (`make release-1.0 release-1.1`,
 `runs/grade_1600.rst`), release 2.0's by `make release-2.0` in 6.4 minutes (`runs/release_2_1.rst`) and release
 2.1's by `make release-2.1` at 153a831 in 5.9 minutes (`runs/release_2_2.rst`) and release 2.2's by `make release-2.2`
-at ea19ce4 in 6.0 minutes (`runs/release_2_3.rst`): each final DEF matched its md5.
+at ea19ce4 in 6.0 minutes (`runs/release_2_3.rst`) and release 2.3's by `make release-2.3` at 61622ce in 5.7
+minutes (`runs/release_2_4.rst`): each final DEF matched its md5.
 CI rebuilds release 1.0 on every landing. A release's sign-off compares its folder with the lock beside it,
 `build/releases/shared/lock`, which must then hold that release's locked limits file (`signoff/mvi.limits.toml`
 for releases 1.0 and 1.1, `signoff/mvi_1600.limits.toml` for release 2.0); make does not create it.
@@ -115,39 +121,35 @@ extraction.
 
 ## Open items
 
-Of release 2.3:
+Of release 2.4:
 
-- A quad accepted while quads held in the table issue waits for them, since they go first in the rotation that the
-  interface's issue bound (Quad link, 212 quads) rests on; a stream at the link's rate keeps the issue stage busy,
-  so quads taken ahead of the rotation could pass a held quad without bound. In the reviewer's directed case the
-  three quads written while one held quad issued gave 19, 20 and 20 cycles, and a quad arriving as twelve held
-  one-pixel quads became ready gave 40 (design review H1). The stream behind them is back at 17 cycles at once.
-- A quad behind a lane's running fragment waits for it: 30 cycles behind four fragments of 16 components, with
-  each lane's second fragment register free, as in release 2.2 (design review H2). The lanes would have to put a
-  new fragment's first request ahead of the running one.
-- The interface's Performance section names neither case, so it states the 18 cycles where the block misses them.
-  The reviewer's directed runs of rows H1 and H2 are not part of the project's testbenches, and the pipeline model
-  of `make model` still sends one fragment a cycle; it was not run for this release.
-- The mean `clk` arrival is 296.3 ps at SS, 14.9 ps before release 2.0's 311.2 ps (target within 10 ps; 191.3 ps at
-  FF, 7.5 ps before), and `pclk`'s is 73.1 and 46.0 ps against 55.1 and 34.2 ps, its tree a level deeper than
-  release 2.2's. The tree stage left out the buffer between `clk` and the tree's root on its own estimate, 307.0 ps;
-  the extracted tree is 10.7 ps earlier than that estimate. The chip must balance to the new means or time the new
-  views (`doc/integration.rst`, Release 2.3). The skew misses the plan's 30 ps: 50.1 ps at SS and 33.7 ps at FF
-  (`mvi_1600_clock_tree` in `signoff/pending`); sign-off's clocks check passes (port register skew 20.4 ps against
-  31.25).
-- The memories' clock pins run from 69.3 ps ahead of the register mean (bank 1) to 46.0 ps after it (bank 7) at SS;
-  sign-off's slack check passes, with the worst setup path from bank 0's read data (+6.9 ps).
-- Hold at the ports at FF is least at the quad input, 10.1 ps, with the plane input at 11.1 ps, the APB input at
-  13.0 ps and the result credit input at 18.1 ps.
-- 1,184 arcs of the hand-off Liberty at SS and 1,023 at FF move by more than 10 ps against release 2.2's
-  (`runs/release_2_3_liberty_SS.txt`, `_FF.txt`), mostly with the clock means; the chip must time the new views.
+- A quad that misses its table write and second row, because the current quad waits for lane room, waits in the
+  one-entry missed register ahead of the table's rotation; a second such quad, while the register is taken, waits
+  in the rotation. In the reviewers' random issue-order runs the quads above 18 cycles (19 to 31 cycles; 47 of
+  about 3,200 quads over four seeds) all had every lane's fragment registers full between their acceptance and
+  their dispatch, which the Performance section's conditions exclude (design review J2, J3). The reviewers' runs
+  are not part of the project's testbenches.
+- The interface's issue bound is 777 quads, against release 2.3's 212: up to two quads at their table write may
+  pass a waiting table quad for each quad taken from the table or the missed register. The locked testbench keeps
+  its own check at 212 on its traffic and passes with 141.
+- The workload gives 3.80 results per cycle against release 2.3's 3.94 (at least 3.2): a fragment whose lane lets
+  a newer fragment's first request go ahead falls a cycle behind the lanes it shared bank reads with. Taking turns
+  at every request gave 3.68 to 3.75.
+- The clock tree's skew at SS is 33.3 ps against the plan's 30 ps (`mvi_1600_clock_tree` in `signoff/pending`;
+  20.5 ps at FF); sign-off's clocks check judges the port registers. The memories' clock pins run from 25.6 ps
+  ahead of the register mean (bank 1) to 29.5 ps after it (bank 7) at SS.
+- The start is 62.0% of the core, at the limit that `make check-floorplan` holds.
+- 1,004 arcs of the hand-off Liberty at SS and 535 at FF move by more than 10 ps against release 2.3's
+  (`runs/release_2_4_liberty_SS.txt`, `_FF.txt`), mostly with the clock means moving back to release 2.0's.
+- The pipeline model of `make model` still sends one fragment a cycle with table quads first; it was not run for
+  releases 2.3 and 2.4.
 
 Of release 2.2 (still open):
 
-- A release run (`--release`) counts the locked testbench alone for the mutants check, which catches 25 of 30 there:
-  the mutant of the bridge's HOLD state survives it, since the locked testbench opens no APB transfer behind the
-  previous acknowledge, and the ports-only bench that catches it is an `[[extra_bench]]`, counted in the record run
-  only. Releases 2.2 and 2.3 are signed off by their record runs; no release run was made.
+- A release run (`--release`) counts the locked testbench alone for the mutants check, which catches 24 of 30 there
+  (release 2.3: 25): the mutants that only the ports-only bench catches, the bridge's HOLD state and the lanes'
+  fragment order among them, are in an `[[extra_bench]]`, counted in the record run only. Releases 2.2 to 2.4 are
+  signed off by their record runs; no release run was made.
 - The port testbench reads four internal signals of `mvi` (`tests/ports/README.rst`), and its APB runs model a
   flop that resolves a reset's assertion late by forcing `u_apb_bridge.req` for one edge; a bridge that renames it
   must update the testbench. RTL simulation shows no metastability, so the testbenches see only the edge at which
@@ -160,11 +162,10 @@ Of release 2.2 (still open):
 - Sign-off's RTL comparison pairs 36 bits of the lanes' gated output queues by no name, since its reading of the RTL
   names them by flattened index, so they and the result registers they feed rest on its random runs (`[[retimed]]`
   in `signoff/mvi_1600.toml`); the project's own proof (`make equiv`) shows the RTL and netlists equal.
-- Surviving mutants: 26 of 30 caught over all modules with the ports-only bench (25 by the locked testbench alone)
-  and 18 of 20 in control logic. The survivors are release 2.1's: the operand gate of lane 2 held open,
-  `scrub_row[0]` of bank 5, `fragments[31]` and the generation reset, and in control `u_issue.take` in
-  `group_favoured` and the slot 54 marker. The equivalence checker, mutant against design with the registers free
-  at every output and memory pin (`make equiv-mutant`), left the operand gate, the generation reset, `u_issue.take`
+- Surviving mutants: 26 of 30 caught over all modules with the extra bench and 19 of 20 in control logic. The
+  survivors are release 2.1's: the operand gate of lane 2 held open, `scrub_row[0]` of bank 5, `fragments[31]` and
+  the generation reset, and in control the slot 54 marker. The equivalence checker, mutant against design with the
+  registers free at every output and memory pin (`make equiv-mutant`), left the operand gate, the generation reset
   and `fragments[31]` undecided and found `scrub_row[0]` different only at a memory pin (release 2.1's runs); none
   is proved equivalent. The slot 54 marker survivor is caught by the gating testbench, which sign-off's mutation
   check does not run.
@@ -233,22 +234,22 @@ Python 3, KLayout, the machine's `signoff` command (the project's sign-off) and 
 | `make recover` | clock tree, routing and the leakage recovery stage |
 | `make back` | everything up to fill, GDS, hand-off views (LEF, Liberty at SS and FF each from a session of its own, netlist, SPEF, SDC), clock, Vt and scan-shift reports |
 | `make lef-compare` | the grade's LEF against release 1.1's: same size and the same pins (part of `make back`) |
-| `make doc-picture-gates` | `doc/layout_2_2.png` from the final database, the clock gates marked |
+| `make doc-picture-gates` | `doc/layout_2_4.png` from the final database, the clock gates marked |
 | `make clock-report` | clock arrival at SS and FF: skew, insertion, sink classes, gates, means against release 2.0's, memories' lead, hold at the ports, and the spread by leaf and gate (part of `make back`) |
-| `make liberty-compare` | the hand-off Liberty against release 2.1's, arc by arc (part of `make back`) |
+| `make liberty-compare` | the hand-off Liberty against release 2.3's, arc by arc (part of `make back`) |
 | `make vt` | the Vt mix of the final database with each Vt's Liberty leakage |
 | `make handoff-update` | copies the hand-off views just built into `handoff/mvi_1600/` |
 | `make flow-gate` | the flow's own gate on the finished layout (endpoints, constraints, macros, supplies, routing, slack) |
 | `make gate-faults` | the gate on a copy of the layout with one planted fault of each kind; every check must fail |
 | `make signoff` | the grade's layout, the project's own checks and its whole sign-off (`SIGNOFF_FLAGS=--release` for a release run) |
-| `make release-1.0`, `make release-1.1`, `make release-2.0` | the releases' final databases, rebuilt from their release commits and held to their md5 |
-| `make release-1.0-signoff`, `make release-1.1-signoff`, `make release-2.0-signoff` | the releases' sign-offs in their own folders |
+| `make release-1.0` to `make release-2.3` | the releases' final databases, rebuilt from their release commits and held to their md5 |
+| `make release-1.0-signoff` to `make release-2.3-signoff` | the releases' sign-offs in their own folders |
 | `make size-report` | cells, registers and area of each unit |
 | `make equiv` | equivalence of the finished netlist to the RTL |
 | `make equiv-mutant MUTANT=N` | one mutant of sign-off's mutation check against the design, registers free, at every output and memory pin; needs sign-off's mutant folder from `make verify`; not part of CI |
 | `make equiv-release`, `make equiv-release-fault` | the RTL against release 2.0's with the later repairs (`tests/gating/repairs.patch`), registers paired by name, and the same with a dropped enable term, which must fail |
 | `make sim-gating`, `make sim-gating-faults` | the clock gates' lockstep runs against release 2.0's RTL with the repairs (`tests/gating/`), and the planted gating faults that they must catch |
-| `make sim-ports` | the port testbench (`tests/ports/`): slot return, fragment reads, a quad that follows another and a stream behind it, `quad_ready` with a full table, the return check's bound, the APB bridge under resets and random traffic with quads held in the table |
+| `make sim-ports` | the port testbench (`tests/ports/`): slot return, fragment reads, a quad that follows another and a stream behind it, `quad_ready` with a full table, the return check's bound, the APB bridge under resets, random traffic with quads held in the table, quads behind held quads and behind busy lanes, and each lane's fragment order |
 | `tests/apb/run.sh` | the APB unit bench (`tests/apb/`; not part of CI) |
 | `make measure` | power by unit, the memories' part of the power and the registers' hold structure, from a sign-off run's tables |
 | `make load-rates` | the load rate of each candidate gating group on the sustained workload |
