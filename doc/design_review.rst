@@ -779,9 +779,10 @@ synthesized.
        ``quad_ready`` is low, and while it waits the issue stage holds
        ``quad_ready`` low for up to six cycles in a row, so the quads behind
        a quad at its write are not held back by the table quad's reads.
-       Quads 1 to 3 above now give 15 to 17 cycles, and 1 to 12 held quads
-       with a resident quad 0 to 15 cycles after the held slot's last plane
-       and 0 to 2 quads behind it give at most 17. The issue bound is derived
+       The port testbench's ``held_quads`` sends this pattern with 1 to 12
+       held quads, a resident quad 0 to 15 cycles after the held slot's last
+       plane and 0 to 2 quads behind it, and gives at most 17 cycles; the
+       reviewer's directed case was not run again. The issue bound is derived
        again (interface, Quad link: 777 quads, rows J1 to J5).
      - Port testbench run ``held_quads`` (fails on release 2.3's RTL: 380 of
        576 cases above 18 cycles, worst 40)

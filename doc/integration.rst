@@ -1008,3 +1008,18 @@ mean: plane input 16.5 ps (``plane_data[83]``), quad input 14.1 ps
 (``quad_data[239]``), result credit input 14.1 ps, APB input 13.8 ps; plane,
 quad, result, slot and APB outputs 88.8, 110.5, 57.6, 91.1 and 64.1 ps.
 
+Power, IR drop and Vt mix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record sign-off run measured 164.39 mW at TT on the sustained workload
+at 1.60 GHz (release 2.3: 163.31 mW), 66.60 mW of it outside the memories
+against the power goal of 76 mW: clock network 15.55 mW, sequential 29.84,
+combinational 21.21, memories 97.78 and leakage 1.49 within them. The
+memories' figures are assumed, so the total is an estimate. The static drop
+was 1.79% of 0.70 V on ``VDD`` (12.5 mV, at fragment buffer B) and 1.57% on
+``VSS`` (11.0 mV, at fragment buffer A), on release 2.2's power grid and bump
+map.
+
+After leakage recovery (``make vt``), of 112,998 logic cells: RVT 80,328
+(71.1%), LVT 23,130 (20.5%), SLVT 9,540 (8.4%), with cell leakage at SS of
+185.1, 356.4 and 1,182.0 uW.

@@ -143,3 +143,52 @@ The tree stage now builds the standard clusters in a trial and, when their means
 time where they bring an early tree nearer. On order 4 it kept clusters of 16 (308.6 / 198.6 ps forecast) and no
 root buffer (a buffer would have given 326.5 ps at SS). The extracted means are 306.2 / 197.4 ps for ``clk`` and
 55.1 / 34.1 ps for ``pclk``, and the skew at SS fell from 50.1 to 33.3 ps.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` at f7ff9a1 on the main build (final DEF md5 8ddfa7ad3b55), 71.5 minutes::
+
+    PASS  slack        42 of 42 items passed, 976 s
+    PASS  ir           2 of 2 items passed, 1554 s
+    PASS  mutants      2 of 2 items passed, 3222 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 1050 s
+    SIGNOFF PASS mvi_1600: 30 passed; not applicable: frozen, antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.4 (f7ff9a1)
+     - Release 2.3 (54dbd42)
+   * - Setup, worst
+     - +11.9 ps, func at SS, bank 0 read to lane 3's ``operand_word[7]``
+     - +6.9 ps
+   * - Hold, worst
+     - +9.4 ps, FF, both modes, within lane 2's arithmetic on a scan input
+     - +9.4 ps
+   * - Power; outside the memories
+     - 164.39 mW; 66.60 mW
+     - 163.31 mW; 65.57 mW
+   * - IR drop VDD / VSS
+     - 1.79% / 1.57%
+     - 1.75% / 1.53%
+   * - Clock skew (sign-off); port register skew at SS
+     - 32.2 ps; 11.6 ps of 31.25
+     - 51.6 ps; 20.4 ps
+   * - Coverage; mutants
+     - 100% / 99.55%; 26 of 30 and 19 of 20
+     - 100% / 99.51%; 26 of 30 and 18 of 20
+   * - Workload; first result
+     - 3.80 results per cycle; 14 (FIGURE)
+     - 3.94; 14
+
+Hold at the ports at FF, from the register mean: quad input 14.1 ps, result credit input 14.1 ps, APB input 13.8 ps,
+plane input 16.5 ps. 1,004 hand-off Liberty arcs at SS and 535 at FF move by more than 10 ps against release 2.3's.
+CI (``.ci/run`` on a clean clone of f7ff9a1, empty HOME) passed in 1,460 s with the same final DEF. ``make
+release-2.3`` rebuilt release 2.3 at 61622ce with its md5 b479b66ca7c9 in 5.7 minutes.
+
+Not run: a release run (``--release``), whose mutants check would count the locked testbench alone (24 of 30); the
+pipeline model of ``make model``; the reviewers' issue-order testbench as part of the project.
