@@ -920,9 +920,11 @@ each time, so every fragment starts on the bank that the fragments before it
 are reading. The other parity's eight slots are set up bank by bank meanwhile,
 so plane writes meet the reads. The run fails unless CONFLICTS reaches 4,000
 (the freeze RTL reaches 4,445). Every bank arbiter asserts that each request
-is granted within LANES + 1 cycles. The issue fairness bound of the interface
-(at most 212 quads accepted after a quad can issue give a result before it) is
-checked in every run that returns credits at once. The destorder run ends with
+is granted within LANES + 1 cycles. The locked testbench checks the issue
+fairness bound of releases 1.0 to 2.3 (at most 212 quads accepted after a
+quad can issue give a result before it) in every run that returns credits at
+once; the interface's bound is 777 quads from release 2.4, and the runs stay
+within 212 (141 at worst). The destorder run ends with
 sixteen quads parked in the lowest table entries and a stream of 600 quads
 that can issue at once in the entries above them, so that a quad high in a
 group of entries depends on the rotation within its group.
