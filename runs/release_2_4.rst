@@ -94,6 +94,9 @@ The tests of the change
        write
    * - ``make equiv-release``
      - EQUIVALENT to release 2.0 with ``tests/gating/repairs.patch``, 23,254 register bits paired
+   * - APB unit bench (``tests/apb/run.sh 1 2 3``)
+     - pass (474,480 to 474,907 checks a seed); a transfer takes 5 ``pclk`` cycles at rest (three wait states)
+       and 6 back to back (four)
 
 Clock means
 -----------
