@@ -268,6 +268,6 @@ equiv-release`), the grade's flow at full size through detailed routing to the f
 violations and negative slack not listed in `signoff/pending`), the proof of the finished netlist against the RTL
 (`make equiv`), sign-off's early constraint check and the project's floorplan and scan check on its placement, and
 release 1.0's rebuild from its release commit, held to its final DEF's md5. The whole sign-off runs under `make
-signoff`. A run of `.ci/run` on a clean clone of a261f8f with an empty HOME passed in 23.8 minutes
-(1,425 s), and its flow gave the main build's final DEF (md5 0d3cf5d3a148); an earlier one on 2a88987, with a
-sign-off run beside it, passed in 24.6 minutes. The commits after a261f8f change only documents.
+signoff`. A run of `.ci/run` on a clean clone of 3d77dce with an empty HOME passed in 23.9 minutes (1,432 s), and its
+flow gave the main build's final DEF (md5 8ddfa7ad3b55); an earlier one on f7ff9a1, with the record sign-off beside
+it, passed in 24.3 minutes (1,460 s). The commits after 3d77dce change only documents.
